@@ -1,0 +1,21 @@
+module sram_256x64 (
+  input  logic        clk,
+  input  logic        test_mode,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  // the macro is not scanned, so it is held idle in test mode
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (enable & ~test_mode),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule

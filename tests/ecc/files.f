@@ -1,0 +1,4 @@
+rtl/common/ecc_encode.sv
+rtl/common/ecc_syndrome.sv
+rtl/common/ecc_correct.sv
+tests/ecc/ecc_tb.sv
