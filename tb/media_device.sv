@@ -1,0 +1,386 @@
+module media_device #(parameter int SEED = 1) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         out_valid,
+  output logic         out_ready,
+  input  logic [143:0] out_data,
+  output logic         in_valid,
+  output logic [143:0] in_data
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam logic [143:0] ABORT_BEAT = '1;
+  localparam int BLOCK_READ = 1;
+  localparam int LINE_READ = 2;
+  localparam int BLOCK_WRITE = 3;
+  localparam int TABLE_READ = 4;
+  localparam int CORRECTABLE = 1;
+  localparam int UNCORRECTABLE = 2;
+
+  // (144,128) code
+  function automatic logic [7:0] gf_double(input logic [7:0] value);
+    return {value[6:0], 1'b0} ^ (value[7] ? 8'h1D : 8'h00);
+  endfunction
+
+  function automatic logic [7:0] gf_alpha_times(input logic [7:0] value, input int power);
+    logic [7:0] result;
+    result = value;
+    for (int i = 0; i < power; i++)
+      result = gf_double(result);
+    return result;
+  endfunction
+
+  function automatic logic [15:0] check_symbols(input logic [127:0] data);
+    logic [7:0] p0;
+    logic [7:0] p1;
+    p0 = 8'h00;
+    p1 = 8'h00;
+    for (int i = 0; i < 16; i++) begin
+      p0 ^= data[8*i +: 8];
+      p1 ^= gf_alpha_times(data[8*i +: 8], i);
+    end
+    return {p1, p0};
+  endfunction
+
+  function automatic logic [143:0] encode(input logic [127:0] data);
+    return {check_symbols(data), data};
+  endfunction
+
+  // 0 clean, 1 corrected, 2 uncorrectable
+  function automatic int decode(input logic [143:0] word, output logic [127:0] data);
+    logic [15:0] checks;
+    logic [7:0] s0;
+    logic [7:0] s1;
+    checks = check_symbols(word[127:0]);
+    s0 = checks[7:0] ^ word[135:128];
+    s1 = checks[15:8] ^ word[143:136];
+    data = word[127:0];
+    if (s0 == 8'h00 && s1 == 8'h00)
+      return 0;
+    if (s0 == 8'h00 || s1 == 8'h00)
+      return 1;
+    for (int i = 0; i < 16; i++) begin
+      if (gf_alpha_times(s0, i) == s1) begin
+        data[8*i +: 8] ^= s0;
+        return 1;
+      end
+    end
+    return 2;
+  endfunction
+
+  // two data symbols in error, which no single-symbol syndrome matches
+  function automatic logic [143:0] uncorrectable_mask();
+    return 144'h0201;
+  endfunction
+
+  function automatic logic [143:0] correctable_mask(input int number);
+    logic [143:0] mask;
+    mask = '0;
+    mask[8*(number % 18) +: 8] = 8'((number * 37) % 255 + 1);
+    return mask;
+  endfunction
+
+  // contents of media never written
+  function automatic logic [127:0] pattern_word(input logic [31:0] block, input logic [3:0] word);
+    logic [127:0] value;
+    logic [31:0] mixed;
+    for (int field = 0; field < 4; field++) begin
+      mixed = block * 32'h9E3779B1 + 32'(word) * 32'h85EBCA77 + 32'(field) * 32'hC2B2AE3D + 32'h27D4EB2F;
+      mixed ^= mixed >> 15;
+      value[32*field +: 32] = mixed;
+    end
+    return value;
+  endfunction
+
+  // storage, keyed by {block, word}
+  logic [127:0] memory [bit [35:0]];
+
+  function automatic logic [127:0] peek(input logic [31:0] block, input logic [3:0] word);
+    if (memory.exists({block, word}))
+      return memory[{block, word}];
+    return pattern_word(block, word);
+  endfunction
+
+  function automatic void poke(input logic [31:0] block, input logic [3:0] word, input logic [127:0] value);
+    memory[{block, word}] = value;
+  endfunction
+
+  function automatic logic [511:0] read_line(input logic [31:0] block, input logic [1:0] line);
+    logic [511:0] value;
+    for (int k = 0; k < 4; k++)
+      value[128*k +: 128] = peek(block, {line, 2'(k)});
+    return value;
+  endfunction
+
+  function automatic logic [2047:0] read_block(input logic [31:0] block);
+    logic [2047:0] value;
+    for (int k = 0; k < 16; k++)
+      value[128*k +: 128] = peek(block, 4'(k));
+    return value;
+  endfunction
+
+  function automatic void preload_block(input logic [31:0] block, input logic [2047:0] value);
+    for (int k = 0; k < 16; k++)
+      poke(block, 4'(k), value[128*k +: 128]);
+  endfunction
+
+  // a table block first written here starts all zero
+  function automatic void preload_entry(input logic [31:0] table_base, input logic [28:0] local_block,
+                                        input logic [31:0] entry);
+    logic [31:0] block;
+    logic [127:0] word;
+    block = table_base + 32'(local_block[28:6]);
+    if (!memory.exists({block, 4'd0}))
+      for (int k = 0; k < 16; k++)
+        poke(block, 4'(k), '0);
+    word = peek(block, local_block[5:2]);
+    word[32*local_block[1:0] +: 32] = entry;
+    poke(block, local_block[5:2], word);
+  endfunction
+
+  function automatic logic [31:0] table_entry(input logic [31:0] table_base, input logic [28:0] local_block);
+    logic [127:0] word;
+    word = peek(table_base + 32'(local_block[28:6]), local_block[5:2]);
+    return word[32*local_block[1:0] +: 32];
+  endfunction
+
+  // settings
+  int latency = 24;
+  logic [15:0] ready_pattern = 16'hFFFF;
+  int ready_percent = 100;
+  int gap_percent = 0;
+  int inject_kind = 0;
+  int inject_count = 0;
+  int injected = 0;
+
+  function automatic void set_latency(input int cycles);
+    latency = cycles;
+  endfunction
+
+  function automatic void set_ready_pattern(input logic [15:0] pattern);
+    ready_pattern = pattern;
+    ready_percent = 100;
+  endfunction
+
+  function automatic void set_ready_random(input int percent);
+    ready_percent = percent;
+  endfunction
+
+  function automatic void set_gap_percent(input int percent);
+    gap_percent = percent;
+  endfunction
+
+  function automatic void inject_errors(input int kind, input int count);
+    inject_kind = kind;
+    inject_count = count;
+  endfunction
+
+  // counts
+  int frames [8] = '{default: 0};
+  int headers [8] = '{default: 0};
+  int aborts = 0;
+  int block_writes [bit [31:0]];
+  int unsigned cycle = 0;
+
+  function automatic int frame_count(input int command);
+    return frames[command & 7];
+  endfunction
+
+  function automatic int write_frames_started(input logic [31:0] block);
+    return block_writes.exists(block) ? block_writes[block] : 0;
+  endfunction
+
+  function automatic int beats_of(input logic [2:0] command);
+    case (command)
+      BLOCK_READ: return 16;
+      LINE_READ: return 4;
+      default: return 1;
+    endcase
+  endfunction
+
+  // responses, in frame order
+  typedef struct packed {
+    logic [2:0] command;
+    int unsigned due;
+    logic [2047:0] data;
+  } response_t;
+
+  response_t responses [$];
+  response_t current;
+  bit sending = 0;
+  int beat = 0;
+
+  bit in_frame = 0;
+  int frame_beats = 0;
+  logic [31:0] frame_block = '0;
+  logic [2047:0] frame_data = '0;
+
+  int unsigned random_state = 32'h6A09E667 ^ (SEED * 32'h9E3779B9);
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic bit idle();
+    return !in_frame && !sending && responses.size() == 0;
+  endfunction
+
+  function automatic void take_header(input logic [143:0] header);
+    response_t response;
+    logic [3:0] command;
+    logic [3:0] field;
+    logic [31:0] block;
+    command = header[3:0];
+    field = header[7:4];
+    block = header[39:8];
+    if (header == ABORT_BEAT) begin
+      $error("media: abort beat outside a block write frame");
+      return;
+    end
+    if (header[143:40] != '0)
+      $error("media: header %h has reserved bits set", header);
+    response = '0;
+    response.command = command[2:0];
+    response.due = cycle + latency;
+    headers[command[2:0]]++;
+    case (command)
+      BLOCK_READ: begin
+        if (field != 4'd0)
+          $error("media: block read header %h has a nonzero line field", header);
+        response.data = read_block(block);
+        responses.push_back(response);
+        frames[BLOCK_READ]++;
+      end
+      LINE_READ: begin
+        if (field[3:2] != 2'd0)
+          $error("media: line read header %h has bits [7:6] set", header);
+        response.data[511:0] = read_line(block, field[1:0]);
+        responses.push_back(response);
+        frames[LINE_READ]++;
+      end
+      TABLE_READ: begin
+        response.data[127:0] = peek(block, field);
+        responses.push_back(response);
+        frames[TABLE_READ]++;
+      end
+      BLOCK_WRITE: begin
+        if (field != 4'd0)
+          $error("media: block write header %h has a nonzero word field", header);
+        block_writes[block] = write_frames_started(block) + 1;
+        in_frame = 1;
+        frame_beats = 0;
+        frame_block = block;
+      end
+      default:
+        $error("media: header %h has an unknown command", header);
+    endcase
+  endfunction
+
+  function automatic void take_data(input logic [143:0] word);
+    logic [127:0] data;
+    response_t response;
+    if (word == ABORT_BEAT) begin
+      aborts++;
+      in_frame = 0;
+      return;
+    end
+    if (decode(word, data) != 0)
+      $error("media: data beat %0d of the write to block %h is not a codeword: %h", frame_beats, frame_block, word);
+    frame_data[128*frame_beats +: 128] = word[127:0];
+    frame_beats++;
+    if (frame_beats == 16) begin
+      preload_block(frame_block, frame_data);
+      response = '0;
+      response.command = 3'(BLOCK_WRITE);
+      response.due = cycle + latency;
+      responses.push_back(response);
+      frames[BLOCK_WRITE]++;
+      in_frame = 0;
+    end
+  endfunction
+
+  function automatic logic [143:0] response_beat(input response_t response, input int index);
+    logic [143:0] word;
+    if (response.command == 3'(BLOCK_WRITE))
+      return '0;
+    word = encode(response.data[128*index +: 128]);
+    if (inject_count > 0 && (response.command == 3'(BLOCK_READ) || response.command == 3'(LINE_READ))) begin
+      word ^= (inject_kind == UNCORRECTABLE) ? uncorrectable_mask() : correctable_mask(injected);
+      inject_count--;
+      injected++;
+    end
+    return word;
+  endfunction
+
+  // out_ready is high in the first cycle after reset
+  logic ready_now = 1'b1;
+  int pattern_phase = 0;
+  int reset_edges = 0;
+
+  assign out_ready = rst_n && ready_now;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_frame = 0;
+      sending = 0;
+      responses.delete();
+      pattern_phase = 0;
+      in_valid <= 1'b0;
+      in_data <= '0;
+      ready_now <= 1'b1;
+    end else begin
+      cycle++;
+      if (out_valid && out_ready) begin
+        if (in_frame)
+          take_data(out_data);
+        else
+          take_header(out_data);
+      end
+
+      if (ready_percent < 100)
+        ready_now <= (next_random() % 100) < ready_percent;
+      else
+        ready_now <= ready_pattern[(pattern_phase + 1) % 16];
+      pattern_phase = (pattern_phase + 1) % 16;
+
+      if (!sending && responses.size() > 0 && responses[0].due <= cycle) begin
+        current = responses.pop_front();
+        sending = 1;
+        beat = 0;
+      end
+      if (sending && (gap_percent == 0 || (next_random() % 100) >= gap_percent)) begin
+        in_valid <= 1'b1;
+        in_data <= response_beat(current, beat);
+        beat++;
+        if (beat == beats_of(current.command))
+          sending = 0;
+      end else begin
+        in_valid <= 1'b0;
+        in_data <= {next_random(), next_random(), next_random(), next_random(), next_random()};
+      end
+    end
+  end
+
+  // nothing may leave the slice while its media side is in reset
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_edges <= reset_edges + 1;
+      if (reset_edges >= 2 && out_valid === 1'b1)
+        $error("media: out_valid high during media reset");
+    end else begin
+      reset_edges <= 0;
+    end
+  end
+
+  initial begin
+    logic [127:0] data;
+    if (decode(encode(128'h0123_4567_89AB_CDEF_0011_2233_4455_6677) ^ uncorrectable_mask(), data) != 2)
+      $error("media: the uncorrectable error pattern is correctable");
+  end
+
+endmodule
