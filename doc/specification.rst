@@ -1,0 +1,536 @@
+Specification
+=============
+
+The design is the media side of a CXL persistent-memory module controller. The
+top, ``media_top``, takes 64-byte reads and writes from the transaction layer of
+the x8 link on 256-bit valid/ready interfaces, decodes configuration packets
+in-band, spreads memory requests over eight slices by block address and returns
+tagged completions under credit flow control. Each slice is a copy of one
+hardened partition, ``media_slice``, placed eight times as ``u_slice0`` to
+``u_slice7``. A slice owns one media channel with a 144-bit port each way on
+that channel's own clock. It caches the indirection table, orders requests to
+each 256-byte block, spreads wear with start-gap and merges 64-byte lines into
+blocks under a (144,128) single-symbol-correcting code.
+
+The kit is ASAP7 with the ``fakeram_256x64`` and ``fakeram_256x128`` macros.
+Every target is met at SS (0.63 V, 100 C) with 5% OCV, and hold is also met at
+FF.
+
+Two revisions are delivered. Revision ``base`` ships first. Revision ``final``
+adds a keyed Feistel randomizer inside the slice. It keeps the slice outline,
+the slice pins and the top floorplan of ``base``, and is made as an ECO of the
+frozen ``base`` design.
+
+Ports, registers, framing, status codes and the outcome of requests that meet
+on one block are given in the Interface chapter. This chapter describes what
+lies behind them.
+
+Levels and sizes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Placed cells (estimate)
+     - Macros
+   * - ``media_top``
+     - 1
+     - 14,000 of its own
+     - eight ``media_slice``
+   * - ``media_slice``
+     - 8
+     - 26,000 at depth 16, 28,000 in ``final``
+     - four ``fakeram_256x64``, one ``fakeram_256x128``
+
+The sizing parameter of the slice is ``PENDING_DEPTH``, the number of entries
+in the pending-block table. The accepted range is 10 to 16, and 16 is planned.
+It also sets the number of partial writes in flight, because each pending entry
+owns one 256-byte slot of the read-modify-write buffer. The value is fixed once,
+after the first synthesis, to the depth whose placed cell count lies nearest
+26,000. The count is taken from the placed scan netlist, so that the figure
+covers scan flops and the buffers that placement adds. Until that run the
+cell counts above are estimates.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port at the top
+     - Port at the slice
+     - Frequency
+     - Reset port (top / slice)
+   * - ``core_clk``
+     - ``core_clk``
+     - ``core_clk``
+     - 1.0625 GHz
+     - ``core_rst_n`` / ``core_rst_n``
+   * - media clock of channel N
+     - ``mediaN_clk`` (N = 0 to 7)
+     - ``media_clk``
+     - 800 MHz
+     - ``mediaN_rst_n`` / ``media_rst_n``
+
+The media clocks are asynchronous to ``core_clk`` and to each other. Clock names
+equal their port names in every constraint file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - As in the table above
+   * - ``shift``
+     - 1
+     - 1
+     - Every clock port driven by the tester at 200 MHz
+
+Each reset is active low and asserted asynchronously. Its release passes a
+two-stage reset synchronizer (``reset_sync``) in each domain of each level.
+Registers behind the synchronizer use synchronous reset, because the ASAP7 scan
+flops have no asynchronous reset. The two flops of each ``reset_sync`` are the
+only asynchronous flops in the design and are kept off the scan chains. With
+``test_mode`` high the synchronizer passes its reset port straight through, so
+that shift and capture are controllable.
+
+Every other register is a scan flop, and each chain stays within one clock
+domain. Clock gates (``ICGx1``) take ``scan_en`` as their test enable. SRAMs,
+clock gates, synchronizers and reset synchronizers are used only through the
+wrappers ``sram_256x64``, ``sram_256x128``, ``clock_gate``, ``sync_bit`` and
+``reset_sync``. With ``test_mode`` high the SRAM chip enables are held low.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``host_rx``
+     - Input registers of the host request port, reassembly of the two beats of
+       a write, opcode decode
+   * - ``cfg_top``
+     - Top configuration registers. Configuration accesses to a slice are sent
+       in-band to that slice.
+   * - ``interleave``
+     - Slice select from the block address (bit fields in the Interface
+       chapter, section Interleaving)
+   * - ``req_bcast``
+     - One 256-bit request bus along the spine with a valid per slice, driven
+       from a single spine register stage, and one request credit counter per
+       slice
+   * - ``cpl_collect``
+     - Completion request and grant for each slice, and two collection lanes
+       that pack 128-bit slice beats into 256-bit host beats
+   * - ``host_tx``
+     - Output registers of the host completion port and the host completion
+       credit counter
+
+The top writes a request to a slice only while it holds a credit for that
+slice. A request to a slice without a credit therefore stalls the bus for every
+slice behind it. Queues per slice in the top would remove that stall, but they
+cost about 4,600 flops, which the top's cell budget does not hold. The slices
+bound the stall instead, with a ``req_in`` of three lines and table reads that
+pass queued write-backs.
+
+Slice units
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Storage
+   * - ``req_in``
+     - Input queue of three lines, split into 128-bit words. Returns a credit
+       when a read leaves it or when the last word of a written line is in the
+       buffer.
+     - flops
+   * - ``table_cache``
+     - Indirection-table cache of 256 sets by 4 ways. Each way holds a 21-bit
+       tag, the 32-bit table entry and byte parity.
+     - four ``sram_256x64``
+   * - ``table_fill``
+     - One blocking fill from the table area in media on a miss
+     - flops
+   * - ``order_unit``
+     - Pending-block table of ``PENDING_DEPTH`` entries, match-and-issue, the
+       migrating block
+     - flops
+   * - ``start_gap``
+     - Start and gap pointers and a 6-bit write counter for each of eight
+       regions, and the gap-move engine
+     - flops
+   * - ``rmw_engine``
+     - Line merge into 256-byte block slots, fill, write-back, encoder and
+       decoder of the (144,128) code
+     - ``sram_256x128``
+   * - ``media_if``
+     - Asynchronous FIFOs to and from ``media_clk``, command framing, response
+       tracking and replay
+     - flops
+   * - ``cpl_out``
+     - Completion request, grant and 128-bit completion beats
+     - flops
+   * - ``cfg_slice``
+     - Slice configuration registers
+     - flops
+
+The buffer holds 256 words of 128 bits, which is 16 block slots of 16 words. At
+a depth of 16 every slot belongs to a pending entry.
+
+Table-hit read
+--------------
+
+The latency of a read is counted from the top's input register. Each stage is
+numbered by the clock edge that closes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Unit
+     - Stage
+   * - 0
+     - ``host_rx``
+     - Input register
+   * - 1
+     - ``host_rx``, ``interleave``
+     - Decode and slice select register
+   * - 2
+     - ``req_bcast``
+     - Spine register
+   * - 3
+     - ``req_in``
+     - Slice input register
+   * - 4
+     - ``table_cache``
+     - Table SRAM read
+   * - 5
+     - ``table_cache``
+     - Lookup register, after tag compare, way select and parity check
+   * - 6
+     - ``order_unit``
+     - Match-and-issue, pending table written
+   * - 7
+     - ``start_gap``
+     - Mapping register (region base plus physical offset)
+   * - 8
+     - ``media_if``
+     - Media command written into the outbound FIFO
+
+A table-hit read with no conflict reaches the media FIFO at edge 8, one cycle
+inside the limit of 9. In ``final`` the randomizer adds four stages between
+edges 6 and 7, so the command reaches the FIFO at edge 12 against a limit of
+13.
+
+Match-and-issue
+---------------
+
+Match-and-issue takes the lookup register and compares its table entry (region
+and region offset) with every valid pending entry and with the migrating block.
+In one cycle it decides to merge into the matching entry, to allocate a free
+entry or to stall. The pending table is written at the end of that cycle, so a
+request in the next cycle sees the allocation.
+
+The allocation is kept off the compare path. The two lowest free entries are
+computed from the previous cycle's table. After the decision, a 2:1 select
+takes the second of them when the previous cycle allocated and the first
+otherwise. An entry is therefore never handed out twice, and a request that
+finds only the entry just taken stalls instead of allocating into a full
+table.
+
+The pending table is keyed by the table entry, which is the block's logical
+address ahead of start-gap (and ahead of the randomizer in ``final``). The
+migrating block is held in the same form.
+
+Pending entries
+---------------
+
+Each entry holds the block's key, a present flag for each of its four lines, a
+flag for each line with a read waiting for media data, and one of the states
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+   * - open
+     - Written lines are in the slot, and no media command of the entry is in
+       flight.
+   * - filling
+     - A block read fills the lines that are not present before write-back.
+   * - reading
+     - Media data for a read is on its way into the slot, or sits there until
+       its completion has left the slice.
+   * - writing back
+     - The slot is being read into a block write frame, or the frame waits for
+       its status response.
+   * - moving
+     - The entry belongs to a gap move.
+
+A request that matches an entry is merged only where the result keeps arrival
+order. A read of a present line is served from the slot. A write merges into an
+open or filling entry unless a read of the same line is still waiting for media
+data, in which case it stalls until that data is in the slot. Every request
+that matches an entry in write-back or move stalls until the entry retires. The
+rules as modelled, including what the model had to decide beyond this text, are
+given in the Models chapter.
+
+Fill data is written only into the lines that are not present, so a line
+written after the entry was opened is never overwritten. An entry retires only
+on the media response to its last command. A read entry retires only after its
+completion has left the slice.
+
+Write-back
+----------
+
+An open block is written back in any of three cases: all four of its lines are
+present, it has been idle for ``IDLE_LIMIT`` core cycles, or its entry is needed
+for another block. A block with lines missing is filled from media first. The
+write-back reads the sixteen words of the slot through the encoder into one
+block write frame, and the entry retires on the frame's status response.
+
+A write is completed to the host once its line is in its slot, which lies
+inside the module's persistence domain.
+
+Table cache
+-----------
+
+The slice-local block address indexes the cache by its low eight bits and is
+tagged with the remaining 21. A hit gives the 32-bit table entry (valid, region,
+region offset) at edge 5. A way whose parity check fails is treated as a miss,
+which is safe because the cache holds no dirty state.
+
+On a miss ``table_fill`` sends one table read to media and blocks the lookup
+until the response returns. No later request passes the miss. The table read
+is queued ahead of every data write-back that has not started, so that a miss
+does not wait behind them. The entry returned is written into the cache and
+the lookup is retried.
+
+The table SRAMs are not cleared by the reset. After each core reset a sweep of
+256 cycles writes every set to invalid, and the slice returns its first
+request credits only after the sweep has ended.
+
+Start-gap
+---------
+
+Each of the eight regions keeps a start pointer, a gap pointer and a 6-bit
+write counter. The mapping of a region offset to a media block is given in the
+Interface chapter, section Start-gap mapping. After every 64 writes to a region
+one gap move runs. A region of size 1 never moves.
+
+A gap move is a request of its own. It enters match-and-issue with the key of
+the block that it moves (the logical offset held at physical ``G - 1``, or at
+``N`` when ``G = 0``), so it is ordered against every allocation in the same
+stage and neither can miss the other. The move then:
+
+#. sets the migrating block, after which every request to that block stalls,
+#. waits until any entry that holds the block has retired,
+#. takes an ordinary pending entry, waiting for one to be free,
+#. reads the block into that entry's slot and writes it to the gap,
+#. changes the pointers after the write's status response, which also releases
+   the migrating block.
+
+With ``G > 0`` the move copies physical block ``G - 1`` to ``G`` and decrements
+the gap. With ``G = 0`` it copies physical block ``N`` to 0, sets the gap to
+``N`` and advances the start pointer modulo ``N``.
+
+Media protocol
+--------------
+
+The media channel is in order. Each outbound frame starts with a header beat,
+and only a block write carries data beats. Four commands are used: block read,
+line read, block write and table read. Each frame gets exactly one response,
+which is the data beats of a read or one status beat of a write. Data beats are
+codewords of the (144,128) code, encoded on write-back and decoded as they
+enter the slot. The bit fields, the code and the abort beat are given in the
+Interface chapter.
+
+A media read is issued only into its entry's own slot. With a read entry held
+until its completion has left the slice, completion back-pressure reaches the
+request credits, and no response can arrive without a slot to take it. This
+matters because ``media_in`` has no ready.
+
+``media_if`` records every frame that has been sent and has no complete
+response. A frame that a core reset cuts short is ended with the abort beat and
+gets no response.
+
+Credit loop
+-----------
+
+A write holds its ``req_in`` slot the longest, since the slot is freed only
+when the fourth word of the line is in the buffer. The loop below follows one
+write from the spine register until the credit that it returns can be spent.
+Edges are numbered as for the table-hit read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 2
+     - The top spends a credit and its spine register holds the first beat.
+   * - 3
+     - ``req_in`` captures the first beat. The spine register holds the second.
+   * - 4
+     - Table SRAM read. ``req_in`` captures the second beat.
+   * - 5
+     - Lookup register
+   * - 6
+     - Match-and-issue allocates the entry and its slot.
+   * - 7 to 10
+     - Words 0 to 3 of the line are written into the slot.
+   * - 11
+     - The slot is free and ``req_credit`` is driven high from its register.
+   * - 12
+     - The top captures ``req_credit`` in its input register.
+   * - 13
+     - The top's credit counter is incremented.
+   * - 14
+     - The spine register can hold the next request to the slice.
+
+The loop is 12 cycles. The top registers ``req_credit`` before its counter
+because the wire from the farthest slice takes most of the top's share of the
+spine path (see the Timing constraints chapter). Three lines of ``req_in``
+cover 12 cycles at one line per four cycles, so credits never limit a burst.
+A read frees its slot when it leaves ``req_in`` and has a shorter loop.
+
+The count holds while line intake wins the buffer port. Intake has priority on
+that port while ``req_in`` holds lines and the inbound media FIFO is less than
+half full.
+
+Throughput
+----------
+
+The buffer has one 128-bit port. A written line takes four port cycles to
+enter its slot, so a slice accepts one line every four core cycles on a table
+hit. That is a burst rate. The same port carries every other transfer into and
+out of a slot, and every line crosses it twice.
+
+.. list-table:: Port and channel use per unit of traffic
+   :header-rows: 1
+
+   * - Traffic
+     - Buffer port cycles
+     - Media channel
+     - Limit
+     - Core cycles per line
+   * - Table-hit read, one line
+     - 8 (4 words in from media, 4 out to the completion)
+     - 4 inbound beats, 5.3 core cycles
+     - buffer port
+     - 8
+   * - Full-block write, per block
+     - 32 (16 words of intake, 16 write-back reads)
+     - 17 outbound beats, 22.6 core cycles
+     - buffer port
+     - 8
+   * - Partial write, one line per block
+     - 32 (4 words of intake, 12 fill words, 16 write-back reads)
+     - 18 outbound beats (block read header and block write frame), 23.9
+       core cycles
+     - buffer port
+     - 32
+
+A media beat is 128 data bits every 1.25 ns, which is 1.33 core cycles, so one
+line takes 5.3 core cycles on the channel. The channel would therefore allow a
+line about every 5.3 cycles for reads and every 5.6 cycles for full-block
+writes, but the buffer port binds first in all three cases. Every written
+block costs 32 port cycles whether it is full or partial, because intake and
+fill together always write sixteen words. The sustained rate of a slice is
+therefore one line per 8 core cycles for reads and full-block writes, and one
+line per 32 core cycles for writes of one line per block.
+
+At the top, the host request and completion ports each carry a line in two
+beats. Eight slices at one line per 8 cycles could take one line per cycle, so
+for reads and full-block writes spread over all slices the host ports bind at
+one line per two cycles. For partial writes the slices bind at a quarter of a
+line per cycle.
+
+The burst rate is held to its limit by the slice testbench figure
+``issue_interval_cycles``, the mean number of core cycles between consecutive
+accepted requests over a burst of ``PENDING_DEPTH`` table-hit requests (reads
+and writes) to distinct blocks, started with an empty pending table and no
+media traffic in flight. The limit is 4.0. The sustained workload repeats such
+bursts and prints the sustained lines per core cycle. Both figures are in the
+run table of the repository once the workload has been run.
+
+Resets of one domain
+--------------------
+
+The two domains can be reset alone. Every reset port must be held low for at
+least four cycles of every clock. No port accepts a transfer while the logic
+behind it is in reset: ``host_req_ready`` is low, no request credit is
+returned, and the outbound media valid is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n`` alone
+     - Clears the top and the core side of every slice, pending entries and
+       open blocks included. Lines in open blocks that were not flushed are
+       lost. The media side of each slice ends a block write frame cut short by
+       the reset with an abort beat, and discards the responses of every frame
+       sent before the reset, which it has counted. After the reset the table
+       sweep runs, and only then are the first request credits returned.
+   * - ``mediaN_rst_n`` alone
+     - Pauses slice N's media traffic. The core side keeps its pending table.
+       After the reset it sends again, in the original order, every frame that
+       has no complete response, and discards any partly received response.
+       The host sees only latency.
+   * - Both
+     - Full reset of the slice, as after power-up
+
+The host flushes before a core reset. A configuration write to ``FLUSH``
+completes only once no block is open and every write-back has its response, in
+the manner of a global persistent flush. The sequence is given in the
+Integration chapter.
+
+Ordering and replay are model-checked in Murphi before the RTL of
+``order_unit`` and ``media_if`` is written. What the models cover and leave out
+is given in the Models chapter.
+
+Revision final
+--------------
+
+Revision ``final`` adds a keyed three-round Feistel randomizer on each region's
+block offset, ahead of start-gap. Its keys are loaded by configuration writes
+into the window of slice registers held for them (0x100 to 0x1FF). The
+randomizer takes four pipeline stages between match-and-issue and the start-gap
+mapping register, so the table-hit read takes 12 cycles.
+
+The pending table and the migrating block stay keyed by the table entry, ahead
+of the randomizer, so match-and-issue and its one-cycle decision are the same in
+both revisions. To find the logical offset of the block it moves, the gap-move
+engine runs the Feistel rounds in inverse, over several cycles, before the move
+enters match-and-issue.
+
+A Feistel network permutes a range whose size is a power of two. A region
+whose size is not a power of two needs a rule that brings a result outside the
+region back into it, with a bounded number of cycles. That rule is not yet
+fixed and must be fixed with the key registers before the ``final`` RTL.
+
+The randomizer adds about 8% of slice logic. It is placed in the same outline,
+with the same pins and in the same top floorplan, into the area next to
+``start_gap`` that the ``base`` floorplan leaves at lower density. It is made as
+an ECO of the frozen ``base`` database. The RTL change is a patch that the build
+applies to a copy, so that the ``base`` RTL and scripts stay as they are, and
+the ECO has its own sign-off configuration with the same limits. Placing the
+new cells only into free sites leaves the ``base`` placement in place, as the
+open-site mode does in "What's the difference between occupied_site, open_site
+and freeze_silicon physical ECO modes?" (section Technical Explanation).
