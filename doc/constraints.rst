@@ -1,0 +1,180 @@
+Timing constraints
+==================
+
+Each level has one constraint file per mode: ``constraints/media_slice.func.sdc``
+and ``constraints/media_slice.shift.sdc`` for the slice, and
+``constraints/media_top.func.sdc`` and ``constraints/media_top.shift.sdc`` for
+the top. Every target is met at SS (0.63 V, 100 C) with OCV, and hold is also
+met at FF.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Level
+     - Period in ``func``
+     - Period in ``shift``
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - both
+     - 0.941 ns
+     - 5.0 ns
+     - 28 ps
+     - 10 ps
+   * - ``media_clk``
+     - slice
+     - 1.250 ns
+     - 5.0 ns
+     - 38 ps
+     - 10 ps
+   * - ``media0_clk`` to ``media7_clk``
+     - top
+     - 1.250 ns
+     - 5.0 ns
+     - 38 ps
+     - 10 ps
+
+Every clock is defined on the port of the same name. In ``shift`` the tester
+drives every clock port, and the uncertainties of ``func`` are kept.
+
+OCV is applied as a derate of 0.95 early and 1.05 late on cell and net delays.
+The SRAM models have a typical view only, so their cells are derated by 0.90
+early and 1.10 late at every corner instead. Figures of paths that start or end
+at an SRAM are estimates for that reason.
+
+Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output drives 5 fF.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Port delays
+   * - ``func``
+     - 0
+     - 0
+     - As derived below
+   * - ``shift``
+     - 1
+     - 1
+     - Half the shift period (2.5 ns) on every port, as the tester drives
+       inputs and strobes outputs mid-cycle
+
+Both pins are set by case analysis in each mode. In ``shift`` every scan flop
+takes its scan input, every clock gate is open, the reset synchronizers pass
+their ports through and the SRAMs are held idle.
+
+Port budgets
+------------
+
+Every port delay counts from the mean arrival of its clock at the registers of
+the level, so that the insertion delay of the level's tree is not charged to
+the budget.
+
+.. list-table:: Top (``func``)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``host_req_*``, ``host_cpl_ready``, ``host_cpl_credit`` (in),
+       ``host_req_ready``, ``host_cpl_*`` (out)
+     - ``core_clk``
+     - 425 ps
+     - 425 ps
+   * - Core scan chains, ``scan_in`` and ``scan_out`` bits 0, 2, ... 14 and 16
+     - ``core_clk``
+     - 425 ps
+     - 425 ps
+   * - ``mediaN_out_ready``, ``mediaN_in_*`` (in), ``mediaN_out_valid``,
+       ``mediaN_out_data`` (out), and media scan chain bit 2N+1
+     - ``mediaN_clk``
+     - 500 ps
+     - 500 ps
+
+Minimum delays are zero on every port.
+
+Spine path
+----------
+
+The path from the top's spine register to a slice's input register, and from a
+slice's output register to the top's capture register, is split between the
+levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Share of 941 ps
+     - Time
+   * - Top, register to slice pin
+     - 55%
+     - 518 ps
+   * - Slice, pin to register
+     - 35%
+     - 329 ps
+   * - Setup uncertainty
+     -
+     - 28 ps
+   * - Skew between the levels
+     - rest
+     - 66 ps
+
+The slice sees the top's share, the skew and the uncertainty as outside its
+pins. Since timing also subtracts the uncertainty, the slice's port delay is
+``0.65 x 941 - 28 = 584`` ps, which leaves the slice exactly its 329 ps.
+
+.. list-table:: Slice (``func``)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``req_*``, ``cpl_grant``, ``scan_in[0]`` (in), ``req_credit``,
+       ``cpl_*``, ``scan_out[0]`` (out)
+     - ``core_clk``
+     - 584 ps
+     - 584 ps
+   * - ``media_out_ready``, ``media_in_*``, ``scan_in[1]`` (in),
+       ``media_out_valid``, ``media_out_data``, ``scan_out[1]`` (out)
+     - ``media_clk``
+     - 530 ps
+     - 530 ps
+
+The media ports of the slice take the top's 500 ps and about 30 ps more for the
+top's port buffer and the 5 um strip between the die edge and the slice. That
+leaves the slice 682 ps of the 1.25 ns period after the 38 ps uncertainty.
+
+Resets
+------
+
+Each reset port is asserted at any time and released through the two-stage
+synchronizer of its domain. Its paths are bounded by a maximum delay of one
+period of that domain (941 ps for ``core_rst_n``, 1,250 ps for ``media_rst_n``
+and every ``mediaN_rst_n``), counted without clock latency, and have no hold
+check. In ``shift`` the reset ports drive the synchronous resets directly, and
+the bound of the functional period is kept.
+
+Clock-domain crossings
+----------------------
+
+Every crossing between ``core_clk`` and a media clock lies inside a slice and
+passes either a ``sync_bit`` or an ``async_fifo`` word that a synchronized Gray
+pointer qualifies. The data path of each crossing is bounded in both directions
+by a maximum delay of 941 ps, one period of the faster clock, counted without
+clock latency. That keeps consecutive Gray codes and FIFO words from
+overtaking each other. There is no hold relation between the clocks, so no hold
+check is made across them. The media clocks never meet one another.
+
+These bounds are the only exceptions besides the reset bounds, and each carries
+its reason in the constraint file.
