@@ -1,0 +1,150 @@
+Integration
+===========
+
+``media_top`` is delivered as a hard block with eight ``media_slice``
+partitions inside it. Both revisions, ``base`` and ``final``, have the same
+outline, pins and floorplan, so the chip can take either without change to its
+own floorplan.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Levels
+     - Note
+   * - GDS
+     - top (slices merged in)
+     - Final layout of each revision
+   * - LEF
+     - top, slice
+     - Outline, pins and blockages, including the keep-out of every slice
+   * - Liberty
+     - top, slice
+     - One timing view per corner (SS and FF)
+   * - Netlist
+     - top, slice
+     - Routed netlist with scan chains stitched
+   * - SPEF
+     - top, slice
+     - Extracted parasitics of the routed layout
+   * - SDC
+     - top, slice
+     - The constraint files of each mode, described in the Timing constraints
+       chapter
+
+Clocks and resets
+-----------------
+
+The top expects ``core_clk`` at 1.0625 GHz and each ``mediaN_clk`` at 800 MHz
+from the chip, every media clock asynchronous to the core clock and to the
+other media clocks. The port delays that the block assumes are given in the
+Timing constraints chapter. ``mediaN_clk`` and the data ports of channel N are placed together on
+the die edge next to slice N.
+
+Every reset is active low, asserted asynchronously and released through a
+synchronizer inside the block, so the chip can drive the reset ports from any
+source that holds them for the time given in the Interface chapter, section
+Resets.
+
+Reset sequence
+--------------
+
+After power-up:
+
+#. Hold ``core_rst_n`` and every ``mediaN_rst_n`` low with the clocks running.
+#. Release the resets, in any order.
+#. Each slice clears its table cache for 256 cycles and then returns three
+   request credits to the top. A request to a slice that has not yet returned
+   its credits waits in the top.
+#. Return completion credits on ``host_cpl_credit``.
+#. Configure every slice (``TABLE_BASE``, ``REGION_BASE[r]``,
+   ``REGION_SIZE[r]`` and, if needed, ``IDLE_LIMIT``) before sending memory
+   requests to its regions.
+
+Before a core reset the host must flush every slice:
+
+#. Stop sending memory writes.
+#. Write ``FLUSH`` of each of the eight slices and wait for the eight
+   completions.
+#. Wait for the completions of every other outstanding request.
+#. Assert ``core_rst_n``.
+
+Lines written after the flush and before the reset are lost, as are the open
+blocks of a slice that was not flushed. A media reset of one channel needs no
+action from the host, and shows only as latency.
+
+Host obligations
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Obligation
+     - Reason
+   * - Never reuse a tag before its completion has been returned.
+     - Completions return in any order and are matched by tag.
+   * - Return one completion credit on ``host_cpl_credit`` for each completion
+       that it can take, at most 255 outstanding.
+     - A completion starts only with a credit, and none are held after a core
+       reset.
+   * - Flush every slice before a core reset.
+     - A core reset clears open blocks.
+   * - Never change a region's size, start or gap while requests to that
+       region are outstanding or a gap move is active (``STATUS`` bit 8).
+     - The slice maps each request with the pointers it finds at
+       match-and-issue.
+
+The register fields are given in the Interface chapter.
+
+Scan
+----
+
+The block has 17 scan chains: two in each slice (``core_clk`` and
+``media_clk``) and one in the top (``core_clk``). Each chain stays within one
+clock domain. The bit of ``scan_in`` and ``scan_out`` that belongs to each chain
+is given in the Interface chapter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - Shift
+     - 1
+     - 1
+     - Every clock port from the tester at 200 MHz
+   * - Capture
+     - 0
+     - 1
+     - Tester pulses
+   * - Function
+     - 0
+     - 0
+     - Functional clocks
+
+With ``test_mode`` high the reset synchronizers pass the reset ports through
+and the SRAM enables are held low, so the SRAMs are not tested by scan. The two
+flops of each reset synchronizer are not on a chain. The chains are stitched
+by location after placement, so their lengths are known only from the routed
+netlist.
+
+.. list-table:: Chain lengths
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Run
+   * - Slice ``core_clk``
+     - not yet run
+     - slice scan stitch
+   * - Slice ``media_clk``
+     - not yet run
+     - slice scan stitch
+   * - Top ``core_clk``
+     - not yet run
+     - top scan stitch
