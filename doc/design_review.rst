@@ -41,9 +41,9 @@ relaxed. A change to the architecture gets the same review.
        ``req_in`` then give one line per 5 to 6.5 cycles. Two spine register
        stages would also put the table-hit read at 9 of 9 cycles.
      - high
-     - ``req_in`` holds three lines, the credit loop is counted at 12 cycles in
-       the Specification chapter, and ``req_bcast`` has one spine register
-       stage.
+     - ``req_in`` holds three lines, the credit loop is counted in the
+       Specification chapter and stays within 12 cycles, and ``req_bcast`` has
+       one spine register stage.
      - not yet covered
    * - DR-04
      - A line every four cycles uses every buffer port cycle, while a written

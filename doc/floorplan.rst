@@ -195,13 +195,28 @@ media strip of 5 um between each slice's media edge and the die edge holds the
 top's media port buffers.
 
 The spine height is set by its horizontal wiring, since the slices block M1 to
-M6 and M7 runs north to south. At the west end the spine carries the request
-bus (310 bits), four control signals per slice (32) and the two completion
-lanes (148 bits each), which ``cpl_collect`` gathers along the spine. That is
-638 wires. Using 60% of the M4 and M6 tracks (20.8 and 15.6 per um) gives 22
-wires per um, so the spine needs about 30 um. The top's own cells fit under
-that wiring. The spine height is an estimate until the first global route of
-the top.
+M6 and M7 runs north to south. Using 60% of the M4 and M6 tracks (20.8 and 15.6
+per um) gives 22 wires per um, and the top's own cells fit under that wiring.
+At the west end the spine carries the request bus (310 bits) and four control
+signals per slice (32). Each completion lane is an OR of eight 148-bit slice
+buses, and where that OR is built decides the rest.
+
+.. list-table:: Spine height
+   :header-rows: 1
+
+   * - Completion lanes
+     - Wires at the busiest section
+     - Spine height
+   * - ORed along the spine, one 148-bit bus per lane passing each column
+     - 342 + 2 x 148 = 638
+     - about 30 um
+   * - Each column's bus carried to the lane registers at the west end
+     - 342 + 2 x 3 x 148 = 1,230
+     - about 56 um
+
+The outline above takes the first case. The spine height is an estimate until
+the first global route of the top, and the second case would add 26 um to the
+height of the top.
 
 The host pins are on the west edge at the spine. ``host_rx``, ``cfg_top`` and
 ``host_tx`` sit at the west end of the spine, and the ``req_bcast`` and

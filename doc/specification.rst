@@ -396,17 +396,13 @@ Edges are numbered as for the table-hit read.
    * - 11
      - The slot is free and ``req_credit`` is driven high from its register.
    * - 12
-     - The top captures ``req_credit`` in its input register.
+     - The top's credit counter for the slice takes the credit.
    * - 13
-     - The top's credit counter is incremented.
-   * - 14
      - The spine register can hold the next request to the slice.
 
-The loop is 12 cycles. The top registers ``req_credit`` before its counter
-because the wire from the farthest slice takes most of the top's share of the
-spine path (see the Timing constraints chapter). Three lines of ``req_in``
-cover 12 cycles at one line per four cycles, so credits never limit a burst.
-A read frees its slot when it leaves ``req_in`` and has a shorter loop.
+The loop is 11 cycles. Three lines of ``req_in`` cover 12 cycles at one line
+per four cycles, so credits never limit a burst, with one cycle to spare. A
+read frees its slot when it leaves ``req_in`` and has a shorter loop.
 
 The count holds while line intake wins the buffer port. Intake has priority on
 that port while ``req_in`` holds lines and the inbound media FIFO is less than
