@@ -4,7 +4,7 @@ Timing constraints
 Each level has one constraint file per mode: ``constraints/media_slice.func.sdc``
 and ``constraints/media_slice.shift.sdc`` for the slice, and
 ``constraints/media_top.func.sdc`` and ``constraints/media_top.shift.sdc`` for
-the top. Every target is met at SS (0.63 V, 100 C) with OCV, and hold is also
+the top. The targets are met at SS (0.63 V, 100 C) with OCV, and hold is also
 met at FF.
 
 Clocks
@@ -38,15 +38,15 @@ Clocks
      - 38 ps
      - 10 ps
 
-Every clock is defined on the port of the same name. In ``shift`` the tester
-drives every clock port, and the uncertainties of ``func`` are kept.
+Each clock is defined on the port of the same name. In ``shift`` the tester
+drives all clock ports, and the uncertainties of ``func`` are kept.
 
 OCV is applied as a derate of 0.95 early and 1.05 late on cell and net delays.
 The SRAM models have a typical view only, so their cells are derated by 0.90
 early and 1.10 late at every corner instead. Figures of paths that start or end
 at an SRAM are estimates for that reason.
 
-Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output drives 5 fF.
+Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs drive 5 fF.
 
 Modes
 -----
@@ -65,17 +65,17 @@ Modes
    * - ``shift``
      - 1
      - 1
-     - Half the shift period (2.5 ns) on every port, as the tester drives
+     - Half the shift period (2.5 ns) on all ports, as the tester drives
        inputs and strobes outputs mid-cycle
 
-Both pins are set by case analysis in each mode. In ``shift`` every scan flop
-takes its scan input, every clock gate is open, the reset synchronizers pass
+Both pins are set by case analysis in each mode. In ``shift`` the scan flops
+take their scan inputs, the clock gates are open, the reset synchronizers pass
 their ports through and the SRAMs are held idle.
 
 Port budgets
 ------------
 
-Every port delay counts from the mean arrival of its clock at the registers of
+A port delay counts from the mean arrival of its clock at the registers of
 the level, so that the insertion delay of the level's tree is not charged to
 the budget.
 
@@ -101,7 +101,7 @@ the budget.
      - 500 ps
      - 500 ps
 
-Minimum delays are zero on every port.
+Minimum delays are zero on all ports.
 
 Spine path
 ----------
@@ -131,7 +131,7 @@ levels.
 
 The slice sees the top's share, the skew and the uncertainty as outside its
 pins. Since timing also subtracts the uncertainty, the slice's port delay is
-``0.65 x 941 - 28 = 584`` ps, which leaves the slice exactly its 329 ps.
+``0.65 x 941 - 28 = 584`` ps, which leaves the slice its 329 ps.
 
 .. list-table:: Slice (``func``)
    :header-rows: 1
@@ -161,20 +161,20 @@ Resets
 Each reset port is asserted at any time and released through the two-stage
 synchronizer of its domain. Its paths are bounded by a maximum delay of one
 period of that domain (941 ps for ``core_rst_n``, 1,250 ps for ``media_rst_n``
-and every ``mediaN_rst_n``), counted without clock latency, and have no hold
+and each ``mediaN_rst_n``), counted without clock latency, and have no hold
 check. In ``shift`` the reset ports drive the synchronous resets directly, and
 the bound of the functional period is kept.
 
 Clock-domain crossings
 ----------------------
 
-Every crossing between ``core_clk`` and a media clock lies inside a slice and
+Each crossing between ``core_clk`` and a media clock lies inside a slice and
 passes either a ``sync_bit`` or an ``async_fifo`` word that a synchronized Gray
 pointer qualifies. The data path of each crossing is bounded in both directions
 by a maximum delay of 941 ps, one period of the faster clock, counted without
 clock latency. That keeps consecutive Gray codes and FIFO words from
 overtaking each other. There is no hold relation between the clocks, so no hold
-check is made across them. The media clocks never meet one another.
+check is made across them. No path joins two media clocks.
 
 These bounds are the only exceptions besides the reset bounds, and each carries
 its reason in the constraint file.

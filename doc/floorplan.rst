@@ -4,7 +4,7 @@ Floorplan and clocking
 The slice is a near-square hard block with the spine edge at the south and the
 media edge at the north. The top places eight slices in two rows of four that
 face a horizontal spine, the north row upright (R0) and the south row mirrored
-(MX), so that every slice has its spine edge on the spine and its media edge on
+(MX), so that each slice has its spine edge on the spine and its media edge on
 the die edge. Coordinates below are in um from the lower-left corner of the
 slice core.
 
@@ -62,7 +62,7 @@ about 3,500 um2, which gives:
      - 3,878 um2, 10.8% above ``base``
 
 The outline is fixed from the first synthesis of the scan netlist at the chosen
-``PENDING_DEPTH``. Until then every figure in this table rests on the plan's
+``PENDING_DEPTH``. Until then the figures in this table rest on the plan's
 estimate. Once fixed, the outline does not change for ``final``.
 
 Keep-out
@@ -234,7 +234,7 @@ Clock trees
    * - ``core_clk``
      - slice
      - One tree from the spine-edge pin. The clock pins of the five SRAMs are
-       sinks of the register tree, not of a branch of their own, so that the
+       sinks of the register tree, not of a separate branch, so that the
        SRAM timing is balanced with the flops that launch and capture it.
    * - ``core_clk``
      - top

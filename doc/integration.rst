@@ -4,7 +4,7 @@ Integration
 ``media_top`` is delivered as a hard block with eight ``media_slice``
 partitions inside it. Both revisions, ``base`` and ``final``, have the same
 outline, pins and floorplan, so the chip can take either without change to its
-own floorplan.
+floorplan.
 
 Hand-off views
 --------------
@@ -20,7 +20,7 @@ Hand-off views
      - Final layout of each revision
    * - LEF
      - top, slice
-     - Outline, pins and blockages, including the keep-out of every slice
+     - Outline, pins and blockages, including the keep-out of each slice
    * - Liberty
      - top, slice
      - One timing view per corner (SS and FF)
@@ -39,12 +39,12 @@ Clocks and resets
 -----------------
 
 The top expects ``core_clk`` at 1.0625 GHz and each ``mediaN_clk`` at 800 MHz
-from the chip, every media clock asynchronous to the core clock and to the
+from the chip, each media clock asynchronous to the core clock and to the
 other media clocks. The port delays that the block assumes are given in the
 Timing constraints chapter. ``mediaN_clk`` and the data ports of channel N are placed together on
 the die edge next to slice N.
 
-Every reset is active low, asserted asynchronously and released through a
+Each reset is active low, asserted asynchronously and released through a
 synchronizer inside the block, so the chip can drive the reset ports from any
 source that holds them for the time given in the Interface chapter, section
 Resets.
@@ -54,22 +54,22 @@ Reset sequence
 
 After power-up:
 
-#. Hold ``core_rst_n`` and every ``mediaN_rst_n`` low with the clocks running.
+#. Hold ``core_rst_n`` and all ``mediaN_rst_n`` low with the clocks running.
 #. Release the resets, in any order.
 #. Each slice clears its table cache for 256 cycles and then returns three
    request credits to the top. A request to a slice that has not yet returned
    its credits waits in the top.
 #. Return completion credits on ``host_cpl_credit``.
-#. Configure every slice (``TABLE_BASE``, ``REGION_BASE[r]``,
+#. Configure each slice (``TABLE_BASE``, ``REGION_BASE[r]``,
    ``REGION_SIZE[r]`` and, if needed, ``IDLE_LIMIT``) before sending memory
    requests to its regions.
 
-Before a core reset the host must flush every slice:
+Before a core reset the host must flush all slices:
 
 #. Stop sending memory writes.
 #. Write ``FLUSH`` of each of the eight slices and wait for the eight
    completions.
-#. Wait for the completions of every other outstanding request.
+#. Wait for the completions of all other outstanding requests.
 #. Assert ``core_rst_n``.
 
 Lines written after the flush and before the reset are lost, as are the open
@@ -84,15 +84,15 @@ Host obligations
 
    * - Obligation
      - Reason
-   * - Never reuse a tag before its completion has been returned.
+   * - Do not reuse a tag before its completion has been returned.
      - Completions return in any order and are matched by tag.
    * - Return one completion credit on ``host_cpl_credit`` for each completion
        that it can take, at most 255 outstanding.
      - A completion starts only with a credit, and none are held after a core
        reset.
-   * - Flush every slice before a core reset.
+   * - Flush all slices before a core reset.
      - A core reset clears open blocks.
-   * - Never change a region's size, start or gap while requests to that
+   * - Do not change a region's size, start or gap while requests to that
        region are outstanding or a gap move is active (``STATUS`` bit 8).
      - The slice maps each request with the pointers it finds at
        match-and-issue.
@@ -117,7 +117,7 @@ is given in the Interface chapter.
    * - Shift
      - 1
      - 1
-     - Every clock port from the tester at 200 MHz
+     - All clock ports from the tester at 200 MHz
    * - Capture
      - 0
      - 1

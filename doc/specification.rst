@@ -8,13 +8,13 @@ in-band, spreads memory requests over eight slices by block address and returns
 tagged completions under credit flow control. Each slice is a copy of one
 hardened partition, ``media_slice``, placed eight times as ``u_slice0`` to
 ``u_slice7``. A slice owns one media channel with a 144-bit port each way on
-that channel's own clock. It caches the indirection table, orders requests to
+that channel's clock. It caches the indirection table, orders requests to
 each 256-byte block, spreads wear with start-gap and merges 64-byte lines into
 blocks under a (144,128) single-symbol-correcting code.
 
 The kit is ASAP7 with the ``fakeram_256x64`` and ``fakeram_256x128`` macros.
-Every target is met at SS (0.63 V, 100 C) with 5% OCV, and hold is also met at
-FF.
+The targets are met at SS (0.63 V, 100 C) with 5% OCV, and hold is also met
+at FF.
 
 Two revisions are delivered. Revision ``base`` ships first. Revision ``final``
 adds a keyed Feistel randomizer inside the slice. It keeps the slice outline,
@@ -76,7 +76,7 @@ Clocks, resets and modes
      - ``mediaN_rst_n`` / ``media_rst_n``
 
 The media clocks are asynchronous to ``core_clk`` and to each other. Clock names
-equal their port names in every constraint file.
+equal their port names in the constraint files.
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +92,7 @@ equal their port names in every constraint file.
    * - ``shift``
      - 1
      - 1
-     - Every clock port driven by the tester at 200 MHz
+     - All clock ports driven by the tester at 200 MHz
 
 Each reset is active low and asserted asynchronously. Its release passes a
 two-stage reset synchronizer (``reset_sync``) in each domain of each level.
@@ -102,7 +102,7 @@ only asynchronous flops in the design and are kept off the scan chains. With
 ``test_mode`` high the synchronizer passes its reset port straight through, so
 that shift and capture are controllable.
 
-Every other register is a scan flop, and each chain stays within one clock
+All other registers are scan flops, and each chain stays within one clock
 domain. Clock gates (``ICGx1``) take ``scan_en`` as their test enable. SRAMs,
 clock gates, synchronizers and reset synchronizers are used only through the
 wrappers ``sram_256x64``, ``sram_256x128``, ``clock_gate``, ``sync_bit`` and
@@ -137,8 +137,8 @@ Top units
        credit counter
 
 The top writes a request to a slice only while it holds a credit for that
-slice. A request to a slice without a credit therefore stalls the bus for every
-slice behind it. Queues per slice in the top would remove that stall, but they
+slice. A request to a slice without a credit therefore stalls the bus for all
+slices behind it. Queues per slice in the top would remove that stall, but they
 cost about 4,600 flops, which the top's cell budget does not hold. The slices
 bound the stall instead, with a ``req_in`` of three lines and table reads that
 pass queued write-backs.
@@ -188,7 +188,7 @@ Slice units
      - flops
 
 The buffer holds 256 words of 128 bits, which is 16 block slots of 16 words. At
-a depth of 16 every slot belongs to a pending entry.
+a depth of 16 each slot belongs to a pending entry.
 
 Table-hit read
 --------------
@@ -239,7 +239,7 @@ Match-and-issue
 ---------------
 
 Match-and-issue takes the lookup register and compares its table entry (region
-and region offset) with every valid pending entry and with the migrating block.
+and region offset) with all valid pending entries and with the migrating block.
 In one cycle it decides to merge into the matching entry, to allocate a free
 entry or to stall. The pending table is written at the end of that cycle, so a
 request in the next cycle sees the allocation.
@@ -247,7 +247,7 @@ request in the next cycle sees the allocation.
 The allocation is kept off the compare path. The two lowest free entries are
 computed from the previous cycle's table. After the decision, a 2:1 select
 takes the second of them when the previous cycle allocated and the first
-otherwise. An entry is therefore never handed out twice, and a request that
+otherwise. An entry is therefore not handed out twice, and a request that
 finds only the entry just taken stalls instead of allocating into a full
 table.
 
@@ -284,13 +284,13 @@ below.
 A request that matches an entry is merged only where the result keeps arrival
 order. A read of a present line is served from the slot. A write merges into an
 open or filling entry unless a read of the same line is still waiting for media
-data, in which case it stalls until that data is in the slot. Every request
+data, in which case it stalls until that data is in the slot. A request
 that matches an entry in write-back or move stalls until the entry retires. The
 rules as modelled, including what the model had to decide beyond this text, are
 given in the Models chapter.
 
 Fill data is written only into the lines that are not present, so a line
-written after the entry was opened is never overwritten. An entry retires only
+written after the entry was opened is not overwritten. An entry retires only
 on the media response to its last command. A read entry retires only after its
 completion has left the slice.
 
@@ -316,12 +316,12 @@ which is safe because the cache holds no dirty state.
 
 On a miss ``table_fill`` sends one table read to media and blocks the lookup
 until the response returns. No later request passes the miss. The table read
-is queued ahead of every data write-back that has not started, so that a miss
+is queued ahead of the data write-backs that have not started, so that a miss
 does not wait behind them. The entry returned is written into the cache and
 the lookup is retried.
 
 The table SRAMs are not cleared by the reset. After each core reset a sweep of
-256 cycles writes every set to invalid, and the slice returns its first
+256 cycles writes each set to invalid, and the slice returns its first
 request credits only after the sweep has ended.
 
 Start-gap
@@ -330,14 +330,14 @@ Start-gap
 Each of the eight regions keeps a start pointer, a gap pointer and a 6-bit
 write counter. The mapping of a region offset to a media block is given in the
 Interface chapter, section Start-gap mapping. After every 64 writes to a region
-one gap move runs. A region of size 1 never moves.
+one gap move runs. A region of size 1 does not move.
 
-A gap move is a request of its own. It enters match-and-issue with the key of
+A gap move is a request in its own right. It enters match-and-issue with the key of
 the block that it moves (the logical offset held at physical ``G - 1``, or at
-``N`` when ``G = 0``), so it is ordered against every allocation in the same
+``N`` when ``G = 0``), so it is ordered against all allocations in the same
 stage and neither can miss the other. The move then:
 
-#. sets the migrating block, after which every request to that block stalls,
+#. sets the migrating block, after which requests to that block stall,
 #. waits until any entry that holds the block has retired,
 #. takes an ordinary pending entry, waiting for one to be free,
 #. reads the block into that entry's slot and writes it to the gap,
@@ -353,18 +353,18 @@ Media protocol
 
 The media channel is in order. Each outbound frame starts with a header beat,
 and only a block write carries data beats. Four commands are used: block read,
-line read, block write and table read. Each frame gets exactly one response,
+line read, block write and table read. Each frame gets one response,
 which is the data beats of a read or one status beat of a write. Data beats are
 codewords of the (144,128) code, encoded on write-back and decoded as they
 enter the slot. The bit fields, the code and the abort beat are given in the
 Interface chapter.
 
-A media read is issued only into its entry's own slot. With a read entry held
+A media read is issued only into the slot of its entry. With a read entry held
 until its completion has left the slice, completion back-pressure reaches the
 request credits, and no response can arrive without a slot to take it. This
 matters because ``media_in`` has no ready.
 
-``media_if`` records every frame that has been sent and has no complete
+``media_if`` records each frame that has been sent and has no complete
 response. A frame that a core reset cuts short is ended with the abort beat and
 gets no response.
 
@@ -401,7 +401,7 @@ Edges are numbered as for the table-hit read.
      - The spine register can hold the next request to the slice.
 
 The loop is 11 cycles. Three lines of ``req_in`` cover 12 cycles at one line
-per four cycles, so credits never limit a burst, with one cycle to spare. A
+per four cycles, so credits do not limit a burst, with one cycle to spare. A
 read frees its slot when it leaves ``req_in`` and has a shorter loop.
 
 The count holds while line intake wins the buffer port. Intake has priority on
@@ -413,8 +413,8 @@ Throughput
 
 The buffer has one 128-bit port. A written line takes four port cycles to
 enter its slot, so a slice accepts one line every four core cycles on a table
-hit. That is a burst rate. The same port carries every other transfer into and
-out of a slot, and every line crosses it twice.
+hit. That is a burst rate. The same port carries all other transfers into and
+out of a slot, and each line crosses it twice.
 
 .. list-table:: Port and channel use per unit of traffic
    :header-rows: 1
@@ -444,7 +444,7 @@ out of a slot, and every line crosses it twice.
 A media beat is 128 data bits every 1.25 ns, which is 1.33 core cycles, so one
 line takes 5.3 core cycles on the channel. The channel would therefore allow a
 line about every 5.3 cycles for reads and every 5.6 cycles for full-block
-writes, but the buffer port binds first in all three cases. Every written
+writes, but the buffer port binds first in all three cases. Each written
 block costs 32 port cycles whether it is full or partial, because intake and
 fill together always write sixteen words. The sustained rate of a slice is
 therefore one line per 8 core cycles for reads and full-block writes, and one
@@ -467,8 +467,8 @@ run table of the repository once the workload has been run.
 Resets of one domain
 --------------------
 
-The two domains can be reset alone. Every reset port must be held low for at
-least four cycles of every clock. No port accepts a transfer while the logic
+The two domains can be reset alone, with the reset held as the Interface
+chapter requires (section Resets). No port accepts a transfer while the logic
 behind it is in reset: ``host_req_ready`` is low, no request credit is
 returned, and the outbound media valid is low.
 
@@ -478,22 +478,22 @@ returned, and the outbound media valid is low.
    * - Reset
      - Effect
    * - ``core_rst_n`` alone
-     - Clears the top and the core side of every slice, pending entries and
+     - Clears the top and the core side of all slices, pending entries and
        open blocks included. Lines in open blocks that were not flushed are
        lost. The media side of each slice ends a block write frame cut short by
-       the reset with an abort beat, and discards the responses of every frame
+       the reset with an abort beat, and discards the responses of all frames
        sent before the reset, which it has counted. After the reset the table
        sweep runs, and only then are the first request credits returned.
    * - ``mediaN_rst_n`` alone
      - Pauses slice N's media traffic. The core side keeps its pending table.
-       After the reset it sends again, in the original order, every frame that
+       After the reset it sends again, in the original order, each frame that
        has no complete response, and discards any partly received response.
        The host sees only latency.
    * - Both
      - Full reset of the slice, as after power-up
 
 The host flushes before a core reset. A configuration write to ``FLUSH``
-completes only once no block is open and every write-back has its response, in
+completes only once no block is open and all write-backs have their responses, in
 the manner of a global persistent flush. The sequence is given in the
 Integration chapter.
 
@@ -526,7 +526,7 @@ with the same pins and in the same top floorplan, into the area next to
 ``start_gap`` that the ``base`` floorplan leaves at lower density. It is made as
 an ECO of the frozen ``base`` database. The RTL change is a patch that the build
 applies to a copy, so that the ``base`` RTL and scripts stay as they are, and
-the ECO has its own sign-off configuration with the same limits. Placing the
+the ECO has a sign-off configuration of its own with the same limits. Placing the
 new cells only into free sites leaves the ``base`` placement in place, as the
 open-site mode does in "What's the difference between occupied_site, open_site
 and freeze_silicon physical ECO modes?" (section Technical Explanation).
