@@ -1,0 +1,85 @@
+-include tools/top_flow.mk
+
+TOP_DIR := $(BUILD)/top
+TOP_VIEWS := $(TOP_DIR)/views
+TOP_SUMS := $(TOP_DIR)/sums
+TOP_LOGS := $(TOP_DIR)/logs
+TOP_REPORTS := $(TOP_DIR)/reports
+TOP_SYNTH_DIR := $(TOP_DIR)/synth
+TOP_NETLIST := $(TOP_SYNTH_DIR)/media_top.v
+TOP_SDC := constraints/media_top.func.sdc
+TOP_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+
+# the slice as the top sees it: a placed database and its constraints
+TOP_SLICE_DB ?= $(BUILD)/slice/3_3_detail_place.odb
+TOP_SLICE_SDC ?= constraints/media_slice.func.sdc
+
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export THREADS
+export TOP_FLOW := flow/top
+export TOP_OUT := $(TOP_DIR)
+export TOP_VIEWS TOP_SYNTH_DIR TOP_NETLIST TOP_SDC
+export TOP_SLICE_LIB := $(TOP_VIEWS)/media_slice_slow.lib
+export TOP_SLICE_LEF := $(TOP_VIEWS)/media_slice.lef
+
+# A stage depends on the checksums of its inputs, so that it is redone only
+# when their content changes, not when they are merely rewritten.
+top_sums = $(patsubst %,$(TOP_SUMS)/%.sum,$(1))
+
+$(TOP_SUMS)/%.sum: %
+	@mkdir -p $(@D)
+	@md5sum $< | cut -d ' ' -f 1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+TOP_SCRIPTS := $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/settings.tcl
+
+# slice views: abstract and one timing model for each corner, each in a session of its own
+$(TOP_VIEWS)/media_slice.views.sdc: $(call top_sums,$(TOP_SLICE_SDC))
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $(TOP_SLICE_SDC) > $@
+
+$(TOP_VIEWS)/media_slice.lef $(TOP_VIEWS)/media_slice_slow.lib &: $(call top_sums,$(TOP_SLICE_DB) $(TOP_VIEWS)/media_slice.views.sdc $(TOP_FLOW)/slice_views.tcl)
+	@mkdir -p $(TOP_LOGS)
+	TOP_SLICE_DB=$(TOP_SLICE_DB) TOP_VIEW_CORNER=slow $(TOP_PNR_RUN) $(TOP_FLOW)/slice_views.tcl > $(TOP_LOGS)/views_slow.log 2>&1
+
+$(TOP_VIEWS)/media_slice_fast.lib: $(call top_sums,$(TOP_SLICE_DB) $(TOP_VIEWS)/media_slice.views.sdc $(TOP_FLOW)/slice_views.tcl)
+	@mkdir -p $(TOP_LOGS)
+	TOP_SLICE_DB=$(TOP_SLICE_DB) TOP_VIEW_CORNER=fast $(TOP_PNR_RUN) $(TOP_FLOW)/slice_views.tcl > $(TOP_LOGS)/views_fast.log 2>&1
+
+# synthesis, with the slices as cells of their slow view
+$(TOP_NETLIST): $(call top_sums,$(TOP_RTL) $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_LEF) tools/top_synth.tcl)
+	@mkdir -p $(TOP_SYNTH_DIR) $(TOP_LOGS)
+	TOP_RTL="$(TOP_RTL)" $(TOP_SYNTH_RUN) > $(TOP_LOGS)/synth.log 2>&1
+
+# layout stages, one database each
+$(TOP_DIR)/2_1_floorplan.odb: $(call top_sums,$(TOP_NETLIST) $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_LEF) $(TOP_SCRIPTS) $(TOP_FLOW)/floorplan.tcl)
+	$(TOP_PNR_RUN) $(TOP_FLOW)/floorplan.tcl > $(TOP_LOGS)/2_1_floorplan.log 2>&1
+
+$(TOP_DIR)/2_2_pdn.odb: $(call top_sums,$(TOP_DIR)/2_1_floorplan.odb $(TOP_SCRIPTS) $(TOP_FLOW)/pdn.tcl)
+	$(TOP_PNR_RUN) $(TOP_FLOW)/pdn.tcl > $(TOP_LOGS)/2_2_pdn.log 2>&1
+
+$(TOP_DIR)/3_1_global_place.odb: $(call top_sums,$(TOP_DIR)/2_2_pdn.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_FLOW)/global_place.tcl)
+	$(TOP_PNR_RUN) $(TOP_FLOW)/global_place.tcl > $(TOP_LOGS)/3_1_global_place.log 2>&1
+
+$(TOP_DIR)/3_2_repair.odb: $(call top_sums,$(TOP_DIR)/3_1_global_place.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_FLOW)/repair.tcl)
+	$(TOP_PNR_RUN) $(TOP_FLOW)/repair.tcl > $(TOP_LOGS)/3_2_repair.log 2>&1
+
+$(TOP_DIR)/3_3_detail_place.odb: $(call top_sums,$(TOP_DIR)/3_2_repair.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_FLOW)/detail_place.tcl)
+	$(TOP_PNR_RUN) $(TOP_FLOW)/detail_place.tcl > $(TOP_LOGS)/3_3_detail_place.log 2>&1
+
+$(TOP_REPORTS)/place.figures: $(call top_sums,$(TOP_DIR)/3_3_detail_place.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_FLOW)/report.tcl)
+	@mkdir -p $(TOP_REPORTS)
+	TOP_REPORT_DB=$(TOP_DIR)/3_3_detail_place.odb TOP_REPORT=$(TOP_REPORTS)/place $(TOP_PNR_RUN) $(TOP_FLOW)/report.tcl > $(TOP_LOGS)/report_place.log 2>&1
+	@cat $@
+
+$(TOP_DIR)/media_top.png: $(TOP_DIR)/3_3_detail_place.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_DIR)/3_3_detail_place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.2 \
+	  openroad -exit $(TOP_FLOW)/picture.tcl > $(TOP_LOGS)/picture.log 2>&1
+
+top-views: $(TOP_VIEWS)/media_slice.lef $(TOP_VIEWS)/media_slice_slow.lib $(TOP_VIEWS)/media_slice_fast.lib
+top-synth: $(TOP_NETLIST)
+top-early: $(TOP_NETLIST)
+top-floorplan: $(TOP_DIR)/2_2_pdn.odb
+top-place: $(TOP_REPORTS)/place.figures $(TOP_DIR)/media_top.png
+
+.PHONY: top-views top-synth top-early top-floorplan top-place

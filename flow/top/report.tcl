@@ -1,0 +1,44 @@
+source $::env(TOP_FLOW)/libraries.tcl
+read_db $::env(TOP_REPORT_DB)
+read_sdc $::env(TOP_SDC)
+source $::env(TOP_FLOW)/settings.tcl
+estimate_parasitics -placement
+
+set report $::env(TOP_REPORT)
+set block [ord::get_db_block]
+
+# cells and threshold voltages
+set cells 0
+set slvt 0
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set figures [open $report.figures w]
+puts $figures "cells $cells"
+puts $figures "slvt_share [format %.3f [expr {double($slvt) / $cells}]]"
+puts $figures "cell_area_um2 [format %.1f [expr {$area / $dbu / $dbu}]]"
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set path [lindex [find_timing_paths -path_group $name -sort_by_slack -group_path_count 1] 0]
+    puts $figures "setup_slack_${name} [format %.1f [get_property $path slack]]"
+}
+puts $figures "setup_tns [format %.1f [total_negative_slack -max]]"
+close $figures
+
+# paths
+report_checks -path_delay max -group_path_count 1 -format end > $report.clocks
+report_checks -path_delay max -path_group core_clk -group_path_count 10 -fields {slew cap fanout} > $report.core
+report_checks -path_delay max -path_group media0_clk -group_path_count 3 -fields {slew cap fanout} > $report.media
+foreach slice [get_cells -filter "ref_name == media_slice" *] {
+    set name [get_name $slice]
+    report_checks -path_delay max -to [get_pins $name/req_*] -format end >> $report.spine
+}
+report_checks -path_delay max -to [get_pins u_slice*/req_*] -fields {slew cap fanout} >> $report.spine
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical
+report_design_area > $report.area

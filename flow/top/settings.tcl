@@ -1,0 +1,6 @@
+source $platform/setRC.tcl
+
+# DFFHQx4 and the latches have no scan twin, and the RVT cells serve the port drivers only
+set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DHL* DLL* SDFL* DFFASRHQN*}
+
+set_routing_layers -signal M2-M7 -clock M4-M7
