@@ -297,10 +297,8 @@ module media_slice
   logic                  fast_taken;
   logic                  write_counted;
   logic                  move_pass;
-  logic                  move_allocated;
   logic [31:0]           move_dst_phys;
   logic                  move_done;
-  logic                  entry_retired;
   logic                  sched_valid;
   logic [ENTRY_BITS-1:0] sched_entry;
   frame_t                sched_kind;
@@ -373,10 +371,8 @@ module media_slice
     .fast_taken       (fast_taken),
     .write_counted    (write_counted),
     .move_pass        (move_pass),
-    .move_allocated   (move_allocated),
     .move_dst_phys    (move_dst_phys),
     .move_done        (move_done),
-    .entry_retired    (entry_retired),
     .sched_valid      (sched_valid),
     .sched_entry      (sched_entry),
     .sched_kind       (sched_kind),
@@ -427,8 +423,6 @@ module media_slice
     .move_key       (move_key),
     .move_taken     (move_taken),
     .move_pass      (move_pass),
-    .move_allocated (move_allocated),
-    .entry_retired  (entry_retired),
     .move_done      (move_done),
     .move_dst_phys  (move_dst_phys),
     .move_active    (move_active),

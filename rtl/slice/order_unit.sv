@@ -65,10 +65,8 @@ module order_unit
   input  logic                  fast_taken,
   output logic                  write_counted,
   output logic                  move_pass,
-  output logic                  move_allocated,
   input  logic [31:0]           move_dst_phys,
   output logic                  move_done,
-  output logic                  entry_retired,
 
   // media commands
   output logic                  sched_valid,
@@ -203,12 +201,13 @@ module order_unit
   logic is_flush;
   logic flush_done;
   logic plain_memory;
+  logic move_slot;
 
   assign memory = lk_read | lk_write;
   assign unsupported = lk_other | (memory & (lk_bad | out_of_range));
   assign cpl_ok = cpl_pick_valid;
   assign is_flush = lk_cfg_write & (lk_index == REG_FLUSH);
-  assign plain_memory = lk_valid & memory & ~lk_miss & ~unsupported & ~migrating_hit & cpl_ok;
+  assign plain_memory = lk_valid & memory & ~lk_miss & ~unsupported & ~migrating_hit & cpl_ok & ~move_slot;
 
   logic alloc_read;
   logic alloc_write;
@@ -221,7 +220,7 @@ module order_unit
 
   assign alloc_read = plain_memory & lk_read & ~any_hit & entry_pick_valid;
   assign alloc_write = plain_memory & lk_write & ~any_hit & entry_pick_valid;
-  assign alloc_move = lk_valid & lk_move & ~any_hit & entry_pick_valid;
+  assign alloc_move = (lk_valid & lk_move & ~any_hit & entry_pick_valid) | move_slot;
   assign allocate = alloc_read | alloc_write | alloc_move;
   assign act_read_slot = plain_memory & lk_read & read_slot;
   assign act_read_issue = plain_memory & lk_read & read_issue;
@@ -274,12 +273,11 @@ module order_unit
 
   // mapping of every allocation, and of line reads into an existing entry
   assign map_valid = allocate | act_read_issue;
-  assign map_entry = cpl_alloc_entry;
+  assign map_entry = allocate ? entry_pick : hit_index;
   assign map_issue = alloc_read | alloc_move | act_read_issue;
   assign map_move = alloc_move;
 
   assign move_pass = lk_valid & lk_move;
-  assign move_allocated = alloc_move;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -297,8 +295,31 @@ module order_unit
     end
   end
 
+  // A move that finds its block held, or no free entry, waits here rather
+  // than in the pipeline, which requests to the migrating block may block.
+  // No new entry can take the block once it is migrating, so the move
+  // allocates after the holder has retired, in a cycle in which requests
+  // that would allocate or map are held back.
+  logic             move_waiting;
+  logic [DEPTH-1:0] move_holder;
+
+  assign move_slot = move_waiting & ~|(move_holder & ~entry_free) & entry_pick_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      move_waiting <= 1'b0;
+      move_holder <= '0;
+    end else if (move_pass & ~alloc_move) begin
+      move_waiting <= 1'b1;
+      move_holder <= hit;
+    end else if (move_slot) begin
+      move_waiting <= 1'b0;
+    end
+  end
+
   // victim for an allocation that finds no free entry
   logic                  evicting;
+  logic                  entry_retired;
   logic                  victim_valid;
   logic [ENTRY_BITS-1:0] victim;
   logic [DEPTH-1:0]      victim_candidate;
@@ -442,7 +463,7 @@ module order_unit
 
         if ((alloc_here & (alloc_read | alloc_move)) | (touch & act_read_issue)) begin
           cmd_map[e] <= 1'b1;
-        end else if (map_here) begin
+        end else if (map_here & map_out_issue) begin
           cmd_map[e] <= 1'b0;
         end
 
@@ -522,13 +543,13 @@ module order_unit
 
     clock_gate u_key_gate (
       .clk       (clk),
-      .enable    (pick_here & lk_valid),
+      .enable    (pick_here & (lk_valid | move_slot)),
       .scan_en   (scan_en),
       .gated_clk (key_clk)
     );
 
     always_ff @(posedge key_clk) begin
-      key_word <= lk_key;
+      key_word <= move_slot ? migrating_key : lk_key;
     end
 
     assign key[e] = key_word;

@@ -198,14 +198,11 @@ module req_in
     end
   end
 
+  logic [2:0] queue_sum;
   logic [1:0] queue_tail;
 
-  always_comb begin
-    queue_tail = queue_head + queue_count;
-    if (queue_tail >= 2'd3) begin
-      queue_tail = queue_tail - 2'd3;
-    end
-  end
+  assign queue_sum = {1'b0, queue_head} + {1'b0, queue_count};
+  assign queue_tail = (queue_sum >= 3'd3) ? 2'(queue_sum - 3'd3) : queue_sum[1:0];
 
   always_ff @(posedge clk) begin
     if (push) begin

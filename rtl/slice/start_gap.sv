@@ -39,8 +39,6 @@ module start_gap #(
   output logic [30:0]           move_key,
   input  logic                  move_taken,
   input  logic                  move_pass,
-  input  logic                  move_allocated,
-  input  logic                  entry_retired,
   input  logic                  move_done,
   output logic [31:0]           move_dst_phys,
   output logic                  move_active,
@@ -53,7 +51,6 @@ module start_gap #(
     MOVE_SETUP,
     MOVE_INJECT,
     MOVE_PASS,
-    MOVE_RETRY,
     MOVE_RUN
   } move_state_t;
 
@@ -64,7 +61,6 @@ module start_gap #(
   logic            move_start;
   logic            first_wanted_valid;
   logic [2:0]      first_wanted;
-  logic            retired_seen;
   logic [31:0]     move_src_phys;
 
   // offset before the gap, from the lookup register
@@ -215,14 +211,7 @@ module start_gap #(
     if (!rst_n) begin
       move_state <= MOVE_IDLE;
       move_region <= '0;
-      retired_seen <= 1'b0;
     end else begin
-      if (move_taken) begin
-        retired_seen <= 1'b0;
-      end else if (entry_retired) begin
-        retired_seen <= 1'b1;
-      end
-
       case (move_state)
         MOVE_IDLE: begin
           if (first_wanted_valid) begin
@@ -243,12 +232,7 @@ module start_gap #(
         end
         MOVE_PASS: begin
           if (move_pass) begin
-            move_state <= move_allocated ? MOVE_RUN : MOVE_RETRY;
-          end
-        end
-        MOVE_RETRY: begin
-          if (retired_seen) begin
-            move_state <= MOVE_INJECT;
+            move_state <= MOVE_RUN;
           end
         end
         MOVE_RUN: begin
