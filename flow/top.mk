@@ -11,7 +11,7 @@ TOP_SDC := constraints/media_top.func.sdc
 TOP_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 
 # the slice as the top sees it: a placed database and its constraints
-TOP_SLICE_DB ?= $(BUILD)/slice/3_3_detail_place.odb
+TOP_SLICE_DB ?= $(BUILD)/slice/3_4_detail.odb
 TOP_SLICE_SDC ?= constraints/media_slice.func.sdc
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -38,13 +38,12 @@ $(TOP_VIEWS)/media_slice.views.sdc: $(call top_sums,$(TOP_SLICE_SDC))
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $(TOP_SLICE_SDC) > $@
 
-$(TOP_VIEWS)/media_slice.lef $(TOP_VIEWS)/media_slice_slow.lib &: $(call top_sums,$(TOP_SLICE_DB) $(TOP_VIEWS)/media_slice.views.sdc $(TOP_FLOW)/slice_views.tcl)
-	@mkdir -p $(TOP_LOGS)
-	TOP_SLICE_DB=$(TOP_SLICE_DB) TOP_VIEW_CORNER=slow $(TOP_PNR_RUN) $(TOP_FLOW)/slice_views.tcl > $(TOP_LOGS)/views_slow.log 2>&1
+# the abstract is written in the session of the slow corner
+$(TOP_VIEWS)/media_slice.lef: $(TOP_VIEWS)/media_slice_slow.lib ;
 
-$(TOP_VIEWS)/media_slice_fast.lib: $(call top_sums,$(TOP_SLICE_DB) $(TOP_VIEWS)/media_slice.views.sdc $(TOP_FLOW)/slice_views.tcl)
+$(TOP_VIEWS)/media_slice_%.lib: $(call top_sums,$(TOP_SLICE_DB) $(TOP_VIEWS)/media_slice.views.sdc $(TOP_FLOW)/slice_views.tcl)
 	@mkdir -p $(TOP_LOGS)
-	TOP_SLICE_DB=$(TOP_SLICE_DB) TOP_VIEW_CORNER=fast $(TOP_PNR_RUN) $(TOP_FLOW)/slice_views.tcl > $(TOP_LOGS)/views_fast.log 2>&1
+	TOP_SLICE_DB=$(TOP_SLICE_DB) TOP_VIEW_CORNER=$* $(TOP_PNR_RUN) $(TOP_FLOW)/slice_views.tcl > $(TOP_LOGS)/views_$*.log 2>&1
 
 # synthesis, with the slices as cells of their slow view
 $(TOP_NETLIST): $(call top_sums,$(TOP_RTL) $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_LEF) tools/top_synth.tcl)
@@ -53,12 +52,19 @@ $(TOP_NETLIST): $(call top_sums,$(TOP_RTL) $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SLI
 
 # layout stages, one database each
 $(TOP_DIR)/2_1_floorplan.odb: $(call top_sums,$(TOP_NETLIST) $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_LEF) $(TOP_SCRIPTS) $(TOP_FLOW)/floorplan.tcl)
+	@mkdir -p $(TOP_LOGS)
 	$(TOP_PNR_RUN) $(TOP_FLOW)/floorplan.tcl > $(TOP_LOGS)/2_1_floorplan.log 2>&1
 
-$(TOP_DIR)/2_2_pdn.odb: $(call top_sums,$(TOP_DIR)/2_1_floorplan.odb $(TOP_SCRIPTS) $(TOP_FLOW)/pdn.tcl)
-	$(TOP_PNR_RUN) $(TOP_FLOW)/pdn.tcl > $(TOP_LOGS)/2_2_pdn.log 2>&1
+# the slice's own swap to scan flops, run on the top's database and constraints
+TOP_SCAN_SWAP := flow/slice/scan_swap.tcl flow/slice/load.tcl flow/slice/settings.tcl
+$(TOP_DIR)/2_2_scan.odb: $(call top_sums,$(TOP_DIR)/2_1_floorplan.odb $(TOP_SDC) $(TOP_SCAN_SWAP))
+	STAGE_INPUT=$(abspath $(TOP_DIR)/2_1_floorplan.odb) STAGE_OUTPUT=$(abspath $(TOP_DIR)/2_2_scan) SLICE_SDC=$(abspath $(TOP_SDC)) \
+	  $(TOP_PNR_RUN) $(firstword $(TOP_SCAN_SWAP)) > $(TOP_LOGS)/2_2_scan.log 2>&1
 
-$(TOP_DIR)/3_1_global_place.odb: $(call top_sums,$(TOP_DIR)/2_2_pdn.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_FLOW)/global_place.tcl)
+$(TOP_DIR)/2_3_pdn.odb: $(call top_sums,$(TOP_DIR)/2_2_scan.odb $(TOP_SCRIPTS) $(TOP_FLOW)/pdn.tcl)
+	$(TOP_PNR_RUN) $(TOP_FLOW)/pdn.tcl > $(TOP_LOGS)/2_3_pdn.log 2>&1
+
+$(TOP_DIR)/3_1_global_place.odb: $(call top_sums,$(TOP_DIR)/2_3_pdn.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_FLOW)/global_place.tcl)
 	$(TOP_PNR_RUN) $(TOP_FLOW)/global_place.tcl > $(TOP_LOGS)/3_1_global_place.log 2>&1
 
 $(TOP_DIR)/3_2_repair.odb: $(call top_sums,$(TOP_DIR)/3_1_global_place.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_FLOW)/repair.tcl)
@@ -76,10 +82,10 @@ $(TOP_DIR)/media_top.png: $(TOP_DIR)/3_3_detail_place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_DIR)/3_3_detail_place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.2 \
 	  openroad -exit $(TOP_FLOW)/picture.tcl > $(TOP_LOGS)/picture.log 2>&1
 
-top-views: $(TOP_VIEWS)/media_slice.lef $(TOP_VIEWS)/media_slice_slow.lib $(TOP_VIEWS)/media_slice_fast.lib
+top-views: $(TOP_VIEWS)/media_slice.lef $(TOP_VIEWS)/media_slice_slow.lib $(TOP_VIEWS)/media_slice_typical.lib $(TOP_VIEWS)/media_slice_fast.lib
 top-synth: $(TOP_NETLIST)
 top-early: $(TOP_NETLIST)
-top-floorplan: $(TOP_DIR)/2_2_pdn.odb
+top-floorplan: $(TOP_DIR)/2_3_pdn.odb
 top-place: $(TOP_REPORTS)/place.figures $(TOP_DIR)/media_top.png
 
 .PHONY: top-views top-synth top-early top-floorplan top-place

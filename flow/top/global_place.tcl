@@ -1,5 +1,5 @@
 source $::env(TOP_FLOW)/libraries.tcl
-read_db $::env(TOP_OUT)/2_2_pdn.odb
+read_db $::env(TOP_OUT)/2_3_pdn.odb
 read_sdc $::env(TOP_SDC)
 source $::env(TOP_FLOW)/settings.tcl
 

@@ -1,5 +1,5 @@
 source $::env(TOP_FLOW)/libraries.tcl
-read_db $::env(TOP_OUT)/2_1_floorplan.odb
+read_db $::env(TOP_OUT)/2_2_scan.odb
 read_sdc $::env(TOP_SDC)
 source $::env(TOP_FLOW)/settings.tcl
 
@@ -33,5 +33,5 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
-write_db $::env(TOP_OUT)/2_2_pdn.odb
-write_def $::env(TOP_OUT)/2_2_pdn.def
+write_db $::env(TOP_OUT)/2_3_pdn.odb
+write_def $::env(TOP_OUT)/2_3_pdn.def

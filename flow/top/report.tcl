@@ -29,16 +29,22 @@ foreach clock [all_clocks] {
     puts $figures "setup_slack_${name} [format %.1f [get_property $path slack]]"
 }
 puts $figures "setup_tns [format %.1f [total_negative_slack -max]]"
+
+# spine: arrival at each slice's request pins against the top's share of the period
+foreach slice [lsort [lmap cell [get_cells -filter "ref_name == media_slice" *] {get_full_name $cell}]] {
+    set path [lindex [find_timing_paths -to [get_pins $slice/req_*] -sort_by_slack -group_path_count 1] 0]
+    puts $figures "spine_arrival_$slice [format %.1f [get_property $path arrival]]"
+    set path [lindex [find_timing_paths -through [get_pins $slice/cpl_*] -sort_by_slack -group_path_count 1] 0]
+    puts $figures "completion_slack_$slice [format %.1f [get_property $path slack]]"
+}
 close $figures
 
 # paths
 report_checks -path_delay max -group_path_count 1 -format end > $report.clocks
 report_checks -path_delay max -path_group core_clk -group_path_count 10 -fields {slew cap fanout} > $report.core
 report_checks -path_delay max -path_group media0_clk -group_path_count 3 -fields {slew cap fanout} > $report.media
-foreach slice [get_cells -filter "ref_name == media_slice" *] {
-    set name [get_name $slice]
-    report_checks -path_delay max -to [get_pins $name/req_*] -format end >> $report.spine
-}
+report_checks -path_delay max -to [get_pins u_slice*/req_*] -group_path_count 8 -format end > $report.spine
 report_checks -path_delay max -to [get_pins u_slice*/req_*] -fields {slew cap fanout} >> $report.spine
+report_checks -path_delay max -through [get_pins u_slice*/cpl_*] -fields {slew cap fanout} >> $report.spine
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical
 report_design_area > $report.area

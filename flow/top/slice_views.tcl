@@ -2,7 +2,7 @@ set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 set views $::env(TOP_VIEWS)
 set corner $::env(TOP_VIEW_CORNER)
-set kit_corner [dict get {slow SS fast FF} $corner]
+set kit_corner [dict get {slow SS typical TT fast FF} $corner]
 
 # one corner a session, so that the fast view never takes the slow clock-to-output
 foreach vt {LVT SLVT} {
