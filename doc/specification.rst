@@ -258,48 +258,84 @@ migrating block is held in the same form.
 Pending entries
 ---------------
 
-Each entry holds the block's key, a present flag for each of its four lines, a
-flag for each line with a read waiting for media data, and one of the states
-below.
+Each entry holds the block's key, its media address once mapped, a present flag
+and a written flag for each of its four lines, a count of reads whose
+completions have not yet left the slice, and one of the states below.
 
 .. list-table::
    :header-rows: 1
 
    * - State
-     - Meaning
+     - Entered
+     - Left
    * - open
-     - Written lines are in the slot, and no media command of the entry is in
-       flight.
+     - A write allocates the entry.
+     - A write-back trigger moves it to writing back, or to filling when lines
+       are missing.
    * - filling
-     - A block read fills the lines that are not present before write-back.
+     - An open block with lines missing is triggered.
+     - The fill data has arrived, and the entry goes to writing back.
    * - reading
-     - Media data for a read is on its way into the slot, or sits there until
-       its completion has left the slice.
+     - A read allocates the entry.
+     - It retires once no media command is in flight and every read has sent
+       its completion.
    * - writing back
-     - The slot is being read into a block write frame, or the frame waits for
-       its status response.
+     - An open block with all lines present is triggered, or a fill ends.
+     - It retires on the status response of its block write.
    * - moving
-     - The entry belongs to a gap move.
+     - A gap move allocates the entry (move read, then move write).
+     - It retires on the status response of the move write.
 
-A request that matches an entry is merged only where the result keeps arrival
-order. A read of a present line is served from the slot. A write merges into an
-open or filling entry unless a read of the same line is still waiting for media
-data, in which case it stalls until that data is in the slot. A request
-that matches an entry in write-back or move stalls until the entry retires. The
-rules as modelled, including what the model had to decide beyond this text, are
-given in the Models chapter.
+A request that matches an entry acts on it only where arrival order is kept.
+Otherwise it waits at match-and-issue, and the requests behind it wait too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Read of a present line
+     - Read of an absent line
+     - Write
+   * - open
+     - Served from the slot
+     - A line read into the slot, once no other media command of the entry is
+       in flight
+     - Merged while no read of the entry is outstanding
+   * - filling
+     - Served from the slot
+     - Waits for the fill
+     - Merged while no read of the entry is outstanding
+   * - reading
+     - Served from the slot
+     - As for open
+     - Waits until the entry retires
+   * - writing back, moving
+     - Waits until the entry retires
+     - Waits until the entry retires
+     - Waits until the entry retires
+
+A write therefore never merges behind a read whose completion is still to
+leave, so the read returns the data from before the write. The rules as
+modelled, including what the model had to decide beyond this text, are given
+in the Models chapter.
 
 Fill data is written only into the lines that are not present, so a line
-written after the entry was opened is not overwritten. An entry retires only
-on the media response to its last command. A read entry retires only after its
-completion has left the slice.
+written after the entry was opened is not overwritten. An entry leaves a state
+that has a media command only on that command's response.
 
 Write-back
 ----------
 
-An open block is written back in any of three cases: all four of its lines are
-present, it has been idle for ``IDLE_LIMIT`` core cycles, or its entry is needed
-for another block. A block with lines missing is filled from media first. The
+An open block with no media command in flight is written back when any of the
+following holds:
+
+* all four of its lines are present,
+* it has been idle for ``IDLE_LIMIT`` core cycles,
+* its entry is needed for another block and it is the lowest open entry,
+* a flush reaches match-and-issue,
+* a gap move wants the block.
+
+A block with lines missing is filled from media first. The
 write-back reads the sixteen words of the slot through the encoder into one
 block write frame, and the entry retires on the frame's status response.
 
@@ -317,8 +353,9 @@ which is safe because the cache holds no dirty state.
 On a miss ``table_fill`` sends one table read to media and blocks the lookup
 until the response returns. No later request passes the miss. The table read
 is queued ahead of the data write-backs that have not started, so that a miss
-does not wait behind them. The entry returned is written into the cache and
-the lookup is retried.
+does not wait behind them. The entry returned is written into the first way
+of its set that holds no usable entry, or else into the way that a rotating
+counter names, and the lookup is retried.
 
 The table SRAMs are not cleared by the reset. After each core reset a sweep of
 256 cycles writes each set to invalid, and the slice returns its first
