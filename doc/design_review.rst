@@ -23,7 +23,10 @@ relaxed. A change to the architecture gets the same review.
      - high
      - The two lowest free entries are computed ahead, and a 2:1 select after
        the decision takes the second when the previous cycle allocated.
-     - not yet covered
+     - Slice testbench ``+test=ordering`` (back-to-back allocations with
+       entries 0 to 4 taken, and with one free entry), with the RTL assertion
+       that an allocation never takes an entry in use. The Murphi pipeline
+       model is not yet written.
    * - DR-02
      - The write-back of block X has read its slot. A write to line 0 merges
        and completes, then the write response retires X and frees the slot,
@@ -33,8 +36,10 @@ relaxed. A change to the architecture gets the same review.
      - high
      - Pending entries have states (open, filling, reading, writing back,
        moving). A request to an entry in write-back or move stalls, and a write
-       to a line with a read waiting for media data stalls.
-     - not yet covered
+       merges only while no read of the entry is outstanding.
+     - Slice testbench ``+test=ordering`` (write and read during write-back,
+       write after a read of an absent line, read after a write of one line).
+       The Murphi pipeline model is not yet written.
    * - DR-03
      - A write frees its ``req_in`` slot only after its four buffer words, so
        its credit is back at the top at edge 11 or later. Two lines of
@@ -44,7 +49,11 @@ relaxed. A change to the architecture gets the same review.
      - ``req_in`` holds three lines, the credit loop is counted in the
        Specification chapter and stays within 12 cycles, and ``req_bcast`` has
        one spine register stage.
-     - not yet covered
+     - Top testbench ``+test=latency``: ``table_hit_read_latency_cycles`` at
+       most 9 and ``write_burst_interval_cycles`` at most 4.0, which runs the
+       whole credit loop through the top. Slice testbench ``+test=workload``:
+       ``credit_loop_cycles`` (the slice's part of the loop) at most 12. The
+       limit of 13 for ``final`` is not yet covered.
    * - DR-04
      - A line every four cycles uses every buffer port cycle, while a written
        block needs 16 more port cycles to be written back and the media
@@ -54,14 +63,18 @@ relaxed. A change to the architecture gets the same review.
      - The four-cycle rate is a burst rate over ``PENDING_DEPTH`` hit requests
        to distinct blocks. Intake has priority on the port. The sustained rate
        is derived in the Specification chapter.
-     - not yet covered
+     - Slice testbench ``+test=workload``: ``issue_interval_cycles`` at most
+       4.0 and ``sustained_lines_per_cycle``. The sustained rate is not yet
+       listed against the derived one.
    * - DR-05
      - At depth 16 every buffer slot belongs to an entry. A gap move started
        with 16 entries open has nowhere to put the block it reads, and
        ``media_in`` has no ready.
      - high
      - The move takes an ordinary pending entry and waits for one.
-     - not yet covered
+     - Slice testbench ``+test=gap`` (a move triggered with every pending entry
+       open) at depth 16. The run at the chosen depth is not yet covered. The
+       Murphi pipeline model is not yet written.
    * - DR-06
      - In one cycle a gap move finds no entry for block B, while a write to B
        checks the migrating block, not yet set, and allocates. The move copies
@@ -70,7 +83,10 @@ relaxed. A change to the architecture gets the same review.
      - high
      - The move passes match-and-issue as a request. At gap 0 the move copies
        N to 0, sets the gap to N and advances start.
-     - not yet covered
+     - Slice testbench ``+test=gap`` (six moves of a four-block region through
+       the wrap at gap 0, with a write to the moving block at a spacing from
+       the move's trigger that changes from move to move). The Murphi pipeline
+       model is not yet written.
    * - DR-07
      - A write completes once it is in its slot. A core reset 100 ns later
        clears the pending table, the open block is never written back, and a
@@ -78,7 +94,10 @@ relaxed. A change to the architecture gets the same review.
      - high
      - The host flushes before a core reset, and the specification states that
        a core reset loses open blocks.
-     - not yet covered
+     - Slice testbench ``+test=core_reset`` (flush and reset in mid-traffic,
+       reset without a flush, a request in the first cycle that the credits
+       allow). Top testbench ``+test=core_reset_flush`` and
+       ``+test=core_reset``.
    * - DR-08
      - With no host completion credits, reads keep being issued and entries
        retire on their responses. 64 response beats arrive in 80 ns with
@@ -87,7 +106,10 @@ relaxed. A change to the architecture gets the same review.
      - high
      - A media read is issued only into its entry's slot, and a read entry
        retires only after its completion has left the slice.
-     - not yet covered
+     - Murphi message model (no response beat without a slot). Slice testbench
+       ``+test=ordering`` (completion grants withheld, then given). Top
+       testbench ``+test=credits`` (host completion credits withheld, then
+       returned).
    * - DR-09
      - A table miss in slice 0 waits behind queued write-backs for about 90
        cycles. Its ``req_in`` fills and the shared spine bus stalls every
@@ -96,7 +118,8 @@ relaxed. A change to the architecture gets the same review.
      - No queues per slice in the top, which would cost about 4,600 flops over
        budget. Table reads pass queued write-backs and ``req_in`` holds three
        lines. The stall is documented.
-     - not yet covered
+     - Top testbench ``+test=misses``: ``host_lines_per_cycle_with_misses``.
+       Not yet listed in the README.
    * - DR-10
      - Two 256x64 SRAMs in a column are 84 um tall, but only 79 um lie below
        the keep-out of a 110 um slice, so columns do not fit in the south-east
@@ -105,7 +128,10 @@ relaxed. A change to the architecture gets the same review.
      - The table SRAMs stand in two facing rows turned R270 and R90 in the
        south half, or in upright columns west of the keep-out, chosen by a
        placement trial.
-     - not yet covered
+     - Floorplan check of the placed slice (``make slice-check-floorplan``:
+       macros apart and inside the die, orientations, keep-out clear) and the
+       checks of the flow through global placement. The router's pin-access
+       check at global route is not yet covered.
    * - DR-11
      - A core reset in the middle of a write-back frame leaves part of a frame
        in the outbound FIFO, and the media side miscounts the responses it must
@@ -113,11 +139,15 @@ relaxed. A change to the architecture gets the same review.
      - medium
      - A frame cut by a core reset is ended with an abort beat and gets no
        response. Only whole frames are counted.
-     - not yet covered
+     - Murphi message model (abort beat only inside a frame, discards within
+       the owed beats). Slice testbench ``+test=core_reset`` (core reset while
+       a write-back frame is on the media port).
    * - DR-12
      - The table SRAMs are never cleared, so the first lookup after reset reads
        unwritten entries: X in four-state simulation, false hits in silicon.
      - medium
      - A sweep of 256 cycles clears the table after each core reset, before
        the first request credit.
-     - not yet covered
+     - Slice testbench, every test: no request credit before the sweep ends,
+       and in ``+test=core_reset`` a request in the first cycle that the
+       credits allow. The four-state simulation after reset is not yet covered.

@@ -14,26 +14,38 @@ Hand-off views
 
    * - View
      - Levels
-     - Note
+     - Built by
    * - GDS
-     - top (slices merged in)
-     - Final layout of each revision
+     - top with the slices merged in
+     - not yet built by any make target
    * - LEF
-     - top, slice
-     - Outline, pins and blockages, including the keep-out of each slice
+     - slice
+     - ``make top-views``, into ``build/top/views``
+   * - LEF
+     - top
+     - not yet built by any make target
    * - Liberty
-     - top, slice
-     - One timing view per corner (SS and FF)
+     - slice, at the slow, typical and fast corners
+     - ``make top-views``, into ``build/top/views``
+   * - Liberty
+     - top
+     - not yet built by any make target
    * - Netlist
-     - top, slice
-     - Routed netlist with scan chains stitched
+     - slice and top, with scan chains stitched
+     - placed slice netlist from ``make slice-place``, routed netlists not yet
+       built
    * - SPEF
-     - top, slice
-     - Extracted parasitics of the routed layout
+     - slice and top
+     - not yet built by any make target
    * - SDC
-     - top, slice
-     - The constraint files of each mode, described in the Timing constraints
-       chapter
+     - slice and top, modes ``func`` and ``shift``
+     - committed in ``constraints/``
+
+The slice views are written from the placed slice database, without the
+driving-cell lines of its constraints, so that they carry no assumption about
+the library of the chip. Until the slice is routed, the timing views rest on
+placement estimates and the typical SRAM models, so they are estimates. Both
+revisions are delivered with the same set of views.
 
 Clocks and resets
 -----------------
@@ -136,15 +148,23 @@ netlist.
 .. list-table:: Chain lengths
    :header-rows: 1
 
-   * - Chains
+   * - Chain
      - Flops
+     - Shift at 200 MHz
      - Run
    * - Slice ``core_clk``
-     - not yet run
-     - slice scan stitch
+     - 8,922
+     - 44.6 us
+     - first slice placement, ``PENDING_DEPTH`` 16
    * - Slice ``media_clk``
-     - not yet run
-     - slice scan stitch
+     - 2,661
+     - 13.3 us
+     - first slice placement, ``PENDING_DEPTH`` 16
    * - Top ``core_clk``
      - not yet run
+     - not yet run
      - top scan stitch
+
+The chain lengths change with ``PENDING_DEPTH`` and are final only from the
+routed slice at the chosen depth. The longest chain sets the time of one scan
+load.
