@@ -174,7 +174,10 @@ pointer qualifies. The data path of each crossing is bounded in both directions
 by a maximum delay of 941 ps, one period of the faster clock, counted without
 clock latency. That keeps consecutive Gray codes and FIFO words from
 overtaking each other. There is no hold relation between the clocks, so no hold
-check is made across them. No path joins two media clocks.
+check is made across them. No path joins two media clocks. The top has no
+register on a media clock, so its constraint files declare no relation between
+``core_clk`` and the media clocks. A timing run of the flat hierarchy must
+therefore take the crossing bounds from the slice constraints.
 
 These bounds are the only exceptions besides the reset bounds, and each carries
 its reason in the constraint file.
