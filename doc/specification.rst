@@ -50,8 +50,9 @@ It also sets the number of partial writes in flight, because each pending entry
 owns one 256-byte slot of the read-modify-write buffer. The value is fixed once,
 after the first synthesis, to the depth whose placed cell count lies nearest
 26,000. The count is taken from the placed scan netlist, so that the figure
-covers scan flops and the buffers that placement adds. Until that run the
-cell counts above are estimates.
+covers scan flops and the buffers that placement adds. The cell counts above
+are the plan's estimates. The first synthesis at depth 16 came out well above
+them, and its figures are given in the Floorplan and clocking chapter.
 
 Clocks, resets and modes
 ------------------------
@@ -281,7 +282,8 @@ completions have not yet left the slice, and one of the states below.
        its completion.
    * - writing back
      - An open block with all lines present is triggered, or a fill ends.
-     - It retires on the status response of its block write.
+     - It retires on the status response of its block write, once every read
+       served from the slot has sent its completion.
    * - moving
      - A gap move allocates the entry (move read, then move write).
      - It retires on the status response of the move write.
