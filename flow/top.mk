@@ -32,6 +32,7 @@ $(TOP_SUMS)/%.sum: %
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 TOP_SCRIPTS := $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/settings.tcl
+TOP_PLACE_SCRIPTS := $(TOP_SCRIPTS) $(TOP_FLOW)/spine_budget.sdc
 
 # slice views: abstract and one timing model for each corner, each in a session of its own
 $(TOP_VIEWS)/media_slice.views.sdc: $(call top_sums,$(TOP_SLICE_SDC))
@@ -64,16 +65,16 @@ $(TOP_DIR)/2_2_scan.odb: $(call top_sums,$(TOP_DIR)/2_1_floorplan.odb $(TOP_SDC)
 $(TOP_DIR)/2_3_pdn.odb: $(call top_sums,$(TOP_DIR)/2_2_scan.odb $(TOP_SCRIPTS) $(TOP_FLOW)/pdn.tcl)
 	$(TOP_PNR_RUN) $(TOP_FLOW)/pdn.tcl > $(TOP_LOGS)/2_3_pdn.log 2>&1
 
-$(TOP_DIR)/3_1_global_place.odb: $(call top_sums,$(TOP_DIR)/2_3_pdn.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_FLOW)/global_place.tcl)
+$(TOP_DIR)/3_1_global_place.odb: $(call top_sums,$(TOP_DIR)/2_3_pdn.odb $(TOP_SDC) $(TOP_PLACE_SCRIPTS) $(TOP_FLOW)/global_place.tcl)
 	$(TOP_PNR_RUN) $(TOP_FLOW)/global_place.tcl > $(TOP_LOGS)/3_1_global_place.log 2>&1
 
-$(TOP_DIR)/3_2_repair.odb: $(call top_sums,$(TOP_DIR)/3_1_global_place.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_FLOW)/repair.tcl)
+$(TOP_DIR)/3_2_repair.odb: $(call top_sums,$(TOP_DIR)/3_1_global_place.odb $(TOP_SDC) $(TOP_PLACE_SCRIPTS) $(TOP_FLOW)/repair.tcl)
 	$(TOP_PNR_RUN) $(TOP_FLOW)/repair.tcl > $(TOP_LOGS)/3_2_repair.log 2>&1
 
-$(TOP_DIR)/3_3_detail_place.odb: $(call top_sums,$(TOP_DIR)/3_2_repair.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_FLOW)/detail_place.tcl)
+$(TOP_DIR)/3_3_detail_place.odb: $(call top_sums,$(TOP_DIR)/3_2_repair.odb $(TOP_SDC) $(TOP_PLACE_SCRIPTS) $(TOP_FLOW)/detail_place.tcl)
 	$(TOP_PNR_RUN) $(TOP_FLOW)/detail_place.tcl > $(TOP_LOGS)/3_3_detail_place.log 2>&1
 
-$(TOP_REPORTS)/place.figures: $(call top_sums,$(TOP_DIR)/3_3_detail_place.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_FLOW)/report.tcl)
+$(TOP_REPORTS)/place.figures: $(call top_sums,$(TOP_DIR)/3_3_detail_place.odb $(TOP_SDC) $(TOP_PLACE_SCRIPTS) $(TOP_FLOW)/report.tcl)
 	@mkdir -p $(TOP_REPORTS)
 	TOP_REPORT_DB=$(TOP_DIR)/3_3_detail_place.odb TOP_REPORT=$(TOP_REPORTS)/place $(TOP_PNR_RUN) $(TOP_FLOW)/report.tcl > $(TOP_LOGS)/report_place.log 2>&1
 	@cat $@

@@ -41,9 +41,9 @@ set channel 10
 set strip [snap 5 $row_height]
 set spine [snap 30 $row_height]
 set west [snap 20 $column_grid]
-set columns {}
-for {set column 0} {$column < 4} {incr column} {
-    lappend columns [snap_up [expr {$west + $column * ($slice_width + $channel)}] $column_grid]
+set columns [list $west]
+for {set column 1} {$column < 4} {incr column} {
+    lappend columns [snap_up [expr {[lindex $columns end] + $slice_width + $channel}] $column_grid]
 }
 set die_width [snap_up [expr {[lindex $columns end] + $slice_width}] $site_width]
 set die_height [expr {2 * $strip + 2 * $slice_height + $spine}]

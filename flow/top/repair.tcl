@@ -1,6 +1,7 @@
 source $::env(TOP_FLOW)/libraries.tcl
 read_db $::env(TOP_OUT)/3_1_global_place.odb
 read_sdc $::env(TOP_SDC)
+source $::env(TOP_FLOW)/spine_budget.sdc
 source $::env(TOP_FLOW)/settings.tcl
 estimate_parasitics -placement
 

@@ -28,23 +28,31 @@ foreach clock [all_clocks] {
     set path [lindex [find_timing_paths -path_group $name -sort_by_slack -group_path_count 1] 0]
     puts $figures "setup_slack_${name} [format %.1f [get_property $path slack]]"
 }
+set path [lindex [find_timing_paths -from [get_ports {core_rst_n media*_rst_n}] -sort_by_slack -group_path_count 1] 0]
+puts $figures "reset_bound_slack [format %.1f [get_property $path slack]]"
 puts $figures "setup_tns [format %.1f [total_negative_slack -max]]"
 
-# spine: arrival at each slice's request pins against the top's share of the period
-foreach slice [lsort [lmap cell [get_cells -filter "ref_name == media_slice" *] {get_full_name $cell}]] {
-    set path [lindex [find_timing_paths -to [get_pins $slice/req_*] -sort_by_slack -group_path_count 1] 0]
-    puts $figures "spine_arrival_$slice [format %.1f [get_property $path arrival]]"
-    set path [lindex [find_timing_paths -through [get_pins $slice/cpl_*] -sort_by_slack -group_path_count 1] 0]
-    puts $figures "completion_slack_$slice [format %.1f [get_property $path slack]]"
-}
-close $figures
-
-# paths
+# paths, by the sign-off constraints alone
 report_checks -path_delay max -group_path_count 1 -format end > $report.clocks
 report_checks -path_delay max -path_group core_clk -group_path_count 10 -fields {slew cap fanout} > $report.core
 report_checks -path_delay max -path_group media0_clk -group_path_count 3 -fields {slew cap fanout} > $report.media
-report_checks -path_delay max -to [get_pins u_slice*/req_*] -group_path_count 8 -format end > $report.spine
-report_checks -path_delay max -to [get_pins u_slice*/req_*] -fields {slew cap fanout} >> $report.spine
-report_checks -path_delay max -through [get_pins u_slice*/cpl_*] -fields {slew cap fanout} >> $report.spine
+report_checks -path_delay max -from [get_ports {core_rst_n media*_rst_n}] -group_path_count 10 -fields {slew cap fanout} > $report.resets
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical
 report_design_area > $report.area
+
+# spine, under the budgets at the slice pins
+source $::env(TOP_FLOW)/spine_budget.sdc
+foreach slice [lsort [lmap cell [get_cells -filter "ref_name == media_slice" *] {get_full_name $cell}]] {
+    set path [lindex [find_timing_paths -to [get_pins [lmap pin $spine_inputs {string cat $slice/ $pin}]] -sort_by_slack -group_path_count 1] 0]
+    puts $figures "spine_arrival_$slice [format %.1f [get_property $path arrival]]"
+    puts $figures "spine_budget_slack_$slice [format %.1f [get_property $path slack]]"
+    set path [lindex [find_timing_paths -from [get_pins [lmap pin $spine_outputs {string cat $slice/ $pin}]] -sort_by_slack -group_path_count 1] 0]
+    puts $figures "completion_budget_slack_$slice [format %.1f [get_property $path slack]]"
+}
+close $figures
+set spine_input_pins [get_pins [lmap pin $spine_inputs {string cat u_slice*/ $pin}]]
+set spine_output_pins [get_pins [lmap pin $spine_outputs {string cat u_slice*/ $pin}]]
+report_checks -path_delay max -to $spine_input_pins -group_path_count 8 -format end > $report.spine
+report_checks -path_delay max -to $spine_input_pins -fields {slew cap fanout} >> $report.spine
+report_checks -path_delay max -from $spine_output_pins -group_path_count 8 -format end >> $report.spine
+report_checks -path_delay max -from $spine_output_pins -fields {slew cap fanout} >> $report.spine
