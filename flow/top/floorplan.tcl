@@ -32,16 +32,16 @@ set slice_width [microns [$master getWidth]]
 set slice_height [microns [$master getHeight]]
 
 # die
-# The west end of the spine is widened into a column for the host pins and the
-# host registers behind them, so that the spine itself carries the buses.
+# The spine is sized by its horizontal wiring. Each completion lane gathers all
+# eight 148-bit slice buses at its registers at the west end, so up to 1,230
+# wires cross it beside the request bus, which takes 56 um at 22 wires per um.
 # Slice origins lie on 0.432 um, a multiple of both the site and the M5 pitch,
 # which keeps every slice pin on a routing track of the top.
 set column_grid 0.432
 set channel 10
 set strip [snap 5 $row_height]
-set spine [snap 30 $row_height]
-set west [snap 20 $column_grid]
-set columns [list $west]
+set spine [snap 56 $row_height]
+set columns [list 0]
 for {set column 1} {$column < 4} {incr column} {
     lappend columns [snap_up [expr {[lindex $columns end] + $slice_width + $channel}] $column_grid]
 }
@@ -69,7 +69,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 # host pins on the west edge at the spine
 set spine_middle [expr {$strip + $slice_height + $spine / 2}]
-set host_span 60
+set host_span [expr {$spine - 6}]
 set west_pins [get_ports {host_* core_clk core_rst_n scan_en test_mode scan_in[16] scan_out[16]}]
 set_io_pin_constraint -pin_names $west_pins \
     -region left:[expr {$spine_middle - $host_span / 2}]-[expr {$spine_middle + $host_span / 2}]
