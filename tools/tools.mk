@@ -4,3 +4,12 @@ PNR ?= laypnr
 SIM ?= poppy sim
 EQUIV ?= eqcheck
 THREADS ?= 4
+
+# slice flow: the synthesis script, one layout script a run, the equivalence job
+SLICE_SYNTH = $(SYNTH) tools/slice_synth.tcl
+SLICE_SYNTH_FILES = tools/slice_synth.tcl
+PNR_RUN = $(PNR) -exit
+SLICE_EQUIV = SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" tools/slice_equivalence.sh
+SLICE_EQUIV_FILES = tools/slice_equivalence.sh tools/slice_drop_port.py
+SLICE_HOOKS = $(abspath tools/slice_hooks.tcl)
+TOOL_VERSIONS = $(shell $(SYNTH) --version 2>&1; $(PNR) -version 2>&1; $(EQUIV) --version 2>&1)
