@@ -1,0 +1,55 @@
+TOP_BENCH_DIR := $(BUILD)/top_bench
+TOP_BENCH_PERIOD_NS := 0.941
+
+# one run per entry, named by its plusargs
+TOP_BENCH_RUNS := test=workload test=latency test=misses test=interleave test=config test=errors \
+	test=credits test=ordering test=core_reset_flush test=core_reset test=media_reset test=random,seed=2
+
+TOP_BENCH_RTL = $(wildcard rtl/common/*_pkg.sv rtl/slice/*_pkg.sv rtl/top/*_pkg.sv) \
+	$(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv))
+TOP_BENCH_MODELS = $(wildcard tb/cells/*.sv) $(wildcard tb/models/*.v)
+TOP_BENCH_FILES = $(TOP_BENCH_RTL) $(TOP_BENCH_MODELS) tb/media_device.sv tb/media_top_tb.sv
+
+$(TOP_BENCH_DIR)/files.f: $(TOP_BENCH_FILES)
+	mkdir -p $(@D)
+	printf '%s\n' $(abspath $(TOP_BENCH_FILES)) > $@
+
+# every run in the simulator; the log of each is kept and the failures listed at the end
+bench-top: $(TOP_BENCH_DIR)/files.f
+	mkdir -p $(TOP_BENCH_DIR)/sim
+	@failed=""; \
+	for run in $(TOP_BENCH_RUNS); do \
+	  args=$$(echo "+$$run" | sed 's/,/ +/g'); \
+	  log=$(TOP_BENCH_DIR)/sim/$$run.log; \
+	  start=$$(date +%s); \
+	  $(SIM) $(SIM_FLAGS) -f $(TOP_BENCH_DIR)/files.f --top media_top_tb $$args +period_ns=$(TOP_BENCH_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && tail -n 1 $$log | grep -qx 'BENCH PASS'; then result=pass; else result=FAIL; failed="$$failed $$run"; fi; \
+	  echo "$$run: $$result ($$(( $$(date +%s) - start )) s)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# the same runs in Verilator, built once
+TOP_BENCH_VERILATOR := $(TOP_BENCH_DIR)/verilator/media_top_tb
+
+$(TOP_BENCH_VERILATOR): $(TOP_BENCH_FILES)
+	mkdir -p $(@D)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module media_top_tb \
+	  -Mdir $(@D)/obj -o $(abspath $@) $(TOP_BENCH_FILES) > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
+
+bench-top-verilator: $(TOP_BENCH_VERILATOR)
+	mkdir -p $(TOP_BENCH_DIR)/verilator/runs
+	@failed=""; \
+	for run in $(TOP_BENCH_RUNS); do \
+	  args=$$(echo "+$$run" | sed 's/,/ +/g'); \
+	  log=$(TOP_BENCH_DIR)/verilator/runs/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  $(TOP_BENCH_VERILATOR) $$args +period_ns=$(TOP_BENCH_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  grep -v '^- ' $$log > $$log.out; \
+	  if [ $$status -eq 0 ] && tail -n 1 $$log.out | grep -qx 'BENCH PASS'; then result=pass; else result=FAIL; failed="$$failed $$run"; fi; \
+	  echo "$$run: $$result ($$(echo "$$(date +%s.%N) - $$start" | bc | cut -c1-5) s)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+.PHONY: bench-top bench-top-verilator
