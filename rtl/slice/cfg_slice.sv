@@ -20,8 +20,12 @@ module cfg_slice
   output logic [7:0]       size_write,
   output logic [7:0]       start_write,
   output logic [7:0]       gap_write,
-  input  logic [7:0][27:0] region_start,
-  input  logic [7:0][27:0] region_gap,
+
+  // region of index[2:0], from the shared region select
+  input  logic [31:0]      base_now,
+  input  logic [27:0]      size_now,
+  input  logic [27:0]      start_now,
+  input  logic [27:0]      gap_now,
 
   // status and counted events
   input  logic [4:0]       valid_count,
@@ -110,7 +114,11 @@ module cfg_slice
     end
   end
 
-  // region registers
+  // region registers, loaded from one shared value
+  logic [31:0] load_value;
+
+  assign load_value = rst_n ? data : 32'd0;
+
   for (genvar r = 0; r < 8; r++) begin : g_region
     logic        base_here;
     logic        size_here;
@@ -140,19 +148,11 @@ module cfg_slice
     );
 
     always_ff @(posedge base_clk) begin
-      if (!rst_n) begin
-        base_word <= '0;
-      end else begin
-        base_word <= data[31:0];
-      end
+      base_word <= load_value;
     end
 
     always_ff @(posedge size_clk) begin
-      if (!rst_n) begin
-        size_word <= '0;
-      end else begin
-        size_word <= data[27:0];
-      end
+      size_word <= load_value[27:0];
     end
 
     assign region_base[r] = base_word;
@@ -179,10 +179,10 @@ module cfg_slice
 
   always_comb begin
     case (group[2:0])
-      3'd2: region_data = region_base[region];
-      3'd3: region_data = {4'd0, region_size[region]};
-      3'd4: region_data = {4'd0, region_start[region]};
-      default: region_data = {4'd0, region_gap[region]};
+      3'd2: region_data = base_now;
+      3'd3: region_data = {4'd0, size_now};
+      3'd4: region_data = {4'd0, start_now};
+      default: region_data = {4'd0, gap_now};
     endcase
   end
 

@@ -340,12 +340,22 @@ module cpl_out
       send_tag <= next_tag;
       send_status <= next_status;
     end
-    if (beat_load) begin
-      if (send_read) begin
-        cpl_data <= staging[send_beat];
-      end else begin
-        cpl_data <= {96'd0, cfg_slot[send_slot] ? cfg_word : 32'd0};
-      end
+  end
+
+  logic data_clk;
+
+  clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (beat_load),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (send_read) begin
+      cpl_data <= staging[send_beat];
+    end else begin
+      cpl_data <= {96'd0, cfg_slot[send_slot] ? cfg_word : 32'd0};
     end
   end
 

@@ -11,6 +11,7 @@ module media_if
   input  logic                  media_rst_n,
   input  logic                  media_reset_n,
   input  logic                  test_mode,
+  input  logic                  scan_en,
   output logic                  media_up,
 
   // media channel
@@ -38,8 +39,8 @@ module media_if
   input  logic [1:0]            sched_line,
   input  logic [31:0]           sched_phys,
   output logic                  sched_taken,
+  output logic                  lookup_active,
   output logic [ENTRY_BITS-1:0] lookup_entry,
-  input  logic [31:0]           lookup_phys,
 
   // block write data
   output logic                  wb_request,
@@ -165,6 +166,7 @@ module media_if
   ) u_issue (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .media_up      (media_up),
     .out_write     (out_write),
     .out_data      (out_data),
@@ -187,8 +189,8 @@ module media_if
     .sched_line    (sched_line),
     .sched_phys    (sched_phys),
     .sched_taken   (sched_taken),
+    .lookup_active (lookup_active),
     .lookup_entry  (lookup_entry),
-    .lookup_phys   (lookup_phys),
     .wb_request    (wb_request),
     .wb_entry      (wb_entry),
     .wb_word       (wb_word),
@@ -209,6 +211,7 @@ module media_if
   media_port u_port (
     .clk             (media_clk),
     .rst_n           (media_reset_n),
+    .scan_en         (scan_en),
     .core_up         (core_up),
     .out_empty       (out_empty),
     .out_fifo_data   (out_fifo_data),

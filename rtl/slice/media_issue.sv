@@ -6,6 +6,7 @@ module media_issue
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  media_up,
 
   // outbound FIFO
@@ -32,8 +33,8 @@ module media_issue
   input  logic [1:0]            sched_line,
   input  logic [31:0]           sched_phys,
   output logic                  sched_taken,
+  output logic                  lookup_active,
   output logic [ENTRY_BITS-1:0] lookup_entry,
-  input  logic [31:0]           lookup_phys,
 
   // block write data
   output logic                  wb_request,
@@ -55,7 +56,9 @@ module media_issue
   output logic                  in_half
 );
 
-  localparam int FRAMES = DEPTH + 1;
+  // one record more than frames can be outstanding, so that a full list
+  // never looks empty
+  localparam int FRAMES = DEPTH + 2;
   localparam int FRAME_BITS = 5;
 
   function automatic logic [FRAME_BITS-1:0] advance(input logic [FRAME_BITS-1:0] pointer);
@@ -69,7 +72,6 @@ module media_issue
   logic   [FRAME_BITS-1:0]              head;
   logic   [FRAME_BITS-1:0]              issue;
   logic   [FRAME_BITS-1:0]              tail;
-  logic   [FRAME_BITS-1:0]              outstanding;
   logic                                 media_up_q;
   logic                                 replaying;
 
@@ -89,8 +91,12 @@ module media_issue
   logic [31:0]           header_addr;
   logic [3:0]            header_field;
 
+  // A frame sent again takes its address from the scheduler's register,
+  // one cycle after its entry was looked up.
+  logic replay_primed;
+
   assign header_ok = media_up & media_up_q & ~sending & ~out_full;
-  assign replay_go = header_ok & replaying;
+  assign replay_go = header_ok & replaying & replay_primed;
   assign table_go = header_ok & ~replaying & table_request;
   assign fast_go = header_ok & ~replaying & ~table_request & map_out_valid & map_out_issue;
   assign sched_go = header_ok & ~replaying & ~table_request & ~(map_out_valid & map_out_issue) & sched_valid;
@@ -99,6 +105,7 @@ module media_issue
   assign table_sent = table_go;
   assign fast_taken = fast_go;
   assign sched_taken = sched_go;
+  assign lookup_active = replaying;
   assign lookup_entry = record_entry[issue];
 
   always_comb begin
@@ -125,7 +132,7 @@ module media_issue
     if (header_kind == FRAME_TABLE) begin
       header_addr = table_addr;
     end else if (replay_go) begin
-      header_addr = lookup_phys;
+      header_addr = sched_phys;
     end else if (fast_go) begin
       header_addr = map_out_phys;
     end else begin
@@ -161,8 +168,10 @@ module media_issue
       words_asked <= '0;
       words_written <= '0;
       media_up_q <= 1'b0;
+      replay_primed <= 1'b0;
     end else begin
       media_up_q <= media_up;
+      replay_primed <= replaying & media_up & ~replay_go;
       if (~media_up) begin
         sending <= 1'b0;
       end else if (header_write & ((header_kind == FRAME_WRITE_BACK) | (header_kind == FRAME_MOVE_WRITE))) begin
@@ -196,7 +205,7 @@ module media_issue
   logic       appended;
 
   assign in_valid = ~in_empty;
-  assign in_kind = (outstanding == '0) ? FRAME_NONE : record_kind[head];
+  assign in_kind = (head == tail) ? FRAME_NONE : record_kind[head];
   assign in_entry = record_entry[head];
   assign beats = response_beats(in_kind);
   assign in_last = ({1'b0, beat} == beats - 5'd1) | (in_kind == FRAME_NONE);
@@ -219,13 +228,11 @@ module media_issue
       head <= '0;
       issue <= '0;
       tail <= '0;
-      outstanding <= '0;
       beat <= '0;
     end else begin
       if (appended) begin
         tail <= advance(tail);
       end
-      outstanding <= outstanding + FRAME_BITS'(appended) - FRAME_BITS'(frame_end);
 
       if (frame_end) begin
         head <= advance(head);
@@ -246,15 +253,31 @@ module media_issue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (appended) begin
-      record_kind[tail] <= header_kind;
-      record_entry[tail] <= header_entry;
-      record_line[tail] <= header_line;
+  for (genvar frame = 0; frame < FRAMES; frame++) begin : g_record
+    logic                  record_clk;
+    frame_t                kind_word;
+    logic [ENTRY_BITS-1:0] entry_word;
+    logic [1:0]            line_word;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (appended & (tail == FRAME_BITS'(frame))),
+      .scan_en   (scan_en),
+      .gated_clk (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      kind_word <= header_kind;
+      entry_word <= header_entry;
+      line_word <= header_line;
     end
+
+    assign record_kind[frame] = kind_word;
+    assign record_entry[frame] = entry_word;
+    assign record_line[frame] = line_word;
   end
 
   // the list never holds more frames than entries plus one table read
-  list_bound : assert property (@(posedge clk) disable iff (!rst_n) appended |-> outstanding < FRAME_BITS'(FRAMES));
+  list_bound : assert property (@(posedge clk) disable iff (!rst_n) appended |-> advance(tail) != head);
 
 endmodule

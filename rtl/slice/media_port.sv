@@ -3,6 +3,7 @@ module media_port
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         core_up,
 
   // outbound FIFO
@@ -24,8 +25,6 @@ module media_port
 
   // frame tracking, counted as beats are loaded into the output register
   logic [4:0] data_left;
-  logic [9:0] owed;
-  logic [9:0] discard;
   logic       abort_pending;
   logic       core_up_q;
   logic       core_lost;
@@ -34,7 +33,8 @@ module media_port
   logic       load_fifo;
   logic       load_header;
   logic [3:0] command;
-  logic [9:0] header_beats;
+  logic [4:0] header_beats;
+  logic [4:0] added;
 
   assign core_lost = core_up_q & ~core_up;
   assign aborted = core_lost & (data_left != 5'd0);
@@ -46,9 +46,9 @@ module media_port
 
   always_comb begin
     case (command)
-      CMD_BLOCK_READ: header_beats = 10'd16;
-      CMD_LINE_READ:  header_beats = 10'd4;
-      default:        header_beats = 10'd1;
+      CMD_BLOCK_READ: header_beats = 5'd16;
+      CMD_LINE_READ:  header_beats = 5'd4;
+      default:        header_beats = 5'd1;
     endcase
   end
 
@@ -60,40 +60,47 @@ module media_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      media_out_data <= abort_pending ? ABORT_BEAT : out_fifo_data;
-    end
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (load),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    media_out_data <= abort_pending ? ABORT_BEAT : out_fifo_data;
   end
 
-  // inbound beats: those owed for frames sent before a core reset are dropped
-  logic         in_valid_q;
-  logic [143:0] in_data_q;
-  logic [9:0]   discard_now;
-  logic [9:0]   owed_now;
-  logic         dropped;
-  logic         pushed;
+  // Response beats owed: for every frame sent, and for those sent since the
+  // last core reset. While the two differ, the oldest beat belongs to a frame
+  // from before the reset and is dropped. Inbound beats go straight into the
+  // FIFO, whose storage registers them. A header's beats are counted one
+  // cycle after it is loaded, long before its response can arrive.
+  logic [9:0] owed_all;
+  logic [9:0] owed_new;
+  logic       dropped;
+  logic       pushed;
 
-  assign discard_now = core_lost ? discard + owed - 10'(aborted) : discard;
-  assign owed_now = core_lost ? 10'd0 : owed;
-  assign dropped = in_valid_q & (discard_now != 10'd0);
-  assign pushed = in_valid_q & (discard_now == 10'd0) & (owed_now != 10'd0);
+  assign dropped = media_in_valid & (owed_all != owed_new);
+  assign pushed = media_in_valid & (owed_all == owed_new) & (owed_new != 10'd0);
   assign in_fifo_write = pushed;
-  assign in_fifo_data = in_data_q;
+  assign in_fifo_data = media_in_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_valid_q <= 1'b0;
       core_up_q <= 1'b0;
       data_left <= '0;
-      owed <= '0;
-      discard <= '0;
+      owed_all <= '0;
+      owed_new <= '0;
+      added <= '0;
       abort_pending <= 1'b0;
     end else begin
-      in_valid_q <= media_in_valid;
       core_up_q <= core_up;
-      discard <= discard_now - 10'(dropped);
-      owed <= owed_now + (load_header ? header_beats : 10'd0) - 10'(pushed);
+      added <= load_header ? header_beats : 5'd0;
+      owed_all <= owed_all + 10'(added) - 10'(dropped | pushed) - 10'(aborted);
+      owed_new <= core_lost ? 10'd0 : owed_new + 10'(added) - 10'(pushed);
 
       if (aborted) begin
         abort_pending <= 1'b1;
@@ -109,10 +116,6 @@ module media_port
         data_left <= data_left - 5'd1;
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    in_data_q <= media_in_data;
   end
 
 endmodule

@@ -137,6 +137,8 @@ module media_slice
   logic        move_request;
   logic [30:0] move_key;
   logic        move_taken;
+  logic        park_request;
+  logic [2:0]  park_region;
   logic        fill_write;
   logic [1:0]  fill_way;
   logic [63:0] fill_word;
@@ -158,6 +160,8 @@ module media_slice
     .move_request (move_request),
     .move_key     (move_key),
     .move_taken   (move_taken),
+    .park_request (park_request),
+    .park_region  (park_region),
     .fill_write   (fill_write),
     .fill_way     (fill_way),
     .fill_word    (fill_word),
@@ -227,8 +231,10 @@ module media_slice
   logic [15:0]      idle_limit;
   logic [7:0][31:0] region_base;
   logic [7:0][27:0] region_size;
-  logic [7:0][27:0] region_start;
-  logic [7:0][27:0] region_gap;
+  logic [31:0]      base_now;
+  logic [27:0]      size_now;
+  logic [27:0]      start_now;
+  logic [27:0]      gap_now;
   logic [7:0]       size_write;
   logic [7:0]       start_write;
   logic [7:0]       gap_write;
@@ -255,8 +261,10 @@ module media_slice
     .size_write         (size_write),
     .start_write        (start_write),
     .gap_write          (gap_write),
-    .region_start       (region_start),
-    .region_gap         (region_gap),
+    .base_now           (base_now),
+    .size_now           (size_now),
+    .start_now          (start_now),
+    .gap_now            (gap_now),
     .valid_count        (valid_count),
     .move_active        (move_active),
     .media_up           (media_up),
@@ -305,8 +313,8 @@ module media_slice
   logic [1:0]            sched_line;
   logic [31:0]           sched_phys;
   logic                  sched_taken;
+  logic                  lookup_active;
   logic [ENTRY_BITS-1:0] lookup_entry;
-  logic [31:0]           lookup_phys;
   logic                  data_done;
   logic [ENTRY_BITS-1:0] data_entry;
   frame_t                data_kind;
@@ -337,7 +345,7 @@ module media_slice
     .lk_line          (lk_line),
     .lk_index         (lk_index),
     .accept           (accept),
-    .region_size      (region_size),
+    .size_now         (size_now),
     .idle_limit       (idle_limit),
     .cfg_known        (cfg_known),
     .cfg_write_en     (cfg_write_en),
@@ -379,8 +387,8 @@ module media_slice
     .sched_line       (sched_line),
     .sched_phys       (sched_phys),
     .sched_taken      (sched_taken),
+    .lookup_active    (lookup_active),
     .lookup_entry     (lookup_entry),
-    .lookup_phys      (lookup_phys),
     .data_done        (data_done),
     .data_entry       (data_entry),
     .data_kind        (data_kind),
@@ -404,9 +412,14 @@ module media_slice
     .start_write    (start_write),
     .gap_write      (gap_write),
     .cfg_data       (lk_data[27:0]),
-    .region_start   (region_start),
-    .region_gap     (region_gap),
+    .lk_valid       (lk_valid),
     .lk_key         (lk_key),
+    .park_request   (park_request),
+    .park_region    (park_region),
+    .base_now       (base_now),
+    .size_now       (size_now),
+    .start_now      (start_now),
+    .gap_now        (gap_now),
     .lk_line        (lk_line),
     .map_valid      (map_valid),
     .map_entry      (map_entry),
@@ -458,6 +471,7 @@ module media_slice
     .clk                (core_clk),
     .rst_n              (core_reset_n),
     .test_mode          (test_mode),
+    .scan_en            (scan_en),
     .intake_push        (intake_push),
     .intake_slot        (lk_slot),
     .intake_entry       (intake_entry),
@@ -517,6 +531,7 @@ module media_slice
     .media_rst_n     (media_rst_n),
     .media_reset_n   (media_reset_n),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .media_up        (media_up),
     .media_out_valid (media_out_valid),
     .media_out_data  (media_out_data),
@@ -540,8 +555,8 @@ module media_slice
     .sched_line      (sched_line),
     .sched_phys      (sched_phys),
     .sched_taken     (sched_taken),
+    .lookup_active   (lookup_active),
     .lookup_entry    (lookup_entry),
-    .lookup_phys     (lookup_phys),
     .wb_request      (wb_request),
     .wb_entry        (wb_entry),
     .wb_word         (wb_word),

@@ -25,7 +25,7 @@ module order_unit
   output logic                  accept,
 
   // configuration
-  input  logic [7:0][27:0]      region_size,
+  input  logic [27:0]           size_now,
   input  logic [15:0]           idle_limit,
   input  logic                  cfg_known,
   output logic                  cfg_write_en,
@@ -75,8 +75,8 @@ module order_unit
   output logic [1:0]            sched_line,
   output logic [31:0]           sched_phys,
   input  logic                  sched_taken,
+  input  logic                  lookup_active,
   input  logic [ENTRY_BITS-1:0] lookup_entry,
-  output logic [31:0]           lookup_phys,
 
   // responses
   input  logic                  data_done,
@@ -113,7 +113,8 @@ module order_unit
   logic [DEPTH-1:0]               cmd_map;
   logic [DEPTH-1:0]               cmd_pending;
   logic [DEPTH-1:0]               cmd_out;
-  logic [DEPTH-1:0][15:0]         idle;
+  logic [DEPTH-1:0][15:0]         deadline;
+  logic [DEPTH-1:0]               expired;
   logic [DEPTH-1:0]               evict;
 
   logic [DEPTH-1:0] entry_free;
@@ -188,11 +189,9 @@ module order_unit
   end
 
   // range of the region offset
-  logic [27:0] size_selected;
-  logic        out_of_range;
+  logic out_of_range;
 
-  assign size_selected = region_size[lk_key[30:28]];
-  assign out_of_range = lk_key[27:0] >= size_selected;
+  assign out_of_range = lk_key[27:0] >= size_now;
 
   // decision
   logic memory;
@@ -360,6 +359,22 @@ module order_unit
     end
   end
 
+  // idle time: each touch sets a deadline on a free-running count
+  logic [15:0] now;
+  logic [15:0] deadline_value;
+  logic        limit_zero;
+
+  assign deadline_value = now + idle_limit;
+  assign limit_zero = idle_limit == 16'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      now <= '0;
+    end else begin
+      now <= now + 16'd1;
+    end
+  end
+
   // per-entry state
   logic [DEPTH-1:0] retire;
   logic [DEPTH-1:0] move_finish;
@@ -404,7 +419,7 @@ module order_unit
     // A request that acts on the entry in this cycle holds back its
     // write-back and retirement by one cycle, so the two never meet.
     assign trigger = state[e][OPEN] & ~busy[e] & phys_valid[e] & ~touch
-                   & (evict[e] | (idle[e] == '0) | (lk_valid & is_flush) | present_all);
+                   & (evict[e] | expired[e] | (lk_valid & is_flush) | present_all);
     assign retire_here = ((state[e][READING] | state[e][WRITEBACK]) & ~busy[e] & (read_count[e] == 5'd0) & ~touch)
                        | (state[e][MOVE_WRITE] & status_here);
     assign retire[e] = retire_here;
@@ -452,7 +467,14 @@ module order_unit
         written[e] <= '0;
         present[e] <= '0;
         poison[e] <= '0;
+        expired[e] <= 1'b0;
       end else begin
+        if (alloc_here | touch) begin
+          expired[e] <= limit_zero;
+        end else if (now == deadline[e]) begin
+          expired[e] <= 1'b1;
+        end
+
         state[e] <= state_next;
 
         if (alloc_here) begin
@@ -528,9 +550,7 @@ module order_unit
       end
 
       if (alloc_here | touch) begin
-        idle[e] <= idle_limit;
-      end else if (state[e][OPEN] & (idle[e] != '0)) begin
-        idle[e] <= idle[e] - 16'd1;
+        deadline[e] <= deadline_value;
       end
     end
 
@@ -635,12 +655,13 @@ module order_unit
   end
 
   // The candidate is dropped for one cycle after it is taken, so that the
-  // next pick sees the cleared pending flag.
+  // next pick sees the cleared pending flag. While frames are sent again
+  // after a media reset, the address register serves their lookups instead.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sched_valid <= 1'b0;
     end else begin
-      sched_valid <= (pick_read_valid | pick_write_valid) & ~sched_taken;
+      sched_valid <= (pick_read_valid | pick_write_valid) & ~sched_taken & ~lookup_active;
     end
   end
 
@@ -648,11 +669,9 @@ module order_unit
     sched_entry <= pick_entry;
     sched_kind <= pick_kind;
     sched_line <= line_cmd[pick_entry];
-    sched_phys <= phys[pick_entry];
+    sched_phys <= phys[lookup_active ? lookup_entry : pick_entry];
   end
 
-  // lookups by entry number
-  assign lookup_phys = phys[lookup_entry];
   assign present_lines = present[present_entry];
 
   // status

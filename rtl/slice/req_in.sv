@@ -36,66 +36,26 @@ module req_in
   input  logic [1:0]   drop_slot
 );
 
-  // input register
-  logic         in_valid;
-  logic [2:0]   in_opcode;
-  logic [15:0]  in_tag;
-  logic [33:0]  in_addr;
-  logic [255:0] in_data;
-  logic         in_last;
-  logic         in_clk;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      in_valid <= 1'b0;
-    end else begin
-      in_valid <= req_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    in_opcode <= req_opcode;
-    in_tag <= req_tag;
-    in_addr <= req_addr;
-    in_last <= req_last;
-  end
-
-  clock_gate u_in_gate (
-    .clk       (clk),
-    .enable    (req_valid),
-    .scan_en   (scan_en),
-    .gated_clk (in_clk)
-  );
-
-  always_ff @(posedge in_clk) begin
-    in_data <= req_data;
-  end
-
-  // beats: a write's second beat follows its first
+  // Beats are written straight into their slot: the slot storage is the
+  // input register. A write's second beat follows its first.
   logic       expect_second;
   logic [1:0] write_slot;
-  logic       header;
-  op_t        in_op;
+  logic       arrive_header;
+  op_t        arrive_op;
+  logic [2:0] slot_used;
+  logic [1:0] alloc_slot;
 
-  assign header = in_valid & ~expect_second;
+  assign arrive_header = req_valid & ~expect_second;
 
   always_comb begin
-    case (in_opcode)
-      3'd0: in_op = OP_READ;
-      3'd1: in_op = OP_WRITE;
-      3'd2: in_op = OP_CFG_READ;
-      3'd3: in_op = OP_CFG_WRITE;
-      default: in_op = OP_OTHER;
+    case (req_opcode)
+      3'd0: arrive_op = OP_READ;
+      3'd1: arrive_op = OP_WRITE;
+      3'd2: arrive_op = OP_CFG_READ;
+      3'd3: arrive_op = OP_CFG_WRITE;
+      default: arrive_op = OP_OTHER;
     endcase
   end
-
-  // slots
-  logic [2:0]      slot_used;
-  logic [1:0]      alloc_slot;
-  logic [2:0][2:0] slot_op;
-  logic [2:0][15:0] slot_tag;
-  logic [2:0][33:0] slot_addr;
-  logic [2:0][3:0][127:0] slot_data;
 
   always_comb begin
     alloc_slot = 2'd2;
@@ -105,6 +65,16 @@ module req_in
       end
     end
   end
+
+  // the request in its first cycle after arrival
+  logic       header;
+  logic [1:0] header_slot;
+
+  // slots
+  logic [2:0][2:0]        slot_op;
+  logic [2:0][15:0]       slot_tag;
+  logic [2:0][33:0]       slot_addr;
+  logic [2:0][3:0][127:0] slot_data;
 
   for (genvar s = 0; s < 3; s++) begin : g_slot
     logic header_here;
@@ -119,9 +89,9 @@ module req_in
     logic [255:0] first_half;
     logic [255:0] second_half;
 
-    assign header_here = header & (alloc_slot == 2'(s));
-    assign first_here = header_here & ((in_op == OP_WRITE) | (in_op == OP_CFG_WRITE));
-    assign second_here = in_valid & expect_second & (write_slot == 2'(s));
+    assign header_here = arrive_header & (alloc_slot == 2'(s));
+    assign first_here = header_here & ((arrive_op == OP_WRITE) | (arrive_op == OP_CFG_WRITE));
+    assign second_here = req_valid & expect_second & (write_slot == 2'(s));
 
     clock_gate u_header_gate (
       .clk       (clk),
@@ -145,17 +115,17 @@ module req_in
     );
 
     always_ff @(posedge header_clk) begin
-      op_word <= in_op;
-      tag_word <= in_tag;
-      addr_word <= in_addr;
+      op_word <= arrive_op;
+      tag_word <= req_tag;
+      addr_word <= req_addr;
     end
 
     always_ff @(posedge first_clk) begin
-      first_half <= in_data;
+      first_half <= req_data;
     end
 
     always_ff @(posedge second_clk) begin
-      second_half <= in_data;
+      second_half <= req_data;
     end
 
     assign slot_op[s] = op_word;
@@ -171,20 +141,22 @@ module req_in
   logic [1:0]      queue_head;
   logic [1:0]      queue_count;
   logic            bypass;
-  logic [1:0]      head_slot;
   logic            push;
   logic            pop;
+  logic [2:0]      queue_sum;
+  logic [1:0]      queue_tail;
 
   assign bypass = queue_count == 2'd0;
-  assign head_slot = queue[queue_head];
   assign next_valid = bypass ? header : 1'b1;
-  assign next_slot = bypass ? alloc_slot : head_slot;
-  assign next_op = op_t'(bypass ? in_op : slot_op[head_slot]);
-  assign next_tag = bypass ? in_tag : slot_tag[head_slot];
-  assign next_addr = bypass ? in_addr : slot_addr[head_slot];
-  assign next_data = bypass ? in_data[31:0] : slot_data[head_slot][0][31:0];
+  assign next_slot = bypass ? header_slot : queue[queue_head];
+  assign next_op = op_t'(slot_op[next_slot]);
+  assign next_tag = slot_tag[next_slot];
+  assign next_addr = slot_addr[next_slot];
+  assign next_data = slot_data[next_slot][0][31:0];
   assign push = header & ~(bypass & next_take);
   assign pop = next_take & ~bypass;
+  assign queue_sum = {1'b0, queue_head} + {1'b0, queue_count};
+  assign queue_tail = (queue_sum >= 3'd3) ? 2'(queue_sum - 3'd3) : queue_sum[1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -198,15 +170,9 @@ module req_in
     end
   end
 
-  logic [2:0] queue_sum;
-  logic [1:0] queue_tail;
-
-  assign queue_sum = {1'b0, queue_head} + {1'b0, queue_count};
-  assign queue_tail = (queue_sum >= 3'd3) ? 2'(queue_sum - 3'd3) : queue_sum[1:0];
-
   always_ff @(posedge clk) begin
     if (push) begin
-      queue[queue_tail] <= alloc_slot;
+      queue[queue_tail] <= header_slot;
     end
   end
 
@@ -217,28 +183,41 @@ module req_in
   logic [2:0] credit_pending;
   logic       credits_started;
 
+  // freed slots are counted from registers, one cycle after they are freed
+  logic take_freed;
+  logic intake_freed;
+  logic drop_freed;
+
   assign take_frees = next_take & (next_op != OP_WRITE);
-  assign credit_add = 3'(take_frees) + 3'(intake_done) + 3'(drop_free) + ((sweep_done & ~credits_started) ? 3'd3 : 3'd0);
+  assign credit_add = 3'(take_freed) + 3'(intake_freed) + 3'(drop_freed) + ((sweep_done & ~credits_started) ? 3'd3 : 3'd0);
   assign credit_total = credit_pending + credit_add;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      header <= 1'b0;
+      header_slot <= '0;
       expect_second <= 1'b0;
       write_slot <= '0;
       slot_used <= '0;
       credit_pending <= '0;
+      take_freed <= 1'b0;
+      intake_freed <= 1'b0;
+      drop_freed <= 1'b0;
       credits_started <= 1'b0;
       req_credit <= 1'b0;
     end else begin
-      if (header & (in_op == OP_WRITE) & ~in_last) begin
+      header <= arrive_header;
+      header_slot <= alloc_slot;
+
+      if (arrive_header & (arrive_op == OP_WRITE) & ~req_last) begin
         expect_second <= 1'b1;
         write_slot <= alloc_slot;
-      end else if (in_valid) begin
+      end else if (req_valid) begin
         expect_second <= 1'b0;
       end
 
       for (int s = 0; s < 3; s++) begin
-        if (header & (alloc_slot == 2'(s)) & ~(bypass & take_frees)) begin
+        if (arrive_header & (alloc_slot == 2'(s))) begin
           slot_used[s] <= 1'b1;
         end else if ((take_frees & (next_slot == 2'(s))) | (intake_done & (intake_done_slot == 2'(s)))
                      | (drop_free & (drop_slot == 2'(s)))) begin
@@ -246,6 +225,9 @@ module req_in
         end
       end
 
+      take_freed <= take_frees;
+      intake_freed <= intake_done;
+      drop_freed <= drop_free;
       credits_started <= credits_started | sweep_done;
       req_credit <= credit_total != 3'd0;
       credit_pending <= credit_total - 3'(credit_total != 3'd0);
@@ -253,6 +235,6 @@ module req_in
   end
 
   // the top spends a credit for every request
-  slot_available : assert property (@(posedge clk) disable iff (!rst_n) header |-> slot_used != 3'b111);
+  slot_available : assert property (@(posedge clk) disable iff (!rst_n) arrive_header |-> slot_used != 3'b111);
 
 endmodule

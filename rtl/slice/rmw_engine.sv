@@ -7,6 +7,7 @@ module rmw_engine
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  test_mode,
+  input  logic                  scan_en,
 
   // line intake jobs from match-and-issue
   input  logic                  intake_push,
@@ -120,10 +121,9 @@ module rmw_engine
   assign intake_done_slot = job_slot[job_head];
   assign intake_done_cpl = job_cpl[job_head];
 
-  // inbound decode: syndrome, register, correction, register
+  // inbound decode: beat register, syndrome, register, correction into the slot
   logic                  s1_valid;
   logic [143:0]          s1_codeword;
-  logic [15:0]           s1_syndrome;
   frame_t                s1_kind;
   logic [ENTRY_BITS-1:0] s1_entry;
   logic [3:0]            s1_word;
@@ -131,31 +131,31 @@ module rmw_engine
   logic [15:0]           syndrome;
 
   ecc_syndrome u_syndrome (
-    .codeword (in_data),
+    .codeword (s1_codeword),
     .syndrome (syndrome)
   );
 
   logic                  s2_valid;
-  logic [127:0]          s2_data;
-  logic                  s2_corrected;
-  logic                  s2_uncorrectable;
+  logic [143:0]          s2_codeword;
+  logic [15:0]           s2_syndrome;
   frame_t                s2_kind;
   logic [ENTRY_BITS-1:0] s2_entry;
   logic [3:0]            s2_word;
   logic                  s2_last;
-  logic [127:0]          corrected_data;
+  logic [127:0]          s2_data;
+  logic                  s2_corrected;
+  logic                  s2_uncorrectable;
   logic                  corrected;
   logic                  uncorrectable;
 
   ecc_correct u_correct (
-    .codeword      (s1_codeword),
-    .syndrome      (s1_syndrome),
-    .data          (corrected_data),
+    .codeword      (s2_codeword),
+    .syndrome      (s2_syndrome),
+    .data          (s2_data),
     .corrected     (corrected),
     .uncorrectable (uncorrectable)
   );
 
-  logic s1_decoded;
   logic s2_decoded;
   logic s2_slot_write;
   logic s2_skip;
@@ -164,10 +164,11 @@ module rmw_engine
   logic s1_advance;
   logic inbound_grant;
 
-  assign s1_decoded = (s1_kind == FRAME_LINE_READ) | (s1_kind == FRAME_FILL) | (s1_kind == FRAME_MOVE_READ)
-                    | (s1_kind == FRAME_TABLE);
+  // status beats are not codewords
   assign s2_decoded = (s2_kind == FRAME_LINE_READ) | (s2_kind == FRAME_FILL) | (s2_kind == FRAME_MOVE_READ)
                     | (s2_kind == FRAME_TABLE);
+  assign s2_corrected = s2_decoded & corrected;
+  assign s2_uncorrectable = s2_decoded & uncorrectable;
   assign present_entry = s2_entry;
 
   // fill data goes only into lines that are not present when it arrives
@@ -197,24 +198,38 @@ module rmw_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_pop) begin
-      s1_codeword <= in_data;
-      s1_syndrome <= syndrome;
-      s1_kind <= in_kind;
-      s1_entry <= in_entry;
-      s1_word <= in_word;
-      s1_last <= in_last;
-    end
-    if (s1_advance) begin
-      s2_data <= s1_decoded ? corrected_data : s1_codeword[127:0];
-      s2_corrected <= s1_decoded & corrected;
-      s2_uncorrectable <= s1_decoded & uncorrectable;
-      s2_kind <= s1_kind;
-      s2_entry <= s1_entry;
-      s2_word <= s1_word;
-      s2_last <= s1_last;
-    end
+  logic s1_clk;
+  logic s2_clk;
+
+  clock_gate u_s1_gate (
+    .clk       (clk),
+    .enable    (in_pop),
+    .scan_en   (scan_en),
+    .gated_clk (s1_clk)
+  );
+
+  clock_gate u_s2_gate (
+    .clk       (clk),
+    .enable    (s1_advance),
+    .scan_en   (scan_en),
+    .gated_clk (s2_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1_codeword <= in_data;
+    s1_kind <= in_kind;
+    s1_entry <= in_entry;
+    s1_word <= in_word;
+    s1_last <= in_last;
+  end
+
+  always_ff @(posedge s2_clk) begin
+    s2_codeword <= s1_codeword;
+    s2_syndrome <= syndrome;
+    s2_kind <= s1_kind;
+    s2_entry <= s1_entry;
+    s2_word <= s1_word;
+    s2_last <= s1_last;
   end
 
   // errors of the frame, by line

@@ -12,12 +12,17 @@ module start_gap #(
   input  logic [7:0]            start_write,
   input  logic [7:0]            gap_write,
   input  logic [27:0]           cfg_data,
-  output logic [7:0][27:0]      region_start,
-  output logic [7:0][27:0]      region_gap,
 
-  // lookup register, mapped one cycle ahead of the decision
+  // region of the lookup register, selected once for every reader
+  input  logic                  lk_valid,
   input  logic [30:0]           lk_key,
+  output logic                  park_request,
+  output logic [2:0]            park_region,
   input  logic [1:0]            lk_line,
+  output logic [31:0]           base_now,
+  output logic [27:0]           size_now,
+  output logic [27:0]           start_now,
+  output logic [27:0]           gap_now,
 
   // decision of match-and-issue
   input  logic                  map_valid,
@@ -48,38 +53,46 @@ module start_gap #(
   typedef enum logic [2:0] {
     MOVE_IDLE,
     MOVE_LOAD,
-    MOVE_SETUP,
+    MOVE_OFFSETS,
+    MOVE_SUMS,
     MOVE_INJECT,
     MOVE_PASS,
     MOVE_RUN
   } move_state_t;
 
-  logic [7:0][5:0] write_count;
-  logic [7:0]      move_wanted;
   move_state_t     move_state;
   logic [2:0]      move_region;
   logic            move_start;
-  logic            first_wanted_valid;
-  logic [2:0]      first_wanted;
+  logic            move_load;
+  logic [7:0][5:0] write_count;
+  logic [7:0]      move_wanted;
+  logic [7:0][27:0] region_start;
+  logic [7:0][27:0] region_gap;
   logic [31:0]     move_src_phys;
 
-  // offset before the gap, from the lookup register
-  logic [2:0]  region;
-  logic [27:0] offset;
-  logic [27:0] size_now;
-  logic [27:0] start_now;
-  logic [28:0] shifted;
-  logic [28:0] wrapped;
-  logic [27:0] unshifted;
+  // The move engine borrows the region select while the lookup register is
+  // empty: it parks its region there and reads the selected values.
+  logic [2:0] region;
 
   assign region = lk_key[30:28];
-  assign offset = lk_key[27:0];
+  assign park_request = move_state == MOVE_LOAD;
+  assign park_region = move_region;
+  assign move_load = park_request & ~lk_valid & (region == move_region);
+  assign base_now = region_base[region];
   assign size_now = region_size[region];
   assign start_now = region_start[region];
-  assign shifted = {1'b0, offset} + {1'b0, start_now};
-  assign wrapped = shifted - {1'b0, size_now};
-  assign unshifted = wrapped[28] ? shifted[27:0] : wrapped[27:0];
+  assign gap_now = region_gap[region];
 
+  // offset before the gap, from the lookup register: both sums are kept and
+  // the choice between them is made in the next cycle
+  logic [27:0] shifted;
+  logic [28:0] wrapped;
+
+  assign shifted = lk_key[27:0] + start_now;
+  assign wrapped = {1'b0, lk_key[27:0]} + {1'b0, start_now} - {1'b0, size_now};
+
+  logic [27:0]           shifted_q;
+  logic [28:0]           wrapped_q;
   logic [27:0]           unshifted_q;
   logic [27:0]           gap_q;
   logic [31:0]           base_q;
@@ -90,9 +103,10 @@ module start_gap #(
   logic [1:0]            request_line;
 
   always_ff @(posedge clk) begin
-    unshifted_q <= unshifted;
-    gap_q <= region_gap[region];
-    base_q <= region_base[region];
+    shifted_q <= shifted;
+    wrapped_q <= wrapped;
+    gap_q <= gap_now;
+    base_q <= base_now;
     request_entry <= map_entry;
     request_issue <= map_issue;
     request_move <= map_move;
@@ -112,6 +126,7 @@ module start_gap #(
   logic [31:0] below_sum;
   logic [31:0] above_sum;
 
+  assign unshifted_q = wrapped_q[28] ? shifted_q : wrapped_q[27:0];
   assign past_gap = unshifted_q >= gap_q;
   assign below_sum = base_q + {4'b0000, unshifted_q};
   assign above_sum = base_q + {4'b0000, unshifted_q} + 32'd1;
@@ -137,12 +152,18 @@ module start_gap #(
   end
 
   // write counts, one move request per 64 writes
+  logic [5:0] count_now;
+  logic [5:0] count_next;
+  logic       move_due;
+
+  assign count_now = write_count[lk_key[30:28]];
+  assign count_next = count_now + 6'd1;
+  assign move_due = write_counted & (count_now == 6'd63) & (size_now > 28'd1);
+
   for (genvar r = 0; r < 8; r++) begin : g_count
     logic counted_here;
-    logic can_move;
 
-    assign counted_here = write_counted & (region == 3'(r));
-    assign can_move = region_size[r] > 28'd1;
+    assign counted_here = write_counted & (lk_key[30:28] == 3'(r));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -153,9 +174,9 @@ module start_gap #(
         move_wanted[r] <= 1'b0;
       end else begin
         if (counted_here) begin
-          write_count[r] <= write_count[r] + 6'd1;
+          write_count[r] <= count_next;
         end
-        if (counted_here & (write_count[r] == 6'd63) & can_move) begin
+        if (counted_here & move_due) begin
           move_wanted[r] <= 1'b1;
         end else if (move_start & (move_region == 3'(r))) begin
           move_wanted[r] <= 1'b0;
@@ -165,6 +186,9 @@ module start_gap #(
   end
 
   // move engine
+  logic first_wanted_valid;
+  logic [2:0] first_wanted;
+
   always_comb begin
     first_wanted_valid = 1'b0;
     first_wanted = '0;
@@ -178,33 +202,71 @@ module start_gap #(
 
   assign move_start = (move_state == MOVE_IDLE) & first_wanted_valid;
 
-  // pointers of the moving region
+  // With G > 0 block G - 1 moves to G; at G = 0 block N moves to 0.
   logic [27:0] move_size;
   logic [27:0] move_start_pointer;
   logic [27:0] move_gap;
   logic [31:0] move_base;
   logic        gap_zero;
   logic [27:0] source_unshifted;
+  logic [27:0] size_less_start;
+  logic [27:0] source_offset;
+  logic [27:0] target_offset;
   logic [28:0] logical_difference;
   logic [27:0] logical;
+  logic [27:0] start_next;
+  logic [27:0] gap_next;
 
   assign gap_zero = move_gap == '0;
-  assign source_unshifted = gap_zero ? move_size - 28'd1 : move_gap - 28'd1;
-  assign logical_difference = {1'b0, source_unshifted} - {1'b0, move_start_pointer};
-  assign logical = logical_difference[28] ? logical_difference[27:0] + move_size : logical_difference[27:0];
 
-  always_ff @(posedge clk) begin
-    if (move_state == MOVE_LOAD) begin
-      move_size <= region_size[move_region];
-      move_start_pointer <= region_start[move_region];
-      move_gap <= region_gap[move_region];
-      move_base <= region_base[move_region];
-    end
-    if (move_state == MOVE_SETUP) begin
-      move_key <= {move_region, logical};
-      move_src_phys <= move_base + {4'b0000, gap_zero ? move_size : move_gap - 28'd1};
-      move_dst_phys <= move_base + {4'b0000, gap_zero ? 28'd0 : move_gap};
-    end
+  logic load_clk;
+  logic offsets_clk;
+  logic sums_clk;
+
+  clock_gate u_load_gate (
+    .clk       (clk),
+    .enable    (move_load),
+    .scan_en   (scan_en),
+    .gated_clk (load_clk)
+  );
+
+  clock_gate u_offsets_gate (
+    .clk       (clk),
+    .enable    (move_state == MOVE_OFFSETS),
+    .scan_en   (scan_en),
+    .gated_clk (offsets_clk)
+  );
+
+  clock_gate u_sums_gate (
+    .clk       (clk),
+    .enable    (move_state == MOVE_SUMS),
+    .scan_en   (scan_en),
+    .gated_clk (sums_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    move_size <= size_now;
+    move_start_pointer <= start_now;
+    move_gap <= gap_now;
+    move_base <= base_now;
+  end
+
+  always_ff @(posedge offsets_clk) begin
+    source_unshifted <= (gap_zero ? move_size : move_gap) - 28'd1;
+    size_less_start <= move_size - move_start_pointer;
+    target_offset <= gap_zero ? 28'd0 : move_gap;
+    start_next <= (move_start_pointer + 28'd1 == move_size) ? 28'd0 : move_start_pointer + 28'd1;
+  end
+
+  assign source_offset = gap_zero ? move_size : source_unshifted;
+  assign logical_difference = {1'b0, source_unshifted} - {1'b0, move_start_pointer};
+  assign logical = logical_difference[28] ? source_unshifted + size_less_start : logical_difference[27:0];
+  assign gap_next = gap_zero ? move_size : source_unshifted;
+
+  always_ff @(posedge sums_clk) begin
+    move_key <= {move_region, logical};
+    move_src_phys <= move_base + {4'b0000, source_offset};
+    move_dst_phys <= move_base + {4'b0000, target_offset};
   end
 
   always_ff @(posedge clk) begin
@@ -220,9 +282,14 @@ module start_gap #(
           end
         end
         MOVE_LOAD: begin
-          move_state <= MOVE_SETUP;
+          if (move_load) begin
+            move_state <= MOVE_OFFSETS;
+          end
         end
-        MOVE_SETUP: begin
+        MOVE_OFFSETS: begin
+          move_state <= MOVE_SUMS;
+        end
+        MOVE_SUMS: begin
           move_state <= MOVE_INJECT;
         end
         MOVE_INJECT: begin
@@ -251,48 +318,55 @@ module start_gap #(
   assign move_active = move_state != MOVE_IDLE;
   assign move_counted = (move_state == MOVE_RUN) & move_done;
 
-  // start and gap pointers
+  // start and gap pointers, each loaded from one shared value
+  logic        move_ends;
+  logic [27:0] start_value;
+  logic [27:0] gap_value;
+
+  assign move_ends = move_counted;
+
+  always_comb begin
+    if (!rst_n) begin
+      start_value = '0;
+      gap_value = '0;
+    end else if (move_ends) begin
+      start_value = start_next;
+      gap_value = gap_next;
+    end else begin
+      start_value = (|size_write) ? 28'd0 : cfg_data;
+      gap_value = cfg_data;
+    end
+  end
+
   for (genvar r = 0; r < 8; r++) begin : g_pointer
     logic        moved_here;
-    logic        pointer_load;
-    logic        pointer_clk;
+    logic        start_clk;
+    logic        gap_clk;
     logic [27:0] start_word;
     logic [27:0] gap_word;
-    logic [27:0] start_advanced;
 
-    assign moved_here = move_counted & (move_region == 3'(r));
-    assign pointer_load = moved_here | size_write[r] | start_write[r] | gap_write[r] | ~rst_n;
-    assign start_advanced = (move_start_pointer + 28'd1 == move_size) ? 28'd0 : move_start_pointer + 28'd1;
+    assign moved_here = move_ends & (move_region == 3'(r));
 
-    clock_gate u_gate (
+    clock_gate u_start_gate (
       .clk       (clk),
-      .enable    (pointer_load),
+      .enable    ((moved_here & gap_zero) | size_write[r] | start_write[r] | ~rst_n),
       .scan_en   (scan_en),
-      .gated_clk (pointer_clk)
+      .gated_clk (start_clk)
     );
 
-    always_ff @(posedge pointer_clk) begin
-      if (!rst_n) begin
-        start_word <= '0;
-        gap_word <= '0;
-      end else if (size_write[r]) begin
-        start_word <= '0;
-        gap_word <= cfg_data;
-      end else if (moved_here) begin
-        if (gap_zero) begin
-          start_word <= start_advanced;
-          gap_word <= move_size;
-        end else begin
-          gap_word <= move_gap - 28'd1;
-        end
-      end else begin
-        if (start_write[r]) begin
-          start_word <= cfg_data;
-        end
-        if (gap_write[r]) begin
-          gap_word <= cfg_data;
-        end
-      end
+    clock_gate u_gap_gate (
+      .clk       (clk),
+      .enable    (moved_here | size_write[r] | gap_write[r] | ~rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (gap_clk)
+    );
+
+    always_ff @(posedge start_clk) begin
+      start_word <= start_value;
+    end
+
+    always_ff @(posedge gap_clk) begin
+      gap_word <= gap_value;
     end
 
     assign region_start[r] = start_word;

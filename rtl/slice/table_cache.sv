@@ -18,6 +18,8 @@ module table_cache
   input  logic        move_request,
   input  logic [30:0] move_key,
   output logic        move_taken,
+  input  logic        park_request,
+  input  logic [2:0]  park_region,
 
   // fill from table_fill
   input  logic        fill_write,
@@ -208,7 +210,14 @@ module table_cache
       lk_cfg_write <= rd_op == OP_CFG_WRITE;
       lk_other <= rd_op == OP_OTHER;
       lk_move <= rd_op == OP_MOVE;
-      lk_key <= (rd_op == OP_MOVE) ? rd_addr[30:0] : entry[30:0];
+      // a configuration access selects its region by index[2:0]
+      if (rd_op == OP_MOVE) begin
+        lk_key <= rd_addr[30:0];
+      end else if ((rd_op == OP_CFG_READ) | (rd_op == OP_CFG_WRITE)) begin
+        lk_key <= {rd_addr[2:0], 28'd0};
+      end else begin
+        lk_key <= entry[30:0];
+      end
       lk_bad <= ~entry[31];
       lk_line <= rd_addr[1:0];
       lk_tag <= rd_tag;
@@ -220,6 +229,9 @@ module table_cache
     end else if (fill_done) begin
       lk_key <= fill_entry[30:0];
       lk_bad <= fill_bad | ~fill_entry[31];
+    end else if (park_request & lk_free) begin
+      // an empty lookup register lends its region field to the move engine
+      lk_key[30:28] <= park_region;
     end
   end
 
