@@ -323,6 +323,7 @@ module media_slice
   logic [ENTRY_BITS-1:0] status_entry;
   logic [ENTRY_BITS-1:0] present_entry;
   logic [3:0]            present_lines;
+  logic [ENTRY_BITS-1:0] wb_entry;
 
   order_unit #(
     .DEPTH      (PENDING_DEPTH),
@@ -452,7 +453,6 @@ module media_slice
   logic                  in_half;
   logic                  in_pop;
   logic                  wb_request;
-  logic [ENTRY_BITS-1:0] wb_entry;
   logic [3:0]            wb_word;
   logic                  wb_grant;
   logic                  wb_data_valid;
