@@ -8,7 +8,7 @@ estimate_parasitics -placement
 # every switching port gets its own buffer, in the strips for the media ports
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup
 
 write_db $::env(TOP_OUT)/3_2_repair.odb
 write_def $::env(TOP_OUT)/3_2_repair.def

@@ -7,7 +7,7 @@
 # the edge, as the slice's own port delay allows. Only the placement steps
 # read this file.
 set spine_inputs {req_valid req_opcode* req_tag* req_addr* req_data* req_last cpl_grant}
-set spine_outputs {req_credit cpl_req cpl_valid cpl_tag* cpl_status* cpl_data* cpl_last}
+set spine_outputs {req_credit cpl_valid cpl_tag* cpl_status* cpl_data* cpl_last}
 foreach slice [get_cells -filter "ref_name == media_slice" *] {
     set name [get_full_name $slice]
     set_output_delay 395 -clock core_clk [get_pins [lmap pin $spine_inputs {string cat $name/ $pin}]]
