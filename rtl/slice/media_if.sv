@@ -39,8 +39,8 @@ module media_if
   input  logic [1:0]            sched_line,
   input  logic [31:0]           sched_phys,
   output logic                  sched_taken,
-  output logic                  lookup_active,
-  output logic [ENTRY_BITS-1:0] lookup_entry,
+  output logic                  replay_active,
+  output logic [ENTRY_BITS-1:0] replay_entry,
 
   // block write data
   output logic                  wb_request,
@@ -189,8 +189,8 @@ module media_if
     .sched_line    (sched_line),
     .sched_phys    (sched_phys),
     .sched_taken   (sched_taken),
-    .lookup_active (lookup_active),
-    .lookup_entry  (lookup_entry),
+    .replay_active (replay_active),
+    .replay_entry  (replay_entry),
     .wb_request    (wb_request),
     .wb_entry      (wb_entry),
     .wb_word       (wb_word),

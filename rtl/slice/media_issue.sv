@@ -33,8 +33,8 @@ module media_issue
   input  logic [1:0]            sched_line,
   input  logic [31:0]           sched_phys,
   output logic                  sched_taken,
-  output logic                  lookup_active,
-  output logic [ENTRY_BITS-1:0] lookup_entry,
+  output logic                  replay_active,
+  output logic [ENTRY_BITS-1:0] replay_entry,
 
   // block write data
   output logic                  wb_request,
@@ -105,8 +105,8 @@ module media_issue
   assign table_sent = table_go;
   assign fast_taken = fast_go;
   assign sched_taken = sched_go;
-  assign lookup_active = replaying;
-  assign lookup_entry = record_entry[issue];
+  assign replay_active = replaying;
+  assign replay_entry = record_entry[issue];
 
   always_comb begin
     if (replay_go) begin

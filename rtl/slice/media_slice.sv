@@ -86,23 +86,23 @@ module media_slice
   logic        drop_free;
   logic        sweep_done;
 
-  logic        lk_valid;
-  logic        lk_read;
-  logic        lk_write;
-  logic        lk_cfg_read;
-  logic        lk_cfg_write;
-  logic        lk_other;
-  logic        lk_move;
-  logic        lk_miss;
-  logic        lk_bad;
-  logic [30:0] lk_key;
-  logic [1:0]  lk_line;
-  logic [15:0] lk_tag;
-  logic [1:0]  lk_slot;
-  logic [11:0] lk_index;
-  logic [31:0] lk_data;
-  logic [28:0] lk_block;
-  logic [3:0]  lk_usable;
+  logic        lookup_valid;
+  logic        lookup_read;
+  logic        lookup_write;
+  logic        lookup_cfg_read;
+  logic        lookup_cfg_write;
+  logic        lookup_other;
+  logic        lookup_move;
+  logic        lookup_miss;
+  logic        lookup_bad;
+  logic [30:0] lookup_key;
+  logic [1:0]  lookup_line;
+  logic [15:0] lookup_tag;
+  logic [1:0]  lookup_slot;
+  logic [11:0] lookup_index;
+  logic [31:0] lookup_data;
+  logic [28:0] lookup_block;
+  logic [3:0]  lookup_usable;
   logic        accept;
 
   req_in u_req_in (
@@ -130,7 +130,7 @@ module media_slice
     .intake_done      (intake_done),
     .intake_done_slot (intake_done_slot),
     .drop_free        (drop_free),
-    .drop_slot        (lk_slot)
+    .drop_slot        (lookup_slot)
   );
 
   // table lookup
@@ -147,46 +147,46 @@ module media_slice
   logic        fill_bad;
 
   table_cache u_table_cache (
-    .clk          (core_clk),
-    .rst_n        (core_reset_n),
-    .test_mode    (test_mode),
-    .next_valid   (next_valid),
-    .next_op      (next_op),
-    .next_tag     (next_tag),
-    .next_addr    (next_addr),
-    .next_slot    (next_slot),
-    .next_data    (next_data),
-    .next_take    (next_take),
-    .move_request (move_request),
-    .move_key     (move_key),
-    .move_taken   (move_taken),
-    .park_request (park_request),
-    .park_region  (park_region),
-    .fill_write   (fill_write),
-    .fill_way     (fill_way),
-    .fill_word    (fill_word),
-    .fill_done    (fill_done),
-    .fill_entry   (fill_entry),
-    .fill_bad     (fill_bad),
-    .lk_valid     (lk_valid),
-    .lk_read      (lk_read),
-    .lk_write     (lk_write),
-    .lk_cfg_read  (lk_cfg_read),
-    .lk_cfg_write (lk_cfg_write),
-    .lk_other     (lk_other),
-    .lk_move      (lk_move),
-    .lk_miss      (lk_miss),
-    .lk_bad       (lk_bad),
-    .lk_key       (lk_key),
-    .lk_line      (lk_line),
-    .lk_tag       (lk_tag),
-    .lk_slot      (lk_slot),
-    .lk_index     (lk_index),
-    .lk_data      (lk_data),
-    .lk_block     (lk_block),
-    .lk_usable    (lk_usable),
-    .accept       (accept),
-    .sweep_done   (sweep_done)
+    .clk              (core_clk),
+    .rst_n            (core_reset_n),
+    .test_mode        (test_mode),
+    .next_valid       (next_valid),
+    .next_op          (next_op),
+    .next_tag         (next_tag),
+    .next_addr        (next_addr),
+    .next_slot        (next_slot),
+    .next_data        (next_data),
+    .next_take        (next_take),
+    .move_request     (move_request),
+    .move_key         (move_key),
+    .move_taken       (move_taken),
+    .park_request     (park_request),
+    .park_region      (park_region),
+    .fill_write       (fill_write),
+    .fill_way         (fill_way),
+    .fill_word        (fill_word),
+    .fill_done        (fill_done),
+    .fill_entry       (fill_entry),
+    .fill_bad         (fill_bad),
+    .lookup_valid     (lookup_valid),
+    .lookup_read      (lookup_read),
+    .lookup_write     (lookup_write),
+    .lookup_cfg_read  (lookup_cfg_read),
+    .lookup_cfg_write (lookup_cfg_write),
+    .lookup_other     (lookup_other),
+    .lookup_move      (lookup_move),
+    .lookup_miss      (lookup_miss),
+    .lookup_bad       (lookup_bad),
+    .lookup_key       (lookup_key),
+    .lookup_line      (lookup_line),
+    .lookup_tag       (lookup_tag),
+    .lookup_slot      (lookup_slot),
+    .lookup_index     (lookup_index),
+    .lookup_data      (lookup_data),
+    .lookup_block     (lookup_block),
+    .lookup_usable    (lookup_usable),
+    .accept           (accept),
+    .sweep_done       (sweep_done)
   );
 
   logic        table_request;
@@ -202,10 +202,10 @@ module media_slice
   table_fill u_table_fill (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
-    .lk_valid         (lk_valid),
-    .lk_miss          (lk_miss),
-    .lk_block         (lk_block),
-    .lk_usable        (lk_usable),
+    .lookup_valid     (lookup_valid),
+    .lookup_miss      (lookup_miss),
+    .lookup_block     (lookup_block),
+    .lookup_usable    (lookup_usable),
     .table_base       (table_base),
     .table_request    (table_request),
     .table_addr       (table_addr),
@@ -249,8 +249,8 @@ module media_slice
     .clk                (core_clk),
     .rst_n              (core_reset_n),
     .scan_en            (scan_en),
-    .index              (lk_index),
-    .data               (lk_data),
+    .index              (lookup_index),
+    .data               (lookup_data),
     .write_en           (cfg_write_en),
     .known              (cfg_known),
     .rdata              (cfg_rdata),
@@ -313,8 +313,8 @@ module media_slice
   logic [1:0]            sched_line;
   logic [31:0]           sched_phys;
   logic                  sched_taken;
-  logic                  lookup_active;
-  logic [ENTRY_BITS-1:0] lookup_entry;
+  logic                  replay_active;
+  logic [ENTRY_BITS-1:0] replay_entry;
   logic                  data_done;
   logic [ENTRY_BITS-1:0] data_entry;
   frame_t                data_kind;
@@ -333,18 +333,18 @@ module media_slice
     .clk              (core_clk),
     .rst_n            (core_reset_n),
     .scan_en          (scan_en),
-    .lk_valid         (lk_valid),
-    .lk_read          (lk_read),
-    .lk_write         (lk_write),
-    .lk_cfg_read      (lk_cfg_read),
-    .lk_cfg_write     (lk_cfg_write),
-    .lk_other         (lk_other),
-    .lk_move          (lk_move),
-    .lk_miss          (lk_miss),
-    .lk_bad           (lk_bad),
-    .lk_key           (lk_key),
-    .lk_line          (lk_line),
-    .lk_index         (lk_index),
+    .lookup_valid     (lookup_valid),
+    .lookup_read      (lookup_read),
+    .lookup_write     (lookup_write),
+    .lookup_cfg_read  (lookup_cfg_read),
+    .lookup_cfg_write (lookup_cfg_write),
+    .lookup_other     (lookup_other),
+    .lookup_move      (lookup_move),
+    .lookup_miss      (lookup_miss),
+    .lookup_bad       (lookup_bad),
+    .lookup_key       (lookup_key),
+    .lookup_line      (lookup_line),
+    .lookup_index     (lookup_index),
     .accept           (accept),
     .size_now         (size_now),
     .idle_limit       (idle_limit),
@@ -388,8 +388,8 @@ module media_slice
     .sched_line       (sched_line),
     .sched_phys       (sched_phys),
     .sched_taken      (sched_taken),
-    .lookup_active    (lookup_active),
-    .lookup_entry     (lookup_entry),
+    .replay_active    (replay_active),
+    .replay_entry     (replay_entry),
     .data_done        (data_done),
     .data_entry       (data_entry),
     .data_kind        (data_kind),
@@ -404,43 +404,43 @@ module media_slice
   start_gap #(
     .ENTRY_BITS (ENTRY_BITS)
   ) u_start_gap (
-    .clk            (core_clk),
-    .rst_n          (core_reset_n),
-    .scan_en        (scan_en),
-    .region_size    (region_size),
-    .region_base    (region_base),
-    .size_write     (size_write),
-    .start_write    (start_write),
-    .gap_write      (gap_write),
-    .cfg_data       (lk_data[27:0]),
-    .lk_valid       (lk_valid),
-    .lk_key         (lk_key),
-    .park_request   (park_request),
-    .park_region    (park_region),
-    .base_now       (base_now),
-    .size_now       (size_now),
-    .start_now      (start_now),
-    .gap_now        (gap_now),
-    .lk_line        (lk_line),
-    .map_valid      (map_valid),
-    .map_entry      (map_entry),
-    .map_issue      (map_issue),
-    .map_move       (map_move),
-    .write_counted  (write_counted),
-    .map_out_valid  (map_out_valid),
-    .map_out_entry  (map_out_entry),
-    .map_out_issue  (map_out_issue),
-    .map_out_move   (map_out_move),
-    .map_out_line   (map_out_line),
-    .map_out_phys   (map_out_phys),
-    .move_request   (move_request),
-    .move_key       (move_key),
-    .move_taken     (move_taken),
-    .move_pass      (move_pass),
-    .move_done      (move_done),
-    .move_dst_phys  (move_dst_phys),
-    .move_active    (move_active),
-    .move_counted   (move_counted)
+    .clk           (core_clk),
+    .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
+    .region_size   (region_size),
+    .region_base   (region_base),
+    .size_write    (size_write),
+    .start_write   (start_write),
+    .gap_write     (gap_write),
+    .cfg_data      (lookup_data[27:0]),
+    .lookup_valid  (lookup_valid),
+    .lookup_key    (lookup_key),
+    .park_request  (park_request),
+    .park_region   (park_region),
+    .base_now      (base_now),
+    .size_now      (size_now),
+    .start_now     (start_now),
+    .gap_now       (gap_now),
+    .lookup_line   (lookup_line),
+    .map_valid     (map_valid),
+    .map_entry     (map_entry),
+    .map_issue     (map_issue),
+    .map_move      (map_move),
+    .write_counted (write_counted),
+    .map_out_valid (map_out_valid),
+    .map_out_entry (map_out_entry),
+    .map_out_issue (map_out_issue),
+    .map_out_move  (map_out_move),
+    .map_out_line  (map_out_line),
+    .map_out_phys  (map_out_phys),
+    .move_request  (move_request),
+    .move_key      (move_key),
+    .move_taken    (move_taken),
+    .move_pass     (move_pass),
+    .move_done     (move_done),
+    .move_dst_phys (move_dst_phys),
+    .move_active   (move_active),
+    .move_counted  (move_counted)
   );
 
   // buffer, code and media
@@ -473,9 +473,9 @@ module media_slice
     .test_mode          (test_mode),
     .scan_en            (scan_en),
     .intake_push        (intake_push),
-    .intake_slot        (lk_slot),
+    .intake_slot        (lookup_slot),
     .intake_entry       (intake_entry),
-    .intake_line        (lk_line),
+    .intake_line        (lookup_line),
     .intake_cpl         (cpl_pick),
     .intake_job_valid   (intake_job_valid),
     .intake_job_entry   (intake_job_entry),
@@ -555,8 +555,8 @@ module media_slice
     .sched_line      (sched_line),
     .sched_phys      (sched_phys),
     .sched_taken     (sched_taken),
-    .lookup_active   (lookup_active),
-    .lookup_entry    (lookup_entry),
+    .replay_active   (replay_active),
+    .replay_entry    (replay_entry),
     .wb_request      (wb_request),
     .wb_entry        (wb_entry),
     .wb_word         (wb_word),
@@ -584,14 +584,14 @@ module media_slice
     .scan_en          (scan_en),
     .pick_valid       (cpl_pick_valid),
     .pick             (cpl_pick),
-    .candidate_load   (lk_valid),
+    .candidate_load   (lookup_valid),
     .alloc            (cpl_alloc),
     .alloc_read       (cpl_alloc_read),
     .alloc_ready      (cpl_alloc_ready),
     .alloc_status     (cpl_alloc_status),
     .alloc_entry      (cpl_alloc_entry),
-    .alloc_line       (lk_line),
-    .alloc_tag        (lk_tag),
+    .alloc_line       (lookup_line),
+    .alloc_tag        (lookup_tag),
     .alloc_cfg_read   (cfg_read_en),
     .cfg_rdata        (cfg_rdata),
     .cfg_read_busy    (cfg_read_busy),

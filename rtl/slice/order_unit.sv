@@ -10,18 +10,18 @@ module order_unit
   input  logic                  scan_en,
 
   // lookup register
-  input  logic                  lk_valid,
-  input  logic                  lk_read,
-  input  logic                  lk_write,
-  input  logic                  lk_cfg_read,
-  input  logic                  lk_cfg_write,
-  input  logic                  lk_other,
-  input  logic                  lk_move,
-  input  logic                  lk_miss,
-  input  logic                  lk_bad,
-  input  logic [30:0]           lk_key,
-  input  logic [1:0]            lk_line,
-  input  logic [11:0]           lk_index,
+  input  logic                  lookup_valid,
+  input  logic                  lookup_read,
+  input  logic                  lookup_write,
+  input  logic                  lookup_cfg_read,
+  input  logic                  lookup_cfg_write,
+  input  logic                  lookup_other,
+  input  logic                  lookup_move,
+  input  logic                  lookup_miss,
+  input  logic                  lookup_bad,
+  input  logic [30:0]           lookup_key,
+  input  logic [1:0]            lookup_line,
+  input  logic [11:0]           lookup_index,
   output logic                  accept,
 
   // configuration
@@ -75,8 +75,8 @@ module order_unit
   output logic [1:0]            sched_line,
   output logic [31:0]           sched_phys,
   input  logic                  sched_taken,
-  input  logic                  lookup_active,
-  input  logic [ENTRY_BITS-1:0] lookup_entry,
+  input  logic                  replay_active,
+  input  logic [ENTRY_BITS-1:0] replay_entry,
 
   // responses
   input  logic                  data_done,
@@ -156,12 +156,12 @@ module order_unit
   for (genvar e = 0; e < DEPTH; e++) begin : g_match
     logic line_present;
 
-    assign hit[e] = ~entry_free[e] & (key[e] == lk_key);
-    assign line_present = present[e][lk_line];
+    assign hit[e] = ~entry_free[e] & (key[e] == lookup_key);
+    assign line_present = present[e][lookup_line];
     assign slot_ok[e] = (state[e][OPEN] | state[e][FILLING] | state[e][READING]) & line_present;
     assign issue_ok[e] = (state[e][OPEN] | state[e][READING]) & ~line_present & ~busy[e];
     assign merge_ok[e] = (state[e][OPEN] | state[e][FILLING]) & (read_count[e] == 5'd0);
-    assign poison_line[e] = poison[e][lk_line];
+    assign poison_line[e] = poison[e][lookup_line];
   end
 
   logic                  any_hit;
@@ -173,7 +173,7 @@ module order_unit
   logic [ENTRY_BITS-1:0] hit_index;
 
   assign any_hit = |hit;
-  assign migrating_hit = migrating & (migrating_key == lk_key);
+  assign migrating_hit = migrating & (migrating_key == lookup_key);
   assign read_slot = |(hit & slot_ok);
   assign read_issue = |(hit & issue_ok);
   assign write_merge = |(hit & merge_ok);
@@ -191,7 +191,7 @@ module order_unit
   // range of the region offset
   logic out_of_range;
 
-  assign out_of_range = lk_key[27:0] >= size_now;
+  assign out_of_range = lookup_key[27:0] >= size_now;
 
   // decision
   logic memory;
@@ -202,11 +202,11 @@ module order_unit
   logic plain_memory;
   logic move_slot;
 
-  assign memory = lk_read | lk_write;
-  assign unsupported = lk_other | (memory & (lk_bad | out_of_range));
+  assign memory = lookup_read | lookup_write;
+  assign unsupported = lookup_other | (memory & (lookup_bad | out_of_range));
   assign cpl_ok = cpl_pick_valid;
-  assign is_flush = lk_cfg_write & (lk_index == REG_FLUSH);
-  assign plain_memory = lk_valid & memory & ~lk_miss & ~unsupported & ~migrating_hit & cpl_ok & ~move_slot;
+  assign is_flush = lookup_cfg_write & (lookup_index == REG_FLUSH);
+  assign plain_memory = lookup_valid & memory & ~lookup_miss & ~unsupported & ~migrating_hit & cpl_ok & ~move_slot;
 
   logic alloc_read;
   logic alloc_write;
@@ -217,57 +217,57 @@ module order_unit
   logic act_touch;
   logic starved;
 
-  assign alloc_read = plain_memory & lk_read & ~any_hit & entry_pick_valid;
-  assign alloc_write = plain_memory & lk_write & ~any_hit & entry_pick_valid;
-  assign alloc_move = (lk_valid & lk_move & ~any_hit & entry_pick_valid) | move_slot;
+  assign alloc_read = plain_memory & lookup_read & ~any_hit & entry_pick_valid;
+  assign alloc_write = plain_memory & lookup_write & ~any_hit & entry_pick_valid;
+  assign alloc_move = (lookup_valid & lookup_move & ~any_hit & entry_pick_valid) | move_slot;
   assign allocate = alloc_read | alloc_write | alloc_move;
-  assign act_read_slot = plain_memory & lk_read & read_slot;
-  assign act_read_issue = plain_memory & lk_read & read_issue;
-  assign act_write_merge = plain_memory & lk_write & write_merge;
+  assign act_read_slot = plain_memory & lookup_read & read_slot;
+  assign act_read_issue = plain_memory & lookup_read & read_issue;
+  assign act_write_merge = plain_memory & lookup_write & write_merge;
   assign act_touch = act_read_slot | act_read_issue | act_write_merge;
-  assign starved = ~any_hit & ~entry_pick_valid & ((lk_valid & lk_move) | (plain_memory & ~lk_move));
+  assign starved = ~any_hit & ~entry_pick_valid & ((lookup_valid & lookup_move) | (plain_memory & ~lookup_move));
 
   always_comb begin
     accept = 1'b0;
-    if (lk_valid) begin
-      if (lk_move) begin
+    if (lookup_valid) begin
+      if (lookup_move) begin
         accept = 1'b1;
-      end else if (memory & lk_miss) begin
+      end else if (memory & lookup_miss) begin
         accept = 1'b0;
       end else if (unsupported) begin
         accept = cpl_ok;
       end else if (memory) begin
         accept = alloc_read | alloc_write | act_touch;
-      end else if (lk_cfg_read) begin
+      end else if (lookup_cfg_read) begin
         accept = cpl_ok & ~cfg_read_busy;
-      end else if (lk_cfg_write) begin
+      end else if (lookup_cfg_write) begin
         accept = cpl_ok & (~is_flush | flush_done);
       end
     end
   end
 
   // completion
-  assign cpl_alloc = accept & ~lk_move;
-  assign cpl_alloc_read = lk_read & ~unsupported;
-  assign cpl_alloc_ready = ~(alloc_read | act_read_issue | (lk_write & ~unsupported));
+  assign cpl_alloc = accept & ~lookup_move;
+  assign cpl_alloc_read = lookup_read & ~unsupported;
+  assign cpl_alloc_ready = ~(alloc_read | act_read_issue | (lookup_write & ~unsupported));
   assign cpl_alloc_entry = any_hit ? hit_index : entry_pick;
 
   always_comb begin
     cpl_alloc_status = STATUS_OK;
-    if (unsupported | ((lk_cfg_read | lk_cfg_write) & ~cfg_known)) begin
+    if (unsupported | ((lookup_cfg_read | lookup_cfg_write) & ~cfg_known)) begin
       cpl_alloc_status = STATUS_UNSUPPORTED;
-    end else if (lk_read & any_hit & slot_poisoned) begin
+    end else if (lookup_read & any_hit & slot_poisoned) begin
       cpl_alloc_status = STATUS_UNCORRECTED;
     end
   end
 
-  assign cfg_write_en = accept & lk_cfg_write;
-  assign cfg_read_en = accept & lk_cfg_read;
+  assign cfg_write_en = accept & lookup_cfg_write;
+  assign cfg_read_en = accept & lookup_cfg_read;
 
   // line intake and dropped writes
   assign intake_push = alloc_write | act_write_merge;
   assign intake_entry = cpl_alloc_entry;
-  assign drop_free = accept & lk_write & unsupported;
+  assign drop_free = accept & lookup_write & unsupported;
   assign write_counted = intake_push;
 
   // mapping of every allocation, and of line reads into an existing entry
@@ -276,7 +276,7 @@ module order_unit
   assign map_issue = alloc_read | alloc_move | act_read_issue;
   assign map_move = alloc_move;
 
-  assign move_pass = lk_valid & lk_move;
+  assign move_pass = lookup_valid & lookup_move;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -290,7 +290,7 @@ module order_unit
 
   always_ff @(posedge clk) begin
     if (move_pass) begin
-      migrating_key <= lk_key;
+      migrating_key <= lookup_key;
     end
   end
 
@@ -396,7 +396,7 @@ module order_unit
     logic       trigger;
     logic       retire_here;
     logic       read_added;
-    logic [3:0] lk_line_bit;
+    logic [3:0] lookup_line_bit;
     logic [3:0] cmd_line_bit;
     logic [6:0] state_next;
 
@@ -413,13 +413,13 @@ module order_unit
     assign move_read_done = data_here & (data_kind == FRAME_MOVE_READ);
     assign present_all = &present[e];
     assign read_added = touch & (act_read_slot | act_read_issue);
-    assign lk_line_bit = 4'b0001 << lk_line;
+    assign lookup_line_bit = 4'b0001 << lookup_line;
     assign cmd_line_bit = 4'b0001 << line_cmd[e];
 
     // A request that acts on the entry in this cycle holds back its
     // write-back and retirement by one cycle, so the two never meet.
     assign trigger = state[e][OPEN] & ~busy[e] & phys_valid[e] & ~touch
-                   & (evict[e] | expired[e] | (lk_valid & is_flush) | present_all);
+                   & (evict[e] | expired[e] | (lookup_valid & is_flush) | present_all);
     assign retire_here = ((state[e][READING] | state[e][WRITEBACK]) & ~busy[e] & (read_count[e] == 5'd0) & ~touch)
                        | (state[e][MOVE_WRITE] & status_here);
     assign retire[e] = retire_here;
@@ -514,18 +514,18 @@ module order_unit
         end
 
         if (alloc_here) begin
-          written[e] <= alloc_write ? lk_line_bit : 4'b0000;
+          written[e] <= alloc_write ? lookup_line_bit : 4'b0000;
         end else if (touch & act_write_merge) begin
-          written[e] <= written[e] | lk_line_bit;
+          written[e] <= written[e] | lookup_line_bit;
         end else if (status_here) begin
           written[e] <= 4'b0000;
         end
 
         if (alloc_here) begin
-          present[e] <= alloc_write ? lk_line_bit : 4'b0000;
+          present[e] <= alloc_write ? lookup_line_bit : 4'b0000;
         end else begin
           present[e] <= present[e]
-                      | ((touch & act_write_merge) ? lk_line_bit : 4'b0000)
+                      | ((touch & act_write_merge) ? lookup_line_bit : 4'b0000)
                       | (line_read_done ? cmd_line_bit : 4'b0000)
                       | (fill_done ? 4'b1111 : 4'b0000);
         end
@@ -533,7 +533,7 @@ module order_unit
         if (alloc_here) begin
           poison[e] <= 4'b0000;
         end else if (touch & act_write_merge) begin
-          poison[e] <= poison[e] & ~lk_line_bit;
+          poison[e] <= poison[e] & ~lookup_line_bit;
         end else if (line_read_done) begin
           poison[e] <= (poison[e] & ~cmd_line_bit) | (data_error & cmd_line_bit);
         end else if (fill_done) begin
@@ -545,7 +545,7 @@ module order_unit
     // fields written with the request, no reset needed
     always_ff @(posedge clk) begin
       if (alloc_here | (touch & act_read_issue)) begin
-        line_cmd[e] <= lk_line;
+        line_cmd[e] <= lookup_line;
         wait_cpl[e] <= cpl_pick;
       end
 
@@ -563,13 +563,13 @@ module order_unit
 
     clock_gate u_key_gate (
       .clk       (clk),
-      .enable    (pick_here & (lk_valid | move_slot)),
+      .enable    (pick_here & (lookup_valid | move_slot)),
       .scan_en   (scan_en),
       .gated_clk (key_clk)
     );
 
     always_ff @(posedge key_clk) begin
-      key_word <= move_slot ? migrating_key : lk_key;
+      key_word <= move_slot ? migrating_key : lookup_key;
     end
 
     assign key[e] = key_word;
@@ -661,7 +661,7 @@ module order_unit
     if (!rst_n) begin
       sched_valid <= 1'b0;
     end else begin
-      sched_valid <= (pick_read_valid | pick_write_valid) & ~sched_taken & ~lookup_active;
+      sched_valid <= (pick_read_valid | pick_write_valid) & ~sched_taken & ~replay_active;
     end
   end
 
@@ -669,7 +669,7 @@ module order_unit
     sched_entry <= pick_entry;
     sched_kind <= pick_kind;
     sched_line <= line_cmd[pick_entry];
-    sched_phys <= phys[lookup_active ? lookup_entry : pick_entry];
+    sched_phys <= phys[replay_active ? replay_entry : pick_entry];
   end
 
   assign present_lines = present[present_entry];
@@ -696,6 +696,6 @@ module order_unit
   allocate_free : assert property (@(posedge clk) disable iff (!rst_n) allocate |-> entry_free[entry_pick]);
 
   // a merge or slot read finds exactly one entry
-  single_hit : assert property (@(posedge clk) disable iff (!rst_n) lk_valid & memory & ~lk_miss |-> $onehot0(hit));
+  single_hit : assert property (@(posedge clk) disable iff (!rst_n) lookup_valid & memory & ~lookup_miss |-> $onehot0(hit));
 
 endmodule

@@ -14,11 +14,11 @@ module start_gap #(
   input  logic [27:0]           cfg_data,
 
   // region of the lookup register, selected once for every reader
-  input  logic                  lk_valid,
-  input  logic [30:0]           lk_key,
+  input  logic                  lookup_valid,
+  input  logic [30:0]           lookup_key,
   output logic                  park_request,
   output logic [2:0]            park_region,
-  input  logic [1:0]            lk_line,
+  input  logic [1:0]            lookup_line,
   output logic [31:0]           base_now,
   output logic [27:0]           size_now,
   output logic [27:0]           start_now,
@@ -74,10 +74,10 @@ module start_gap #(
   // empty: it parks its region there and reads the selected values.
   logic [2:0] region;
 
-  assign region = lk_key[30:28];
+  assign region = lookup_key[30:28];
   assign park_request = move_state == MOVE_LOAD;
   assign park_region = move_region;
-  assign move_load = park_request & ~lk_valid & (region == move_region);
+  assign move_load = park_request & ~lookup_valid & (region == move_region);
   assign base_now = region_base[region];
   assign size_now = region_size[region];
   assign start_now = region_start[region];
@@ -88,8 +88,8 @@ module start_gap #(
   logic [27:0] shifted;
   logic [28:0] wrapped;
 
-  assign shifted = lk_key[27:0] + start_now;
-  assign wrapped = {1'b0, lk_key[27:0]} + {1'b0, start_now} - {1'b0, size_now};
+  assign shifted = lookup_key[27:0] + start_now;
+  assign wrapped = {1'b0, lookup_key[27:0]} + {1'b0, start_now} - {1'b0, size_now};
 
   logic [27:0]           shifted_q;
   logic [28:0]           wrapped_q;
@@ -110,7 +110,7 @@ module start_gap #(
     request_entry <= map_entry;
     request_issue <= map_issue;
     request_move <= map_move;
-    request_line <= lk_line;
+    request_line <= lookup_line;
   end
 
   always_ff @(posedge clk) begin
@@ -156,14 +156,14 @@ module start_gap #(
   logic [5:0] count_next;
   logic       move_due;
 
-  assign count_now = write_count[lk_key[30:28]];
+  assign count_now = write_count[lookup_key[30:28]];
   assign count_next = count_now + 6'd1;
   assign move_due = write_counted & (count_now == 6'd63) & (size_now > 28'd1);
 
   for (genvar r = 0; r < 8; r++) begin : g_count
     logic counted_here;
 
-    assign counted_here = write_counted & (lk_key[30:28] == 3'(r));
+    assign counted_here = write_counted & (lookup_key[30:28] == 3'(r));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -30,23 +30,23 @@ module table_cache
   input  logic        fill_bad,
 
   // lookup register
-  output logic        lk_valid,
-  output logic        lk_read,
-  output logic        lk_write,
-  output logic        lk_cfg_read,
-  output logic        lk_cfg_write,
-  output logic        lk_other,
-  output logic        lk_move,
-  output logic        lk_miss,
-  output logic        lk_bad,
-  output logic [30:0] lk_key,
-  output logic [1:0]  lk_line,
-  output logic [15:0] lk_tag,
-  output logic [1:0]  lk_slot,
-  output logic [11:0] lk_index,
-  output logic [31:0] lk_data,
-  output logic [28:0] lk_block,
-  output logic [3:0]  lk_usable,
+  output logic        lookup_valid,
+  output logic        lookup_read,
+  output logic        lookup_write,
+  output logic        lookup_cfg_read,
+  output logic        lookup_cfg_write,
+  output logic        lookup_other,
+  output logic        lookup_move,
+  output logic        lookup_miss,
+  output logic        lookup_bad,
+  output logic [30:0] lookup_key,
+  output logic [1:0]  lookup_line,
+  output logic [15:0] lookup_tag,
+  output logic [1:0]  lookup_slot,
+  output logic [11:0] lookup_index,
+  output logic [31:0] lookup_data,
+  output logic [28:0] lookup_block,
+  output logic [3:0]  lookup_usable,
   input  logic        accept,
 
   output logic        sweep_done
@@ -79,11 +79,11 @@ module table_cache
   logic        rd_advance;
   logic        rd_load;
   logic        reread;
-  logic        lk_free;
+  logic        lookup_free;
 
   assign rd_lookup = (rd_op == OP_READ) | (rd_op == OP_WRITE);
-  assign lk_free = ~lk_valid | accept;
-  assign rd_advance = rd_valid & (rd_fresh | ~rd_lookup) & lk_free;
+  assign lookup_free = ~lookup_valid | accept;
+  assign rd_advance = rd_valid & (rd_fresh | ~rd_lookup) & lookup_free;
   assign rd_load = (~rd_valid | rd_advance) & ~sweeping;
   assign move_taken = rd_load & move_request;
   assign next_take = rd_load & ~move_request & next_valid;
@@ -128,7 +128,7 @@ module table_cache
     if (sweeping) begin
       table_addr = sweep_count[7:0];
     end else if (fill_write) begin
-      table_addr = lk_block[7:0];
+      table_addr = lookup_block[7:0];
     end else if (reread) begin
       table_addr = rd_addr[12:5];
     end else begin
@@ -185,18 +185,18 @@ module table_cache
   // lookup register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lk_valid <= 1'b0;
-      lk_miss <= 1'b0;
+      lookup_valid <= 1'b0;
+      lookup_miss <= 1'b0;
     end else begin
       if (rd_advance) begin
-        lk_valid <= 1'b1;
-        lk_miss <= rd_lookup & ~hit;
+        lookup_valid <= 1'b1;
+        lookup_miss <= rd_lookup & ~hit;
       end else begin
         if (accept) begin
-          lk_valid <= 1'b0;
+          lookup_valid <= 1'b0;
         end
         if (fill_done) begin
-          lk_miss <= 1'b0;
+          lookup_miss <= 1'b0;
         end
       end
     end
@@ -204,34 +204,34 @@ module table_cache
 
   always_ff @(posedge clk) begin
     if (rd_advance) begin
-      lk_read <= rd_op == OP_READ;
-      lk_write <= rd_op == OP_WRITE;
-      lk_cfg_read <= rd_op == OP_CFG_READ;
-      lk_cfg_write <= rd_op == OP_CFG_WRITE;
-      lk_other <= rd_op == OP_OTHER;
-      lk_move <= rd_op == OP_MOVE;
+      lookup_read <= rd_op == OP_READ;
+      lookup_write <= rd_op == OP_WRITE;
+      lookup_cfg_read <= rd_op == OP_CFG_READ;
+      lookup_cfg_write <= rd_op == OP_CFG_WRITE;
+      lookup_other <= rd_op == OP_OTHER;
+      lookup_move <= rd_op == OP_MOVE;
       // a configuration access selects its region by index[2:0]
       if (rd_op == OP_MOVE) begin
-        lk_key <= rd_addr[30:0];
+        lookup_key <= rd_addr[30:0];
       end else if ((rd_op == OP_CFG_READ) | (rd_op == OP_CFG_WRITE)) begin
-        lk_key <= {rd_addr[2:0], 28'd0};
+        lookup_key <= {rd_addr[2:0], 28'd0};
       end else begin
-        lk_key <= entry[30:0];
+        lookup_key <= entry[30:0];
       end
-      lk_bad <= ~entry[31];
-      lk_line <= rd_addr[1:0];
-      lk_tag <= rd_tag;
-      lk_slot <= rd_slot;
-      lk_index <= rd_addr[11:0];
-      lk_data <= rd_data;
-      lk_block <= rd_addr[33:5];
-      lk_usable <= usable;
+      lookup_bad <= ~entry[31];
+      lookup_line <= rd_addr[1:0];
+      lookup_tag <= rd_tag;
+      lookup_slot <= rd_slot;
+      lookup_index <= rd_addr[11:0];
+      lookup_data <= rd_data;
+      lookup_block <= rd_addr[33:5];
+      lookup_usable <= usable;
     end else if (fill_done) begin
-      lk_key <= fill_entry[30:0];
-      lk_bad <= fill_bad | ~fill_entry[31];
-    end else if (park_request & lk_free) begin
+      lookup_key <= fill_entry[30:0];
+      lookup_bad <= fill_bad | ~fill_entry[31];
+    end else if (park_request & lookup_free) begin
       // an empty lookup register lends its region field to the move engine
-      lk_key[30:28] <= park_region;
+      lookup_key[30:28] <= park_region;
     end
   end
 

@@ -3,10 +3,10 @@ module table_fill (
   input  logic         rst_n,
 
   // blocked lookup
-  input  logic         lk_valid,
-  input  logic         lk_miss,
-  input  logic [28:0]  lk_block,
-  input  logic [3:0]   lk_usable,
+  input  logic         lookup_valid,
+  input  logic         lookup_miss,
+  input  logic [28:0]  lookup_block,
+  input  logic [3:0]   lookup_usable,
   input  logic [31:0]  table_base,
 
   // table read frame
@@ -38,7 +38,7 @@ module table_fill (
   fill_state_t fill_state;
   logic [1:0]  replace_count;
 
-  assign miss_counted = (fill_state == FILL_IDLE) & lk_valid & lk_miss;
+  assign miss_counted = (fill_state == FILL_IDLE) & lookup_valid & lookup_miss;
   assign table_request = fill_state == FILL_REQUEST;
   assign fill_write = (fill_state == FILL_WRITE) & ~fill_bad;
   assign fill_done = fill_state == FILL_WRITE;
@@ -50,7 +50,7 @@ module table_fill (
     end else begin
       case (fill_state)
         FILL_IDLE: begin
-          if (lk_valid & lk_miss) begin
+          if (lookup_valid & lookup_miss) begin
             fill_state <= FILL_REQUEST;
           end
         end
@@ -66,7 +66,7 @@ module table_fill (
         end
         default: begin
           fill_state <= FILL_IDLE;
-          if (&lk_usable) begin
+          if (&lookup_usable) begin
             replace_count <= replace_count + 2'd1;
           end
         end
@@ -76,8 +76,8 @@ module table_fill (
 
   always_ff @(posedge clk) begin
     if (miss_counted) begin
-      table_addr <= table_base + {9'd0, lk_block[28:6]};
-      table_word <= lk_block[5:2];
+      table_addr <= table_base + {9'd0, lookup_block[28:6]};
+      table_word <= lookup_block[5:2];
     end
   end
 
@@ -86,8 +86,8 @@ module table_fill (
   logic [56:0] body;
   logic [6:0]  parity;
 
-  assign entry = table_data[32*lk_block[1:0] +: 32];
-  assign body = {3'b000, 1'b1, entry, lk_block[28:8]};
+  assign entry = table_data[32*lookup_block[1:0] +: 32];
+  assign body = {3'b000, 1'b1, entry, lookup_block[28:8]};
 
   for (genvar byte_index = 0; byte_index < 7; byte_index++) begin : g_parity
     assign parity[byte_index] = ^body[8*byte_index +: 8];
@@ -105,7 +105,7 @@ module table_fill (
   always_comb begin
     fill_way = replace_count;
     for (int way = 3; way >= 0; way--) begin
-      if (!lk_usable[way]) begin
+      if (!lookup_usable[way]) begin
         fill_way = 2'(way);
       end
     end
