@@ -79,6 +79,11 @@ $(TOP_REPORTS)/place.figures: $(call top_sums,$(TOP_DIR)/3_3_detail_place.odb $(
 	TOP_REPORT_DB=$(TOP_DIR)/3_3_detail_place.odb TOP_REPORT=$(TOP_REPORTS)/place $(TOP_PNR_RUN) $(TOP_FLOW)/report.tcl > $(TOP_LOGS)/report_place.log 2>&1
 	@cat $@
 
+$(TOP_REPORTS)/place_shift.figures: $(call top_sums,$(TOP_DIR)/3_3_detail_place.odb constraints/media_top.shift.sdc $(TOP_PLACE_SCRIPTS) $(TOP_FLOW)/report.tcl)
+	@mkdir -p $(TOP_REPORTS)
+	TOP_SDC=constraints/media_top.shift.sdc TOP_REPORT_DB=$(TOP_DIR)/3_3_detail_place.odb TOP_REPORT=$(TOP_REPORTS)/place_shift \
+	  $(TOP_PNR_RUN) $(TOP_FLOW)/report.tcl > $(TOP_LOGS)/report_place_shift.log 2>&1
+
 $(TOP_DIR)/media_top.png: $(TOP_DIR)/3_3_detail_place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_DIR)/3_3_detail_place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.2 \
 	  openroad -exit $(TOP_FLOW)/picture.tcl > $(TOP_LOGS)/picture.log 2>&1
@@ -87,6 +92,6 @@ top-views: $(TOP_VIEWS)/media_slice.lef $(TOP_VIEWS)/media_slice_slow.lib $(TOP_
 top-synth: $(TOP_NETLIST)
 top-early: $(TOP_NETLIST)
 top-floorplan: $(TOP_DIR)/2_3_pdn.odb
-top-place: $(TOP_REPORTS)/place.figures $(TOP_DIR)/media_top.png
+top-place: $(TOP_REPORTS)/place.figures $(TOP_REPORTS)/place_shift.figures $(TOP_DIR)/media_top.png
 
 .PHONY: top-views top-synth top-early top-floorplan top-place
