@@ -103,10 +103,12 @@ proc output_net {inst} {
 }
 
 # order by location: stripes from west to east, up and down in turn, so that
-# a chain starts and ends at the south edge
-set die_width [[$block getDieArea] dx]
-set stripe_width [expr {double($die_width) / $scan_stripes}]
+# a chain starts and ends at the edge that holds its scan pins
+set die [$block getDieArea]
+set stripe_width [expr {double([$die dx]) / $scan_stripes}]
 dict for {clock bit} $scan_chains {
+  set scan_in [$block findBTerm scan_in\[$bit\]]
+  set from_north [expr {[[$scan_in getBBox] yMin] > [$die yMax] / 2}]
   set stripes [lrepeat $scan_stripes {}]
   foreach inst $flops {
     if {[dict get $domain $inst] ne $clock || $inst in $followers} continue
@@ -116,7 +118,7 @@ dict for {clock bit} $scan_chains {
   }
   set chain {}
   foreach members $stripes index [lsearch -all $stripes *] {
-    set order [expr {$index % 2 ? "-decreasing" : "-increasing"}]
+    set order [expr {($index + $from_north) % 2 ? "-decreasing" : "-increasing"}]
     foreach member [lsort -real $order -index 0 $members] {
       set inst [lindex $member 2]
       lappend chain $inst
@@ -128,7 +130,6 @@ dict for {clock bit} $scan_chains {
   }
 
   # scan_in to the first flop, each flop to the next, the last to scan_out
-  set scan_in [$block findBTerm scan_in\[$bit\]]
   set previous [$scan_in getNet]
   if {$previous eq "NULL"} {
     set previous [odb::dbNet_create $block scan_in_$bit]

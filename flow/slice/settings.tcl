@@ -9,6 +9,8 @@ set utilization_limit 0.56
 set keepout_share 0.08
 set spine_strip 12.0
 set macro_halo 2.0
+# Turned SRAMs leave their M4 pins under the macro's own obstruction, with no
+# access point, so the tables stand upright in two columns.
 set table_arrangement columns
 set lookup_channel_density 0.45
 set lookup_channel_least 6.0
@@ -17,8 +19,9 @@ set lookup_channel_least 6.0
 set pin_layer M5
 set media_pin_margin 5.0
 set spine_ports {cpl_data* req_data* cpl_tag* cpl_status* cpl_last cpl_valid cpl_req cpl_grant req_credit
-  core_clk core_rst_n scan_en test_mode scan_in* scan_out* req_tag* req_opcode* req_addr* req_valid req_last}
-set media_ports {media_in_data* media_in_valid media_clk media_rst_n media_out_ready media_out_valid media_out_data*}
+  core_clk core_rst_n scan_en test_mode req_tag* req_opcode* req_addr* req_valid req_last}
+set media_ports {media_in_data* media_in_valid media_clk media_rst_n scan_in* scan_out* media_out_ready media_out_valid
+  media_out_data*}
 
 # scan: the clock of each chain and its scan_in and scan_out bit
 set scan_chains {core_clk 0 media_clk 1}
@@ -41,4 +44,4 @@ set clock_layers M4-M6
 set routing_adjustment 0.25
 
 # reports: the registers at the end of the match-and-issue decision
-set match_issue_registers {u_order_unit.state* u_order_unit.g_entry*}
+set match_issue_registers {u_order_unit.* u_order_unit.state*}
