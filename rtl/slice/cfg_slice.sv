@@ -14,6 +14,7 @@ module cfg_slice
 
   // registers
   output logic [31:0]      table_base,
+  output logic             table_base_write,
   output logic [15:0]      idle_limit,
   output logic [7:0][31:0] region_base,
   output logic [7:0][27:0] region_size,
@@ -59,6 +60,7 @@ module cfg_slice
   logic write_single;
 
   assign write_single = write_en & single;
+  assign table_base_write = write_single & (index == REG_TABLE_BASE);
 
   // plain registers
   always_ff @(posedge clk) begin
@@ -66,7 +68,7 @@ module cfg_slice
       table_base <= '0;
       idle_limit <= 16'd256;
     end else begin
-      if (write_single & (index == REG_TABLE_BASE)) begin
+      if (table_base_write) begin
         table_base <= data[31:0];
       end
       if (write_single & (index == REG_IDLE_LIMIT)) begin

@@ -145,6 +145,7 @@ module media_slice
   logic        fill_done;
   logic [31:0] fill_entry;
   logic        fill_bad;
+  logic        table_base_write;
 
   table_cache u_table_cache (
     .clk              (core_clk),
@@ -168,6 +169,7 @@ module media_slice
     .fill_done        (fill_done),
     .fill_entry       (fill_entry),
     .fill_bad         (fill_bad),
+    .clear            (table_base_write),
     .lookup_valid     (lookup_valid),
     .lookup_read      (lookup_read),
     .lookup_write     (lookup_write),
@@ -255,6 +257,7 @@ module media_slice
     .known              (cfg_known),
     .rdata              (cfg_rdata),
     .table_base         (table_base),
+    .table_base_write   (table_base_write),
     .idle_limit         (idle_limit),
     .region_base        (region_base),
     .region_size        (region_size),

@@ -69,6 +69,8 @@ module start_gap #(
   logic [7:0][27:0] region_start;
   logic [7:0][27:0] region_gap;
   logic [31:0]     move_src_phys;
+  logic            first_wanted_valid;
+  logic [2:0]      first_wanted;
 
   // The move engine borrows the region select while the lookup register is
   // empty: it parks its region there and reads the selected values.
@@ -178,7 +180,7 @@ module start_gap #(
         end
         if (counted_here & move_due) begin
           move_wanted[r] <= 1'b1;
-        end else if (move_start & (move_region == 3'(r))) begin
+        end else if (move_start & (first_wanted == 3'(r))) begin
           move_wanted[r] <= 1'b0;
         end
       end
@@ -186,8 +188,6 @@ module start_gap #(
   end
 
   // move engine
-  logic first_wanted_valid;
-  logic [2:0] first_wanted;
 
   always_comb begin
     first_wanted_valid = 1'b0;

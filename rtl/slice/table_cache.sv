@@ -28,6 +28,7 @@ module table_cache
   input  logic        fill_done,
   input  logic [31:0] fill_entry,
   input  logic        fill_bad,
+  input  logic        clear,
 
   // lookup register
   output logic        lookup_valid,
@@ -52,7 +53,8 @@ module table_cache
   output logic        sweep_done
 );
 
-  // clearing sweep after reset
+  // Clearing sweep after reset, and again when the table moves: a new
+  // TABLE_BASE makes every cached entry stale.
   logic [8:0] sweep_count;
   logic       sweeping;
 
@@ -60,7 +62,7 @@ module table_cache
   assign sweep_done = sweep_count[8];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n | clear) begin
       sweep_count <= '0;
     end else if (sweeping) begin
       sweep_count <= sweep_count + 9'd1;
@@ -83,14 +85,14 @@ module table_cache
 
   assign rd_lookup = (rd_op == OP_READ) | (rd_op == OP_WRITE);
   assign lookup_free = ~lookup_valid | accept;
-  assign rd_advance = rd_valid & (rd_fresh | ~rd_lookup) & lookup_free;
+  assign rd_advance = rd_valid & (rd_fresh | ~rd_lookup) & lookup_free & ~sweeping;
   assign rd_load = (~rd_valid | rd_advance) & ~sweeping;
   assign move_taken = rd_load & move_request;
   assign next_take = rd_load & ~move_request & next_valid;
 
   // A held request whose data was spent on a speculative read of the next
   // one reads its own set again. A fill write also spoils the held data.
-  assign reread = rd_valid & ~rd_fresh & rd_lookup & ~fill_write;
+  assign reread = rd_valid & ~rd_fresh & rd_lookup & ~fill_write & ~sweeping;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -99,9 +101,9 @@ module table_cache
     end else begin
       if (rd_load) begin
         rd_valid <= move_request | next_valid;
-        rd_fresh <= ~fill_write & ~reread;
+        rd_fresh <= ~fill_write & ~reread & ~clear;
       end else begin
-        rd_fresh <= reread;
+        rd_fresh <= reread & ~clear;
       end
     end
   end
@@ -190,7 +192,7 @@ module table_cache
     end else begin
       if (rd_advance) begin
         lookup_valid <= 1'b1;
-        lookup_miss <= rd_lookup & ~hit;
+        lookup_miss <= rd_lookup & (~hit | clear);
       end else begin
         if (accept) begin
           lookup_valid <= 1'b0;
