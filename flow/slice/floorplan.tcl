@@ -113,7 +113,7 @@ proc align_pins {inst x_direction y_direction} {
 set buffer_master [[lindex $buffer 0] getMaster]
 set buffer_height [microns [$buffer_master getHeight]]
 set buffer_width [microns [$buffer_master getWidth]]
-place_at [lindex $buffer 0] 0 [snap_down [expr {$die_height - $buffer_height}] $row_height] MY
+place_at [lindex $buffer 0] 0 [expr {$die_height - $buffer_height}] MY
 align_pins [lindex $buffer 0] 0 -1
 set buffer_east $buffer_width
 
