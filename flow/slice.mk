@@ -1,7 +1,8 @@
 SLICE := $(BUILD)/slice
 SLICE_FLOW := flow/slice
 SLICE_SDC := constraints/media_slice.func.sdc
-SLICE_RTL ?= $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/common/*.sv))
+SLICE_RTL ?= $(sort $(wildcard rtl/common/*_pkg.sv rtl/slice/*_pkg.sv)) \
+	$(sort $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv rtl/slice/*.sv)))
 PENDING_DEPTH ?= 16
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
