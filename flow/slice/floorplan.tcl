@@ -117,7 +117,7 @@ place_at [lindex $buffer 0] 0 [expr {$die_height - $buffer_height}] MY
 align_pins [lindex $buffer 0] 0 -1
 set buffer_east $buffer_width
 
-# table SRAMs in the south half, in facing rows or in facing columns
+# table SRAMs above the spine strip, in facing rows or in facing columns
 set table_master [[lindex $tables 0] getMaster]
 set table_width [microns [$table_master getWidth]]
 set table_height [microns [$table_master getHeight]]
@@ -138,13 +138,13 @@ if {$prefix ne {}} {
   }
 }
 
+set channel_length [expr {2 * $table_height}]
+set channel [expr {2 * $macro_halo + max($lookup_channel_least, $lookup_area / ($lookup_channel_density * $channel_length))}]
 set table_south [snap_up $spine_strip $row_height]
 if {$table_arrangement eq "rows"} {
-  # R270 below and R90 above turn the pin edges towards each other
-  set channel_length [expr {2 * $table_height}]
-  set channel [expr {2 * $macro_halo + max($lookup_channel_least, $lookup_area / ($lookup_channel_density * $channel_length))}]
-  # the two of a row abut, flush with the east edge, which leaves a corridor
-  # between them and the buffer's pins
+  # R270 below and R90 above turn the pin edges towards each other. The two
+  # of a row abut, flush with the east edge, which leaves a corridor between
+  # them and the buffer's pins.
   set row_west [snap_down [expr {$die_width - 2 * $table_height - 0.2}] $site_width]
   set upper_south [snap_up [expr {$table_south + $table_width + $channel}] $row_height]
   set east {}
@@ -156,8 +156,6 @@ if {$table_arrangement eq "rows"} {
   }
 } else {
   # MY on the west and R0 on the east face the pins across a channel, west of the keep-out
-  set channel_length [expr {2 * $table_height}]
-  set channel [expr {2 * $macro_halo + max($lookup_channel_least, $lookup_area / ($lookup_channel_density * $channel_length))}]
   set east_x [snap_down [expr {$keepout_x - $macro_halo - $table_width}] $site_width]
   set west_x [snap_down [expr {$east_x - $channel - $table_width}] $site_width]
   set upper_south [snap_up [expr {$table_south + $table_height + $macro_halo}] $row_height]
@@ -185,7 +183,7 @@ foreach row [$block getRows] {
   odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
 }
 set keepout_dbu [lmap value $keepout {expr {round($value * $dbu)}}]
-set blockage [odb::dbBlockage_create $block {*}$keepout_dbu]
+odb::dbBlockage_create $block {*}$keepout_dbu
 foreach layer {M1 M2 M3 M4} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keepout_dbu
 }
@@ -196,7 +194,8 @@ source [file join [file dirname [info script]] pins.tcl]
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-puts "floorplan: die $die_width x $die_height um, keep-out [format %.3f $keepout_width] x [format %.3f $keepout_height] um at ($keepout_x, $keepout_y)"
+puts [format "floorplan: die %.3f x %.3f um, keep-out %.3f x %.3f um at (%.3f, %.3f)" \
+  $die_width $die_height $keepout_width $keepout_height $keepout_x $keepout_y]
 puts "floorplan: scan netlist cell area [format %.1f $cell_area] um2, $flop_count flops, macros [format %.1f $macro_area] um2"
 set free [expr {$die_width * $die_height - $macro_area - $keepout_width * $keepout_height}]
 puts "floorplan: starting utilization [format %.4f [expr {$cell_area / $free}]]"
