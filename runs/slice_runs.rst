@@ -65,3 +65,11 @@ so no DRC count exists yet.
      - +9.1 ps
      - not run
      - 5,748 um2
+   * - f419e69, 16
+     - columns
+     - global route
+     - +52.2 ps
+     - 0
+     - +12.3 ps
+     - 0
+     - 6,402 um2
