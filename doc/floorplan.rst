@@ -47,38 +47,43 @@ this way from the netlist it reads and snaps it to the site and row grid.
 
    * - Quantity
      - Plan's estimate
-     - First floorplan, ``PENDING_DEPTH`` 16
+     - Placed, depth 16
+     - Placed, depth 10
    * - Cells after synthesis
      - 26,000 (placed)
-     - 34,246
-   * - Scan netlist cell area ``C``
-     - 3,500 um2
-     - 6,700 um2 (11,583 flops)
+     - 30,021
+     - 26,293
+   * - Cells placed, taps and macros aside
+     -
+     - 32,115
+     - 28,143
    * - Outline
      - 110 x 110 um
-     - 137.3 x 137.4 um
-   * - Keep-out
-     - 31 x 31 um at (79, 79)
-     - 38.9 x 38.9 um at (98.4, 98.6)
+     - 133.1 x 133.1 um
+     - 128.1 x 128.3 um
+   * - Keep-out, 28.3% of the side
+     - 31.1 um at (78.9, 78.9)
+     - 37.6 um at (95.5, 95.5)
+     - 36.3 um at (91.9, 92.0)
    * - Area left for cells
-     - 6,926 um2
-     - 13,147 um2
-   * - Utilization of ``base``
-     - 50.5%
+     - 6,919 um2
+     - 12,085 um2
+     - 10,907 um2
+   * - Starting utilization of ``base``
+     - 51%
+     - 51.1%
      - 51.0%
-   * - Utilization of ``final`` at 8% more logic
-     - 54.6%
-     - 55.0%
-   * - Largest ``final`` cell area within 56%
-     - 3,878 um2 (10.8% above ``base``)
-     - 7,362 um2 (9.9% above ``base``)
 
-The first floorplan is the slice flow run to its floorplan stage
-(``make slice-floorplan``) on the slice RTL as first committed. Its cell count
-is 32% above the plan's 26,000 before placement adds any buffer.
-``PENDING_DEPTH`` is chosen as the depth whose placed cell count lies nearest
-26,000, and the outline is frozen from the floorplan at that depth. The
-``final`` revision keeps that outline.
+The placed columns are the first placement of the slice (RTL a6a41f2, ``make
+slice-place``), and the synthesis counts come from the same RTL. Each pending
+entry costs about 680 placed cells. Depth 10 lies nearest 26,000, at 8% above
+it, and 26,000 itself would need a depth of about 7, outside the accepted
+range. The outline is frozen from the floorplan at the chosen depth, and the
+``final`` revision keeps it.
+
+With ``base`` at 51%, 8% more logic in ``final`` gives 55.1%, inside the limit
+of 56% at any outline. The ``final`` cell area may grow by at most 9.8% over
+``base`` before it reaches the limit.
 
 Keep-out
 --------
@@ -93,16 +98,18 @@ The supply straps on M5 and M6 cross it.
 Macro placement
 ---------------
 
-The five SRAMs take about a third of the slice, so they are placed by script
+The five SRAMs take about a quarter of the slice, so they are placed by script
 and fixed before any standard cell is placed. The keep-out is treated as a
-fixed obstacle that the macros are arranged around, and the space that the
-macros need for their pin channels is set from their pin edges and the cells
-that use them rather than from their area. This follows "Solving hard instances
-of floorplacement", section Scaling floorplacement up, on placing modules that
-are large relative to their region first, on handling fixed obstacles, and on
+fixed obstacle that the macros are arranged around, and the lookup channel
+between the table SRAMs is sized from the cells that use their pins rather
+than from the macro area. This follows "Solving hard instances of
+floorplacement", section Scaling floorplacement up, on placing modules that are
+large relative to their region first, on handling fixed obstacles, and on
 allocating white space by block perimeter.
 
-The SRAM macros have their signal pins on M4 along their west edge.
+The SRAM macros have their signal pins on M4 along their west edge. The
+floorplan moves each macro to the next track so that its pins lie on M4
+tracks.
 
 .. list-table::
    :header-rows: 1
@@ -112,42 +119,42 @@ The SRAM macros have their signal pins on M4 along their west edge.
      - Orientation
      - Pins face
    * - ``sram_256x128`` (read-modify-write buffer)
-     - West edge, top against the north edge
+     - West edge, top within one M4 pitch of the north edge
      - MY
      - East
-   * - Two ``sram_256x64``, lower row
-     - On the spine strip (y = 12), abutting, flush with the east edge
-     - R270
-     - North
-   * - Two ``sram_256x64``, upper row
-     - Above the lower row, across the lookup channel
-     - R90
-     - South
+   * - Two ``sram_256x64``, west column
+     - One above the other from the spine strip (y = 12.15 to 98.16), west of
+       the lookup channel
+     - MY
+     - East
+   * - Two ``sram_256x64``, east column
+     - As the west column, with its east side 2 um short of the keep-out's
+       west edge
+     - R0
+     - West
 
-The table SRAMs stand in the south half. Two of them upright in a column are
-84 um tall, and they need 84 um plus a 2 um halo between the 12 um spine strip
-and the keep-out. The keep-out starts at 71.7% of the slice side, so a column
-fits only in a slice of at least 137 um. At the plan's 110 um only 67 um are
-free there, and at the first floorplan's 137.4 um a column would just fit. Turned by 90 degrees each SRAM is 42.0 um wide and 16.72 um tall,
-so two rows of two fit at any outline that the depth range can give. The lower
-row is turned R270 and the upper row R90, so that all four face the lookup
-channel between the rows, where the lookup register, tag compare and way select
-are placed. The turned macros carry their signal pins on a horizontal edge, so
-they are reached through V4 from M5.
+The two columns face each other across the lookup channel, where the lookup
+register, tag compare and way select are placed. The channel is sized from the
+cell area of ``table_cache`` at 45% density over the 84 um length of the
+columns, with at least 6 um between the 2 um halos. At the first placement it
+is 10 um.
 
-The lookup channel is sized from the cell area of ``table_cache`` at 45%
-density over the 84 um length of the rows, with at least 6 um between the 2 um
-halos. The first floorplan gives 68.9 um2 of lookup cells and a channel of
-10.0 um, so the upper row ends near y = 56. The rows are flush with the east
-edge, which leaves a corridor between them and the buffer's pins.
+Two upright SRAMs in a column are 84 um tall. Below the keep-out they would
+need 84 um plus a 2 um halo above the 12 um spine strip, which the keep-out
+leaves only in a slice of at least 137 um (its south edge lies at 71.7% of
+the side). The columns therefore stand west of the keep-out and reach up beside
+it, which fits at every outline that the depth range gives.
 
-If a placement trial shows pin-access faults on the turned macros, the fallback
-is two upright columns of two, west of the keep-out and east of the buffer, with
-their pins facing each other across the lookup channel (MY on the west, R0 on
-the east). That arrangement needs the 137 um outline derived above.
+Two facing rows of turned SRAMs (R270 below and R90 above) were tried first and
+dropped, because the turned macros leave their M4 pins under the macro's own
+obstruction with no access point. 138 of the 139 signal pins of each turned
+SRAM could not be reached (run record "Arrangement of the table SRAMs").
 
 Standard-cell regions
 ---------------------
+
+Global placement runs at a target density of 62% and places the units from the
+data flow. In the first placement they stand as follows.
 
 .. list-table::
    :header-rows: 1
@@ -156,16 +163,18 @@ Standard-cell regions
      - Units
    * - Strip of 12 um along the south edge
      - ``req_in``, ``cpl_out`` and the spine port registers
-   * - Lookup channel between the table rows
-     - ``table_cache`` lookup stage, ``table_fill``
-   * - Centre, between the table rows and the keep-out
-     - ``order_unit``, ``start_gap``, ``cfg_slice``
-   * - Between the buffer and the north edge pins
-     - ``rmw_engine`` encoder and decoder, ``media_if`` and its FIFOs
+   * - Lookup channel between the table columns
+     - ``table_cache`` lookup stage
+   * - East of the columns, under the keep-out
+     - ``order_unit``
+   * - South-west, between the buffer and the west column
+     - ``start_gap`` and the region registers of ``cfg_slice``
+   * - Along the north edge
+     - ``media_if`` and its FIFOs, ``rmw_engine`` encoder and decoder
 
-Global placement runs at a target density of 62%. The area next to
-``start_gap`` is kept at lower density, so that the ``final`` randomizer can be
-placed there into free sites. The 128-bit merge path, the encoder and the media
+The ``final`` randomizer is to be placed next to ``start_gap``, into free
+sites that the ``base`` placement leaves there. The flow does not yet set a
+lower density for that area. The 128-bit merge path, the encoder and the media
 pins meet near the keep-out, which makes that corner the most crowded part of
 the slice.
 
@@ -185,17 +194,19 @@ span.
      - Span
    * - South (spine)
      - ``cpl_data``, ``req_data``, completion control, ``req_credit``,
-       ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
-       ``scan_out``, ``req_tag``, ``req_opcode``, ``req_addr``, ``req_valid``,
-       ``req_last``
+       ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, ``req_tag``,
+       ``req_opcode``, ``req_addr``, ``req_valid``, ``req_last``
      - Whole edge, 1 um from each corner
    * - North (media)
      - ``media_in_data``, ``media_in_valid``, ``media_clk``, ``media_rst_n``,
-       ``media_out_ready``, ``media_out_valid``, ``media_out_data``
+       ``scan_in``, ``scan_out``, ``media_out_ready``, ``media_out_valid``,
+       ``media_out_data``
      - From the buffer's east edge to 5 um short of the keep-out
 
-The spine edge carries 470 pins and the media edge 293. The script stops if a
-span has fewer than two free tracks for each pin.
+The spine edge carries 466 pins and the media edge 297. Both scan chains of the
+slice leave by the media edge, because the top brings its chain ports to the
+die edge in front of each slice. The script stops if a span has fewer than two
+free tracks for each pin.
 
 Top outline
 -----------
@@ -206,25 +217,23 @@ Top outline
    * - Dimension
      - Derivation
      - At 110 um slices
-     - At the first floorplan
+     - At the depth 10 placement
    * - Width
-     - host column, four slices and three channels, 20 + 4 s + 3 x 10
-     - 490 um
-     - 599 um
+     - four slices and three channels, 4 s + 3 x 10
+     - 470 um
+     - 542 um
    * - Height
-     - media strip, slice, spine, slice, media strip, 5 + s + 30 + s + 5
-     - 260 um
-     - 315 um
+     - media strip, slice, spine, slice, media strip, 5 + s + 56 + s + 5
+     - 286 um
+     - 323 um
 
 The channels between neighbouring slices are 10 um (the limit is 12), and the
 row pieces in them are too short for taps, so they are left to wiring. The
 media strip of 5 um between each slice's media edge and the die edge holds the
-top's media port buffers. The west end of the spine is widened into a column of
-20 um for the host pins and the host registers behind them, so that the spine
-itself carries only the buses. Slice origins lie on a 0.432 um grid, a multiple
-of both the site width and the M5 pitch, so that every slice pin lies on a
-routing track of the top. The slices are ``u_slice0`` to ``u_slice3`` in the
-north row and ``u_slice4`` to ``u_slice7`` in the south row, west to east.
+top's media port buffers. Slice origins lie on a 0.432 um grid, a multiple of
+both the site width and the M5 pitch, so that every slice pin lies on a routing
+track of the top. The slices are ``u_slice0`` to ``u_slice3`` in the north row
+and ``u_slice4`` to ``u_slice7`` in the south row, west to east.
 
 The spine height is set by its horizontal wiring, since the slices block M1 to
 M6 and M7 runs north to south. Using 60% of the M4 and M6 tracks (20.8 and 15.6
@@ -246,14 +255,16 @@ buses, and where that OR is built decides the rest.
      - 342 + 2 x 3 x 148 = 1,230
      - about 56 um
 
-The top floorplan takes 30 um. That holds only if the first global route of
-the top shows the lanes built along the spine, and the second case would add
-26 um to the height of the top.
+The lanes OR the slice buses at their registers, which stand at the west end,
+so the second case applies and the spine is 56 um. A 30 um spine overflowed
+the global route by thousands of tracks, and 56 um leaves 27 (run record
+"First placement of the top").
 
-The host pins span 60 um of the west edge, centred on the spine. The data pins
-of media channel N, ``mediaN_clk``, ``mediaN_rst_n`` and both scan chains of
-the slice on that channel are placed on the die edge in front of the slice, so
-that no chain crosses the die.
+The host pins, with ``core_clk``, ``core_rst_n``, the test pins and the top's
+own scan chain, span the spine height less 6 um on the west edge. The data
+pins of media channel N, ``mediaN_clk``, ``mediaN_rst_n`` and both scan chains
+of the slice on that channel are placed on the die edge in front of the slice,
+so that no chain crosses the die.
 
 Clock trees
 -----------
@@ -315,10 +326,11 @@ Power grid
      - M8, M9
      - Mesh of 1.6 um straps at a pitch of 21.6 um
 
-The upright buffer has its M4 supply bars running east to west, under the M5
-straps, and is joined to them through V4. Turning the table SRAMs turns their
-bars north to south, parallel to the M5 straps, so the turned macros are joined
-to the M6 straps instead, through M5.
+Every SRAM stands upright, so its M4 supply bars run east to west, under the
+M5 straps, and are joined to them through V4. The power grid script also holds
+a macro grid for turned SRAMs, which joins their bars to the M6 straps through
+M5, because turned bars run parallel to the M5 straps. The floorplan no longer
+turns any SRAM.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because
 their drops add. The top carries the current of all eight slices through its
@@ -357,8 +369,8 @@ Results
      - Result
    * - Slice starting utilization, ``base``
      - 51%
-     - first floorplan, ``PENDING_DEPTH`` 16
-     - 51.0%
+     - first placement of the slice, depth 16 and depth 10
+     - 51.1%, 51.0%
    * - Slice outline
      - frozen at the chosen depth
      - floorplan at the chosen ``PENDING_DEPTH``
@@ -375,7 +387,7 @@ Results
      - at most 2.0%
      - top sign-off
      - not yet run
-   * - Spine wiring
-     - fits 30 um
-     - first global route of the top
-     - not yet run
+   * - Spine wiring at 56 um
+     - no overflow
+     - first placement of the top, global route after placement
+     - 27 tracks over the reduced capacity

@@ -361,7 +361,9 @@ counter names, and the lookup is retried.
 
 The table SRAMs are not cleared by the reset. After each core reset a sweep of
 256 cycles writes each set to invalid, and the slice returns its first
-request credits only after the sweep has ended.
+request credits only after the sweep has ended. A write to ``TABLE_BASE``
+starts the sweep again, because every cached entry then belongs to the old
+table, and the lookups behind the write are redone once the sweep has ended.
 
 Start-gap
 ---------
