@@ -6,6 +6,10 @@ below is a case worked through the plan that failed, with its severity, the
 change made to the plan and the test or run that covers it. No target was
 relaxed. A change to the architecture gets the same review.
 
+Testbench runs are named by their ``+test=`` argument. ``make bench-top`` runs
+every run of the top testbench. The Murphi models are described in the Models
+chapter.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 27 25
@@ -25,8 +29,8 @@ relaxed. A change to the architecture gets the same review.
        the decision takes the second when the previous cycle allocated.
      - Slice testbench ``+test=ordering`` (back-to-back allocations with
        entries 0 to 4 taken, and with one free entry), with the RTL assertion
-       that an allocation never takes an entry in use. The Murphi pipeline
-       model is not yet written.
+       that an allocation never takes an entry in use. Murphi pipeline model
+       (no valid entry allocated again).
    * - DR-02
      - The write-back of block X has read its slot. A write to line 0 merges
        and completes, then the write response retires X and frees the slot,
@@ -39,7 +43,8 @@ relaxed. A change to the architecture gets the same review.
        merges only while no read of the entry is outstanding.
      - Slice testbench ``+test=ordering`` (write and read during write-back,
        write after a read of an absent line, read after a write of one line).
-       The Murphi pipeline model is not yet written.
+       Murphi pipeline model (reads return the latest write accepted before
+       them, media holds the latest data of every block without an entry).
    * - DR-03
      - A write frees its ``req_in`` slot only after its four buffer words, so
        its credit is back at the top at edge 11 or later. Two lines of
@@ -73,8 +78,8 @@ relaxed. A change to the architecture gets the same review.
      - high
      - The move takes an ordinary pending entry and waits for one.
      - Slice testbench ``+test=gap`` (a move triggered with every pending entry
-       open) at depth 16. The run at the chosen depth is not yet covered. The
-       Murphi pipeline model is not yet written.
+       open) at depth 16, and the Murphi pipeline model (a move with every
+       entry taken). The run at the chosen depth is not yet covered.
    * - DR-06
      - In one cycle a gap move finds no entry for block B, while a write to B
        checks the migrating block, not yet set, and allocates. The move copies
@@ -85,8 +90,9 @@ relaxed. A change to the architecture gets the same review.
        N to 0, sets the gap to N and advances start.
      - Slice testbench ``+test=gap`` (six moves of a four-block region through
        the wrap at gap 0, with a write to the moving block at a spacing from
-       the move's trigger that changes from move to move). The Murphi pipeline
-       model is not yet written.
+       the move's trigger that changes from move to move). Murphi pipeline
+       model (a move and a write to its block decided in the same cycle, and the
+       wrap at gap 0 of a two-block region).
    * - DR-07
      - A write completes once it is in its slot. A core reset 100 ns later
        clears the pending table, the open block is never written back, and a
