@@ -151,6 +151,28 @@ pins. Since timing also subtracts the uncertainty, the slice's port delay is
      - 530 ps
      - 530 ps
 
+The top's constraint files leave the slice pins to the slice's timing view,
+which gives the top all the time that the slice does not yet use. To hold the
+top to its own share, its placement steps also read a budget file for the spine
+pins of every slice.
+
+.. list-table:: Top placement budget at the slice pins
+   :header-rows: 1
+
+   * - Pins
+     - Constraint
+     - Derivation
+   * - ``req_*``, ``cpl_grant``
+     - Output delay 395 ps
+     - 941 - 28 - 518
+   * - ``req_credit``, ``cpl_valid``, ``cpl_tag``, ``cpl_status``,
+       ``cpl_data``, ``cpl_last``
+     - Input delay 357 ps
+     - 941 - 584, the latest a slice output may leave
+
+``cpl_req`` is left out of that budget until the top takes it from a register
+before its completion arbiter.
+
 The media ports of the slice take the top's 500 ps and about 30 ps more for the
 top's port buffer and the 5 um strip between the die edge and the slice. That
 leaves the slice 682 ps of the 1.25 ns period after the 38 ps uncertainty.
