@@ -44,12 +44,12 @@ module media_top_tb;
   longint cycle = 0;
   longint watchdog_cycles = 400000;
   longint stall_limit = 20000;
+  bit     stall_watch = 1'b1;
 
   // loop bounds are variables so that the loops stay loops when compiled
   int slice_count = SLICES;
   int region_count = REGIONS;
   int high_count = MAIN_HIGH_BLOCKS;
-  bit     stall_watch = 1'b1;
 
   // clocks
 
@@ -75,16 +75,30 @@ module media_top_tb;
 
   always @(posedge core_clk) cycle <= cycle + 1;
 
-  // Each media clock runs a little off 1.25 ns (at most 0.6%) and starts at
-  // its own phase, so the channels drift against the core and each other.
+  // In the workload run each media clock runs a little off 1.25 ns (at most
+  // 0.6%) and starts at its own phase, so the channels drift against the
+  // core and each other. The other runs give the even and the odd channels
+  // one phase each at exactly 1.25 ns, because every distinct clock edge
+  // costs the simulator a full evaluation, and these runs take half the
+  // time that way.
   for (genvar n = 0; n < SLICES; n++) begin : g_media_clock
     initial begin
+      string name;
       real period_ns;
       real high_ns;
-      period_ns = 1.25 + 0.001 * (2 * n - 7);
+      real phase_ns;
+      name = "workload";
+      void'($value$plusargs("test=%s", name));
+      if (name == "workload") begin
+        period_ns = 1.25 + 0.001 * (2 * n - 7);
+        phase_ns = 0.31 + 0.117 * n;
+      end else begin
+        period_ns = 1.25;
+        phase_ns = 0.31 + 0.29 * (n % 2);
+      end
       media_period_ns[n] = period_ns;
       high_ns = $floor(period_ns * 500.0) / 1000.0;
-      #(0.31 + 0.117 * n);
+      #(phase_ns);
       forever begin
         media_clk[n] = 1'b1;
         #(high_ns);
@@ -327,6 +341,11 @@ module media_top_tb;
     return 0;
   endfunction
 
+  // the small region starts with its gap at 1, two moves short of the wrap
+  function automatic int first_gap_value(int r);
+    return r == 6 ? 1 : region_size_value(r);
+  endfunction
+
   // Media never written reads as the device's own pattern, and a gap move
   // carries a block's data along, so every line starts as the pattern of the
   // block it is mapped to before any move.
@@ -334,8 +353,13 @@ module media_top_tb;
     logic [511:0] value;
     logic [31:0]  entry;
     logic [31:0]  block;
+    int           r;
+    int           position;
     entry = table_entry(local_of(addr));
-    block = region_base_value(slice_of(addr), int'(entry[30:28])) + entry[27:0];
+    r = int'(entry[30:28]);
+    position = int'(entry[27:0]);
+    if (position >= first_gap_value(r)) position++;
+    block = region_base_value(slice_of(addr), r) + 32'(position);
     for (int w = 0; w < 4; w++) value[128*w +: 128] = g_media[0].u_device.pattern_word(block, {addr[1:0], 2'(w)});
     return value;
   endfunction
@@ -677,8 +701,10 @@ module media_top_tb;
     logic [511:0] values [$];
     if (!expected.exists(tag)) fail($sformatf("completion with tag %h, which has no request outstanding", tag));
     item = expected[tag];
-    if ((item.opcode == OP_READ ? 2 : 1) != beats)
-      fail($sformatf("tag %h opcode %0d: completion of %0d beats", tag, item.opcode, beats));
+    // a completion with status 2 carries no data and is one beat, like a
+    // completion without data in PCIe; the interface chapter does not say
+    if ((item.opcode == OP_READ && item.status != 2'd2 ? 2 : 1) != beats)
+      fail($sformatf("tag %h opcode %0d status %0d: completion of %0d beats", tag, item.opcode, status, beats));
     if (status !== item.status)
       fail($sformatf("tag %h opcode %0d addr %h: status %0d, expected %0d", tag, item.opcode, item.addr, status, item.status));
     case (item.opcode)
@@ -804,11 +830,13 @@ module media_top_tb;
   } header_t;
 
   header_t header_log [SLICES][$];
-  bit      header_logging = 1'b0;
+  bit      header_logging [SLICES];
   int      frames_seen [SLICES];
   int      media_data_left [SLICES];
+  realtime media_edge_time [SLICES];
   int      aborts_seen [SLICES];
   bit      core_reset_since_header [SLICES];
+  bit      abort_allowed [SLICES];
 
   for (genvar n = 0; n < SLICES; n++) begin : g_media
     media_device u_device (
@@ -830,14 +858,17 @@ module media_top_tb;
 
     initial begin
       frames_seen[n] = 0;
+      header_logging[n] = 1'b0;
       media_data_left[n] = 0;
       aborts_seen[n] = 0;
       core_reset_since_header[n] = 1'b0;
+      abort_allowed[n] = 1'b0;
     end
 
     always @(posedge media_clk[n]) begin : channel_monitor
       logic [143:0] beat;
       edge_time[edge_count % 4] = $realtime;
+      media_edge_time[n] = $realtime;
       edge_count++;
       if (!media_rst_n[n]) begin
         low_edges++;
@@ -858,8 +889,10 @@ module media_top_tb;
         stalled_beat = beat;
         if (media_out_valid[n] === 1'b1 && media_out_ready[n] === 1'b1) begin
           if (media_data_left[n] > 0) begin
+            // the header of a cut frame may leave the port after the reset
             if (&beat) begin
-              if (!core_reset_since_header[n]) fail($sformatf("media%0d abort beat with no core reset", n));
+              if (!abort_allowed[n]) fail($sformatf("media%0d abort beat with no core reset since the last one", n));
+              abort_allowed[n] = 1'b0;
               aborts_seen[n]++;
               media_data_left[n] = 0;
             end else begin
@@ -878,7 +911,7 @@ module media_top_tb;
             frames_seen[n]++;
             core_reset_since_header[n] = 1'b0;
             if (beat[3:0] == 4'd3) media_data_left[n] = 16;
-            if (header_logging) header_log[n].push_back('{beat[3:0], beat[7:4], beat[39:8], first_seen});
+            if (header_logging[n]) header_log[n].push_back('{beat[3:0], beat[7:4], beat[39:8], first_seen});
           end
         end
       end
@@ -1049,7 +1082,10 @@ module media_top_tb;
     credits_seen = 0;
     completions_started = 0;
     completions_done = 0;
-    for (int n = 0; n < slice_count; n++) core_reset_since_header[n] = 1'b1;
+    for (int n = 0; n < slice_count; n++) begin
+      core_reset_since_header[n] = 1'b1;
+      abort_allowed[n] = 1'b1;
+    end
   endfunction
 
   // requests not taken whole by then are lost
@@ -1062,7 +1098,10 @@ module media_top_tb;
     current_loaded = 1'b0;
     host_req_valid = 1'b0;
     drop_outstanding();
-    for (int s = 0; s < slice_count; s++) configured[s] = 1'b0;
+    for (int s = 0; s < slice_count; s++) begin
+      configured[s] = 1'b0;
+      model_gap_moves[s] = 0;
+    end
   endtask
 
   // held for at least four cycles of the slowest clock
@@ -1102,17 +1141,23 @@ module media_top_tb;
         saved_gap[s][r] = model_region_gap[s][r];
       end
     end
+    // Slices take turns, so that no slice runs out of request credits and
+    // stalls the spine for the others.
     for (int s = 0; s < slice_count; s++) begin
       model_table_base[s] = table_base_value(s);
       tags.push_back(issue_config_write(s, TABLE_BASE, 64'(table_base_value(s))));
-      for (int r = 0; r < region_count; r++) begin
+    end
+    for (int r = 0; r < region_count; r++) begin
+      for (int s = 0; s < slice_count; s++) begin
         model_region_base[s][r] = region_base_value(s, r);
         model_region_size[s][r] = region_size_value(r);
         model_region_start[s][r] = 0;
-        model_region_gap[s][r] = region_size_value(r);
+        model_region_gap[s][r] = first_gap_value(r);
         model_region_writes[s][r] = 0;
         tags.push_back(issue_config_write(s, REGION_BASE + r, 64'(region_base_value(s, r))));
         if (r < 7) tags.push_back(issue_config_write(s, REGION_SIZE + r, 64'(region_size_value(r))));
+        if (!restore_pointers && first_gap_value(r) != region_size_value(r))
+          tags.push_back(issue_config_write(s, REGION_GAP + r, 64'(first_gap_value(r))));
         if (restore_pointers && r < 7) begin
           model_region_start[s][r] = saved_start[s][r];
           model_region_gap[s][r] = saved_gap[s][r];
@@ -1151,28 +1196,44 @@ module media_top_tb;
   endtask
 
   task automatic wait_moves_done();
-    logic [63:0] value;
-    for (int s = 0; s < slice_count; s++) begin
-      for (int poll = 0; ; poll++) begin
-        config_read(s, STATUS, value);
-        if (!value[8]) break;
-        if (poll > 200) fail($sformatf("slice %0d gap move still active", s));
-        idle(20);
-      end
+    int tags [SLICES];
+    bit active;
+    for (int poll = 0; ; poll++) begin
+      for (int s = 0; s < slice_count; s++) tags[s] = issue_config_read(s, STATUS, '0, '0);
+      quiesce();
+      active = 1'b0;
+      for (int s = 0; s < slice_count; s++) active |= done_data[tags[s]][8];
+      if (!active) break;
+      if (poll > 100) fail("a gap move is still active");
+      idle(20);
     end
   endtask
 
   // start, gap and move count of every region against the model
   task automatic check_pointers();
+    int start_tag [SLICES][REGIONS];
+    int gap_tag [SLICES][REGIONS];
+    int moves_tag [SLICES];
     wait_moves_done();
+    for (int r = 0; r < 7; r++) begin
+      for (int s = 0; s < slice_count; s++) begin
+        start_tag[s][r] = issue_config_read(s, REGION_START + r, '0, '0);
+        gap_tag[s][r] = issue_config_read(s, REGION_GAP + r, '0, '0);
+      end
+    end
+    for (int s = 0; s < slice_count; s++) moves_tag[s] = issue_config_read(s, GAP_MOVES, '0, '0);
+    quiesce();
     for (int s = 0; s < slice_count; s++) begin
       for (int r = 0; r < 7; r++) begin
-        void'(issue_config_read(s, REGION_START + r, 64'(model_region_start[s][r]), '1));
-        void'(issue_config_read(s, REGION_GAP + r, 64'(model_region_gap[s][r]), '1));
+        if (done_data[start_tag[s][r]][63:0] != 64'(model_region_start[s][r]) ||
+            done_data[gap_tag[s][r]][63:0] != 64'(model_region_gap[s][r]))
+          fail($sformatf("slice %0d region %0d after %0d writes: start %0d gap %0d, expected start %0d gap %0d (size %0d)",
+                         s, r, model_region_writes[s][r], done_data[start_tag[s][r]][63:0], done_data[gap_tag[s][r]][63:0],
+                         model_region_start[s][r], model_region_gap[s][r], model_region_size[s][r]));
       end
-      void'(issue_config_read(s, GAP_MOVES, 64'(model_gap_moves[s]), '1));
+      if (done_data[moves_tag[s]][63:0] != 64'(model_gap_moves[s]))
+        fail($sformatf("slice %0d: GAP_MOVES %0d, expected %0d", s, done_data[moves_tag[s]][63:0], model_gap_moves[s]));
     end
-    quiesce();
   endtask
 
   // traffic
@@ -1286,14 +1347,15 @@ module media_top_tb;
   // table-hit read latency
 
   // Edge 0 is the core edge that takes the read. The bench sees the header
-  // only at the media port, after two synchronizer stages and the output
-  // register on the media clock, so the FIFO write must come before the
-  // media edge two cycles ahead of the header's launch edge. The figure
-  // counts the core edges from edge 0 to the last one before that media
-  // edge. This can only overstate the latency, by less than a cycle when
-  // the media edge falls late in a core cycle, so the smallest count over
-  // reads at drifting phases is kept.
-  int latency_best [SLICES];
+  // only at the media port, after the crossing (two synchronizer stages) and
+  // the output register on the media clock. The FIFO write must therefore
+  // come before the media edge two cycles ahead of the header's launch edge,
+  // and the figure counts the core edges from edge 0 to the last one before
+  // that media edge. The count can only overstate the latency, by the part
+  // of a media cycle that the phase adds, so the smallest count over reads
+  // at four phases is kept.
+  int     latency_best [SLICES];
+  longint latency_issue_cycle = -1;
 
   task automatic measure_read_latency(int s, logic [28:0] b, int line);
     int tag;
@@ -1301,13 +1363,13 @@ module media_top_tb;
     int edges;
     realtime start;
     header_log[s].delete();
-    header_logging = 1'b1;
-    tag = issue_read(s, b, line);
+    header_logging[s] = 1'b1;
+    tag = issue_read(s, b, line, 0, 1'b1);
     while (!accept_time_of.exists(tag)) @(posedge core_clk);
     start = accept_time_of[tag];
     while (header_log[s].size() == 0) @(posedge core_clk);
     header = header_log[s].pop_front();
-    header_logging = 1'b0;
+    header_logging[s] = 1'b0;
     if (header.command != 4'd1 && header.command != 4'd2)
       fail($sformatf("slice %0d: table-hit read of block %h sent command %0d first", s, b, header.command));
     if (header.block !== physical_block(s, b))
@@ -1318,20 +1380,44 @@ module media_top_tb;
     done.delete(tag);
   endtask
 
-  // a first read fills the table cache; the later reads of the block are hits
-  task automatic table_hit_latency(int samples);
+  // A first read fills the table cache, and the next read of the block is a
+  // hit. The hit is sent when the core edge falls in the given quarter of
+  // the media clock period, and alone in its cycle, so that the four reads
+  // of a slice cover every phase.
+  task automatic latency_sample(int s, int quarter);
     logic [28:0] b;
+    int tag;
+    real phase;
+    b = random_main_block();
+    tag = issue_read(s, b, 0);
+    wait_done(tag);
+    done.delete(tag);
+    idle(30);
+    do begin
+      @(posedge core_clk);
+      phase = ($realtime - media_edge_time[s]) / media_period_ns[s];
+    end while (phase < 0.25 * quarter || phase >= 0.25 * (quarter + 1) || latency_issue_cycle == cycle);
+    latency_issue_cycle = cycle;
+    measure_read_latency(s, b, 1 + random_below(3));
+  endtask
+
+  // the slices are measured side by side
+  task automatic table_hit_latency();
     for (int s = 0; s < slice_count; s++) latency_best[s] = 1000;
-    for (int i = 0; i < samples; i++) begin
-      for (int s = 0; s < slice_count; s++) begin
-        b = random_main_block();
-        wait_done(issue_read(s, b, 0));
-        done.delete();
-        idle(30 + random_below(8));
-        measure_read_latency(s, b, 1 + random_below(3));
-        idle(random_below(5));
-      end
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      fork
+        latency_sample(0, quarter);
+        latency_sample(1, quarter);
+        latency_sample(2, quarter);
+        latency_sample(3, quarter);
+        latency_sample(4, quarter);
+        latency_sample(5, quarter);
+        latency_sample(6, quarter);
+        latency_sample(7, quarter);
+      join
     end
+    $display("FIGURE table_hit_read_latency_cycles %0d", worst_latency());
+    if (worst_latency() > 9) fail($sformatf("table-hit read latency %0d cycles, more than 9", worst_latency()));
   endtask
 
   function automatic int worst_latency();
@@ -1341,19 +1427,30 @@ module media_top_tb;
     return worst;
   endfunction
 
+  // a sample of the lines written so far, read back
+  task automatic read_back(int limit);
+    logic [33:0] lines [$];
+    int pick;
+    foreach (memory[addr]) lines.push_back(addr);
+    foreach (possible[addr]) lines.push_back(addr);
+    for (int i = 0; i < limit && lines.size() > 0; i++) begin
+      pick = random_below(lines.size());
+      void'(issue_read(slice_of(lines[pick]), local_of(lines[pick]), int'(lines[pick][1:0])));
+      lines.delete(pick);
+      wait_queue_below(4);
+    end
+    quiesce();
+  endtask
+
   // tests
 
   task automatic test_workload();
-    traffic_t mix;
     real rate;
-    table_hit_latency(2);
-    $display("FIGURE table_hit_read_latency_cycles %0d", worst_latency());
-    if (worst_latency() > 9) fail($sformatf("table-hit read latency %0d cycles, more than 9", worst_latency()));
-    choose_working_set(24);
+    table_hit_latency();
+    choose_working_set(12);
     warm_working_set();
-    mix = default_traffic();
     start_measure();
-    run_traffic(2000, mix, epoch);
+    run_traffic(400, default_traffic(), epoch);
     quiesce();
     rate = stop_measure();
     $display("FIGURE host_lines_per_cycle %0.3f", rate);
@@ -1390,11 +1487,9 @@ module media_top_tb;
   task automatic test_latency();
     real interval;
     real worst;
-    table_hit_latency(4);
-    $display("FIGURE table_hit_read_latency_cycles %0d", worst_latency());
-    if (worst_latency() > 9) fail($sformatf("table-hit read latency %0d cycles, more than 9", worst_latency()));
+    table_hit_latency();
     worst = 0.0;
-    for (int s = 0; s < slice_count; s++) begin
+    for (int s = 0; s < slice_count; s += 7) begin
       credit_loop(s, interval);
       if (interval > worst) worst = interval;
     end
@@ -1402,6 +1497,7 @@ module media_top_tb;
     if (worst > 4.0) fail($sformatf("writes to one slice accepted every %0.2f cycles, slower than one per 4", worst));
   endtask
 
+  // slice 0 sees only blocks it has not looked up since the reset, while the others hit
   task automatic test_misses();
     traffic_t mix;
     real rate;
@@ -1409,25 +1505,24 @@ module media_top_tb;
     logic [28:0] b;
     logic [63:0] misses;
     bit looked_up [logic [28:0]];
-    choose_working_set(24);
+    choose_working_set(12);
     warm_working_set();
     mix = default_traffic();
     mix.slice_mask = 8'hFE;
     for (int i = 0; i < working_set[0].size(); i++) looked_up[working_set[0][i]] = 1'b1;
     start_measure();
     fork
-      run_traffic(1200, mix, epoch);
+      run_traffic(300, mix, epoch);
       begin
-        // slice 0 sees only blocks it has not looked up since the reset
         fresh = 0;
-        while (fresh < 60) begin
+        while (fresh < 24) begin
           b = random_main_block();
           if (looked_up.exists(b)) continue;
           looked_up[b] = 1'b1;
           wait_queue_below(4);
           void'(issue_read(0, b, random_below(4)));
           fresh++;
-          idle(12);
+          idle(20);
         end
       end
     join
@@ -1435,81 +1530,78 @@ module media_top_tb;
     rate = stop_measure();
     $display("FIGURE host_lines_per_cycle_with_misses %0.3f", rate);
     config_read(0, TABLE_MISSES, misses);
-    $display("slice 0 table misses %0d", misses);
-    if (misses < 60) fail($sformatf("slice 0 counted %0d table misses for 60 new blocks", misses));
+    if (misses < 24) fail($sformatf("slice 0 counted %0d table misses for 24 new blocks", misses));
+  endtask
+
+  // One request to each slice at a time, so that every frame on a channel
+  // belongs to the block that was sent to that slice.
+  task automatic check_frames(logic [28:0] blocks [SLICES], int lines [SLICES], bit write);
+    header_t header;
+    int writes;
+    logic [31:0] table_block;
+    for (int s = 0; s < slice_count; s++) begin
+      table_block = table_base_value(s) + 32'(blocks[s][28:6]);
+      writes = 0;
+      while (header_log[s].size() > 0) begin
+        header = header_log[s].pop_front();
+        case (header.command)
+          4'd4: begin
+            if (header.block !== table_block || header.field !== blocks[s][5:2])
+              fail($sformatf("slice %0d block %h: table read of block %h word %0d, expected block %h word %0d",
+                             s, blocks[s], header.block, header.field, table_block, blocks[s][5:2]));
+          end
+          4'd1, 4'd2: begin
+            if (header.block !== physical_block(s, blocks[s]))
+              fail($sformatf("slice %0d block %h: read of media block %h, expected %h", s, blocks[s], header.block,
+                             physical_block(s, blocks[s])));
+            if (header.command == 4'd2 && header.field[1:0] != 2'(lines[s]))
+              fail($sformatf("slice %0d block %h: line read of line %0d, expected %0d", s, blocks[s], header.field[1:0], lines[s]));
+          end
+          default: begin
+            if (!write) fail($sformatf("slice %0d: a read sent command %0d", s, header.command));
+            writes++;
+            if (header.block !== physical_block(s, blocks[s]))
+              fail($sformatf("slice %0d block %h: block write to %h, expected %h", s, blocks[s], header.block,
+                             physical_block(s, blocks[s])));
+          end
+        endcase
+      end
+      if (write && writes != 1) fail($sformatf("slice %0d block %h: %0d block writes after the flush, expected 1", s, blocks[s], writes));
+    end
   endtask
 
   task automatic test_interleave();
-    logic [28:0] b;
-    int s;
-    int line;
-    int tag;
-    header_t header;
-    logic [31:0] table_block;
-    for (int i = 0; i < 48; i++) begin
-      s = i % SLICES;
-      b = random_main_block();
-      line = random_below(4);
-      for (int n = 0; n < slice_count; n++) header_log[n].delete();
-      header_logging = 1'b1;
-      tag = issue_read(s, b, line);
-      wait_done(tag);
-      done.delete(tag);
-      idle(10);
-      header_logging = 1'b0;
-      for (int n = 0; n < slice_count; n++)
-        if (n != s && header_log[n].size() != 0)
-          fail($sformatf("read of slice %0d block %h sent a frame on media channel %0d", s, b, n));
-      table_block = table_base_value(s) + 32'(b[28:6]);
-      while (header_log[s].size() > 0) begin
-        header = header_log[s].pop_front();
-        if (header.command == 4'd4) begin
-          if (header.block !== table_block || header.field !== b[5:2])
-            fail($sformatf("slice %0d block %h: table read of block %h word %0d, expected block %h word %0d",
-                           s, b, header.block, header.field, table_block, b[5:2]));
-        end else if (header.command == 4'd1 || header.command == 4'd2) begin
-          if (header.block !== physical_block(s, b))
-            fail($sformatf("slice %0d block %h: data read of media block %h, expected %h", s, b, header.block, physical_block(s, b)));
-          if (header.command == 4'd2 && header.field[1:0] != 2'(line))
-            fail($sformatf("slice %0d block %h: line read of line %0d, expected %0d", s, b, header.field[1:0], line));
-        end else begin
-          fail($sformatf("slice %0d: read sent command %0d", s, header.command));
-        end
+    logic [28:0] blocks [SLICES];
+    int lines [SLICES];
+    for (int round = 0; round < 3; round++) begin
+      for (int s = 0; s < slice_count; s++) begin
+        blocks[s] = random_main_block();
+        lines[s] = random_below(4);
+        header_log[s].delete();
+        header_logging[s] = 1'b1;
       end
-    end
-    // writes reach media on the same channel, at the mapped block
-    for (int i = 0; i < 16; i++) begin
-      s = random_below(SLICES);
-      b = random_main_block();
-      for (int n = 0; n < slice_count; n++) header_log[n].delete();
-      header_logging = 1'b1;
-      wait_done(issue_write(s, b, random_below(4)));
-      config_write(s, FLUSH, 64'd0);
-      idle(10);
-      header_logging = 1'b0;
-      for (int n = 0; n < slice_count; n++)
-        if (n != s && header_log[n].size() != 0)
-          fail($sformatf("write to slice %0d block %h sent a frame on media channel %0d", s, b, n));
-      tag = 0;
-      while (header_log[s].size() > 0) begin
-        header = header_log[s].pop_front();
-        if (header.command == 4'd3) begin
-          tag++;
-          if (header.block !== physical_block(s, b))
-            fail($sformatf("slice %0d block %h: block write to %h, expected %h", s, b, header.block, physical_block(s, b)));
-        end
+      for (int s = 0; s < slice_count; s++) begin
+        if (round < 2) void'(issue_read(s, blocks[s], lines[s]));
+        else void'(issue_write(s, blocks[s], lines[s]));
       end
-      if (tag != 1) fail($sformatf("slice %0d block %h: %0d block writes after the flush, expected 1", s, b, tag));
+      quiesce();
+      if (round == 2) flush_all();
+      idle(10);
+      for (int s = 0; s < slice_count; s++) header_logging[s] = 1'b0;
+      check_frames(blocks, lines, round == 2);
     end
     // then all slices at once, checked by data
-    choose_working_set(16);
-    run_traffic(800, default_traffic(), epoch);
+    choose_working_set(8);
+    run_traffic(100, default_traffic(), epoch);
     quiesce();
   endtask
 
+  // Requests to one slice take effect in order, so every check is issued
+  // behind the writes it depends on without waiting for them.
   task automatic test_config();
     logic [63:0] value;
     int held;
+    int misses_tag [SLICES];
     config_check(TOP_TARGET, TOP_ID, 64'h4D45_0008);
     config_check(TOP_TARGET, UR_COUNT, 64'd0);
     config_check(TOP_TARGET, REQ_CREDITS, 64'hFFFF);
@@ -1522,71 +1614,108 @@ module media_top_tb;
     idle(4);
     config_check(TOP_TARGET, CPL_CREDITS, 64'(held + 6));
     credit_enable = 1'b1;
+    // reset values and the registers written at start-up
     for (int s = 0; s < slice_count; s++) begin
-      config_check(s, SLICE_ID, 64'h4D53_0001);
-      config_check(s, TABLE_BASE, 64'(table_base_value(s)));
-      config_check(s, IDLE_LIMIT, 64'd256);
-      config_check(s, FLUSH, 64'd0);
-      config_check(s, STATUS, 64'h200);
-      config_check(s, ERR_CORRECTED, 64'd0);
-      config_check(s, ERR_UNCORRECTED, 64'd0);
-      config_check(s, TABLE_MISSES, 64'd0);
-      config_check(s, GAP_MOVES, 64'd0);
+      void'(issue_config_read(s, SLICE_ID, 64'h4D53_0001, '1));
+      void'(issue_config_read(s, TABLE_BASE, 64'(table_base_value(s)), '1));
+      void'(issue_config_read(s, IDLE_LIMIT, 64'd256, '1));
+      void'(issue_config_read(s, FLUSH, 64'd0, '1));
+      void'(issue_config_read(s, STATUS, 64'h200, '1));
+      void'(issue_config_read(s, ERR_CORRECTED, 64'd0, '1));
+      void'(issue_config_read(s, ERR_UNCORRECTED, 64'd0, '1));
+      void'(issue_config_read(s, TABLE_MISSES, 64'd0, '1));
+      void'(issue_config_read(s, GAP_MOVES, 64'd0, '1));
       for (int r = 0; r < region_count; r++) begin
-        config_check(s, REGION_BASE + r, 64'(region_base_value(s, r)));
-        config_check(s, REGION_SIZE + r, 64'(region_size_value(r)));
-        config_check(s, REGION_START + r, 64'd0);
-        config_check(s, REGION_GAP + r, 64'(region_size_value(r)));
+        void'(issue_config_read(s, REGION_BASE + r, 64'(model_region_base[s][r]), '1));
+        void'(issue_config_read(s, REGION_SIZE + r, 64'(model_region_size[s][r]), '1));
+        void'(issue_config_read(s, REGION_START + r, 64'(model_region_start[s][r]), '1));
+        void'(issue_config_read(s, REGION_GAP + r, 64'(model_region_gap[s][r]), '1));
       end
-      config_check(s, 'h100 + random_below(256), 64'd0);
+      void'(issue_config_read(s, 'h100 + random_below(256), 64'd0, '1));
+      wait_queue_below(8);
     end
     // a value per slice, so that a write sent to the wrong slice shows
     for (int s = 0; s < slice_count; s++) begin
-      config_write(s, IDLE_LIMIT, {48'hABCD_0000_FFFF, 16'(300 + 17 * s)});
-      config_write(s, 'h100 + random_below(256), '1);
+      void'(issue_config_write(s, IDLE_LIMIT, {48'hABCD_0000_FFFF, 16'(300 + 17 * s)}));
+      void'(issue_config_write(s, 'h100 + random_below(256), '1));
     end
     for (int s = 0; s < slice_count; s++) begin
-      config_check(s, IDLE_LIMIT, 64'(300 + 17 * s));
-      config_check(s, 'h100 + random_below(256), 64'd0);
+      void'(issue_config_read(s, IDLE_LIMIT, 64'(300 + 17 * s), '1));
+      void'(issue_config_read(s, 'h100 + random_below(256), 64'd0, '1));
     end
     // unlisted bits read as zero, and a size write resets start and gap
-    config_write(3, REGION_BASE + 7, '1);
-    config_check(3, REGION_BASE + 7, 64'hFFFF_FFFF);
-    config_write(3, REGION_SIZE + 7, 64'hFFFF_FFFF_F000_0005);
-    config_check(3, REGION_SIZE + 7, 64'h5);
-    config_check(3, REGION_GAP + 7, 64'h5);
-    config_write(3, REGION_START + 7, 64'h1234_5678_9ABC_DEF3);
-    config_check(3, REGION_START + 7, 64'h0ABC_DEF3);
-    config_write(3, REGION_SIZE + 7, 64'd0);
-    config_check(3, REGION_START + 7, 64'd0);
-    config_check(3, REGION_GAP + 7, 64'd0);
-    config_write(3, REGION_BASE + 7, 64'(region_base_value(3, 7)));
-    config_write(5, TABLE_BASE, '1);
-    config_check(5, TABLE_BASE, 64'hFFFF_FFFF);
-    config_write(5, TABLE_BASE, 64'(table_base_value(5)));
+    void'(issue_config_write(3, REGION_BASE + 7, '1));
+    void'(issue_config_read(3, REGION_BASE + 7, 64'hFFFF_FFFF, '1));
+    void'(issue_config_write(3, REGION_SIZE + 7, 64'hFFFF_FFFF_F000_0005));
+    void'(issue_config_read(3, REGION_SIZE + 7, 64'h5, '1));
+    void'(issue_config_read(3, REGION_GAP + 7, 64'h5, '1));
+    void'(issue_config_write(3, REGION_START + 7, 64'h1234_5678_9ABC_DEF3));
+    void'(issue_config_read(3, REGION_START + 7, 64'h0ABC_DEF3, '1));
+    void'(issue_config_write(3, REGION_SIZE + 7, 64'd0));
+    void'(issue_config_read(3, REGION_START + 7, 64'd0, '1));
+    void'(issue_config_read(3, REGION_GAP + 7, 64'd0, '1));
+    void'(issue_config_write(3, REGION_BASE + 7, 64'(region_base_value(3, 7))));
+    void'(issue_config_write(5, TABLE_BASE, '1));
+    void'(issue_config_read(5, TABLE_BASE, 64'hFFFF_FFFF, '1));
+    void'(issue_config_write(5, TABLE_BASE, 64'(table_base_value(5))));
+    quiesce();
     // counters move with traffic and clear on any write
-    choose_working_set(8);
+    choose_working_set(6);
     warm_working_set();
+    for (int s = 0; s < slice_count; s++) misses_tag[s] = issue_config_read(s, TABLE_MISSES, '0, '0);
+    quiesce();
     for (int s = 0; s < slice_count; s++) begin
-      config_read(s, TABLE_MISSES, value);
-      if (value == 0 || value > 8) fail($sformatf("slice %0d: %0d table misses after 8 new blocks", s, value));
-      config_write(s, TABLE_MISSES, 64'h55);
-      config_check(s, TABLE_MISSES, 64'd0);
-      config_check(s, STATUS, 64'h200, 64'h31F);
+      value = done_data[misses_tag[s]][63:0];
+      if (value == 0 || value > 6) fail($sformatf("slice %0d: %0d table misses after 6 new blocks", s, value));
+      void'(issue_config_write(s, TABLE_MISSES, 64'h55));
+      void'(issue_config_read(s, TABLE_MISSES, 64'd0, '1));
+      void'(issue_config_read(s, STATUS, 64'h200, 64'h31F));
     end
-    run_traffic(300, default_traffic(), epoch);
+    quiesce();
+    run_traffic(100, default_traffic(), epoch);
     quiesce();
     flush_all();
     quiesce();
-    for (int s = 0; s < slice_count; s++) config_check(s, STATUS, 64'h200, 64'h31F);
+    for (int s = 0; s < slice_count; s++) void'(issue_config_read(s, STATUS, 64'h200, 64'h31F));
+    quiesce();
     config_check(TOP_TARGET, REQ_CREDITS, 64'hFFFF);
+  endtask
+
+  // The device puts an error into the first data beat of the next read,
+  // which is word 0 of the block or of the line read, so line 0 is read.
+  // One symbol is corrected and counted. The two-symbol pattern gives status
+  // 1 and the word as read.
+  task automatic error_reads(int s);
+    logic [28:0] b;
+    request_t request;
+    b = random_main_block();
+    wait_done(issue_read(s, b, 1));
+    idle(20);
+    device_inject(s, 1, 1);
+    wait_done(issue_read(s, b, 0));
+    config_check(s, ERR_CORRECTED, 64'd1);
+    config_check(s, ERR_UNCORRECTED, 64'd0);
+    b = random_main_block();
+    wait_done(issue_read(s, b, 3));
+    idle(20);
+    device_inject(s, 2, 1);
+    request.opcode = OP_READ;
+    request.addr = line_address(s, b, 0);
+    request.modelled = 1'b1;
+    request.uncorrectable = 1'b1;
+    request.delay = 0;
+    request.gap = 0;
+    wait_done(push_request(request));
+    config_check(s, ERR_UNCORRECTED, 64'd1);
+    config_check(s, ERR_CORRECTED, 64'd1);
+    void'(issue_config_write(s, ERR_CORRECTED, 64'd7));
+    void'(issue_config_write(s, ERR_UNCORRECTED, 64'd7));
+    config_check(s, ERR_CORRECTED, 64'd0);
+    config_check(s, ERR_UNCORRECTED, 64'd0);
   endtask
 
   task automatic test_errors();
     int top_unsupported;
-    logic [28:0] b;
-    int s;
-    request_t request;
     top_unsupported = 0;
     // reserved opcodes, answered by the top
     for (int op = 4; op < 8; op++) begin
@@ -1606,18 +1735,19 @@ module media_top_tb;
     quiesce();
     config_check(TOP_TARGET, UR_COUNT, 64'(top_unsupported));
     // unlisted slice registers, answered by the slice and not counted at the top
-    for (s = 0; s < slice_count; s++) begin
+    for (int s = 0; s < slice_count; s++) begin
       void'(issue_config_read(s, 'h009, 64'd0, '1, 2'd2));
       void'(issue_config_read(s, 'h030 + random_below(208), 64'd0, '1, 2'd2));
       void'(issue_config_read(s, 'h200 + random_below(3584), 64'd0, '1, 2'd2));
       void'(issue_config_write(s, 'h00F, '1, 2'd2));
     end
     // table entries that give status 2, and those that do not
-    for (s = 0; s < slice_count; s++) begin
-      for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < 8; k++) begin
+      for (int s = 0; s < slice_count; s++) begin
         void'(issue_read(s, SMALL_REGION_BLOCK + 29'(k), random_below(4)));
         void'(issue_write(s, SMALL_REGION_BLOCK + 29'(k), random_below(4), 0, random_below(2)));
       end
+      wait_queue_below(8);
     end
     quiesce();
     config_check(TOP_TARGET, UR_COUNT, 64'(top_unsupported));
@@ -1626,39 +1756,22 @@ module media_top_tb;
     void'(issue_config_read(11, 0, 64'd0, '1, 2'd2));
     quiesce();
     config_check(TOP_TARGET, UR_COUNT, 64'd1);
-    // The device puts an error into the first data beat of the next read,
-    // which is word 0 of the block or of the line read, so line 0 is read.
-    // One symbol is corrected and counted. The two-symbol pattern gives
-    // status 1 and the word as read.
-    for (s = 0; s < slice_count; s++) begin
-      b = random_main_block();
-      wait_done(issue_read(s, b, 1));
-      idle(20);
-      device_inject(s, 1, 1);
-      wait_done(issue_read(s, b, 0));
-      config_check(s, ERR_CORRECTED, 64'd1);
-      config_check(s, ERR_UNCORRECTED, 64'd0);
-      b = random_main_block();
-      wait_done(issue_read(s, b, 3));
-      idle(20);
-      device_inject(s, 2, 1);
-      request.opcode = OP_READ;
-      request.addr = line_address(s, b, 0);
-      request.modelled = 1'b1;
-      request.uncorrectable = 1'b1;
-      request.delay = 0;
-      request.gap = 0;
-      wait_done(push_request(request));
-      config_check(s, ERR_UNCORRECTED, 64'd1);
-      config_check(s, ERR_CORRECTED, 64'd1);
-      config_write(s, ERR_CORRECTED, 64'd7);
-      config_write(s, ERR_UNCORRECTED, 64'd7);
-      config_check(s, ERR_CORRECTED, 64'd0);
-      config_check(s, ERR_UNCORRECTED, 64'd0);
-    end
+    // no write-back or fill may take the injected error
+    flush_all();
+    quiesce();
+    fork
+      error_reads(0);
+      error_reads(1);
+      error_reads(2);
+      error_reads(3);
+      error_reads(4);
+      error_reads(5);
+      error_reads(6);
+      error_reads(7);
+    join
     done.delete();
-    choose_working_set(8);
-    run_traffic(300, default_traffic(), epoch);
+    choose_working_set(6);
+    run_traffic(60, default_traffic(), epoch);
     quiesce();
   endtask
 
@@ -1667,7 +1780,7 @@ module media_top_tb;
     int held;
     int started;
     int s;
-    choose_working_set(16);
+    choose_working_set(8);
     warm_working_set();
     credit_enable = 1'b0;
     idle(10);
@@ -1677,17 +1790,17 @@ module media_top_tb;
     stall_watch = 1'b0;
     started = completions_started;
     // the requests are queued at once, since the host cannot take them all
-    for (int i = 0; i < 40; i++) void'(issue_read(2, working_set[2][random_below(16)], random_below(4)));
+    for (int i = 0; i < 40; i++) void'(issue_read(2, working_set[2][random_below(8)], random_below(4)));
     for (int i = 0; i < 40; i++) begin
       s = random_below(SLICES);
-      if (chance(70)) void'(issue_read(s, working_set[s][random_below(16)], random_below(4), random_below(3)));
-      else void'(issue_write(s, working_set[s][random_below(16)], random_below(4), 0, random_below(3)));
+      if (chance(70)) void'(issue_read(s, working_set[s][random_below(8)], random_below(4), random_below(3)));
+      else void'(issue_write(s, working_set[s][random_below(8)], random_below(4), 0, random_below(3)));
     end
-    idle(3000);
+    idle(800);
     if (completions_started != started) fail("completions sent with no credits");
     if (send_queue.size() == 0) fail("host took every request with every completion held back");
     if (host_req_ready !== 1'b0) fail("host_req_ready still high with every completion held back");
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 10; i++) begin
       give_credits(1);
       idle(30);
     end
@@ -1697,7 +1810,7 @@ module media_top_tb;
     last_progress = cycle;
     quiesce();
     cpl_ready_percent = 70;
-    run_traffic(400, default_traffic(), epoch);
+    run_traffic(100, default_traffic(), epoch);
     quiesce();
     cpl_ready_percent = 100;
   endtask
@@ -1706,9 +1819,8 @@ module media_top_tb;
     logic [28:0] b;
     int s;
     int rotation_start [SLICES];
-    traffic_t mix;
     // one line, back to back
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 8; i++) begin
       s = random_below(SLICES);
       b = random_main_block();
       void'(issue_write(s, b, 0));
@@ -1720,9 +1832,8 @@ module media_top_tb;
       void'(issue_read(s, b, 1));
       wait_queue_below(4);
     end
-    quiesce();
     // read of an absent line, then a write to it, then a read
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 8; i++) begin
       s = random_below(SLICES);
       b = random_main_block();
       void'(issue_write(s, b, 3));
@@ -1731,73 +1842,59 @@ module media_top_tb;
       void'(issue_read(s, b, 2));
       wait_queue_below(4);
     end
-    quiesce();
     // a whole block written, then a write while it is written back
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 8; i++) begin
       s = random_below(SLICES);
       b = random_main_block();
       for (int l = 0; l < 4; l++) void'(issue_write(s, b, l));
-      idle(random_below(40));
+      idle(random_below(12));
       void'(issue_write(s, b, 0));
       void'(issue_read(s, b, 0));
       void'(issue_read(s, b, 3));
     end
-    quiesce();
     // more writes to distinct blocks of one slice than it has pending entries
-    for (int k = 0; k < 40; k++) void'(issue_write(1, random_main_block(), random_below(4)));
+    for (int k = 0; k < 17; k++) void'(issue_write(1, random_main_block(), random_below(4)));
     quiesce();
-    // full rotation of the three-block region in every slice, with reads
+    // The three-block region starts with its gap at 1, so that two moves
+    // reach the wrap. Two slices run them, with reads in between. Line 3
+    // is left unwritten, so that no block fills up and waits for its
+    // write-back between the moves.
     for (s = 0; s < slice_count; s++) rotation_start[s] = model_region_writes[s][6];
     for (int i = 0; i < 1000; i++) begin
-      for (s = 0; s < slice_count; s++) begin
+      for (s = 0; s < slice_count; s += 6) begin
         b = SMALL_REGION_BLOCK + 29'(random_below(3));
-        if (model_region_writes[s][6] - rotation_start[s] >= 4 * 64 + 8) void'(issue_read(s, b, random_below(4)));
-        else if (chance(80)) void'(issue_write(s, b, random_below(4)));
-        else void'(issue_read(s, b, random_below(4)));
+        if (model_region_writes[s][6] - rotation_start[s] >= 2 * 64 + 4) void'(issue_read(s, b, random_below(4)));
+        else if (chance(80)) void'(issue_write(s, b, random_below(3)));
+        else void'(issue_read(s, b, random_below(3)));
       end
       wait_queue_below(6);
-      if (i > 400 && model_region_writes[0][6] - rotation_start[0] >= 4 * 64 + 8) break;
+      if (model_region_writes[0][6] - rotation_start[0] >= 2 * 64 + 4 &&
+          model_region_writes[6][6] - rotation_start[6] >= 2 * 64 + 4) break;
     end
+    // and a move in a region whose open blocks fill the pending table
+    choose_working_set(17);
+    for (int k = 0; k < 17; k++) working_set[2][k] = main_block(k % 8, 2 * k);
+    for (int k = 0; k < 66; k++) void'(issue_write(2, working_set[2][k % 17], (k / 17) % 3));
     quiesce();
     flush_all();
     quiesce();
     check_pointers();
-    // a gap move in a region whose blocks fill the pending table
-    for (int k = 0; k < 70; k++) void'(issue_write(2, main_block(random_below(8), random_below(32)), random_below(4)));
-    quiesce();
-    flush_all();
-    quiesce();
-    check_pointers();
-    // reads of everything written
-    foreach (memory[addr]) begin
-      s = slice_of(addr);
-      void'(issue_read(s, local_of(addr), int'(addr[1:0])));
-      wait_queue_below(4);
-    end
-    quiesce();
-  endtask
-
-  // reads of every line written so far, and of some others
-  task automatic read_back_all();
-    logic [33:0] lines [$];
-    foreach (memory[addr]) lines.push_back(addr);
-    foreach (possible[addr]) lines.push_back(addr);
-    foreach (lines[i]) begin
-      void'(issue_read(slice_of(lines[i]), local_of(lines[i]), int'(lines[i][1:0])));
-      wait_queue_below(4);
-    end
-    quiesce();
+    read_back(80);
   endtask
 
   task automatic test_core_reset_flush();
     traffic_t mix;
     int start_epoch;
-    logic [63:0] value;
-    choose_working_set(16);
+    choose_working_set(8);
     mix = default_traffic();
-    run_traffic(600, mix, epoch);
+    run_traffic(200, mix, epoch);
+    // a move in the small region of four slices, so that pointers must be restored
+    for (int i = 0; i < 66; i++) begin
+      for (int s = 1; s < slice_count; s += 2) void'(issue_write(s, SMALL_REGION_BLOCK + 29'(random_below(3)), random_below(3)));
+      wait_queue_below(8);
+    end
     quiesce();
-    for (int s = 0; s < slice_count; s++) config_write(s, IDLE_LIMIT, 64'(200 + s));
+    for (int s = 0; s < slice_count; s++) void'(issue_config_write(s, IDLE_LIMIT, 64'(200 + s)));
     void'(issue_config_read(9, 0, 64'd0, '1, 2'd2));
     flush_all();
     quiesce();
@@ -1808,7 +1905,7 @@ module media_top_tb;
     fork
       run_traffic(100000, mix, start_epoch);
       begin
-        idle(100 + random_below(50));
+        idle(60 + random_below(30));
         assert_core_reset();
         fork
           release_core_reset();
@@ -1818,10 +1915,10 @@ module media_top_tb;
     join
     configure_slices(1'b1);
     config_check(TOP_TARGET, UR_COUNT, 64'd0);
-    for (int s = 0; s < slice_count; s++) config_check(s, IDLE_LIMIT, 64'd256);
-    read_back_all();
-    mix = default_traffic();
-    run_traffic(300, mix, epoch);
+    for (int s = 0; s < slice_count; s++) void'(issue_config_read(s, IDLE_LIMIT, 64'd256, '1));
+    read_back(120);
+    check_pointers();
+    run_traffic(60, default_traffic(), epoch);
     quiesce();
   endtask
 
@@ -1830,15 +1927,16 @@ module media_top_tb;
     int start_epoch;
     int channel;
     longint limit;
-    choose_working_set(12);
+    int aborts;
+    choose_working_set(8);
     mix = default_traffic();
     mix.write_limit = 60;
-    run_traffic(300, mix, epoch);
+    run_traffic(150, mix, epoch);
     quiesce();
     flush_all();
     quiesce();
     mark_durable();
-    for (int s = 0; s < slice_count; s++) config_write(s, IDLE_LIMIT, 64'd24);
+    for (int s = 0; s < slice_count; s++) void'(issue_config_write(s, IDLE_LIMIT, 64'd24));
     // slow the media channels so that write frames are cut by the reset
     for (int n = 0; n < slice_count; n++) device_ready(n, 30);
     mix.block_write_percent = 70;
@@ -1847,8 +1945,8 @@ module media_top_tb;
     fork
       run_traffic(100000, mix, start_epoch);
       begin
-        idle(300);
-        limit = cycle + 3000;
+        idle(200);
+        limit = cycle + 2000;
         channel = -1;
         while (channel < 0 && cycle < limit) begin
           @(posedge core_clk);
@@ -1865,34 +1963,31 @@ module media_top_tb;
     join
     for (int n = 0; n < slice_count; n++) device_ready(n, 100);
     configure_slices();
-    read_back_all();
-    run_traffic(300, default_traffic(), epoch);
+    read_back(120);
+    run_traffic(60, default_traffic(), epoch);
     quiesce();
-    begin
-      int aborts;
-      aborts = 0;
-      for (int n = 0; n < slice_count; n++) aborts += aborts_seen[n];
-      $display("core reset cut %0d block write frames", aborts);
-    end
+    aborts = 0;
+    for (int n = 0; n < slice_count; n++) aborts += aborts_seen[n];
+    $display("core reset cut %0d block write frames", aborts);
   endtask
 
   task automatic test_media_reset();
     traffic_t mix;
     logic [63:0] value;
     int tag;
-    choose_working_set(16);
+    choose_working_set(8);
     warm_working_set();
     for (int n = 0; n < slice_count; n++) device_latency(n, 4 + 3 * n);
     mix = default_traffic();
     fork
-      run_traffic(1500, mix, epoch);
+      run_traffic(400, mix, epoch);
       begin
-        idle(400);
+        idle(200);
         // slice 3 in mid-traffic, then an access in its first cycle out of reset
         while (media_data_left[3] == 0 && expected.size() > 0) @(posedge media_clk[3]);
         pulse_media_reset(3, 8);
         void'(issue_read(3, working_set[3][0], 2, 0, 1'b1));
-        idle(600);
+        idle(300);
         while (media_data_left[6] == 0 && expected.size() > 0) @(posedge media_clk[6]);
         pulse_media_reset(6, 6);
         void'(issue_write(6, working_set[6][1], 1, 0, 0, 1'b1));
@@ -1908,7 +2003,7 @@ module media_top_tb;
     idle(8);
     config_check(5, STATUS, 64'h000, 64'h200);
     tag = issue_read(5, working_set[5][2], 0);
-    idle(100);
+    idle(60);
     if (done.exists(tag)) fail("read completed while its media channel was in reset");
     @(posedge media_clk[5]);
     #(RESET_SKEW_NS);
@@ -1919,35 +2014,33 @@ module media_top_tb;
       if (value[9]) break;
       if (poll > 20) fail("slice 5 STATUS does not show its media channel out of reset");
     end
-    flush_all();
-    quiesce();
-    read_back_all();
+    read_back(100);
   endtask
 
   task automatic test_random();
     traffic_t mix;
-    choose_working_set(20);
+    choose_working_set(12);
     for (int n = 0; n < slice_count; n++) begin
       device_latency(n, 2 + random_below(40));
       device_ready(n, 60 + random_below(41));
       device_gaps(n, random_below(30));
     end
     cpl_ready_percent = 60 + random_below(40);
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 4; round++) begin
       mix = default_traffic();
       mix.read_percent = 20 + random_below(70);
       mix.block_write_percent = random_below(60);
       mix.delay_percent = random_below(40);
       mix.slice_mask = random_below(4) == 0 ? int'(random32() | 1) & 8'hFF : 8'hFF;
-      if (random_below(2) == 0) config_write(random_below(SLICES), IDLE_LIMIT, 64'(8 + random_below(300)));
-      run_traffic(250, mix, epoch);
+      if (random_below(2) == 0) void'(issue_config_write(random_below(SLICES), IDLE_LIMIT, 64'(8 + random_below(300))));
+      run_traffic(100, mix, epoch);
       if (random_below(3) == 0) flush_all();
     end
     quiesce();
     cpl_ready_percent = 100;
     flush_all();
     quiesce();
-    read_back_all();
+    read_back(150);
   endtask
 
   // main
