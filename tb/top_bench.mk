@@ -29,27 +29,4 @@ bench-top: $(TOP_BENCH_DIR)/files.f
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# the same runs in Verilator, built once
-TOP_BENCH_VERILATOR := $(TOP_BENCH_DIR)/verilator/media_top_tb
-
-$(TOP_BENCH_VERILATOR): $(TOP_BENCH_FILES)
-	mkdir -p $(@D)
-	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module media_top_tb \
-	  -Mdir $(@D)/obj -o $(abspath $@) $(TOP_BENCH_FILES) > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
-
-bench-top-verilator: $(TOP_BENCH_VERILATOR)
-	mkdir -p $(TOP_BENCH_DIR)/verilator/runs
-	@failed=""; \
-	for run in $(TOP_BENCH_RUNS); do \
-	  args=$$(echo "+$$run" | sed 's/,/ +/g'); \
-	  log=$(TOP_BENCH_DIR)/verilator/runs/$$run.log; \
-	  start=$$(date +%s.%N); \
-	  $(TOP_BENCH_VERILATOR) $$args +period_ns=$(TOP_BENCH_PERIOD_NS) > $$log 2>&1; \
-	  status=$$?; \
-	  grep -v '^- ' $$log > $$log.out; \
-	  if [ $$status -eq 0 ] && tail -n 1 $$log.out | grep -qx 'BENCH PASS'; then result=pass; else result=FAIL; failed="$$failed $$run"; fi; \
-	  echo "$$run: $$result ($$(echo "$$(date +%s.%N) - $$start" | bc | cut -c1-5) s)"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
-
-.PHONY: bench-top bench-top-verilator
+.PHONY: bench-top
