@@ -42,8 +42,8 @@ module media_top_tb;
   real    core_period_ns = 0.941;
   real    media_period_ns [SLICES];
   longint cycle = 0;
-  longint watchdog_cycles = 400000;
-  longint stall_limit = 20000;
+  longint watchdog_cycles = 60000;
+  longint stall_limit = 5000;
   bit     stall_watch = 1'b1;
 
   // loop bounds are variables so that the loops stay loops when compiled
@@ -1051,7 +1051,7 @@ module media_top_tb;
     while (send_queue.size() >= limit) @(posedge core_clk);
   endtask
 
-  task automatic quiesce(int limit = 50000);
+  task automatic quiesce(int limit = 20000);
     longint start;
     start = cycle;
     while (send_queue.size() > 0 || current_loaded || expected.size() > 0) begin
