@@ -189,7 +189,9 @@ module media_device #(parameter int SEED = 1) (
   endfunction
 
   function automatic int write_frames_started(input logic [31:0] block);
-    return block_writes.exists(block) ? block_writes[block] : 0;
+    if (block_writes.exists(block))
+      return block_writes[block];
+    return 0;
   endfunction
 
   function automatic int beats_of(input logic [2:0] command);

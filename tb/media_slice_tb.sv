@@ -1,0 +1,1834 @@
+module media_slice_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int PENDING_DEPTH = 16;
+  localparam int REQUEST_SLOTS = 3;
+  localparam int SWEEP_CYCLES = 256;
+  localparam int CREDIT_LOOP_LIMIT = 12;
+  localparam int MOVE_WRITES = 64;
+  localparam logic [3:0] SLICE = 4'd3;
+  localparam real MEDIA_PERIOD = 1.25;
+
+  localparam logic [2:0] READ = 3'd0;
+  localparam logic [2:0] WRITE = 3'd1;
+  localparam logic [2:0] CONFIG_READ = 3'd2;
+  localparam logic [2:0] CONFIG_WRITE = 3'd3;
+
+  localparam logic [1:0] SUCCESS = 2'd0;
+  localparam logic [1:0] DATA_ERROR = 2'd1;
+  localparam logic [1:0] UNSUPPORTED = 2'd2;
+
+  localparam logic [11:0] SLICE_ID = 12'h000;
+  localparam logic [11:0] TABLE_BASE = 12'h001;
+  localparam logic [11:0] IDLE_LIMIT = 12'h002;
+  localparam logic [11:0] FLUSH = 12'h003;
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] ERR_CORRECTED = 12'h005;
+  localparam logic [11:0] ERR_UNCORRECTED = 12'h006;
+  localparam logic [11:0] TABLE_MISSES = 12'h007;
+  localparam logic [11:0] GAP_MOVES = 12'h008;
+  localparam logic [11:0] REGION_BASE = 12'h010;
+  localparam logic [11:0] REGION_SIZE = 12'h018;
+  localparam logic [11:0] REGION_START = 12'h020;
+  localparam logic [11:0] REGION_GAP = 12'h028;
+  localparam logic [63:0] SLICE_ID_VALUE = 64'h4D530001;
+
+  localparam int MEDIA_TABLE_READ = 4;
+  localparam int MEDIA_BLOCK_WRITE = 3;
+
+  // clocks and resets
+  real core_period = 0.941;
+  logic core_clk = 1'b0;
+  logic media_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic media_rst_n = 1'b0;
+
+  // spine edge
+  logic         req_valid = 1'b0;
+  logic [2:0]   req_opcode = '0;
+  logic [15:0]  req_tag = '0;
+  logic [33:0]  req_addr = '0;
+  logic [255:0] req_data = '0;
+  logic         req_last = 1'b0;
+  logic         req_credit;
+  logic         cpl_req;
+  logic         cpl_grant = 1'b0;
+  logic         cpl_valid;
+  logic [15:0]  cpl_tag;
+  logic [1:0]   cpl_status;
+  logic [127:0] cpl_data;
+  logic         cpl_last;
+
+  // media edge
+  logic         media_out_valid;
+  logic         media_out_ready;
+  logic [143:0] media_out_data;
+  logic         media_in_valid;
+  logic [143:0] media_in_data;
+
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [1:0]   scan_in = 2'b00;
+  logic [1:0]   scan_out;
+
+  media_slice dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .req_valid       (req_valid),
+    .req_opcode      (req_opcode),
+    .req_tag         (req_tag),
+    .req_addr        (req_addr),
+    .req_data        (req_data),
+    .req_last        (req_last),
+    .req_credit      (req_credit),
+    .cpl_req         (cpl_req),
+    .cpl_grant       (cpl_grant),
+    .cpl_valid       (cpl_valid),
+    .cpl_tag         (cpl_tag),
+    .cpl_status      (cpl_status),
+    .cpl_data        (cpl_data),
+    .cpl_last        (cpl_last),
+    .media_clk       (media_clk),
+    .media_rst_n     (media_rst_n),
+    .media_out_valid (media_out_valid),
+    .media_out_ready (media_out_ready),
+    .media_out_data  (media_out_data),
+    .media_in_valid  (media_in_valid),
+    .media_in_data   (media_in_data),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  media_device #(.SEED(1)) u_media (
+    .clk       (media_clk),
+    .rst_n     (media_rst_n),
+    .out_valid (media_out_valid),
+    .out_ready (media_out_ready),
+    .out_data  (media_out_data),
+    .in_valid  (media_in_valid),
+    .in_data   (media_in_data)
+  );
+
+  // run control
+  string test_name = "workload";
+  int unsigned seed = 1;
+  int errors = 0;
+  int unsigned random_state = 32'h2545F491;
+
+  function automatic int unsigned rand32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int unsigned rand_below(input int unsigned limit);
+    return rand32() % limit;
+  endfunction
+
+  function automatic logic [511:0] random_line();
+    logic [511:0] value;
+    for (int k = 0; k < 16; k++)
+      value[32*k +: 32] = rand32();
+    return value;
+  endfunction
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH FAIL at %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  initial begin
+    int high_ps;
+    int low_ps;
+    if ($value$plusargs("period_ns=%f", core_period) == 0)
+      core_period = 0.941;
+    high_ps = $rtoi(core_period * 500.0 + 0.5);
+    low_ps = $rtoi(core_period * 1000.0 + 0.5) - high_ps;
+    forever begin
+      #(high_ps * 1ps) core_clk = 1'b1;
+      #(low_ps * 1ps) core_clk = 1'b0;
+    end
+  end
+
+  // media clock phase follows the seed
+  initial begin
+    #((seed % 97) * 10ps);
+    forever #(MEDIA_PERIOD / 2.0) media_clk = ~media_clk;
+  end
+
+  // reference state of the slice at its ports
+
+  logic [127:0] m_words [bit [35:0]];
+  logic [127:0] m_flushed [bit [35:0]];
+  logic [31:0]  m_table_base = '0;
+  logic [15:0]  m_idle_limit = 16'd256;
+  logic [31:0]  m_region_base [8] = '{default: '0};
+  logic [27:0]  m_region_size [8] = '{default: '0};
+  logic [27:0]  m_region_start [8] = '{default: '0};
+  logic [27:0]  m_region_gap [8] = '{default: '0};
+  int unsigned  m_region_writes [8] = '{default: 0};
+  logic [31:0]  m_gap_moves = '0;
+  logic [15:0]  m_err_corrected = '0;
+  logic [15:0]  m_err_uncorrected = '0;
+  bit           m_touched [bit [30:0]];
+
+  typedef struct packed {
+    logic [33:0] key;
+    logic [511:0] value;
+  } logged_t;
+
+  logged_t write_log [$];
+
+  function automatic void model_reset();
+    m_table_base = '0;
+    m_idle_limit = 16'd256;
+    m_gap_moves = '0;
+    m_err_corrected = '0;
+    m_err_uncorrected = '0;
+    for (int r = 0; r < 8; r++) begin
+      m_region_base[r] = '0;
+      m_region_size[r] = '0;
+      m_region_start[r] = '0;
+      m_region_gap[r] = '0;
+      m_region_writes[r] = 0;
+    end
+  endfunction
+
+  function automatic logic [127:0] model_word(input logic [31:0] block, input logic [3:0] word);
+    if (m_words.exists({block, word}))
+      return m_words[{block, word}];
+    return u_media.pattern_word(block, word);
+  endfunction
+
+  function automatic logic [511:0] model_line(input logic [31:0] block, input logic [1:0] line);
+    logic [511:0] value;
+    for (int k = 0; k < 4; k++)
+      value[128*k +: 128] = model_word(block, {line, 2'(k)});
+    return value;
+  endfunction
+
+  function automatic void model_set_line(input logic [31:0] block, input logic [1:0] line, input logic [511:0] value);
+    logged_t entry;
+    for (int k = 0; k < 4; k++)
+      m_words[{block, line, 2'(k)}] = value[128*k +: 128];
+    entry.key = {block, line};
+    entry.value = value;
+    write_log.push_back(entry);
+  endfunction
+
+  function automatic logic [511:0] flushed_line(input logic [31:0] block, input logic [1:0] line);
+    logic [511:0] value;
+    // reading a missing entry would add it, so ask first
+    for (int k = 0; k < 4; k++) begin
+      if (m_flushed.exists({block, line, 2'(k)}))
+        value[128*k +: 128] = m_flushed[{block, line, 2'(k)}];
+      else
+        value[128*k +: 128] = u_media.pattern_word(block, {line, 2'(k)});
+    end
+    return value;
+  endfunction
+
+  function automatic logic [31:0] model_entry(input logic [28:0] local_block);
+    logic [127:0] word;
+    word = model_word(m_table_base + 32'(local_block[28:6]), local_block[5:2]);
+    return word[32*local_block[1:0] +: 32];
+  endfunction
+
+  function automatic logic [31:0] physical_block(input int region, input logic [27:0] offset);
+    logic [63:0] position;
+    position = (64'(offset) + 64'(m_region_start[region])) % 64'(m_region_size[region]);
+    if (position >= 64'(m_region_gap[region]))
+      position++;
+    return m_region_base[region] + 32'(position);
+  endfunction
+
+  function automatic void model_move(input int region);
+    logic [31:0] base;
+    base = m_region_base[region];
+    if (m_region_gap[region] != 0) begin
+      for (int k = 0; k < 16; k++)
+        m_words[{base + 32'(m_region_gap[region]), 4'(k)}] = model_word(base + 32'(m_region_gap[region]) - 1, 4'(k));
+      m_region_gap[region]--;
+    end else begin
+      for (int k = 0; k < 16; k++)
+        m_words[{base, 4'(k)}] = model_word(base + 32'(m_region_size[region]), 4'(k));
+      m_region_gap[region] = m_region_size[region];
+      m_region_start[region] = 28'((64'(m_region_start[region]) + 1) % 64'(m_region_size[region]));
+    end
+    m_gap_moves++;
+  endfunction
+
+  // logical block under the next move of a region
+  function automatic logic [27:0] moving_offset(input int region);
+    logic [63:0] position;
+    logic [63:0] size;
+    size = 64'(m_region_size[region]);
+    position = (m_region_gap[region] != 0) ? 64'(m_region_gap[region]) - 1 : size - 1;
+    return 28'((position + size - 64'(m_region_start[region])) % size);
+  endfunction
+
+  function automatic void model_config(input logic [2:0] opcode, input logic [11:0] index, input logic [63:0] value,
+                                       output logic [1:0] status, output logic check_data,
+                                       output logic [511:0] expected);
+    int r;
+    logic supported;
+    logic [63:0] result;
+    r = int'(index[2:0]);
+    supported = 1'b1;
+    result = '0;
+    check_data = opcode == CONFIG_READ;
+    if (index == SLICE_ID) begin
+      result = SLICE_ID_VALUE;
+    end else if (index == TABLE_BASE) begin
+      if (opcode == CONFIG_WRITE) m_table_base = value[31:0];
+      result = 64'(m_table_base);
+    end else if (index == IDLE_LIMIT) begin
+      if (opcode == CONFIG_WRITE) m_idle_limit = value[15:0];
+      result = 64'(m_idle_limit);
+    end else if (index == FLUSH) begin
+      result = '0;
+    end else if (index == STATUS || index == TABLE_MISSES) begin
+      check_data = 1'b0;
+    end else if (index == ERR_CORRECTED) begin
+      if (opcode == CONFIG_WRITE) m_err_corrected = '0;
+      result = 64'(m_err_corrected);
+    end else if (index == ERR_UNCORRECTED) begin
+      if (opcode == CONFIG_WRITE) m_err_uncorrected = '0;
+      result = 64'(m_err_uncorrected);
+    end else if (index == GAP_MOVES) begin
+      if (opcode == CONFIG_WRITE) m_gap_moves = '0;
+      result = 64'(m_gap_moves);
+    end else if (index[11:3] == REGION_BASE[11:3]) begin
+      if (opcode == CONFIG_WRITE) m_region_base[r] = value[31:0];
+      result = 64'(m_region_base[r]);
+    end else if (index[11:3] == REGION_SIZE[11:3]) begin
+      if (opcode == CONFIG_WRITE) begin
+        m_region_size[r] = value[27:0];
+        m_region_start[r] = '0;
+        m_region_gap[r] = value[27:0];
+        m_region_writes[r] = 0;
+      end
+      result = 64'(m_region_size[r]);
+    end else if (index[11:3] == REGION_START[11:3]) begin
+      if (opcode == CONFIG_WRITE) m_region_start[r] = value[27:0];
+      result = 64'(m_region_start[r]);
+    end else if (index[11:3] == REGION_GAP[11:3]) begin
+      if (opcode == CONFIG_WRITE) m_region_gap[r] = value[27:0];
+      result = 64'(m_region_gap[r]);
+    end else if (index[11:8] == 4'h1) begin
+      result = '0;
+    end else begin
+      supported = 1'b0;
+    end
+    status = supported ? SUCCESS : UNSUPPORTED;
+    expected = 512'(result);
+  endfunction
+
+  // expected outcome of one request, taken in spine order
+  function automatic void model_request(input logic [2:0] opcode, input logic [33:0] addr, input logic [511:0] data,
+                                        output logic [1:0] status, output logic check_data,
+                                        output logic [511:0] expected);
+    logic [31:0] entry;
+    logic [31:0] block;
+    int r;
+    logic [27:0] offset;
+    status = UNSUPPORTED;
+    check_data = 1'b0;
+    expected = '0;
+    if (opcode == CONFIG_READ || opcode == CONFIG_WRITE) begin
+      model_config(opcode, addr[11:0], data[63:0], status, check_data, expected);
+      return;
+    end
+    if (opcode != READ && opcode != WRITE)
+      return;
+    entry = model_entry(addr[33:5]);
+    r = int'(entry[30:28]);
+    offset = entry[27:0];
+    if (!entry[31] || m_region_size[r] == 0 || offset >= m_region_size[r])
+      return;
+    block = physical_block(r, offset);
+    m_touched[{3'(r), offset}] = 1'b1;
+    status = SUCCESS;
+    if (opcode == READ) begin
+      expected = model_line(block, addr[1:0]);
+      check_data = 1'b1;
+      return;
+    end
+    model_set_line(block, addr[1:0], data);
+    m_region_writes[r]++;
+    if (m_region_writes[r] % MOVE_WRITES == 0 && m_region_size[r] > 1)
+      model_move(r);
+  endfunction
+
+  // orders from the tests, taken by the spine driver in sequence. Tests
+  // only queue small orders, and the driver does the rest in one place, so
+  // that the compiled bench stays small.
+
+  localparam logic [1:0] ORDER_REQUEST = 2'd1;
+  localparam logic [1:0] ORDER_TABLE = 2'd2;
+
+  localparam logic [3:0] BY_INDEX = 4'b0001;
+  localparam logic [3:0] UNCHECKED = 4'b0010;
+  localparam logic [3:0] UNCORRECTABLE = 4'b0100;
+  localparam logic [3:0] FROM_RECORD = 4'b1000;
+
+  typedef struct packed {
+    logic [1:0] kind;
+    logic [2:0] opcode;
+    logic [3:0] flags;
+    logic [28:0] block;
+    logic [1:0] line;
+    logic [11:0] index;
+    logic [63:0] value;
+    logic [15:0] gap;
+    int unsigned number;
+  } order_t;
+
+  typedef struct packed {
+    logic [2:0] opcode;
+    logic [33:0] addr;
+    logic [1:0] status;
+    logic check_data;
+    logic [511:0] expected;
+    int unsigned number;
+  } pending_t;
+
+  pending_t outstanding [bit [15:0]];
+  bit tag_busy [bit [15:0]];
+  logic [15:0] next_tag = '0;
+  bit done [int unsigned];
+  logic [63:0] done_value [int unsigned];
+  int unsigned sent_cycle [int unsigned];
+
+  localparam int RECORDS = 2048;
+  logic [1151:0] records [0:RECORDS-1];
+
+  // a class, so that each call stays a call in the compiled bench
+  class order_book;
+    order_t orders [$];
+    int unsigned count = 0;
+
+    function int unsigned add(input logic [1:0] kind, input logic [2:0] opcode, input logic [3:0] flags,
+                              input logic [28:0] block, input logic [1:0] line, input logic [11:0] index,
+                              input logic [63:0] value, input int gap);
+      order_t order;
+      order.kind = kind;
+      order.opcode = opcode;
+      order.flags = flags;
+      order.block = block;
+      order.line = line;
+      order.index = index;
+      order.value = value;
+      order.gap = 16'(gap);
+      order.number = count;
+      orders.push_back(order);
+      count++;
+      return order.number;
+    endfunction
+  endclass
+
+  order_book book = new();
+
+  function automatic int unsigned request(input logic [2:0] opcode, input logic [3:0] flags, input logic [28:0] block,
+                                          input logic [1:0] line, input logic [11:0] index, input logic [63:0] value,
+                                          input int gap);
+    return book.add(ORDER_REQUEST, opcode, flags, block, line, index, value, gap);
+  endfunction
+
+  function automatic int unsigned read(input logic [28:0] block, input logic [1:0] line, input int gap = 0);
+    return book.add(ORDER_REQUEST, READ, 4'b0, block, line, 12'h0, 64'h0, gap);
+  endfunction
+
+  function automatic int unsigned write(input logic [28:0] block, input logic [1:0] line, input int gap = 0);
+    return book.add(ORDER_REQUEST, WRITE, 4'b0, block, line, 12'h0, 64'h0, gap);
+  endfunction
+
+  function automatic int unsigned config_read(input logic [11:0] index);
+    return book.add(ORDER_REQUEST, CONFIG_READ, BY_INDEX, 29'h0, 2'd0, index, 64'h0, 0);
+  endfunction
+
+  function automatic int unsigned config_write(input logic [11:0] index, input logic [63:0] value);
+    return book.add(ORDER_REQUEST, CONFIG_WRITE, BY_INDEX, 29'h0, 2'd0, index, value, 0);
+  endfunction
+
+  // table entries are written into media directly, as the firmware does,
+  // when the order reaches the head of the queue
+  function automatic void map_block(input logic [28:0] block, input int region, input logic [27:0] offset,
+                                    input bit valid = 1'b1);
+    void'(book.add(ORDER_TABLE, 3'd0, 4'b0, block, 2'd0, 12'h0, 64'({valid, 3'(region), offset}), 0));
+  endfunction
+
+  function automatic void map_entry(input logic [28:0] local_block, input logic [31:0] entry);
+    logic [31:0] block;
+    u_media.preload_entry(m_table_base, local_block, entry);
+    block = m_table_base + 32'(local_block[28:6]);
+    for (int k = 0; k < 16; k++)
+      m_words[{block, 4'(k)}] = u_media.peek(block, 4'(k));
+  endfunction
+
+  function automatic logic [33:0] line_address(input logic [28:0] local_block, input logic [1:0] line);
+    logic [2:0] select;
+    select = SLICE[2:0] ^ local_block[7:5] ^ local_block[15:13];
+    return {local_block, select, line};
+  endfunction
+
+  // bits above the register index must be ignored
+  function automatic logic [33:0] config_address(input logic [11:0] index);
+    logic [31:0] noise;
+    noise = rand32();
+    return {noise[17:0], SLICE, index};
+  endfunction
+
+  // spine side, acting as the top
+
+  int unsigned cycle = 0;
+  bit in_core_reset = 1'b1;
+  int unsigned reset_edges = 0;
+  int unsigned since_release = 0;
+  int credits = 0;
+  int unsigned credits_returned = 0;
+  int unsigned requests_sent = 0;
+  bit second_beat = 1'b0;
+  logic [511:0] second_data = '0;
+  int unsigned idle_count = 0;
+  bit hold_sends = 1'b0;
+  bit hold_in_media_reset = 1'b0;
+  int unsigned first_credit_cycle = 0;
+  int unsigned first_credit_since = 0;
+  int unsigned first_send_cycle = 0;
+  bit log_accepts = 1'b0;
+  int unsigned accept_log [$];
+  int unsigned last_credit_cycle = 0;
+  int unsigned lines_accepted = 0;
+
+  bit grant_enable = 1'b1;
+  int grant_delay_max = 0;
+  int grant_wait = 0;
+  bit req_seen_low = 1'b1;
+  bit cpl_active = 1'b0;
+  int unsigned grant_cycle = 0;
+  int beat_count = 0;
+  logic [15:0] beat_tag = '0;
+  logic [1:0] beat_status = '0;
+  logic [511:0] beat_line = '0;
+  int unsigned completions = 0;
+
+  task automatic drive_idle();
+    logic [511:0] noise;
+    noise = random_line();
+    req_valid <= 1'b0;
+    req_opcode <= noise[2:0];
+    req_tag <= noise[31:16];
+    req_addr <= noise[97:64];
+    req_data <= noise[511:256];
+    req_last <= noise[3];
+  endtask
+
+  function automatic void clear_spine();
+    book.orders.delete();
+    outstanding.delete();
+    tag_busy.delete();
+    credits = 0;
+    credits_returned = 0;
+    requests_sent = 0;
+    second_beat = 1'b0;
+    cpl_active = 1'b0;
+    req_seen_low = 1'b1;
+    grant_wait = 0;
+    first_credit_cycle = 0;
+    first_send_cycle = 0;
+  endfunction
+
+  task automatic send_order(input order_t order);
+    logic [2:0] opcode;
+    logic [33:0] addr;
+    logic [511:0] data;
+    logic [511:0] noise;
+    logic [1151:0] entry;
+    logic [143:0] mask;
+    logic [1:0] status;
+    logic check_data;
+    logic [511:0] expected;
+    logic [15:0] tag;
+    pending_t pending;
+
+    noise = random_line();
+    entry = '0;
+    if ((order.flags & FROM_RECORD) != 0) begin
+      entry = records[order.value[15:0]];
+      opcode = entry[10:8];
+      addr = entry[97:64];
+      data = entry[639:128];
+    end else begin
+      opcode = order.opcode;
+      addr = (order.flags & BY_INDEX) != 0 ? config_address(order.index) : line_address(order.block, order.line);
+      data = opcode == WRITE ? random_line() : {noise[511:64], order.value};
+    end
+
+    model_request(opcode, addr, data, status, check_data, expected);
+    if ((order.flags & FROM_RECORD) != 0) begin
+      if (status != entry[17:16])
+        fail($sformatf("record %0d: bench model gives status %0d, reference model %0d", order.value[15:0], status,
+                       entry[17:16]));
+      else if (check_data && entry[19] && expected != entry[1151:640])
+        fail($sformatf("record %0d: bench model and reference model disagree on the data", order.value[15:0]));
+      status = entry[17:16];
+      check_data = entry[19];
+      expected = entry[1151:640];
+    end
+    if ((order.flags & UNCHECKED) != 0)
+      check_data = 1'b0;
+    if ((order.flags & UNCORRECTABLE) != 0) begin
+      mask = u_media.uncorrectable_mask();
+      status = DATA_ERROR;
+      expected[127:0] ^= mask[127:0];
+    end
+
+    while (tag_busy.exists(next_tag))
+      next_tag++;
+    tag = next_tag;
+    next_tag++;
+    tag_busy[tag] = 1'b1;
+    pending.opcode = opcode;
+    pending.addr = addr;
+    pending.status = status;
+    pending.check_data = check_data;
+    pending.expected = expected;
+    pending.number = order.number;
+    outstanding[tag] = pending;
+    sent_cycle[order.number] = cycle;
+
+    req_valid <= 1'b1;
+    req_opcode <= opcode;
+    req_tag <= tag;
+    req_addr <= addr;
+    if (opcode == WRITE)
+      req_data <= data[255:0];
+    else if (opcode == CONFIG_WRITE)
+      req_data <= {noise[255:64], data[63:0]};
+    else
+      req_data <= noise[255:0];
+    req_last <= opcode != WRITE;
+    second_beat = opcode == WRITE;
+    second_data = data;
+    if (opcode == READ || opcode == WRITE)
+      lines_accepted++;
+  endtask
+
+  function automatic void finish_completion();
+    pending_t pending;
+    int expected_beats;
+    if (!outstanding.exists(beat_tag)) begin
+      fail($sformatf("completion with tag %h that is not outstanding", beat_tag));
+      return;
+    end
+    pending = outstanding[beat_tag];
+    if (beat_status != pending.status)
+      fail($sformatf("tag %h opcode %0d addr %h: status %0d, expected %0d", beat_tag, pending.opcode,
+                     pending.addr, beat_status, pending.status));
+    // a read answered with status 2 may carry one beat or four
+    expected_beats = (pending.opcode == READ && beat_status != UNSUPPORTED) ? 4 : 1;
+    if (beat_count != expected_beats && !(pending.opcode == READ && beat_status == UNSUPPORTED && beat_count == 4))
+      fail($sformatf("tag %h opcode %0d: %0d beats, expected %0d", beat_tag, pending.opcode, beat_count,
+                     expected_beats));
+    if (pending.check_data && beat_status == pending.status) begin
+      if (pending.opcode == READ && beat_line != pending.expected)
+        fail($sformatf("tag %h read of %h: data\n  got      %h\n  expected %h", beat_tag, pending.addr,
+                       beat_line, pending.expected));
+      if (pending.opcode == CONFIG_READ && beat_line[63:0] != pending.expected[63:0])
+        fail($sformatf("tag %h configuration read of index %h: %h, expected %h", beat_tag, pending.addr[11:0],
+                       beat_line[63:0], pending.expected[63:0]));
+    end
+    done[pending.number] = 1'b1;
+    done_value[pending.number] = beat_line[63:0];
+    outstanding.delete(beat_tag);
+    tag_busy.delete(beat_tag);
+    completions++;
+  endfunction
+
+  // completion side: one-cycle grant, beats from exactly two cycles later
+  task automatic completion_step();
+    if (cpl_grant) begin
+      cpl_active = 1'b1;
+      grant_cycle = cycle - 1;
+      beat_count = 0;
+      req_seen_low = 1'b0;
+    end
+    if (cpl_active && cycle - 1 > grant_cycle && cpl_req)
+      fail("cpl_req high while its completion is being sent");
+    if (!cpl_req && !cpl_grant)
+      req_seen_low = 1'b1;
+
+    if (cpl_active && cycle - 1 >= grant_cycle + 2) begin
+      if (!cpl_valid) begin
+        fail(beat_count == 0 ? "first completion beat not two cycles after the grant"
+                             : "completion beats not on consecutive cycles");
+        cpl_active = 1'b0;
+      end else begin
+        if (beat_count == 0) begin
+          beat_tag = cpl_tag;
+          beat_status = cpl_status;
+          beat_line = '0;
+        end else if (cpl_tag != beat_tag || cpl_status != beat_status) begin
+          fail("completion tag or status changed between beats");
+        end
+        if (beat_count < 4)
+          beat_line[128*beat_count +: 128] = cpl_data;
+        beat_count++;
+        if (cpl_last) begin
+          finish_completion();
+          cpl_active = 1'b0;
+        end else if (beat_count >= 4) begin
+          fail("read completion longer than four beats");
+          cpl_active = 1'b0;
+        end
+      end
+    end else if (cpl_valid) begin
+      fail("completion beat without a grant");
+    end
+
+    cpl_grant <= 1'b0;
+    if (!cpl_grant && grant_enable && cpl_req && !cpl_active && req_seen_low) begin
+      if (grant_wait >= grant_delay_max) begin
+        cpl_grant <= 1'b1;
+        grant_wait = 0;
+      end else begin
+        grant_wait++;
+      end
+    end
+  endtask
+
+  function automatic void credit_step();
+    if (!req_credit)
+      return;
+    if (since_release <= SWEEP_CYCLES)
+      fail($sformatf("request credit %0d cycles after core reset, before the sweep ended", since_release));
+    credits++;
+    credits_returned++;
+    last_credit_cycle = cycle;
+    if (first_credit_cycle == 0) begin
+      first_credit_cycle = cycle;
+      first_credit_since = since_release;
+    end
+    if (credits_returned > requests_sent + REQUEST_SLOTS)
+      fail($sformatf("%0d credits returned for %0d requests and %0d slots", credits_returned, requests_sent,
+                     REQUEST_SLOTS));
+  endfunction
+
+  task automatic request_step();
+    order_t order;
+    while (book.orders.size() > 0 && book.orders[0].kind == ORDER_TABLE) begin
+      order = book.orders.pop_front();
+      map_entry(order.block, order.value[31:0]);
+    end
+    if (second_beat) begin
+      req_valid <= 1'b1;
+      req_data <= second_data[511:256];
+      req_last <= 1'b1;
+      second_beat = 1'b0;
+      idle_count = 0;
+    end else if (book.orders.size() > 0 && credits > 0 && !hold_sends && idle_count >= 32'(book.orders[0].gap)
+                 && !(hold_in_media_reset && !media_rst_n)) begin
+      order = book.orders.pop_front();
+      send_order(order);
+      credits--;
+      requests_sent++;
+      if (first_send_cycle == 0)
+        first_send_cycle = cycle;
+      if (log_accepts)
+        accept_log.push_back(cycle);
+      idle_count = 0;
+    end else begin
+      drive_idle();
+      idle_count++;
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    cycle++;
+    if (!core_rst_n) begin
+      reset_edges++;
+      if (!in_core_reset) begin
+        in_core_reset = 1'b1;
+        clear_spine();
+      end
+      if (reset_edges > 2 && (req_credit !== 1'b0 || cpl_req !== 1'b0 || cpl_valid !== 1'b0))
+        fail("spine output active during core reset");
+      drive_idle();
+      cpl_grant <= 1'b0;
+    end else begin
+      if (in_core_reset) begin
+        in_core_reset = 1'b0;
+        since_release = 0;
+      end
+      reset_edges = 0;
+      since_release++;
+      credit_step();
+      completion_step();
+      request_step();
+    end
+  end
+
+  // checks on the whole state, run in one place on request
+
+  localparam int CHECK_MEDIA = 1;
+  localparam int SNAPSHOT = 2;
+  localparam int RECONCILE = 3;
+  localparam int CODE_VECTORS = 4;
+  localparam int RECORD_CHECK = 5;
+
+  int service_kind = 0;
+  int service_argument = 0;
+  string service_note = "";
+
+  // every logical block touched so far, at its present place
+  function automatic void check_media(input string when);
+    logic [31:0] block;
+    logic [511:0] held;
+    logic [511:0] expected;
+    int mismatches;
+    mismatches = 0;
+    foreach (m_touched[key]) begin
+      if (m_region_size[key[30:28]] == 0 || key[27:0] >= m_region_size[key[30:28]])
+        continue;
+      block = physical_block(int'(key[30:28]), key[27:0]);
+      for (int line = 0; line < 4; line++) begin
+        held = u_media.read_line(block, 2'(line));
+        expected = model_line(block, 2'(line));
+        if (held != expected) begin
+          mismatches++;
+          if (mismatches <= 3)
+            fail($sformatf("%s: media block %h (region %0d offset %0d) line %0d holds\n  %h\n  expected %h", when,
+                           block, key[30:28], key[27:0], line, held, expected));
+        end
+      end
+    end
+  endfunction
+
+  // after a core reset without a flush, a line written since the last flush
+  // may hold any value that it had since then
+  function automatic void reconcile_lost_lines();
+    logic [31:0] block;
+    logic [1:0] line;
+    logic [511:0] held;
+    bit allowed;
+    int lost;
+    lost = 0;
+    foreach (write_log[i]) begin
+      block = write_log[i].key[33:2];
+      line = write_log[i].key[1:0];
+      held = u_media.read_line(block, line);
+      allowed = held == model_line(block, line) || held == flushed_line(block, line);
+      foreach (write_log[j])
+        if (write_log[j].key == write_log[i].key && write_log[j].value == held)
+          allowed = 1'b1;
+      if (!allowed)
+        fail($sformatf("media block %h line %0d holds a value not written since the last flush", block, line));
+      if (held != model_line(block, line))
+        lost++;
+      for (int k = 0; k < 4; k++)
+        m_words[{block, line, 2'(k)}] = held[128*k +: 128];
+    end
+    $display("core reset: %0d line writes since the last flush, %0d lines lost", write_log.size(), lost);
+    m_flushed = m_words;
+    write_log.delete();
+  endfunction
+
+  logic [279:0] code_vectors [0:127];
+
+  function automatic void check_code_vectors();
+    logic [127:0] data;
+    int result;
+    int count;
+    $readmemh("tests/cases/ecc_vectors.hex", code_vectors);
+    count = 0;
+    for (int i = 0; i < 128; i++) begin
+      if (code_vectors[i][279:272] == 8'hFF)
+        break;
+      result = u_media.decode(code_vectors[i][143:0], data);
+      if (result != int'(code_vectors[i][279:272]) || data != code_vectors[i][271:144])
+        fail($sformatf("code vector %0d: decoder gives %0d %h", i, result, data));
+      if (result == 0 && u_media.encode(data) != code_vectors[i][143:0])
+        fail($sformatf("code vector %0d: encoder gives %h", i, u_media.encode(data)));
+      count++;
+    end
+    if (count < 40)
+      fail($sformatf("only %0d code vectors read", count));
+  endfunction
+
+  function automatic void check_record(input int index);
+    logic [1151:0] entry;
+    logic [511:0] held;
+    entry = records[index];
+    held = u_media.read_line(entry[63:32], entry[65:64]);
+    if (held != entry[639:128])
+      fail($sformatf("record %0d: media block %h line %0d holds\n  %h\n  expected %h", index, entry[63:32],
+                     entry[65:64], held, entry[639:128]));
+  endfunction
+
+  always @(posedge core_clk) begin
+    case (service_kind)
+      CHECK_MEDIA: check_media(service_note);
+      SNAPSHOT: begin
+        m_flushed = m_words;
+        write_log.delete();
+      end
+      RECONCILE: reconcile_lost_lines();
+      CODE_VECTORS: check_code_vectors();
+      RECORD_CHECK: check_record(service_argument);
+      default: ;
+    endcase
+    service_kind = 0;
+  end
+
+  task automatic service(input int kind, input string note = "", input int argument = 0);
+    service_note = note;
+    service_argument = argument;
+    service_kind = kind;
+    while (service_kind != 0)
+      @(posedge core_clk);
+  endtask
+
+  // waiting
+
+  task automatic cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_done(input int unsigned number, input int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!done.exists(number)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no completion for request %0d after %0d cycles", number, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic drain(input int limit = 40000);
+    int waited;
+    waited = 0;
+    while (book.orders.size() > 0 || outstanding.size() > 0 || second_beat) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d requests queued and %0d outstanding after %0d cycles", book.orders.size(),
+                       outstanding.size(), limit));
+        book.orders.delete();
+        return;
+      end
+    end
+    @(posedge core_clk);
+  endtask
+
+  task automatic read_register(input logic [11:0] index, output logic [63:0] value);
+    int unsigned number;
+    number = request(CONFIG_READ, BY_INDEX | UNCHECKED, 29'h0, 2'd0, index, 64'h0, 0);
+    wait_done(number);
+    value = '0;
+    if (done_value.exists(number))
+      value = done_value[number];
+  endtask
+
+  task automatic expect_register(input logic [11:0] index, input logic [63:0] mask, input logic [63:0] value,
+                                 input string what);
+    logic [63:0] got;
+    read_register(index, got);
+    if ((got & mask) != (value & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, index, got, value, mask));
+  endtask
+
+  task automatic wait_media_idle(input int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!u_media.idle() || media_out_valid === 1'b1) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail("media channel still busy");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_moves(input logic [31:0] count, input int limit = 20000);
+    logic [63:0] moves;
+    moves = '0;
+    for (int waited = 0; waited < limit; waited += 40) begin
+      read_register(GAP_MOVES, moves);
+      if (moves[31:0] == count)
+        return;
+      cycles(40);
+    end
+    fail($sformatf("GAP_MOVES reads %0d, expected %0d", moves[31:0], count));
+  endtask
+
+  // flush completes only when every open block is in media
+  task automatic flush(input string when);
+    wait_done(config_write(FLUSH, 64'h0));
+    service(CHECK_MEDIA, when);
+    service(SNAPSHOT);
+  endtask
+
+  task automatic setup_slice(input logic [31:0] table_base, input logic [15:0] idle_limit);
+    void'(config_write(TABLE_BASE, 64'(table_base)));
+    void'(config_write(IDLE_LIMIT, 64'(idle_limit)));
+  endtask
+
+  task automatic define_region(input int region, input logic [31:0] base, input logic [27:0] size);
+    void'(config_write(REGION_BASE + 12'(region), 64'(base)));
+    void'(config_write(REGION_SIZE + 12'(region), 64'(size)));
+  endtask
+
+  task automatic warm(input logic [28:0] first, input int count);
+    for (int i = 0; i < count; i++)
+      void'(read(first + 29'(i), 2'd0));
+    drain();
+  endtask
+
+  // resets
+
+  task automatic core_reset(input logic [28:0] probe_block);
+    int unsigned probe;
+    #(((rand32() % 900) + 20) * 1ps);
+    core_rst_n = 1'b0;
+    model_reset();
+    cycles(8);
+    void'(read(probe_block, 2'd0));
+    probe = config_read(SLICE_ID);
+    cycles(4);
+    #(((rand32() % 900) + 20) * 1ps);
+    core_rst_n = 1'b1;
+    wait_done(probe, 5000);
+    if (first_send_cycle != first_credit_cycle)
+      fail($sformatf("first request after reset sent %0d cycles after the first credit",
+                     first_send_cycle - first_credit_cycle));
+    $display("core reset: first credit %0d cycles after release", first_credit_since);
+  endtask
+
+  task automatic media_reset(input int hold);
+    #(((rand32() % 900) + 20) * 1ps);
+    media_rst_n = 1'b0;
+    repeat (hold) @(posedge media_clk);
+    #(((rand32() % 900) + 20) * 1ps);
+    media_rst_n = 1'b1;
+  endtask
+
+  task automatic start_run();
+    model_reset();
+    cycles(8);
+    if (seed % 2 == 0) begin
+      media_rst_n = 1'b1;
+      cycles(3);
+      core_rst_n = 1'b1;
+    end else begin
+      core_rst_n = 1'b1;
+      cycles(3);
+      media_rst_n = 1'b1;
+    end
+    while (credits < REQUEST_SLOTS) begin
+      @(posedge core_clk);
+      if (since_release > SWEEP_CYCLES + 100) begin
+        fail($sformatf("only %0d request credits %0d cycles after reset", credits, since_release));
+        break;
+      end
+    end
+    cycles(2);
+  endtask
+
+  // background traffic
+
+  bit traffic_on = 1'b0;
+  bit traffic_reads_only = 1'b0;
+  bit traffic_below_move = 1'b0;
+  int traffic_write_percent = 50;
+  int traffic_gap_max = 0;
+  logic [28:0] traffic_blocks [$];
+
+  task automatic traffic();
+    logic [28:0] block;
+    logic [31:0] entry;
+    while (traffic_on) begin
+      if (book.orders.size() < 6 && traffic_blocks.size() > 0) begin
+        block = traffic_blocks[rand_below(traffic_blocks.size())];
+        entry = model_entry(block);
+        if (!traffic_reads_only && rand_below(100) < traffic_write_percent
+            && !(traffic_below_move && m_region_writes[entry[30:28]] >= 48))
+          void'(write(block, 2'(rand_below(4)), int'(rand_below(traffic_gap_max + 1))));
+        else
+          void'(read(block, 2'(rand_below(4)), int'(rand_below(traffic_gap_max + 1))));
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic start_traffic();
+    traffic_on = 1'b1;
+    fork
+      traffic();
+    join_none
+  endtask
+
+  // workload: credit loop, burst rate and sustained rate
+
+  task automatic test_workload();
+    real interval;
+    int unsigned start_cycle;
+    int unsigned start_lines;
+    int unsigned number;
+    int loop_cycles;
+    int worst_loop;
+    logic [28:0] block;
+
+    setup_slice(32'h0000_0100, 16'd64);
+    define_region(0, 32'h0000_1000, 28'd2048);
+    define_region(1, 32'h0001_0000, 28'd2048);
+    for (int i = 0; i < 256; i++)
+      map_block(29'h400 + 29'(i), i % 2, 28'(i / 2));
+    warm(29'h400, 48);
+    wait_media_idle();
+
+    // DR-03: credit loop of a lone write and a lone read
+    worst_loop = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      cycles(20);
+      number = kind == 0 ? write(29'h420, 2'd1) : read(29'h421, 2'd2);
+      wait_done(number);
+      while (credits < REQUEST_SLOTS)
+        @(posedge core_clk);
+      loop_cycles = int'(last_credit_cycle) - int'(sent_cycle[number]);
+      if (loop_cycles > worst_loop)
+        worst_loop = loop_cycles;
+    end
+    $display("FIGURE credit_loop_cycles %0d", worst_loop);
+    if (worst_loop > CREDIT_LOOP_LIMIT)
+      fail($sformatf("credit loop of %0d cycles, more than %0d", worst_loop, CREDIT_LOOP_LIMIT));
+    flush("before the burst");
+    wait_media_idle();
+    expect_register(STATUS, 64'h11F, 64'h000, "pending table empty before the burst");
+    cycles(20);
+
+    // DR-04: burst of table hits to distinct blocks
+    hold_sends = 1'b1;
+    for (int i = 0; i < PENDING_DEPTH; i++) begin
+      if (i % 2 == 0)
+        void'(read(29'h400 + 29'(i), 2'(i % 4)));
+      else
+        void'(write(29'h400 + 29'(i), 2'(i % 4)));
+    end
+    accept_log.delete();
+    log_accepts = 1'b1;
+    @(posedge core_clk);
+    hold_sends = 1'b0;
+    drain();
+    log_accepts = 1'b0;
+    interval = real'(accept_log[PENDING_DEPTH - 1] - accept_log[0]) / real'(PENDING_DEPTH - 1);
+    $display("FIGURE issue_interval_cycles %0.2f", interval);
+
+    // sustained: bursts with write-backs and media traffic
+    flush("after the burst");
+    u_media.set_latency(40);
+    start_cycle = cycle;
+    start_lines = lines_accepted;
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    for (int burst = 0; burst < 40; burst++) begin
+      for (int i = 0; i < PENDING_DEPTH; i++) begin
+        block = 29'h400 + 29'(rand_below(256));
+        case (rand_below(4))
+          0: for (int line = 0; line < 4; line++)
+               void'(write(block, 2'(line)));
+          1: void'(write(block, 2'(rand_below(4))));
+          default: void'(read(block, 2'(rand_below(4))));
+        endcase
+      end
+      while (book.orders.size() > 8)
+        @(posedge core_clk);
+    end
+    drain();
+    $display("FIGURE sustained_lines_per_cycle %0.3f",
+             real'(lines_accepted - start_lines) / real'(cycle - start_cycle));
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    flush("after the sustained workload");
+  endtask
+
+  // ordering cases of the pending table
+
+  task automatic test_ordering();
+    logic [28:0] base;
+    logic [31:0] block;
+    int started;
+    int unsigned completed;
+
+    setup_slice(32'h0000_0200, 16'd4000);
+    define_region(0, 32'h0000_1000, 28'd512);
+    base = 29'h800;
+    for (int i = 0; i < 64; i++)
+      map_block(base + 29'(i), 0, 28'(i));
+    warm(base, 64);
+
+    // DR-01: back-to-back allocations with entries 0 to 4 taken
+    for (int i = 0; i < 5; i++)
+      void'(write(base + 29'(i), 2'd0));
+    drain();
+    hold_sends = 1'b1;
+    for (int i = 10; i < 13; i++)
+      void'(read(base + 29'(i), 2'd1));
+    for (int i = 13; i < 16; i++)
+      void'(write(base + 29'(i), 2'd3));
+    for (int i = 10; i < 16; i++)
+      void'(read(base + 29'(i), 2'(i % 4)));
+    cycles(2);
+    hold_sends = 1'b0;
+    drain();
+    for (int i = 0; i < 5; i++)
+      void'(read(base + 29'(i), 2'd0));
+    for (int i = 13; i < 16; i++)
+      void'(read(base + 29'(i), 2'd3));
+    drain();
+    flush("after back-to-back allocations");
+
+    // DR-01: one free entry left, then two allocations back to back
+    for (int i = 16; i < 16 + PENDING_DEPTH - 1; i++)
+      void'(write(base + 29'(i), 2'(i % 4)));
+    drain();
+    expect_register(STATUS, 64'h01F, 64'(PENDING_DEPTH - 1), "pending entries with one free");
+    hold_sends = 1'b1;
+    void'(read(base + 29'd40, 2'd0));
+    void'(read(base + 29'd41, 2'd1));
+    void'(write(base + 29'd16, 2'd1));
+    void'(write(base + 29'd42, 2'd2));
+    void'(read(base + 29'd42, 2'd2));
+    cycles(2);
+    hold_sends = 1'b0;
+    drain();
+    for (int i = 16; i < 16 + PENDING_DEPTH - 1; i++)
+      void'(read(base + 29'(i), 2'(i % 4)));
+    drain();
+    flush("after allocation into the last free entry");
+
+    // DR-02: write during write-back, and read during write-back
+    u_media.set_latency(150);
+    for (int round = 0; round < 2; round++) begin
+      block = physical_block(0, 28'(44 + round));
+      started = u_media.write_frames_started(block);
+      for (int line = 0; line < 4; line++)
+        void'(write(base + 29'(44 + round), 2'(line)));
+      for (int waited = 0; waited < 4000 && u_media.write_frames_started(block) == started; waited++)
+        @(posedge media_clk);
+      if (u_media.write_frames_started(block) == started)
+        fail("a block with all four lines present was not written back");
+      if (round == 0) begin
+        void'(write(base + 29'd44, 2'd0));
+        void'(read(base + 29'd44, 2'd0));
+      end else begin
+        void'(read(base + 29'd45, 2'd2));
+        void'(write(base + 29'd45, 2'd2));
+        void'(read(base + 29'd45, 2'd2));
+      end
+      drain();
+    end
+    flush("after writes during write-back");
+
+    // DR-02: write after a read of an absent line, in a closed and in an open block
+    hold_sends = 1'b1;
+    void'(read(base + 29'd46, 2'd1));
+    void'(write(base + 29'd46, 2'd1));
+    void'(read(base + 29'd46, 2'd1));
+    cycles(1);
+    hold_sends = 1'b0;
+    drain();
+    void'(write(base + 29'd47, 2'd0));
+    drain();
+    hold_sends = 1'b1;
+    void'(read(base + 29'd47, 2'd2));
+    void'(write(base + 29'd47, 2'd2));
+    void'(read(base + 29'd47, 2'd2));
+    void'(write(base + 29'd47, 2'd3));
+    cycles(1);
+    hold_sends = 1'b0;
+    drain();
+
+    // DR-02: read after write of one line, and two writes to one line
+    hold_sends = 1'b1;
+    void'(write(base + 29'd48, 2'd2));
+    void'(read(base + 29'd48, 2'd2));
+    void'(read(base + 29'd48, 2'd3));
+    void'(write(base + 29'd48, 2'd2));
+    void'(write(base + 29'd48, 2'd2));
+    void'(read(base + 29'd48, 2'd2));
+    cycles(1);
+    hold_sends = 1'b0;
+    drain();
+    flush("after read and write of one line");
+    u_media.set_latency(24);
+
+    // DR-08: completion grants withheld, then given
+    grant_enable = 1'b0;
+    completed = completions;
+    for (int i = 0; i < 24; i++)
+      void'(read(base + 29'(20 + i), 2'(i % 4)));
+    for (int i = 0; i < 4; i++)
+      void'(write(base + 29'(50 + i), 2'(i)));
+    cycles(1500);
+    if (completions != completed)
+      fail("completions arrived while grants were withheld");
+    $display("grants withheld: %0d requests in the slice, %0d still queued", outstanding.size(), book.orders.size());
+    grant_enable = 1'b1;
+    drain();
+    grant_delay_max = 3;
+    for (int i = 0; i < 16; i++)
+      void'(read(base + 29'(20 + i), 2'((i + 1) % 4)));
+    drain();
+    grant_delay_max = 0;
+    flush("after withheld grants");
+  endtask
+
+  // gap moves: a full rotation of a small region, and a move with the table full
+
+  task automatic test_gap();
+    logic [28:0] four_blocks;
+    logic [28:0] forty_blocks;
+    logic [27:0] moving;
+    logic [27:0] trigger;
+    int planned;
+
+    setup_slice(32'h0000_0300, 16'd1500);
+    define_region(1, 32'h0000_2000, 28'd4);
+    define_region(2, 32'h0000_3000, 28'd40);
+    four_blocks = 29'hC00;
+    forty_blocks = 29'hC40;
+    for (int i = 0; i < 4; i++)
+      map_block(four_blocks + 29'(i), 1, 28'(i));
+    for (int i = 0; i < 40; i++)
+      map_block(forty_blocks + 29'(i), 2, 28'(i));
+    warm(four_blocks, 4);
+    warm(forty_blocks, 40);
+
+    // DR-06: six moves of a four-block region pass the wrap at gap 0. The
+    // write to the moving block follows the move's trigger at a spacing that
+    // changes from move to move, and in the last move comes just before it.
+    planned = 0;
+    for (int move = 0; move < 6; move++) begin
+      while (planned % MOVE_WRITES != MOVE_WRITES - 1) begin
+        if (rand_below(4) == 0)
+          void'(read(four_blocks + 29'(rand_below(4)), 2'(rand_below(4))));
+        void'(write(four_blocks + 29'(rand_below(4)), 2'(rand_below(4))));
+        planned++;
+        while (book.orders.size() > 8)
+          @(posedge core_clk);
+      end
+      drain();
+      moving = moving_offset(1);
+      trigger = (move % 2 == 0) ? (moving + 28'd1) % 28'd4 : moving;
+      hold_sends = 1'b1;
+      if (move == 5) begin
+        void'(write(four_blocks + 29'(moving), 2'd3));
+        void'(write(four_blocks + 29'(trigger), 2'd1));
+      end else begin
+        void'(write(four_blocks + 29'(trigger), 2'd1));
+        void'(write(four_blocks + 29'(moving), 2'(move % 4), move));
+      end
+      void'(read(four_blocks + 29'(moving), 2'(move % 4)));
+      void'(read(four_blocks + 29'(moving), 2'((move + 2) % 4)));
+      planned += 2;
+      cycles(1);
+      hold_sends = 1'b0;
+      drain();
+      wait_moves(m_gap_moves);
+      void'(config_read(REGION_START + 12'd1));
+      void'(config_read(REGION_GAP + 12'd1));
+      drain();
+      $display("gap move %0d: start %0d gap %0d", move + 1, m_region_start[1], m_region_gap[1]);
+    end
+    for (int i = 0; i < 16; i++)
+      void'(read(four_blocks + 29'(i / 4), 2'(i % 4)));
+    drain();
+    flush("after a full gap rotation");
+
+    // DR-05: the move's trigger arrives with every pending entry open
+    for (int i = 0; i < 48; i++)
+      void'(write(forty_blocks + 29'(i / 4), 2'(i % 4)));
+    flush("before the move with the table full");
+    moving = moving_offset(2);
+    hold_sends = 1'b1;
+    for (int i = 0; i < PENDING_DEPTH; i++)
+      void'(write(forty_blocks + 29'(i == 4 ? int'(moving) : 20 + i), 2'(i % 4)));
+    void'(read(forty_blocks + 29'(moving), 2'd0));
+    void'(read(forty_blocks + 29'd20, 2'd0));
+    void'(read(forty_blocks + 29'd21, 2'd1));
+    cycles(1);
+    hold_sends = 1'b0;
+    cycles(400);
+    flush("with the move waiting for an entry");
+    wait_moves(m_gap_moves);
+    void'(config_read(REGION_START + 12'd2));
+    void'(config_read(REGION_GAP + 12'd2));
+    expect_register(STATUS, 64'h100, 64'h000, "no gap move active after the move");
+    for (int i = 0; i < 40; i++)
+      void'(read(forty_blocks + 29'(i), 2'(i % 4)));
+    drain();
+    flush("after the move with the table full");
+  endtask
+
+  // core reset in mid-traffic, with and without a flush, and during a write-back frame
+
+  task automatic configure_reset_test();
+    setup_slice(32'h0000_0400, 16'd200);
+    define_region(0, 32'h0000_1000, 28'd200);
+    define_region(3, 32'h0000_4000, 28'd50);
+    drain();
+  endtask
+
+  task automatic read_all_lines();
+    foreach (traffic_blocks[i])
+      for (int line = 0; line < 4; line++)
+        void'(read(traffic_blocks[i], 2'(line)));
+    drain();
+  endtask
+
+  task automatic test_core_reset();
+    int unsigned number;
+    logic [28:0] block;
+    int aborts;
+
+    configure_reset_test();
+    traffic_blocks.delete();
+    for (int i = 0; i < 40; i++) begin
+      map_block(29'h1000 + 29'(i), 0, 28'(i));
+      traffic_blocks.push_back(29'h1000 + 29'(i));
+    end
+    for (int i = 0; i < 20; i++) begin
+      map_block(29'h1040 + 29'(i), 3, 28'(i));
+      traffic_blocks.push_back(29'h1040 + 29'(i));
+    end
+    warm(29'h1000, 40);
+    warm(29'h1040, 20);
+    traffic_below_move = 1'b1;
+    traffic_write_percent = 60;
+
+    // DR-07: flush in mid-traffic, core reset as it completes, with reads
+    // still in flight whose responses come after the sweep
+    u_media.set_latency(300);
+    traffic_reads_only = 1'b0;
+    start_traffic();
+    cycles(600);
+    traffic_reads_only = 1'b1;
+    number = config_write(FLUSH, 64'h0);
+    wait_done(number, 30000);
+    traffic_on = 1'b0;
+    service(CHECK_MEDIA, "at the flush before a core reset");
+    service(SNAPSHOT);
+    core_reset(29'h1000);
+    u_media.set_latency(24);
+    configure_reset_test();
+    service(RECONCILE);
+    service(CHECK_MEDIA, "after a core reset that followed a flush");
+    read_all_lines();
+
+    // DR-07: core reset in mid-traffic without a flush, with some blocks
+    // written back by their idle limit and others still open
+    u_media.set_latency(60);
+    traffic_reads_only = 1'b0;
+    start_traffic();
+    cycles(900 + int'(rand_below(300)));
+    traffic_on = 1'b0;
+    core_reset(29'h1041);
+    u_media.set_latency(24);
+    configure_reset_test();
+    service(RECONCILE);
+    service(CHECK_MEDIA, "after a core reset without a flush");
+    read_all_lines();
+    flush("after a core reset without a flush");
+
+    // DR-11: core reset while a write-back frame is on the media port
+    u_media.set_ready_pattern(16'h1111);
+    block = 29'h1005;
+    for (int line = 0; line < 4; line++)
+      void'(write(block, 2'(line)));
+    for (int waited = 0; waited < 4000 && !(u_media.in_frame && u_media.frame_beats >= 5); waited++)
+      @(posedge media_clk);
+    if (!(u_media.in_frame && u_media.frame_beats >= 5))
+      fail("no write-back frame on the media port to cut");
+    aborts = u_media.aborts;
+    core_reset(29'h1006);
+    if (u_media.aborts != aborts + 1)
+      fail($sformatf("write-back frame cut by a core reset ended with %0d abort beats", u_media.aborts - aborts));
+    if (u_media.in_frame)
+      fail("media device still inside the cut write-back frame");
+    u_media.set_ready_pattern(16'hFFFF);
+    configure_reset_test();
+    service(RECONCILE);
+    service(CHECK_MEDIA, "after a core reset during a write-back frame");
+    read_all_lines();
+    for (int line = 0; line < 4; line++)
+      void'(write(block, 2'(line)));
+    void'(read(block, 2'd2));
+    drain();
+    flush("after the frame cut by a core reset");
+  endtask
+
+  // media reset alone, in mid-traffic and while idle
+
+  task automatic test_media_reset();
+    int unsigned number;
+
+    setup_slice(32'h0000_0500, 16'd300);
+    define_region(0, 32'h0000_1000, 28'd300);
+    define_region(4, 32'h0000_5000, 28'd100);
+    traffic_blocks.delete();
+    for (int i = 0; i < 48; i++) begin
+      map_block(29'h1400 + 29'(i), 0, 28'(i));
+      traffic_blocks.push_back(29'h1400 + 29'(i));
+    end
+    for (int i = 0; i < 24; i++) begin
+      map_block(29'h1440 + 29'(i), 4, 28'(i));
+      traffic_blocks.push_back(29'h1440 + 29'(i));
+    end
+    warm(29'h1400, 48);
+    warm(29'h1440, 24);
+    u_media.set_latency(60);
+    traffic_write_percent = 50;
+    traffic_reads_only = 1'b0;
+    traffic_below_move = 1'b0;
+
+    // in a write frame, while responses are sent, and at any time
+    for (int round = 0; round < 3; round++) begin
+      start_traffic();
+      cycles(200 + int'(rand_below(300)));
+      if (round == 0)
+        for (int waited = 0; waited < 3000 && !u_media.in_frame; waited++)
+          @(posedge media_clk);
+      if (round == 1)
+        for (int waited = 0; waited < 3000 && !u_media.sending; waited++)
+          @(posedge media_clk);
+      media_reset(10);
+      traffic_on = 1'b0;
+      cycles(100);
+    end
+
+    // while idle, with STATUS read during it and a request in the first core
+    // cycle after it ends
+    drain();
+    #(((rand32() % 900) + 20) * 1ps);
+    media_rst_n = 1'b0;
+    cycles(40);
+    expect_register(STATUS, 64'h200, 64'h000, "media channel in reset");
+    hold_in_media_reset = 1'b1;
+    number = read(29'h1400 + 29'(rand_below(48)), 2'(rand_below(4)));
+    cycles(10);
+    #(((rand32() % 900) + 20) * 1ps);
+    media_rst_n = 1'b1;
+    wait_done(number);
+    hold_in_media_reset = 1'b0;
+    cycles(20);
+    expect_register(STATUS, 64'h200, 64'h200, "media channel out of reset");
+    drain();
+    flush("after media resets");
+  endtask
+
+  // table misses, status 2 cases and the (144,128) code
+
+  task automatic test_table_ecc();
+    logic [28:0] blocks [10];
+    int table_reads;
+
+    service(CODE_VECTORS);
+    setup_slice(32'h00AB_C000, 16'd64);
+    define_region(0, 32'h0000_1000, 28'd100);
+    define_region(2, 32'h0000_2000, 28'd0);
+    define_region(5, 32'h0000_6000, 28'd10);
+    blocks = '{29'h0000005, 29'h1FFFFFFF, 29'h00000C3, 29'h0123456, 29'h0000006,
+               29'h0000040, 29'h0000041, 29'h0000042, 29'h0000043, 29'h0000007};
+    map_block(blocks[0], 0, 28'd5);
+    map_block(blocks[1], 0, 28'd6);
+    map_block(blocks[2], 0, 28'd7);
+    map_block(blocks[3], 0, 28'd8);
+    map_block(blocks[4], 0, 28'd9, 1'b0);
+    map_block(blocks[5], 2, 28'd0);
+    map_block(blocks[6], 5, 28'd10);
+    map_block(blocks[7], 5, 28'd9);
+    map_block(blocks[8], 7, 28'd0);
+    map_block(blocks[9], 0, 28'd99);
+    for (int i = 0; i < 16; i++)
+      map_block(29'h00F_0000 + 29'(i), 0, 28'(20 + i));
+    drain();
+
+    // misses: four blocks never looked up, then the same four again
+    wait_done(config_write(TABLE_MISSES, 64'h0));
+    table_reads = u_media.frame_count(MEDIA_TABLE_READ);
+    for (int i = 0; i < 4; i++)
+      void'(read(blocks[i], 2'(i)));
+    drain();
+    for (int i = 0; i < 4; i++)
+      void'(read(blocks[i], 2'(3 - i)));
+    drain();
+    expect_register(TABLE_MISSES, 64'hFFFF_FFFF, 64'd4, "table misses of four new blocks");
+    if (u_media.frame_count(MEDIA_TABLE_READ) - table_reads != 4)
+      fail($sformatf("%0d table reads for four misses", u_media.frame_count(MEDIA_TABLE_READ) - table_reads));
+
+    // invalid entry, region of size zero, offset beyond the region, unused region
+    for (int i = 4; i < 10; i++) begin
+      void'(read(blocks[i], 2'd1));
+      void'(write(blocks[i], 2'd1));
+      void'(read(blocks[i], 2'd1));
+    end
+    drain();
+
+    // back-to-back misses, one of them a write
+    hold_sends = 1'b1;
+    void'(write(29'h00F_0000, 2'd1));
+    void'(read(29'h00F_0001, 2'd0));
+    void'(read(29'h00F_0002, 2'd3));
+    void'(write(29'h00F_0003, 2'd0));
+    void'(read(29'h00F_0003, 2'd0));
+    void'(read(29'h00F_0000, 2'd1));
+    cycles(1);
+    hold_sends = 1'b0;
+    drain();
+    flush("after table misses");
+    for (int i = 4; i < 16; i++)
+      void'(read(29'h00F_0000 + 29'(i), 2'd2));
+    drain();
+    wait_media_idle();
+
+    // corrected words at every symbol position, data and check symbols
+    wait_done(config_write(ERR_CORRECTED, 64'hFFFF));
+    wait_done(config_write(ERR_UNCORRECTED, 64'h1));
+    for (int i = 0; i < 6; i++) begin
+      wait_media_idle();
+      u_media.inject_errors(1, 4);
+      wait_done(read(29'h00F_0004 + 29'(i), 2'd0));
+      if (u_media.inject_count != 0)
+        fail("the slice did not read the corrupted words");
+    end
+    m_err_corrected = 16'd24;
+    void'(config_read(ERR_CORRECTED));
+    void'(config_read(ERR_UNCORRECTED));
+    drain();
+
+    // an uncorrectable word gives status 1 and the word as read
+    wait_media_idle();
+    u_media.inject_errors(2, 1);
+    wait_done(request(READ, UNCORRECTABLE, 29'h00F_000A, 2'd0, 12'h0, 64'h0, 0));
+    m_err_uncorrected = 16'd1;
+    void'(config_read(ERR_UNCORRECTED));
+    void'(read(29'h00F_000A, 2'd0));
+    drain();
+    void'(config_write(ERR_CORRECTED, 64'h1234));
+    void'(config_write(ERR_UNCORRECTED, 64'h0));
+    void'(config_read(ERR_CORRECTED));
+    void'(config_read(ERR_UNCORRECTED));
+    drain();
+    flush("after code errors");
+  endtask
+
+  // configuration registers
+
+  task automatic read_every_register();
+    void'(config_read(SLICE_ID));
+    void'(config_read(TABLE_BASE));
+    void'(config_read(IDLE_LIMIT));
+    void'(config_read(FLUSH));
+    void'(config_read(ERR_CORRECTED));
+    void'(config_read(ERR_UNCORRECTED));
+    void'(config_read(GAP_MOVES));
+    for (int r = 0; r < 8; r++) begin
+      void'(config_read(REGION_BASE + 12'(r)));
+      void'(config_read(REGION_SIZE + 12'(r)));
+      void'(config_read(REGION_START + 12'(r)));
+      void'(config_read(REGION_GAP + 12'(r)));
+    end
+    drain();
+  endtask
+
+  task automatic write_every_register(input logic [63:0] value);
+    void'(config_write(TABLE_BASE, value));
+    void'(config_write(IDLE_LIMIT, value));
+    void'(config_write(ERR_CORRECTED, value));
+    void'(config_write(ERR_UNCORRECTED, value));
+    void'(config_write(GAP_MOVES, value));
+    void'(config_write(TABLE_MISSES, value));
+    for (int r = 0; r < 8; r++) begin
+      void'(config_write(REGION_BASE + 12'(r), value ^ 64'(r)));
+      void'(config_write(REGION_SIZE + 12'(r), value ^ 64'(r << 4)));
+      void'(config_write(REGION_START + 12'(r), value ^ 64'(r << 8)));
+      void'(config_write(REGION_GAP + 12'(r), value ^ 64'(r << 12)));
+    end
+    drain();
+  endtask
+
+  task automatic test_config();
+    logic [11:0] unsupported [12];
+    logic [11:0] reserved [5];
+    logic [31:0] physical;
+    int started;
+    int unsigned written;
+    int unsigned waited;
+
+    // values after reset
+    read_every_register();
+    expect_register(STATUS, 64'h31F, 64'h200, "STATUS after reset");
+    expect_register(TABLE_MISSES, 64'hFFFF_FFFF, 64'h0, "TABLE_MISSES after reset");
+
+    // widths and side effects
+    write_every_register('1);
+    read_every_register();
+    write_every_register(64'hA5C3_5A3C_96E1_0F78);
+    read_every_register();
+    void'(config_write(REGION_START + 12'd3, 64'd5));
+    void'(config_write(REGION_GAP + 12'd3, 64'd7));
+    void'(config_write(REGION_SIZE + 12'd3, 64'd20));
+    void'(config_read(REGION_START + 12'd3));
+    void'(config_read(REGION_GAP + 12'd3));
+    drain();
+    expect_register(TABLE_MISSES, 64'hFFFF_FFFF, 64'h0, "TABLE_MISSES after a write");
+
+    // key window, unsupported indices, read-only registers
+    reserved = '{12'h100, 12'h101, 12'h17F, 12'h180, 12'h1FF};
+    foreach (reserved[i]) begin
+      void'(config_write(reserved[i], {rand32(), rand32()}));
+      void'(config_read(reserved[i]));
+    end
+    unsupported = '{12'h009, 12'h00A, 12'h00F, 12'h030, 12'h031, 12'h0FF, 12'h200, 12'h2FF, 12'h800,
+                    12'hFFF, 12'h038, 12'h0F0};
+    foreach (unsupported[i]) begin
+      void'(config_write(unsupported[i], {rand32(), rand32()}));
+      void'(config_read(unsupported[i]));
+    end
+    void'(config_write(SLICE_ID, 64'h0));
+    void'(config_write(STATUS, 64'hFFFF));
+    void'(config_write(FLUSH, 64'hFFFF));
+    read_every_register();
+
+    // reserved opcodes, with a line address and with a register address
+    for (int opcode = 4; opcode < 8; opcode++) begin
+      void'(request(3'(opcode), 4'b0, 29'h40 + 29'(opcode), 2'(opcode), 12'h0, 64'h0, 0));
+      void'(request(3'(opcode), BY_INDEX, 29'h0, 2'd0, TABLE_BASE, 64'h0, 0));
+    end
+    drain();
+    read_every_register();
+
+    // an open block is written back after IDLE_LIMIT idle cycles, not before
+    write_every_register('0);
+    setup_slice(32'h0000_0600, 16'd40);
+    define_region(0, 32'h0000_1000, 28'd64);
+    for (int i = 0; i < 8; i++)
+      map_block(29'h1800 + 29'(i), 0, 28'(i));
+    warm(29'h1800, 8);
+    wait_media_idle();
+    physical = physical_block(0, 28'd1);
+    started = u_media.write_frames_started(physical);
+    wait_done(write(29'h1801, 2'd2));
+    written = cycle;
+    waited = 0;
+    while (u_media.write_frames_started(physical) == started && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    $display("open block written back %0d cycles after its write completed, idle limit 40", cycle - written);
+    if (u_media.write_frames_started(physical) == started)
+      fail("open block not written back after the idle limit");
+    else if (cycle - written < 32)
+      fail($sformatf("open block written back after %0d idle cycles, limit 40", cycle - written));
+
+    // a long limit keeps blocks open until the flush
+    wait_done(config_write(IDLE_LIMIT, 64'd4000));
+    for (int i = 2; i < 5; i++)
+      void'(write(29'h1800 + 29'(i), 2'(i)));
+    drain();
+    cycles(500);
+    expect_register(STATUS, 64'h01F, 64'd3, "three open blocks");
+    for (int i = 2; i < 5; i++)
+      if (u_media.write_frames_started(physical_block(0, 28'(i))) != 0)
+        fail($sformatf("block %0d written back before its idle limit", i));
+    flush("at the flush of three open blocks");
+    expect_register(STATUS, 64'h01F, 64'd0, "no entries after the flush");
+  endtask
+
+  // random traffic from the reference model
+
+  task automatic test_random();
+    logic [7:0] kind;
+
+    u_media.set_latency(8 + int'(seed * 13 % 60));
+    u_media.set_ready_random(100 - int'(seed * 7 % 40));
+    u_media.set_gap_percent(int'(seed * 11 % 25));
+    grant_delay_max = int'(seed % 4);
+    $readmemh("tests/cases/random_traffic.hex", records);
+    for (int i = 0; i < RECORDS; i++) begin
+      kind = records[i][7:0];
+      if (kind == 8'd0)
+        break;
+      case (kind)
+        8'd1: begin
+          void'(request(READ, FROM_RECORD, 29'h0, 2'd0, 12'h0, 64'(i), int'(rand_below(3))));
+          while (book.orders.size() > 12)
+            @(posedge core_clk);
+        end
+        8'd2: begin
+          void'(book.add(ORDER_TABLE, 3'd0, 4'b0, records[i][92:64], 2'd0, 12'h0, 64'(records[i][159:128]), 0));
+        end
+        8'd3: drain();
+        8'd4: begin
+          drain();
+          wait_moves(records[i][63:32]);
+        end
+        8'd5: begin
+          drain();
+          service(RECORD_CHECK, "", i);
+        end
+        default: fail($sformatf("record %0d has an unknown kind %0d", i, kind));
+      endcase
+    end
+    drain();
+    service(CHECK_MEDIA, "after random traffic");
+  endtask
+
+  initial begin
+    if ($value$plusargs("test=%s", test_name) == 0)
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed) == 0)
+      seed = 1;
+    random_state ^= seed * 32'h9E3779B9;
+    if (random_state == 0)
+      random_state = 1;
+    u_media.random_state ^= seed * 32'h85EBCA77;
+    $display("media_slice_tb: test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
+    start_run();
+    case (test_name)
+      "workload": test_workload();
+      "ordering": test_ordering();
+      "gap": test_gap();
+      "core_reset": test_core_reset();
+      "media_reset": test_media_reset();
+      "table_ecc": test_table_ecc();
+      "config": test_config();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain();
+    wait_media_idle();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #300us;
+    fail("watchdog: the run did not finish");
+    $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
