@@ -50,6 +50,22 @@ output_ns = [0.0, 0.53]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+# scan ports carry the budget of the edge they sit on
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.53]
+output_ns = [0.0, 0.53]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# clocks and resets
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

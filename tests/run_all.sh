@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# Runs every check that a landing must pass and prints one line per check and a
+# closing count. A check that cannot run counts as failed.
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=""
+
+check() {
+  local name=$1
+  shift
+  local log="$out/$name.log"
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 15 "$log" | sed 's/^/      /'
+  fi
+}
+
+signoff_only() {
+  signoff run "$1" --only "$2" --out "$3"
+}
+
+# function checks of both levels
+check slice_signoff_function signoff_only signoff/media_slice.toml lock,design,bench,mutants build/ci/signoff_slice
+check top_signoff_function signoff_only signoff/media_top.toml lock,design,bench,mutants build/ci/signoff_top
+
+# unit tests of the code and the FIFO
+check ecc_unit make unit-ecc
+check fifo_unit make unit-fifo
+
+# slice flow through global placement, its checks and equivalence
+check slice_flow_gpl make slice-gpl
+check slice_equivalence make slice-eqcheck
+check slice_floorplan_targets make slice-check-floorplan
+check slice_floorplan_check_fails_on_bad_input make slice-check-floorplan-bad
+
+# constraints of every level, early
+check slice_early make slice-early
+check top_early make top-early-check
+
+# documents
+check docs make docs
+
+echo "$passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  echo "failed:$failures"
+  exit 1
+fi
