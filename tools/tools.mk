@@ -13,3 +13,4 @@ SLICE_EQUIV = SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" tools/slice_equivalence.sh
 SLICE_EQUIV_FILES = tools/slice_equivalence.sh tools/slice_drop_port.py
 SLICE_HOOKS = $(abspath tools/slice_hooks.tcl)
 TOOL_VERSIONS = $(shell $(SYNTH) --version 2>&1; $(PNR) -version 2>&1; $(EQUIV) --version 2>&1)
+SIM_FLAGS ?= --threads $(THREADS) --build-threads $(THREADS)
