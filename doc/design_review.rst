@@ -6,9 +6,9 @@ below is a case worked through the plan that failed, with its severity, the
 change made to the plan and the test or run that covers it. No target was
 relaxed. A change to the architecture gets the same review.
 
-Testbench runs are named by their ``+test=`` argument. ``make bench-top`` runs
-every run of the top testbench. The Murphi models are described in the Models
-chapter.
+Testbench runs are named by their ``+test=`` argument. ``make bench-slice`` and
+``make bench-top`` run every run of the slice and the top testbench. The Murphi
+models are described in the Models chapter.
 
 .. list-table::
    :header-rows: 1
