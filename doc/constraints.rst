@@ -173,6 +173,10 @@ pins of every slice.
 ``cpl_req`` is left out of that budget until the top takes it from a register
 before its completion arbiter.
 
+``scan_in[0]`` and ``scan_out[0]`` carry the spine budget although their pins
+stand on the media edge. The top drives them from die-edge ports with 425 ps
+outside, a few um away, so the spine budget is the tighter of the two.
+
 The media ports of the slice take the top's 500 ps and about 30 ps more for the
 top's port buffer and the 5 um strip between the die edge and the slice. That
 leaves the slice 682 ps of the 1.25 ns period after the 38 ps uncertainty.
@@ -181,7 +185,8 @@ Resets
 ------
 
 Each reset port is asserted at any time and released through the two-stage
-synchronizer of its domain. Its paths are bounded by a maximum delay of one
+synchronizer of its domain. The slice gives it an input delay of zero against
+the clock of its domain. Its paths are bounded by a maximum delay of one
 period of that domain (941 ps for ``core_rst_n``, 1,250 ps for ``media_rst_n``
 and each ``mediaN_rst_n``), counted without clock latency, and have no hold
 check. In ``shift`` the reset ports drive the synchronous resets directly, and
