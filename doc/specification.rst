@@ -502,8 +502,54 @@ The burst rate is held to its limit by the slice testbench figure
 accepted requests over a burst of ``PENDING_DEPTH`` table-hit requests (reads
 and writes) to distinct blocks, started with an empty pending table and no
 media traffic in flight. The limit is 4.0. The sustained workload repeats such
-bursts and prints the sustained lines per core cycle. Both figures are in the
-run table of the repository once the workload has been run.
+bursts with a random mix of a quarter full-block writes, a quarter one-line
+writes and half reads. For that mix the buffer port allows at most 0.0875 lines
+per core cycle (20 port cycles for 1.75 lines per request).
+
+.. list-table:: Measured on the RTL of commit 6aadd86, seed 1
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Limit
+     - Result
+   * - ``issue_interval_cycles``
+     - slice testbench ``+test=workload``
+     - at most 4.0
+     - 2.33
+   * - ``credit_loop_cycles``, from the spine pins to ``req_credit``
+     - slice testbench ``+test=workload``
+     - at most 12
+     - 10
+   * - ``sustained_lines_per_cycle``
+     - slice testbench ``+test=workload``
+     - none
+     - 0.050
+   * - ``write_burst_interval_cycles``, writes to one slice through the top
+     - top testbench ``+test=latency``
+     - at most 4.0
+     - 4.00
+   * - ``table_hit_read_latency_cycles``
+     - top testbench ``+test=latency``
+     - at most 9
+     - 9
+   * - ``host_lines_per_cycle``
+     - top testbench ``+test=workload``
+     - none
+     - 0.219
+   * - ``host_lines_per_cycle_with_misses``
+     - top testbench ``+test=misses``
+     - none
+     - 0.128
+
+The burst of the slice run is half reads, which use no intake, so it runs
+faster than one line per four cycles. A burst of writes alone through the top
+runs at exactly four cycles, which is the rate that three request slots allow
+with the credit loop counted above. The latency figure is read at the media
+port, after the FIFO crossing, and can only overstate the edge at which the
+command enters the FIFO, so it bounds the eight edges of the table above
+without confirming them. The sustained rate reached 57% of the port bound for
+its mix. The cause of the difference has not yet been analysed.
 
 Resets of one domain
 --------------------
