@@ -1297,8 +1297,8 @@ module media_slice_tb;
     logic [28:0] four_blocks;
     logic [28:0] forty_blocks;
     logic [27:0] moving;
-    logic [27:0] trigger;
     int planned;
+    int spacing [8] = '{0, 3, 7, 12, 18, 25, 33, 42};
 
     setup_slice(32'h0000_0300, 16'd1500);
     define_region(1, 32'h0000_2000, 28'd4);
@@ -1312,11 +1312,14 @@ module media_slice_tb;
     warm(four_blocks, 4);
     warm(forty_blocks, 40);
 
-    // DR-06: six moves of a four-block region pass the wrap at gap 0. The
-    // write to the moving block follows the move's trigger at a spacing that
-    // changes from move to move, and in the last move comes just before it.
+    // DR-06: eight moves of a four-block region pass the wrap at gap 0. A
+    // write to the moving block follows the move's trigger by 0 to 42
+    // cycles, so that some land before the move's decision and some after
+    // it. In odd moves the trigger is itself a write to the moving block,
+    // which the move must then wait for.
+    u_media.set_latency(80);
     planned = 0;
-    for (int move = 0; move < 6; move++) begin
+    for (int move = 0; move < 8; move++) begin
       while (planned % MOVE_WRITES != MOVE_WRITES - 1) begin
         if (rand_below(4) == 0)
           void'(read(four_blocks + 29'(rand_below(4)), 2'(rand_below(4))));
@@ -1326,16 +1329,16 @@ module media_slice_tb;
           @(posedge core_clk);
       end
       drain();
+      cycles(400);
+      expect_register(STATUS, 64'h100, 64'h000, "gap move active before the 64th write");
+      expect_register(GAP_MOVES, 64'hFFFF_FFFF, 64'(m_gap_moves), "gap moves before the 64th write");
       moving = moving_offset(1);
-      trigger = (move % 2 == 0) ? (moving + 28'd1) % 28'd4 : moving;
       hold_sends = 1'b1;
-      if (move == 5) begin
+      if (move % 2 == 1)
         void'(write(four_blocks + 29'(moving), 2'd3));
-        void'(write(four_blocks + 29'(trigger), 2'd1));
-      end else begin
-        void'(write(four_blocks + 29'(trigger), 2'd1));
-        void'(write(four_blocks + 29'(moving), 2'(move % 4), move));
-      end
+      else
+        void'(write(four_blocks + 29'((moving + 28'd1) % 28'd4), 2'd1));
+      void'(write(four_blocks + 29'(moving), 2'(move % 4), spacing[move]));
       void'(read(four_blocks + 29'(moving), 2'(move % 4)));
       void'(read(four_blocks + 29'(moving), 2'((move + 2) % 4)));
       planned += 2;
@@ -1348,6 +1351,7 @@ module media_slice_tb;
       drain();
       $display("gap move %0d: start %0d gap %0d", move + 1, m_region_start[1], m_region_gap[1]);
     end
+    u_media.set_latency(24);
     for (int i = 0; i < 16; i++)
       void'(read(four_blocks + 29'(i / 4), 2'(i % 4)));
     drain();
@@ -1376,6 +1380,31 @@ module media_slice_tb;
       void'(read(forty_blocks + 29'(i), 2'(i % 4)));
     drain();
     flush("after the move with the table full");
+
+    // DR-05 with DR-06: the table is full of other blocks when the move is
+    // decided, and a write to the moving block comes right behind it, then
+    // reads of closed blocks that need entries
+    for (int i = 0; i < 48; i++)
+      void'(write(forty_blocks + 29'(i / 4), 2'(i % 4)));
+    flush("before the second move with the table full");
+    moving = moving_offset(2);
+    hold_sends = 1'b1;
+    for (int i = 0; i < PENDING_DEPTH; i++)
+      void'(write(forty_blocks + 29'(20 + i), 2'(i % 4)));
+    void'(write(forty_blocks + 29'(moving), 2'd1));
+    void'(read(forty_blocks + 29'(moving), 2'd1));
+    for (int i = 0; i < 4; i++)
+      void'(read(forty_blocks + 29'(i), 2'd0));
+    cycles(1);
+    hold_sends = 1'b0;
+    cycles(1500);
+    flush("with the second move waiting for an entry");
+    wait_moves(m_gap_moves);
+    void'(config_read(REGION_GAP + 12'd2));
+    for (int i = 0; i < 40; i++)
+      void'(read(forty_blocks + 29'(i), 2'((i + 1) % 4)));
+    drain();
+    flush("after the second move with the table full");
   endtask
 
   // core reset in mid-traffic, with and without a flush, and during a write-back frame
@@ -1594,6 +1623,11 @@ module media_slice_tb;
     hold_sends = 1'b0;
     drain();
     flush("after table misses");
+
+    // the writes answered with status 2 reached no media block
+    if (u_media.write_frames_started(32'h0000_600A) + u_media.write_frames_started(32'h0000_2000)
+        + u_media.write_frames_started(32'h0000_1009) + u_media.write_frames_started(32'h0000_0000) != 0)
+      fail("a write answered with status 2 reached media");
     for (int i = 4; i < 16; i++)
       void'(read(29'h00F_0000 + 29'(i), 2'd2));
     drain();
@@ -1739,8 +1773,8 @@ module media_slice_tb;
     else if (cycle - written < 32)
       fail($sformatf("open block written back after %0d idle cycles, limit 40", cycle - written));
 
-    // a long limit keeps blocks open until the flush
-    wait_done(config_write(IDLE_LIMIT, 64'd4000));
+    // the longest limit keeps blocks open, and the flush writes them back
+    wait_done(config_write(IDLE_LIMIT, 64'hFFFF));
     for (int i = 2; i < 5; i++)
       void'(write(29'h1800 + 29'(i), 2'(i)));
     drain();
@@ -1749,7 +1783,10 @@ module media_slice_tb;
     for (int i = 2; i < 5; i++)
       if (u_media.write_frames_started(physical_block(0, 28'(i))) != 0)
         fail($sformatf("block %0d written back before its idle limit", i));
+    written = cycle;
     flush("at the flush of three open blocks");
+    if (cycle - written > 2000)
+      fail($sformatf("flush of three open blocks took %0d cycles", cycle - written));
     expect_register(STATUS, 64'h01F, 64'd0, "no entries after the flush");
   endtask
 
