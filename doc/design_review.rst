@@ -78,8 +78,9 @@ models are described in the Models chapter.
      - high
      - The move takes an ordinary pending entry and waits for one.
      - Slice testbench ``+test=gap`` (a move triggered with every pending entry
-       open) at depth 16, and the Murphi pipeline model (a move with every
-       entry taken). The run at the chosen depth is not yet covered.
+       open, and a second move decided with the table full of other blocks) at
+       depth 16, and the Murphi pipeline model (a move with every entry taken).
+       The run at the chosen depth is not yet covered.
    * - DR-06
      - In one cycle a gap move finds no entry for block B, while a write to B
        checks the migrating block, not yet set, and allocates. The move copies
@@ -88,9 +89,9 @@ models are described in the Models chapter.
      - high
      - The move passes match-and-issue as a request. At gap 0 the move copies
        N to 0, sets the gap to N and advances start.
-     - Slice testbench ``+test=gap`` (six moves of a four-block region through
-       the wrap at gap 0, with a write to the moving block at a spacing from
-       the move's trigger that changes from move to move). Murphi pipeline
+     - Slice testbench ``+test=gap`` (eight moves of a four-block region
+       through the wrap at gap 0, with a write to the moving block 0 to 42
+       cycles after the move's trigger, before and after the decision). Murphi pipeline
        model (a move and a write to its block decided in the same cycle, and the
        wrap at gap 0 of a two-block region).
    * - DR-07
