@@ -42,8 +42,8 @@ module media_slice_tb;
   real core_period = 0.941;
   logic core_clk = 1'b0;
   logic media_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic media_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic media_rst_n = 1'b1;
 
   // spine edge
   logic         req_valid = 1'b0;
@@ -157,25 +157,28 @@ module media_slice_tb;
 
   // media clock phase follows the seed
   initial begin
-    #((seed % 97) * 10ps);
+    int unsigned phase_seed;
+    if ($value$plusargs("seed=%d", phase_seed) == 0)
+      phase_seed = 1;
+    #((phase_seed % 97) * 10ps);
     forever #(MEDIA_PERIOD / 2.0) media_clk = ~media_clk;
   end
 
   // reference state of the slice at its ports
 
-  logic [127:0] m_words [bit [35:0]];
-  logic [127:0] m_flushed [bit [35:0]];
-  logic [31:0]  m_table_base = '0;
-  logic [15:0]  m_idle_limit = 16'd256;
-  logic [31:0]  m_region_base [8] = '{default: '0};
-  logic [27:0]  m_region_size [8] = '{default: '0};
-  logic [27:0]  m_region_start [8] = '{default: '0};
-  logic [27:0]  m_region_gap [8] = '{default: '0};
-  int unsigned  m_region_writes [8] = '{default: 0};
-  logic [31:0]  m_gap_moves = '0;
-  logic [15:0]  m_err_corrected = '0;
-  logic [15:0]  m_err_uncorrected = '0;
-  bit           m_touched [bit [30:0]];
+  logic [127:0] shadow_words [bit [35:0]];
+  logic [127:0] shadow_flushed [bit [35:0]];
+  logic [31:0]  shadow_table_base = '0;
+  logic [15:0]  shadow_idle_limit = 16'd256;
+  logic [31:0]  shadow_region_base [8] = '{default: '0};
+  logic [27:0]  shadow_region_size [8] = '{default: '0};
+  logic [27:0]  shadow_region_start [8] = '{default: '0};
+  logic [27:0]  shadow_region_gap [8] = '{default: '0};
+  int unsigned  shadow_region_writes [8] = '{default: 0};
+  logic [31:0]  shadow_gap_moves = '0;
+  logic [15:0]  shadow_err_corrected = '0;
+  logic [15:0]  shadow_err_uncorrected = '0;
+  bit           shadow_touched [bit [30:0]];
 
   typedef struct packed {
     logic [33:0] key;
@@ -185,23 +188,23 @@ module media_slice_tb;
   logged_t write_log [$];
 
   function automatic void model_reset();
-    m_table_base = '0;
-    m_idle_limit = 16'd256;
-    m_gap_moves = '0;
-    m_err_corrected = '0;
-    m_err_uncorrected = '0;
+    shadow_table_base = '0;
+    shadow_idle_limit = 16'd256;
+    shadow_gap_moves = '0;
+    shadow_err_corrected = '0;
+    shadow_err_uncorrected = '0;
     for (int r = 0; r < 8; r++) begin
-      m_region_base[r] = '0;
-      m_region_size[r] = '0;
-      m_region_start[r] = '0;
-      m_region_gap[r] = '0;
-      m_region_writes[r] = 0;
+      shadow_region_base[r] = '0;
+      shadow_region_size[r] = '0;
+      shadow_region_start[r] = '0;
+      shadow_region_gap[r] = '0;
+      shadow_region_writes[r] = 0;
     end
   endfunction
 
   function automatic logic [127:0] model_word(input logic [31:0] block, input logic [3:0] word);
-    if (m_words.exists({block, word}))
-      return m_words[{block, word}];
+    if (shadow_words.exists({block, word}))
+      return shadow_words[{block, word}];
     return u_media.pattern_word(block, word);
   endfunction
 
@@ -215,7 +218,7 @@ module media_slice_tb;
   function automatic void model_set_line(input logic [31:0] block, input logic [1:0] line, input logic [511:0] value);
     logged_t entry;
     for (int k = 0; k < 4; k++)
-      m_words[{block, line, 2'(k)}] = value[128*k +: 128];
+      shadow_words[{block, line, 2'(k)}] = value[128*k +: 128];
     entry.key = {block, line};
     entry.value = value;
     write_log.push_back(entry);
@@ -225,8 +228,8 @@ module media_slice_tb;
     logic [511:0] value;
     // reading a missing entry would add it, so ask first
     for (int k = 0; k < 4; k++) begin
-      if (m_flushed.exists({block, line, 2'(k)}))
-        value[128*k +: 128] = m_flushed[{block, line, 2'(k)}];
+      if (shadow_flushed.exists({block, line, 2'(k)}))
+        value[128*k +: 128] = shadow_flushed[{block, line, 2'(k)}];
       else
         value[128*k +: 128] = u_media.pattern_word(block, {line, 2'(k)});
     end
@@ -235,41 +238,41 @@ module media_slice_tb;
 
   function automatic logic [31:0] model_entry(input logic [28:0] local_block);
     logic [127:0] word;
-    word = model_word(m_table_base + 32'(local_block[28:6]), local_block[5:2]);
+    word = model_word(shadow_table_base + 32'(local_block[28:6]), local_block[5:2]);
     return word[32*local_block[1:0] +: 32];
   endfunction
 
   function automatic logic [31:0] physical_block(input int region, input logic [27:0] offset);
     logic [63:0] position;
-    position = (64'(offset) + 64'(m_region_start[region])) % 64'(m_region_size[region]);
-    if (position >= 64'(m_region_gap[region]))
+    position = (64'(offset) + 64'(shadow_region_start[region])) % 64'(shadow_region_size[region]);
+    if (position >= 64'(shadow_region_gap[region]))
       position++;
-    return m_region_base[region] + 32'(position);
+    return shadow_region_base[region] + 32'(position);
   endfunction
 
   function automatic void model_move(input int region);
     logic [31:0] base;
-    base = m_region_base[region];
-    if (m_region_gap[region] != 0) begin
+    base = shadow_region_base[region];
+    if (shadow_region_gap[region] != 0) begin
       for (int k = 0; k < 16; k++)
-        m_words[{base + 32'(m_region_gap[region]), 4'(k)}] = model_word(base + 32'(m_region_gap[region]) - 1, 4'(k));
-      m_region_gap[region]--;
+        shadow_words[{base + 32'(shadow_region_gap[region]), 4'(k)}] = model_word(base + 32'(shadow_region_gap[region]) - 1, 4'(k));
+      shadow_region_gap[region]--;
     end else begin
       for (int k = 0; k < 16; k++)
-        m_words[{base, 4'(k)}] = model_word(base + 32'(m_region_size[region]), 4'(k));
-      m_region_gap[region] = m_region_size[region];
-      m_region_start[region] = 28'((64'(m_region_start[region]) + 1) % 64'(m_region_size[region]));
+        shadow_words[{base, 4'(k)}] = model_word(base + 32'(shadow_region_size[region]), 4'(k));
+      shadow_region_gap[region] = shadow_region_size[region];
+      shadow_region_start[region] = 28'((64'(shadow_region_start[region]) + 1) % 64'(shadow_region_size[region]));
     end
-    m_gap_moves++;
+    shadow_gap_moves++;
   endfunction
 
   // logical block under the next move of a region
   function automatic logic [27:0] moving_offset(input int region);
     logic [63:0] position;
     logic [63:0] size;
-    size = 64'(m_region_size[region]);
-    position = (m_region_gap[region] != 0) ? 64'(m_region_gap[region]) - 1 : size - 1;
-    return 28'((position + size - 64'(m_region_start[region])) % size);
+    size = 64'(shadow_region_size[region]);
+    position = (shadow_region_gap[region] != 0) ? 64'(shadow_region_gap[region]) - 1 : size - 1;
+    return 28'((position + size - 64'(shadow_region_start[region])) % size);
   endfunction
 
   function automatic void model_config(input logic [2:0] opcode, input logic [11:0] index, input logic [63:0] value,
@@ -285,41 +288,41 @@ module media_slice_tb;
     if (index == SLICE_ID) begin
       result = SLICE_ID_VALUE;
     end else if (index == TABLE_BASE) begin
-      if (opcode == CONFIG_WRITE) m_table_base = value[31:0];
-      result = 64'(m_table_base);
+      if (opcode == CONFIG_WRITE) shadow_table_base = value[31:0];
+      result = 64'(shadow_table_base);
     end else if (index == IDLE_LIMIT) begin
-      if (opcode == CONFIG_WRITE) m_idle_limit = value[15:0];
-      result = 64'(m_idle_limit);
+      if (opcode == CONFIG_WRITE) shadow_idle_limit = value[15:0];
+      result = 64'(shadow_idle_limit);
     end else if (index == FLUSH) begin
       result = '0;
     end else if (index == STATUS || index == TABLE_MISSES) begin
       check_data = 1'b0;
     end else if (index == ERR_CORRECTED) begin
-      if (opcode == CONFIG_WRITE) m_err_corrected = '0;
-      result = 64'(m_err_corrected);
+      if (opcode == CONFIG_WRITE) shadow_err_corrected = '0;
+      result = 64'(shadow_err_corrected);
     end else if (index == ERR_UNCORRECTED) begin
-      if (opcode == CONFIG_WRITE) m_err_uncorrected = '0;
-      result = 64'(m_err_uncorrected);
+      if (opcode == CONFIG_WRITE) shadow_err_uncorrected = '0;
+      result = 64'(shadow_err_uncorrected);
     end else if (index == GAP_MOVES) begin
-      if (opcode == CONFIG_WRITE) m_gap_moves = '0;
-      result = 64'(m_gap_moves);
+      if (opcode == CONFIG_WRITE) shadow_gap_moves = '0;
+      result = 64'(shadow_gap_moves);
     end else if (index[11:3] == REGION_BASE[11:3]) begin
-      if (opcode == CONFIG_WRITE) m_region_base[r] = value[31:0];
-      result = 64'(m_region_base[r]);
+      if (opcode == CONFIG_WRITE) shadow_region_base[r] = value[31:0];
+      result = 64'(shadow_region_base[r]);
     end else if (index[11:3] == REGION_SIZE[11:3]) begin
       if (opcode == CONFIG_WRITE) begin
-        m_region_size[r] = value[27:0];
-        m_region_start[r] = '0;
-        m_region_gap[r] = value[27:0];
-        m_region_writes[r] = 0;
+        shadow_region_size[r] = value[27:0];
+        shadow_region_start[r] = '0;
+        shadow_region_gap[r] = value[27:0];
+        shadow_region_writes[r] = 0;
       end
-      result = 64'(m_region_size[r]);
+      result = 64'(shadow_region_size[r]);
     end else if (index[11:3] == REGION_START[11:3]) begin
-      if (opcode == CONFIG_WRITE) m_region_start[r] = value[27:0];
-      result = 64'(m_region_start[r]);
+      if (opcode == CONFIG_WRITE) shadow_region_start[r] = value[27:0];
+      result = 64'(shadow_region_start[r]);
     end else if (index[11:3] == REGION_GAP[11:3]) begin
-      if (opcode == CONFIG_WRITE) m_region_gap[r] = value[27:0];
-      result = 64'(m_region_gap[r]);
+      if (opcode == CONFIG_WRITE) shadow_region_gap[r] = value[27:0];
+      result = 64'(shadow_region_gap[r]);
     end else if (index[11:8] == 4'h1) begin
       result = '0;
     end else begin
@@ -349,10 +352,10 @@ module media_slice_tb;
     entry = model_entry(addr[33:5]);
     r = int'(entry[30:28]);
     offset = entry[27:0];
-    if (!entry[31] || m_region_size[r] == 0 || offset >= m_region_size[r])
+    if (!entry[31] || shadow_region_size[r] == 0 || offset >= shadow_region_size[r])
       return;
     block = physical_block(r, offset);
-    m_touched[{3'(r), offset}] = 1'b1;
+    shadow_touched[{3'(r), offset}] = 1'b1;
     status = SUCCESS;
     if (opcode == READ) begin
       expected = model_line(block, addr[1:0]);
@@ -360,8 +363,8 @@ module media_slice_tb;
       return;
     end
     model_set_line(block, addr[1:0], data);
-    m_region_writes[r]++;
-    if (m_region_writes[r] % MOVE_WRITES == 0 && m_region_size[r] > 1)
+    shadow_region_writes[r]++;
+    if (shadow_region_writes[r] % MOVE_WRITES == 0 && shadow_region_size[r] > 1)
       model_move(r);
   endfunction
 
@@ -465,10 +468,10 @@ module media_slice_tb;
 
   function automatic void map_entry(input logic [28:0] local_block, input logic [31:0] entry);
     logic [31:0] block;
-    u_media.preload_entry(m_table_base, local_block, entry);
-    block = m_table_base + 32'(local_block[28:6]);
+    u_media.preload_entry(shadow_table_base, local_block, entry);
+    block = shadow_table_base + 32'(local_block[28:6]);
     for (int k = 0; k < 16; k++)
-      m_words[{block, 4'(k)}] = u_media.peek(block, 4'(k));
+      shadow_words[{block, 4'(k)}] = u_media.peek(block, 4'(k));
   endfunction
 
   function automatic logic [33:0] line_address(input logic [28:0] local_block, input logic [1:0] line);
@@ -793,8 +796,8 @@ module media_slice_tb;
     logic [511:0] expected;
     int mismatches;
     mismatches = 0;
-    foreach (m_touched[key]) begin
-      if (m_region_size[key[30:28]] == 0 || key[27:0] >= m_region_size[key[30:28]])
+    foreach (shadow_touched[key]) begin
+      if (shadow_region_size[key[30:28]] == 0 || key[27:0] >= shadow_region_size[key[30:28]])
         continue;
       block = physical_block(int'(key[30:28]), key[27:0]);
       for (int line = 0; line < 4; line++) begin
@@ -832,10 +835,10 @@ module media_slice_tb;
       if (held != model_line(block, line))
         lost++;
       for (int k = 0; k < 4; k++)
-        m_words[{block, line, 2'(k)}] = held[128*k +: 128];
+        shadow_words[{block, line, 2'(k)}] = held[128*k +: 128];
     end
     $display("core reset: %0d line writes since the last flush, %0d lines lost", write_log.size(), lost);
-    m_flushed = m_words;
+    shadow_flushed = shadow_words;
     write_log.delete();
   endfunction
 
@@ -875,7 +878,7 @@ module media_slice_tb;
     case (service_kind)
       CHECK_MEDIA: check_media(service_note);
       SNAPSHOT: begin
-        m_flushed = m_words;
+        shadow_flushed = shadow_words;
         write_log.delete();
       end
       RECONCILE: reconcile_lost_lines();
@@ -1022,6 +1025,14 @@ module media_slice_tb;
     media_rst_n = 1'b1;
   endtask
 
+  // both resets fall before the first clock edge, so that their
+  // asynchronous assertion acts from any start state
+  initial begin
+    #1ps;
+    core_rst_n = 1'b0;
+    media_rst_n = 1'b0;
+  end
+
   task automatic start_run();
     model_reset();
     cycles(8);
@@ -1061,7 +1072,7 @@ module media_slice_tb;
         block = traffic_blocks[rand_below(traffic_blocks.size())];
         entry = model_entry(block);
         if (!traffic_reads_only && rand_below(100) < traffic_write_percent
-            && !(traffic_below_move && m_region_writes[entry[30:28]] >= 48))
+            && !(traffic_below_move && shadow_region_writes[entry[30:28]] >= 48))
           void'(write(block, 2'(rand_below(4)), int'(rand_below(traffic_gap_max + 1))));
         else
           void'(read(block, 2'(rand_below(4)), int'(rand_below(traffic_gap_max + 1))));
@@ -1331,7 +1342,7 @@ module media_slice_tb;
       drain();
       cycles(400);
       expect_register(STATUS, 64'h100, 64'h000, "gap move active before the 64th write");
-      expect_register(GAP_MOVES, 64'hFFFF_FFFF, 64'(m_gap_moves), "gap moves before the 64th write");
+      expect_register(GAP_MOVES, 64'hFFFF_FFFF, 64'(shadow_gap_moves), "gap moves before the 64th write");
       moving = moving_offset(1);
       hold_sends = 1'b1;
       if (move % 2 == 1)
@@ -1345,11 +1356,11 @@ module media_slice_tb;
       cycles(1);
       hold_sends = 1'b0;
       drain();
-      wait_moves(m_gap_moves);
+      wait_moves(shadow_gap_moves);
       void'(config_read(REGION_START + 12'd1));
       void'(config_read(REGION_GAP + 12'd1));
       drain();
-      $display("gap move %0d: start %0d gap %0d", move + 1, m_region_start[1], m_region_gap[1]);
+      $display("gap move %0d: start %0d gap %0d", move + 1, shadow_region_start[1], shadow_region_gap[1]);
     end
     u_media.set_latency(24);
     for (int i = 0; i < 16; i++)
@@ -1372,7 +1383,7 @@ module media_slice_tb;
     hold_sends = 1'b0;
     cycles(400);
     flush("with the move waiting for an entry");
-    wait_moves(m_gap_moves);
+    wait_moves(shadow_gap_moves);
     void'(config_read(REGION_START + 12'd2));
     void'(config_read(REGION_GAP + 12'd2));
     expect_register(STATUS, 64'h100, 64'h000, "no gap move active after the move");
@@ -1399,7 +1410,7 @@ module media_slice_tb;
     hold_sends = 1'b0;
     cycles(1500);
     flush("with the second move waiting for an entry");
-    wait_moves(m_gap_moves);
+    wait_moves(shadow_gap_moves);
     void'(config_read(REGION_GAP + 12'd2));
     for (int i = 0; i < 40; i++)
       void'(read(forty_blocks + 29'(i), 2'((i + 1) % 4)));
@@ -1643,7 +1654,7 @@ module media_slice_tb;
       if (u_media.inject_count != 0)
         fail("the slice did not read the corrupted words");
     end
-    m_err_corrected = 16'd24;
+    shadow_err_corrected = 16'd24;
     void'(config_read(ERR_CORRECTED));
     void'(config_read(ERR_UNCORRECTED));
     drain();
@@ -1652,7 +1663,7 @@ module media_slice_tb;
     wait_media_idle();
     u_media.inject_errors(2, 1);
     wait_done(request(READ, UNCORRECTABLE, 29'h00F_000A, 2'd0, 12'h0, 64'h0, 0));
-    m_err_uncorrected = 16'd1;
+    shadow_err_uncorrected = 16'd1;
     void'(config_read(ERR_UNCORRECTED));
     void'(read(29'h00F_000A, 2'd0));
     drain();
