@@ -77,7 +77,7 @@ module cfg_slice
     end
   end
 
-  // counters: any write clears them
+  // counters, cleared by any write
   logic [15:0] err_corrected;
   logic [15:0] err_uncorrected;
   logic [31:0] table_misses;

@@ -284,7 +284,7 @@ module cpl_out
     end
   end
 
-  // sending: the first beat two cycles after the grant
+  // first beat two cycles after the grant
   assign send_take = next_complete & (~send_valid | last_load);
   assign beat_load = send_valid & send_granted;
   assign last_load = beat_load & (~send_read | (send_beat == 2'd3));

@@ -131,8 +131,8 @@ module media_if
     .rd_level (out_read_level)
   );
 
-  // Sixteen words: the media side cannot wait, and line intake may hold
-  // the buffer port until half of them are in use.
+  // Sixteen words, because the media side cannot wait and line intake may
+  // hold the buffer port until half of them are in use.
   logic         in_write;
   logic [143:0] in_write_data;
   logic         in_full;

@@ -359,7 +359,7 @@ module order_unit
     end
   end
 
-  // idle time: each touch sets a deadline on a free-running count
+  // idle time, as a deadline on a free-running count
   logic [15:0] now;
   logic [15:0] deadline_value;
   logic        limit_zero;
@@ -597,7 +597,7 @@ module order_unit
   assign cpl_line_slot = wait_cpl[data_entry];
   assign cpl_line_error = |data_error;
 
-  // command scheduler: reads ahead of write-backs, lowest entry first
+  // command scheduler, reads ahead of write-backs and lowest entry first
   logic [DEPTH-1:0] intake_busy;
   logic [DEPTH-1:0] read_ready;
   logic [DEPTH-1:0] write_ready;

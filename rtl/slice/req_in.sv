@@ -36,8 +36,8 @@ module req_in
   input  logic [1:0]   drop_slot
 );
 
-  // Beats are written straight into their slot: the slot storage is the
-  // input register. A write's second beat follows its first.
+  // Beats are written straight into their slot, whose storage is the input
+  // register. A write's second beat follows its first.
   logic       expect_second;
   logic [1:0] write_slot;
   logic       arrive_header;

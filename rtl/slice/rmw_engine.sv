@@ -121,7 +121,7 @@ module rmw_engine
   assign intake_done_slot = job_slot[job_head];
   assign intake_done_cpl = job_cpl[job_head];
 
-  // inbound decode: beat register, syndrome, register, correction into the slot
+  // inbound decode, with a register between syndrome and correction
   logic                  s1_valid;
   logic [143:0]          s1_codeword;
   frame_t                s1_kind;
@@ -259,7 +259,7 @@ module rmw_engine
   assign word_corrected = s2_done & s2_decoded & s2_corrected;
   assign word_uncorrectable = s2_done & s2_decoded & s2_uncorrectable;
 
-  // buffer port: intake first while the inbound FIFO is below half full
+  // buffer port, intake first while the inbound FIFO is below half full
   logic intake_want;
 
   assign intake_want = intake_job_valid[job_head];

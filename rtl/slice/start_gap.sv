@@ -73,7 +73,7 @@ module start_gap #(
   logic [2:0]      first_wanted;
 
   // The move engine borrows the region select while the lookup register is
-  // empty: it parks its region there and reads the selected values.
+  // empty. It parks its region there and reads the selected values.
   logic [2:0] region;
 
   assign region = lookup_key[30:28];
@@ -85,8 +85,8 @@ module start_gap #(
   assign start_now = region_start[region];
   assign gap_now = region_gap[region];
 
-  // offset before the gap, from the lookup register: both sums are kept and
-  // the choice between them is made in the next cycle
+  // Offset before the gap, from the lookup register. Both sums are kept and
+  // the choice between them is made in the mapping cycle.
   logic [27:0] shifted;
   logic [28:0] wrapped;
 
@@ -123,7 +123,7 @@ module start_gap #(
     end
   end
 
-  // physical block: one past the gap and the region base, both sums at once
+  // physical block, past the gap and over the region base, both sums at once
   logic        past_gap;
   logic [31:0] below_sum;
   logic [31:0] above_sum;
@@ -202,7 +202,7 @@ module start_gap #(
 
   assign move_start = (move_state == MOVE_IDLE) & first_wanted_valid;
 
-  // With G > 0 block G - 1 moves to G; at G = 0 block N moves to 0.
+  // With G > 0 block G - 1 moves to G, and at G = 0 block N moves to 0.
   logic [27:0] move_size;
   logic [27:0] move_start_pointer;
   logic [27:0] move_gap;
