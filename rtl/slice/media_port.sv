@@ -33,8 +33,9 @@ module media_port
   logic       load_fifo;
   logic       load_header;
   logic [3:0] command;
-  logic [4:0] header_beats;
-  logic [4:0] added;
+  logic [2:0] header_beats;
+  logic [2:0] added;
+  logic [9:0] added_beats;
 
   assign core_lost = core_up_q & ~core_up;
   assign aborted = core_lost & (data_left != 5'd0);
@@ -44,13 +45,16 @@ module media_port
   assign command = out_fifo_data[3:0];
   assign load_header = load_fifo & (data_left == 5'd0);
 
+  // response length of a header: one, four or sixteen beats
   always_comb begin
     case (command)
-      CMD_BLOCK_READ: header_beats = 5'd16;
-      CMD_LINE_READ:  header_beats = 5'd4;
-      default:        header_beats = 5'd1;
+      CMD_BLOCK_READ: header_beats = 3'b100;
+      CMD_LINE_READ:  header_beats = 3'b010;
+      default:        header_beats = 3'b001;
     endcase
   end
+
+  assign added_beats = {5'd0, added[2], 1'b0, added[1], 1'b0, added[0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -98,9 +102,9 @@ module media_port
       abort_pending <= 1'b0;
     end else begin
       core_up_q <= core_up;
-      added <= load_header ? header_beats : 5'd0;
-      owed_all <= owed_all + 10'(added) - 10'(dropped | pushed) - 10'(aborted);
-      owed_new <= core_lost ? 10'd0 : owed_new + 10'(added) - 10'(pushed);
+      added <= load_header ? header_beats : 3'b000;
+      owed_all <= owed_all + added_beats - 10'(dropped | pushed) - 10'(aborted);
+      owed_new <= core_lost ? 10'd0 : owed_new + added_beats - 10'(pushed);
 
       if (aborted) begin
         abort_pending <= 1'b1;

@@ -136,7 +136,7 @@ module rmw_engine
   );
 
   logic                  s2_valid;
-  logic [143:0]          s2_codeword;
+  logic [127:0]          s2_codeword;
   logic [15:0]           s2_syndrome;
   frame_t                s2_kind;
   logic [ENTRY_BITS-1:0] s2_entry;
@@ -149,7 +149,7 @@ module rmw_engine
   logic                  uncorrectable;
 
   ecc_correct u_correct (
-    .codeword      (s2_codeword),
+    .codeword      ({16'd0, s2_codeword}),
     .syndrome      (s2_syndrome),
     .data          (s2_data),
     .corrected     (corrected),
@@ -224,7 +224,7 @@ module rmw_engine
   end
 
   always_ff @(posedge s2_clk) begin
-    s2_codeword <= s1_codeword;
+    s2_codeword <= s1_codeword[127:0];
     s2_syndrome <= syndrome;
     s2_kind <= s1_kind;
     s2_entry <= s1_entry;
