@@ -240,7 +240,7 @@ module media_issue
 
       // after a media reset every frame without a response is sent again
       if (~media_up) begin
-        issue <= frame_end ? advance(head) : head;
+        issue <= head;
       end else if (replay_go | appended) begin
         issue <= advance(issue);
       end

@@ -84,6 +84,10 @@ module media_port
   // cycle after it is loaded, long before its response can arrive.
   logic [9:0] owed_all;
   logic [9:0] owed_new;
+  logic [9:0] all_kept;
+  logic [9:0] all_taken;
+  logic [9:0] new_kept;
+  logic [9:0] new_taken;
   logic       dropped;
   logic       pushed;
 
@@ -91,6 +95,12 @@ module media_port
   assign pushed = media_in_valid & (owed_all == owed_new) & (owed_new != 10'd0);
   assign in_fifo_write = pushed;
   assign in_fifo_data = media_in_data;
+
+  // both outcomes are summed from registers, so the inbound valid only selects
+  assign all_kept = owed_all + added_beats - 10'(aborted);
+  assign all_taken = owed_all + added_beats - 10'(aborted) - 10'd1;
+  assign new_kept = owed_new + added_beats;
+  assign new_taken = owed_new + added_beats - 10'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -103,8 +113,12 @@ module media_port
     end else begin
       core_up_q <= core_up;
       added <= load_header ? header_beats : 3'b000;
-      owed_all <= owed_all + added_beats - 10'(dropped | pushed) - 10'(aborted);
-      owed_new <= core_lost ? 10'd0 : owed_new + added_beats - 10'(pushed);
+      owed_all <= (dropped | pushed) ? all_taken : all_kept;
+      if (core_lost) begin
+        owed_new <= 10'd0;
+      end else begin
+        owed_new <= pushed ? new_taken : new_kept;
+      end
 
       if (aborted) begin
         abort_pending <= 1'b1;
