@@ -53,8 +53,8 @@ Clocks and resets
 The top expects ``core_clk`` at 1.0625 GHz and each ``mediaN_clk`` at 800 MHz
 from the chip, each media clock asynchronous to the core clock and to the
 other media clocks. The port delays that the block assumes are given in the
-Timing constraints chapter. ``mediaN_clk`` and the data ports of channel N are placed together on
-the die edge next to slice N.
+Timing constraints chapter. ``mediaN_clk`` and the data ports of channel N are
+placed together on the die edge next to slice N.
 
 Each reset is active low, asserted asynchronously and released through a
 synchronizer inside the block, so the chip can drive the reset ports from any
@@ -74,7 +74,8 @@ After power-up:
 #. Return completion credits on ``host_cpl_credit``.
 #. Configure each slice (``TABLE_BASE``, ``REGION_BASE[r]``,
    ``REGION_SIZE[r]`` and, if needed, ``IDLE_LIMIT``) before sending memory
-   requests to its regions.
+   requests to its regions. A write to ``TABLE_BASE`` clears the table cache
+   again with a new sweep, so it is best written before any traffic.
 
 Before a core reset the host must flush all slices:
 
