@@ -199,8 +199,10 @@ module order_unit
   logic cpl_ok;
   logic is_flush;
   logic flush_done;
-  logic plain_memory;
-  logic move_slot;
+  logic             plain_memory;
+  logic             move_slot;
+  logic             move_waiting;
+  logic [DEPTH-1:0] move_holder;
 
   assign memory = lookup_read | lookup_write;
   assign unsupported = lookup_other | (memory & (lookup_bad | out_of_range));
@@ -225,7 +227,8 @@ module order_unit
   assign act_read_issue = plain_memory & lookup_read & read_issue;
   assign act_write_merge = plain_memory & lookup_write & write_merge;
   assign act_touch = act_read_slot | act_read_issue | act_write_merge;
-  assign starved = ~any_hit & ~entry_pick_valid & ((lookup_valid & lookup_move) | (plain_memory & ~lookup_move));
+  assign starved = (~any_hit & ~entry_pick_valid & ((lookup_valid & lookup_move) | (plain_memory & ~lookup_move)))
+                 | (move_waiting & ~entry_pick_valid & ~|(move_holder & ~entry_free));
 
   always_comb begin
     accept = 1'b0;
@@ -299,8 +302,6 @@ module order_unit
   // No new entry can take the block once it is migrating, so the move
   // allocates after the holder has retired, in a cycle in which requests
   // that would allocate or map are held back.
-  logic             move_waiting;
-  logic [DEPTH-1:0] move_holder;
 
   assign move_slot = move_waiting & ~|(move_holder & ~entry_free) & entry_pick_valid;
 
