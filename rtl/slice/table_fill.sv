@@ -81,30 +81,26 @@ module table_fill (
     end
   end
 
-  // cache word: tag, entry, way valid, zero, byte parity of bits [55:0]
-  logic [31:0] entry;
+  // The entry is registered as it arrives from the decoder, and the cache
+  // word is formed from the register: tag, entry, way valid, zero, and byte
+  // parity of bits [55:0].
   logic [55:0] body;
   logic [6:0]  parity;
 
-  assign entry = table_data[32*lookup_block[1:0] +: 32];
-  assign body = {2'b00, 1'b1, entry, lookup_block[28:8]};
+  always_ff @(posedge clk) begin
+    if (table_data_valid) begin
+      fill_entry <= table_data[32*lookup_block[1:0] +: 32];
+      fill_bad <= table_data_bad;
+    end
+  end
+
+  assign body = {2'b00, 1'b1, fill_entry, lookup_block[28:8]};
 
   for (genvar byte_index = 0; byte_index < 7; byte_index++) begin : g_parity
     assign parity[byte_index] = ^body[8*byte_index +: 8];
   end
 
-  logic [6:0] fill_parity;
-
-  always_ff @(posedge clk) begin
-    if (table_data_valid) begin
-      fill_parity <= parity;
-      fill_entry <= entry;
-      fill_bad <= table_data_bad;
-    end
-  end
-
-  // the tag stays in the blocked lookup register
-  assign fill_word = {fill_parity, 3'b000, 1'b1, fill_entry, lookup_block[28:8]};
+  assign fill_word = {parity, 1'b0, body};
 
   // first way without a usable entry, else the rotating choice
   always_comb begin
