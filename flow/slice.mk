@@ -3,7 +3,7 @@ SLICE_FLOW := flow/slice
 SLICE_SDC := constraints/media_slice.func.sdc
 SLICE_RTL ?= $(sort $(wildcard rtl/common/*_pkg.sv rtl/slice/*_pkg.sv)) \
 	$(sort $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv rtl/slice/*.sv)))
-PENDING_DEPTH ?= 16
+PENDING_DEPTH ?= 10
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 export PLATFORM_DIR THREADS PENDING_DEPTH

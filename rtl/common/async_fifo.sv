@@ -2,6 +2,7 @@ module async_fifo #(
   parameter int WIDTH = 144,
   parameter int DEPTH_LOG2 = 3
 ) (
+  input  logic                  scan_en,
   input  logic                  wr_clk,
   input  logic                  wr_rst_n,
   input  logic                  wr_en,
@@ -112,15 +113,13 @@ module async_fifo #(
     assign load = wr_push && (wr_binary[DEPTH_LOG2-1:0] == DEPTH_LOG2'(index));
     assign words[index] = word;
 
-    // The port list has no scan_en, so the test enable of each storage gate
-    // is tied low. Scan insertion must connect it to scan_en.
     if (WIDTH >= 16) begin : g_gated
       logic word_clk;
 
       clock_gate u_gate (
         .clk       (wr_clk),
         .enable    (load),
-        .scan_en   (1'b0),
+        .scan_en   (scan_en),
         .gated_clk (word_clk)
       );
 

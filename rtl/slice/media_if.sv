@@ -117,6 +117,7 @@ module media_if
     .WIDTH      (144),
     .DEPTH_LOG2 (3)
   ) u_out_fifo (
+    .scan_en  (scan_en),
     .wr_clk   (core_clk),
     .wr_rst_n (fifo_core_reset_n),
     .wr_en    (out_write),
@@ -143,6 +144,7 @@ module media_if
     .WIDTH      (144),
     .DEPTH_LOG2 (4)
   ) u_in_fifo (
+    .scan_en  (scan_en),
     .wr_clk   (media_clk),
     .wr_rst_n (fifo_media_reset_n),
     .wr_en    (in_write),

@@ -1,7 +1,7 @@
 module media_slice
   import slice_pkg::*;
 #(
-  parameter int PENDING_DEPTH = 16
+  parameter int PENDING_DEPTH = 10
 ) (
   // spine edge
   input  logic         core_clk,

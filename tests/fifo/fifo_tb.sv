@@ -25,6 +25,7 @@ module fifo_checker #(
     .WIDTH      (WIDTH),
     .DEPTH_LOG2 (DEPTH_LOG2)
   ) u_fifo (
+    .scan_en  (1'b0),
     .wr_clk   (wr_clk),
     .wr_rst_n (wr_rst_n),
     .wr_en    (wr_en),
