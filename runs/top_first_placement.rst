@@ -1,10 +1,11 @@
 First placement of the top
 ==========================
 
-These runs place the top against views of the placed slice (outline 103.788 x
-103.68 um, no clock tree, slice RTL still being completed), written by
-``make top-views`` from one copy of the slice's placed database. Figures at
-slice pins are estimates for that reason. Each run is ``make top-place`` on 4
+These runs place the top against views of the placed slice (no clock tree),
+written by ``make top-views`` from a copy of the slice's placed database. The
+slice's RTL was still being completed, so its outline moved between runs
+(103.8, 137.3 and 133.2 um), and each section names the one it used. Figures
+at slice pins are estimates. Each run is ``make top-place`` on 4
 threads (about 35 s from synthesis to the report), with a global route
 afterwards to read the congestion map. Slacks are setup at SS with 5% OCV and
 the clock uncertainty, on estimated wires and ideal clocks.
@@ -12,7 +13,7 @@ the clock uncertainty, on estimated wires and ideal clocks.
 Spine budget
 ------------
 
-The slice's view gives the top all the time that the slice does not yet use
+On the 103.8 um slice, the slice's view gives the top all the time that the slice does not yet use
 behind its pins (a setup of about 80 ps at ``req_*`` against the slice's
 329 ps share). The first run spent it: the request bus reached the east slices
 through a chain of ``BUFx2`` cells.
@@ -34,7 +35,7 @@ input delay at every spine output. The report gives slack both ways.
 Spine height
 ------------
 
-Under the budget the placer drew the lane registers and the request registers
+On the same slice, under the budget, the placer drew the lane registers and the request registers
 east, and the overflow of the global route rose twenty-fold, all of it in the
 spine west of x = 200 um. The completion lanes OR the eight slice buses at
 their registers, so each column's 148-bit buses run the spine to them. That is
@@ -78,48 +79,124 @@ edge, so the 20 um west column of the trials was dropped.
      - 27
      - 0.0%
 
-Result of the last run
-----------------------
+Repair and threshold voltages
+-----------------------------
+
+On the 137.3 um slice the same flow gave a core slack of -109 ps with 29% SLVT
+cells, over the limit of 25%. Two causes were read from the repair log and the
+cell counts. The arbiter path of ``cpl_req`` missed its budget by over 10% of
+the period, so the repair took the clock to be out of reach and took fewer
+steps everywhere. And the resizer had swapped 3,516 repeaters of the long
+spine nets to SLVT. ``cpl_req`` is now left out of the budget until the top
+registers it, repeaters are kept LVT in every step, and repair may rebuild
+logic cones (it kept the netlist's logic as written before).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (137.3 um slice)
+     - ``cpl_req`` budgeted
+     - Repeaters
+     - Logic
+     - Core slack
+     - SLVT share
+   * - first
+     - yes
+     - any threshold
+     - as written
+     - -109.3 ps
+     - 29.0%
+   * - repeaters LVT
+     - yes
+     - LVT
+     - as written
+     - -158.3 ps
+     - 6.2%
+   * - ``cpl_req`` left out
+     - no
+     - any threshold
+     - as written
+     - -68.0 ps
+     - 19.3%
+   * - logic rebuilt
+     - no
+     - any threshold
+     - rebuilt
+     - -36.2 ps
+     - 26.4%
+   * - no threshold swaps at all
+     - no
+     - LVT
+     - rebuilt
+     - -144.1 ps
+     - 5.4%
+   * - kept
+     - no
+     - LVT
+     - rebuilt
+     - -72.4 ps
+     - 11.4%
+
+Result on the 133 um slice
+--------------------------
+
+The slice then settled at 133.164 x 133.11 um (``PENDING_DEPTH`` 16). The top
+below is the current flow on views of that placed slice.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
+   * - Die
+     - 563.436 x 332.37 um
    * - Placed cells (taps excluded)
-     - 17,797
+     - 17,899
    * - Cell area
-     - 2,806 um2
+     - 2,739 um2
    * - SLVT share
-     - 12.0%
+     - 10.1%
    * - Worst slack, ``core_clk``
-     - -1.7 ps
+     - -43.8 ps (TNS -101 ps)
    * - Worst slack, ``media0_clk`` to ``media7_clk``
-     - +384 ps to +400 ps
-   * - Worst slack of the reset bounds
-     - -63.0 ps
+     - +258 ps
+   * - Worst slack of the reset bounds, ``func``
+     - +73.3 ps
+   * - Worst slack, ``shift``
+     - -8.3 ps (reset bound, the shift clocks meet by 1.95 ns)
+   * - Spine arrival at the east slices
+     - 474 ps (budget slack +44 ps)
+   * - Completion budget slack
+     - -41.8 ps
+   * - Media port to slice pin, slice pin to media port
+     - 44.5 ps, 36.9 ps
+   * - Global route overflow
+     - 9 tracks, none of the die above 100%
    * - Slew, capacitance and fanout violations
      - 0
 
-The worst core path runs from ``u_slice7/cpl_req`` through the completion
-arbiter to the host credit counter (``u_host_tx.credit_count[7]``). The slice
-output leaves at 114 ps by its view. Under the budget it leaves at 357 ps and
-the path misses by 245 ps: the request passes fifteen levels of arbitration
-and eight of the credit update in the cycle in which it crosses the spine, so
+The worst core path runs from ``u_slice3/cpl_req`` through the completion
+arbiter into ``u_cpl_collect.cpl_grant[2]``. Its slice output leaves at about
+170 ps by the view. Under the budget it would leave at 357 ps and miss by some
+230 ps: the request passes about fifteen levels of arbitration in the cycle in
+which it crosses the spine, and for the host credit counter eight more, so
 placement cannot close it. Registering ``cpl_req`` at the spine before the
-arbiter would. Every completion data path meets the budget.
+arbiter would. The worst completion path under the budget runs from
+``u_slice3/cpl_valid`` into the free-entry count of a lane (``space``), which
+is also decided in the cycle of arrival.
 
-The reset bound from ``core_rst_n`` misses at ``u_slice3`` and ``u_slice7``
-(-63 ps). The top brings the reset to the east slices in 312 ps,
-and the slice's view puts a setup of 690 ps on its ``core_rst_n`` pin. That is
-the path through the test-mode bypass of the slice's reset synchronizer, which
-synthesis merged into the reset logic behind it, so that the functional case
-analysis no longer cuts it. The slice's own synchronizer pins are reached in
-130 ps.
+In ``shift`` the reset ports drive the synchronous resets of every register
+through the bypass of the synchronizers, and the top's own reset net reaches
+``u_cfg_top.slot_valid`` 8 ps after the bound of the functional period. The
+placement steps repair the functional mode only.
+
+The media ports take 44.5 ps from a port to the slice pin and 36.9 ps from a
+slice pin to the port, against the 30 ps that the slice's media port delay
+allows for them.
 
 Not checked
 -----------
 
 No clock tree, hold repair, routing or extraction was run. The top's own scan
-chain (bit 16) is not stitched yet. Shift mode was not timed in these runs.
-Equivalence of the placed netlist with the RTL was not run.
+chain (bit 16) is not stitched yet. Equivalence of the placed netlist with the
+RTL was not run.
