@@ -35,9 +35,9 @@ input delay at every spine output. The report gives slack both ways.
 Spine height
 ------------
 
-On the same slice, under the budget, the placer drew the lane registers and the request registers
-east, and the overflow of the global route rose twenty-fold, all of it in the
-spine west of x = 200 um. The completion lanes OR the eight slice buses at
+On the same slice, under the budget, the placer drew the lane registers and
+the request registers east, and the overflow of the global route rose
+twenty-fold, all of it in the spine west of x = 200 um. The completion lanes OR the eight slice buses at
 their registers, so each column's 148-bit buses run the spine to them. That is
 the second case of the spine height in the floorplan chapter (1,230 wires,
 about 56 um). With a 56 um spine the host pins fit at the spine's own west
