@@ -1,3 +1,96 @@
+// The (144,128) code and the contents of media never written. A class
+// keeps each use a call, which holds down the size of compiled benches.
+class media_code;
+
+  // Multiplication by alpha is written out in the loops below, because a
+  // call inside a loop of a class function lost the loop's other
+  // assignments in the simulator's code. p1 follows Horner's rule.
+  static function logic [15:0] check_symbols(input logic [127:0] data);
+    logic [7:0] p0;
+    logic [7:0] p1;
+    p0 = 8'h00;
+    p1 = 8'h00;
+    for (int i = 15; i >= 0; i--) begin
+      p0 = p0 ^ data[8*i +: 8];
+      p1 = {p1[6:0], 1'b0} ^ (p1[7] ? 8'h1D : 8'h00) ^ data[8*i +: 8];
+    end
+    return {p1, p0};
+  endfunction
+
+  static function logic [143:0] encode(input logic [127:0] data);
+    return {check_symbols(data), data};
+  endfunction
+
+  // 0 clean, 1 corrected, 2 uncorrectable
+  static function int decode(input logic [143:0] word, output logic [127:0] data);
+    logic [15:0] checks;
+    logic [7:0] s0;
+    logic [7:0] s1;
+    logic [7:0] scaled;
+    checks = check_symbols(word[127:0]);
+    s0 = checks[7:0] ^ word[135:128];
+    s1 = checks[15:8] ^ word[143:136];
+    data = word[127:0];
+    if (s0 == 8'h00 && s1 == 8'h00)
+      return 0;
+    if (s0 == 8'h00 || s1 == 8'h00)
+      return 1;
+    scaled = s0;
+    for (int i = 0; i < 16; i++) begin
+      if (scaled == s1) begin
+        data[8*i +: 8] = data[8*i +: 8] ^ s0;
+        return 1;
+      end
+      scaled = {scaled[6:0], 1'b0} ^ (scaled[7] ? 8'h1D : 8'h00);
+    end
+    return 2;
+  endfunction
+
+  static function logic [127:0] pattern_word(input logic [31:0] block, input logic [3:0] word);
+    logic [127:0] value;
+    logic [31:0] mixed;
+    for (int field = 0; field < 4; field++) begin
+      mixed = block * 32'h9E3779B1 + 32'(word) * 32'h85EBCA77 + 32'(field) * 32'hC2B2AE3D + 32'h27D4EB2F;
+      mixed ^= mixed >> 15;
+      value[32*field +: 32] = mixed;
+    end
+    return value;
+  endfunction
+
+endclass
+
+class media_store;
+
+  logic [127:0] words [bit [35:0]];
+
+  function bit holds(input logic [31:0] block, input logic [3:0] word);
+    return words.exists({block, word});
+  endfunction
+
+  function logic [127:0] peek(input logic [31:0] block, input logic [3:0] word);
+    if (words.exists({block, word}))
+      return words[{block, word}];
+    return media_code::pattern_word(block, word);
+  endfunction
+
+  function void poke(input logic [31:0] block, input logic [3:0] word, input logic [127:0] value);
+    words[{block, word}] = value;
+  endfunction
+
+  function logic [511:0] line(input logic [31:0] block, input logic [1:0] index);
+    logic [511:0] value;
+    for (int k = 0; k < 4; k++)
+      value[128*k +: 128] = peek(block, {index, 2'(k)});
+    return value;
+  endfunction
+
+  function void set_line(input logic [31:0] block, input logic [1:0] index, input logic [511:0] value);
+    for (int k = 0; k < 4; k++)
+      poke(block, {index, 2'(k)}, value[128*k +: 128]);
+  endfunction
+
+endclass
+
 module media_device #(parameter int SEED = 1) (
   input  logic         clk,
   input  logic         rst_n,
@@ -19,55 +112,16 @@ module media_device #(parameter int SEED = 1) (
   localparam int CORRECTABLE = 1;
   localparam int UNCORRECTABLE = 2;
 
-  // (144,128) code
-  function automatic logic [7:0] gf_double(input logic [7:0] value);
-    return {value[6:0], 1'b0} ^ (value[7] ? 8'h1D : 8'h00);
-  endfunction
-
-  function automatic logic [7:0] gf_alpha_times(input logic [7:0] value, input int power);
-    logic [7:0] result;
-    result = value;
-    for (int i = 0; i < power; i++)
-      result = gf_double(result);
-    return result;
-  endfunction
-
-  function automatic logic [15:0] check_symbols(input logic [127:0] data);
-    logic [7:0] p0;
-    logic [7:0] p1;
-    p0 = 8'h00;
-    p1 = 8'h00;
-    for (int i = 0; i < 16; i++) begin
-      p0 ^= data[8*i +: 8];
-      p1 ^= gf_alpha_times(data[8*i +: 8], i);
-    end
-    return {p1, p0};
-  endfunction
-
   function automatic logic [143:0] encode(input logic [127:0] data);
-    return {check_symbols(data), data};
+    return media_code::encode(data);
   endfunction
 
-  // 0 clean, 1 corrected, 2 uncorrectable
   function automatic int decode(input logic [143:0] word, output logic [127:0] data);
-    logic [15:0] checks;
-    logic [7:0] s0;
-    logic [7:0] s1;
-    checks = check_symbols(word[127:0]);
-    s0 = checks[7:0] ^ word[135:128];
-    s1 = checks[15:8] ^ word[143:136];
-    data = word[127:0];
-    if (s0 == 8'h00 && s1 == 8'h00)
-      return 0;
-    if (s0 == 8'h00 || s1 == 8'h00)
-      return 1;
-    for (int i = 0; i < 16; i++) begin
-      if (gf_alpha_times(s0, i) == s1) begin
-        data[8*i +: 8] ^= s0;
-        return 1;
-      end
-    end
-    return 2;
+    return media_code::decode(word, data);
+  endfunction
+
+  function automatic logic [127:0] pattern_word(input logic [31:0] block, input logic [3:0] word);
+    return media_code::pattern_word(block, word);
   endfunction
 
   // two data symbols in error, which no single-symbol syndrome matches
@@ -82,36 +136,19 @@ module media_device #(parameter int SEED = 1) (
     return mask;
   endfunction
 
-  // contents of media never written
-  function automatic logic [127:0] pattern_word(input logic [31:0] block, input logic [3:0] word);
-    logic [127:0] value;
-    logic [31:0] mixed;
-    for (int field = 0; field < 4; field++) begin
-      mixed = block * 32'h9E3779B1 + 32'(word) * 32'h85EBCA77 + 32'(field) * 32'hC2B2AE3D + 32'h27D4EB2F;
-      mixed ^= mixed >> 15;
-      value[32*field +: 32] = mixed;
-    end
-    return value;
-  endfunction
-
   // storage, keyed by {block, word}
-  logic [127:0] memory [bit [35:0]];
+  media_store store = new();
 
   function automatic logic [127:0] peek(input logic [31:0] block, input logic [3:0] word);
-    if (memory.exists({block, word}))
-      return memory[{block, word}];
-    return pattern_word(block, word);
+    return store.peek(block, word);
   endfunction
 
   function automatic void poke(input logic [31:0] block, input logic [3:0] word, input logic [127:0] value);
-    memory[{block, word}] = value;
+    store.poke(block, word, value);
   endfunction
 
   function automatic logic [511:0] read_line(input logic [31:0] block, input logic [1:0] line);
-    logic [511:0] value;
-    for (int k = 0; k < 4; k++)
-      value[128*k +: 128] = peek(block, {line, 2'(k)});
-    return value;
+    return store.line(block, line);
   endfunction
 
   function automatic logic [2047:0] read_block(input logic [31:0] block);
@@ -132,7 +169,7 @@ module media_device #(parameter int SEED = 1) (
     logic [31:0] block;
     logic [127:0] word;
     block = table_base + 32'(local_block[28:6]);
-    if (!memory.exists({block, 4'd0}))
+    if (!store.holds(block, 4'd0))
       for (int k = 0; k < 16; k++)
         poke(block, 4'(k), '0);
     word = peek(block, local_block[5:2]);

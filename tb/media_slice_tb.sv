@@ -3,7 +3,6 @@ module media_slice_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int PENDING_DEPTH = 16;
   localparam int REQUEST_SLOTS = 3;
   localparam int SWEEP_CYCLES = 256;
   localparam int CREDIT_LOOP_LIMIT = 12;
@@ -166,8 +165,8 @@ module media_slice_tb;
 
   // reference state of the slice at its ports
 
-  logic [127:0] shadow_words [bit [35:0]];
-  logic [127:0] shadow_flushed [bit [35:0]];
+  media_store shadow = new();
+  media_store flushed = new();
   logic [31:0]  shadow_table_base = '0;
   logic [15:0]  shadow_idle_limit = 16'd256;
   logic [31:0]  shadow_region_base [8] = '{default: '0};
@@ -202,43 +201,22 @@ module media_slice_tb;
     end
   endfunction
 
-  function automatic logic [127:0] model_word(input logic [31:0] block, input logic [3:0] word);
-    if (shadow_words.exists({block, word}))
-      return shadow_words[{block, word}];
-    return u_media.pattern_word(block, word);
-  endfunction
-
   function automatic logic [511:0] model_line(input logic [31:0] block, input logic [1:0] line);
-    logic [511:0] value;
-    for (int k = 0; k < 4; k++)
-      value[128*k +: 128] = model_word(block, {line, 2'(k)});
-    return value;
+    return shadow.line(block, line);
   endfunction
 
   function automatic void model_set_line(input logic [31:0] block, input logic [1:0] line, input logic [511:0] value);
     logged_t entry;
-    for (int k = 0; k < 4; k++)
-      shadow_words[{block, line, 2'(k)}] = value[128*k +: 128];
+    shadow.set_line(block, line, value);
     entry.key = {block, line};
     entry.value = value;
     write_log.push_back(entry);
   endfunction
 
-  function automatic logic [511:0] flushed_line(input logic [31:0] block, input logic [1:0] line);
-    logic [511:0] value;
-    // reading a missing entry would add it, so ask first
-    for (int k = 0; k < 4; k++) begin
-      if (shadow_flushed.exists({block, line, 2'(k)}))
-        value[128*k +: 128] = shadow_flushed[{block, line, 2'(k)}];
-      else
-        value[128*k +: 128] = u_media.pattern_word(block, {line, 2'(k)});
-    end
-    return value;
-  endfunction
 
   function automatic logic [31:0] model_entry(input logic [28:0] local_block);
     logic [127:0] word;
-    word = model_word(shadow_table_base + 32'(local_block[28:6]), local_block[5:2]);
+    word = shadow.peek(shadow_table_base + 32'(local_block[28:6]), local_block[5:2]);
     return word[32*local_block[1:0] +: 32];
   endfunction
 
@@ -255,11 +233,11 @@ module media_slice_tb;
     base = shadow_region_base[region];
     if (shadow_region_gap[region] != 0) begin
       for (int k = 0; k < 16; k++)
-        shadow_words[{base + 32'(shadow_region_gap[region]), 4'(k)}] = model_word(base + 32'(shadow_region_gap[region]) - 1, 4'(k));
+        shadow.poke(base + 32'(shadow_region_gap[region]), 4'(k), shadow.peek(base + 32'(shadow_region_gap[region]) - 1, 4'(k)));
       shadow_region_gap[region]--;
     end else begin
       for (int k = 0; k < 16; k++)
-        shadow_words[{base, 4'(k)}] = model_word(base + 32'(shadow_region_size[region]), 4'(k));
+        shadow.poke(base, 4'(k), shadow.peek(base + 32'(shadow_region_size[region]), 4'(k)));
       shadow_region_gap[region] = shadow_region_size[region];
       shadow_region_start[region] = 28'((64'(shadow_region_start[region]) + 1) % 64'(shadow_region_size[region]));
     end
@@ -471,7 +449,7 @@ module media_slice_tb;
     u_media.preload_entry(shadow_table_base, local_block, entry);
     block = shadow_table_base + 32'(local_block[28:6]);
     for (int k = 0; k < 16; k++)
-      shadow_words[{block, 4'(k)}] = u_media.peek(block, 4'(k));
+      shadow.poke(block, 4'(k), u_media.peek(block, 4'(k)));
   endfunction
 
   function automatic logic [33:0] line_address(input logic [28:0] local_block, input logic [1:0] line);
@@ -826,7 +804,7 @@ module media_slice_tb;
       block = write_log[i].key[33:2];
       line = write_log[i].key[1:0];
       held = u_media.read_line(block, line);
-      allowed = held == model_line(block, line) || held == flushed_line(block, line);
+      allowed = held == model_line(block, line) || held == flushed.line(block, line);
       foreach (write_log[j])
         if (write_log[j].key == write_log[i].key && write_log[j].value == held)
           allowed = 1'b1;
@@ -834,11 +812,10 @@ module media_slice_tb;
         fail($sformatf("media block %h line %0d holds a value not written since the last flush", block, line));
       if (held != model_line(block, line))
         lost++;
-      for (int k = 0; k < 4; k++)
-        shadow_words[{block, line, 2'(k)}] = held[128*k +: 128];
+      shadow.set_line(block, line, held);
     end
     $display("core reset: %0d line writes since the last flush, %0d lines lost", write_log.size(), lost);
-    shadow_flushed = shadow_words;
+    flushed.words = shadow.words;
     write_log.delete();
   endfunction
 
@@ -878,7 +855,7 @@ module media_slice_tb;
     case (service_kind)
       CHECK_MEDIA: check_media(service_note);
       SNAPSHOT: begin
-        shadow_flushed = shadow_words;
+        flushed.words = shadow.words;
         write_log.delete();
       end
       RECONCILE: reconcile_lost_lines();
@@ -989,6 +966,37 @@ module media_slice_tb;
   task automatic define_region(input int region, input logic [31:0] base, input logic [27:0] size);
     void'(config_write(REGION_BASE + 12'(region), 64'(base)));
     void'(config_write(REGION_SIZE + 12'(region), 64'(size)));
+  endtask
+
+  // The pending table's depth is a parameter of the slice, so it is found
+  // here: the number of open blocks that fit before the first eviction
+  // reaches the media port. The blocks must be mapped and in the cache.
+  int pending_depth = 16;
+
+  function automatic int media_data_frames();
+    return u_media.frame_count(1) + u_media.frame_count(2) + u_media.frame_count(3);
+  endfunction
+
+  task automatic find_depth(input logic [28:0] first);
+    logic [15:0] limit;
+    int frames;
+    limit = shadow_idle_limit;
+    wait_done(config_write(IDLE_LIMIT, 64'hFFFF));
+    wait_media_idle();
+    frames = media_data_frames();
+    pending_depth = 0;
+    for (int i = 0; i < 17; i++) begin
+      wait_done(write(first + 29'(i), 2'd0));
+      cycles(40);
+      if (media_data_frames() != frames)
+        break;
+      pending_depth = i + 1;
+    end
+    $display("pending table depth %0d", pending_depth);
+    if (pending_depth < 10 || pending_depth > 16)
+      fail($sformatf("%0d open blocks fit in the pending table", pending_depth));
+    flush("after finding the pending table depth");
+    wait_done(config_write(IDLE_LIMIT, 64'(limit)));
   endtask
 
   task automatic warm(input logic [28:0] first, input int count);
@@ -1105,7 +1113,8 @@ module media_slice_tb;
     for (int i = 0; i < 256; i++)
       map_block(29'h400 + 29'(i), i % 2, 28'(i / 2));
     warm(29'h400, 48);
-    wait_media_idle();
+    warm(29'h4C0, 17);
+    find_depth(29'h4C0);
 
     // DR-03: credit loop of a lone write and a lone read
     worst_loop = 0;
@@ -1129,7 +1138,7 @@ module media_slice_tb;
 
     // DR-04: burst of table hits to distinct blocks
     hold_sends = 1'b1;
-    for (int i = 0; i < PENDING_DEPTH; i++) begin
+    for (int i = 0; i < pending_depth; i++) begin
       if (i % 2 == 0)
         void'(read(29'h400 + 29'(i), 2'(i % 4)));
       else
@@ -1141,7 +1150,7 @@ module media_slice_tb;
     hold_sends = 1'b0;
     drain();
     log_accepts = 1'b0;
-    interval = real'(accept_log[PENDING_DEPTH - 1] - accept_log[0]) / real'(PENDING_DEPTH - 1);
+    interval = real'(accept_log[pending_depth - 1] - accept_log[0]) / real'(pending_depth - 1);
     $display("FIGURE issue_interval_cycles %0.2f", interval);
 
     // sustained: bursts with write-backs and media traffic
@@ -1151,7 +1160,7 @@ module media_slice_tb;
     start_lines = lines_accepted;
     $display("FIGURE workload_start_ns %0.1f", $realtime);
     for (int burst = 0; burst < 40; burst++) begin
-      for (int i = 0; i < PENDING_DEPTH; i++) begin
+      for (int i = 0; i < pending_depth; i++) begin
         block = 29'h400 + 29'(rand_below(256));
         case (rand_below(4))
           0: for (int line = 0; line < 4; line++)
@@ -1184,6 +1193,7 @@ module media_slice_tb;
     for (int i = 0; i < 64; i++)
       map_block(base + 29'(i), 0, 28'(i));
     warm(base, 64);
+    find_depth(base);
 
     // DR-01: back-to-back allocations with entries 0 to 4 taken
     for (int i = 0; i < 5; i++)
@@ -1207,10 +1217,10 @@ module media_slice_tb;
     flush("after back-to-back allocations");
 
     // DR-01: one free entry left, then two allocations back to back
-    for (int i = 16; i < 16 + PENDING_DEPTH - 1; i++)
+    for (int i = 16; i < 16 + pending_depth - 1; i++)
       void'(write(base + 29'(i), 2'(i % 4)));
     drain();
-    expect_register(STATUS, 64'h01F, 64'(PENDING_DEPTH - 1), "pending entries with one free");
+    expect_register(STATUS, 64'h01F, 64'(pending_depth - 1), "pending entries with one free");
     hold_sends = 1'b1;
     void'(read(base + 29'd40, 2'd0));
     void'(read(base + 29'd41, 2'd1));
@@ -1220,7 +1230,7 @@ module media_slice_tb;
     cycles(2);
     hold_sends = 1'b0;
     drain();
-    for (int i = 16; i < 16 + PENDING_DEPTH - 1; i++)
+    for (int i = 16; i < 16 + pending_depth - 1; i++)
       void'(read(base + 29'(i), 2'(i % 4)));
     drain();
     flush("after allocation into the last free entry");
@@ -1305,36 +1315,43 @@ module media_slice_tb;
   // gap moves: a full rotation of a small region, and a move with the table full
 
   task automatic test_gap();
-    logic [28:0] four_blocks;
+    logic [28:0] three_blocks;
     logic [28:0] forty_blocks;
     logic [27:0] moving;
     int planned;
-    int spacing [8] = '{0, 3, 7, 12, 18, 25, 33, 42};
+    int prefill;
+    int spacing [12] = '{0, 3, 7, 12, 18, 25, 33, 42, 2, 9, 15, 28};
 
     setup_slice(32'h0000_0300, 16'd1500);
-    define_region(1, 32'h0000_2000, 28'd4);
+    define_region(1, 32'h0000_2000, 28'd3);
     define_region(2, 32'h0000_3000, 28'd40);
-    four_blocks = 29'hC00;
+    three_blocks = 29'hC00;
     forty_blocks = 29'hC40;
-    for (int i = 0; i < 4; i++)
-      map_block(four_blocks + 29'(i), 1, 28'(i));
+    for (int i = 0; i < 3; i++)
+      map_block(three_blocks + 29'(i), 1, 28'(i));
     for (int i = 0; i < 40; i++)
       map_block(forty_blocks + 29'(i), 2, 28'(i));
-    warm(four_blocks, 4);
+    define_region(3, 32'h0000_4000, 28'd32);
+    for (int i = 0; i < 17; i++)
+      map_block(29'hC80 + 29'(i), 3, 28'(i));
+    warm(three_blocks, 3);
     warm(forty_blocks, 40);
+    warm(29'hC80, 17);
+    find_depth(29'hC80);
 
-    // DR-06: eight moves of a four-block region pass the wrap at gap 0. A
-    // write to the moving block follows the move's trigger by 0 to 42
-    // cycles, so that some land before the move's decision and some after
-    // it. In odd moves the trigger is itself a write to the moving block,
-    // which the move must then wait for.
+    // DR-06: twelve moves of a three-block region pass the wrap at gap 0
+    // three times, so that the start pointer wraps too. A write to the
+    // moving block follows the move's trigger by 0 to 42 cycles, so that
+    // some land before the move's decision and some after it. In odd moves
+    // the trigger is itself a write to the moving block, which the move
+    // must then wait for.
     u_media.set_latency(80);
     planned = 0;
-    for (int move = 0; move < 8; move++) begin
+    for (int move = 0; move < 12; move++) begin
       while (planned % MOVE_WRITES != MOVE_WRITES - 1) begin
         if (rand_below(4) == 0)
-          void'(read(four_blocks + 29'(rand_below(4)), 2'(rand_below(4))));
-        void'(write(four_blocks + 29'(rand_below(4)), 2'(rand_below(4))));
+          void'(read(three_blocks + 29'(rand_below(3)), 2'(rand_below(4))));
+        void'(write(three_blocks + 29'(rand_below(3)), 2'(rand_below(4))));
         planned++;
         while (book.orders.size() > 8)
           @(posedge core_clk);
@@ -1346,12 +1363,12 @@ module media_slice_tb;
       moving = moving_offset(1);
       hold_sends = 1'b1;
       if (move % 2 == 1)
-        void'(write(four_blocks + 29'(moving), 2'd3));
+        void'(write(three_blocks + 29'(moving), 2'd3));
       else
-        void'(write(four_blocks + 29'((moving + 28'd1) % 28'd4), 2'd1));
-      void'(write(four_blocks + 29'(moving), 2'(move % 4), spacing[move]));
-      void'(read(four_blocks + 29'(moving), 2'(move % 4)));
-      void'(read(four_blocks + 29'(moving), 2'((move + 2) % 4)));
+        void'(write(three_blocks + 29'((moving + 28'd1) % 28'd3), 2'd1));
+      void'(write(three_blocks + 29'(moving), 2'(move % 4), spacing[move]));
+      void'(read(three_blocks + 29'(moving), 2'(move % 4)));
+      void'(read(three_blocks + 29'(moving), 2'((move + 2) % 4)));
       planned += 2;
       cycles(1);
       hold_sends = 1'b0;
@@ -1363,18 +1380,19 @@ module media_slice_tb;
       $display("gap move %0d: start %0d gap %0d", move + 1, shadow_region_start[1], shadow_region_gap[1]);
     end
     u_media.set_latency(24);
-    for (int i = 0; i < 16; i++)
-      void'(read(four_blocks + 29'(i / 4), 2'(i % 4)));
+    for (int i = 0; i < 12; i++)
+      void'(read(three_blocks + 29'(i / 4), 2'(i % 4)));
     drain();
     flush("after a full gap rotation");
 
     // DR-05: the move's trigger arrives with every pending entry open
-    for (int i = 0; i < 48; i++)
+    prefill = (MOVE_WRITES - int'(shadow_region_writes[2] + pending_depth) % MOVE_WRITES) % MOVE_WRITES;
+    for (int i = 0; i < prefill; i++)
       void'(write(forty_blocks + 29'(i / 4), 2'(i % 4)));
     flush("before the move with the table full");
     moving = moving_offset(2);
     hold_sends = 1'b1;
-    for (int i = 0; i < PENDING_DEPTH; i++)
+    for (int i = 0; i < pending_depth; i++)
       void'(write(forty_blocks + 29'(i == 4 ? int'(moving) : 20 + i), 2'(i % 4)));
     void'(read(forty_blocks + 29'(moving), 2'd0));
     void'(read(forty_blocks + 29'd20, 2'd0));
@@ -1395,12 +1413,13 @@ module media_slice_tb;
     // DR-05 with DR-06: the table is full of other blocks when the move is
     // decided, and a write to the moving block comes right behind it, then
     // reads of closed blocks that need entries
-    for (int i = 0; i < 48; i++)
+    prefill = (MOVE_WRITES - int'(shadow_region_writes[2] + pending_depth) % MOVE_WRITES) % MOVE_WRITES;
+    for (int i = 0; i < prefill; i++)
       void'(write(forty_blocks + 29'(i / 4), 2'(i % 4)));
     flush("before the second move with the table full");
     moving = moving_offset(2);
     hold_sends = 1'b1;
-    for (int i = 0; i < PENDING_DEPTH; i++)
+    for (int i = 0; i < pending_depth; i++)
       void'(write(forty_blocks + 29'(20 + i), 2'(i % 4)));
     void'(write(forty_blocks + 29'(moving), 2'd1));
     void'(read(forty_blocks + 29'(moving), 2'd1));
@@ -1622,6 +1641,13 @@ module media_slice_tb;
     end
     drain();
 
+    // six blocks in one set of four ways, read twice round
+    for (int i = 0; i < 6; i++)
+      map_block(29'h0040_0037 + 29'(i << 8), 0, 28'(40 + i));
+    for (int i = 0; i < 12; i++)
+      void'(read(29'h0040_0037 + 29'((i % 6) << 8), 2'(i % 4)));
+    drain();
+
     // back-to-back misses, one of them a write
     hold_sends = 1'b1;
     void'(write(29'h00F_0000, 2'd1));
@@ -1840,6 +1866,20 @@ module media_slice_tb;
     service(CHECK_MEDIA, "after random traffic");
   endtask
 
+  // each test runs from its own initial block, which keeps the compiled
+  // processes apart
+  int running = 0;
+
+  task automatic finish_run();
+    drain();
+    wait_media_idle();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
   initial begin
     if ($value$plusargs("test=%s", test_name) == 0)
       test_name = "workload";
@@ -1852,23 +1892,67 @@ module media_slice_tb;
     $display("media_slice_tb: test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
     start_run();
     case (test_name)
-      "workload": test_workload();
-      "ordering": test_ordering();
-      "gap": test_gap();
-      "core_reset": test_core_reset();
-      "media_reset": test_media_reset();
-      "table_ecc": test_table_ecc();
-      "config": test_config();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
+      "workload": running = 1;
+      "ordering": running = 2;
+      "gap": running = 3;
+      "core_reset": running = 4;
+      "media_reset": running = 5;
+      "table_ecc": running = 6;
+      "config": running = 7;
+      "random": running = 8;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
     endcase
-    drain();
-    wait_media_idle();
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL: %0d errors", errors);
-    $finish;
+  end
+
+  initial begin
+    wait (running == 1);
+    test_workload();
+    finish_run();
+  end
+
+  initial begin
+    wait (running == 2);
+    test_ordering();
+    finish_run();
+  end
+
+  initial begin
+    wait (running == 3);
+    test_gap();
+    finish_run();
+  end
+
+  initial begin
+    wait (running == 4);
+    test_core_reset();
+    finish_run();
+  end
+
+  initial begin
+    wait (running == 5);
+    test_media_reset();
+    finish_run();
+  end
+
+  initial begin
+    wait (running == 6);
+    test_table_ecc();
+    finish_run();
+  end
+
+  initial begin
+    wait (running == 7);
+    test_config();
+    finish_run();
+  end
+
+  initial begin
+    wait (running == 8);
+    test_random();
+    finish_run();
   end
 
   // watchdog
