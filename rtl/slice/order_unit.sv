@@ -681,7 +681,7 @@ module order_unit
   always_comb begin
     used_entries = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      used_entries = used_entries + 5'(~entry_free[e]);
+      used_entries = used_entries + {4'd0, !entry_free[e]};
     end
   end
 
