@@ -78,9 +78,10 @@ models are described in the Models chapter.
      - high
      - The move takes an ordinary pending entry and waits for one.
      - Slice testbench ``+test=gap`` (a move triggered with every pending entry
-       open, and a second move decided with the table full of other blocks) at
-       depth 16, and the Murphi pipeline model (a move with every entry taken).
-       The run at the chosen depth is not yet covered.
+       open, and a second move decided with the table full of other blocks),
+       which finds the depth from the slice and so runs at depth 10 as set, and
+       the Murphi pipeline model (a move with every entry taken). A run at depth
+       16 needs the RTL built at that depth.
    * - DR-06
      - In one cycle a gap move finds no entry for block B, while a write to B
        checks the migrating block, not yet set, and allocates. The move copies

@@ -48,7 +48,7 @@ this way from the netlist it reads and snaps it to the site and row grid.
    * - Quantity
      - Plan's estimate
      - Placed, depth 16
-     - Placed, depth 10
+     - Depth 10, in use
    * - Cells after synthesis
      - 26,000 (placed)
      - 30,021
@@ -57,29 +57,30 @@ this way from the netlist it reads and snaps it to the site and row grid.
      -
      - 32,115
      - 28,143
+   * - Cell area
+     - 3,500 um2
+     - 6,409 um2 after placement
+     - 5,522 um2 at the floorplan (10,322 flops)
    * - Outline
      - 110 x 110 um
      - 133.1 x 133.1 um
-     - 128.1 x 128.3 um
+     - 127.9 x 128.0 um
    * - Keep-out, 28.3% of the side
      - 31.1 um at (78.9, 78.9)
      - 37.6 um at (95.5, 95.5)
-     - 36.3 um at (91.9, 92.0)
-   * - Area left for cells
-     - 6,919 um2
-     - 12,085 um2
-     - 10,907 um2
+     - 36.2 x 36.5 um at (91.7, 91.5)
    * - Starting utilization of ``base``
      - 51%
      - 51.1%
      - 51.0%
 
-The placed columns are the first placement of the slice (RTL a6a41f2, ``make
-slice-place``), and the synthesis counts come from the same RTL. Each pending
-entry costs about 680 placed cells. Depth 10 lies nearest 26,000, at 8% above
-it, and 26,000 itself would need a depth of about 7, outside the accepted
-range. The outline is frozen from the floorplan at the chosen depth, and the
-``final`` revision keeps it.
+The depth 16 column and the cell counts are the first placement of the slice
+(RTL a6a41f2, ``make slice-place``). The depth 10 outline, cell area and
+utilization are the floorplan of the slice flow on the RTL of dd31ff9, where
+``PENDING_DEPTH`` was set to 10. Each pending entry costs about 680 placed
+cells. Depth 10 lies nearest 26,000, at 8% above it, and 26,000 itself would
+need a depth of about 7, outside the accepted range. The outline is frozen from
+the floorplan at RTL freeze, and the ``final`` revision keeps it.
 
 With ``base`` at 51%, 8% more logic in ``final`` gives 55.1%, inside the limit
 of 56% at any outline. The ``final`` cell area may grow by at most 9.8% over
@@ -369,12 +370,12 @@ Results
      - Result
    * - Slice starting utilization, ``base``
      - 51%
-     - first placement of the slice, depth 16 and depth 10
-     - 51.1%, 51.0%
+     - slice floorplan at depth 10, RTL dd31ff9
+     - 51.0%
    * - Slice outline
-     - frozen at the chosen depth
-     - floorplan at the chosen ``PENDING_DEPTH``
-     - not yet run
+     - frozen at RTL freeze
+     - slice floorplan at depth 10, RTL dd31ff9
+     - 127.9 x 128.0 um, not yet frozen
    * - Slice utilization, ``final``
      - at most 56%
      - ``final`` ECO placement

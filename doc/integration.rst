@@ -154,18 +154,17 @@ netlist.
      - Shift at 200 MHz
      - Run
    * - Slice ``core_clk``
-     - 8,922
-     - 44.6 us
-     - first slice placement, ``PENDING_DEPTH`` 16
+     - 7,803
+     - 39.0 us
+     - slice flow to scan stitching, depth 10, RTL dd31ff9
    * - Slice ``media_clk``
-     - 2,661
-     - 13.3 us
-     - first slice placement, ``PENDING_DEPTH`` 16
+     - 2,519
+     - 12.6 us
+     - slice flow to scan stitching, depth 10, RTL dd31ff9
    * - Top ``core_clk``
      - not yet run
      - not yet run
      - top scan stitch
 
-The chain lengths change with ``PENDING_DEPTH`` and are final only from the
-routed slice at the chosen depth. The longest chain sets the time of one scan
+The chain lengths are final only from the routed slice at RTL freeze. The longest chain sets the time of one scan
 load.

@@ -45,14 +45,15 @@ Levels and sizes
      - four ``fakeram_256x64``, one ``fakeram_256x128``
 
 The sizing parameter of the slice is ``PENDING_DEPTH``, the number of entries
-in the pending-block table. The accepted range is 10 to 16, and 16 is planned.
+in the pending-block table. The accepted range is 10 to 16, and 16 was planned.
 It also sets the number of partial writes in flight, because each pending entry
 owns one 256-byte slot of the read-modify-write buffer. The value is fixed once,
 after the first synthesis, to the depth whose placed cell count lies nearest
 26,000. The count is taken from the placed scan netlist, so that the figure
 covers scan flops and the buffers that placement adds. The cell counts above
-are the plan's estimates. The first synthesis at depth 16 came out well above
-them, and its figures are given in the Floorplan and clocking chapter.
+are the plan's estimates. Every depth in the range placed above 26,000, so
+``PENDING_DEPTH`` is set to 10, the lowest. The counts by depth are given in the
+Floorplan and clocking chapter.
 
 Clocks, resets and modes
 ------------------------
@@ -188,8 +189,9 @@ Slice units
      - Slice configuration registers
      - flops
 
-The buffer holds 256 words of 128 bits, which is 16 block slots of 16 words. At
-a depth of 16 each slot belongs to a pending entry.
+The buffer holds 256 words of 128 bits, which is 16 block slots of 16 words.
+Each pending entry owns one slot, so at depth 10 six slots stay unused. At
+depth 16 every slot would belong to an entry.
 
 Table-hit read
 --------------
