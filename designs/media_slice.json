@@ -62,8 +62,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=ordering",
+      "+test=gap",
+      "+test=core_reset",
+      "+test=media_reset",
+      "+test=table_ecc",
+      "+test=config",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/slice.py",
