@@ -508,7 +508,7 @@ bursts with a random mix of a quarter full-block writes, a quarter one-line
 writes and half reads. For that mix the buffer port allows at most 0.0875 lines
 per core cycle (20 port cycles for 1.75 lines per request).
 
-.. list-table:: Measured on the RTL of commit 6aadd86, seed 1
+.. list-table:: Measured on the RTL of commit dd31ff9 at depth 10, seed 1
    :header-rows: 1
 
    * - Figure
@@ -526,7 +526,7 @@ per core cycle (20 port cycles for 1.75 lines per request).
    * - ``sustained_lines_per_cycle``
      - slice testbench ``+test=workload``
      - none
-     - 0.050
+     - 0.046
    * - ``write_burst_interval_cycles``, writes to one slice through the top
      - top testbench ``+test=latency``
      - at most 4.0
@@ -550,7 +550,7 @@ runs at exactly four cycles, which is the rate that three request slots allow
 with the credit loop counted above. The latency figure is read at the media
 port, after the FIFO crossing, and can only overstate the edge at which the
 command enters the FIFO, so it bounds the eight edges of the table above
-without confirming them. The sustained rate reached 57% of the port bound for
+without confirming them. The sustained rate reached 53% of the port bound for
 its mix. The cause of the difference has not yet been analysed.
 
 Resets of one domain
