@@ -10,7 +10,8 @@ export PLATFORM_DIR THREADS PENDING_DEPTH
 slice_env = SLICE_SDC=$(abspath $(SLICE_SDC)) SLICE_HOOKS=$(SLICE_HOOKS)
 slice_common = $(SLICE_FLOW)/load.tcl $(SLICE_FLOW)/settings.tcl $(SLICE_SDC)
 
-.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-eqcheck slice-check-floorplan \
+.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-eqcheck slice-cts slice-grt slice-route slice-gds \
+	slice-views slice-signoff slice-check-floorplan \
 	slice-check-floorplan-bad slice-route-check slice-picture slice-clean FORCE
 
 slice-synth: $(SLICE)/synth/media_slice.v
@@ -18,6 +19,9 @@ slice-floorplan: $(SLICE)/2_3_pdn.odb
 slice-gpl: $(SLICE)/3_2_scan_chains.checked
 slice-place: $(SLICE)/reports/placed.txt
 slice-eqcheck: $(SLICE)/equivalence.passed
+slice-cts: $(SLICE)/4_1_cts.odb
+slice-grt: $(SLICE)/5_1_grt.odb
+slice-route: $(SLICE)/6_1_final.odb
 
 $(SLICE) $(SLICE)/reports:
 	mkdir -p $@
@@ -52,6 +56,10 @@ $(eval $(call slice_stage,3_1_gpl,global_place,$(SLICE)/2_3_pdn.odb))
 $(eval $(call slice_stage,3_2_scan_chains,scan_stitch,$(SLICE)/3_1_gpl.odb))
 $(eval $(call slice_stage,3_3_repair,repair,$(SLICE)/3_2_scan_chains.odb))
 $(eval $(call slice_stage,3_4_detail,detail_place,$(SLICE)/3_3_repair.odb))
+$(eval $(call slice_stage,4_1_cts,clock_tree,$(SLICE)/3_4_detail.odb))
+$(eval $(call slice_stage,5_1_grt,global_route,$(SLICE)/4_1_cts.odb))
+$(eval $(call slice_stage,5_2_route,detail_route,$(SLICE)/5_1_grt.odb))
+$(eval $(call slice_stage,6_1_final,finish,$(SLICE)/5_2_route.odb))
 
 # the flow through global placement fails on names that match nothing,
 # unconstrained endpoints, illegal macros and open supply pins
@@ -65,6 +73,38 @@ $(SLICE)/reports/placed.txt: $(SLICE)/3_4_detail.odb $(SLICE_FLOW)/report.tcl | 
 	$(slice_env) STAGE_INPUT=$(abspath $<) $(PNR_RUN) $(SLICE_FLOW)/report.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	mv $@.log $@
 	grep "^report:" $@
+
+# GDS: the routed DEF with the kit's drawn cells as instances; the SRAMs
+# have no drawing and stay empty cells
+PYTHON_EXE ?= python3
+SLICE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef
+SLICE_CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+$(SLICE)/6_final.gds: $(SLICE)/6_1_final.odb $(SLICE_FLOW)/gds_merge.py
+	$(PYTHON_EXE) $(SLICE_FLOW)/gds_merge.py --def $(SLICE)/6_1_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(SLICE_LEFS)) $(addprefix --gds ,$(SLICE_CELL_GDS)) --allow-empty '^fakeram_' \
+	  --out $@ > $(SLICE)/6_final.gds.log 2>&1 || { rm -f $@; tail -5 $(SLICE)/6_final.gds.log; exit 1; }
+	tail -1 $(SLICE)/6_final.gds.log
+
+# views for the top, one corner a session, from constraints without the
+# driving cells, which would be counted into every arc of the timing view
+SLICE_VIEWS := $(SLICE)/views
+SLICE_VIEW_CORNERS := SS TT FF
+$(SLICE_VIEWS)/media_slice.views.sdc: $(SLICE_SDC) | $(SLICE)
+	mkdir -p $(SLICE_VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+$(SLICE_VIEWS)/media_slice.%.lib: $(SLICE)/6_1_final.odb $(SLICE_VIEWS)/media_slice.views.sdc $(SLICE_FLOW)/views.tcl $(slice_common)
+	SLICE_SDC=$(abspath $(SLICE_VIEWS)/media_slice.views.sdc) VIEW_CORNER=$* STAGE_INPUT=$(abspath $<) \
+	  STAGE_OUTPUT=$(abspath $(SLICE_VIEWS)) $(PNR_RUN) $(SLICE_FLOW)/views.tcl > $(SLICE_VIEWS)/views.$*.log 2>&1 \
+	  || { tail -20 $(SLICE_VIEWS)/views.$*.log; exit 1; }
+$(SLICE_VIEWS)/media_slice.lef $(SLICE_VIEWS)/media_slice.v: $(SLICE_VIEWS)/media_slice.SS.lib
+slice-views: $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS)/media_slice.$(corner).lib)
+slice-gds: $(SLICE)/6_final.gds
+
+# sign-off of the routed slice; the run empties its own folder first
+slice-signoff: $(SLICE)/6_final.gds
+	signoff run signoff/media_slice.toml -j 8 --out $(BUILD)/slice_signoff
 
 # equivalence of the netlist through global placement with the RTL
 $(eval $(call slice_inputs,equivalence,$(SLICE_EQUIV_FILES) $(SLICE)/3_2_scan_chains.odb $(SLICE)/synth/media_slice.v $(SLICE_RTL),PENDING_DEPTH=$(PENDING_DEPTH)))

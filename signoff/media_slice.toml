@@ -73,3 +73,48 @@ input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+[files]
+synth = "build/slice/synth/media_slice.v"
+def = "build/slice/6_1_final.def"
+gds = "build/slice/6_final.gds"
+
+[power]
+workload = "test=workload"
+
+# resets of the other domain, each through a sync_bit
+[[crossing]]
+scheme = "synchroniser"
+from = ["media_rst_n"]
+to = ["u_media_if.u_media_up.meta*"]
+reason = "the media reset is seen by the core side through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_media_if.u_core_up.meta*"]
+reason = "the core reset is seen by the media side through a two-stage synchronizer"
+
+# reset ports into the reset synchronizers of both domains
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "media_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted at any time and released through a two-stage reset synchronizer in each domain it reaches"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "media_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers pass the reset ports straight to the synchronous resets, which the tester holds during shift"
+
+# FIFO pointers and words
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_media_if.u_out_fifo.wr_gray*", "u_media_if.u_out_fifo.rd_gray*", "u_media_if.u_in_fifo.wr_gray*", "u_media_if.u_in_fifo.rd_gray*"]
+reason = "Gray-coded FIFO pointers, one bit changes a step, each bit through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_media_if.u_out_fifo.g_word*", "u_media_if.u_in_fifo.g_word*"]
+reason = "FIFO words are read only behind the synchronized write pointer, which shows them written one read clock earlier at least"

@@ -172,13 +172,15 @@ if {$table_arrangement eq "rows"} {
 
 # keep-out: no rows, a hard placement blockage, routing blockages on M1 to M4
 # The row below is cut as well, because its upper rail would lie half inside.
+# The rows stop one site short of the keep-out, because a rail that ends
+# 18 nm from the blockage's corner breaks the M2 end-of-line keep-out rule.
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[microns [$box yMax]] < $keepout_y - 1e-6 || [microns [$box xMax]] <= $keepout_x + 1e-6} continue
   set name [$row getName]
   set origin [$row getOrigin]
   set orient [$row getOrient]
-  set sites [expr {int(round(($keepout_x - [microns [lindex $origin 0]]) / $site_width))}]
+  set sites [expr {int(round(($keepout_x - [microns [lindex $origin 0]]) / $site_width)) - 1}]
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
 }

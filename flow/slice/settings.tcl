@@ -38,10 +38,21 @@ set supply_pin_layer M6
 set place_density 0.62
 set setup_margin 0.0
 
+# clock tree, in ps
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 50
+set hold_margin 5
+
 # routing
 set signal_layers M2-M6
 set clock_layers M4-M6
 set routing_adjustment 0.25
+
+# finishing: fillers without metal above the rails, so that they go in after routing
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # reports: the registers at the end of the match-and-issue decision
 set match_issue_registers {u_order_unit.* u_order_unit.state*}
