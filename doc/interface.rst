@@ -457,6 +457,13 @@ The table lies in media from block ``TABLE_BASE``. The entry of
 table is written by the module's firmware through the media device; this block
 only reads it. The table cache holds no dirty state.
 
+The cache has 256 sets of four ways, indexed by ``local_blk[7:0]`` and tagged
+by ``local_blk[28:8]``. A miss fills the lowest-numbered way of the set that is
+invalid or fails its parity check; when every way is valid, it fills the way
+given by a two-bit replacement counter, which is zero after a core reset and
+advances by one at every fill of a valid way. ``TABLE_MISSES`` counts one miss
+for each table read, so the count for a given request sequence is exact.
+
 Start-gap mapping
 -----------------
 
