@@ -15,13 +15,13 @@ expect_media_message_3 := read data arrived with nowhere to go
 expect_media_message_4 := device received a data beat outside a frame
 expect_media_message_5 := deadlock
 expect_media_pipeline_1 := valid entry allocated again
-expect_media_pipeline_2 := reads wait only on reading or filling entries
+expect_media_pipeline_2 := reads wait only for a line read or a fill of their own entry
 expect_media_pipeline_3 := media queue overflows
 expect_media_pipeline_4 := block written to media differs from the latest writes
-expect_media_pipeline_5 := read hit returned data other than the latest write
+expect_media_pipeline_5 := block written to media differs from the latest writes
 expect_media_pipeline_6 := one entry per block
 expect_media_pipeline_7 := media holds the latest data of every block without an entry
-expect_media_pipeline_8 := read hit returned data other than the latest write
+expect_media_pipeline_8 := read returned data other than the latest write accepted before it
 expect_media_pipeline_9 := deadlock
 
 # $(1) run name, $(2) source, $(3) sed expressions, $(4) deadlock mode

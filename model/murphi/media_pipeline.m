@@ -5,7 +5,6 @@ const
   ENTRIES : 2;
   BLOCKS : 2;
   LINES : 2;
-  MOVES : true;
 
 type
   entry_t : 0..ENTRIES-1;
@@ -22,7 +21,7 @@ type
   entry_state_t : enum { FREE, OPEN, READING, FILLING, WRITEBACK, MOVE_READ, MOVE_WRITE };
   request_kind_t : enum { NONE, READ, WRITE, MOVE };
   command_kind_t : enum { LINE_READ, BLOCK_READ, BLOCK_WRITE };
-  action_t : enum { IDLE, STALL, HIT, MERGE, WAIT, FILL, ALLOCATE, LEAVE };
+  action_t : enum { IDLE, STALL, HIT, MERGE, WAIT, LINE, ALLOCATE, LEAVE };
 
   entry_r : record
     state : entry_state_t;
@@ -32,6 +31,7 @@ type
     waiting : line_mask_t;
     expected : line_data_t;
     slot : line_data_t;
+    line_read : boolean;
     read_line : line_t;
     physical : physical_t;
     target : physical_t;
@@ -205,25 +205,25 @@ begin
         return MERGE;
       endif;
       return STALL;
-    case OPEN:
-      if lookup.kind = WRITE then
-        return MERGE;
-      elsif entry.present[lookup.line] then
+    case READING:
+      if lookup.kind = READ & entry.present[lookup.line] then
         return HIT;
       endif;
-      return FILL;
-    case READING, FILLING:
+      return STALL;
+    case OPEN, FILLING:
       if lookup.kind = WRITE then
-        if entry.waiting[lookup.line] & FAULT != 8 then
+        if FAULT != 8 & exists m : line_t do entry.waiting[m] end then
           return STALL;
         endif;
         return MERGE;
       elsif entry.present[lookup.line] then
         return HIT;
-      elsif entry.state = READING & entry.read_line != lookup.line then
+      elsif entry.state = FILLING then
+        return WAIT;
+      elsif entry.line_read then
         return STALL;
       endif;
-      return WAIT;
+      return LINE;
     else
       error "decision on a free entry";
     endswitch;
@@ -237,6 +237,7 @@ begin
   undefine entries[e].key;
   undefine entries[e].expected;
   undefine entries[e].slot;
+  entries[e].line_read := false;
   undefine entries[e].read_line;
   undefine entries[e].physical;
   undefine entries[e].target;
@@ -297,7 +298,6 @@ end;
 procedure respond_head();
 var command : command_r;
 var e : entry_t;
-var any_written : boolean;
 begin
   command := queue[0];
   for i : entry_t do
@@ -312,35 +312,32 @@ begin
   alias entry : entries[e] do
     switch command.kind
     case LINE_READ:
-      if entry.state != READING then
-        error "line data for an entry that is not reading";
+      if !entry.line_read then
+        error "line data for an entry with no line read";
       endif;
-      entry.slot[command.line] := media[command.physical][command.line];
+      if !entry.present[command.line] | FAULT = 5 then
+        entry.slot[command.line] := media[command.physical][command.line];
+      endif;
       entry.present[command.line] := true;
       serve_waiting(e);
-      any_written := false;
-      for l : line_t do
-        if entry.written[l] then
-          any_written := true;
-        endif;
-      end;
-      if any_written then
-        entry.state := OPEN;
-        undefine entry.read_line;
-      else
+      if entry.state = READING then
         clear_entry(e);
+      else
+        entry.line_read := false;
+        undefine entry.read_line;
       endif;
 
     case BLOCK_READ:
       if entry.state = FILLING then
         for l : line_t do
-          if !entry.written[l] | FAULT = 5 then
+          if !entry.present[l] | FAULT = 5 then
             entry.slot[l] := media[command.physical][l];
           endif;
           entry.present[l] := true;
         end;
         serve_waiting(e);
-        entry.state := OPEN;
+        entry.state := WRITEBACK;
+        issue(e, BLOCK_WRITE, entry.physical, 0);
       elsif entry.state = MOVE_READ then
         for l : line_t do
           entry.slot[l] := media[command.physical][l];
@@ -441,9 +438,9 @@ end;
 ruleset input : input_t; respond : boolean; trigger : spare_t do
   rule "core cycle"
     (respond -> queue_count > 0)
-    & (trigger != ENTRIES -> entries[trigger].state = OPEN)
+    & (trigger != ENTRIES -> (entries[trigger].state = OPEN & !entries[trigger].line_read))
     & (input_kind(input) = MOVE
-       -> (MOVES & (!move_active | (move_waiting & match_of(moving_key()) = ENTRIES))))
+       -> (!move_active | (move_waiting & match_of(moving_key()) = ENTRIES)))
     & (input = 0 | (input_kind(input) = MOVE & FAULT = 6) | decide(respond) != STALL)
   ==>
   var kind : request_kind_t;
@@ -493,7 +490,7 @@ ruleset input : input_t; respond : boolean; trigger : spare_t do
 
     -- a write-back or fill start never takes an entry that the decision touches
     started := trigger;
-    if started != ENTRIES & FAULT != 3 & (action = MERGE | action = WAIT | action = FILL)
+    if started != ENTRIES & FAULT != 3 & (action = MERGE | action = LINE)
        & found = started then
       started := ENTRIES;
     endif;
@@ -522,11 +519,12 @@ ruleset input : input_t; respond : boolean; trigger : spare_t do
     case WAIT:
       entries[found].waiting[l] := true;
       entries[found].expected[l] := ghost[k][l];
-    case FILL:
-      entries[found].state := FILLING;
+    case LINE:
+      entries[found].line_read := true;
+      entries[found].read_line := l;
       entries[found].waiting[l] := true;
       entries[found].expected[l] := ghost[k][l];
-      issue(found, BLOCK_READ, entries[found].physical, 0);
+      issue(found, LINE_READ, entries[found].physical, l);
     case ALLOCATE:
       if entries[chosen].state != FREE then
         error "valid entry allocated again";
@@ -544,6 +542,7 @@ ruleset input : input_t; respond : boolean; trigger : spare_t do
       case READ:
         entries[chosen].state := READING;
         entries[chosen].physical := physical_of(k);
+        entries[chosen].line_read := true;
         entries[chosen].read_line := l;
         entries[chosen].waiting[l] := true;
         entries[chosen].expected[l] := ghost[k][l];
@@ -624,9 +623,12 @@ invariant "one entry per block"
     (i < j & entries[i].state != FREE & entries[j].state != FREE) -> entries[i].key != entries[j].key
   end end;
 
-invariant "reads wait only on reading or filling entries"
+invariant "reads wait only for a line read or a fill of their own entry"
   forall e : entry_t do forall l : line_t do
-    entries[e].waiting[l] -> (entries[e].state = READING | entries[e].state = FILLING)
+    entries[e].waiting[l]
+    -> (entries[e].state = FILLING
+        | ((entries[e].state = READING | entries[e].state = OPEN)
+           & entries[e].line_read & entries[e].read_line = l))
   end end;
 
 invariant "media holds the latest data of every block without an entry"
@@ -636,7 +638,7 @@ invariant "media holds the latest data of every block without an entry"
 
 invariant "every entry that waits on media has its command queued"
   forall e : entry_t do
-    (entries[e].state = READING | entries[e].state = FILLING | entries[e].state = WRITEBACK
+    (entries[e].line_read | entries[e].state = FILLING | entries[e].state = WRITEBACK
      | entries[e].state = MOVE_READ | entries[e].state = MOVE_WRITE)
     -> exists i : entry_t do i < queue_count & queue[i].entry = e end
   end;
@@ -652,6 +654,9 @@ cover "read waits on a filling entry that holds a written line"
     entries[e].state = FILLING & exists l : line_t do entries[e].waiting[l] end
     & exists l : line_t do entries[e].written[l] end
   end;
+
+cover "line read of an open entry"
+  LINES = 1 | exists e : entry_t do entries[e].state = OPEN & entries[e].line_read end;
 
 cover "move waits for a free entry"
   lookup.kind = MOVE & forall e : entry_t do entries[e].state != FREE end;
