@@ -10,7 +10,10 @@ TOP_NETLIST := $(TOP_SYNTH_DIR)/media_top.v
 TOP_SDC := constraints/media_top.func.sdc
 TOP_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 
-# the slice as the top sees it: a placed database and its constraints
+# the slice as the top sees it: its routed views, or views written here from a
+# placed database of the slice while it has no routed one
+TOP_VIEW_SOURCE ?= routed
+TOP_SLICE_VIEWS ?= $(BUILD)/slice/views
 TOP_SLICE_DB ?= $(BUILD)/slice/3_4_detail.odb
 TOP_SLICE_SDC ?= constraints/media_slice.func.sdc
 
@@ -34,7 +37,24 @@ $(TOP_SUMS)/%.sum: %
 TOP_SCRIPTS := $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/settings.tcl
 TOP_PLACE_SCRIPTS := $(TOP_SCRIPTS) $(TOP_FLOW)/spine_budget.sdc
 
-# slice views: abstract and one timing model for each corner, each in a session of its own
+# slice views: an abstract and one timing model for each corner
+top_corner_slow := SS
+top_corner_typical := TT
+top_corner_fast := FF
+
+ifeq ($(TOP_VIEW_SOURCE),routed)
+$(TOP_VIEWS)/media_slice.lef: $(call top_sums,$(TOP_SLICE_VIEWS)/media_slice.lef)
+	@mkdir -p $(@D)
+	cp $(TOP_SLICE_VIEWS)/media_slice.lef $@
+
+define top_routed_view
+$(TOP_VIEWS)/media_slice_$(1).lib: $(call top_sums,$(TOP_SLICE_VIEWS)/media_slice.$(top_corner_$(1)).lib)
+	@mkdir -p $$(@D)
+	cp $(TOP_SLICE_VIEWS)/media_slice.$(top_corner_$(1)).lib $$@
+endef
+$(foreach corner,slow typical fast,$(eval $(call top_routed_view,$(corner))))
+else
+# each corner in a session of its own, from the slice's constraints less the driving cells
 $(TOP_VIEWS)/media_slice.views.sdc: $(call top_sums,$(TOP_SLICE_SDC))
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $(TOP_SLICE_SDC) > $@
@@ -45,6 +65,7 @@ $(TOP_VIEWS)/media_slice.lef: $(TOP_VIEWS)/media_slice_slow.lib ;
 $(TOP_VIEWS)/media_slice_%.lib: $(call top_sums,$(TOP_SLICE_DB) $(TOP_VIEWS)/media_slice.views.sdc $(TOP_FLOW)/slice_views.tcl)
 	@mkdir -p $(TOP_LOGS)
 	TOP_SLICE_DB=$(TOP_SLICE_DB) TOP_VIEW_CORNER=$* $(TOP_PNR_RUN) $(TOP_FLOW)/slice_views.tcl > $(TOP_LOGS)/views_$*.log 2>&1
+endif
 
 # synthesis, with the slices as cells of their slow view
 $(TOP_NETLIST): $(call top_sums,$(TOP_RTL) $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_LEF) tools/top_synth.tcl)

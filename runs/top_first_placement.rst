@@ -137,60 +137,79 @@ logic cones (it kept the netlist's logic as written before).
      - -72.4 ps
      - 11.4%
 
-Result on the 133 um slice
---------------------------
+Result
+------
 
-The slice then settled at 133.164 x 133.11 um (``PENDING_DEPTH`` 16). The top
-below is the current flow on views of that placed slice.
+The slice then settled at 133.2 um (``PENDING_DEPTH`` 16) and, at depth 10,
+at 127.872 x 127.98 um, for which the slice flow also wrote routed views
+(clock tree and extracted parasitics included). The top now takes those views
+by default. Both runs below are the current flow.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Placed views, 133.2 um slice
+     - Routed views, 127.9 um slice
    * - Die
      - 563.436 x 332.37 um
+     - 542.592 x 322.11 um
+   * - Cells after synthesis
+     - 9,925
+     - 9,927
    * - Placed cells (taps excluded)
      - 17,899
+     - 18,125
    * - Cell area
      - 2,739 um2
+     - 2,757 um2
    * - SLVT share
      - 10.1%
+     - 8.5%
    * - Worst slack, ``core_clk``
      - -43.8 ps (TNS -101 ps)
+     - -24.2 ps (TNS -81 ps)
    * - Worst slack, ``media0_clk`` to ``media7_clk``
      - +258 ps
+     - +279 ps
    * - Worst slack of the reset bounds, ``func``
      - +73.3 ps
+     - +222.8 ps
    * - Worst slack, ``shift``
-     - -8.3 ps (reset bound, the shift clocks meet by 1.95 ns)
+     - -8.3 ps (reset bound)
+     - +31.1 ps (reset bound)
    * - Spine arrival at the east slices
      - 474 ps (budget slack +44 ps)
+     - 488 ps (budget slack +30 ps)
    * - Completion budget slack
      - -41.8 ps
+     - -38.2 ps
    * - Media port to slice pin, slice pin to media port
      - 44.5 ps, 36.9 ps
+     - 58.4 ps, 36.5 ps
    * - Global route overflow
-     - 9 tracks, none of the die above 100%
+     - 9 tracks
+     - 69 tracks, none of the die above 100%
    * - Slew, capacitance and fanout violations
      - 0
+     - 0
 
-The worst core path runs from ``u_slice3/cpl_req`` through the completion
-arbiter into ``u_cpl_collect.cpl_grant[2]``. Its slice output leaves at about
-170 ps by the view. Under the budget it would leave at 357 ps and miss by some
-230 ps: the request passes about fifteen levels of arbitration in the cycle in
-which it crosses the spine, and for the host credit counter eight more, so
-placement cannot close it. Registering ``cpl_req`` at the spine before the
+The worst core path runs from ``u_slice7/cpl_req`` through the completion
+arbiter into the host credit counter (``u_host_tx.credit_count[7]``). The
+request passes about fifteen levels of arbitration and eight of the credit
+update in the cycle in which it crosses the spine. Under the budget the slice
+output would leave at 357 ps and the path would miss by some 230 ps, which
+placement cannot close. Registering ``cpl_req`` at the spine before the
 arbiter would. The worst completion path under the budget runs from
-``u_slice3/cpl_valid`` into the free-entry count of a lane (``space``), which
+``u_slice7/cpl_valid`` into the free-entry count of a lane (``space``), which
 is also decided in the cycle of arrival.
 
-In ``shift`` the reset ports drive the synchronous resets of every register
-through the bypass of the synchronizers, and the top's own reset net reaches
-``u_cfg_top.slot_valid`` 8 ps after the bound of the functional period. The
-placement steps repair the functional mode only.
+On the placed views, the top's own reset net in ``shift`` reached
+``u_cfg_top.slot_valid`` 8 ps after the bound of the functional period, since
+the placement steps repair the functional mode only. On the routed views it
+meets by 31 ps.
 
-The media ports take 44.5 ps from a port to the slice pin and 36.9 ps from a
+The media ports take up to 58 ps from a port to the slice pin and 37 ps from a
 slice pin to the port, against the 30 ps that the slice's media port delay
 allows for them.
 
