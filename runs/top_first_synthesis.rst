@@ -73,6 +73,12 @@ not used. Flops without a scan twin (``DFFHQx4``, latches, negative-edge flops)
 are not used, so that every flop can be swapped to ``SDFHx1`` after the
 floorplan.
 
+Later runs
+----------
+
+The same RTL on the routed views of the slice at ``PENDING_DEPTH`` 10 gives
+9,927 cells with the same 4,146 flops.
+
 Not checked
 -----------
 
