@@ -8,7 +8,8 @@ relaxed. A change to the architecture gets the same review.
 
 Testbench runs are named by their ``+test=`` argument. ``make bench-slice`` and
 ``make bench-top`` run every run of the slice and the top testbench. The Murphi
-models are described in the Models chapter.
+models and their seeded faults (``make model`` and ``make model-faults``) are
+described in the Models chapter.
 
 .. list-table::
    :header-rows: 1
@@ -26,11 +27,15 @@ models are described in the Models chapter.
        free entry the second allocates into a full table.
      - high
      - The two lowest free entries are computed ahead, and a 2:1 select after
-       the decision takes the second when the previous cycle allocated.
+       the decision takes the second when the first is the entry allocated in
+       the previous cycle. The plan's select by whether the previous cycle
+       allocated failed in the pipeline model and was amended.
      - Slice testbench ``+test=ordering`` (back-to-back allocations with
        entries 0 to 4 taken, and with one free entry), with the RTL assertion
        that an allocation never takes an entry in use. Murphi pipeline model
-       (no valid entry allocated again).
+       (no valid entry allocated again, seeded fault pipeline 1). The bench
+       case of the model's counterexample (an entry retiring below the computed
+       entries one cycle before two allocations) is not yet covered.
    * - DR-02
      - The write-back of block X has read its slot. A write to line 0 merges
        and completes, then the write response retires X and frees the slot,
@@ -44,7 +49,10 @@ models are described in the Models chapter.
      - Slice testbench ``+test=ordering`` (write and read during write-back,
        write after a read of an absent line, read after a write of one line).
        Murphi pipeline model (reads return the latest write accepted before
-       them, media holds the latest data of every block without an entry).
+       them, media holds the latest data of every block without an entry,
+       seeded faults pipeline 4 and 8). The bench cases of the model's
+       counterexamples (a request in the cycle in which its entry's response
+       ends, and a write at the idle limit of its block) are not yet covered.
    * - DR-03
      - A write frees its ``req_in`` slot only after its four buffer words, so
        its credit is back at the top at edge 11 or later. Two lines of
@@ -69,8 +77,9 @@ models are described in the Models chapter.
        to distinct blocks. Intake has priority on the port. The sustained rate
        is derived in the Specification chapter.
      - Slice testbench ``+test=workload``: ``issue_interval_cycles`` at most
-       4.0 and ``sustained_lines_per_cycle``. The sustained rate is not yet
-       listed against the derived one.
+       4.0 and ``sustained_lines_per_cycle``, which the Specification chapter
+       sets against the port bound of the workload's mix. The gap between the
+       two is not yet explained.
    * - DR-05
      - At depth 16 every buffer slot belongs to an entry. A gap move started
        with 16 entries open has nowhere to put the block it reads, and
@@ -94,7 +103,8 @@ models are described in the Models chapter.
        through the wrap at gap 0, with a write to the moving block 0 to 42
        cycles after the move's trigger, before and after the decision). Murphi pipeline
        model (a move and a write to its block decided in the same cycle, and the
-       wrap at gap 0 of a two-block region).
+       wrap at gap 0 of a two-block region, seeded faults pipeline 6, 7
+       and 9).
    * - DR-07
      - A write completes once it is in its slot. A core reset 100 ns later
        clears the pending table, the open block is never written back, and a
@@ -114,7 +124,8 @@ models are described in the Models chapter.
      - high
      - A media read is issued only into its entry's slot, and a read entry
        retires only after its completion has left the slice.
-     - Murphi message model (no response beat without a slot). Slice testbench
+     - Murphi message model (no response beat without a slot, seeded fault
+       message 3). Slice testbench
        ``+test=ordering`` (completion grants withheld, then given). Top
        testbench ``+test=credits`` (host completion credits withheld, then
        returned).
@@ -135,11 +146,13 @@ models are described in the Models chapter.
      - high
      - The table SRAMs stand in two facing rows turned R270 and R90 in the
        south half, or in upright columns west of the keep-out, chosen by a
-       placement trial.
+       placement trial. The trial left the turned SRAMs without pin access,
+       so the columns were taken.
      - Floorplan check of the placed slice (``make slice-check-floorplan``:
-       macros apart and inside the die, orientations, keep-out clear) and the
-       checks of the flow through global placement. The router's pin-access
-       check at global route is not yet covered.
+       macros apart and inside the die, orientations, keep-out clear), the
+       checks of the flow through global placement, and the router's
+       pin-access check with a global route (``make slice-route-check``, run
+       record "Arrangement of the table SRAMs").
    * - DR-11
      - A core reset in the middle of a write-back frame leaves part of a frame
        in the outbound FIFO, and the media side miscounts the responses it must
@@ -148,8 +161,9 @@ models are described in the Models chapter.
      - A frame cut by a core reset is ended with an abort beat and gets no
        response. Only whole frames are counted.
      - Murphi message model (abort beat only inside a frame, discards within
-       the owed beats). Slice testbench ``+test=core_reset`` (core reset while
-       a write-back frame is on the media port).
+       the owed beats, seeded faults message 1 and 2). Slice testbench
+       ``+test=core_reset`` (core reset while a write-back frame is on the
+       media port).
    * - DR-12
      - The table SRAMs are never cleared, so the first lookup after reset reads
        unwritten entries: X in four-state simulation, false hits in silicon.

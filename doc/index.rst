@@ -13,5 +13,6 @@ each slice drives one media channel.
    interface
    floorplan
    constraints
+   models
    design_review
    integration

@@ -249,10 +249,24 @@ request in the next cycle sees the allocation.
 
 The allocation is kept off the compare path. The two lowest free entries are
 computed from the previous cycle's table. After the decision, a 2:1 select
-takes the second of them when the previous cycle allocated and the first
-otherwise. An entry is therefore not handed out twice, and a request that
-finds only the entry just taken stalls instead of allocating into a full
-table.
+takes the second of them when the first is the entry allocated in the previous
+cycle, and the first otherwise. The compare of the allocated index with the new
+first entry is made in the allocating cycle and registered. An entry is
+therefore not handed out twice, and a request that finds only the entry just
+taken stalls instead of allocating into a full table. Selecting by whether the
+previous cycle allocated at all is not enough, because an entry that retires
+below the two computed entries changes which one is first (Models chapter,
+section Counterexamples).
+
+Three more rules keep a decision and an event of the same entry apart:
+
+* A request that matches an entry whose media response ends in the same cycle
+  waits one cycle at match-and-issue.
+* A write-back or fill starts only in a cycle in which match-and-issue neither
+  merges into that entry nor issues a command for it, and it takes the slot as
+  it stands at the start of that cycle.
+* An entry has at most one media command in flight. A read of an absent line
+  waits while another command of its entry is in flight.
 
 The pending table is keyed by the table entry, which is the block's logical
 address ahead of start-gap (and ahead of the randomizer in ``final``). The
@@ -349,17 +363,16 @@ inside the module's persistence domain.
 Table cache
 -----------
 
-The slice-local block address indexes the cache by its low eight bits and is
-tagged with the remaining 21. A hit gives the 32-bit table entry (valid, region,
+The cache is indexed and tagged as the Interface chapter gives (section Table
+entries). A hit gives the 32-bit table entry (valid, region,
 region offset) at edge 5. A way whose parity check fails is treated as a miss,
 which is safe because the cache holds no dirty state.
 
 On a miss ``table_fill`` sends one table read to media and blocks the lookup
 until the response returns. No later request passes the miss. The table read
 is queued ahead of the data write-backs that have not started, so that a miss
-does not wait behind them. The entry returned is written into the first way
-of its set that holds no usable entry, or else into the way that a rotating
-counter names, and the lookup is retried.
+does not wait behind them. The entry returned is written into the way that
+the Interface chapter gives, and the lookup is retried.
 
 The table SRAMs are not cleared by the reset. After each core reset a sweep of
 256 cycles writes each set to invalid, and the slice returns its first
@@ -375,17 +388,23 @@ write counter. The mapping of a region offset to a media block is given in the
 Interface chapter, section Start-gap mapping. After every 64 writes to a region
 one gap move runs. A region of size 1 does not move.
 
-A gap move is a request in its own right. It enters match-and-issue with the key of
-the block that it moves (the logical offset held at physical ``G - 1``, or at
-``N`` when ``G = 0``), so it is ordered against all allocations in the same
-stage and neither can miss the other. The move then:
+A gap move is a request in its own right. It enters match-and-issue with the
+key of the block that it moves (the logical offset held at physical ``G - 1``,
+or at ``N`` when ``G = 0``), so it is ordered against all allocations in the
+same stage and neither can miss the other. The move then:
 
 #. sets the migrating block, after which requests to that block stall,
-#. waits until any entry that holds the block has retired,
+#. triggers the write-back of any open entry that holds the block, and waits
+   until that entry has retired,
 #. takes an ordinary pending entry, waiting for one to be free,
 #. reads the block into that entry's slot and writes it to the gap,
 #. changes the pointers after the write's status response, which also releases
    the migrating block.
+
+The move holds match-and-issue from its decision until it has taken its entry,
+and the requests behind it wait too. A move that left the stage while waiting
+could be locked out by a request to its own block, which waits for the move
+(Models chapter, section Counterexamples).
 
 With ``G > 0`` the move copies physical block ``G - 1`` to ``G`` and decrements
 the gap. With ``G = 0`` it copies physical block ``N`` to 0, sets the gap to
