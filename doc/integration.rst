@@ -13,39 +13,34 @@ Hand-off views
    :header-rows: 1
 
    * - View
-     - Levels
-     - Built by
+     - Slice
+     - Top
    * - GDS
-     - top with the slices merged in
+     - ``make slice-gds``, ``build/slice/6_final.gds``
      - not yet built by any make target
    * - LEF
-     - slice
-     - ``make top-views``, into ``build/top/views``
-   * - LEF
-     - top
+     - ``make slice-views``, ``build/slice/views/media_slice.lef``
      - not yet built by any make target
    * - Liberty
-     - slice, at the slow, typical and fast corners
-     - ``make top-views``, into ``build/top/views``
-   * - Liberty
-     - top
+     - ``make slice-views``, one file per corner (SS, TT, FF) in
+       ``build/slice/views``
      - not yet built by any make target
    * - Netlist
-     - slice and top, with scan chains stitched
-     - placed slice netlist from ``make slice-place``, routed netlists not yet
-       built
+     - ``make slice-views``, routed netlist without taps and fillers
+     - not yet built by any make target
    * - SPEF
-     - slice and top
+     - ``make slice-views``, one file per corner in ``build/slice/views``
      - not yet built by any make target
    * - SDC
-     - slice and top, modes ``func`` and ``shift``
-     - committed in ``constraints/``
+     - ``constraints/media_slice.func.sdc`` and ``.shift.sdc``
+     - ``constraints/media_top.func.sdc`` and ``.shift.sdc``
 
-The slice views are written from the placed slice database, without the
-driving-cell lines of its constraints, so that they carry no assumption about
-the library of the chip. Until the slice is routed, the timing views rest on
-placement estimates and the typical SRAM models, so they are estimates. Both
-revisions are delivered with the same set of views.
+The slice views are written from the routed slice, one corner per session, from
+constraints without their driving-cell lines, so that the timing views carry no
+assumption about the library of the chip. The top takes them through
+``make top-views``. The SRAM models have a typical view only, so every timing
+view is an estimate on the paths through an SRAM. The ``final`` revision is to
+be delivered with the same set of views, and its ECO flow does not exist yet.
 
 Clocks and resets
 -----------------
