@@ -218,15 +218,15 @@ Top outline
    * - Dimension
      - Derivation
      - At 110 um slices
-     - At the depth 10 placement
+     - First top placement, 127.9 um slices
    * - Width
      - four slices and three channels, 4 s + 3 x 10
      - 470 um
-     - 542 um
+     - 542.6 um
    * - Height
      - media strip, slice, spine, slice, media strip, 5 + s + 56 + s + 5
      - 286 um
-     - 323 um
+     - 322.1 um
 
 The channels between neighbouring slices are 10 um (the limit is 12), and the
 row pieces in them are too short for taps, so they are left to wiring. The
@@ -278,9 +278,11 @@ Clock trees
      - Tree
    * - ``core_clk``
      - slice
-     - One tree from the spine-edge pin. The clock pins of the five SRAMs are
-       sinks of the register tree, not of a separate branch, so that the SRAM
-       timing is balanced with the flops that launch and capture it.
+     - One tree from the spine-edge pin, with a skew bound of 30 ps and a slew
+       bound of 50 ps. Each SRAM gets a leaf buffer of its own beside its
+       clock pin, fed from the net of the nearest register leaf buffer, so
+       that its clock arrives with the registers that launch and capture its
+       data rather than on a branch of its own.
    * - ``core_clk``
      - top
      - One tree from the west-edge pin along the spine. Each slice's
