@@ -34,6 +34,7 @@ module media_slice_tb;
   localparam logic [11:0] REGION_GAP = 12'h028;
   localparam logic [63:0] SLICE_ID_VALUE = 64'h4D530001;
 
+  localparam int MEDIA_BLOCK_READ = 1;
   localparam int MEDIA_TABLE_READ = 4;
   localparam int MEDIA_BLOCK_WRITE = 3;
 
@@ -179,6 +180,11 @@ module media_slice_tb;
   logic [15:0]  shadow_err_uncorrected = '0;
   bit           shadow_touched [bit [30:0]];
 
+  // table cache: way valid and tag by set, the replacement counter and the misses
+  logic [21:0]  shadow_ways [256][4];
+  logic [1:0]   shadow_replace = '0;
+  logic [31:0]  shadow_table_misses = '0;
+
   typedef struct packed {
     logic [33:0] key;
     logic [511:0] value;
@@ -186,7 +192,35 @@ module media_slice_tb;
 
   logged_t write_log [$];
 
+  function automatic void model_clear_cache();
+    for (int set = 0; set < 256; set++)
+      for (int way = 0; way < 4; way++)
+        shadow_ways[set][way] = '0;
+    shadow_replace = '0;
+  endfunction
+
+  function automatic void model_lookup(input logic [28:0] local_block);
+    int set;
+    int way;
+    set = int'(local_block[7:0]);
+    for (int w = 0; w < 4; w++)
+      if (shadow_ways[set][w] == {1'b1, local_block[28:8]})
+        return;
+    shadow_table_misses++;
+    way = -1;
+    for (int w = 3; w >= 0; w--)
+      if (!shadow_ways[set][w][21])
+        way = w;
+    if (way < 0) begin
+      way = int'(shadow_replace);
+      shadow_replace++;
+    end
+    shadow_ways[set][way] = {1'b1, local_block[28:8]};
+  endfunction
+
   function automatic void model_reset();
+    model_clear_cache();
+    shadow_table_misses = '0;
     shadow_table_base = '0;
     shadow_idle_limit = 16'd256;
     shadow_gap_moves = '0;
@@ -266,14 +300,20 @@ module media_slice_tb;
     if (index == SLICE_ID) begin
       result = SLICE_ID_VALUE;
     end else if (index == TABLE_BASE) begin
-      if (opcode == CONFIG_WRITE) shadow_table_base = value[31:0];
+      if (opcode == CONFIG_WRITE) begin
+        shadow_table_base = value[31:0];
+        model_clear_cache();
+      end
       result = 64'(shadow_table_base);
     end else if (index == IDLE_LIMIT) begin
       if (opcode == CONFIG_WRITE) shadow_idle_limit = value[15:0];
       result = 64'(shadow_idle_limit);
     end else if (index == FLUSH) begin
       result = '0;
-    end else if (index == STATUS || index == TABLE_MISSES) begin
+    end else if (index == STATUS) begin
+      check_data = 1'b0;
+    end else if (index == TABLE_MISSES) begin
+      if (opcode == CONFIG_WRITE) shadow_table_misses = '0;
       check_data = 1'b0;
     end else if (index == ERR_CORRECTED) begin
       if (opcode == CONFIG_WRITE) shadow_err_corrected = '0;
@@ -327,6 +367,7 @@ module media_slice_tb;
     end
     if (opcode != READ && opcode != WRITE)
       return;
+    model_lookup(addr[33:5]);
     entry = model_entry(addr[33:5]);
     r = int'(entry[30:28]);
     offset = entry[27:0];
@@ -1181,6 +1222,51 @@ module media_slice_tb;
 
   // ordering cases of the pending table
 
+  function automatic int fill_and_write_frames();
+    return u_media.frame_count(MEDIA_BLOCK_READ) + u_media.frame_count(MEDIA_BLOCK_WRITE);
+  endfunction
+
+  task automatic wait_open_blocks(input int count);
+    logic [63:0] status;
+    status = '0;
+    for (int waited = 0; waited < 5000; waited += 20) begin
+      read_register(STATUS, status);
+      if (int'(status[4:0]) == count)
+        return;
+      cycles(20);
+    end
+    fail($sformatf("%0d pending entries, expected %0d open blocks", status[4:0], count));
+  endtask
+
+  // Every entry but the ones from first to first + count - 1 holds an open
+  // block, and count reads of new blocks arrive back to back. Each finds a
+  // free entry, so no open block may be filled or written back.
+  task automatic last_free_entries(input logic [28:0] base, input int first, input int count);
+    int frames;
+
+    // a new size restarts the write count, which keeps gap moves out
+    wait_done(config_write(REGION_SIZE, 64'd512));
+    for (int i = 0; i < pending_depth; i++)
+      void'(write(base + 29'(i), 2'd0));
+    for (int i = first; i < first + count; i++)
+      for (int line = 1; line < 4; line++)
+        void'(write(base + 29'(i), 2'(line)));
+    drain();
+    wait_open_blocks(pending_depth - count);
+    frames = fill_and_write_frames();
+
+    hold_sends = 1'b1;
+    for (int i = 0; i < count; i++)
+      void'(read(base + 29'(32 + i), 2'(first + i)));
+    cycles(1);
+    hold_sends = 1'b0;
+    drain();
+    wait_open_blocks(pending_depth - count);
+    if (fill_and_write_frames() != frames)
+      fail($sformatf("%0d reads into %0d free entries from entry %0d closed an open block", count, count, first));
+    flush($sformatf("after reads into %0d free entries from entry %0d", count, first));
+  endtask
+
   task automatic test_ordering();
     logic [28:0] base;
     logic [31:0] block;
@@ -1310,6 +1396,50 @@ module media_slice_tb;
     drain();
     grant_delay_max = 0;
     flush("after withheld grants");
+
+    // DR-01: the last free entries at every position, one and two at a time
+    wait_done(config_write(IDLE_LIMIT, 64'hFFFF));
+    for (int count = 1; count <= 2; count++)
+      for (int first = 0; first + count <= pending_depth; first++)
+        last_free_entries(base, first, count);
+
+    // Read entries below the open blocks wait for their withheld
+    // completions. A read of a new block then finds no free entry and must
+    // close the lowest open block, since no read entry can retire.
+    for (int reads = 1; reads < pending_depth; reads++) begin
+      wait_done(config_write(REGION_SIZE, 64'd512));
+      grant_enable = 1'b0;
+      for (int i = 0; i < reads; i++)
+        void'(read(base + 29'(20 + i), 2'(i % 4)));
+      for (int i = reads; i < pending_depth; i++)
+        void'(write(base + 29'(i), 2'd0));
+      cycles(300);
+      block = physical_block(0, 28'(reads));
+      started = u_media.write_frames_started(block);
+      void'(read(base + 29'd33, 2'd1));
+      for (int waited = 0; waited < 3000 && u_media.write_frames_started(block) == started; waited++)
+        @(posedge core_clk);
+      if (u_media.write_frames_started(block) == started)
+        fail($sformatf("a read that found no free entry did not close the open block in entry %0d", reads));
+      grant_enable = 1'b1;
+      drain();
+      flush("after closing the lowest open block");
+    end
+
+    // two reads of absent lines of one block back to back, with the block
+    // in each entry in turn
+    wait_done(config_write(REGION_SIZE, 64'd512));
+    for (int i = 0; i < pending_depth; i++) begin
+      hold_sends = 1'b1;
+      void'(read(base + 29'(40 + i), 2'd0));
+      void'(read(base + 29'(40 + i), 2'd3));
+      cycles(1);
+      hold_sends = 1'b0;
+      drain();
+      wait_done(write(base + 29'(i), 2'd1));
+    end
+    flush("after back-to-back reads of absent lines");
+    wait_done(config_write(IDLE_LIMIT, 64'd4000));
   endtask
 
   // gap moves: a full rotation of a small region, and a move with the table full
@@ -1320,6 +1450,7 @@ module media_slice_tb;
     logic [27:0] moving;
     int planned;
     int prefill;
+    int others [3];
     int spacing [12] = '{0, 3, 7, 12, 18, 25, 33, 42, 2, 9, 15, 28};
 
     setup_slice(32'h0000_0300, 16'd1500);
@@ -1435,6 +1566,56 @@ module media_slice_tb;
       void'(read(forty_blocks + 29'(i), 2'((i + 1) % 4)));
     drain();
     flush("after the second move with the table full");
+
+    // The source of the next move lies below the start pointer, so its
+    // logical offset wraps. That block is open, as are three others. The
+    // move must close the block it wants and no other, and finish long
+    // before the longest idle limit could close anything.
+    define_region(4, 32'h0000_5000, 28'd20);
+    void'(config_write(REGION_START + 12'd4, 64'd15));
+    void'(config_write(REGION_GAP + 12'd4, 64'd5));
+    for (int i = 0; i < 20; i++)
+      map_block(29'hD00 + 29'(i), 4, 28'(i));
+    warm(29'hD00, 20);
+    wait_done(config_write(IDLE_LIMIT, 64'hFFFF));
+    for (int i = 0; i < MOVE_WRITES - 4; i++)
+      void'(write(29'hD00 + 29'(10 + (i / 4) % 5), 2'(i % 4)));
+    flush("before the move below the start pointer");
+    moving = moving_offset(4);
+    for (int i = 1; i < 4; i++)
+      others[i - 1] = u_media.write_frames_started(physical_block(4, 28'(i)));
+    void'(write(29'hD00 + 29'(moving), 2'd1));
+    for (int i = 1; i < 4; i++)
+      void'(write(29'hD00 + 29'(i), 2'(i)));
+    drain();
+    wait_moves(shadow_gap_moves, 4000);
+    for (int i = 1; i < 4; i++)
+      if (u_media.write_frames_started(physical_block(4, 28'(i))) != others[i - 1])
+        fail($sformatf("the move of offset %0d wrote back offset %0d", moving, i));
+    expect_register(STATUS, 64'h11F, 64'd3, "open blocks after the move below the start pointer");
+    void'(config_read(REGION_START + 12'd4));
+    void'(config_read(REGION_GAP + 12'd4));
+    flush("after the move below the start pointer");
+    for (int i = 0; i < 20; i++)
+      void'(read(29'hD00 + 29'(i), 2'(i % 4)));
+    drain();
+
+    // the same with the moving block open in the last entry and the table full
+    for (int i = 0; i < MOVE_WRITES - 11; i++)
+      void'(write(29'hD00 + 29'((i / 4) % 4), 2'(i % 4)));
+    flush("before the move with the moving block in the last entry");
+    moving = moving_offset(4);
+    for (int i = 10; i < 19; i++)
+      void'(write(29'hD00 + 29'(i), 2'd0));
+    void'(write(29'hD00 + 29'(moving), 2'd2));
+    void'(write(29'hD00 + 29'd10, 2'd1));
+    drain();
+    wait_moves(shadow_gap_moves, 4000);
+    flush("after the move with the moving block in the last entry");
+    for (int i = 0; i < 20; i++)
+      void'(read(29'hD00 + 29'(i), 2'((i + 2) % 4)));
+    drain();
+    wait_done(config_write(IDLE_LIMIT, 64'd1500));
   endtask
 
   // core reset in mid-traffic, with and without a flush, and during a write-back frame
@@ -1598,6 +1779,7 @@ module media_slice_tb;
   task automatic test_table_ecc();
     logic [28:0] blocks [10];
     int table_reads;
+    int replacement_order [10] = '{8, 9, 6, 7, 4, 10, 11, 8, 5, 6};
 
     service(CODE_VECTORS);
     setup_slice(32'h00AB_C000, 16'd64);
@@ -1648,6 +1830,30 @@ module media_slice_tb;
       void'(read(29'h0040_0037 + 29'((i % 6) << 8), 2'(i % 4)));
     drain();
 
+    // Replacement in one set: four fills into empty ways, four into full
+    // ones that take the ways in counter order, the latest four again, and
+    // then a counter that wraps. Requests wait for each other at first, and
+    // then arrive back to back behind their misses.
+    for (int i = 0; i < 12; i++)
+      map_block(29'h0000_015A + 29'(i << 8), 0, 28'(60 + i));
+    drain();
+    wait_done(config_write(TABLE_MISSES, 64'h0));
+    for (int i = 0; i < 8; i++)
+      wait_done(read(29'h0000_015A + 29'(i << 8), 2'(i % 4)));
+    for (int i = 4; i < 8; i++)
+      wait_done(read(29'h0000_015A + 29'(i << 8), 2'((i + 1) % 4)));
+    expect_register(TABLE_MISSES, 64'hFFFF_FFFF, 64'(shadow_table_misses), "table misses in a full set");
+    foreach (replacement_order[i])
+      wait_done(read(29'h0000_015A + 29'(replacement_order[i] << 8), 2'(i % 4)));
+    expect_register(TABLE_MISSES, 64'hFFFF_FFFF, 64'(shadow_table_misses), "table misses as the counter wraps");
+    hold_sends = 1'b1;
+    foreach (replacement_order[i])
+      void'(read(29'h0000_015A + 29'(replacement_order[i] << 8), 2'((i + 2) % 4)));
+    cycles(1);
+    hold_sends = 1'b0;
+    drain();
+    expect_register(TABLE_MISSES, 64'hFFFF_FFFF, 64'(shadow_table_misses), "table misses back to back");
+
     // back-to-back misses, one of them a write
     hold_sends = 1'b1;
     void'(write(29'h00F_0000, 2'd1));
@@ -1673,14 +1879,14 @@ module media_slice_tb;
     // corrected words at every symbol position, data and check symbols
     wait_done(config_write(ERR_CORRECTED, 64'hFFFF));
     wait_done(config_write(ERR_UNCORRECTED, 64'h1));
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 9; i++) begin
       wait_media_idle();
       u_media.inject_errors(1, 4);
       wait_done(read(29'h00F_0004 + 29'(i), 2'd0));
       if (u_media.inject_count != 0)
         fail("the slice did not read the corrupted words");
     end
-    shadow_err_corrected = 16'd24;
+    shadow_err_corrected = 16'd36;
     void'(config_read(ERR_CORRECTED));
     void'(config_read(ERR_UNCORRECTED));
     drain();
@@ -1743,6 +1949,7 @@ module media_slice_tb;
     int started;
     int unsigned written;
     int unsigned waited;
+    logic [511:0] kept;
 
     // values after reset
     read_every_register();
@@ -1825,6 +2032,20 @@ module media_slice_tb;
     if (cycle - written > 2000)
       fail($sformatf("flush of three open blocks took %0d cycles", cycle - written));
     expect_register(STATUS, 64'h01F, 64'd0, "no entries after the flush");
+
+    // With test_mode high the buffer SRAM is held idle, so a line written
+    // then never reaches its slot, which keeps the line written before.
+    physical = physical_block(0, 28'd5);
+    wait_done(write(29'h1805, 2'd2));
+    kept = model_line(physical, 2'd2);
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    wait_done(write(29'h1805, 2'd2));
+    @(negedge core_clk);
+    test_mode = 1'b0;
+    shadow.set_line(physical, 2'd2, kept);
+    wait_done(read(29'h1805, 2'd2));
+    flush("after a write in test mode");
   endtask
 
   // random traffic from the reference model
