@@ -28,7 +28,11 @@ test:
 slice-early: $(BUILD)/slice/3_2_scan_chains.checked
 	signoff run signoff/media_slice.toml --early $(BUILD)/slice/3_2_scan_chains.def
 
-top-early-check: top-early
-	signoff run signoff/media_top.toml --early $(TOP_NETLIST)
+# before the slice is routed, the top reads views written from its placement
+top-early-check: $(BUILD)/slice/3_2_scan_chains.checked
+	$(MAKE) top-views top-early TOP_VIEW_SOURCE=placed TOP_SLICE_DB=$(BUILD)/slice/3_2_scan_chains.odb
+	signoff run signoff/media_top.toml --early $(TOP_NETLIST) \
+	  -D slice_lef=$(TOP_VIEWS)/media_slice.lef -D slice_slow=$(TOP_VIEWS)/media_slice_slow.lib \
+	  -D slice_typical=$(TOP_VIEWS)/media_slice_typical.lib -D slice_fast=$(TOP_VIEWS)/media_slice_fast.lib
 
 .PHONY: slice-early top-early-check
