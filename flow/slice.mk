@@ -12,7 +12,7 @@ slice_common = $(SLICE_FLOW)/load.tcl $(SLICE_FLOW)/settings.tcl $(SLICE_SDC)
 
 .PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-eqcheck slice-cts slice-grt slice-route slice-gds \
 	slice-views slice-signoff slice-check-floorplan \
-	slice-check-floorplan-bad slice-route-check slice-picture slice-clean FORCE
+	slice-check-floorplan-bad slice-route-check slice-picture slice-picture-routed slice-clean FORCE
 
 slice-synth: $(SLICE)/synth/media_slice.v
 slice-floorplan: $(SLICE)/2_3_pdn.odb
@@ -133,6 +133,10 @@ slice-route-check: $(SLICE)/3_4_detail.odb
 slice-picture: $(SLICE)/3_4_detail.odb
 	PICTURE_DEF=$(abspath $(SLICE)/3_4_detail.def) PICTURE_PNG=$(abspath $(SLICE)/slice_placed.png) PICTURE_NO_ROUTES=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit $(SLICE_FLOW)/picture.tcl > $(SLICE)/picture.log 2>&1
+
+slice-picture-routed: $(SLICE)/6_1_final.odb
+	PICTURE_DEF=$(abspath $(SLICE)/6_1_final.def) PICTURE_PNG=$(abspath $(SLICE)/slice_routed.png) PICTURE_RESOLUTION=0.3 \
+	  QT_QPA_PLATFORM=offscreen openroad -threads 1 -exit $(SLICE_FLOW)/picture.tcl > $(SLICE)/picture_routed.log 2>&1
 
 slice-clean:
 	rm -rf $(SLICE)

@@ -184,6 +184,15 @@ foreach row [$block getRows] {
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
 }
+# No row stands along the south and north edges. The rails on the die's edge
+# lie under the pins, which keep the supply vias away, so a row there draws
+# its current along up to 60 um of bare rail (21 mV, 3% of the supply).
+set die_top [[$block getDieArea] yMax]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == 0 || [$box yMax] == $die_top} { odb::dbRow_destroy $row }
+}
+
 set keepout_dbu [lmap value $keepout {expr {round($value * $dbu)}}]
 odb::dbBlockage_create $block {*}$keepout_dbu
 foreach layer {M1 M2 M3 M4} {
