@@ -31,7 +31,8 @@ described in the Models chapter.
        the previous cycle. The plan's select by whether the previous cycle
        allocated failed in the pipeline model and was amended.
      - Slice testbench ``+test=ordering`` (back-to-back allocations with
-       entries 0 to 4 taken, and with one free entry), with the RTL assertion
+       entries 0 to 4 taken, with one free entry, and with the last free
+       entries at every position), with the RTL assertion
        that an allocation never takes an entry in use. Murphi pipeline model
        (no valid entry allocated again, seeded fault pipeline 1). The bench
        case of the model's counterexample (an entry retiring below the computed

@@ -335,6 +335,12 @@ a macro grid for turned SRAMs, which joins their bars to the M6 straps through
 M5, because turned bars run parallel to the M5 straps. The floorplan no longer
 turns any SRAM.
 
+No cell row stands along the south and north edges of the slice. The rails
+there lie under the pins, which keep the supply vias away, so a row on either
+edge draws its current along up to 60 um of bare rail. Such a row gave a drop
+of 21 mV (3% of the supply) at the south-east corner in the IR-drop check of
+the routed slice, before the rows were removed.
+
 The static IR-drop limit of 3% per rail is shared between the levels, because
 their drops add. The top carries the current of all eight slices through its
 M7 to M9 grid, so it takes the larger share.
