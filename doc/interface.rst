@@ -462,7 +462,10 @@ by ``local_blk[28:8]``. A miss fills the lowest-numbered way of the set that is
 invalid or fails its parity check; when every way is valid, it fills the way
 given by a two-bit replacement counter, which is zero after a core reset and
 advances by one at every fill of a valid way. ``TABLE_MISSES`` counts one miss
-for each table read, so the count for a given request sequence is exact.
+for each table read, so the count for a given request sequence is exact. An
+entry whose valid bit is zero is cached like any other, and every request to
+its block gets status 2. A table word with an uncorrectable error is not
+cached, is counted in ``ERR_UNCORRECTED``, and gives its request status 2.
 
 Start-gap mapping
 -----------------
@@ -473,7 +476,7 @@ region's start and gap pointers, logical offset ``L`` maps to
 
 .. math::
 
-   P = (L + S) \bmod N, \qquad P' = P + 1 \text{ if } P \ge G \text{ else } P
+   P = (L + S) \operatorname{mod} N, \qquad P' = P + 1 \text{ if } P \ge G \text{ else } P
 
 and to media block ``REGION_BASE[r] + P'`` (32-bit sum). After every 64 writes
 to a region, one gap move runs: with ``G > 0`` it copies physical block
@@ -537,7 +540,9 @@ write. A configuration write completes after it has taken effect.
      - ``TABLE_BASE``
      - RW
      - 0
-     - [31:0] media block of table entry 0
+     - [31:0] media block of table entry 0. A write also clears the table
+       cache by a new sweep of 256 cycles, and the requests behind it are
+       looked up again.
    * - 0x002
      - ``IDLE_LIMIT``
      - RW
@@ -624,9 +629,10 @@ outstanding work as one entry.
      - The read returns the write's data, from the block slot when the write
        is still pending.
    * - Write after read to one line
-     - The read returns the data from before the write. A write to a line
-       whose read still waits for media data waits until that read's data is
-       in the slot.
+     - The read returns the data from before the write. A write to a block
+       whose entry still has a read to serve (waiting for media data or for
+       its completion to leave) waits until that read is done. This is
+       stricter than needed for one line and costs only latency.
    * - Writes merging into an open block
      - A write to a block that is open or being filled merges into its slot.
        Fill data never overwrites a line written after the block was opened.
@@ -647,6 +653,11 @@ outstanding work as one entry.
        requests to that region are outstanding or a move is active.
    * - Flush
      - Requests behind a flush wait until the flush completes.
+   * - Full pending table
+     - A request that needs a new entry while none is free starts the
+       write-back of the lowest-numbered open block and waits. Free entries
+       are seen one cycle after they retire, so one such request can start
+       the write-back of a second open block. Only latency is affected.
    * - Completion order
      - Free. Only the data returned is ordered.
    * - Two slices
