@@ -26,8 +26,11 @@ check() {
   fi
 }
 
+# mutants and gatesim repeat the bench many times: give them most cores
+cores=$(( $(nproc) > 4 ? $(nproc) - 2 : 2 ))
+
 signoff_only() {
-  signoff run "$1" --only "$2" --out "$3"
+  signoff run "$1" --only "$2" --out "$3" -j "$cores"
 }
 
 # function checks of both levels
