@@ -76,4 +76,8 @@ module free_pick #(
   assign pick_valid = allocated ? second_valid_q : first_valid_q;
   assign pick_index = allocated ? second_index_q : first_index_q;
 
+  // an allocation takes an index that is free now, also when the index
+  // allocated in the cycle before is still marked free in the registers
+  allocate_free : assert property (@(posedge clk) disable iff (!rst_n) allocate |-> pick_valid & free_mask[pick_index]);
+
 endmodule

@@ -696,6 +696,33 @@ module order_unit
   // an allocation never takes an entry that is in use
   allocate_free : assert property (@(posedge clk) disable iff (!rst_n) allocate |-> entry_free[entry_pick]);
 
+  // an entry has one media command at a time, and its response finds it in
+  // the state that issued the command
+  for (genvar e = 0; e < DEPTH; e++) begin : g_command_check
+    one_command : assert property (@(posedge clk) disable iff (!rst_n) $onehot0({cmd_map[e], cmd_pending[e], cmd_out[e]}));
+  end
+
+  fill_data_state : assert property (@(posedge clk) disable iff (!rst_n)
+    data_done & (data_kind == FRAME_FILL) |-> cmd_out[data_entry] & state[data_entry][FILLING]);
+  line_data_state : assert property (@(posedge clk) disable iff (!rst_n)
+    data_done & (data_kind == FRAME_LINE_READ) |-> cmd_out[data_entry] & (state[data_entry][OPEN] | state[data_entry][READING]));
+  move_data_state : assert property (@(posedge clk) disable iff (!rst_n)
+    data_done & (data_kind == FRAME_MOVE_READ) |-> cmd_out[data_entry] & state[data_entry][MOVE_READ]);
+  status_state : assert property (@(posedge clk) disable iff (!rst_n)
+    write_status |-> cmd_out[status_entry] & (state[status_entry][WRITEBACK] | state[status_entry][MOVE_WRITE]));
+
+  // a block write reads the slot only after every merged line is in it
+  write_after_intake : assert property (@(posedge clk) disable iff (!rst_n)
+    sched_taken & (sched_kind == FRAME_WRITE_BACK) |-> ~intake_busy[sched_entry]);
+
+  // no two valid entries hold one block, moves included
+  for (genvar first = 0; first < DEPTH; first++) begin : g_block_check
+    for (genvar second = first + 1; second < DEPTH; second++) begin : g_pair
+      one_entry_per_block : assert property (@(posedge clk) disable iff (!rst_n)
+        ~entry_free[first] & ~entry_free[second] |-> key[first] != key[second]);
+    end
+  end
+
   // a merge or slot read finds exactly one entry
   single_hit : assert property (@(posedge clk) disable iff (!rst_n) lookup_valid & memory & ~lookup_miss |-> $onehot0(hit));
 
