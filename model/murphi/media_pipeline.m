@@ -58,7 +58,6 @@ var
   spare_first : spare_t;
   spare_second : spare_t;
   allocated : boolean;
-  first_taken : boolean;
 
   -- start-gap
   start : block_t;
@@ -152,13 +151,7 @@ end;
 
 function selected_spare() : spare_t;
 begin
-  if FAULT = 1 then
-    if allocated then
-      return spare_second;
-    endif;
-    return spare_first;
-  endif;
-  if first_taken then
+  if allocated then
     return spare_second;
   endif;
   return spare_first;
@@ -399,7 +392,6 @@ begin
   spare_first := 0;
   spare_second := 1;
   allocated := false;
-  first_taken := false;
 
   start := 0;
   gap := BLOCKS;
@@ -470,9 +462,14 @@ ruleset input : input_t; respond : boolean; trigger : spare_t do
     endif;
     chosen := selected_spare();
     next_first := lowest_free(ENTRIES);
-    next_second := ENTRIES;
-    if next_first != ENTRIES then
-      next_second := lowest_free(next_first);
+    -- the second spare leaves out the entry picked in this cycle, which an
+    -- allocation takes, so it is free in the next cycle
+    next_second := lowest_free(chosen);
+    if FAULT = 1 then
+      next_second := ENTRIES;
+      if next_first != ENTRIES then
+        next_second := lowest_free(next_first);
+      endif;
     endif;
 
     -- seeded fault: the move allocates beside the stage
@@ -591,10 +588,7 @@ ruleset input : input_t; respond : boolean; trigger : spare_t do
     endif;
 
     -- spare registers and lookup register
-    if FAULT = 1 then
-      allocated := action = ALLOCATE;
-    endif;
-    first_taken := action = ALLOCATE & chosen = next_first;
+    allocated := action = ALLOCATE;
     spare_first := next_first;
     spare_second := next_second;
 
@@ -647,7 +641,10 @@ cover "every entry valid"
   forall e : entry_t do entries[e].state != FREE end;
 
 cover "allocation in the cycle after an allocation"
-  first_taken;
+  allocated & decide(false) = ALLOCATE;
+
+cover "allocation of a retired entry in the cycle after an allocation"
+  allocated & spare_second = spare_first & spare_first != ENTRIES & decide(false) = ALLOCATE;
 
 cover "read waits on a filling entry that holds a written line"
   LINES = 1 | exists e : entry_t do
