@@ -1016,8 +1016,8 @@ module media_top_tb;
   endfunction
 
   function automatic int issue_config_read(int target, int index, logic [63:0] value, logic [63:0] mask,
-                                           logic [1:0] status = 2'd0);
-    return push_order(OP_CFG_READ, config_address(target, index), 1'b0, 0, 0, 1'b0, status, value, mask);
+                                           logic [1:0] status = 2'd0, int delay = 0);
+    return push_order(OP_CFG_READ, config_address(target, index), 1'b0, delay, 0, 1'b0, status, value, mask);
   endfunction
 
   task automatic wait_done(int tag);
@@ -1129,6 +1129,37 @@ module media_top_tb;
     tag = issue_config_read(TOP_TARGET, REQ_CREDITS, 64'd0, '1);
     wait_done(tag);
     done.delete(tag);
+    credits_return_together();
+  endtask
+
+  function automatic int poll_phase();
+    int sum;
+    sum = seed;
+    for (int i = 0; i < test_name.len(); i++) sum += int'(test_name[i]);
+    return sum % 4;
+  endfunction
+
+  // Every slice leaves the core reset through the same two stages and sweeps
+  // for the same 256 cycles, so all eight return their credits in the same
+  // cycles. The reads are paced by the host, at a phase that differs by
+  // run, so that the runs together sample every cycle of the return.
+  task automatic credits_return_together();
+    int tags [$];
+    int spacing;
+    logic [63:0] value;
+    spacing = 4 + poll_phase() % 2;
+    idle(poll_phase());
+    for (int poll = 0; poll < 90; poll++) tags.push_back(issue_config_read(TOP_TARGET, REQ_CREDITS, '0, '0, 2'd0, spacing - 1));
+    foreach (tags[i]) begin
+      wait_done(tags[i]);
+      value = done_data[tags[i]][63:0];
+      done.delete(tags[i]);
+      for (int s = 1; s < slice_count; s++)
+        if (value[2*s +: 2] != value[1:0])
+          fail($sformatf("REQ_CREDITS %h after the core reset: slice %0d holds %0d credits and slice 0 holds %0d",
+                         value[15:0], s, value[2*s +: 2], value[1:0]));
+    end
+    if (value[15:0] != 16'hFFFF) fail($sformatf("REQ_CREDITS %h, not every credit returned after the core reset", value[15:0]));
   endtask
 
   task automatic configure_slices(bit restore_pointers = 1'b0);
@@ -1659,6 +1690,17 @@ module media_top_tb;
     void'(issue_config_read(5, TABLE_BASE, 64'hFFFF_FFFF, '1));
     void'(issue_config_write(5, TABLE_BASE, 64'(table_base_value(5))));
     quiesce();
+    // every bit of every region base, both ways
+    for (int r = 0; r < region_count; r++) begin
+      for (int s = 0; s < slice_count; s++) begin
+        void'(issue_config_write(s, REGION_BASE + r, {32'd0, ~region_base_value(s, r)}));
+        void'(issue_config_read(s, REGION_BASE + r, {32'd0, ~region_base_value(s, r)}, '1));
+        void'(issue_config_write(s, REGION_BASE + r, 64'(region_base_value(s, r))));
+        void'(issue_config_read(s, REGION_BASE + r, 64'(region_base_value(s, r)), '1));
+      end
+      wait_queue_below(8);
+    end
+    quiesce();
     // counters move with traffic and clear on any write
     choose_working_set(6);
     warm_working_set();
@@ -1672,6 +1714,7 @@ module media_top_tb;
       void'(issue_config_read(s, STATUS, 64'h200, 64'h31F));
     end
     quiesce();
+    table_replacement();
     run_traffic(100, default_traffic(), epoch);
     quiesce();
     flush_all();
@@ -1679,6 +1722,51 @@ module media_top_tb;
     for (int s = 0; s < slice_count; s++) void'(issue_config_read(s, STATUS, 64'h200, 64'h31F));
     quiesce();
     config_check(TOP_TARGET, REQ_CREDITS, 64'hFFFF);
+  endtask
+
+  // One set of each slice, untouched since the reset, is looked up with six
+  // tags. The four invalid ways fill first. The replacement counter has seen
+  // no fill of a valid way yet, so it then names ways 0, 1, 2 and 3 in turn,
+  // and the sequence below misses exactly 8 times. The same set is then
+  // swept with test_mode high, which holds the SRAM enables low, so the
+  // sweep clears nothing and the four tags still hit.
+  task automatic table_replacement();
+    logic [28:0] tags [SLICES][6];
+    bit          used [logic [7:0]];
+    int          order [16] = '{0, 1, 2, 3, 4, 5, 2, 3, 4, 5, 0, 1, 4, 5, 0, 1};
+    int          low;
+    for (int s = 0; s < slice_count; s++) begin
+      used.delete();
+      foreach (working_set[s][i]) used[working_set[s][i][7:0]] = 1'b1;
+      do low = random_below(MAIN_LOW_BLOCKS); while (used.exists(8'(low)));
+      for (int k = 0; k < 6; k++) tags[s][k] = main_block(k, low);
+    end
+    foreach (order[i]) begin
+      for (int s = 0; s < slice_count; s++) void'(issue_read(s, tags[s][order[i]], random_below(4)));
+      wait_queue_below(8);
+    end
+    quiesce();
+    for (int s = 0; s < slice_count; s++) void'(issue_config_read(s, TABLE_MISSES, 64'd8, '1));
+    quiesce();
+
+    // sweep with the SRAMs held idle
+    idle(20);
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    for (int s = 0; s < slice_count; s++) void'(issue_config_write(s, TABLE_BASE, 64'(table_base_value(s))));
+    quiesce();
+    idle(300);
+    @(negedge core_clk);
+    test_mode = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      for (int s = 0; s < slice_count; s++) void'(issue_read(s, tags[s][order[12 + k]], random_below(4)));
+    end
+    quiesce();
+    for (int s = 0; s < slice_count; s++) begin
+      void'(issue_config_read(s, TABLE_MISSES, 64'd8, '1));
+      void'(issue_config_write(s, TABLE_MISSES, 64'd0));
+    end
+    quiesce();
   endtask
 
   // The device puts an error into the first data beat of the next read,
@@ -1714,9 +1802,30 @@ module media_top_tb;
     config_check(s, ERR_UNCORRECTED, 64'd0);
   endtask
 
+  // Sixty-four writes to the three-block region, as whole blocks so that no
+  // block is filled, start one gap move in each slice. Its block read is then
+  // the only media read, and it takes a correctable error, which is counted.
+  task automatic move_read_error();
+    for (int s = 0; s < slice_count; s++) device_inject(s, 1, 1);
+    for (int k = 0; k < 16; k++) begin
+      for (int s = 0; s < slice_count; s++)
+        for (int l = 0; l < 4; l++) void'(issue_write(s, SMALL_REGION_BLOCK + 29'((k + 1) % 3), l));
+      wait_queue_below(16);
+    end
+    quiesce();
+    check_pointers();
+    for (int s = 0; s < slice_count; s++) begin
+      void'(issue_config_read(s, ERR_CORRECTED, 64'd1, '1));
+      void'(issue_config_read(s, ERR_UNCORRECTED, 64'd0, '1));
+      void'(issue_config_write(s, ERR_CORRECTED, 64'd0));
+    end
+    quiesce();
+  endtask
+
   task automatic test_errors();
     int top_unsupported;
     top_unsupported = 0;
+    move_read_error();
     // reserved opcodes, answered by the top
     for (int op = 4; op < 8; op++) begin
       void'(push_order(3'(op), 34'(random32()), 1'b0, 0, 0, 1'b0, 2'd2));
@@ -1789,6 +1898,14 @@ module media_top_tb;
     quiesce();
     stall_watch = 1'b0;
     started = completions_started;
+    // Fifteen requests to each slice, more than its pending entries, fill
+    // the slice's completion store, so that later requests pass the lookup
+    // while the last completions wait. Writes come first, because a write to
+    // a block with a read held would wait.
+    for (int s = 0; s < slice_count; s++) begin
+      for (int i = 0; i < 10; i++) void'(issue_write(s, working_set[s][random_below(8)], random_below(4)));
+      for (int i = 0; i < 5; i++) void'(issue_read(s, working_set[s][random_below(8)], random_below(4)));
+    end
     // the requests are queued at once, since the host cannot take them all
     for (int i = 0; i < 40; i++) void'(issue_read(2, working_set[2][random_below(8)], random_below(4)));
     for (int i = 0; i < 40; i++) begin
@@ -1815,10 +1932,42 @@ module media_top_tb;
     cpl_ready_percent = 100;
   endtask
 
+  // Eight open blocks hold entries 0 to 7 of every slice. Three reads of new
+  // blocks then reach match-and-issue in consecutive cycles: the first takes
+  // entry 8, the second the spare entry 9, and the third waits for the lowest
+  // open block to be written back.
+  task automatic back_to_back_allocations();
+    int lines [SLICES][11];
+    choose_working_set(11);
+    warm_working_set();
+    for (int s = 0; s < slice_count; s++) begin
+      void'(issue_config_write(s, IDLE_LIMIT, 64'hFFFF));
+      for (int k = 0; k < 11; k++) lines[s][k] = random_below(4);
+    end
+    for (int k = 0; k < 8; k++) begin
+      for (int s = 0; s < slice_count; s++) void'(issue_write(s, working_set[s][k], lines[s][k]));
+      wait_queue_below(8);
+    end
+    quiesce();
+    idle(40);
+    for (int s = 0; s < slice_count; s++) begin
+      for (int k = 8; k < 11; k++) void'(issue_read(s, working_set[s][k], lines[s][k]));
+    end
+    quiesce();
+    for (int s = 0; s < slice_count; s++) void'(issue_config_write(s, IDLE_LIMIT, 64'd256));
+    flush_all();
+    for (int s = 0; s < slice_count; s++) begin
+      for (int k = 0; k < 11; k++) void'(issue_read(s, working_set[s][k], lines[s][k]));
+      wait_queue_below(8);
+    end
+    quiesce();
+  endtask
+
   task automatic test_ordering();
     logic [28:0] b;
     int s;
     int rotation_start [SLICES];
+    back_to_back_allocations();
     // one line, back to back
     for (int i = 0; i < 8; i++) begin
       s = random_below(SLICES);
