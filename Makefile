@@ -9,6 +9,7 @@ BUILD ?= build
 -include model/model.mk
 -include tb/bench.mk
 -include tb/top_bench.mk
+-include tb/hazard_bench.mk
 -include tests/unit.mk
 -include doc/doc.mk
 

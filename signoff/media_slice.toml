@@ -118,3 +118,9 @@ reason = "Gray-coded FIFO pointers, one bit changes a step, each bit through a t
 scheme = "qualified"
 from = ["u_media_if.u_out_fifo.g_word*", "u_media_if.u_in_fifo.g_word*"]
 reason = "FIFO words are read only behind the synchronized write pointer, which shows them written one read clock earlier at least"
+
+# directed cases of the pipeline model's counterexamples, timed at the ports
+[[extra_bench]]
+top = "media_slice_hazard_tb"
+files = ["tb/media_device.sv", "tb/media_slice_hazard_tb.sv"]
+plusargs = ["+test=spare_select", "+test=fill_response", "+test=fill_response +seed=2", "+test=write_back_start", "+test=gap_move"]

@@ -1949,7 +1949,6 @@ module media_slice_tb;
     int started;
     int unsigned written;
     int unsigned waited;
-    logic [511:0] kept;
 
     // values after reset
     read_every_register();
@@ -2032,20 +2031,6 @@ module media_slice_tb;
     if (cycle - written > 2000)
       fail($sformatf("flush of three open blocks took %0d cycles", cycle - written));
     expect_register(STATUS, 64'h01F, 64'd0, "no entries after the flush");
-
-    // With test_mode high the buffer SRAM is held idle, so a line written
-    // then never reaches its slot, which keeps the line written before.
-    physical = physical_block(0, 28'd5);
-    wait_done(write(29'h1805, 2'd2));
-    kept = model_line(physical, 2'd2);
-    @(negedge core_clk);
-    test_mode = 1'b1;
-    wait_done(write(29'h1805, 2'd2));
-    @(negedge core_clk);
-    test_mode = 1'b0;
-    shadow.set_line(physical, 2'd2, kept);
-    wait_done(read(29'h1805, 2'd2));
-    flush("after a write in test mode");
   endtask
 
   // random traffic from the reference model

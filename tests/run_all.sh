@@ -37,6 +37,11 @@ signoff_only() {
 check slice_signoff_function signoff_only signoff/media_slice.toml lock,design,bench,mutants build/ci/signoff_slice
 check top_signoff_function signoff_only signoff/media_top.toml lock,design,bench,mutants build/ci/signoff_top
 
+# the benches in the four-state simulator, and the directed hazard cases
+check slice_bench_four_state make bench-slice
+check top_bench_four_state make bench-top
+check slice_hazard_bench make bench-slice-hazards
+
 # unit tests of the code and the FIFO
 check ecc_unit make unit-ecc
 check fifo_unit make unit-fifo
