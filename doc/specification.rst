@@ -247,26 +247,67 @@ In one cycle it decides to merge into the matching entry, to allocate a free
 entry or to stall. The pending table is written at the end of that cycle, so a
 request in the next cycle sees the allocation.
 
-The allocation is kept off the compare path. The two lowest free entries are
-computed from the previous cycle's table. After the decision, a 2:1 select
-takes the second of them when the first is the entry allocated in the previous
-cycle, and the first otherwise. The compare of the allocated index with the new
-first entry is made in the allocating cycle and registered. An entry is
-therefore not handed out twice, and a request that finds only the entry just
-taken stalls instead of allocating into a full table. Selecting by whether the
-previous cycle allocated at all is not enough, because an entry that retires
-below the two computed entries changes which one is first (Models chapter,
-section Counterexamples).
+The allocation is kept off the compare path. Two spare entries are registered
+at the end of each cycle from that cycle's table. The first is the lowest free
+entry. The second is the lowest free entry other than the one picked in the
+same cycle. When the previous cycle allocated, it took its pick, which the
+registered table still shows as free, so the second spare is taken. Otherwise
+the first is taken. An entry is therefore never handed out twice, and a
+request that finds only the entry just taken stalls instead of allocating into
+a full table. An entry that retires becomes a spare one cycle later.
 
-Three more rules keep a decision and an event of the same entry apart:
+The plan's form, the two lowest free entries selected by whether the previous
+cycle allocated, is not enough. When an entry below the pick retires, the pick
+is no longer the lowest free entry, and the second-lowest entry of the next
+table can be the entry just allocated (Models chapter, section
+Counterexamples).
 
-* A request that matches an entry whose media response ends in the same cycle
-  waits one cycle at match-and-issue.
-* A write-back or fill starts only in a cycle in which match-and-issue neither
-  merges into that entry nor issues a command for it, and it takes the slot as
-  it stands at the start of that cycle.
-* An entry has at most one media command in flight. A read of an absent line
-  waits while another command of its entry is in flight.
+Four more rules keep a decision and an event of the same entry apart:
+
+* An entry has at most one media command, from its decision through the
+  mapping and the command scheduler to its response. A read of an absent line
+  of an open or reading entry waits while the entry has a command.
+* A read of an absent line of a filling entry is never registered as waiting.
+  It stays in the lookup register and is decided again in each cycle, so a
+  fill that ends in the same cycle is seen by the next decision.
+* A decision that touches an entry (a merge, a read from the slot or a line
+  read) holds back that entry's write-back trigger and its retirement by one
+  cycle.
+* A write-back frame is taken by the command scheduler only after every line
+  merged into the entry is in the slot. A merged line is written into the slot
+  in the four cycles after its decision, so a write that merges into a filling
+  entry in the cycle in which the fill ends still reaches the block write.
+
+The RTL checks these rules with the assertions below in every simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Module
+     - Rule
+   * - ``allocate_free``
+     - ``free_pick``, ``order_unit``
+     - An allocation takes an entry that is free in the current cycle.
+   * - ``one_command``
+     - ``order_unit``
+     - An entry has at most one media command, waiting for its mapping, queued
+       or in flight.
+   * - ``fill_data_state``, ``line_data_state``, ``move_data_state``,
+       ``status_state``
+     - ``order_unit``
+     - Each response finds its entry in flight and in the state that issued
+       the command.
+   * - ``write_after_intake``
+     - ``order_unit``
+     - A block write is taken only while no line intake of its entry is
+       pending.
+   * - ``one_entry_per_block``
+     - ``order_unit``
+     - No two valid entries hold one block, gap moves included.
+   * - ``single_hit``
+     - ``order_unit``
+     - A memory request matches at most one entry.
 
 The pending table is keyed by the table entry, which is the block's logical
 address ahead of start-gap (and ahead of the randomizer in ``final``). The
@@ -321,7 +362,7 @@ Otherwise it waits at match-and-issue, and the requests behind it wait too.
      - Merged while no read of the entry is outstanding
    * - filling
      - Served from the slot
-     - Waits for the fill
+     - Waits in the lookup register until the fill has ended
      - Merged while no read of the entry is outstanding
    * - reading
      - Served from the slot
@@ -353,9 +394,9 @@ following holds:
 * a flush reaches match-and-issue,
 * a gap move wants the block.
 
-A block with lines missing is filled from media first. The
-write-back reads the sixteen words of the slot through the encoder into one
-block write frame, and the entry retires on the frame's status response.
+A block with lines missing is filled from media first. Once every merged line
+is in the slot, the write-back reads its sixteen words through the encoder into
+one block write frame, and the entry retires on the frame's status response.
 
 A write is completed to the host once its line is in its slot, which lies
 inside the module's persistence domain.
@@ -393,18 +434,23 @@ key of the block that it moves (the logical offset held at physical ``G - 1``,
 or at ``N`` when ``G = 0``), so it is ordered against all allocations in the
 same stage and neither can miss the other. The move then:
 
-#. sets the migrating block, after which requests to that block stall,
-#. triggers the write-back of any open entry that holds the block, and waits
-   until that entry has retired,
-#. takes an ordinary pending entry, waiting for one to be free,
+#. sets the migrating block at its decision, after which requests to that
+   block stall,
+#. takes a free entry at once if no entry holds the block and one is free,
+   and otherwise leaves match-and-issue and waits in ``order_unit``, which
+   triggers the write-back of any entry that holds the block,
+#. once that entry has retired and an entry is free, takes the next free
+   entry ahead of other allocations (no request is decided in that cycle),
 #. reads the block into that entry's slot and writes it to the gap,
 #. changes the pointers after the write's status response, which also releases
    the migrating block.
 
-The move holds match-and-issue from its decision until it has taken its entry,
-and the requests behind it wait too. A move that left the stage while waiting
-could be locked out by a request to its own block, which waits for the move
-(Models chapter, section Counterexamples).
+Requests to other blocks are decided while the move waits. No new entry can
+take the migrating block, so the holder is the last entry of that block. A
+move that waited in the lookup register instead could be locked out by a
+request to its own block, which waits for the move (Models chapter, section
+Counterexamples). A move that finds no free entry makes the lowest open entry
+write back, as an allocation does.
 
 With ``G > 0`` the move copies physical block ``G - 1`` to ``G`` and decrements
 the gap. With ``G = 0`` it copies physical block ``N`` to 0, sets the gap to
@@ -524,10 +570,12 @@ accepted requests over a burst of ``PENDING_DEPTH`` table-hit requests (reads
 and writes) to distinct blocks, started with an empty pending table and no
 media traffic in flight. The limit is 4.0. The sustained workload repeats such
 bursts with a random mix of a quarter full-block writes, a quarter one-line
-writes and half reads. For that mix the buffer port allows at most 0.0875 lines
-per core cycle (20 port cycles for 1.75 lines per request).
+writes and half reads, to blocks drawn at random from 256 mapped blocks, with a
+media latency of 40 media cycles and ``IDLE_LIMIT`` at 64. For that mix the
+buffer port allows at most 0.0875 lines per core cycle (20 port cycles for 1.75
+lines per request).
 
-.. list-table:: Measured on the RTL of commit dd31ff9 at depth 10, seed 1
+.. list-table:: Measured on the RTL of commit d4d7a36 at depth 10, seed 1 (make bench-slice and make bench-top)
    :header-rows: 1
 
    * - Figure
@@ -557,11 +605,11 @@ per core cycle (20 port cycles for 1.75 lines per request).
    * - ``host_lines_per_cycle``
      - top testbench ``+test=workload``
      - none
-     - 0.219
+     - 0.248
    * - ``host_lines_per_cycle_with_misses``
      - top testbench ``+test=misses``
      - none
-     - 0.128
+     - 0.125
 
 The burst of the slice run is half reads, which use no intake, so it runs
 faster than one line per four cycles. A burst of writes alone through the top
@@ -569,8 +617,60 @@ runs at exactly four cycles, which is the rate that three request slots allow
 with the credit loop counted above. The latency figure is read at the media
 port, after the FIFO crossing, and can only overstate the edge at which the
 command enters the FIFO, so it bounds the eight edges of the table above
-without confirming them. The sustained rate reached 53% of the port bound for
-its mix. The cause of the difference has not yet been analysed.
+without confirming them.
+
+The sustained figure reaches 53% of the port bound because the workload runs
+on a cold table cache. Only 65 of its 256 blocks are read before it starts, so
+the first request to each of the others misses the cache. Each miss holds the
+lookup register, and every request behind it, until its table read returns
+(section Table cache), which at a media latency of 40 media cycles takes about
+83 core cycles. The lookup register was counted cycle by cycle over the same
+window by a monitor added to a copy of the slice testbench, once as the
+workload stands and once with all 256 blocks read before it.
+
+.. list-table:: State of the lookup register during the sustained workload, commit d4d7a36
+   :header-rows: 1
+
+   * - Cycles in which the lookup register
+     - As run, 65 blocks cached
+     - All 256 blocks cached
+   * - waits for a table read
+     - 11,744 (75.5%)
+     - 0
+   * - waits for a free pending entry
+     - 948 (6.1%)
+     - 5,672 (61.3%)
+   * - waits on the entry of its block
+     - 506 (3.3%)
+     - 1,437 (15.5%)
+   * - waits for another reason
+     - 1
+     - 97 (1.0%)
+   * - is empty
+     - 1,634 (10.5%)
+     - 1,343 (14.5%)
+   * - is accepted
+     - 719 (4.6%)
+     - 701 (7.6%)
+   * - Total
+     - 15,552
+     - 9,250
+   * - Table misses
+     - 141
+     - 0
+   * - Valid pending entries, mean of 10
+     - 4.8
+     - 9.1
+   * - ``sustained_lines_per_cycle``
+     - 0.046
+     - 0.075
+
+The rate of the workload is therefore set by table misses, not by the buffer
+port or the media channel, and the printed figure is not the sustained rate of
+a slice with a warm cache. With every block cached the same workload reaches
+0.075 lines per cycle, 86% of the port bound, and match-and-issue then waits
+mostly for a free pending entry. The remaining gap to the bound was not
+analysed further.
 
 Resets of one domain
 --------------------
