@@ -118,8 +118,10 @@ An entry is in one of the states free, open, reading, filling, writing back,
 move read and move write, and holds written, present and waiting masks over its
 lines, the data of its slot, the line of a line read in flight and its media
 address. Requests act on entries as the Specification chapter states in
-section Pending entries. The two spare entries and the select flag are
-registers, computed from the table at the start of each cycle. The gap move is
+section Pending entries. The spare entries and the select flag are registers
+loaded as in the RTL. The first spare is the lowest free entry, the second is
+the lowest free entry other than the one picked in the same cycle, and the
+flag records whether the cycle allocated. The gap move is
 a request of the lookup register with the key of the block at physical
 ``G - 1`` (``N`` at gap 0). Start and gap pointers change on the status of the
 move write. The media answers commands in order, one whole response at a time.
@@ -181,7 +183,8 @@ cases.
      - ``deadlock``
 
 Cover properties confirm that both sizes reach every entry valid, an
-allocation in the cycle after an allocation, a read waiting on a filling entry
+allocation in the cycle after an allocation, an allocation of a retired entry
+in the cycle after an allocation, a read waiting on a filling entry
 with a written line, a line read of an open entry, a move waiting for a free
 entry, a request waiting on the migrating block and a wrap at gap 0.
 
@@ -201,11 +204,15 @@ chapter and the decisions below. The pipeline model was run with each rule
 below as the Specification chapter states it, or as the plan can be read for
 the gap move, and each run gave the sequence shown. The model now holds the
 fixed rule, and the failing form stays in the model as a seeded fault. Cycles
-are match-and-issue cycles, and every sequence must become a case of the slice
-testbench.
+are match-and-issue cycles. The RTL holds the model's fix for the spare select
+only. For the other three it holds a different form, given after each fix and
+in the Specification chapter, which the model does not check. Each sequence is
+driven at the slice's ports by a run of the hazard testbench
+(``tb/media_slice_hazard_tb.sv``, ``make bench-slice-hazards``).
 
-**Spare select after a retirement.** Select rule as stated: take the second
-spare when the previous cycle allocated. Two entries, two blocks.
+**Spare select after a retirement.** Select rule of the plan: the two lowest
+free entries, the second taken when the previous cycle allocated. Two entries,
+two blocks.
 
 #. Cycle 1: a read of block 0 reaches match-and-issue and allocates entry 0,
    which issues a line read. The spare registers are loaded from the table
@@ -219,12 +226,11 @@ spare when the previous cycle allocated. Two entries, two blocks.
 #. Cycle 4: a read of block 1 finds no entry, and the previous cycle
    allocated, so it takes the second spare, entry 1, which is valid.
 
-Fix: the select takes the second spare when the first spare is the entry
-allocated in the previous cycle, and the first spare otherwise. The compare of
-the allocated index with the new first spare is made in the allocating cycle
-and registered, so the select stays off the compare path. The testbench must
-retire an entry below the spares one cycle before two allocations to
-different blocks in consecutive cycles.
+Fix, in the model and the RTL: the second spare is the lowest free entry
+other than the one picked in the same cycle, and it is taken when the previous
+cycle allocated. In step 3 the second spare becomes entry 0, which step 4
+takes. The hazard testbench run ``+test=spare_select`` retires a held entry in
+each cycle around two allocations in a row.
 
 **Request against the response of its entry.** Both take effect in one cycle,
 as stated. Two entries, two blocks.
@@ -240,12 +246,15 @@ as stated. Two entries, two blocks.
 
 A write that merges into a filling entry in the cycle of its fill response is
 lost in the same way, because the block write takes the slot before the merge
-(a run with the read of step 3 held back gave this). Fix: a request that matches an entry whose
-media response ends in the same cycle waits one cycle at match-and-issue.
-``media_if`` names that entry in a register at the start of the cycle. The
-testbench must sweep the media response delay so that the last response beat
-lands in each cycle around the decision of a read and of a write to the same
-block.
+(a run with the read of step 3 held back gave this). Fix in the model: a
+request that matches an entry whose media response ends in the same cycle
+waits one cycle at match-and-issue. Form in the RTL: a read of an absent line
+of a filling entry is never registered as waiting. It stays in the lookup
+register and is decided again each cycle. A write may merge into a filling
+entry in the cycle in which the fill ends, and its block write is taken only
+after the merged line is in the slot. The hazard testbench run
+``+test=fill_response`` lands a read or a write in each cycle around the end of
+a fill, at three media latencies.
 
 **Write-back start against a merge.** Both take effect in one cycle, as
 stated. Three entries, three blocks, one line a block.
@@ -258,11 +267,15 @@ stated. Three entries, three blocks, one line a block.
    first write, and the second, already completed, is lost.
 
 In the two-block size the same fault starts a fill and a line read of one
-entry in one cycle, so two commands of one entry are in flight. Fix: a
-write-back or fill starts only in a cycle in which match-and-issue neither
-merges into that entry nor issues a command for it. The testbench must hold a
-block open until just short of ``IDLE_LIMIT`` and send a write and a read of a
-missing line to it in each cycle around the limit.
+entry in one cycle, so two commands of one entry are in flight. Fix in the
+model: a write-back or fill starts only in a cycle in which match-and-issue
+neither merges into that entry nor issues a command for it. Form in the RTL: a
+decision that touches an entry holds back that entry's write-back trigger and
+retirement by one cycle, an entry has at most one media command, and a block
+write is taken only after every merged line is in the slot. The hazard
+testbench run ``+test=write_back_start`` sends a write or a read of a missing
+line in each cycle around the idle limit of its block, and a write or a line
+read behind a table miss against the write-back of a full block.
 
 **Gap move that leaves the stage.** The move sets the migrating block and
 leaves match-and-issue while an entry holds its block, then enters again to
@@ -277,12 +290,16 @@ take an entry. Two entries, two blocks.
    the read holds the lookup register, and the read waits for the move.
    Nothing can change the state again.
 
-Fix: the move holds match-and-issue from its decision until it has taken an
-entry. It waits there while an entry holds its block or no entry is free, and
-the requests behind it wait too. A move that wants a block also triggers that
-block's write-back, so the wait is bounded. The testbench must start a move
-while the block to be moved has an entry and a request to that block follows
-the move.
+Fix in the model: the move holds match-and-issue from its decision until it
+has taken an entry. It waits there while an entry holds its block or no entry
+is free, and the requests behind it wait too. A move that wants a block also
+triggers that block's write-back, so the wait is bounded. Form in the RTL: the
+move leaves match-and-issue at its decision and waits in ``order_unit``, which
+writes back the entry that holds the block and then gives the move the next
+free entry ahead of other allocations. Requests to other blocks are decided
+meanwhile. The hazard testbench run ``+test=gap_move`` triggers moves whose
+block has an open entry or a line read in flight, with requests to the block
+behind the move.
 
 Decisions
 ---------
@@ -320,7 +337,9 @@ chapters leave open. Each holds in the models and must hold in the RTL.
    waits while another command of its entry is in flight, including a read of
    the line that is being read.
 #. A write-back takes the slot as it stands at the start of the cycle in which
-   it starts.
+   it starts. In the RTL a merged line reaches the slot over the four cycles
+   after its decision, so the block write is taken only after every merged
+   line is in the slot.
 #. The media address of an entry is mapped once, when the entry is
    allocated. The pointers change only on the status of a move write, and
    requests to the moving block wait until then.
@@ -357,7 +376,8 @@ pipeline faults run at the two-block size.
      - A media reset leaves the owed-beat count standing
      - ``deadlock``
    * - pipeline 1
-     - Spare select by the previous cycle's allocation (design review DR-01)
+     - The plan's spare select, the second-lowest free entry taken when the
+       previous cycle allocated (design review DR-01)
      - ``valid entry allocated again``
    * - pipeline 2
      - No wait for an entry whose response ends in the same cycle
@@ -390,7 +410,8 @@ Runs
 ----
 
 The verifiers are compiled with ``cc -O2 -mcx16`` and run on four threads,
-the seeded faults on one. The table gives the last run of ``make model``.
+the seeded faults on one. The table gives ``make model`` on commit d4d7a36,
+whose model holds the RTL's spare select.
 
 .. list-table::
    :header-rows: 1
@@ -406,16 +427,19 @@ the seeded faults on one. The table gives the last run of ``make model``.
      - 50 s
      - no error
    * - Pipeline, two-block size
-     - 823,536
-     - 10,643,388
-     - 26 s
+     - 858,024
+     - 11,133,060
+     - 32 s
      - no error
    * - Pipeline, three-block size
-     - 3,524,544
-     - 38,426,112
-     - 121 s
+     - 3,947,808
+     - 43,482,768
+     - 135 s
      - no error
 
-The whole of ``make model`` took 3 min 43 s of wall time, and ``make
-model-faults`` took 1 min 58 s, most of it in the C compiler. Times are on the
-shared 15-core machine and vary with its load.
+The whole of ``make model`` took 4 min 1 s of wall time. ``make model-faults``
+caught all 14 seeded faults with the errors listed above in 1 min 49 s, most of
+it in the C compiler. The run made with the model change (commit cb2238c) gave
+the same state counts in 49 s, 27 s and 136 s, 3 min 54 s in all, and its
+fault run took 2 min 12 s. Times are on the shared 15-core machine and vary
+with its load.
