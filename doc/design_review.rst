@@ -7,9 +7,15 @@ change made to the plan and the test or run that covers it. No target was
 relaxed. A change to the architecture gets the same review.
 
 Testbench runs are named by their ``+test=`` argument. ``make bench-slice`` and
-``make bench-top`` run every run of the slice and the top testbench. The Murphi
-models and their seeded faults (``make model`` and ``make model-faults``) are
-described in the Models chapter.
+``make bench-top`` run every run of the slice and the top testbench. The hazard
+testbench (``tb/media_slice_hazard_tb.sv``) is an extra testbench of the slice
+that drives each counterexample of the pipeline model at the slice's ports,
+sweeping the request across the cycles around the event, and fails a sweep that
+did not cross it. ``make bench-slice-hazards`` runs it, and on commit d4d7a36
+its five runs passed in about 1 s each. The RTL assertions named below are
+given in the Specification chapter, section Match-and-issue, and are checked in
+every run. The Murphi models and their seeded faults (``make model`` and
+``make model-faults``) are described in the Models chapter.
 
 .. list-table::
    :header-rows: 1
@@ -26,17 +32,19 @@ described in the Models chapter.
        allocation, so the second overwrites the first's key and slot. With one
        free entry the second allocates into a full table.
      - high
-     - The two lowest free entries are computed ahead, and a 2:1 select after
-       the decision takes the second when the first is the entry allocated in
-       the previous cycle. The plan's select by whether the previous cycle
-       allocated failed in the pipeline model and was amended.
-     - Slice testbench ``+test=ordering`` (back-to-back allocations with
-       entries 0 to 4 taken, with one free entry, and with the last free
-       entries at every position), with the RTL assertion
-       that an allocation never takes an entry in use. Murphi pipeline model
-       (no valid entry allocated again, seeded fault pipeline 1). The bench
-       case of the model's counterexample (an entry retiring below the computed
-       entries one cycle before two allocations) is not yet covered.
+     - Two spares are registered ahead, the lowest free entry and the lowest
+       free entry other than the one picked in the same cycle, and a 2:1
+       select after the decision takes the second when the previous cycle
+       allocated. The plan's two lowest free entries failed in the pipeline
+       model when an entry retired below them, and were amended.
+     - Hazard testbench ``+test=spare_select`` (a held entry retires in each
+       cycle around two allocations in a row, with 0, 2 and all but two
+       entries open). Slice testbench ``+test=ordering`` (back-to-back
+       allocations with entries 0 to 4 taken, with one free entry, and with the
+       last free entries at every position). Assertions ``allocate_free`` in
+       ``free_pick`` and ``order_unit``, and ``one_entry_per_block``. Murphi
+       pipeline model (no valid entry allocated again, seeded fault pipeline
+       1).
    * - DR-02
      - The write-back of block X has read its slot. A write to line 0 merges
        and completes, then the write response retires X and frees the slot,
@@ -49,11 +57,17 @@ described in the Models chapter.
        merges only while no read of the entry is outstanding.
      - Slice testbench ``+test=ordering`` (write and read during write-back,
        write after a read of an absent line, read after a write of one line).
-       Murphi pipeline model (reads return the latest write accepted before
-       them, media holds the latest data of every block without an entry,
-       seeded faults pipeline 4 and 8). The bench cases of the model's
-       counterexamples (a request in the cycle in which its entry's response
-       ends, and a write at the idle limit of its block) are not yet covered.
+       Hazard testbench ``+test=fill_response`` at seeds 1 and 2 (a read or a
+       write in each cycle around the end of a fill, at media latencies of 24,
+       27 and 31 cycles), with assertions ``fill_data_state``,
+       ``line_data_state`` and ``one_command``. Hazard testbench
+       ``+test=write_back_start`` (a write or a read of a missing line in each
+       cycle around the idle limit, and a write or line read behind a table
+       miss against the write-back of a full block), with assertions
+       ``write_after_intake``, ``status_state`` and ``one_command``. Murphi
+       pipeline model (reads return the latest write accepted before them,
+       media holds the latest data of every block without an entry, seeded
+       faults pipeline 2, 3, 4 and 8).
    * - DR-03
      - A write frees its ``req_in`` slot only after its four buffer words, so
        its credit is back at the top at edge 11 or later. Two lines of
@@ -79,8 +93,10 @@ described in the Models chapter.
        is derived in the Specification chapter.
      - Slice testbench ``+test=workload``: ``issue_interval_cycles`` at most
        4.0 and ``sustained_lines_per_cycle``, which the Specification chapter
-       sets against the port bound of the workload's mix. The gap between the
-       two is not yet explained.
+       sets against the port bound of the workload's mix (section
+       Throughput). The workload's figure is set by table misses of a cold
+       cache, so the sustained rate with a warm cache is not yet measured by
+       the testbench.
    * - DR-05
      - At depth 16 every buffer slot belongs to an entry. A gap move started
        with 16 entries open has nowhere to put the block it reads, and
@@ -98,14 +114,22 @@ described in the Models chapter.
        B's old data to the gap and the completed write is lost. Also, the rule
        "copy gap - 1 to gap" has no case for gap 0.
      - high
-     - The move passes match-and-issue as a request. At gap 0 the move copies
-       N to 0, sets the gap to N and advances start.
+     - The move passes match-and-issue as a request and sets the migrating
+       block there. If its block has an entry, it waits in ``order_unit`` for
+       that entry's write-back and then takes the next free entry ahead of
+       other allocations. At gap 0 the move copies N to 0, sets the gap to N
+       and advances start.
      - Slice testbench ``+test=gap`` (eight moves of a four-block region
        through the wrap at gap 0, with a write to the moving block 0 to 42
-       cycles after the move's trigger, before and after the decision). Murphi pipeline
-       model (a move and a write to its block decided in the same cycle, and the
-       wrap at gap 0 of a two-block region, seeded faults pipeline 6, 7
-       and 9).
+       cycles after the move's trigger, before and after the decision). Hazard
+       testbench ``+test=gap_move`` (twelve moves of a three-block region whose
+       block has an open entry or a line read in flight, with requests to the
+       block behind the move), with assertions ``one_entry_per_block``,
+       ``move_data_state`` and ``status_state``. Murphi pipeline model (a move
+       and a write to its block decided in the same cycle, and the wrap at gap
+       0 of a two-block region, seeded faults pipeline 6, 7 and 9). The model
+       holds the move in match-and-issue while it waits, which the RTL does
+       not, so the RTL's form is covered by the testbenches alone.
    * - DR-07
      - A write completes once it is in its slot. A core reset 100 ns later
        clears the pending table, the open block is never written back, and a
@@ -173,4 +197,8 @@ described in the Models chapter.
        the first request credit.
      - Slice testbench, every test: no request credit before the sweep ends,
        and in ``+test=core_reset`` a request in the first cycle that the
-       credits allow. The four-state simulation after reset is not yet covered.
+       credits allow. The landing checks run both testbenches in the
+       four-state simulator, and the top testbench fails on an unknown
+       ``host_req_ready``, ``host_cpl_valid`` or ``mediaN_out_valid`` after
+       the first 40 cycles of a run. A short four-state simulation that checks
+       every control output from the end of reset is not yet covered.
