@@ -42,9 +42,10 @@ Each clock is defined on the port of the same name. In ``shift`` the tester
 drives all clock ports, and the uncertainties of ``func`` are kept.
 
 OCV is applied as a derate of 0.95 early and 1.05 late on cell and net delays.
-The SRAM models have a typical view only, so their cells are derated by 0.90
-early and 1.10 late at every corner instead. Figures of paths that start or end
-at an SRAM are estimates for that reason.
+The SRAM models have a typical view only, so the slice's files derate them by
+0.90 early and 1.10 late at every corner instead. The top has no SRAM of its
+own and no such derate. Figures of paths that start or end at an SRAM are
+estimates for that reason.
 
 Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs drive 5 fF.
 
@@ -178,8 +179,18 @@ stand on the media edge. The top drives them from die-edge ports with 425 ps
 outside, a few um away, so the spine budget is the tighter of the two.
 
 The media ports of the slice take the top's 500 ps and about 30 ps more for the
-top's port buffer and the 5 um strip between the die edge and the slice. That
-leaves the slice 682 ps of the 1.25 ns period after the 38 ps uncertainty.
+top's port buffer and the 5.13 um strip between the die edge and the slice.
+That leaves the slice 682 ps of the 1.25 ns period after the 38 ps
+uncertainty.
+
+The top measures more than that 30 ps. On the routed slice views (commit 4fd3197, ``make
+top-place``, run record "First placement of the top", section Result) a media
+input takes up to 58.4 ps from its port to the slice pin, and a media output
+36.5 ps from the slice pin to its port. The input side is over the allowance
+by 28 ps and the output side by 7 ps, so the two levels' media budgets do not
+yet add up. The mismatch is open. Either the top's strip path must be brought
+within 30 ps or the slice's media port delay raised, which takes the
+difference from the slice's 682 ps.
 
 Resets
 ------
