@@ -1,10 +1,13 @@
 Runs of the slice
 =================
 
-Every run is at SS on estimated wires with ideal clocks. WNS and TNS are of
-setup, hold is the worst hold slack before any hold repair, and the area is
-the placed cell area without macros and taps. No run reached detailed routing,
-so no DRC count exists yet.
+Runs up to detailed placement are at SS on estimated wires with ideal clocks.
+There, WNS and TNS are of setup, hold is the worst hold slack before any hold
+repair, and the area is the placed cell area without macros and taps. Routed
+runs give the sign-off figures on extracted wires with the clock tree: WNS and
+TNS at SS in ``func``, hold over every mode and corner after repair, the
+router's violations of the finished layout, and the area without macros, taps
+and fillers. Overflow is that of global routing over the reduced capacity.
 
 .. list-table::
    :header-rows: 1
@@ -16,6 +19,7 @@ so no DRC count exists yet.
      - TNS
      - Hold
      - Overflow
+     - DRC
      - Area
    * - 1e3f953, 16
      - rows
@@ -23,6 +27,7 @@ so no DRC count exists yet.
      - +68.9 ps
      - 0
      - not read
+     - not reached
      - not reached
      - not read
    * - 1e3f953, 16
@@ -32,6 +37,7 @@ so no DRC count exists yet.
      - 0
      - not read
      - 7 tracks
+     - not reached
      - not read
    * - a6a41f2, 16
      - columns
@@ -40,6 +46,7 @@ so no DRC count exists yet.
      - 0
      - +10.2 ps
      - 0
+     - not reached
      - 6,435 um2
    * - a6a41f2, 10
      - columns
@@ -48,6 +55,7 @@ so no DRC count exists yet.
      - 0
      - +15.5 ps
      - 26 tracks
+     - not reached
      - 5,754 um2
    * - a6a41f2, 16, buffer within one M4 pitch of the north edge
      - columns
@@ -56,6 +64,7 @@ so no DRC count exists yet.
      - 0
      - +13.1 ps
      - 0
+     - not reached
      - 6,409 um2
    * - a6a41f2, 10, buffer within one M4 pitch of the north edge
      - columns
@@ -64,6 +73,7 @@ so no DRC count exists yet.
      - 0
      - +9.1 ps
      - not run
+     - not reached
      - 5,748 um2
    * - f419e69, 16
      - columns
@@ -72,4 +82,23 @@ so no DRC count exists yet.
      - 0
      - +12.3 ps
      - 0
+     - not reached
      - 6,402 um2
+   * - dd31ff9, 10
+     - columns
+     - sign-off, VSS drop 3.03%
+     - +31.1 ps
+     - 0
+     - +1.9 ps
+     - 79 tracks
+     - 0
+     - 6,499 um2
+   * - dd31ff9, 10, no rows on the edges
+     - columns
+     - sign-off, record only
+     - +22.5 ps
+     - 0
+     - +4.1 ps
+     - 1 track
+     - 0
+     - 6,465 um2
