@@ -48,15 +48,15 @@ this way from the netlist it reads and snaps it to the site and row grid.
    * - Quantity
      - Plan's estimate
      - Placed, depth 16
-     - Depth 10, in use
+     - Depth 10, as built
    * - Cells after synthesis
      - 26,000 (placed)
      - 30,021
-     - 26,293
+     - 26,319
    * - Cells placed, taps and macros aside
      -
      - 32,115
-     - 28,143
+     - 28,506
    * - Cell area
      - 3,500 um2
      - 6,409 um2 after placement
@@ -64,22 +64,22 @@ this way from the netlist it reads and snaps it to the site and row grid.
    * - Outline
      - 110 x 110 um
      - 133.1 x 133.1 um
-     - 127.9 x 128.0 um
+     - 127.872 x 127.980 um
    * - Keep-out, 28.3% of the side
      - 31.1 um at (78.9, 78.9)
      - 37.6 um at (95.5, 95.5)
-     - 36.2 x 36.5 um at (91.7, 91.5)
+     - 36.180 x 36.450 um at (91.692, 91.530)
    * - Starting utilization of ``base``
      - 51%
      - 51.1%
      - 51.0%
 
 The depth 16 column and the cell counts are the first placement of the slice
-(RTL a6a41f2, ``make slice-place``). The depth 10 outline, cell area and
-utilization are the floorplan of the slice flow on the RTL of dd31ff9, where
-``PENDING_DEPTH`` was set to 10. Each pending entry costs about 680 placed
-cells. Depth 10 lies nearest 26,000, at 8% above it, and 26,000 itself would
-need a depth of about 7, outside the accepted range. The outline is frozen from
+(RTL a6a41f2, ``make slice-place``). The depth 10 column is ``make
+slice-place`` on commit d4d7a36. ``PENDING_DEPTH`` has been 10 since commit
+315749e. Each pending entry costs about 680 placed cells. Depth 10 lies nearest
+26,000, at 10% above it, and 26,000 itself would need a depth of about 7,
+outside the accepted range. The outline is frozen from
 the floorplan at RTL freeze, and the ``final`` revision keeps it.
 
 With ``base`` at 51%, 8% more logic in ``final`` gives 55.1%, inside the limit
@@ -92,9 +92,12 @@ Keep-out
 The per-slice process and thermal monitor of the chip sits in a square at the
 north-east corner, with a side of 28.3% of the slice side. It is a hard
 placement blockage with routing blockages on M1 to M4, so that no cell and no
-wire below M5 lies in it. The rows that reach into it are cut at its west edge,
-including the row below it, whose upper rail would otherwise lie half inside.
-The supply straps on M5 and M6 cross it.
+wire below M5 lies in it. The rows that reach into it stop one site short of
+its west edge, including the row below it, whose upper rail would otherwise lie
+half inside. A rail that ended at the edge itself left its M2 end 18 nm from
+the blockage's corner, which breaks the M2 end-of-line keep-out rule. The
+supply straps on M5 and M6 cross it. In the slice as built the keep-out is
+36.180 x 36.450 um at (91.692, 91.530).
 
 Macro placement
 ---------------
@@ -120,25 +123,25 @@ tracks.
      - Orientation
      - Pins face
    * - ``sram_256x128`` (read-modify-write buffer)
-     - West edge, top within one M4 pitch of the north edge
+     - West edge at (0, 43.968), top 12 nm below the north edge
      - MY
      - East
-   * - Two ``sram_256x64``, west column
-     - One above the other from the spine strip (y = 12.15 to 98.16), west of
-       the lookup channel
+   * - Two ``sram_256x64``, west column (ways 0 and 2)
+     - x = 46.224, one above the other at y = 12.192 and 56.160, reaching
+       y = 98.160
      - MY
      - East
-   * - Two ``sram_256x64``, east column
-     - As the west column, with its east side 2 um short of the keep-out's
-       west edge
+   * - Two ``sram_256x64``, east column (ways 1 and 3)
+     - x = 72.954 at the same heights, east side at 89.674, 2.02 um short of
+       the keep-out's west edge
      - R0
      - West
 
 The two columns face each other across the lookup channel, where the lookup
 register, tag compare and way select are placed. The channel is sized from the
 cell area of ``table_cache`` at 45% density over the 84 um length of the
-columns, with at least 6 um between the 2 um halos. At the first placement it
-is 10 um.
+columns, with at least 6 um between the 2 um halos. The lookup cells take
+68.5 um2, so the least width applies and the channel is 10.0 um.
 
 Two upright SRAMs in a column are 84 um tall. Below the keep-out they would
 need 84 um plus a 2 um halo above the 12 um spine strip, which the keep-out
@@ -218,23 +221,28 @@ Top outline
    * - Dimension
      - Derivation
      - At 110 um slices
-     - First top placement, 127.9 um slices
+     - As placed, 127.872 x 127.98 um slices
    * - Width
-     - four slices and three channels, 4 s + 3 x 10
-     - 470 um
-     - 542.6 um
+     - four slices and three channels, 4 s + 3 c
+     - 470 um (c = 10)
+     - 542.592 um (c = 10.368)
    * - Height
-     - media strip, slice, spine, slice, media strip, 5 + s + 56 + s + 5
-     - 286 um
-     - 322.1 um
+     - media strip, slice, spine, slice, media strip, 2 m + 2 s + h
+     - 286 um (m = 5, h = 56)
+     - 322.11 um (m = 5.13, h = 55.89)
 
-The channels between neighbouring slices are 10 um (the limit is 12), and the
-row pieces in them are too short for taps, so they are left to wiring. The
-media strip of 5 um between each slice's media edge and the die edge holds the
-top's media port buffers. Slice origins lie on a 0.432 um grid, a multiple of
-both the site width and the M5 pitch, so that every slice pin lies on a routing
-track of the top. The slices are ``u_slice0`` to ``u_slice3`` in the north row
-and ``u_slice4`` to ``u_slice7`` in the south row, west to east.
+The floorplan script asks for channels of 10 um, media strips of 5 um and a
+spine of 56 um. Slice origins lie on a 0.432 um grid, a multiple of both the
+site width and the M5 pitch, so that every slice pin lies on a routing track of
+the top. Each origin is rounded up to that grid, which makes every channel
+10.368 um, within the limit of 12 um. The strips and the spine are whole rows
+of 0.27 um. The channels are too short for taps, so their row pieces are
+dropped and the channels are left to wiring. The media strip between each
+slice's media edge and the die edge holds the top's media port buffers. The
+slices are ``u_slice0`` to ``u_slice3`` in the north row and ``u_slice4`` to
+``u_slice7`` in the south row, west to east. The die figures are those of the
+top's placement on the routed slice views (commit 4fd3197, ``make
+top-place``, run record "First placement of the top", section Result).
 
 The spine height is set by its horizontal wiring, since the slices block M1 to
 M6 and M7 runs north to south. Using 60% of the M4 and M6 tracks (20.8 and 15.6
@@ -256,10 +264,15 @@ buses, and where that OR is built decides the rest.
      - 342 + 2 x 3 x 148 = 1,230
      - about 56 um
 
-The lanes OR the slice buses at their registers, which stand at the west end,
-so the second case applies and the spine is 56 um. A 30 um spine overflowed
-the global route by thousands of tracks, and 56 um leaves 27 (run record
-"First placement of the top").
+The plan assumed the first case and a 30 um spine. The lanes OR the slice
+buses at their registers, which stand at the west end, so each column's buses
+run the spine to them and the second case applies. With the spine budget in
+place, a 30 um spine beside 103.8 um slices overflowed the global route by
+19,384 tracks, with 2.8% of the die above capacity. At 56 um the overflow fell
+to 27 tracks over the reduced capacity, with no part of the die above 100%
+(run records "First placement of the top", section Spine height, and
+"Floorplan trials of the top on budget views"). On the routed slice views the 56 um spine ends with 69
+tracks of overflow, again with no part of the die above 100%.
 
 The host pins, with ``core_clk``, ``core_rst_n``, the test pins and the top's
 own scan chain, span the spine height less 6 um on the west edge. The data
@@ -378,12 +391,20 @@ Results
      - Result
    * - Slice starting utilization, ``base``
      - 51%
-     - slice floorplan at depth 10, RTL dd31ff9
+     - slice floorplan at depth 10, commit d4d7a36
      - 51.0%
    * - Slice outline
      - frozen at RTL freeze
-     - slice floorplan at depth 10, RTL dd31ff9
-     - 127.9 x 128.0 um, not yet frozen
+     - slice floorplan at depth 10, commit d4d7a36
+     - 127.872 x 127.980 um, not yet frozen
+   * - Slice setup slack after placement, ``core_clk`` and ``media_clk``
+     - met at SS with ideal clocks
+     - ``make slice-place``, commit d4d7a36
+     - +75.0 ps and +208.1 ps, SLVT 7.6% of cells
+   * - Slice detailed route
+     - no violation
+     - ``make slice-route`` with the floorplan scripts of commit f40d152
+     - 0 router violations, 0 in the router's check of the finished layout
    * - Slice utilization, ``final``
      - at most 56%
      - ``final`` ECO placement
@@ -397,6 +418,11 @@ Results
      - top sign-off
      - not yet run
    * - Spine wiring at 56 um
-     - no overflow
-     - first placement of the top, global route after placement
-     - 27 tracks over the reduced capacity
+     - no part of the die above capacity
+     - top placement on the routed slice views, commit 4fd3197, global route
+       after placement
+     - 69 tracks over the reduced capacity, none of the die above 100%
+   * - Channels between slices
+     - at most 12 um
+     - top floorplan, commit 4fd3197
+     - 10.368 um
