@@ -151,11 +151,11 @@ netlist.
    * - Slice ``core_clk``
      - 7,803
      - 39.0 us
-     - slice flow to scan stitching, depth 10, RTL dd31ff9
+     - slice flow to scan stitching, depth 10, commit d4d7a36
    * - Slice ``media_clk``
      - 2,519
      - 12.6 us
-     - slice flow to scan stitching, depth 10, RTL dd31ff9
+     - slice flow to scan stitching, depth 10, commit d4d7a36
    * - Top ``core_clk``
      - not yet run
      - not yet run
