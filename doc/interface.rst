@@ -645,7 +645,9 @@ outstanding work as one entry.
        that have not started.
    * - Gap move against traffic
      - Requests to the moving block wait from the move's decision until its
-       pointers have changed. Other blocks are not affected.
+       pointers have changed. Other blocks see only latency: the move takes a
+       pending entry ahead of other allocations and, with none free, starts
+       the write-back of the lowest-numbered open block.
    * - Configuration against traffic
      - A configuration request takes effect when it reaches the match-and-issue
        stage, after every earlier request to the slice and before every later
