@@ -158,7 +158,8 @@
   "model": "model/top.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "media_slice"
   ],
   "platform": "asap7",
   "flow": {
