@@ -27,7 +27,7 @@ check() {
 }
 
 # mutants and gatesim repeat the bench many times: give them most cores
-cores=$(( $(nproc) > 4 ? $(nproc) - 2 : 2 ))
+cores=${CHECK_CORES:-$(( $(nproc) > 4 ? $(nproc) - 2 : 2 ))}
 
 signoff_only() {
   signoff run "$1" --only "$2" --out "$3" -j "$cores"
