@@ -3,6 +3,10 @@
 
 BUILD ?= build
 
+# the installed flow's platform files, where the machine does not say
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 -include tools/tools.mk
 -include flow/slice.mk
 -include flow/top.mk
