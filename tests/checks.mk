@@ -68,3 +68,81 @@ check-scan-shift-bad:
 	  --work $(CHECKS)/scan_bad > $(CHECKS)/scan_bad.log 2>&1 || { cat $(CHECKS)/scan_bad.log; exit 1; }
 	cat $(CHECKS)/scan_bad.log
 	grep -q '^SCAN FAIL' $(CHECKS)/scan_bad.log
+
+# flat timing of the routed top with every slice copy under its instance
+CHECK_TOP_NETLIST ?= $(BUILD)/top/6_1_final.v
+CHECK_TOP_SPEF ?= $(BUILD)/top/6_1_final.CORNER.spef
+CHECK_SLICE_NETLIST ?= $(BUILD)/slice/views/media_slice.v
+CHECK_SLICE_SPEF ?= $(BUILD)/slice/views/media_slice.CORNER.spef
+flat_liberty = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz,$(CHECK_LIB_DIR)/asap7sc7p5t_$(group))) \
+	$(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz $(CHECK_LIB_DIR)/fakeram_256x64.lib $(CHECK_LIB_DIR)/fakeram_256x128.lib
+
+# log, mode, corner, checks, libraries, netlists, top, block, sdc, top spef, block spef;
+# passes on exit 0 with a PASS line of the script
+flat_run = { mkdir -p $(CHECKS)/flat_timing; \
+	FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_CHECKS="$(4)" FLAT_LIBERTY="$(5)" FLAT_NETLISTS="$(6)" FLAT_TOP=$(7) FLAT_BLOCK=$(8) \
+	FLAT_SDC=$(9) FLAT_TOP_SPEF=$(10) FLAT_BLOCK_SPEF=$(11) sta -no_splash -exit $(CHECK_DIR)/flat_timing.tcl \
+	> $(CHECKS)/flat_timing/$(1).log 2>&1; status=$$?; \
+	grep '^flat timing' $(CHECKS)/flat_timing/$(1).log || tail -n 5 $(CHECKS)/flat_timing/$(1).log; \
+	[ $$status -eq 0 ] && grep -q '^flat timing $(2) $(3): PASS' $(CHECKS)/flat_timing/$(1).log; }
+
+# setup at SS, hold at SS and FF, in both modes
+define flat_target
+check-flat-timing-$(1)-$(2):
+	@$$(call flat_run,$(1)_$(2),$(1),$(2),$(3),$$(call flat_liberty,$(2)),$$(CHECK_SLICE_NETLIST) $$(CHECK_TOP_NETLIST),media_top,media_slice,constraints/media_top.$(1).sdc,$$(subst CORNER,$(2),$$(CHECK_TOP_SPEF)),$$(subst CORNER,$(2),$$(CHECK_SLICE_SPEF)))
+.PHONY: check-flat-timing-$(1)-$(2)
+endef
+$(eval $(call flat_target,func,SS,setup hold))
+$(eval $(call flat_target,func,FF,hold))
+$(eval $(call flat_target,shift,SS,setup hold))
+$(eval $(call flat_target,shift,FF,hold))
+
+check-flat-timing: check-flat-timing-func-SS check-flat-timing-func-FF check-flat-timing-shift-SS check-flat-timing-shift-FF
+
+# a block under a top, both timed against a 20 ps clock
+check-flat-timing-bad:
+	@! $(call flat_run,bad,short,SS,setup hold,$(call flat_liberty,SS),$(CHECK_CASES)/flat_timing/block.v $(CHECK_CASES)/flat_timing/top.v,short_top,short_block,$(CHECK_CASES)/flat_timing/short.sdc,$(CHECK_CASES)/flat_timing/top.spef,$(CHECK_CASES)/flat_timing/block.spef)
+	grep -q '^flat timing short SS setup: worst slack -' $(CHECKS)/flat_timing/bad.log
+
+# targets of the specification that sign-off does not measure
+CHECK_REVISION ?= base
+CHECK_LEF_DIR = $(CHECK_PLATFORM)/lef
+CHECK_LEFS = $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(CHECK_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(CHECK_LEF_DIR)/fakeram_256x64.lef $(CHECK_LEF_DIR)/fakeram_256x128.lef
+CHECK_SLICE_FLOORPLAN ?= $(BUILD)/slice/2_3_pdn.def
+CHECK_SLICE_LAYOUT ?= $(lastword $(wildcard $(addprefix $(BUILD)/slice/,3_4_detail.def 6_1_final.def)))
+CHECK_TOP_LAYOUT ?= $(lastword $(wildcard $(addprefix $(BUILD)/top/,3_3_detail_place.def 6_1_final.def)))
+CHECK_SLICE_LEF ?= $(BUILD)/top/views/media_slice.lef
+CHECK_LATENCY_LOGS ?= $(wildcard $(BUILD)/top_bench/sim/test=latency.log $(BUILD)/*/bench/run.test=latency.log \
+	$(BUILD)/*/*/bench/run.test=latency.log)
+CHECK_SLICE_SIGNOFF_REPORT ?= $(BUILD)/slice_signoff/report.json
+CHECK_TOP_SIGNOFF_REPORT ?= $(BUILD)/top_signoff/report.json
+targets_run = openroad -python -exit $(CHECK_DIR)/targets.py $(addprefix --lef ,$(CHECK_LEFS))
+
+check-targets:
+	@mkdir -p $(CHECKS)
+	@$(targets_run) --revision $(CHECK_REVISION) --slice-floorplan $(CHECK_SLICE_FLOORPLAN) \
+	  --slice-layout $(or $(CHECK_SLICE_LAYOUT),$(BUILD)/slice/3_4_detail.def) --pins $(CHECK_DIR)/slice_pins.txt \
+	  --slice-lef $(CHECK_SLICE_LEF) --top-layout $(or $(CHECK_TOP_LAYOUT),$(BUILD)/top/3_3_detail_place.def) \
+	  $(addprefix --latency-log ,$(CHECK_LATENCY_LOGS)) --slice-report $(CHECK_SLICE_SIGNOFF_REPORT) \
+	  --top-report $(CHECK_TOP_SIGNOFF_REPORT) > $(CHECKS)/targets.log 2>&1; status=$$?; \
+	  grep '^ok\|^FAIL\|^targets' $(CHECKS)/targets.log || tail -n 5 $(CHECKS)/targets.log; \
+	  [ $$status -eq 0 ] && grep -qx 'targets: 0 failed' $(CHECKS)/targets.log
+
+# the committed pin positions, written again from the placed slice
+check-slice-pins:
+	mkdir -p $(CHECKS)
+	$(targets_run) --slice-layout $(CHECK_SLICE_LAYOUT) --pins $(CHECK_DIR)/slice_pins.txt --write-pins > $(CHECKS)/slice_pins.log 2>&1 \
+	  || { tail -5 $(CHECKS)/slice_pins.log; exit 1; }
+	tail -1 $(CHECKS)/slice_pins.log
+
+# every target missed but the top's IR drop, whose sum with the slice's is over
+check-targets-bad:
+	@mkdir -p $(CHECKS)
+	@! $(targets_run) --slice-floorplan $(CHECK_CASES)/targets/slice.def --slice-layout $(CHECK_CASES)/targets/slice.def \
+	  --pins $(CHECK_CASES)/targets/pins.txt --slice-lef $(CHECK_CASES)/targets/slice.lef --top-layout $(CHECK_CASES)/targets/top.def \
+	  --latency-log $(CHECK_CASES)/targets/latency.log --slice-report $(CHECK_CASES)/targets/slice_report.json \
+	  --top-report $(CHECK_CASES)/targets/top_report.json > $(CHECKS)/targets_bad.log 2>&1
+	@grep '^ok\|^FAIL\|^targets' $(CHECKS)/targets_bad.log
+	grep -qx 'targets: 11 failed' $(CHECKS)/targets_bad.log
