@@ -69,11 +69,13 @@ check-scan-shift-bad:
 	cat $(CHECKS)/scan_bad.log
 	grep -q '^SCAN FAIL' $(CHECKS)/scan_bad.log
 
-# flat timing of the routed top with every slice copy under its instance
-CHECK_TOP_NETLIST ?= $(BUILD)/top/6_1_final.v
-CHECK_TOP_SPEF ?= $(BUILD)/top/6_1_final.CORNER.spef
-CHECK_SLICE_NETLIST ?= $(BUILD)/slice/views/media_slice.v
-CHECK_SLICE_SPEF ?= $(BUILD)/slice/views/media_slice.CORNER.spef
+# Flat timing of the routed top with every slice copy under its instance. The
+# netlists and parasitics are those that each level's sign-off run exported and
+# extracted, so that both sides use the same extraction.
+CHECK_TOP_NETLIST ?= $(BUILD)/top_signoff/layout/final.v
+CHECK_TOP_SPEF ?= $(BUILD)/top_signoff/parasitics/CORNER.spef
+CHECK_SLICE_NETLIST ?= $(BUILD)/slice_signoff/layout/final.v
+CHECK_SLICE_SPEF ?= $(BUILD)/slice_signoff/parasitics/CORNER.spef
 flat_liberty = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
 	OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz,$(CHECK_LIB_DIR)/asap7sc7p5t_$(group))) \
 	$(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz $(CHECK_LIB_DIR)/fakeram_256x64.lib $(CHECK_LIB_DIR)/fakeram_256x128.lib

@@ -5,11 +5,15 @@ set label "$mode $corner"
 
 # every input before anything is read
 set inputs [concat $::env(FLAT_LIBERTY) $::env(FLAT_NETLISTS) $::env(FLAT_SDC) $::env(FLAT_TOP_SPEF) $::env(FLAT_BLOCK_SPEF)]
+set missing {}
 foreach path $inputs {
   if {![file isfile $path]} {
-    puts "flat timing $label: FAIL, missing input $path"
-    exit 1
+    lappend missing $path
   }
+}
+if {[llength $missing] > 0} {
+  puts "flat timing $label: FAIL, missing input [join $missing {, }]"
+  exit 1
 }
 
 foreach library $::env(FLAT_LIBERTY) {
