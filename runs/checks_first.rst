@@ -114,6 +114,30 @@ Not yet checked
 
 The flat timing and the top's chains need the routed top and its sign-off
 run. The IR-drop split needs a finished sign-off run of each level in its
-default folder. The flat timing script has run only on the bad case and on a
-trial of one slice under a wrapper, and its run time on the whole top is not
-known.
+default folder.
+
+The flat timing was tried on one routed slice under a wrapper module, with the
+netlist and SS parasitics of the slice's second sign-off run read under
+``u_slice0`` and the slice's own functional constraints. It gave the sign-off
+figures within 1 ps, which shows that the parasitics reach the copy by its
+path and that the port budgets find their reference registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Functional mode, SS
+     - Slice sign-off
+     - Flat, one copy under a wrapper
+   * - Worst setup slack
+     - +22.5 ps
+     - +21.8 ps
+   * - Worst hold slack
+     - +6.8 ps
+     - +7.0 ps
+
+Before the constraints were read after the parasitics, with the clock trees
+marked as built, the port budgets stood against an ideal clock and the same
+trial showed a hold slack of -181.7 ps at the request inputs. The trial took
+50 s for one copy, so the whole top should take a few minutes a corner. Nets
+that cross a slice edge carry parasitics from both SPEF files and are reported
+as partly annotated. Only drivers with no parasitics at all fail the check.

@@ -80,11 +80,11 @@ flat_liberty = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.l
 	OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz,$(CHECK_LIB_DIR)/asap7sc7p5t_$(group))) \
 	$(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz $(CHECK_LIB_DIR)/fakeram_256x64.lib $(CHECK_LIB_DIR)/fakeram_256x128.lib
 
-# log, mode, corner, checks, libraries, netlists, top, block, sdc, top spef, block spef;
+# log, mode, corner, checks, libraries, netlists, top, block, sdc, top spef, block spef, block sdc;
 # passes on exit 0 with a PASS line of the script
 flat_run = { mkdir -p $(CHECKS)/flat_timing; \
 	FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_CHECKS="$(4)" FLAT_LIBERTY="$(5)" FLAT_NETLISTS="$(6)" FLAT_TOP=$(7) FLAT_BLOCK=$(8) \
-	FLAT_SDC=$(9) FLAT_TOP_SPEF=$(10) FLAT_BLOCK_SPEF=$(11) sta -no_splash -exit $(CHECK_DIR)/flat_timing.tcl \
+	FLAT_SDC=$(9) FLAT_TOP_SPEF=$(10) FLAT_BLOCK_SPEF=$(11) FLAT_BLOCK_SDC=$(12) sta -no_splash -exit $(CHECK_DIR)/flat_timing.tcl \
 	> $(CHECKS)/flat_timing/$(1).log 2>&1; status=$$?; \
 	grep '^flat timing' $(CHECKS)/flat_timing/$(1).log || tail -n 5 $(CHECKS)/flat_timing/$(1).log; \
 	[ $$status -eq 0 ] && grep -q '^flat timing $(2) $(3): PASS' $(CHECKS)/flat_timing/$(1).log; }
@@ -92,7 +92,7 @@ flat_run = { mkdir -p $(CHECKS)/flat_timing; \
 # setup at SS, hold at SS and FF, in both modes
 define flat_target
 check-flat-timing-$(1)-$(2):
-	@$$(call flat_run,$(1)_$(2),$(1),$(2),$(3),$$(call flat_liberty,$(2)),$$(CHECK_SLICE_NETLIST) $$(CHECK_TOP_NETLIST),media_top,media_slice,constraints/media_top.$(1).sdc,$$(subst CORNER,$(2),$$(CHECK_TOP_SPEF)),$$(subst CORNER,$(2),$$(CHECK_SLICE_SPEF)))
+	@$$(call flat_run,$(1)_$(2),$(1),$(2),$(3),$$(call flat_liberty,$(2)),$$(CHECK_SLICE_NETLIST) $$(CHECK_TOP_NETLIST),media_top,media_slice,constraints/media_top.$(1).sdc,$$(subst CORNER,$(2),$$(CHECK_TOP_SPEF)),$$(subst CORNER,$(2),$$(CHECK_SLICE_SPEF)),constraints/media_slice.$(1).sdc)
 .PHONY: check-flat-timing-$(1)-$(2)
 endef
 $(eval $(call flat_target,func,SS,setup hold))
@@ -104,7 +104,7 @@ check-flat-timing: check-flat-timing-func-SS check-flat-timing-func-FF check-fla
 
 # a block under a top, both timed against a 20 ps clock
 check-flat-timing-bad:
-	@! $(call flat_run,bad,short,SS,setup hold,$(call flat_liberty,SS),$(CHECK_CASES)/flat_timing/block.v $(CHECK_CASES)/flat_timing/top.v,short_top,short_block,$(CHECK_CASES)/flat_timing/short.sdc,$(CHECK_CASES)/flat_timing/top.spef,$(CHECK_CASES)/flat_timing/block.spef)
+	@! $(call flat_run,bad,short,SS,setup hold,$(call flat_liberty,SS),$(CHECK_CASES)/flat_timing/block.v $(CHECK_CASES)/flat_timing/top.v,short_top,short_block,$(CHECK_CASES)/flat_timing/short.sdc,$(CHECK_CASES)/flat_timing/top.spef,$(CHECK_CASES)/flat_timing/block.spef,$(CHECK_CASES)/flat_timing/short.sdc)
 	grep -q '^flat timing short SS setup: worst slack -' $(CHECKS)/flat_timing/bad.log
 
 # targets of the specification that sign-off does not measure

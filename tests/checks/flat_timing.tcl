@@ -4,7 +4,7 @@ set checks $::env(FLAT_CHECKS)
 set label "$mode $corner"
 
 # every input before anything is read
-set inputs [concat $::env(FLAT_LIBERTY) $::env(FLAT_NETLISTS) $::env(FLAT_SDC) $::env(FLAT_TOP_SPEF) $::env(FLAT_BLOCK_SPEF)]
+set inputs [concat $::env(FLAT_LIBERTY) $::env(FLAT_NETLISTS) $::env(FLAT_SDC) $::env(FLAT_BLOCK_SDC) $::env(FLAT_TOP_SPEF) $::env(FLAT_BLOCK_SPEF)]
 set missing {}
 foreach path $inputs {
   if {![file isfile $path]} {
@@ -23,8 +23,6 @@ foreach netlist $::env(FLAT_NETLISTS) {
   read_verilog $netlist
 }
 link_design $::env(FLAT_TOP)
-read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
 
 # the top's own nets, then each copy of the block under its instance
 set block $::env(FLAT_BLOCK)
@@ -37,6 +35,22 @@ read_spef $::env(FLAT_TOP_SPEF)
 foreach copy $copies {
   read_spef -path $copy $::env(FLAT_BLOCK_SPEF)
 }
+
+# The port budgets are set against the mean clock arrival at the registers, so
+# the constraints are read once the trees carry their parasitics.
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# The block's derates of its own library cells (the SRAMs, which have a typical
+# view only) are in its constraints alone, so they are taken from there.
+set channel [open $::env(FLAT_BLOCK_SDC)]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\s*set_timing_derate\s.*get_lib_cells} $line]} {
+    eval $line
+  }
+}
+close $channel
 
 # The summary lists the nets that no SPEF reached; a copy whose names did not
 # match would otherwise be timed with no wire load.
