@@ -24,7 +24,7 @@ class Module:
         self.ports = ports
         self.instances = []
         self.loads = {}
-        self.drivers = {}
+        self.pin_nets = {}
         self.declarations = {}
         for direction, width, names in re.findall(r"^\s*(input|output|inout)\s+(?:(\[\s*\d+\s*:\s*\d+\s*\])\s*)?([^;]+);",
                                                   body, re.M):
@@ -50,7 +50,7 @@ class Module:
         for cell, instance, pins in self.instances:
             for pin, net in pins.items():
                 self.loads.setdefault(net, []).append((cell, instance, pin))
-                self.drivers[(instance, pin)] = net
+                self.pin_nets[(instance, pin)] = net
 
 
 def read_netlists(paths):
@@ -82,9 +82,9 @@ def trace(modules, module, scan_in, scan_out, known):
                 reached = inverted
             for cell, instance, pin in module.loads.get(current, []):
                 if cell == "assign" and pin == "A":
-                    queue.append((module.drivers[(instance, "Y")], inverted))
+                    queue.append((module.pin_nets[(instance, "Y")], inverted))
                 elif REPEATER.match(cell) and pin == "A":
-                    queue.append((module.drivers.get((instance, "Y")), inverted ^ cell.startswith("INV")))
+                    queue.append((module.pin_nets.get((instance, "Y")), inverted ^ cell.startswith("INV")))
                 elif pin == "SI":
                     stages.append((cell, instance, inverted))
                 elif cell in modules and pin.startswith("scan_in["):
@@ -107,15 +107,15 @@ def trace(modules, module, scan_in, scan_out, known):
                 known[key] = trace(modules, modules[stage[0]], "scan_in" + bit, "scan_out" + bit, known)
             flops += known[key][0]
             inversions += known[key][1]
-            net = module.drivers.get((stage[1], "scan_out" + bit))
+            net = module.pin_nets.get((stage[1], "scan_out" + bit))
         else:
             cell, instance = stage[0], stage[1]
             flops += 1
-            if (instance, "QN") in module.drivers:
+            if (instance, "QN") in module.pin_nets:
                 inversions += 1
-                net = module.drivers[(instance, "QN")]
+                net = module.pin_nets[(instance, "QN")]
             else:
-                net = module.drivers.get((instance, "Q"))
+                net = module.pin_nets.get((instance, "Q"))
         if net is None:
             raise ValueError("chain ends at %s with no output net" % stage[1])
 
