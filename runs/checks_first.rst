@@ -48,7 +48,9 @@ to ``3_3_detail_place``, and no routed top.
    * - IR drop 1.0% in the slice, 2.0% at the top, 3% together
      - ``check-targets``, each level's sign-off ``report.json``
      - fail, missing input (neither level had a finished sign-off run in
-       ``build/slice_signoff`` or ``build/top_signoff``)
+       ``build/slice_signoff`` or ``build/top_signoff``); rerun once the
+       slice's ``make slice-signoff`` had ended: slice 0.49%, top still
+       missing
 
 Four-state runs
 ---------------
