@@ -16,6 +16,7 @@ export FLOW_HOME
 -include tb/hazard_bench.mk
 -include tests/unit.mk
 -include doc/doc.mk
+-include tests/checks.mk
 
 help:
 	@echo "targets: test model bench slice-place top-place signoff"

@@ -52,6 +52,12 @@ check slice_equivalence make slice-eqcheck
 check slice_floorplan_targets make slice-check-floorplan
 check slice_floorplan_check_fails_on_bad_input make slice-check-floorplan-bad
 
+# the project's own checks: four-state after reset, scan shift through the
+# stitched slice, and each check failing on its bad input
+check four_state_after_reset make check-four-state
+check slice_scan_shift make check-scan-shift-slice
+check own_checks_fail_on_bad_input make checks-bad
+
 # constraints of every level, early
 check slice_early make slice-early
 check top_early make top-early-check
