@@ -42,3 +42,14 @@ top-early-check: $(BUILD)/slice/3_2_scan_chains.checked
 	  -D slice_typical=$(TOP_VIEWS)/media_slice_typical.lib -D slice_fast=$(TOP_VIEWS)/media_slice_fast.lib
 
 .PHONY: slice-early top-early-check
+
+# every level from a clean checkout to GDS, its sign-off run, and the
+# project's own checks; each step runs even when an earlier one fails
+signoff:
+	@failed=""; \
+	for target in slice-signoff top-signoff checks; do \
+	  $(MAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+.PHONY: signoff
