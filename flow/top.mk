@@ -24,6 +24,7 @@ export TOP_OUT := $(TOP_DIR)
 export TOP_VIEWS TOP_SYNTH_DIR TOP_NETLIST TOP_SDC
 export TOP_SLICE_LIB := $(TOP_VIEWS)/media_slice_slow.lib
 export TOP_SLICE_LEF := $(TOP_VIEWS)/media_slice.lef
+TOP_SLICE_FAST_LIB := $(TOP_VIEWS)/media_slice_fast.lib
 
 # A stage depends on the checksums of its inputs, so that it is redone only
 # when their content changes, not when they are merely rewritten.
@@ -83,7 +84,7 @@ $(TOP_DIR)/2_2_scan.odb: $(call top_sums,$(TOP_DIR)/2_1_floorplan.odb $(TOP_SDC)
 	STAGE_INPUT=$(abspath $(TOP_DIR)/2_1_floorplan.odb) STAGE_OUTPUT=$(abspath $(TOP_DIR)/2_2_scan) SLICE_SDC=$(abspath $(TOP_SDC)) \
 	  $(TOP_PNR_RUN) $(firstword $(TOP_SCAN_SWAP)) > $(TOP_LOGS)/2_2_scan.log 2>&1
 
-$(TOP_DIR)/2_3_pdn.odb: $(call top_sums,$(TOP_DIR)/2_2_scan.odb $(TOP_SCRIPTS) $(TOP_FLOW)/pdn.tcl)
+$(TOP_DIR)/2_3_pdn.odb: $(call top_sums,$(TOP_DIR)/2_2_scan.odb $(TOP_SCRIPTS) $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/pins.tcl)
 	$(TOP_PNR_RUN) $(TOP_FLOW)/pdn.tcl > $(TOP_LOGS)/2_3_pdn.log 2>&1
 
 $(TOP_DIR)/3_1_global_place.odb: $(call top_sums,$(TOP_DIR)/2_3_pdn.odb $(TOP_SDC) $(TOP_PLACE_SCRIPTS) $(TOP_FLOW)/global_place.tcl)
@@ -94,6 +95,46 @@ $(TOP_DIR)/3_2_repair.odb: $(call top_sums,$(TOP_DIR)/3_1_global_place.odb $(TOP
 
 $(TOP_DIR)/3_3_detail_place.odb: $(call top_sums,$(TOP_DIR)/3_2_repair.odb $(TOP_SDC) $(TOP_PLACE_SCRIPTS) $(TOP_FLOW)/detail_place.tcl)
 	$(TOP_PNR_RUN) $(TOP_FLOW)/detail_place.tcl > $(TOP_LOGS)/3_3_detail_place.log 2>&1
+
+# the top's own chain, stitched by location
+$(TOP_DIR)/3_4_scan_chain.odb: $(call top_sums,$(TOP_DIR)/3_3_detail_place.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_FLOW)/scan_chain.tcl)
+	$(TOP_PNR_RUN) $(TOP_FLOW)/scan_chain.tcl > $(TOP_LOGS)/3_4_scan_chain.log 2>&1
+
+$(TOP_DIR)/4_1_clock_tree.odb: $(call top_sums,$(TOP_DIR)/3_4_scan_chain.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_SLICE_FAST_LIB) $(TOP_FLOW)/clock_tree.tcl)
+	$(TOP_PNR_RUN) $(TOP_FLOW)/clock_tree.tcl > $(TOP_LOGS)/4_1_clock_tree.log 2>&1
+
+$(TOP_DIR)/5_1_global_route.odb: $(call top_sums,$(TOP_DIR)/4_1_clock_tree.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_FLOW)/global_route.tcl)
+	$(TOP_PNR_RUN) $(TOP_FLOW)/global_route.tcl > $(TOP_LOGS)/5_1_global_route.log 2>&1
+
+$(TOP_DIR)/5_2_detail_route.odb: $(call top_sums,$(TOP_DIR)/5_1_global_route.odb $(TOP_SCRIPTS) $(TOP_FLOW)/detail_route.tcl)
+	$(TOP_PNR_RUN) $(TOP_FLOW)/detail_route.tcl > $(TOP_LOGS)/5_2_detail_route.log 2>&1
+
+$(TOP_DIR)/6_1_final.odb: $(call top_sums,$(TOP_DIR)/5_2_detail_route.odb $(TOP_SCRIPTS) $(TOP_FLOW)/finish.tcl)
+	$(TOP_PNR_RUN) $(TOP_FLOW)/finish.tcl > $(TOP_LOGS)/6_1_final.log 2>&1 || { tail -5 $(TOP_LOGS)/6_1_final.log; exit 1; }
+	grep "^finish:" $(TOP_LOGS)/6_1_final.log
+
+# GDS: the routed DEF with the kit's cells and the slice's own GDS as instances;
+# the technology file finds relative LEF paths from the DEF's folder
+PYTHON_EXE ?= python3
+TOP_SLICE_GDS ?= $(BUILD)/slice/6_final.gds
+TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TOP_SLICE_LEF)
+TOP_CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+$(TOP_DIR)/media_top.gds: $(call top_sums,$(TOP_DIR)/6_1_final.odb $(TOP_SLICE_GDS) $(TOP_FLOW)/gds_merge.py)
+	$(PYTHON_EXE) $(TOP_FLOW)/gds_merge.py --def $(TOP_DIR)/6_1_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(abspath $(TOP_LEFS))) $(addprefix --gds ,$(TOP_CELL_GDS)) --block $(TOP_SLICE_GDS) \
+	  --out $@ > $(TOP_LOGS)/gds.log 2>&1 || { rm -f $@; tail -5 $(TOP_LOGS)/gds.log; exit 1; }
+	tail -1 $(TOP_LOGS)/gds.log
+
+$(TOP_REPORTS)/route.figures: $(call top_sums,$(TOP_DIR)/6_1_final.odb $(TOP_SDC) $(TOP_PLACE_SCRIPTS) $(TOP_FLOW)/report.tcl)
+	@mkdir -p $(TOP_REPORTS)
+	TOP_REPORT_DB=$(TOP_DIR)/6_1_final.odb TOP_REPORT=$(TOP_REPORTS)/route TOP_REPORT_ROUTED=1 \
+	  $(TOP_PNR_RUN) $(TOP_FLOW)/report.tcl > $(TOP_LOGS)/report_route.log 2>&1
+	@cat $@
+
+$(TOP_DIR)/media_top_routed.png: $(TOP_DIR)/6_1_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_DIR)/6_1_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.7 PICTURE_ROUTES=1 \
+	  openroad -threads 1 -exit $(TOP_FLOW)/picture.tcl > $(TOP_LOGS)/picture_routed.log 2>&1
 
 $(TOP_REPORTS)/place.figures: $(call top_sums,$(TOP_DIR)/3_3_detail_place.odb $(TOP_SDC) $(TOP_PLACE_SCRIPTS) $(TOP_FLOW)/report.tcl)
 	@mkdir -p $(TOP_REPORTS)
@@ -114,5 +155,17 @@ top-synth: $(TOP_NETLIST)
 top-early: $(TOP_NETLIST)
 top-floorplan: $(TOP_DIR)/2_3_pdn.odb
 top-place: $(TOP_REPORTS)/place.figures $(TOP_REPORTS)/place_shift.figures $(TOP_DIR)/media_top.png
+top-cts: $(TOP_DIR)/4_1_clock_tree.odb
+top-route: $(TOP_DIR)/6_1_final.odb $(TOP_REPORTS)/route.figures
+top-gds: $(TOP_DIR)/media_top.gds
+top-picture-routed: runs/media_top_routed.png
 
-.PHONY: top-views top-synth top-early top-floorplan top-place
+# the committed picture, cut to 64 colours to stay small
+runs/media_top_routed.png: $(TOP_DIR)/media_top_routed.png
+	convert $< -colors 64 PNG8:$@
+
+# sign-off of the routed top; the run empties its own folder first
+top-signoff: $(TOP_DIR)/media_top.gds
+	signoff run signoff/media_top.toml -j 8 --out $(BUILD)/top_signoff
+
+.PHONY: top-views top-synth top-early top-floorplan top-place top-cts top-route top-gds top-picture-routed top-signoff

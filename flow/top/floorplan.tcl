@@ -67,27 +67,5 @@ foreach name $slices { [$block findInst $name] setPlacementStatus FIRM }
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x 2 -halo_width_y 2 -row_min_width 14
 
-# host pins on the west edge at the spine
-set spine_middle [expr {$strip + $slice_height + $spine / 2}]
-set host_span [expr {$spine - 6}]
-set west_pins [get_ports {host_* core_clk core_rst_n scan_en test_mode scan_in[16] scan_out[16]}]
-set_io_pin_constraint -pin_names $west_pins \
-    -region left:[expr {$spine_middle - $host_span / 2}]-[expr {$spine_middle + $host_span / 2}]
-
-# media pins and scan chains in front of their slices
-# Each slice's two scan chains leave by its own media edge, since a chain from
-# the east end would otherwise cross the die within the core period.
-foreach name $slices {
-    set inst [$block findInst $name]
-    regexp {media(\d+)_clk} [[[$inst findITerm media_clk] getNet] getName] -> n
-    set chains [list [expr {2 * $n}] [expr {2 * $n + 1}]]
-    set slice_pins [get_ports [list media${n}_* scan_in\[[lindex $chains 0]\] scan_in\[[lindex $chains 1]\] scan_out\[[lindex $chains 0]\] scan_out\[[lindex $chains 1]\]]]
-    set box [$inst getBBox]
-    set range [microns [$box xMin]]-[microns [$box xMax]]
-    set edge [expr {$name in $north ? "top" : "bottom"}]
-    set_io_pin_constraint -pin_names $slice_pins -region $edge:$range
-}
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
-
 write_db $::env(TOP_OUT)/2_1_floorplan.odb
 write_def $::env(TOP_OUT)/2_1_floorplan.def

@@ -33,5 +33,8 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
+# pins go in once the straps that they must keep clear of are known
+source $::env(TOP_FLOW)/pins.tcl
+
 write_db $::env(TOP_OUT)/2_3_pdn.odb
 write_def $::env(TOP_OUT)/2_3_pdn.def

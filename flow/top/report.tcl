@@ -1,8 +1,20 @@
 source $::env(TOP_FLOW)/libraries.tcl
 read_db $::env(TOP_REPORT_DB)
+set routed [info exists ::env(TOP_REPORT_ROUTED)]
+if {$routed} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+}
 read_sdc $::env(TOP_SDC)
 source $::env(TOP_FLOW)/settings.tcl
-estimate_parasitics -placement
+# Extraction refuses a layout with shorts, and the report then falls back
+# on placement estimates, which it says.
+if {$routed && [catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+  puts "report: no extraction ($message), placement estimates instead"
+  estimate_parasitics -placement
+} elseif {!$routed} {
+  estimate_parasitics -placement
+}
 
 set report $::env(TOP_REPORT)
 set block [ord::get_db_block]
@@ -13,7 +25,7 @@ set slvt 0
 set area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER)} [$master getName]]} continue
     incr cells
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
     set area [expr {$area + [$master getWidth] * [$master getHeight]}]
@@ -41,13 +53,22 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.e
 report_design_area > $report.area
 
 # spine, under the budgets at the slice pins
-source $::env(TOP_FLOW)/spine_budget.sdc
+# The budgets hold for ideal clocks, so the routed report gives the paths at
+# the slice pins by the slice's timing view alone.
+set against budget
+if {!$routed} {
+  source $::env(TOP_FLOW)/spine_budget.sdc
+} else {
+  set against view
+  set spine_inputs {req_valid req_opcode* req_tag* req_addr* req_data* req_last cpl_grant}
+  set spine_outputs {req_credit cpl_valid cpl_tag* cpl_status* cpl_data* cpl_last cpl_req}
+}
 foreach slice [lsort [lmap cell [get_cells -filter "ref_name == media_slice" *] {get_full_name $cell}]] {
     set path [lindex [find_timing_paths -to [get_pins [lmap pin $spine_inputs {string cat $slice/ $pin}]] -sort_by_slack -group_path_count 1] 0]
     puts $figures "spine_arrival_$slice [format %.1f [get_property $path arrival]]"
-    puts $figures "spine_budget_slack_$slice [format %.1f [get_property $path slack]]"
+    puts $figures "spine_${against}_slack_$slice [format %.1f [get_property $path slack]]"
     set path [lindex [find_timing_paths -from [get_pins [lmap pin $spine_outputs {string cat $slice/ $pin}]] -sort_by_slack -group_path_count 1] 0]
-    puts $figures "completion_budget_slack_$slice [format %.1f [get_property $path slack]]"
+    puts $figures "completion_${against}_slack_$slice [format %.1f [get_property $path slack]]"
 }
 close $figures
 set spine_input_pins [get_pins [lmap pin $spine_inputs {string cat u_slice*/ $pin}]]
