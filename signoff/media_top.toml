@@ -75,8 +75,16 @@ gds = "build/top/media_top.gds"
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
+to = ["u_reset_sync.u_stage*"]
 modes = ["func"]
 reason = "the core reset is asserted at any time and released through the two-stage reset synchronizer u_reset_sync"
+
+# resets that the top passes to the slices
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "media*_rst_n"]
+to = ["u_slice*.core_rst_n", "u_slice*.media_rst_n"]
+reason = "each slice releases both resets through its own two-stage synchronizers in each of its domains, which the slice's sign-off checks"
 
 [[crossing]]
 scheme = "other"
