@@ -34,8 +34,8 @@ signoff_only() {
 }
 
 # function checks of both levels
-check slice_signoff_function signoff_only signoff/media_slice.toml lock,design,bench,mutants build/ci/signoff_slice
-check top_signoff_function signoff_only signoff/media_top.toml lock,design,bench,mutants build/ci/signoff_top
+check slice_signoff_function signoff_only signoff/media_slice.toml lock,design,bench,mutants,coverage build/ci/signoff_slice
+check top_signoff_function signoff_only signoff/media_top.toml lock,design,bench,mutants,coverage build/ci/signoff_top
 
 # the benches in the four-state simulator, and the directed hazard cases
 check slice_bench_four_state make bench-slice
