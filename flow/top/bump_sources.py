@@ -38,19 +38,24 @@ def main():
     parser.add_argument("--pad", type=float, default=16.0, help="bump pad size in um")
     args = parser.parse_args()
 
-    # Each rail's bumps stand on every second strap of that rail, at the same
-    # pitch upward, and the two rails are offset by half a pitch both ways.
-    # Each bump feeds its strap at three points under its pad.
+    # Each rail's bumps stand on a square lattice of one pitch that starts on
+    # the first VDD strap, and the VSS lattice is offset by half a pitch both
+    # ways. A bump feeds every strap of its rail under its pad at three points.
     straps = m9_straps(args.def_file)
+    width = max(max(xs) for xs in straps.values())
+    origin = straps["VDD"][0]
     print("[power]")
     for index, net in enumerate(("VDD", "VSS")):
-        columns = straps[net][index::2]
         points = []
-        y = args.pitch / 2 * (index + 1)
+        y = args.pitch / 2 + index * args.pitch / 2
         while y + args.pad / 2 < args.height:
-            for x in columns:
-                for offset in (-args.pad * 3 / 8, 0.0, args.pad * 3 / 8):
-                    points.append(f'["M9", {x:.1f}, {y + offset:.1f}]')
+            x = origin + index * args.pitch / 2
+            while x <= width:
+                for strap in straps[net]:
+                    if abs(strap - x) <= args.pad / 2:
+                        for offset in (-args.pad * 3 / 8, 0.0, args.pad * 3 / 8):
+                            points.append(f'["M9", {strap:.1f}, {y + offset:.1f}]')
+                x += args.pitch
             y += args.pitch
         rows = [", ".join(points[start:start + 6]) for start in range(0, len(points), 6)]
         print(f"sources.{net} = [\n  " + ",\n  ".join(rows) + ",\n]")

@@ -23,7 +23,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
 set clock_max_slew 50
-set hold_margin 5
+set hold_margin 10
 
 # Hold repair may use the delay cells, which the bar on weak cells above
 # holds back. Every media input needs about 105 ps at SS before the slice's
