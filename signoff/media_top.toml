@@ -92,11 +92,11 @@ from = ["core_rst_n"]
 modes = ["shift"]
 reason = "in test mode u_reset_sync passes the reset port straight to the synchronous resets, which the tester holds during shift"
 
-# Bumps: each rail's bumps stand on every second of its M9 straps (43.2 um)
-# and at the same pitch upward, the two rails offset by half a pitch both
-# ways, and each bump feeds its strap at three points under a 16 um pad.
-# The points are those that flow/top/bump_sources.py prints from the power
-# grid's DEF.
+# Bumps: each rail's bumps stand on a square lattice of 43.2 um, twice the
+# strap pitch of the first grid, the VSS lattice offset by half a pitch both
+# ways, and each bump feeds every strap of its rail under its 16 um pad at
+# three points. The points are those that flow/top/bump_sources.py prints
+# from the power grid's DEF.
 [power]
 workload = "test=workload"
 sources.VDD = [
@@ -148,46 +148,88 @@ sources.VDD = [
   ["M9", 525.6, 274.8], ["M9", 525.6, 280.8], ["M9", 525.6, 286.8],
 ]
 sources.VSS = [
-  ["M9", 25.6, 37.2], ["M9", 25.6, 43.2], ["M9", 25.6, 49.2], ["M9", 68.8, 37.2], ["M9", 68.8, 43.2], ["M9", 68.8, 49.2],
-  ["M9", 112.0, 37.2], ["M9", 112.0, 43.2], ["M9", 112.0, 49.2], ["M9", 155.2, 37.2], ["M9", 155.2, 43.2], ["M9", 155.2, 49.2],
-  ["M9", 198.4, 37.2], ["M9", 198.4, 43.2], ["M9", 198.4, 49.2], ["M9", 241.6, 37.2], ["M9", 241.6, 43.2], ["M9", 241.6, 49.2],
-  ["M9", 284.8, 37.2], ["M9", 284.8, 43.2], ["M9", 284.8, 49.2], ["M9", 328.0, 37.2], ["M9", 328.0, 43.2], ["M9", 328.0, 49.2],
-  ["M9", 371.2, 37.2], ["M9", 371.2, 43.2], ["M9", 371.2, 49.2], ["M9", 414.4, 37.2], ["M9", 414.4, 43.2], ["M9", 414.4, 49.2],
-  ["M9", 457.6, 37.2], ["M9", 457.6, 43.2], ["M9", 457.6, 49.2], ["M9", 500.8, 37.2], ["M9", 500.8, 43.2], ["M9", 500.8, 49.2],
-  ["M9", 25.6, 80.4], ["M9", 25.6, 86.4], ["M9", 25.6, 92.4], ["M9", 68.8, 80.4], ["M9", 68.8, 86.4], ["M9", 68.8, 92.4],
-  ["M9", 112.0, 80.4], ["M9", 112.0, 86.4], ["M9", 112.0, 92.4], ["M9", 155.2, 80.4], ["M9", 155.2, 86.4], ["M9", 155.2, 92.4],
-  ["M9", 198.4, 80.4], ["M9", 198.4, 86.4], ["M9", 198.4, 92.4], ["M9", 241.6, 80.4], ["M9", 241.6, 86.4], ["M9", 241.6, 92.4],
-  ["M9", 284.8, 80.4], ["M9", 284.8, 86.4], ["M9", 284.8, 92.4], ["M9", 328.0, 80.4], ["M9", 328.0, 86.4], ["M9", 328.0, 92.4],
-  ["M9", 371.2, 80.4], ["M9", 371.2, 86.4], ["M9", 371.2, 92.4], ["M9", 414.4, 80.4], ["M9", 414.4, 86.4], ["M9", 414.4, 92.4],
-  ["M9", 457.6, 80.4], ["M9", 457.6, 86.4], ["M9", 457.6, 92.4], ["M9", 500.8, 80.4], ["M9", 500.8, 86.4], ["M9", 500.8, 92.4],
-  ["M9", 25.6, 123.6], ["M9", 25.6, 129.6], ["M9", 25.6, 135.6], ["M9", 68.8, 123.6], ["M9", 68.8, 129.6], ["M9", 68.8, 135.6],
-  ["M9", 112.0, 123.6], ["M9", 112.0, 129.6], ["M9", 112.0, 135.6], ["M9", 155.2, 123.6], ["M9", 155.2, 129.6], ["M9", 155.2, 135.6],
-  ["M9", 198.4, 123.6], ["M9", 198.4, 129.6], ["M9", 198.4, 135.6], ["M9", 241.6, 123.6], ["M9", 241.6, 129.6], ["M9", 241.6, 135.6],
-  ["M9", 284.8, 123.6], ["M9", 284.8, 129.6], ["M9", 284.8, 135.6], ["M9", 328.0, 123.6], ["M9", 328.0, 129.6], ["M9", 328.0, 135.6],
-  ["M9", 371.2, 123.6], ["M9", 371.2, 129.6], ["M9", 371.2, 135.6], ["M9", 414.4, 123.6], ["M9", 414.4, 129.6], ["M9", 414.4, 135.6],
-  ["M9", 457.6, 123.6], ["M9", 457.6, 129.6], ["M9", 457.6, 135.6], ["M9", 500.8, 123.6], ["M9", 500.8, 129.6], ["M9", 500.8, 135.6],
-  ["M9", 25.6, 166.8], ["M9", 25.6, 172.8], ["M9", 25.6, 178.8], ["M9", 68.8, 166.8], ["M9", 68.8, 172.8], ["M9", 68.8, 178.8],
-  ["M9", 112.0, 166.8], ["M9", 112.0, 172.8], ["M9", 112.0, 178.8], ["M9", 155.2, 166.8], ["M9", 155.2, 172.8], ["M9", 155.2, 178.8],
-  ["M9", 198.4, 166.8], ["M9", 198.4, 172.8], ["M9", 198.4, 178.8], ["M9", 241.6, 166.8], ["M9", 241.6, 172.8], ["M9", 241.6, 178.8],
-  ["M9", 284.8, 166.8], ["M9", 284.8, 172.8], ["M9", 284.8, 178.8], ["M9", 328.0, 166.8], ["M9", 328.0, 172.8], ["M9", 328.0, 178.8],
-  ["M9", 371.2, 166.8], ["M9", 371.2, 172.8], ["M9", 371.2, 178.8], ["M9", 414.4, 166.8], ["M9", 414.4, 172.8], ["M9", 414.4, 178.8],
-  ["M9", 457.6, 166.8], ["M9", 457.6, 172.8], ["M9", 457.6, 178.8], ["M9", 500.8, 166.8], ["M9", 500.8, 172.8], ["M9", 500.8, 178.8],
-  ["M9", 25.6, 210.0], ["M9", 25.6, 216.0], ["M9", 25.6, 222.0], ["M9", 68.8, 210.0], ["M9", 68.8, 216.0], ["M9", 68.8, 222.0],
-  ["M9", 112.0, 210.0], ["M9", 112.0, 216.0], ["M9", 112.0, 222.0], ["M9", 155.2, 210.0], ["M9", 155.2, 216.0], ["M9", 155.2, 222.0],
-  ["M9", 198.4, 210.0], ["M9", 198.4, 216.0], ["M9", 198.4, 222.0], ["M9", 241.6, 210.0], ["M9", 241.6, 216.0], ["M9", 241.6, 222.0],
-  ["M9", 284.8, 210.0], ["M9", 284.8, 216.0], ["M9", 284.8, 222.0], ["M9", 328.0, 210.0], ["M9", 328.0, 216.0], ["M9", 328.0, 222.0],
-  ["M9", 371.2, 210.0], ["M9", 371.2, 216.0], ["M9", 371.2, 222.0], ["M9", 414.4, 210.0], ["M9", 414.4, 216.0], ["M9", 414.4, 222.0],
-  ["M9", 457.6, 210.0], ["M9", 457.6, 216.0], ["M9", 457.6, 222.0], ["M9", 500.8, 210.0], ["M9", 500.8, 216.0], ["M9", 500.8, 222.0],
-  ["M9", 25.6, 253.2], ["M9", 25.6, 259.2], ["M9", 25.6, 265.2], ["M9", 68.8, 253.2], ["M9", 68.8, 259.2], ["M9", 68.8, 265.2],
-  ["M9", 112.0, 253.2], ["M9", 112.0, 259.2], ["M9", 112.0, 265.2], ["M9", 155.2, 253.2], ["M9", 155.2, 259.2], ["M9", 155.2, 265.2],
-  ["M9", 198.4, 253.2], ["M9", 198.4, 259.2], ["M9", 198.4, 265.2], ["M9", 241.6, 253.2], ["M9", 241.6, 259.2], ["M9", 241.6, 265.2],
-  ["M9", 284.8, 253.2], ["M9", 284.8, 259.2], ["M9", 284.8, 265.2], ["M9", 328.0, 253.2], ["M9", 328.0, 259.2], ["M9", 328.0, 265.2],
-  ["M9", 371.2, 253.2], ["M9", 371.2, 259.2], ["M9", 371.2, 265.2], ["M9", 414.4, 253.2], ["M9", 414.4, 259.2], ["M9", 414.4, 265.2],
-  ["M9", 457.6, 253.2], ["M9", 457.6, 259.2], ["M9", 457.6, 265.2], ["M9", 500.8, 253.2], ["M9", 500.8, 259.2], ["M9", 500.8, 265.2],
-  ["M9", 25.6, 296.4], ["M9", 25.6, 302.4], ["M9", 25.6, 308.4], ["M9", 68.8, 296.4], ["M9", 68.8, 302.4], ["M9", 68.8, 308.4],
-  ["M9", 112.0, 296.4], ["M9", 112.0, 302.4], ["M9", 112.0, 308.4], ["M9", 155.2, 296.4], ["M9", 155.2, 302.4], ["M9", 155.2, 308.4],
-  ["M9", 198.4, 296.4], ["M9", 198.4, 302.4], ["M9", 198.4, 308.4], ["M9", 241.6, 296.4], ["M9", 241.6, 302.4], ["M9", 241.6, 308.4],
-  ["M9", 284.8, 296.4], ["M9", 284.8, 302.4], ["M9", 284.8, 308.4], ["M9", 328.0, 296.4], ["M9", 328.0, 302.4], ["M9", 328.0, 308.4],
-  ["M9", 371.2, 296.4], ["M9", 371.2, 302.4], ["M9", 371.2, 308.4], ["M9", 414.4, 296.4], ["M9", 414.4, 302.4], ["M9", 414.4, 308.4],
-  ["M9", 457.6, 296.4], ["M9", 457.6, 302.4], ["M9", 457.6, 308.4], ["M9", 500.8, 296.4], ["M9", 500.8, 302.4], ["M9", 500.8, 308.4],
+  ["M9", 25.6, 37.2], ["M9", 25.6, 43.2], ["M9", 25.6, 49.2], ["M9", 36.4, 37.2], ["M9", 36.4, 43.2], ["M9", 36.4, 49.2],
+  ["M9", 68.8, 37.2], ["M9", 68.8, 43.2], ["M9", 68.8, 49.2], ["M9", 79.6, 37.2], ["M9", 79.6, 43.2], ["M9", 79.6, 49.2],
+  ["M9", 112.0, 37.2], ["M9", 112.0, 43.2], ["M9", 112.0, 49.2], ["M9", 122.8, 37.2], ["M9", 122.8, 43.2], ["M9", 122.8, 49.2],
+  ["M9", 155.2, 37.2], ["M9", 155.2, 43.2], ["M9", 155.2, 49.2], ["M9", 166.0, 37.2], ["M9", 166.0, 43.2], ["M9", 166.0, 49.2],
+  ["M9", 198.4, 37.2], ["M9", 198.4, 43.2], ["M9", 198.4, 49.2], ["M9", 209.2, 37.2], ["M9", 209.2, 43.2], ["M9", 209.2, 49.2],
+  ["M9", 241.6, 37.2], ["M9", 241.6, 43.2], ["M9", 241.6, 49.2], ["M9", 252.4, 37.2], ["M9", 252.4, 43.2], ["M9", 252.4, 49.2],
+  ["M9", 284.8, 37.2], ["M9", 284.8, 43.2], ["M9", 284.8, 49.2], ["M9", 295.6, 37.2], ["M9", 295.6, 43.2], ["M9", 295.6, 49.2],
+  ["M9", 328.0, 37.2], ["M9", 328.0, 43.2], ["M9", 328.0, 49.2], ["M9", 338.8, 37.2], ["M9", 338.8, 43.2], ["M9", 338.8, 49.2],
+  ["M9", 371.2, 37.2], ["M9", 371.2, 43.2], ["M9", 371.2, 49.2], ["M9", 382.0, 37.2], ["M9", 382.0, 43.2], ["M9", 382.0, 49.2],
+  ["M9", 414.4, 37.2], ["M9", 414.4, 43.2], ["M9", 414.4, 49.2], ["M9", 425.2, 37.2], ["M9", 425.2, 43.2], ["M9", 425.2, 49.2],
+  ["M9", 457.6, 37.2], ["M9", 457.6, 43.2], ["M9", 457.6, 49.2], ["M9", 468.4, 37.2], ["M9", 468.4, 43.2], ["M9", 468.4, 49.2],
+  ["M9", 500.8, 37.2], ["M9", 500.8, 43.2], ["M9", 500.8, 49.2], ["M9", 511.6, 37.2], ["M9", 511.6, 43.2], ["M9", 511.6, 49.2],
+  ["M9", 25.6, 80.4], ["M9", 25.6, 86.4], ["M9", 25.6, 92.4], ["M9", 36.4, 80.4], ["M9", 36.4, 86.4], ["M9", 36.4, 92.4],
+  ["M9", 68.8, 80.4], ["M9", 68.8, 86.4], ["M9", 68.8, 92.4], ["M9", 79.6, 80.4], ["M9", 79.6, 86.4], ["M9", 79.6, 92.4],
+  ["M9", 112.0, 80.4], ["M9", 112.0, 86.4], ["M9", 112.0, 92.4], ["M9", 122.8, 80.4], ["M9", 122.8, 86.4], ["M9", 122.8, 92.4],
+  ["M9", 155.2, 80.4], ["M9", 155.2, 86.4], ["M9", 155.2, 92.4], ["M9", 166.0, 80.4], ["M9", 166.0, 86.4], ["M9", 166.0, 92.4],
+  ["M9", 198.4, 80.4], ["M9", 198.4, 86.4], ["M9", 198.4, 92.4], ["M9", 209.2, 80.4], ["M9", 209.2, 86.4], ["M9", 209.2, 92.4],
+  ["M9", 241.6, 80.4], ["M9", 241.6, 86.4], ["M9", 241.6, 92.4], ["M9", 252.4, 80.4], ["M9", 252.4, 86.4], ["M9", 252.4, 92.4],
+  ["M9", 284.8, 80.4], ["M9", 284.8, 86.4], ["M9", 284.8, 92.4], ["M9", 295.6, 80.4], ["M9", 295.6, 86.4], ["M9", 295.6, 92.4],
+  ["M9", 328.0, 80.4], ["M9", 328.0, 86.4], ["M9", 328.0, 92.4], ["M9", 338.8, 80.4], ["M9", 338.8, 86.4], ["M9", 338.8, 92.4],
+  ["M9", 371.2, 80.4], ["M9", 371.2, 86.4], ["M9", 371.2, 92.4], ["M9", 382.0, 80.4], ["M9", 382.0, 86.4], ["M9", 382.0, 92.4],
+  ["M9", 414.4, 80.4], ["M9", 414.4, 86.4], ["M9", 414.4, 92.4], ["M9", 425.2, 80.4], ["M9", 425.2, 86.4], ["M9", 425.2, 92.4],
+  ["M9", 457.6, 80.4], ["M9", 457.6, 86.4], ["M9", 457.6, 92.4], ["M9", 468.4, 80.4], ["M9", 468.4, 86.4], ["M9", 468.4, 92.4],
+  ["M9", 500.8, 80.4], ["M9", 500.8, 86.4], ["M9", 500.8, 92.4], ["M9", 511.6, 80.4], ["M9", 511.6, 86.4], ["M9", 511.6, 92.4],
+  ["M9", 25.6, 123.6], ["M9", 25.6, 129.6], ["M9", 25.6, 135.6], ["M9", 36.4, 123.6], ["M9", 36.4, 129.6], ["M9", 36.4, 135.6],
+  ["M9", 68.8, 123.6], ["M9", 68.8, 129.6], ["M9", 68.8, 135.6], ["M9", 79.6, 123.6], ["M9", 79.6, 129.6], ["M9", 79.6, 135.6],
+  ["M9", 112.0, 123.6], ["M9", 112.0, 129.6], ["M9", 112.0, 135.6], ["M9", 122.8, 123.6], ["M9", 122.8, 129.6], ["M9", 122.8, 135.6],
+  ["M9", 155.2, 123.6], ["M9", 155.2, 129.6], ["M9", 155.2, 135.6], ["M9", 166.0, 123.6], ["M9", 166.0, 129.6], ["M9", 166.0, 135.6],
+  ["M9", 198.4, 123.6], ["M9", 198.4, 129.6], ["M9", 198.4, 135.6], ["M9", 209.2, 123.6], ["M9", 209.2, 129.6], ["M9", 209.2, 135.6],
+  ["M9", 241.6, 123.6], ["M9", 241.6, 129.6], ["M9", 241.6, 135.6], ["M9", 252.4, 123.6], ["M9", 252.4, 129.6], ["M9", 252.4, 135.6],
+  ["M9", 284.8, 123.6], ["M9", 284.8, 129.6], ["M9", 284.8, 135.6], ["M9", 295.6, 123.6], ["M9", 295.6, 129.6], ["M9", 295.6, 135.6],
+  ["M9", 328.0, 123.6], ["M9", 328.0, 129.6], ["M9", 328.0, 135.6], ["M9", 338.8, 123.6], ["M9", 338.8, 129.6], ["M9", 338.8, 135.6],
+  ["M9", 371.2, 123.6], ["M9", 371.2, 129.6], ["M9", 371.2, 135.6], ["M9", 382.0, 123.6], ["M9", 382.0, 129.6], ["M9", 382.0, 135.6],
+  ["M9", 414.4, 123.6], ["M9", 414.4, 129.6], ["M9", 414.4, 135.6], ["M9", 425.2, 123.6], ["M9", 425.2, 129.6], ["M9", 425.2, 135.6],
+  ["M9", 457.6, 123.6], ["M9", 457.6, 129.6], ["M9", 457.6, 135.6], ["M9", 468.4, 123.6], ["M9", 468.4, 129.6], ["M9", 468.4, 135.6],
+  ["M9", 500.8, 123.6], ["M9", 500.8, 129.6], ["M9", 500.8, 135.6], ["M9", 511.6, 123.6], ["M9", 511.6, 129.6], ["M9", 511.6, 135.6],
+  ["M9", 25.6, 166.8], ["M9", 25.6, 172.8], ["M9", 25.6, 178.8], ["M9", 36.4, 166.8], ["M9", 36.4, 172.8], ["M9", 36.4, 178.8],
+  ["M9", 68.8, 166.8], ["M9", 68.8, 172.8], ["M9", 68.8, 178.8], ["M9", 79.6, 166.8], ["M9", 79.6, 172.8], ["M9", 79.6, 178.8],
+  ["M9", 112.0, 166.8], ["M9", 112.0, 172.8], ["M9", 112.0, 178.8], ["M9", 122.8, 166.8], ["M9", 122.8, 172.8], ["M9", 122.8, 178.8],
+  ["M9", 155.2, 166.8], ["M9", 155.2, 172.8], ["M9", 155.2, 178.8], ["M9", 166.0, 166.8], ["M9", 166.0, 172.8], ["M9", 166.0, 178.8],
+  ["M9", 198.4, 166.8], ["M9", 198.4, 172.8], ["M9", 198.4, 178.8], ["M9", 209.2, 166.8], ["M9", 209.2, 172.8], ["M9", 209.2, 178.8],
+  ["M9", 241.6, 166.8], ["M9", 241.6, 172.8], ["M9", 241.6, 178.8], ["M9", 252.4, 166.8], ["M9", 252.4, 172.8], ["M9", 252.4, 178.8],
+  ["M9", 284.8, 166.8], ["M9", 284.8, 172.8], ["M9", 284.8, 178.8], ["M9", 295.6, 166.8], ["M9", 295.6, 172.8], ["M9", 295.6, 178.8],
+  ["M9", 328.0, 166.8], ["M9", 328.0, 172.8], ["M9", 328.0, 178.8], ["M9", 338.8, 166.8], ["M9", 338.8, 172.8], ["M9", 338.8, 178.8],
+  ["M9", 371.2, 166.8], ["M9", 371.2, 172.8], ["M9", 371.2, 178.8], ["M9", 382.0, 166.8], ["M9", 382.0, 172.8], ["M9", 382.0, 178.8],
+  ["M9", 414.4, 166.8], ["M9", 414.4, 172.8], ["M9", 414.4, 178.8], ["M9", 425.2, 166.8], ["M9", 425.2, 172.8], ["M9", 425.2, 178.8],
+  ["M9", 457.6, 166.8], ["M9", 457.6, 172.8], ["M9", 457.6, 178.8], ["M9", 468.4, 166.8], ["M9", 468.4, 172.8], ["M9", 468.4, 178.8],
+  ["M9", 500.8, 166.8], ["M9", 500.8, 172.8], ["M9", 500.8, 178.8], ["M9", 511.6, 166.8], ["M9", 511.6, 172.8], ["M9", 511.6, 178.8],
+  ["M9", 25.6, 210.0], ["M9", 25.6, 216.0], ["M9", 25.6, 222.0], ["M9", 36.4, 210.0], ["M9", 36.4, 216.0], ["M9", 36.4, 222.0],
+  ["M9", 68.8, 210.0], ["M9", 68.8, 216.0], ["M9", 68.8, 222.0], ["M9", 79.6, 210.0], ["M9", 79.6, 216.0], ["M9", 79.6, 222.0],
+  ["M9", 112.0, 210.0], ["M9", 112.0, 216.0], ["M9", 112.0, 222.0], ["M9", 122.8, 210.0], ["M9", 122.8, 216.0], ["M9", 122.8, 222.0],
+  ["M9", 155.2, 210.0], ["M9", 155.2, 216.0], ["M9", 155.2, 222.0], ["M9", 166.0, 210.0], ["M9", 166.0, 216.0], ["M9", 166.0, 222.0],
+  ["M9", 198.4, 210.0], ["M9", 198.4, 216.0], ["M9", 198.4, 222.0], ["M9", 209.2, 210.0], ["M9", 209.2, 216.0], ["M9", 209.2, 222.0],
+  ["M9", 241.6, 210.0], ["M9", 241.6, 216.0], ["M9", 241.6, 222.0], ["M9", 252.4, 210.0], ["M9", 252.4, 216.0], ["M9", 252.4, 222.0],
+  ["M9", 284.8, 210.0], ["M9", 284.8, 216.0], ["M9", 284.8, 222.0], ["M9", 295.6, 210.0], ["M9", 295.6, 216.0], ["M9", 295.6, 222.0],
+  ["M9", 328.0, 210.0], ["M9", 328.0, 216.0], ["M9", 328.0, 222.0], ["M9", 338.8, 210.0], ["M9", 338.8, 216.0], ["M9", 338.8, 222.0],
+  ["M9", 371.2, 210.0], ["M9", 371.2, 216.0], ["M9", 371.2, 222.0], ["M9", 382.0, 210.0], ["M9", 382.0, 216.0], ["M9", 382.0, 222.0],
+  ["M9", 414.4, 210.0], ["M9", 414.4, 216.0], ["M9", 414.4, 222.0], ["M9", 425.2, 210.0], ["M9", 425.2, 216.0], ["M9", 425.2, 222.0],
+  ["M9", 457.6, 210.0], ["M9", 457.6, 216.0], ["M9", 457.6, 222.0], ["M9", 468.4, 210.0], ["M9", 468.4, 216.0], ["M9", 468.4, 222.0],
+  ["M9", 500.8, 210.0], ["M9", 500.8, 216.0], ["M9", 500.8, 222.0], ["M9", 511.6, 210.0], ["M9", 511.6, 216.0], ["M9", 511.6, 222.0],
+  ["M9", 25.6, 253.2], ["M9", 25.6, 259.2], ["M9", 25.6, 265.2], ["M9", 36.4, 253.2], ["M9", 36.4, 259.2], ["M9", 36.4, 265.2],
+  ["M9", 68.8, 253.2], ["M9", 68.8, 259.2], ["M9", 68.8, 265.2], ["M9", 79.6, 253.2], ["M9", 79.6, 259.2], ["M9", 79.6, 265.2],
+  ["M9", 112.0, 253.2], ["M9", 112.0, 259.2], ["M9", 112.0, 265.2], ["M9", 122.8, 253.2], ["M9", 122.8, 259.2], ["M9", 122.8, 265.2],
+  ["M9", 155.2, 253.2], ["M9", 155.2, 259.2], ["M9", 155.2, 265.2], ["M9", 166.0, 253.2], ["M9", 166.0, 259.2], ["M9", 166.0, 265.2],
+  ["M9", 198.4, 253.2], ["M9", 198.4, 259.2], ["M9", 198.4, 265.2], ["M9", 209.2, 253.2], ["M9", 209.2, 259.2], ["M9", 209.2, 265.2],
+  ["M9", 241.6, 253.2], ["M9", 241.6, 259.2], ["M9", 241.6, 265.2], ["M9", 252.4, 253.2], ["M9", 252.4, 259.2], ["M9", 252.4, 265.2],
+  ["M9", 284.8, 253.2], ["M9", 284.8, 259.2], ["M9", 284.8, 265.2], ["M9", 295.6, 253.2], ["M9", 295.6, 259.2], ["M9", 295.6, 265.2],
+  ["M9", 328.0, 253.2], ["M9", 328.0, 259.2], ["M9", 328.0, 265.2], ["M9", 338.8, 253.2], ["M9", 338.8, 259.2], ["M9", 338.8, 265.2],
+  ["M9", 371.2, 253.2], ["M9", 371.2, 259.2], ["M9", 371.2, 265.2], ["M9", 382.0, 253.2], ["M9", 382.0, 259.2], ["M9", 382.0, 265.2],
+  ["M9", 414.4, 253.2], ["M9", 414.4, 259.2], ["M9", 414.4, 265.2], ["M9", 425.2, 253.2], ["M9", 425.2, 259.2], ["M9", 425.2, 265.2],
+  ["M9", 457.6, 253.2], ["M9", 457.6, 259.2], ["M9", 457.6, 265.2], ["M9", 468.4, 253.2], ["M9", 468.4, 259.2], ["M9", 468.4, 265.2],
+  ["M9", 500.8, 253.2], ["M9", 500.8, 259.2], ["M9", 500.8, 265.2], ["M9", 511.6, 253.2], ["M9", 511.6, 259.2], ["M9", 511.6, 265.2],
+  ["M9", 25.6, 296.4], ["M9", 25.6, 302.4], ["M9", 25.6, 308.4], ["M9", 36.4, 296.4], ["M9", 36.4, 302.4], ["M9", 36.4, 308.4],
+  ["M9", 68.8, 296.4], ["M9", 68.8, 302.4], ["M9", 68.8, 308.4], ["M9", 79.6, 296.4], ["M9", 79.6, 302.4], ["M9", 79.6, 308.4],
+  ["M9", 112.0, 296.4], ["M9", 112.0, 302.4], ["M9", 112.0, 308.4], ["M9", 122.8, 296.4], ["M9", 122.8, 302.4], ["M9", 122.8, 308.4],
+  ["M9", 155.2, 296.4], ["M9", 155.2, 302.4], ["M9", 155.2, 308.4], ["M9", 166.0, 296.4], ["M9", 166.0, 302.4], ["M9", 166.0, 308.4],
+  ["M9", 198.4, 296.4], ["M9", 198.4, 302.4], ["M9", 198.4, 308.4], ["M9", 209.2, 296.4], ["M9", 209.2, 302.4], ["M9", 209.2, 308.4],
+  ["M9", 241.6, 296.4], ["M9", 241.6, 302.4], ["M9", 241.6, 308.4], ["M9", 252.4, 296.4], ["M9", 252.4, 302.4], ["M9", 252.4, 308.4],
+  ["M9", 284.8, 296.4], ["M9", 284.8, 302.4], ["M9", 284.8, 308.4], ["M9", 295.6, 296.4], ["M9", 295.6, 302.4], ["M9", 295.6, 308.4],
+  ["M9", 328.0, 296.4], ["M9", 328.0, 302.4], ["M9", 328.0, 308.4], ["M9", 338.8, 296.4], ["M9", 338.8, 302.4], ["M9", 338.8, 308.4],
+  ["M9", 371.2, 296.4], ["M9", 371.2, 302.4], ["M9", 371.2, 308.4], ["M9", 382.0, 296.4], ["M9", 382.0, 302.4], ["M9", 382.0, 308.4],
+  ["M9", 414.4, 296.4], ["M9", 414.4, 302.4], ["M9", 414.4, 308.4], ["M9", 425.2, 296.4], ["M9", 425.2, 302.4], ["M9", 425.2, 308.4],
+  ["M9", 457.6, 296.4], ["M9", 457.6, 302.4], ["M9", 457.6, 308.4], ["M9", 468.4, 296.4], ["M9", 468.4, 302.4], ["M9", 468.4, 308.4],
+  ["M9", 500.8, 296.4], ["M9", 500.8, 302.4], ["M9", 500.8, 308.4], ["M9", 511.6, 296.4], ["M9", 511.6, 302.4], ["M9", 511.6, 308.4],
 ]
