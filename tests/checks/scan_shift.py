@@ -23,6 +23,7 @@ class Module:
         self.name = name
         self.ports = ports
         self.instances = []
+        self.physical = set()
         self.loads = {}
         self.pin_nets = {}
         self.declarations = {}
@@ -46,7 +47,11 @@ class Module:
                         pins["%s[%d]" % (pin, index)] = bit
                 elif net:
                     pins[pin] = name_of(net)
-            self.instances.append((cell, name_of(instance), pins))
+            # taps and fillers connect nothing and carry no logic
+            if pins:
+                self.instances.append((cell, name_of(instance), pins))
+            else:
+                self.physical.add(cell)
         for cell, instance, pins in self.instances:
             for pin, net in pins.items():
                 self.loads.setdefault(net, []).append((cell, instance, pin))
@@ -236,6 +241,11 @@ def main():
     if missing:
         print("scan shift: no model for %s" % " ".join(missing))
         return 1
+    physical = {cell for netlist in modules.values() for cell in netlist.physical} - used - set(modules)
+    if physical:
+        empty = os.path.join(arguments.work, "physical_cells.v")
+        open(empty, "w").write("".join("module %s();\nendmodule\n" % cell for cell in sorted(physical)))
+        files.append(empty)
     files += arguments.model + arguments.netlist
     files.append(bench(arguments.top, module, chains, set(arguments.clock), arguments.work))
     file_list = os.path.join(arguments.work, "files.f")
