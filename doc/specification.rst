@@ -738,3 +738,36 @@ the ECO has a sign-off configuration of its own with the same limits. Placing th
 new cells only into free sites leaves the ``base`` placement in place, as the
 open-site mode does in "What's the difference between occupied_site, open_site
 and freeze_silicon physical ECO modes?" (section Technical Explanation).
+
+RTL freeze
+----------
+
+The RTL of revision ``base`` is frozen at commit 5e7f0f9, the last commit that
+changed ``rtl/``. Both levels were routed and run through sign-off from it, and
+the benches reach 99.8% of lines and 99.4% of branches in the slice and 99.6%
+and 98.4% at the top, with no exclusion. From the freeze on, the landing
+checks hold coverage too, and every change of the RTL must give its reason
+from a sign-off report, a review finding or a failing test.
+
+The frozen outlines follow from the 51% starting utilization of the slice and
+from the top's arrangement of slices, channels, spine and media strips, as the
+Floorplan and clocking chapter derives them.
+
+.. list-table:: Frozen outlines
+   :header-rows: 1
+
+   * - Level
+     - Die width
+     - Die height
+     - Die area
+   * - ``media_slice``
+     - 127.872 um
+     - 127.980 um
+     - 16,365 um2
+   * - ``media_top``
+     - 542.592 um
+     - 322.110 um
+     - 174,774 um2
+
+Each sign-off configuration holds its level to this area as a goal on
+``die_area_um2``.
