@@ -36,7 +36,7 @@ the extracted layout with 5% OCV and the clock uncertainty.
      - fail: 400 router markers, 2 shorts
    * - drc
      - stopped at 50 of 363 windows
-     - not run
+     - stopped at 16 of 363 windows
    * - levels
      - stopped before its end
      - fail: the slice's own run says FAIL
@@ -190,8 +190,13 @@ Open
 ----
 
 The routing and lvs checks fail on the pin access at the slices (see Shorts
-and Routing). drc was not run to its end on either layout, and mutants was not
-finished. levels needs the slice's own whole run to pass on the same GDS and
+and Routing). drc was not run to its end on either layout. A third run, ``--only
+drc --out build/top_backend/so_drc`` on the second layout, was stopped for
+lack of time at 16 of its 363 windows. Those windows hold markers under rules
+that stock blocks do not break, all in the spine: 70 of GCUT.AUX.1, 14 of
+M4.W.5, 13 of M2.A.1, 8 of M5.W.5, 7 of V1.M2.EN.2, 2 of M4.S.2 (at the
+router's VSS marker, 167.65, 181.44 um) and 2 of M3.A.1. They were not judged
+by the check and are not yet diagnosed. mutants was not finished. levels needs the slice's own whole run to pass on the same GDS and
 RTL, and its run in build/slice_signoff said FAIL when the second run read
 it. No row of the top's figures stands in the table of recorded sign-off
 figures yet, so record fails. Each stands in the pending list with its figure.
