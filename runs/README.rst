@@ -1,0 +1,94 @@
+Runs
+====
+
+The table lists the runs that decided something, at both levels. Up to
+placement, figures are at SS on estimated wires with ideal clocks; routed runs
+give the sign-off figures on extracted wires with the clock tree. WNS and TNS
+are of setup at SS in ``func``; hold is the worst over every mode and corner
+once repaired (before repair for placed runs). Area is the placed cell area
+without macros, taps and fillers. Each row's record holds the report lines,
+the diagnosis and what followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - slice, a6a41f2, depth 16
+     - global route
+     - +33.7 ps
+     - 0
+     - +10.2 ps
+     - 0
+     - not reached
+     - 6,435 um2
+     - ``slice_first_placement.rst``
+   * - slice, a6a41f2, depth 10
+     - global route
+     - +60.9 ps
+     - 0
+     - +15.5 ps
+     - 26 tracks
+     - not reached
+     - 5,754 um2
+     - ``slice_first_placement.rst``
+   * - slice, dd31ff9
+     - sign-off, VSS drop 3.03%
+     - +31.1 ps
+     - 0
+     - +1.9 ps
+     - 79 tracks
+     - 0
+     - 6,499 um2
+     - ``slice_signoff_first.rst``
+   * - slice, dd31ff9, no edge rows
+     - sign-off, every check passed, record taken at b7e4b81
+     - +22.5 ps
+     - 0
+     - +4.1 ps
+     - 1 track
+     - 0
+     - 6,465 um2
+     - ``slice_signoff_first.rst``, ``slice_signoff_report.rst``
+   * - top, on the routed slice views
+     - detailed placement
+     - -24.2 ps
+     - -81 ps
+     - not read
+     - 0
+     - not reached
+     - 2,757 um2
+     - ``top_first_placement.rst``
+   * - top, 88d67f6
+     - sign-off stopped at 26 minutes, hold -3.3 ps at FF, VSS drop 2.51%
+     - not read
+     - not read
+     - -3.3 ps
+     - 0.3% of the die
+     - 427
+     - not read
+     - ``top_signoff_first.rst``
+   * - top, 1ac003d
+     - sign-off of timing, layout and LVS: router markers and shorts at the
+       slice pins
+     - +15.9 ps
+     - 0
+     - +5.1 ps
+     - 0.3% of the die
+     - 422
+     - 3,942 um2
+     - ``top_first_route.rst``, ``top_signoff_first.rst``
+
+The slice's own table of every run is ``slice_runs.rst``. The pictures
+``media_slice_routed.png`` and ``media_top_routed.png`` were drawn by
+``make slice-picture-routed`` and ``make top-picture-routed`` from the routed
+layouts of the rows above. ``signoff.csv`` is written by
+``signoff run --record``. The project's own checks are recorded in
+``checks_first.rst``.
