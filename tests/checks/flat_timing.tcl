@@ -26,7 +26,10 @@ link_design $::env(FLAT_TOP)
 
 # the top's own nets, then each copy of the block under its instance
 set block $::env(FLAT_BLOCK)
-set copies [get_full_name [get_cells -hierarchical -filter "ref_name == $block"]]
+set copies {}
+foreach cell [get_cells -hierarchical -filter "ref_name == $block"] {
+  lappend copies [get_full_name $cell]
+}
 if {[llength $copies] == 0} {
   puts "flat timing $label: FAIL, no instance of $block in $::env(FLAT_TOP)"
   exit 1
