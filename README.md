@@ -23,10 +23,10 @@ are in `runs/`.
 
 ## Status
 
-Revision `base`. The slice is routed and its sign-off run passes every
-check (`make slice-signoff`, figures recorded in `runs/signoff.csv` at commit
-b7e4b81; the layout is that of the RTL at dd31ff9, whose netlist later RTL
-commits left unchanged). The top is routed, and its sign-off runs leave the
+Revision `base`. The slice is routed, and its whole sign-off run ends in
+`SIGNOFF PASS` with 29 checks passed (`make slice-signoff` on the frozen RTL,
+figures recorded in `runs/signoff.csv` at commit b7e4b81; the layout is that
+of the RTL at dd31ff9, whose netlist later RTL commits left unchanged). The top is routed, and its sign-off runs leave the
 router's markers at the slice pins, the shorts they make, the check of the
 slice's level run and the record open (`signoff/pending`; run records
 `runs/top_first_route.rst` and `runs/top_signoff_first.rst`). The design is
@@ -66,9 +66,11 @@ by table misses of a cold cache (specification chapter, Throughput).
 - Top sign-off: the level check needs a passing whole run of the slice on the
   same GDS, the top has no recorded figures yet, and its whole run was stopped
   before drc and mutants ended (the mutant check passes in the landing checks).
-- Flat timing across both levels (`make check-flat-timing`) and the scan shift
-  of the top's chain (`make check-scan-shift-top`) wait for the top's sign-off
-  outputs; until then they fail with a missing input.
+- Flat timing across both levels (`make check-flat-timing`) ran once on the
+  top's sign-off export and fails (func SS setup -854.6 ps, hold -387.5 ps),
+  but 3,431 of the top's drivers had no parasitics in that export, so the
+  figure is not yet trusted. The scan shift of the top's chain
+  (`make check-scan-shift-top`) has not run.
 - The path from each slice's `cpl_req` into the completion arbiter misses the
   top's 55% share of the spine path in the placement budget by about 230 ps;
   registering `cpl_req` at the spine is an RTL change, to be made with that
