@@ -10,7 +10,7 @@ export PLATFORM_DIR THREADS PENDING_DEPTH
 slice_env = SLICE_SDC=$(abspath $(SLICE_SDC)) SLICE_HOOKS=$(SLICE_HOOKS)
 slice_common = $(SLICE_FLOW)/load.tcl $(SLICE_FLOW)/settings.tcl $(SLICE_SDC)
 
-.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-eqcheck slice-cts slice-grt slice-route slice-gds \
+.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-equivalence slice-cts slice-grt slice-route slice-gds \
 	slice-views slice-signoff slice-check-floorplan \
 	slice-check-floorplan-bad slice-route-check slice-picture slice-picture-routed slice-clean FORCE
 
@@ -18,7 +18,7 @@ slice-synth: $(SLICE)/synth/media_slice.v
 slice-floorplan: $(SLICE)/2_3_pdn.odb
 slice-gpl: $(SLICE)/3_2_scan_chains.checked
 slice-place: $(SLICE)/reports/placed.txt
-slice-eqcheck: $(SLICE)/equivalence.passed
+slice-equivalence: $(SLICE)/equivalence.passed
 slice-cts: $(SLICE)/4_1_cts.odb
 slice-grt: $(SLICE)/5_1_grt.odb
 slice-route: $(SLICE)/6_1_final.odb

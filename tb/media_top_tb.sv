@@ -996,7 +996,7 @@ module media_top_tb;
     end
   endtask
 
-  // request helpers
+  // request tasks
 
   function automatic int issue_read(int s, logic [28:0] b, int line, int delay = 0, bit first = 1'b0);
     return push_order(OP_READ, line_address(s, b, line), 1'b1, delay, 0, first);

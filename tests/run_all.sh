@@ -48,7 +48,7 @@ check fifo_unit make unit-fifo
 
 # slice flow through global placement, its checks and equivalence
 check slice_flow_gpl make slice-gpl
-check slice_equivalence make slice-eqcheck
+check slice_equivalence make slice-equivalence
 check slice_floorplan_targets make slice-check-floorplan
 check slice_floorplan_check_fails_on_bad_input make slice-check-floorplan-bad
 
