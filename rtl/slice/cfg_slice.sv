@@ -8,6 +8,7 @@ module cfg_slice
   // access at match-and-issue
   input  logic [11:0]      index,
   input  logic [31:0]      data,
+  input  logic             write_request,
   input  logic             write_en,
   output logic             known,
   output logic [31:0]      rdata,
@@ -55,7 +56,25 @@ module cfg_slice
   // and ignore writes.
   assign key_window = index[11:8] == 4'h1;
 
-  assign known = single | in_regions | key_window;
+  // A region size must be zero or a power of two, which the final
+  // revision's randomizer needs. Any other size is refused with status 2 and
+  // its write is dropped.
+  logic size_seen;
+  logic size_twice;
+  logic size_refused;
+
+  always_comb begin
+    size_seen = 1'b0;
+    size_twice = 1'b0;
+    for (int bit_index = 0; bit_index < 28; bit_index++) begin
+      size_twice = size_twice | (size_seen & data[bit_index]);
+      size_seen = size_seen | data[bit_index];
+    end
+  end
+
+  assign size_refused = write_request & (group == GROUP_REGION_SIZE) & size_twice;
+
+  assign known = (single | in_regions | key_window) & ~size_refused;
 
   logic write_single;
 
@@ -130,7 +149,7 @@ module cfg_slice
     logic [27:0] size_word;
 
     assign base_here = write_en & (group == GROUP_REGION_BASE) & (region == 3'(r));
-    assign size_here = write_en & (group == GROUP_REGION_SIZE) & (region == 3'(r));
+    assign size_here = write_en & (group == GROUP_REGION_SIZE) & (region == 3'(r)) & ~size_twice;
     assign size_write[r] = size_here;
     assign start_write[r] = write_en & (group == GROUP_REGION_START) & (region == 3'(r));
     assign gap_write[r] = write_en & (group == GROUP_REGION_GAP) & (region == 3'(r));

@@ -253,6 +253,7 @@ module media_slice
     .scan_en            (scan_en),
     .index              (lookup_index),
     .data               (lookup_data),
+    .write_request      (lookup_cfg_write),
     .write_en           (cfg_write_en),
     .known              (cfg_known),
     .rdata              (cfg_rdata),

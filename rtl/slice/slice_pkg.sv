@@ -27,7 +27,9 @@ package slice_pkg;
   localparam logic [3:0] CMD_BLOCK_WRITE = 4'd3;
   localparam logic [3:0] CMD_TABLE_READ  = 4'd4;
 
-  localparam logic [143:0] ABORT_BEAT = '1;
+  // Check symbol p1 is held low so that the abort beat lies two symbols from
+  // every codeword. With all ones it would be one symbol error from a data word.
+  localparam logic [143:0] ABORT_BEAT = {8'h00, {136{1'b1}}};
 
   // completion status
   localparam logic [1:0] STATUS_OK          = 2'd0;

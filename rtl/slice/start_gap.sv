@@ -315,7 +315,9 @@ module start_gap #(
   end
 
   assign move_request = move_state == MOVE_INJECT;
-  assign move_active = move_state != MOVE_IDLE;
+  // A wanted move counts as active, because the engine stays idle for one
+  // cycle between two moves and a status read there would miss the second.
+  assign move_active = (move_state != MOVE_IDLE) | (|move_wanted);
   assign move_counted = (move_state == MOVE_RUN) & move_done;
 
   // start and gap pointers, each loaded from one shared value
