@@ -14,20 +14,37 @@ def self_test():
             if result != ecc.CORRECTED or corrected != data:
                 print("decoder missed a symbol error at %d" % position)
                 failures += 1
-    if ecc.decode(ecc.ABORT_BEAT)[0] == ecc.CLEAN:
-        print("abort beat decodes as a codeword")
+    if ecc.decode(ecc.ABORT_BEAT)[0] != ecc.UNCORRECTABLE:
+        print("abort beat lies within one symbol of a codeword")
         failures += 1
 
     # one rotation of a region returns every block to a distinct place
     model = SliceModel()
     model.config_write(0x010, 0x100)
-    model.config_write(0x018, 5)
+    model.config_write(0x018, 4)
     for move in range(12):
-        places = {model.physical_block(0, offset) for offset in range(5)}
-        if len(places) != 5 or not places <= set(range(0x100, 0x106)):
+        places = {model.physical_block(0, offset) for offset in range(4)}
+        if len(places) != 4 or not places <= set(range(0x100, 0x105)):
             print("start-gap mapping is not one to one after %d moves" % move)
             failures += 1
         model.move(0)
+    # a size that is neither zero nor a power of two is refused and changes nothing
+    model = SliceModel()
+    model.config_write(0x018, 8)
+    model.move(0)
+    kept = (model.regions[0].size, model.regions[0].start, model.regions[0].gap)
+    for size in (3, 24, 300, (1 << 27) + 1):
+        if model.config_write(0x018, size).status != 2:
+            print("region size %d was taken" % size)
+            failures += 1
+    if (model.regions[0].size, model.regions[0].start, model.regions[0].gap) != kept:
+        print("a refused region size changed the region")
+        failures += 1
+    for size in (0, 1, 2, 1 << 27):
+        if model.config_write(0x018, size).status != 0:
+            print("region size %d was refused" % size)
+            failures += 1
+
     print("%d passed, %d failed" % (1 if failures == 0 else 0, 1 if failures else 0))
     return 1 if failures else 0
 

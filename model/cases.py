@@ -98,9 +98,9 @@ def random_traffic(seed=7, count=700):
     table_base = 0x00040000
 
     regions = [
-        (0, 0x00001000, 24),
-        (1, 0x00002000, 3),
-        (2, 0x00003000, 300),
+        (0, 0x00001000, 32),
+        (1, 0x00002000, 4),
+        (2, 0x00003000, 256),
         (3, 0x00004000, 0),
         (4, 0x00005000, 1),
     ]
@@ -109,6 +109,8 @@ def random_traffic(seed=7, count=700):
     for index, base, size in regions:
         writer.config(CONFIG_WRITE, REGION_BASE + index, base)
         writer.config(CONFIG_WRITE, REGION_SIZE + index, size)
+    writer.config(CONFIG_WRITE, REGION_SIZE + 0, 24)
+    writer.config(CONFIG_WRITE, REGION_SIZE + 2, 300)
 
     # table: offsets unique within a region, so no two blocks alias
     blocks = []
@@ -134,12 +136,12 @@ def random_traffic(seed=7, count=700):
             writer.table_entry(block, entry)
             blocks.append((block, region_index, offset, valid))
 
-    add_blocks(0, rng.sample(range(24), 16))
-    add_blocks(1, range(3))
-    add_blocks(2, rng.sample(range(300), 10))
+    add_blocks(0, rng.sample(range(32), 16))
+    add_blocks(1, range(4))
+    add_blocks(2, rng.sample(range(256), 10))
     add_blocks(3, [0, 5])
     add_blocks(4, [0, 1, 7])
-    add_blocks(2, [400, 300])
+    add_blocks(2, [400, 256])
     add_blocks(rng.randrange(8), [2, 3], valid=False)
 
     weights = []
@@ -176,8 +178,13 @@ def random_traffic(seed=7, count=700):
                            rng.getrandbits(512))
             issued += 1
         elif choice < 0.98:
-            index = rng.choice([IDLE_LIMIT, 0x005, 0x006, 0x150, 0x009, 0x000, 0x004, 0x3AB])
-            value = rng.randrange(16, 400) if index == IDLE_LIMIT else rng.getrandbits(64)
+            index = rng.choice([IDLE_LIMIT, 0x005, 0x006, 0x150, 0x009, 0x000, 0x004, 0x3AB, REGION_SIZE + 6])
+            if index == IDLE_LIMIT:
+                value = rng.randrange(16, 400)
+            elif index == REGION_SIZE + 6:
+                value = rng.choice([3, 24, 300, (1 << 27) + 1, 1 << 20])
+            else:
+                value = rng.getrandbits(64)
             writer.config(CONFIG_WRITE, index, value)
             issued += 1
         else:

@@ -53,4 +53,6 @@ def decode(word):
     return UNCORRECTABLE, data
 
 
-ABORT_BEAT = (1 << 144) - 1
+# data and p0 all ones, p1 zero: syndrome S0 = 0xFF, S1 = 0x6A, which no single
+# symbol error gives, so the beat lies two symbols from every codeword
+ABORT_BEAT = (1 << 136) - 1

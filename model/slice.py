@@ -179,8 +179,12 @@ class SliceModel:
         elif REGION_BASE <= index < REGION_BASE + REGIONS:
             self.regions[index - REGION_BASE].base = value & MASK32
         elif REGION_SIZE <= index < REGION_SIZE + REGIONS:
+            size = value & MASK28
+            if size & (size - 1):
+                # the final revision's randomizer permutes a power-of-two range only
+                return Completion(UNSUPPORTED)
             region = self.regions[index - REGION_SIZE]
-            region.size = value & MASK28
+            region.size = size
             region.start = 0
             region.gap = region.size
             region.writes = 0
