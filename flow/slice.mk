@@ -94,8 +94,9 @@ SLICE_VIEW_CORNERS := SS TT FF
 $(SLICE_VIEWS)/media_slice.views.sdc: $(SLICE_SDC) | $(SLICE)
 	mkdir -p $(SLICE_VIEWS)
 	grep -v '^set_driving_cell' $< > $@
-$(SLICE_VIEWS)/media_slice.%.lib: $(SLICE)/6_1_final.odb $(SLICE_VIEWS)/media_slice.views.sdc $(SLICE_FLOW)/views.tcl $(slice_common)
-	SLICE_SDC=$(abspath $(SLICE_VIEWS)/media_slice.views.sdc) VIEW_CORNER=$* STAGE_INPUT=$(abspath $<) \
+$(SLICE_VIEWS)/media_slice.%.lib: $(SLICE)/6_1_final.odb $(SLICE_VIEWS)/media_slice.views.sdc $(SLICE_FLOW)/views.tcl \
+	  $(SLICE_FLOW)/clear_pins.py $(SLICE_HOOKS) $(slice_common)
+	SLICE_SDC=$(abspath $(SLICE_VIEWS)/media_slice.views.sdc) SLICE_HOOKS=$(SLICE_HOOKS) VIEW_CORNER=$* STAGE_INPUT=$(abspath $<) \
 	  STAGE_OUTPUT=$(abspath $(SLICE_VIEWS)) $(PNR_RUN) $(SLICE_FLOW)/views.tcl > $(SLICE_VIEWS)/views.$*.log 2>&1 \
 	  || { tail -20 $(SLICE_VIEWS)/views.$*.log; exit 1; }
 $(SLICE_VIEWS)/media_slice.lef $(SLICE_VIEWS)/media_slice.v: $(SLICE_VIEWS)/media_slice.SS.lib
