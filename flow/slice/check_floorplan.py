@@ -9,8 +9,10 @@ import re
 import sys
 
 LOWER_METALS = {"M1", "M2", "M3", "M4", "V1", "V2", "V3", "V4"}
-# DEF orientation names of the turns that the flow gives the macros
 ORIENT = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
+# A macro may be flipped but never turned by a quarter, because its fins and
+# gates must run the same way as those of the die.
+MACRO_ORIENTATIONS = ("R0", "R180", "MX", "MY")
 
 
 def read_settings(path):
@@ -32,12 +34,17 @@ def read_settings(path):
     return settings
 
 
-def read_lef_sizes(paths):
-    sizes = {}
+def read_lef(paths):
+    """Sizes of every master, and the names of those of class BLOCK."""
+    sizes, blocks = {}, set()
     for path in paths:
-        for name, width, height in re.findall(r"^MACRO\s+(\S+).*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", open(path).read(), re.M | re.S):
-            sizes.setdefault(name, (float(width), float(height)))
-    return sizes
+        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", open(path).read(), re.M | re.S):
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body, re.M)
+            if size:
+                sizes.setdefault(name, (float(size.group(1)), float(size.group(2))))
+            if re.search(r"^\s*CLASS\s+BLOCK\b", body, re.M):
+                blocks.add(name)
+    return sizes, blocks
 
 
 class Def:
@@ -144,7 +151,7 @@ def main():
     platform = os.environ.get("PLATFORM_DIR", "")
     lefs = arguments.lef or sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_*.lef"))) + \
         [os.path.join(platform, "lef", name + ".lef") for name in ("fakeram_256x64", "fakeram_256x128")]
-    sizes = read_lef_sizes(lefs)
+    sizes, block_masters = read_lef(lefs)
     floorplan = Def(arguments.floorplan)
     placed = Def(arguments.placed)
     checker = Checker()
@@ -202,22 +209,19 @@ def main():
     overlaps = sum(inside(a, b) for i, a in enumerate(boxes) for b in boxes[i + 1:])
     check(overlaps == 0, "macros apart")
     check(all(box[0] >= x0 and box[1] >= y0 and box[2] <= x1 and box[3] <= y1 for box in boxes), "macros inside the die")
-    arrangement = settings["table_arrangement"]
     spine_strip = float(settings["spine_strip"])
     for name, component in tables:
         box = footprint(component, sizes)
         turn = ORIENT[component[4]]
         clear = not inside(box, (keepout[0] - halo, keepout[1] - halo, keepout[2], keepout[3]))
-        if arrangement == "rows":
-            upper = box[1] > min(footprint(c, sizes)[1] for _, c in tables) + 1
-            good = turn == ("R90" if upper else "R270") and (box[1] + box[3]) / 2 < (y0 + y1) / 2
-            place = "in the south half"
-        else:
-            west = box[0] < max(footprint(c, sizes)[0] for _, c in tables) - 1
-            good = turn == ("MY" if west else "R0") and box[2] <= keepout[0] - halo + 1e-6
-            place = "west of the keep-out"
+        west = box[0] < max(footprint(c, sizes)[0] for _, c in tables) - 1
+        good = turn == ("MY" if west else "R0") and box[2] <= keepout[0] - halo + 1e-6
         check(good and clear and box[1] >= spine_strip - 1e-6,
-              "table SRAM %s %s in %s, %s above the spine strip, clear of the keep-out" % (name, turn, arrangement, place))
+              "table SRAM %s %s in the %s column west of the keep-out, above the spine strip"
+              % (name, turn, "west" if west else "east"))
+    turned = ["%s %s" % (name, ORIENT[c[4]]) for name, c in placed.components.items()
+              if (c[0] in block_masters or c[0].startswith("fakeram")) and ORIENT[c[4]] not in MACRO_ORIENTATIONS]
+    check(not turned, "every macro at %s%s" % (", ".join(MACRO_ORIENTATIONS), ": " + ", ".join(turned) if turned else ""))
 
     # pins
     spine = set(settings["spine_ports"])

@@ -79,33 +79,24 @@ proc place_at {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# The macros' pins are M4 squares on a 0.288 um pitch. The router reaches them
-# only if each lies on an M4 track, and on a turned macro, whose pins sit on a
-# horizontal edge, also under an M5 track for the via from above. The macro is
-# moved to the next track in the given directions.
-proc track_offset {layer coordinate axis direction} {
-  set grid [$::block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
-  set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
-  set best {}
-  foreach track $tracks {
-    set offset [expr {$track - $coordinate}]
-    if {$offset * $direction >= 0 && ($best eq {} || abs($offset) < abs($best))} { set best $offset }
-  }
-  return $best
-}
-proc align_pins {inst x_direction y_direction} {
+# The macros' pins are M4 squares on a 0.288 um pitch, which the router
+# reaches only where each lies on an M4 track. The macro is moved to the next
+# track in the given direction.
+proc align_pins {inst direction} {
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] eq "SIGNAL"} break
   }
   set box [$iterm getBBox]
-  set dx 0
-  if {$x_direction != 0} {
-    set dx [track_offset M5 [expr {([$box xMin] + [$box xMax]) / 2}] x $x_direction]
+  set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+  set grid [$::block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  set dy {}
+  foreach track [$grid getGridY] {
+    set offset [expr {$track - $centre}]
+    if {$offset * $direction >= 0 && ($dy eq {} || abs($offset) < abs($dy))} { set dy $offset }
   }
-  set dy [track_offset M4 [expr {([$box yMin] + [$box yMax]) / 2}] y $y_direction]
   set origin [$inst getOrigin]
   $inst setPlacementStatus PLACED
-  $inst setOrigin [expr {[lindex $origin 0] + $dx}] [expr {[lindex $origin 1] + $dy}]
+  $inst setOrigin [lindex $origin 0] [expr {[lindex $origin 1] + $dy}]
   $inst setPlacementStatus FIRM
 }
 
@@ -114,10 +105,10 @@ set buffer_master [[lindex $buffer 0] getMaster]
 set buffer_height [microns [$buffer_master getHeight]]
 set buffer_width [microns [$buffer_master getWidth]]
 place_at [lindex $buffer 0] 0 [expr {$die_height - $buffer_height}] MY
-align_pins [lindex $buffer 0] 0 -1
+align_pins [lindex $buffer 0] -1
 set buffer_east $buffer_width
 
-# table SRAMs above the spine strip, in facing rows or in facing columns
+# table SRAMs above the spine strip in two facing columns
 set table_master [[lindex $tables 0] getMaster]
 set table_width [microns [$table_master getWidth]]
 set table_height [microns [$table_master getHeight]]
@@ -141,33 +132,21 @@ if {$prefix ne {}} {
 set channel_length [expr {2 * $table_height}]
 set channel [expr {2 * $macro_halo + max($lookup_channel_least, $lookup_area / ($lookup_channel_density * $channel_length))}]
 set table_south [snap_up $spine_strip $row_height]
-if {$table_arrangement eq "rows"} {
-  # R270 below and R90 above turn the pin edges towards each other. The two
-  # of a row abut, flush with the east edge, which leaves a corridor between
-  # them and the buffer's pins.
-  set row_west [snap_down [expr {$die_width - 2 * $table_height - 0.2}] $site_width]
-  set upper_south [snap_up [expr {$table_south + $table_width + $channel}] $row_height]
-  set east {}
-  foreach inst $tables column {0 1 0 1} row {0 0 1 1} {
-    set x [expr {$column == 0 ? $row_west : $east}]
-    place_at $inst $x [expr {$row == 0 ? $table_south : $upper_south}] [expr {$row == 0 ? "R270" : "R90"}]
-    align_pins $inst 1 1
-    set east [microns [[$inst getBBox] xMax]]
+
+# MY on the west and R0 on the east face the pins across a channel, west of
+# the keep-out. A quarter turn is never used, because the fins and gates of a
+# macro must run the same way as the die's.
+set east_x [snap_down [expr {$keepout_x - $macro_halo - $table_width}] $site_width]
+set west_x [snap_down [expr {$east_x - $channel - $table_width}] $site_width]
+set upper_south [snap_up [expr {$table_south + $table_height + $macro_halo}] $row_height]
+foreach inst $tables column {0 1 0 1} row {0 0 1 1} {
+  set y [expr {$row == 0 ? $table_south : $upper_south}]
+  if {$column == 0} {
+    place_at $inst $west_x $y MY
+  } else {
+    place_at $inst $east_x $y R0
   }
-} else {
-  # MY on the west and R0 on the east face the pins across a channel, west of the keep-out
-  set east_x [snap_down [expr {$keepout_x - $macro_halo - $table_width}] $site_width]
-  set west_x [snap_down [expr {$east_x - $channel - $table_width}] $site_width]
-  set upper_south [snap_up [expr {$table_south + $table_height + $macro_halo}] $row_height]
-  foreach inst $tables column {0 1 0 1} row {0 0 1 1} {
-    set y [expr {$row == 0 ? $table_south : $upper_south}]
-    if {$column == 0} {
-      place_at $inst $west_x $y MY
-    } else {
-      place_at $inst $east_x $y R0
-    }
-    align_pins $inst 0 1
-  }
+  align_pins $inst 1
 }
 
 # keep-out: no rows, a hard placement blockage, routing blockages on M1 to M4

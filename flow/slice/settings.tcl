@@ -9,9 +9,6 @@ set utilization_limit 0.56
 set keepout_share 0.08
 set spine_strip 12.0
 set macro_halo 2.0
-# Turned SRAMs leave their M4 pins under the macro's own obstruction, with no
-# access point, so the tables stand upright in two columns.
-set table_arrangement columns
 set lookup_channel_density 0.45
 set lookup_channel_least 6.0
 

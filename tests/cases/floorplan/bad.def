@@ -6,9 +6,10 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 110052 100170 ) ;
 ROW ROW_0 asap7sc7p5t 0 0 N DO 2038 BY 1 STEP 54 0 ;
 ROW ROW_370 asap7sc7p5t 0 99900 FS DO 2038 BY 1 STEP 54 0 ;
-COMPONENTS 5 ;
+COMPONENTS 6 ;
     - u_buffer fakeram_256x128 + FIXED ( 0 16020 ) N ;
     - u_way0 fakeram_256x64 + FIXED ( 80000 80000 ) N ;
+    - u_way1 fakeram_256x64 + FIXED ( 20000 13000 ) W ;
     - held_flop DFFHQNx1_ASAP7_75t_L + PLACED ( 30000 5000 ) N ;
     - chain_flop SDFHx1_ASAP7_75t_L + PLACED ( 40000 5000 ) N ;
     - stray_cell INVx1_ASAP7_75t_L + PLACED ( 100000 95000 ) N ;

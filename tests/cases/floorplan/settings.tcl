@@ -3,7 +3,6 @@ set utilization_limit 0.56
 set keepout_share 0.08
 set spine_strip 12.0
 set macro_halo 2.0
-set table_arrangement rows
 set pin_layer M5
 set media_pin_margin 5.0
 set spine_ports {req_data* core_clk scan_in* scan_out*}
