@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work against the requirements. Each finding
 below is a case worked through the plan that failed, with its severity, the
 change made to the plan and the test or run that covers it. No target was
-relaxed. A change to the architecture gets the same review.
+relaxed. A change to the architecture gets the same review. Findings DR-13 to
+DR-17 came from a second review of the plan, after the RTL freeze of revision
+``base``.
 
 Testbench runs are named by their ``+test=`` argument. ``make bench-slice`` and
 ``make bench-top`` run every run of the slice and the top testbench. The hazard
@@ -202,3 +204,52 @@ every run. The Murphi models and their seeded faults (``make model`` and
        ``host_req_ready``, ``host_cpl_valid`` or ``mediaN_out_valid`` after
        the first 40 cycles of a run. A short four-state simulation that checks
        every control output from the end of reset is not yet covered.
+   * - DR-13
+     - A region has had gap moves. The host flushes and asserts
+       ``core_rst_n``, which clears ``REGION_START`` and ``REGION_GAP`` like
+       every register. After the reset the region maps every moved block to
+       its old place, and reads return other blocks' data.
+     - high
+     - No change to the mapping. The pointers are module metadata, which the
+       firmware reads once ``STATUS`` bit 8 is low after the flush, keeps in
+       non-volatile storage and writes back after ``REGION_SIZE``. Bit 8 now
+       also covers a move that is asked for and not yet started (Integration
+       chapter, section Reset sequence).
+     - Slice testbench ``+test=pointer_restore``.
+   * - DR-14
+     - Entries 5 and 7 are free in cycle 0 and entry 2 retires at its end. An
+       allocation in cycle 1 takes 5. The plan's two lowest free entries of
+       cycle 1 are 2 and 5, so an allocation in cycle 2 takes the second, 5,
+       again.
+     - high
+     - None in the RTL. The second spare is the lowest free entry other than
+       the one picked in the same cycle, which gives 2 (DR-01).
+     - Hazard testbench ``+test=free_retire``, with assertion
+       ``allocate_free``.
+   * - DR-15
+     - After a media reset alone, beats of a response from before the reset
+       are taken as the response to the first command sent again, and a write
+       frame cut by the reset takes the command sent again as a data beat.
+     - high
+     - The media reset also resets the media device's side of the channel,
+       which drops every frame it holds and answers none of them. The rule
+       is given in the Interface chapter, and the replay needs nothing more.
+     - Slice testbench ``+test=media_reset_cut``.
+   * - DR-16
+     - In ``final`` the randomizer permutes a power-of-two range ahead of
+       start-gap, which works modulo the region size. A region of 24 blocks
+       then maps two offsets to one media block.
+     - high
+     - From ``base`` on, ``REGION_SIZE`` takes only zero or a power of two and
+       answers any other size with status 2 and no change. The Feistel width
+       of a region is log2(N) bits.
+     - Slice testbench ``+test=region_size``. The mapping of every offset in
+       ``final`` is in that revision's test plan and not yet built.
+   * - DR-17
+     - The first arrangement of the table SRAMs, two facing rows turned R270
+       and R90, cannot be built, because the FinFET process does not allow
+       a macro turned by 90 degrees.
+     - high
+     - SRAMs are placed only at R0, R180, MX or MY. The slice already uses
+       upright columns at R0 and MY.
+     - Floorplan check ``make slice-check-floorplan`` and its bad case.

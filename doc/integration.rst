@@ -67,22 +67,38 @@ After power-up:
    request credits to the top. A request to a slice that has not yet returned
    its credits waits in the top.
 #. Return completion credits on ``host_cpl_credit``.
-#. Configure each slice (``TABLE_BASE``, ``REGION_BASE[r]``,
-   ``REGION_SIZE[r]`` and, if needed, ``IDLE_LIMIT``) before sending memory
-   requests to its regions. A write to ``TABLE_BASE`` clears the table cache
-   again with a new sweep, so it is best written before any traffic.
+#. Configure each slice before sending memory requests to its regions:
+   ``TABLE_BASE``, then for every region in use ``REGION_BASE[r]`` and
+   ``REGION_SIZE[r]``, which sets start 0 and gap N, and then
+   ``REGION_START[r]`` and ``REGION_GAP[r]`` from the values kept before the
+   reset. Write ``IDLE_LIMIT`` if needed. A write to ``TABLE_BASE`` clears the
+   table cache again with a new sweep, so it is best written before any
+   traffic. On the first power-up of a module no pointers have been kept, and
+   they stay as ``REGION_SIZE[r]`` sets them.
 
-Before a core reset the host must flush all slices:
+The start and gap pointers are module metadata, which the module's firmware
+keeps as it keeps the indirection table in media. A core reset clears them
+with the other registers. Before a core reset, and before power is removed,
+the firmware must flush all slices and save the pointers:
 
 #. Stop sending memory writes.
 #. Write ``FLUSH`` of each of the eight slices and wait for the eight
    completions.
 #. Wait for the completions of all other outstanding requests.
-#. Assert ``core_rst_n``.
+#. Read ``STATUS`` of each slice until bit 8 (gap move active) reads low in
+   every slice. A gap move can start after a flush has completed even though
+   no write follows, because a move that the 64th write of a region asked for
+   waits behind the flush at match-and-issue.
+#. Read ``REGION_START[r]`` and ``REGION_GAP[r]`` of every region in use and
+   keep them in non-volatile storage.
+#. Assert ``core_rst_n`` or remove power.
 
-Lines written after the flush and before the reset are lost, as are the open
-blocks of a slice that was not flushed. A media reset of one channel needs no
-action from the host, and shows only as latency.
+The global persistent flush on power loss runs the same steps. A core reset or
+a power loss without them places every block that a gap move has moved at its
+old place, so the host reads other blocks' data. Lines written after the flush
+and before the reset are lost, as are the open blocks of a slice that was not
+flushed, whether or not the pointers were kept. A media reset of one channel
+needs no action from the host, and shows only as latency.
 
 Host obligations
 ----------------
@@ -100,6 +116,13 @@ Host obligations
        reset.
    * - Flush all slices before a core reset.
      - A core reset clears open blocks.
+   * - Before a core reset or a power loss, once ``STATUS`` bit 8 reads low
+       in every slice, keep ``REGION_START[r]`` and ``REGION_GAP[r]`` of every
+       region in use in non-volatile storage. After the reset and the table
+       sweep, write them back after ``REGION_SIZE[r]`` and before any memory
+       request.
+     - A core reset clears the pointers, and blocks that gap moves have
+       placed would be looked for at their old places.
    * - Do not change a region's size, start or gap while requests to that
        region are outstanding or a gap move is active (``STATUS`` bit 8).
      - The slice maps each request with the pointers it finds at

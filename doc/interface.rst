@@ -369,8 +369,9 @@ Status
        the word as read
    * - 2
      - Unsupported request: reserved opcode, unmapped configuration address,
-       a table entry that is not valid, a region of size zero, or a region
-       offset not below the region's size. A write with status 2 is dropped.
+       a region size that is neither zero nor a power of two, a table entry
+       that is not valid, a region of size zero, or a region offset not below
+       the region's size. A write with status 2 is dropped.
 
 Media framing
 -------------
@@ -409,10 +410,22 @@ responses come back in the order of the frames.
      - One status beat: bit 0 high reports a media write failure, every other
        bit is zero
 
-The abort beat has all 144 bits high. It is never a codeword, because a word
-of all ones has an all-zero first check symbol. The slice sends it only to end
-a block write frame that a core reset has cut short; the media device then
-drops that frame and sends no response for it.
+The abort beat has bits [135:0] high and bits [143:136] low, which is data
+symbols of 0xFF, ``p0 = 0xFF`` and ``p1 = 0x00``. Its syndrome (``S0 = 0xFF``,
+``S1 = 0x6A``) is not that of any single-symbol error, so at least two symbol
+errors separate it from every codeword. The slice sends it only to end a block
+write frame that a core reset has cut short. The media device must compare
+every data beat of a block write frame with the abort beat. On a match it
+drops the frame and sends no response for it.
+
+The media reset ``mediaN_rst_n`` also resets the media device's side of
+channel N. The device drops every frame that it holds when the reset is
+asserted, a partly received block write frame included, answers none of them,
+and sends no beat for them after the reset ends. The slice relies on this when
+it sends its frames again after a media reset (section Resets). Its count of
+owed beats starts from zero, so any beat that arrives after its first frame is
+sent again is taken as that frame's response, and the first beat that it
+sends must be taken as a header.
 
 (144,128) code
 --------------
@@ -560,7 +573,8 @@ write. A configuration write completes after it has taken effect.
      - RO
      - 0
      - [4:0] valid pending entries, [8] gap move active, [9] media channel
-       out of reset
+       out of reset. Bit 8 is high for every read behind the write that asks
+       for a move until the move's pointers have changed.
    * - 0x005
      - ``ERR_CORRECTED``
      - RW
@@ -590,18 +604,19 @@ write. A configuration write completes after it has taken effect.
      - ``REGION_SIZE[r]``
      - RW
      - 0
-     - [27:0] logical blocks N; a write also sets start 0, gap N and the
-       region's write count to 0
+     - [27:0] logical blocks N, zero or a power of two (1 to 2^27). A write
+       of any other value answers status 2 and changes nothing. An accepted
+       write also sets start 0, gap N and the region's write count to 0.
    * - 0x020 + r
      - ``REGION_START[r]``
      - RW
      - 0
-     - [27:0] start pointer
+     - [27:0] start pointer. A write takes the value as written.
    * - 0x028 + r
      - ``REGION_GAP[r]``
      - RW
      - 0
-     - [27:0] gap pointer
+     - [27:0] gap pointer. A write takes the value as written.
    * - 0x100 to 0x1FF
      - reserved
      - 
@@ -610,6 +625,18 @@ write. A configuration write completes after it has taken effect.
        reads return zero and writes are ignored, both with status 0.
 
 Every other index answers with status 2, and a read then returns zero.
+
+Only 0 is a region size of no blocks. A power of two is required because the
+randomizer of the ``final`` revision permutes a range whose size is a power of
+two, and the rule holds from ``base`` on so that firmware is the same for both.
+
+``REGION_START[r]`` and ``REGION_GAP[r]`` are cleared by a core reset like
+every other register, although they describe where the blocks of the region
+lie in media. The module's firmware keeps them in non-volatile storage across
+a core reset or a power loss and writes them back after ``REGION_SIZE[r]``, as
+the Integration chapter gives (section Reset sequence). Without that, every
+block that a gap move has placed is looked for at its old place. A write of
+``REGION_SIZE[r]`` resets the pointers, so the pointers are written after it.
 
 Outcomes where requests meet
 ----------------------------
@@ -677,16 +704,20 @@ Core reset alone
    Clears the top and the core side of every slice: pending entries and open
    blocks, request queues, completion credits, configuration registers and the
    table cache (by a sweep of 256 cycles after the reset ends). Lines written
-   to an open block and not flushed before the reset are lost. The media side
+   to an open block and not flushed before the reset are lost. The start and
+   gap pointers are cleared too, and must be restored by the firmware
+   (section Configuration registers). The media side
    of each slice ends an outbound block write frame that the reset cut short
    with an abort beat, and discards the responses of every frame sent before
    the reset. ``host_req_ready`` is low during the reset, and no slice returns
    a request credit until its sweep has ended.
 Media reset of slice N alone
-   Stops that slice's media traffic. The core side keeps its pending table,
-   and after the reset ends it sends again, in the original order, every frame
-   that has no complete response. Responses already partly received are
-   discarded and received again. Nothing is seen at the host but latency.
+   Stops that slice's media traffic and resets the media device's side of
+   the channel, which drops every frame it holds (section Media framing). The
+   core side keeps its pending table, and after the reset ends it sends
+   again, in the original order, every frame that has no complete response.
+   Responses already partly received are discarded and received again. No
+   abort beat is sent. Nothing is seen at the host but latency.
 Scan and test
    With ``test_mode`` high the reset synchronizers pass the reset ports
    through and the SRAM enables are held low. With ``scan_en`` high every

@@ -315,9 +315,12 @@ chapters leave open. Each holds in the models and must hold in the RTL.
    four-cycle minimum of section Resets of the Interface chapter and the
    two-stage synchronizers give this.
 #. A media reset also resets the media device's side of the channel. It drops
-   every frame that it holds and answers none of them. It may already have
-   carried out any of them, which the replay repeats with the same data,
-   because no request to the block is accepted in between.
+   every frame that it holds, a partly received write frame included, answers
+   none of them and sends nothing for them after the reset. It may already
+   have carried out any of them, which the replay repeats with the same data,
+   because no request to the block is accepted in between. The Interface
+   chapter gives this rule as part of the media protocol (section Media
+   framing).
 #. The media side counts owed response beats by whole frames. A read counts
    its data beats when its header is forwarded, and a block write counts its
    status beat when its last data beat is forwarded. Each inbound beat takes

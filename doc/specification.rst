@@ -456,6 +456,23 @@ With ``G > 0`` the move copies physical block ``G - 1`` to ``G`` and decrements
 the gap. With ``G = 0`` it copies physical block ``N`` to 0, sets the gap to
 ``N`` and advances the start pointer modulo ``N``.
 
+``STATUS`` bit 8 is high from the decision of the write that asks for a move
+until the move has changed the pointers, including the cycle in which the
+engine is idle between two moves. A move that is asked for before a flush
+waits behind the flush at match-and-issue, because the engine loads its region
+only while the lookup register is empty, so a move can start after the flush
+has completed with no write following it.
+
+The start and gap pointers are module metadata, held in registers of
+``start_gap`` that a core reset clears. A core reset or a power loss without the
+sequence of the Integration chapter (section Reset sequence), which saves the
+pointers once bit 8 is low and writes them back after ``REGION_SIZE[r]``,
+places every block that a gap move has moved wrongly. The lines of open blocks
+that were not flushed are lost in either case. A write of ``REGION_START[r]``
+or ``REGION_GAP[r]`` takes its value as written. The write count restarts at
+0 after the reset, which only delays the region's next move by up to 63
+writes.
+
 Media protocol
 --------------
 
@@ -474,7 +491,12 @@ matters because ``media_in`` has no ready.
 
 ``media_if`` records each frame that has been sent and has no complete
 response. A frame that a core reset cuts short is ended with the abort beat and
-gets no response.
+gets no response. After a media reset the slice sends every recorded frame
+again, and its media side starts with no owed beats. It relies on the media
+device being reset with the channel, so that no beat of a frame from before
+the reset arrives after it and no partly received write frame takes the first
+frame sent again as data. That is the whole of what the replay needs from the
+device.
 
 Credit loop
 -----------
@@ -690,13 +712,15 @@ returned, and the outbound media valid is low.
        open blocks included. Lines in open blocks that were not flushed are
        lost. The media side of each slice ends a block write frame cut short by
        the reset with an abort beat, and discards the responses of all frames
-       sent before the reset, which it has counted. After the reset the table
-       sweep runs, and only then are the first request credits returned.
+       sent before the reset, which it has counted. The start and gap pointers
+       are cleared. After the reset the table sweep runs, and only then are
+       the first request credits returned.
    * - ``mediaN_rst_n`` alone
-     - Pauses slice N's media traffic. The core side keeps its pending table.
-       After the reset it sends again, in the original order, each frame that
-       has no complete response, and discards any partly received response.
-       The host sees only latency.
+     - Pauses slice N's media traffic and resets the media device's side of
+       the channel. The core side keeps its pending table. After the reset it
+       sends again, in the original order, each frame that has no complete
+       response, and discards any partly received response. The host sees
+       only latency.
    * - Both
      - Full reset of the slice, as after power-up
 
@@ -724,10 +748,15 @@ both revisions. To find the logical offset of the block it moves, the gap-move
 engine runs the Feistel rounds in inverse, over several cycles, before the move
 enters match-and-issue.
 
-A Feistel network permutes a range whose size is a power of two. A region
-whose size is not a power of two needs a rule that brings a result outside the
-region back into it, with a bounded number of cycles. That rule is not yet
-fixed and must be fixed with the key registers before the ``final`` RTL.
+A Feistel network permutes a range whose size is a power of two, and start-gap
+works modulo the region size. From ``base`` on, ``REGION_SIZE[r]`` therefore
+takes only zero or a power of two and refuses any other size with status 2. The
+Feistel width of each region is log2(N) bits, so the permutation stays within
+the region. A region of one block is not randomized.
+
+The testbench of ``final`` must include a case in which a size that is not a
+power of two is refused and changes nothing, and a case in which every offset
+of a region, for several sizes and keys, maps to a distinct media block.
 
 The randomizer adds about 8% of slice logic. It is placed in the same outline,
 with the same pins and in the same top floorplan, into the area next to
@@ -742,12 +771,39 @@ and freeze_silicon physical ECO modes?" (section Technical Explanation).
 RTL freeze
 ----------
 
-The RTL of revision ``base`` is frozen at commit 5e7f0f9, the last commit that
-changed ``rtl/``. Both levels were routed and run through sign-off from it, and
-the benches reach 99.8% of lines and 99.4% of branches in the slice and 99.6%
-and 98.4% at the top, with no exclusion. From the freeze on, the landing
+The RTL of revision ``base`` was frozen at commit 5e7f0f9. Both levels were
+routed and run through sign-off from it, and the benches reach 99.8% of lines
+and 99.4% of branches in the slice and 99.6% and 98.4% at the top, with no
+exclusion. From the freeze on, the landing
 checks hold coverage too, and every change of the RTL must give its reason
 from a sign-off report, a review finding or a failing test.
+
+The RTL changed after the freeze as follows.
+
+.. list-table:: Changes after the freeze
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 72cc113
+     - The abort beat has ``p1`` low (bits [143:136] zero) instead of all 144
+       bits high.
+     - Review finding: the beat of all ones has the syndrome of a
+       single-symbol error in data symbol 9, so one symbol error on the
+       channel turns a data word into an abort beat or back.
+   * - 72cc113
+     - ``REGION_SIZE[r]`` refuses a size that is neither zero nor a power of
+       two with status 2 and no change.
+     - Review finding: the randomizer of ``final`` maps two blocks to one
+       place unless the region size is a power of two.
+   * - 72cc113
+     - ``STATUS`` bit 8 is also high while a move is asked for and the
+       engine has not yet started it.
+     - Review finding on pointer loss at a core reset: the engine is idle for
+       one cycle between two moves, so a read in that cycle reported no move
+       while one was still to start, and the pointers saved after it could be
+       old.
 
 The frozen outlines follow from the 51% starting utilization of the slice and
 from the top's arrangement of slices, channels, spine and media strips, as the
