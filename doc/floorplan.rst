@@ -149,10 +149,16 @@ leaves only in a slice of at least 137 um (its south edge lies at 71.7% of
 the side). The columns therefore stand west of the keep-out and reach up beside
 it, which fits at every outline that the depth range gives.
 
-Two facing rows of turned SRAMs (R270 below and R90 above) were tried first and
-dropped, because the turned macros leave their M4 pins under the macro's own
-obstruction with no access point. 138 of the 139 signal pins of each turned
-SRAM could not be reached (run record "Arrangement of the table SRAMs").
+SRAMs are placed only at R0, R180, MX or MY. A FinFET process prints the
+fins and gates of a macro in one direction, so a macro turned by 90 degrees
+cannot be built. The floorplan check fails any other orientation.
+
+Two facing rows of turned SRAMs (R270 below and R90 above) were the first
+arrangement tried. That arrangement is ruled out by the orientation rule. The
+trial also showed that the turned macros leave their M4 pins under the
+macro's own obstruction with no access point, so that 138 of the 139 signal
+pins of each turned SRAM could not be reached (run record "Arrangement of the
+table SRAMs").
 
 Standard-cell regions
 ---------------------
