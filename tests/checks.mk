@@ -5,7 +5,8 @@ CHECK_PLATFORM = $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
 CHECK_LIB_DIR = $(CHECK_PLATFORM)/lib/NLDM
 
 .PHONY: checks check-four-state check-four-state-slice check-four-state-top check-four-state-bad \
-	check-scan-shift check-scan-shift-slice check-scan-shift-top check-scan-shift-bad \
+	check-scan-shift check-scan-shift-slice check-scan-shift-top check-scan-shift-bad check-scan-shift-bad-slice \
+	check-scan-shift-bad-top \
 	check-flat-timing check-flat-timing-bad check-targets check-targets-bad check-slice-pins \
 	checks-bad
 
@@ -61,13 +62,22 @@ check-scan-shift-top:
 	  --clock core_clk $(foreach n,0 1 2 3 4 5 6 7,--clock media$(n)_clk) $(addprefix --model ,$(CHECK_SRAM_MODELS)) \
 	  --work $(CHECKS)/scan_top
 
+check-scan-shift-bad: check-scan-shift-bad-slice check-scan-shift-bad-top
+
+# name, top, netlists; passes when the shift fails
+scan_shift_bad = mkdir -p $(CHECKS); \
+	! $(scan_shift_run) $(addprefix --netlist ,$(3)) --top $(2) --clock clock \
+	  --work $(CHECKS)/scan_$(1) > $(CHECKS)/scan_$(1).log 2>&1 || { cat $(CHECKS)/scan_$(1).log; exit 1; }; \
+	cat $(CHECKS)/scan_$(1).log; \
+	grep -q '^SCAN FAIL' $(CHECKS)/scan_$(1).log
+
 # four flops, the third with its scan enable tied low
-check-scan-shift-bad:
-	mkdir -p $(CHECKS)
-	! $(scan_shift_run) --netlist $(CHECK_CASES)/scan_shift/broken_enable.v --top broken_enable --clock clock \
-	  --work $(CHECKS)/scan_bad > $(CHECKS)/scan_bad.log 2>&1 || { cat $(CHECKS)/scan_bad.log; exit 1; }
-	cat $(CHECKS)/scan_bad.log
-	grep -q '^SCAN FAIL' $(CHECKS)/scan_bad.log
+check-scan-shift-bad-slice:
+	$(call scan_shift_bad,bad,broken_enable,$(CHECK_CASES)/scan_shift/broken_enable.v)
+
+# two block copies on one chain, the second with its scan enable tied low at the top
+check-scan-shift-bad-top:
+	$(call scan_shift_bad,bad_top,broken_top,$(CHECK_CASES)/scan_shift/broken_top.v $(CHECK_CASES)/scan_shift/chain_block.v)
 
 # Flat timing of the routed top with every slice copy under its instance. The
 # netlists and parasitics are those that each level's sign-off run exported and
