@@ -6,7 +6,7 @@ CHECK_LIB_DIR = $(CHECK_PLATFORM)/lib/NLDM
 
 .PHONY: checks check-four-state check-four-state-slice check-four-state-top check-four-state-bad \
 	check-scan-shift check-scan-shift-slice check-scan-shift-top check-scan-shift-bad check-scan-shift-bad-slice \
-	check-scan-shift-bad-top \
+	check-scan-shift-bad-top check-targets-turned-bad \
 	check-flat-timing check-flat-timing-bad check-targets check-targets-bad check-slice-pins \
 	checks-bad
 
@@ -141,6 +141,15 @@ check-targets:
 	  --top-report $(CHECK_TOP_SIGNOFF_REPORT) > $(CHECKS)/targets.log 2>&1; status=$$?; \
 	  grep '^ok\|^FAIL\|^targets' $(CHECKS)/targets.log || tail -n 5 $(CHECKS)/targets.log; \
 	  [ $$status -eq 0 ] && grep -qx 'targets: 0 failed' $(CHECKS)/targets.log
+
+# a slice copy turned R90 in the north row and one at R0 in the south row
+check-targets-turned-bad:
+	@mkdir -p $(CHECKS)
+	@! $(targets_run) --slice-lef $(CHECK_CASES)/targets/slice.lef --top-layout $(CHECK_CASES)/targets/top_turned.def \
+	  > $(CHECKS)/targets_turned.log 2>&1
+	@grep '^FAIL slice copies\|^FAIL every macro' $(CHECKS)/targets_turned.log
+	grep -q '^FAIL every macro of the top at R0, R180, MX, MY: u_slice2 R90$$' $(CHECKS)/targets_turned.log
+	grep -q '^FAIL slice copies .*u_slice5 R0 in the south row' $(CHECKS)/targets_turned.log
 
 # the committed pin positions, written again from the placed slice
 check-slice-pins:

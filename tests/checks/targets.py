@@ -15,6 +15,9 @@ CHANNEL_WIDTH = 12.0
 IR_DROP_PCT = {"slice": 1.0, "top": 2.0, "together": 3.0}
 LOWEST_OPEN_LAYER = 5
 PHYSICAL_ONLY = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+# A macro may be flipped but never turned by a quarter, because its fins and
+# gates must run the same way as those of the die.
+MACRO_ORIENTATIONS = ("R0", "R180", "MX", "MY")
 
 
 class Results:
@@ -223,6 +226,26 @@ def check_channels(results, lefs, path, block_name):
                       os.path.basename(path)))
 
 
+def check_orientations(results, lefs, path, block_name):
+    if not os.path.isfile(path):
+        return results.missing("slice orientations", path)
+    block = load(lefs, path)
+    copies = [inst for inst in block.getInsts() if inst.getMaster().getName() == block_name]
+    middle = (block.getDieArea().yMin() + block.getDieArea().yMax()) / 2
+    wrong = []
+    for inst in copies:
+        north = inst.getBBox().yMin() >= middle
+        if inst.getOrient() != ("R0" if north else "MX"):
+            wrong.append("%s %s in the %s row" % (inst.getName(), inst.getOrient(), "north" if north else "south"))
+    results.report(len(copies) == 8 and not wrong, "slice copies R0 in the north row and MX in the south row (%d copies%s, %s)"
+                   % (len(copies), ": " + ", ".join(wrong) if wrong else "", os.path.basename(path)))
+
+    turned = ["%s %s" % (inst.getName(), inst.getOrient()) for inst in block.getInsts()
+              if inst.getMaster().getType() == "BLOCK" and inst.getOrient() not in MACRO_ORIENTATIONS]
+    results.report(not turned, "every macro of the top at %s%s" % (", ".join(MACRO_ORIENTATIONS),
+                                                                    ": " + ", ".join(turned) if turned else ""))
+
+
 def ir_drop(results, level, path):
     if not os.path.isfile(path):
         results.missing("IR drop of the %s" % level, path)
@@ -266,8 +289,9 @@ def main():
         top_lefs = arguments.lef + [arguments.slice_lef]
         check_slvt(results, "top", top_lefs, arguments.top_layout or "")
         check_channels(results, top_lefs, arguments.top_layout or "", "media_slice")
+        check_orientations(results, top_lefs, arguments.top_layout or "", "media_slice")
     else:
-        results.missing("SLVT share of the top and channels between slices", arguments.slice_lef or "slice abstract")
+        results.missing("SLVT share, channels and slice orientations of the top", arguments.slice_lef or "slice abstract")
     check_latency(results, arguments.latency_log, arguments.revision)
     slice_drop = ir_drop(results, "slice", arguments.slice_report or "")
     top_drop = ir_drop(results, "top", arguments.top_report or "")
