@@ -5,6 +5,9 @@ set tap_cell TAPCELL_ASAP7_75t_L
 
 # floorplan
 set core_utilization 0.51
+# frozen with the RTL: the outline that 51% gave at the freeze, which the
+# final revision keeps with every pin in place
+set outline {127.872 127.980}
 set utilization_limit 0.56
 set keepout_share 0.08
 set spine_strip 12.0
