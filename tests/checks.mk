@@ -11,7 +11,7 @@ CHECK_LIB_DIR = $(CHECK_PLATFORM)/lib/NLDM
 	checks-bad
 
 checks: check-four-state check-scan-shift check-flat-timing check-targets
-checks-bad: check-four-state-bad check-scan-shift-bad check-flat-timing-bad check-targets-bad
+checks-bad: check-four-state-bad check-scan-shift-bad check-flat-timing-bad check-targets-bad check-targets-turned-bad
 
 # four-state runs of the RTL from X, with the kit cell and SRAM models of the benches
 CHECK_MODELS = $(sort $(wildcard tb/cells/*.sv)) $(sort $(wildcard tb/models/*.v))
