@@ -171,10 +171,10 @@ every run. The Murphi models and their seeded faults (``make model`` and
        the keep-out of a 110 um slice, so columns do not fit in the south-east
        half.
      - high
-     - The table SRAMs stand in two facing rows turned R270 and R90 in the
-       south half, or in upright columns west of the keep-out, chosen by a
-       placement trial. The trial left the turned SRAMs without pin access,
-       so the columns were taken.
+     - The table SRAMs stand in upright columns west of the keep-out. Facing
+       rows turned R270 and R90 in the south half were tried first and left
+       the turned SRAMs without pin access. A quarter turn is now ruled out in
+       any case (DR-17).
      - Floorplan check of the placed slice (``make slice-check-floorplan``:
        macros apart and inside the die, orientations, keep-out clear), the
        checks of the flow through global placement, and the router's
