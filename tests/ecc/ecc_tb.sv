@@ -127,6 +127,36 @@ module ecc_tb;
     end
   endtask
 
+  // The abort beat must be at least two symbols from every codeword: its
+  // syndrome matches no single-symbol error, by the decoder and by the
+  // reference arithmetic. A beat of all ones would decode as an error in d9.
+  localparam logic [143:0] ABORT_BEAT = {8'h00, {136{1'b1}}};
+
+  task automatic abort_beat();
+    logic [143:0] reference;
+    logic [7:0] reference_s0;
+    logic [7:0] reference_s1;
+    logic [7:0] power;
+    bit single;
+    data = ABORT_BEAT[127:0];
+    received = ABORT_BEAT;
+    #1;
+    reference = reference_encode(received[127:0]);
+    reference_s0 = received[135:128] ^ reference[135:128];
+    reference_s1 = received[143:136] ^ reference[143:136];
+    single = reference_s0 == 8'h00 || reference_s1 == 8'h00;
+    power = 8'h01;
+    for (int symbol = 0; symbol < 16; symbol++) begin
+      if (gf_multiply(power, reference_s0) == reference_s1)
+        single = 1'b1;
+      power = gf_multiply(power, 8'h02);
+    end
+    check(syndrome === {reference_s1, reference_s0} && syndrome === 16'h6AFF, "abort beat syndrome");
+    check(!single, "abort beat two symbols from every codeword");
+    check(uncorrectable === 1'b1 && corrected === 1'b0 && decoded === received[127:0], "abort beat uncorrectable");
+    $display("abort beat: syndrome %h corrected %b uncorrectable %b", syndrome, corrected, uncorrectable);
+  endtask
+
   initial begin
     received = '0;
     clean_word('0);
@@ -146,12 +176,7 @@ module ecc_tb;
     end
     $display("double symbol errors: %0d flagged uncorrectable, %0d miscorrected", detected, miscorrected);
 
-    // the abort beat must not pass as a clean codeword
-    data = '1;
-    received = '1;
-    #1;
-    check(syndrome !== 16'h0000, "abort beat");
-    $display("abort beat: syndrome %h corrected %b uncorrectable %b", syndrome, corrected, uncorrectable);
+    abort_beat();
 
     $display("ecc: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
