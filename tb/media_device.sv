@@ -104,7 +104,8 @@ module media_device #(parameter int SEED = 1) (
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam logic [143:0] ABORT_BEAT = '1;
+  // p1 is low, so that the abort beat is two symbols from every codeword
+  localparam logic [143:0] ABORT_BEAT = {8'h00, {136{1'b1}}};
   localparam int BLOCK_READ = 1;
   localparam int LINE_READ = 2;
   localparam int BLOCK_WRITE = 3;
@@ -241,6 +242,7 @@ module media_device #(parameter int SEED = 1) (
 
   // responses, in frame order
   typedef struct packed {
+    logic [39:0] header;
     logic [2:0] command;
     int unsigned due;
     logic [2047:0] data;
@@ -255,6 +257,10 @@ module media_device #(parameter int SEED = 1) (
   int frame_beats = 0;
   logic [31:0] frame_block = '0;
   logic [2047:0] frame_data = '0;
+
+  // headers as taken, and the frames that a reset dropped, oldest first
+  logic [39:0] header_log [$];
+  logic [39:0] dropped_frames [$];
 
   int unsigned random_state = 32'h6A09E667 ^ (SEED * 32'h9E3779B9);
 
@@ -283,7 +289,9 @@ module media_device #(parameter int SEED = 1) (
     end
     if (header[143:40] != '0)
       $error("media: header %h has reserved bits set", header);
+    header_log.push_back(header[39:0]);
     response = '0;
+    response.header = header[39:0];
     response.command = command[2:0];
     response.due = cycle + latency;
     headers[command[2:0]]++;
@@ -335,6 +343,7 @@ module media_device #(parameter int SEED = 1) (
     if (frame_beats == 16) begin
       preload_block(frame_block, frame_data);
       response = '0;
+      response.header = {frame_block, 8'(BLOCK_WRITE)};
       response.command = 3'(BLOCK_WRITE);
       response.due = cycle + latency;
       responses.push_back(response);
@@ -365,6 +374,12 @@ module media_device #(parameter int SEED = 1) (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      if (sending)
+        dropped_frames.push_back(current.header);
+      foreach (responses[i])
+        dropped_frames.push_back(responses[i].header);
+      if (in_frame)
+        dropped_frames.push_back({frame_block, 8'(BLOCK_WRITE)});
       in_frame = 0;
       sending = 0;
       responses.delete();
@@ -420,6 +435,8 @@ module media_device #(parameter int SEED = 1) (
     logic [127:0] data;
     if (decode(encode(128'h0123_4567_89AB_CDEF_0011_2233_4455_6677) ^ uncorrectable_mask(), data) != 2)
       $error("media: the uncorrectable error pattern is correctable");
+    if (decode(ABORT_BEAT, data) != UNCORRECTABLE)
+      $error("media: the abort beat decodes as a codeword or a correctable word");
   end
 
 endmodule

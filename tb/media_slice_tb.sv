@@ -328,7 +328,9 @@ module media_slice_tb;
       if (opcode == CONFIG_WRITE) shadow_region_base[r] = value[31:0];
       result = 64'(shadow_region_base[r]);
     end else if (index[11:3] == REGION_SIZE[11:3]) begin
-      if (opcode == CONFIG_WRITE) begin
+      if (opcode == CONFIG_WRITE && (value[27:0] & (value[27:0] - 28'd1)) != 28'd0) begin
+        supported = 1'b0;
+      end else if (opcode == CONFIG_WRITE) begin
         shadow_region_size[r] = value[27:0];
         shadow_region_start[r] = '0;
         shadow_region_gap[r] = value[27:0];
@@ -1444,9 +1446,15 @@ module media_slice_tb;
 
   // gap moves: a full rotation of a small region, and a move with the table full
 
+  // a block of the wide region, counted on from the moving one, so that the
+  // blocks of a test never meet the moving block whatever the pointers
+  function automatic logic [27:0] beside(input logic [27:0] moving, input int step);
+    return 28'((int'(moving) + 1 + step) % 32);
+  endfunction
+
   task automatic test_gap();
-    logic [28:0] three_blocks;
-    logic [28:0] forty_blocks;
+    logic [28:0] small_blocks;
+    logic [28:0] wide_blocks;
     logic [27:0] moving;
     int planned;
     int prefill;
@@ -1454,24 +1462,24 @@ module media_slice_tb;
     int spacing [12] = '{0, 3, 7, 12, 18, 25, 33, 42, 2, 9, 15, 28};
 
     setup_slice(32'h0000_0300, 16'd1500);
-    define_region(1, 32'h0000_2000, 28'd3);
-    define_region(2, 32'h0000_3000, 28'd40);
-    three_blocks = 29'hC00;
-    forty_blocks = 29'hC40;
-    for (int i = 0; i < 3; i++)
-      map_block(three_blocks + 29'(i), 1, 28'(i));
-    for (int i = 0; i < 40; i++)
-      map_block(forty_blocks + 29'(i), 2, 28'(i));
+    define_region(1, 32'h0000_2000, 28'd2);
+    define_region(2, 32'h0000_3000, 28'd32);
+    small_blocks = 29'hC00;
+    wide_blocks = 29'hC40;
+    for (int i = 0; i < 2; i++)
+      map_block(small_blocks + 29'(i), 1, 28'(i));
+    for (int i = 0; i < 32; i++)
+      map_block(wide_blocks + 29'(i), 2, 28'(i));
     define_region(3, 32'h0000_4000, 28'd32);
     for (int i = 0; i < 17; i++)
       map_block(29'hC80 + 29'(i), 3, 28'(i));
-    warm(three_blocks, 3);
-    warm(forty_blocks, 40);
+    warm(small_blocks, 2);
+    warm(wide_blocks, 32);
     warm(29'hC80, 17);
     find_depth(29'hC80);
 
-    // DR-06: twelve moves of a three-block region pass the wrap at gap 0
-    // three times, so that the start pointer wraps too. A write to the
+    // DR-06: twelve moves of a two-block region pass the wrap at gap 0
+    // four times, so that the start pointer wraps too. A write to the
     // moving block follows the move's trigger by 0 to 42 cycles, so that
     // some land before the move's decision and some after it. In odd moves
     // the trigger is itself a write to the moving block, which the move
@@ -1481,8 +1489,8 @@ module media_slice_tb;
     for (int move = 0; move < 12; move++) begin
       while (planned % MOVE_WRITES != MOVE_WRITES - 1) begin
         if (rand_below(4) == 0)
-          void'(read(three_blocks + 29'(rand_below(3)), 2'(rand_below(4))));
-        void'(write(three_blocks + 29'(rand_below(3)), 2'(rand_below(4))));
+          void'(read(small_blocks + 29'(rand_below(2)), 2'(rand_below(4))));
+        void'(write(small_blocks + 29'(rand_below(2)), 2'(rand_below(4))));
         planned++;
         while (book.orders.size() > 8)
           @(posedge core_clk);
@@ -1494,12 +1502,12 @@ module media_slice_tb;
       moving = moving_offset(1);
       hold_sends = 1'b1;
       if (move % 2 == 1)
-        void'(write(three_blocks + 29'(moving), 2'd3));
+        void'(write(small_blocks + 29'(moving), 2'd3));
       else
-        void'(write(three_blocks + 29'((moving + 28'd1) % 28'd3), 2'd1));
-      void'(write(three_blocks + 29'(moving), 2'(move % 4), spacing[move]));
-      void'(read(three_blocks + 29'(moving), 2'(move % 4)));
-      void'(read(three_blocks + 29'(moving), 2'((move + 2) % 4)));
+        void'(write(small_blocks + 29'((moving + 28'd1) % 28'd2), 2'd1));
+      void'(write(small_blocks + 29'(moving), 2'(move % 4), spacing[move]));
+      void'(read(small_blocks + 29'(moving), 2'(move % 4)));
+      void'(read(small_blocks + 29'(moving), 2'((move + 2) % 4)));
       planned += 2;
       cycles(1);
       hold_sends = 1'b0;
@@ -1511,23 +1519,23 @@ module media_slice_tb;
       $display("gap move %0d: start %0d gap %0d", move + 1, shadow_region_start[1], shadow_region_gap[1]);
     end
     u_media.set_latency(24);
-    for (int i = 0; i < 12; i++)
-      void'(read(three_blocks + 29'(i / 4), 2'(i % 4)));
+    for (int i = 0; i < 8; i++)
+      void'(read(small_blocks + 29'(i / 4), 2'(i % 4)));
     drain();
     flush("after a full gap rotation");
 
     // DR-05: the move's trigger arrives with every pending entry open
     prefill = (MOVE_WRITES - int'(shadow_region_writes[2] + pending_depth) % MOVE_WRITES) % MOVE_WRITES;
     for (int i = 0; i < prefill; i++)
-      void'(write(forty_blocks + 29'(i / 4), 2'(i % 4)));
+      void'(write(wide_blocks + 29'(i / 4), 2'(i % 4)));
     flush("before the move with the table full");
     moving = moving_offset(2);
     hold_sends = 1'b1;
     for (int i = 0; i < pending_depth; i++)
-      void'(write(forty_blocks + 29'(i == 4 ? int'(moving) : 20 + i), 2'(i % 4)));
-    void'(read(forty_blocks + 29'(moving), 2'd0));
-    void'(read(forty_blocks + 29'd20, 2'd0));
-    void'(read(forty_blocks + 29'd21, 2'd1));
+      void'(write(wide_blocks + 29'(i == 4 ? moving : beside(moving, i)), 2'(i % 4)));
+    void'(read(wide_blocks + 29'(moving), 2'd0));
+    void'(read(wide_blocks + 29'(beside(moving, 0)), 2'd0));
+    void'(read(wide_blocks + 29'(beside(moving, 1)), 2'd1));
     cycles(1);
     hold_sends = 1'b0;
     cycles(400);
@@ -1536,8 +1544,8 @@ module media_slice_tb;
     void'(config_read(REGION_START + 12'd2));
     void'(config_read(REGION_GAP + 12'd2));
     expect_register(STATUS, 64'h100, 64'h000, "no gap move active after the move");
-    for (int i = 0; i < 40; i++)
-      void'(read(forty_blocks + 29'(i), 2'(i % 4)));
+    for (int i = 0; i < 32; i++)
+      void'(read(wide_blocks + 29'(i), 2'(i % 4)));
     drain();
     flush("after the move with the table full");
 
@@ -1546,24 +1554,24 @@ module media_slice_tb;
     // reads of closed blocks that need entries
     prefill = (MOVE_WRITES - int'(shadow_region_writes[2] + pending_depth) % MOVE_WRITES) % MOVE_WRITES;
     for (int i = 0; i < prefill; i++)
-      void'(write(forty_blocks + 29'(i / 4), 2'(i % 4)));
+      void'(write(wide_blocks + 29'(i / 4), 2'(i % 4)));
     flush("before the second move with the table full");
     moving = moving_offset(2);
     hold_sends = 1'b1;
     for (int i = 0; i < pending_depth; i++)
-      void'(write(forty_blocks + 29'(20 + i), 2'(i % 4)));
-    void'(write(forty_blocks + 29'(moving), 2'd1));
-    void'(read(forty_blocks + 29'(moving), 2'd1));
+      void'(write(wide_blocks + 29'(beside(moving, i)), 2'(i % 4)));
+    void'(write(wide_blocks + 29'(moving), 2'd1));
+    void'(read(wide_blocks + 29'(moving), 2'd1));
     for (int i = 0; i < 4; i++)
-      void'(read(forty_blocks + 29'(i), 2'd0));
+      void'(read(wide_blocks + 29'(beside(moving, pending_depth + i)), 2'd0));
     cycles(1);
     hold_sends = 1'b0;
     cycles(1500);
     flush("with the second move waiting for an entry");
     wait_moves(shadow_gap_moves);
     void'(config_read(REGION_GAP + 12'd2));
-    for (int i = 0; i < 40; i++)
-      void'(read(forty_blocks + 29'(i), 2'((i + 1) % 4)));
+    for (int i = 0; i < 32; i++)
+      void'(read(wide_blocks + 29'(i), 2'((i + 1) % 4)));
     drain();
     flush("after the second move with the table full");
 
@@ -1571,12 +1579,12 @@ module media_slice_tb;
     // logical offset wraps. That block is open, as are three others. The
     // move must close the block it wants and no other, and finish long
     // before the longest idle limit could close anything.
-    define_region(4, 32'h0000_5000, 28'd20);
+    define_region(4, 32'h0000_5000, 28'd32);
     void'(config_write(REGION_START + 12'd4, 64'd15));
     void'(config_write(REGION_GAP + 12'd4, 64'd5));
-    for (int i = 0; i < 20; i++)
+    for (int i = 0; i < 32; i++)
       map_block(29'hD00 + 29'(i), 4, 28'(i));
-    warm(29'hD00, 20);
+    warm(29'hD00, 32);
     wait_done(config_write(IDLE_LIMIT, 64'hFFFF));
     for (int i = 0; i < MOVE_WRITES - 4; i++)
       void'(write(29'hD00 + 29'(10 + (i / 4) % 5), 2'(i % 4)));
@@ -1596,7 +1604,7 @@ module media_slice_tb;
     void'(config_read(REGION_START + 12'd4));
     void'(config_read(REGION_GAP + 12'd4));
     flush("after the move below the start pointer");
-    for (int i = 0; i < 20; i++)
+    for (int i = 0; i < 32; i++)
       void'(read(29'hD00 + 29'(i), 2'(i % 4)));
     drain();
 
@@ -1612,7 +1620,7 @@ module media_slice_tb;
     drain();
     wait_moves(shadow_gap_moves, 4000);
     flush("after the move with the moving block in the last entry");
-    for (int i = 0; i < 20; i++)
+    for (int i = 0; i < 32; i++)
       void'(read(29'hD00 + 29'(i), 2'((i + 2) % 4)));
     drain();
     wait_done(config_write(IDLE_LIMIT, 64'd1500));
@@ -1622,8 +1630,8 @@ module media_slice_tb;
 
   task automatic configure_reset_test();
     setup_slice(32'h0000_0400, 16'd200);
-    define_region(0, 32'h0000_1000, 28'd200);
-    define_region(3, 32'h0000_4000, 28'd50);
+    define_region(0, 32'h0000_1000, 28'd256);
+    define_region(3, 32'h0000_4000, 28'd64);
     drain();
   endtask
 
@@ -1721,8 +1729,8 @@ module media_slice_tb;
     int unsigned number;
 
     setup_slice(32'h0000_0500, 16'd300);
-    define_region(0, 32'h0000_1000, 28'd300);
-    define_region(4, 32'h0000_5000, 28'd100);
+    define_region(0, 32'h0000_1000, 28'd256);
+    define_region(4, 32'h0000_5000, 28'd128);
     traffic_blocks.delete();
     for (int i = 0; i < 48; i++) begin
       map_block(29'h1400 + 29'(i), 0, 28'(i));
@@ -1783,9 +1791,9 @@ module media_slice_tb;
 
     service(CODE_VECTORS);
     setup_slice(32'h00AB_C000, 16'd64);
-    define_region(0, 32'h0000_1000, 28'd100);
+    define_region(0, 32'h0000_1000, 28'd128);
     define_region(2, 32'h0000_2000, 28'd0);
-    define_region(5, 32'h0000_6000, 28'd10);
+    define_region(5, 32'h0000_6000, 28'd8);
     blocks = '{29'h0000005, 29'h1FFFFFFF, 29'h00000C3, 29'h0123456, 29'h0000006,
                29'h0000040, 29'h0000041, 29'h0000042, 29'h0000043, 29'h0000007};
     map_block(blocks[0], 0, 28'd5);
@@ -1794,10 +1802,10 @@ module media_slice_tb;
     map_block(blocks[3], 0, 28'd8);
     map_block(blocks[4], 0, 28'd9, 1'b0);
     map_block(blocks[5], 2, 28'd0);
-    map_block(blocks[6], 5, 28'd10);
-    map_block(blocks[7], 5, 28'd9);
+    map_block(blocks[6], 5, 28'd8);
+    map_block(blocks[7], 5, 28'd7);
     map_block(blocks[8], 7, 28'd0);
-    map_block(blocks[9], 0, 28'd99);
+    map_block(blocks[9], 0, 28'd127);
     for (int i = 0; i < 16; i++)
       map_block(29'h00F_0000 + 29'(i), 0, 28'(20 + i));
     drain();
@@ -1868,7 +1876,7 @@ module media_slice_tb;
     flush("after table misses");
 
     // the writes answered with status 2 reached no media block
-    if (u_media.write_frames_started(32'h0000_600A) + u_media.write_frames_started(32'h0000_2000)
+    if (u_media.write_frames_started(32'h0000_6008) + u_media.write_frames_started(32'h0000_2000)
         + u_media.write_frames_started(32'h0000_1009) + u_media.write_frames_started(32'h0000_0000) != 0)
       fail("a write answered with status 2 reached media");
     for (int i = 4; i < 16; i++)
@@ -1962,7 +1970,7 @@ module media_slice_tb;
     read_every_register();
     void'(config_write(REGION_START + 12'd3, 64'd5));
     void'(config_write(REGION_GAP + 12'd3, 64'd7));
-    void'(config_write(REGION_SIZE + 12'd3, 64'd20));
+    void'(config_write(REGION_SIZE + 12'd3, 64'd16));
     void'(config_read(REGION_START + 12'd3));
     void'(config_read(REGION_GAP + 12'd3));
     drain();
@@ -2072,6 +2080,403 @@ module media_slice_tb;
     service(CHECK_MEDIA, "after random traffic");
   endtask
 
+  // core reset with no request until the slice is configured again
+  task automatic core_reset_alone();
+    #(((rand32() % 900) + 20) * 1ps);
+    core_rst_n = 1'b0;
+    model_reset();
+    cycles(8);
+    #(((rand32() % 900) + 20) * 1ps);
+    core_rst_n = 1'b1;
+    cycles(2);
+    while (credits < REQUEST_SLOTS) begin
+      @(posedge core_clk);
+      if (since_release > SWEEP_CYCLES + 100) begin
+        fail($sformatf("only %0d request credits %0d cycles after core reset", credits, since_release));
+        break;
+      end
+    end
+  endtask
+
+  // start and gap pointers kept over a core reset by the firmware
+
+  task automatic test_pointer_restore();
+    localparam logic [31:0] TABLE_AT = 32'h0000_0700;
+    localparam logic [31:0] BASE = 32'h0000_7000;
+    localparam logic [27:0] SIZE = 28'd4;
+    logic [28:0] first;
+    logic [63:0] value;
+    logic [27:0] saved_start;
+    logic [27:0] saved_gap;
+    logic [511:0] line_value;
+    logic [63:0] right [16];
+    int unsigned numbers [16];
+    int wrong;
+
+    first = 29'h1C00;
+    setup_slice(TABLE_AT, 16'd100);
+    define_region(2, BASE, SIZE);
+    for (int i = 0; i < 4; i++)
+      map_block(first + 29'(i), 2, 28'(i));
+    warm(first, 4);
+
+    // six moves: the gap from 4 down to 0, the wrap to gap 4 with start 1, and one more
+    for (int i = 0; i < 6 * MOVE_WRITES; i++) begin
+      void'(write(first + 29'(rand_below(4)), 2'(rand_below(4))));
+      while (book.orders.size() > 8)
+        @(posedge core_clk);
+    end
+    drain();
+    if (shadow_region_start[2] == 0)
+      fail("no gap move wrapped and advanced the start pointer");
+
+    // flush, then read the pointers once no move is active. Media is checked
+    // only then, because the last move may still run after the flush.
+    wait_done(config_write(FLUSH, 64'h0));
+    value = '1;
+    for (int waited = 0; waited < 5000 && value[8]; waited += 20) begin
+      read_register(STATUS, value);
+      if (value[8])
+        cycles(20);
+    end
+    if (value[8])
+      fail("STATUS bit 8 still high after the flush");
+    service(CHECK_MEDIA, "once the flush is done and no move is active");
+    service(SNAPSHOT);
+    expect_register(GAP_MOVES, 64'hFFFF_FFFF, 64'(shadow_gap_moves), "gap moves before the core reset");
+    read_register(REGION_START + 12'd2, value);
+    saved_start = value[27:0];
+    read_register(REGION_GAP + 12'd2, value);
+    saved_gap = value[27:0];
+    $display("pointers saved after %0d gap moves: start %0d gap %0d", shadow_gap_moves, saved_start, saved_gap);
+    if (saved_start != shadow_region_start[2] || saved_gap != shadow_region_gap[2])
+      fail($sformatf("pointers read as start %0d gap %0d, expected start %0d gap %0d", saved_start, saved_gap,
+                     shadow_region_start[2], shadow_region_gap[2]));
+    for (int i = 0; i < 16; i++) begin
+      line_value = model_line(physical_block(2, 28'(i / 4)), 2'(i % 4));
+      right[i] = line_value[63:0];
+    end
+
+    // core reset, then the table, the region and the kept pointers before any memory request
+    core_reset_alone();
+    setup_slice(TABLE_AT, 16'd100);
+    void'(config_write(REGION_BASE + 12'd2, 64'(BASE)));
+    void'(config_write(REGION_SIZE + 12'd2, 64'(SIZE)));
+    void'(config_write(REGION_START + 12'd2, 64'(saved_start)));
+    void'(config_write(REGION_GAP + 12'd2, 64'(saved_gap)));
+    drain();
+    service(CHECK_MEDIA, "after the pointers are restored");
+    for (int i = 0; i < 16; i++)
+      numbers[i] = read(first + 29'(i / 4), 2'(i % 4));
+    drain();
+    for (int i = 0; i < 16; i++)
+      if (!done_value.exists(numbers[i]) || done_value[numbers[i]] != right[i])
+        fail($sformatf("line %0d of logical block %0d reads other data than before the core reset", i % 4, i / 4));
+
+    // without the restore the mapping is the one before any move
+    core_reset_alone();
+    setup_slice(TABLE_AT, 16'd100);
+    void'(config_write(REGION_BASE + 12'd2, 64'(BASE)));
+    void'(config_write(REGION_SIZE + 12'd2, 64'(SIZE)));
+    for (int i = 0; i < 16; i++)
+      numbers[i] = request(READ, UNCHECKED, first + 29'(i / 4), 2'(i % 4), 12'h0, 64'h0, 0);
+    drain();
+    wrong = 0;
+    for (int i = 0; i < 16; i++)
+      if (!done_value.exists(numbers[i]) || done_value[numbers[i]] != right[i])
+        wrong++;
+    $display("note: without the pointer restore, %0d of 16 lines read back wrong", wrong);
+  endtask
+
+  // media reset in the middle of a response and of a block write frame
+
+  int replay_mark = 0;
+  logic [39:0] replay_dropped [$];
+
+  task automatic media_reset_down();
+    u_media.dropped_frames.delete();
+    #200ps;
+    media_rst_n = 1'b0;
+    @(posedge media_clk);
+    replay_mark = u_media.header_log.size();
+    replay_dropped = u_media.dropped_frames;
+  endtask
+
+  task automatic media_reset_up(input int hold);
+    repeat (hold - 1) @(posedge media_clk);
+    #300ps;
+    media_rst_n = 1'b1;
+  endtask
+
+  // The frames that the device dropped are sent again first and in order.
+  // A few older frames may come ahead of them, whose responses were still
+  // in the slice's inbound FIFO when the reset cleared it.
+  function automatic void check_replay(input string when);
+    int size;
+    int sent;
+    int from;
+    bit matched;
+    size = replay_dropped.size();
+    sent = u_media.header_log.size() - replay_mark;
+    if (size == 0) begin
+      fail($sformatf("%s: the media reset dropped no frame", when));
+      return;
+    end
+    for (int i = 0; i < size; i++)
+      if (replay_dropped[i] != u_media.header_log[replay_mark - size + i])
+        fail($sformatf("%s: dropped frame %0d is not among the last frames taken", when, i));
+    matched = 1'b0;
+    for (int extra = 0; extra <= 4 && !matched; extra++) begin
+      from = replay_mark - size - extra;
+      if (from < 0 || sent < size + extra)
+        continue;
+      matched = 1'b1;
+      for (int i = 0; i < size + extra; i++)
+        if (u_media.header_log[replay_mark + i] != u_media.header_log[from + i])
+          matched = 1'b0;
+      if (matched)
+        $display("%s: %0d frames dropped by the media device, %0d sent again in order", when, size, size + extra);
+    end
+    if (!matched)
+      fail($sformatf("%s: the %0d dropped frames were not sent again first and in order", when, size));
+  endfunction
+
+  task automatic test_media_reset_cut();
+    logic [28:0] first;
+    logic [31:0] filled;
+    logic [31:0] written;
+    int mark;
+    bit found;
+    int unsigned released;
+    int unsigned first_read;
+    int unsigned first_write;
+
+    first = 29'h1E00;
+    setup_slice(32'h0000_0800, 16'd40);
+    define_region(5, 32'h0000_8000, 28'd64);
+    for (int i = 0; i < 32; i++)
+      map_block(first + 29'(i), 5, 28'(i));
+    warm(first, 32);
+    wait_media_idle();
+
+    // an open block closed by its idle limit is filled by a block read
+    filled = physical_block(5, 28'd3);
+    mark = u_media.header_log.size();
+    wait_done(write(first + 29'd3, 2'd1));
+    found = 1'b0;
+    for (int waited = 0; waited < 3000 && !found; waited++) begin
+      @(posedge core_clk);
+      for (int i = mark; i < u_media.header_log.size(); i++)
+        if (u_media.header_log[i] == {filled, 8'(MEDIA_BLOCK_READ)})
+          found = 1'b1;
+    end
+    if (!found)
+      fail("the idle limit started no fill");
+
+    // line reads of other blocks behind the fill, and a read that waits for it
+    hold_sends = 1'b1;
+    for (int i = 0; i < 3; i++)
+      void'(read(first + 29'(8 + i), 2'(i)));
+    void'(read(first + 29'd3, 2'd2));
+    cycles(1);
+    hold_sends = 1'b0;
+
+    // reset once the slice has taken the fourth beat of the fill
+    for (int waited = 0; waited < 2000 && !(u_media.sending && u_media.current.command == 3'(MEDIA_BLOCK_READ)
+                                            && u_media.beat >= 4); waited++)
+      @(negedge media_clk);
+    if (!(u_media.sending && u_media.current.command == 3'(MEDIA_BLOCK_READ) && u_media.beat == 4)
+        || u_media.current.header[39:8] != filled)
+      fail("the fill's fourth beat was not seen");
+    @(posedge media_clk);
+    media_reset_down();
+    media_reset_up(6);
+    drain();
+    check_replay("fill cut after four beats");
+    wait_media_idle();
+    flush("after a fill cut by a media reset");
+    for (int line = 0; line < 4; line++)
+      void'(read(first + 29'd3, 2'(line)));
+    drain();
+
+    // a block write frame cut after six data beats, with line reads behind it
+    u_media.set_ready_pattern(16'h1111);
+    written = physical_block(5, 28'd5);
+    for (int line = 0; line < 4; line++)
+      void'(write(first + 29'd5, 2'(line)));
+    for (int i = 0; i < 3; i++)
+      void'(read(first + 29'(12 + i), 2'(i + 1)));
+    for (int waited = 0; waited < 4000 && !(u_media.in_frame && u_media.frame_block == written
+                                            && u_media.frame_beats >= 6); waited++)
+      @(negedge media_clk);
+    if (!(u_media.in_frame && u_media.frame_block == written && u_media.frame_beats == 6))
+      fail("no block write frame on the media port to cut");
+    media_reset_down();
+
+    // a read and a write sent in the first core cycle after the reset ends
+    hold_in_media_reset = 1'b1;
+    first_read = read(first + 29'd20, 2'd1);
+    first_write = write(first + 29'd21, 2'd2);
+    media_reset_up(6);
+    released = cycle;
+    u_media.set_ready_pattern(16'hFFFF);
+    drain();
+    hold_in_media_reset = 1'b0;
+    if (sent_cycle[first_read] != released + 1)
+      fail($sformatf("the read held in the media reset was sent %0d cycles after it ended",
+                     sent_cycle[first_read] - released));
+    check_replay("block write frame cut after six data beats");
+    wait_media_idle();
+    flush("after a block write frame cut by a media reset");
+    for (int line = 0; line < 4; line++)
+      void'(read(first + 29'd5, 2'(line)));
+    void'(read(first + 29'd21, 2'd2));
+    drain();
+  endtask
+
+  // core reset in a block write frame, ended by the abort beat
+
+  task automatic test_abort_frame();
+    logic [28:0] first;
+    logic [31:0] target;
+    logic [2047:0] old_block;
+    int aborts;
+    int writes;
+
+    first = 29'h2000;
+    setup_slice(32'h0000_0900, 16'd300);
+    define_region(6, 32'h0000_9000, 28'd64);
+    for (int i = 0; i < 16; i++)
+      map_block(first + 29'(i), 6, 28'(i));
+    warm(first, 16);
+    for (int i = 0; i < 8; i++)
+      void'(write(first + 29'(i), 2'(i % 4)));
+    flush("before the frame cut by a core reset");
+    wait_media_idle();
+
+    // whole block written, its frame slowed by the media so that it can be cut
+    u_media.set_ready_pattern(16'h1111);
+    target = physical_block(6, 28'd2);
+    old_block = u_media.read_block(target);
+    aborts = u_media.aborts;
+    writes = u_media.frame_count(MEDIA_BLOCK_WRITE);
+    for (int line = 0; line < 4; line++)
+      void'(write(first + 29'd2, 2'(line)));
+    for (int waited = 0; waited < 4000 && !(u_media.in_frame && u_media.frame_block == target
+                                            && u_media.frame_beats >= 5); waited++)
+      @(negedge media_clk);
+    if (!(u_media.in_frame && u_media.frame_block == target && u_media.frame_beats == 5))
+      fail("no block write frame at its fifth data beat to cut");
+    core_reset(first + 29'd3);
+    u_media.set_ready_pattern(16'hFFFF);
+    if (u_media.aborts != aborts + 1)
+      fail($sformatf("the cut frame ended with %0d abort beats", u_media.aborts - aborts));
+    if (u_media.in_frame)
+      fail("the media device is still inside the cut frame");
+    if (u_media.frame_count(MEDIA_BLOCK_WRITE) != writes)
+      fail("the cut frame was taken as a whole block write");
+    if (u_media.read_block(target) != old_block)
+      fail("the cut frame changed the block in media");
+
+    // the slice carries out what follows the reset
+    setup_slice(32'h0000_0900, 16'd300);
+    define_region(6, 32'h0000_9000, 28'd64);
+    drain();
+    service(RECONCILE);
+    service(CHECK_MEDIA, "after a core reset in a block write frame");
+    for (int i = 0; i < 8; i++)
+      void'(read(first + 29'(i), 2'((i + 1) % 4)));
+    for (int line = 0; line < 4; line++)
+      void'(write(first + 29'd2, 2'(line)));
+    void'(read(first + 29'd2, 2'd3));
+    void'(write(first + 29'd9, 2'd0));
+    drain();
+    flush("after the frame cut by a core reset");
+    for (int line = 0; line < 4; line++)
+      void'(read(first + 29'd2, 2'(line)));
+    drain();
+  endtask
+
+  // REGION_SIZE takes zero or a power of two, and nothing else
+
+  task automatic test_region_size();
+    logic [63:0] refused [12];
+    logic [63:0] accepted [7];
+    logic [28:0] first;
+
+    refused = '{64'd3, 64'd12, 64'd1000, 64'd5, 64'd6, 64'd7, 64'd24, 64'h7FF_FFFF, 64'h800_0001, 64'hC00_0000,
+                64'hFFF_FFFF, 64'hFFFF_FFFF_F000_0003};
+    accepted = '{64'd0, 64'd1, 64'd2, 64'd4, 64'h800_0000, 64'hFFFF_FFFF_F000_0040, 64'd64};
+    first = 29'h2200;
+    setup_slice(32'h0000_0A00, 16'd200);
+    define_region(1, 32'h0000_A000, 28'd64);
+    for (int i = 0; i < 8; i++)
+      map_block(first + 29'(i), 1, 28'(i));
+    warm(first, 8);
+
+    // refused sizes leave size, start, gap and base as they were
+    void'(config_write(REGION_START + 12'd1, 64'd5));
+    void'(config_write(REGION_GAP + 12'd1, 64'd9));
+    foreach (refused[i]) begin
+      void'(config_write(REGION_SIZE + 12'd1, refused[i]));
+      void'(config_write(REGION_SIZE + 12'(i % 8), refused[i]));
+      void'(config_read(REGION_SIZE + 12'd1));
+      void'(config_read(REGION_START + 12'd1));
+      void'(config_read(REGION_GAP + 12'd1));
+      void'(config_read(REGION_BASE + 12'd1));
+      void'(config_read(REGION_SIZE + 12'(i % 8)));
+    end
+    drain();
+
+    // a refused size keeps the write count, so the move comes at the 64th write
+    void'(config_write(REGION_SIZE + 12'd1, 64'd64));
+    void'(config_write(GAP_MOVES, 64'd0));
+    for (int i = 0; i < 40; i++)
+      void'(write(first + 29'(rand_below(8)), 2'(rand_below(4))));
+    foreach (refused[i])
+      void'(config_write(REGION_SIZE + 12'd1, refused[i]));
+    for (int i = 0; i < 23; i++)
+      void'(write(first + 29'(rand_below(8)), 2'(rand_below(4))));
+    drain();
+    cycles(300);
+    expect_register(GAP_MOVES, 64'hFFFF_FFFF, 64'd0, "gap moves after 63 writes and refused sizes");
+    void'(write(first + 29'(rand_below(8)), 2'(rand_below(4))));
+    drain();
+    wait_moves(1);
+    void'(config_read(REGION_START + 12'd1));
+    void'(config_read(REGION_GAP + 12'd1));
+    flush("after a move behind refused sizes");
+
+    // an accepted size restarts the count
+    for (int i = 0; i < 40; i++)
+      void'(write(first + 29'(rand_below(8)), 2'(rand_below(4))));
+    flush("before an accepted size");
+    void'(config_write(REGION_SIZE + 12'd1, 64'd64));
+    for (int i = 0; i < 63; i++)
+      void'(write(first + 29'(rand_below(8)), 2'(rand_below(4))));
+    drain();
+    cycles(300);
+    expect_register(GAP_MOVES, 64'hFFFF_FFFF, 64'd1, "gap moves after an accepted size and 63 writes");
+    void'(write(first + 29'(rand_below(8)), 2'(rand_below(4))));
+    drain();
+    wait_moves(2);
+    flush("after a move behind an accepted size");
+
+    // accepted sizes set start 0 and gap N
+    foreach (accepted[i]) begin
+      void'(config_write(REGION_START + 12'd2, 64'd1));
+      void'(config_write(REGION_GAP + 12'd2, 64'd1));
+      void'(config_write(REGION_SIZE + 12'd2, accepted[i]));
+      void'(config_read(REGION_SIZE + 12'd2));
+      void'(config_read(REGION_START + 12'd2));
+      void'(config_read(REGION_GAP + 12'd2));
+    end
+    drain();
+    for (int i = 0; i < 8; i++)
+      void'(read(first + 29'(i), 2'(i % 4)));
+    drain();
+  endtask
+
   // each test runs from its own initial block, which keeps the compiled
   // processes apart
   int running = 0;
@@ -2106,6 +2511,10 @@ module media_slice_tb;
       "table_ecc": running = 6;
       "config": running = 7;
       "random": running = 8;
+      "pointer_restore": running = 9;
+      "media_reset_cut": running = 10;
+      "abort_frame": running = 11;
+      "region_size": running = 12;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -2158,6 +2567,30 @@ module media_slice_tb;
   initial begin
     wait (running == 8);
     test_random();
+    finish_run();
+  end
+
+  initial begin
+    wait (running == 9);
+    test_pointer_restore();
+    finish_run();
+  end
+
+  initial begin
+    wait (running == 10);
+    test_media_reset_cut();
+    finish_run();
+  end
+
+  initial begin
+    wait (running == 11);
+    test_abort_frame();
+    finish_run();
+  end
+
+  initial begin
+    wait (running == 12);
+    test_region_size();
     finish_run();
   end
 

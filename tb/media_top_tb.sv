@@ -13,6 +13,7 @@ module media_top_tb;
   localparam logic [2:0] OP_CFG_READ = 3'd2;
   localparam logic [2:0] OP_CFG_WRITE = 3'd3;
   localparam int TOP_TARGET = 15;
+  localparam logic [143:0] ABORT_BEAT = {8'h00, {136{1'b1}}};
 
   // register indices
   localparam int TOP_ID = 'h000;
@@ -271,7 +272,7 @@ module media_top_tb;
   // Every slice maps the same local blocks. A main block is
   // b = high * 2^13 + low (high below 8, low below 192), so that the slice
   // select sees every value of blk[10:8] and blk[18:16]. Regions 0 to 5 hold
-  // 256 main blocks each, region 6 is a three-block region for start-gap
+  // 256 main blocks each, region 6 is a four-block region for start-gap
   // rotation, region 7 is left at size zero. Blocks 0x100 to 0x107 are the
   // special entries listed in special_entry.
   localparam logic [28:0] SMALL_REGION_BLOCK = 29'h100;
@@ -289,7 +290,7 @@ module media_top_tb;
       29'h100: return {1'b1, 3'd6, 28'd0};
       29'h101: return {1'b1, 3'd6, 28'd1};
       29'h102: return {1'b1, 3'd6, 28'd2};
-      29'h103: return {1'b1, 3'd6, 28'd3};
+      29'h103: return {1'b1, 3'd6, 28'd4};
       29'h104: return {1'b1, 3'd7, 28'd0};
       default: return '0;
     endcase
@@ -337,7 +338,7 @@ module media_top_tb;
 
   function automatic int region_size_value(int r);
     if (r < 6) return 256;
-    if (r == 6) return 3;
+    if (r == 6) return 4;
     return 0;
   endfunction
 
@@ -890,7 +891,7 @@ module media_top_tb;
         if (media_out_valid[n] === 1'b1 && media_out_ready[n] === 1'b1) begin
           if (media_data_left[n] > 0) begin
             // the header of a cut frame may leave the port after the reset
-            if (&beat) begin
+            if (beat == ABORT_BEAT) begin
               if (!abort_allowed[n]) fail($sformatf("media%0d abort beat with no core reset since the last one", n));
               abort_allowed[n] = 1'b0;
               aborts_seen[n]++;
@@ -900,7 +901,7 @@ module media_top_tb;
               media_data_left[n]--;
             end
           end else begin
-            if (&beat) fail($sformatf("media%0d abort beat outside a block write frame", n));
+            if (beat == ABORT_BEAT) fail($sformatf("media%0d abort beat outside a block write frame", n));
             if (beat[143:40] !== '0) fail($sformatf("media%0d header %h has nonzero bits above 39", n, beat));
             case (beat[3:0])
               4'd1, 4'd3: if (beat[7:4] !== '0) fail($sformatf("media%0d block header %h has a nonzero line field", n, beat));
@@ -1677,9 +1678,9 @@ module media_top_tb;
     // unlisted bits read as zero, and a size write resets start and gap
     void'(issue_config_write(3, REGION_BASE + 7, '1));
     void'(issue_config_read(3, REGION_BASE + 7, 64'hFFFF_FFFF, '1));
-    void'(issue_config_write(3, REGION_SIZE + 7, 64'hFFFF_FFFF_F000_0005));
-    void'(issue_config_read(3, REGION_SIZE + 7, 64'h5, '1));
-    void'(issue_config_read(3, REGION_GAP + 7, 64'h5, '1));
+    void'(issue_config_write(3, REGION_SIZE + 7, 64'hFFFF_FFFF_F000_0004));
+    void'(issue_config_read(3, REGION_SIZE + 7, 64'h4, '1));
+    void'(issue_config_read(3, REGION_GAP + 7, 64'h4, '1));
     void'(issue_config_write(3, REGION_START + 7, 64'h1234_5678_9ABC_DEF3));
     void'(issue_config_read(3, REGION_START + 7, 64'h0ABC_DEF3, '1));
     void'(issue_config_write(3, REGION_SIZE + 7, 64'd0));
@@ -1802,7 +1803,7 @@ module media_top_tb;
     config_check(s, ERR_UNCORRECTED, 64'd0);
   endtask
 
-  // Sixty-four writes to the three-block region, as whole blocks so that no
+  // Sixty-four writes to the four-block region, as whole blocks so that no
   // block is filled, start one gap move in each slice. Its block read is then
   // the only media read, and it takes a correctable error, which is counted.
   task automatic move_read_error();
@@ -2004,7 +2005,7 @@ module media_top_tb;
     // more writes to distinct blocks of one slice than it has pending entries
     for (int k = 0; k < 17; k++) void'(issue_write(1, random_main_block(), random_below(4)));
     quiesce();
-    // The three-block region starts with its gap at 1, so that two moves
+    // The four-block region starts with its gap at 1, so that two moves
     // reach the wrap. Two slices run them, with reads in between. Line 3
     // is left unwritten, so that no block fills up and waits for its
     // write-back between the moves.
