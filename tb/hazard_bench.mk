@@ -2,7 +2,8 @@ HAZARD_BENCH_DIR := $(BUILD)/hazard_bench
 HAZARD_BENCH_PERIOD_NS := 0.941
 
 # one run per entry, named by its plusargs
-HAZARD_BENCH_RUNS := test=spare_select test=fill_response test=fill_response,seed=2 test=write_back_start test=gap_move
+HAZARD_BENCH_RUNS := test=spare_select test=fill_response test=fill_response,seed=2 test=write_back_start test=gap_move \
+	test=free_retire
 
 HAZARD_BENCH_RTL = $(sort $(wildcard rtl/common/*_pkg.sv rtl/slice/*_pkg.sv)) \
 	$(sort $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv rtl/slice/*.sv)))

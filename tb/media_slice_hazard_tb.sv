@@ -1,3 +1,70 @@
+// Allocations of the pending table, watched inside order_unit, because the
+// alignment that free_retire sweeps for shows at no port. A netlist without
+// order_unit drops the bind, and free_retire then fails for want of it.
+package allocation_count;
+  bit bound = 1'b0;
+  int unsigned alignments = 0;
+  int retired_entry = -1;
+  int first_pick = -1;
+  int second_pick = -1;
+endpackage
+
+module allocation_watch #(
+  parameter int DEPTH = 16,
+  parameter int ENTRY_BITS = 4
+) (
+  input logic                  clk,
+  input logic                  rst_n,
+  input logic [DEPTH-1:0]      entry_free,
+  input logic                  allocate,
+  input logic [ENTRY_BITS-1:0] entry_pick
+);
+
+  logic [DEPTH-1:0]      free_last = '0;
+  logic [DEPTH-1:0]      free_earlier = '0;
+  logic                  allocate_last = 1'b0;
+  logic                  allocate_earlier = 1'b0;
+  logic [ENTRY_BITS-1:0] pick_last = '0;
+  logic [DEPTH-1:0]      retired;
+
+  initial allocation_count::bound = 1'b1;
+
+  // cycle 0 is two cycles back: two entries free and no allocation, then one
+  // entry below the next pick retired at its end
+  assign retired = free_last & ~free_earlier;
+
+  always @(posedge clk) begin
+    if (rst_n && allocate && allocate_last && !allocate_earlier && $countones(free_earlier) == 2
+        && $countones(retired) == 1 && (free_earlier & ~free_last) == '0 && retired < (DEPTH'(1) << pick_last)) begin
+      allocation_count::alignments++;
+      allocation_count::retired_entry = $clog2(retired);
+      allocation_count::first_pick = int'(pick_last);
+      allocation_count::second_pick = int'(entry_pick);
+    end
+    free_earlier <= free_last;
+    free_last <= entry_free;
+    allocate_earlier <= allocate_last;
+    allocate_last <= rst_n & allocate;
+    pick_last <= entry_pick;
+  end
+
+  allocation_free : assert property (@(posedge clk) disable iff (!rst_n) allocate |-> entry_free[entry_pick]);
+  allocation_distinct : assert property (@(posedge clk) disable iff (!rst_n)
+                                         allocate && allocate_last |-> entry_pick != pick_last);
+
+endmodule
+
+bind order_unit allocation_watch #(
+  .DEPTH      (DEPTH),
+  .ENTRY_BITS (ENTRY_BITS)
+) u_allocation_watch (
+  .clk        (clk),
+  .rst_n      (rst_n),
+  .entry_free (entry_free),
+  .allocate   (allocate),
+  .entry_pick (entry_pick)
+);
+
 module media_slice_hazard_tb;
 
   timeunit 1ns;
@@ -28,6 +95,7 @@ module media_slice_hazard_tb;
   localparam logic [3:0] MEDIA_BLOCK_READ = 4'd1;
   localparam logic [3:0] MEDIA_LINE_READ = 4'd2;
   localparam logic [3:0] MEDIA_BLOCK_WRITE = 4'd3;
+  localparam logic [143:0] ABORT_BEAT = {8'h00, {136{1'b1}}};
 
   // clocks and resets
   real core_period = 0.941;
@@ -533,7 +601,7 @@ module media_slice_hazard_tb;
       frame_left = 0;
     end else if (media_out_valid === 1'b1 && media_out_ready === 1'b1) begin
       if (frame_left > 0) begin
-        if (media_out_data == '1) begin
+        if (media_out_data == ABORT_BEAT) begin
           frame_left = 0;
         end else begin
           frame_data[128*(16 - frame_left) +: 128] = media_out_data[127:0];
@@ -1039,19 +1107,19 @@ module media_slice_hazard_tb;
 
     first = 29'h1C0;
     set_idle_limit(16'd3000);
-    setup_region(3, 32'h0000_4000, 28'd3, first, 3);
-    warm(first, 3);
+    setup_region(3, 32'h0000_4000, 28'd4, first, 4);
+    warm(first, 4);
 
     for (int round = 0; round < 12; round++) begin
       while (region_writes[3] % MOVE_WRITES != MOVE_WRITES - 1) begin
-        write(first + 29'(rand32() % 3), 2'(rand32() % 4), number);
+        write(first + 29'(rand32() % 4), 2'(rand32() % 4), number);
         if (region_writes[3] % 8 == 0)
           drain();
       end
-      flush(first, 3, "before a gap move");
+      flush(first, 4, "before a gap move");
       expected_moves = gap_moves + 1;
       moving = first + 29'(moving_offset(3));
-      other = first + 29'((moving_offset(3) + 28'd1) % 28'd3);
+      other = first + 29'((moving_offset(3) + 28'd1) % 28'd4);
 
       if (round % 2 == 0) begin
         // the trigger opens the moving block
@@ -1082,12 +1150,102 @@ module media_slice_hazard_tb;
       config_read(STATUS, value);
       if (value[8])
         fail("gap move still active after its count");
-      flush(first, 3, $sformatf("after gap move %0d", round + 1));
-      for (int i = 0; i < 12; i++)
+      flush(first, 4, $sformatf("after gap move %0d", round + 1));
+      for (int i = 0; i < 16; i++)
         read(first + 29'(i / 4), 2'(i % 4), number);
       drain();
       $display("gap move %0d: start %0d gap %0d", round + 1, region_start[3], region_gap[3]);
     end
+  endtask
+
+  // Free retire. With two entries free in cycle 0, a third retires at the
+  // end of it, and allocations follow in cycles 1 and 2. The table is
+  // filled with open blocks, entry e holding block first + e, and entries 2,
+  // 5 and 7 are closed by writing their blocks whole. A read then takes
+  // entry 2 and holds it until its completion is granted, and two reads of
+  // other blocks reach match-and-issue back to back while the grant is swept
+  // around them. The watch inside order_unit counts the sweeps that met the
+  // alignment.
+
+  task automatic test_free_retire();
+    localparam int CLOSED [3] = '{2, 5, 7};
+    logic [28:0] first;
+    logic [28:0] next_block;
+    logic [63:0] value;
+    int unsigned number;
+    int unsigned held_number;
+    int unsigned counted;
+    int sweeps;
+    int hits;
+    staged_t pair [2];
+    int send_edge;
+    int grant_at;
+
+    first = 29'h200;
+    set_idle_limit(16'hFFFF);
+    setup_region(4, 32'h0000_5000, 28'd64, first, 64);
+    warm(first, 64);
+    find_depth(first);
+    flush(first, 17, "after finding the depth");
+    if (!allocation_count::bound)
+      fail("the allocation watch is not bound into order_unit, so alignments cannot be counted");
+
+    for (int e = 0; e < pending_depth; e++) begin
+      write(first + 29'(e), 2'd0, number);
+      wait_done(number);
+    end
+    foreach (CLOSED[k])
+      for (int line = 1; line < 4; line++)
+        write(first + 29'(CLOSED[k]), 2'(line), number);
+    drain();
+    wait_media_idle();
+    cycles(20);
+    config_read(STATUS, value);
+    if (int'(value[4:0]) != pending_depth - 3)
+      fail($sformatf("%0d valid pending entries, expected %0d open blocks", value[4:0], pending_depth - 3));
+
+    counted = allocation_count::alignments;
+    sweeps = 0;
+    next_block = first + 29'd20;
+    for (int offset = -13; offset <= 12; offset++) begin
+      auto_grant = 1'b0;
+      read(next_block, 2'd1, held_number);
+      while (cpl_req !== 1'b1)
+        @(posedge core_clk);
+      while (credits_returned - credits_spent < 2)
+        @(posedge core_clk);
+
+      // edges counted from here; the pair's beats at edges 14 and 15
+      send_edge = 14;
+      grant_at = send_edge + offset;
+      for (int step = 0; step < 30; step++) begin
+        if (step + 1 == send_edge) begin
+          stage_read(next_block + 29'd1, 2'(step & 3), pair[0]);
+          queue_request(pair[0]);
+        end else if (step + 1 == send_edge + 1) begin
+          stage_read(next_block + 29'd2, 2'((step + 1) & 3), pair[1]);
+          queue_request(pair[1]);
+        end
+        if (step + 1 == grant_at)
+          grants_asked++;
+        @(posedge core_clk);
+      end
+      auto_grant = 1'b1;
+      drain();
+      wait_done(held_number);
+      sweeps++;
+      next_block = next_block + 29'd3;
+      if (next_block > first + 29'd60)
+        next_block = first + 29'd20;
+    end
+    hits = int'(allocation_count::alignments - counted);
+    $display("free retire: %0d of %0d sweeps met the alignment", hits, sweeps);
+    if (hits > 0)
+      $display("free retire: entry %0d retired, then entries %0d and %0d were allocated",
+               allocation_count::retired_entry, allocation_count::first_pick, allocation_count::second_pick);
+    else
+      fail("the sweep did not meet a retirement just before two allocations");
+    flush(first, 64, "after free retire");
   endtask
 
   // each test runs from its own initial block
@@ -1120,6 +1278,7 @@ module media_slice_hazard_tb;
       "fill_response": running = 2;
       "write_back_start": running = 3;
       "gap_move": running = 4;
+      "free_retire": running = 5;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1148,6 +1307,12 @@ module media_slice_hazard_tb;
   initial begin
     wait (running == 4);
     test_gap_move();
+    finish_run();
+  end
+
+  initial begin
+    wait (running == 5);
+    test_free_retire();
     finish_run();
   end
 
