@@ -70,7 +70,10 @@
       "+test=table_ecc",
       "+test=config",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=pointer_restore",
+      "+test=media_reset_cut",
+      "+test=abort_frame",
+      "+test=region_size"
     ],
     "timescale": "1ns/1ps"
   },
