@@ -13,8 +13,8 @@ Testbench runs are named by their ``+test=`` argument. ``make bench-slice`` and
 testbench (``tb/media_slice_hazard_tb.sv``) is an extra testbench of the slice
 that drives each counterexample of the pipeline model at the slice's ports,
 sweeping the request across the cycles around the event, and fails a sweep that
-did not cross it. ``make bench-slice-hazards`` runs it, and on commit d4d7a36
-its five runs passed in about 1 s each. The RTL assertions named below are
+did not cross it. ``make bench-slice-hazards`` runs it, and on commit 1e2ba43
+its six runs passed in 9 s together. The RTL assertions named below are
 given in the Specification chapter, section Match-and-issue, and are checked in
 every run. The Murphi models and their seeded faults (``make model`` and
 ``make model-faults``) are described in the Models chapter.
@@ -224,8 +224,9 @@ every run. The Murphi models and their seeded faults (``make model`` and
      - high
      - None in the RTL. The second spare is the lowest free entry other than
        the one picked in the same cycle, which gives 2 (DR-01).
-     - Hazard testbench ``+test=free_retire``, with assertion
-       ``allocate_free``.
+     - Hazard testbench ``+test=free_retire``, with the testbench's
+       assertions ``allocation_free`` and ``allocation_distinct`` and the
+       RTL's ``allocate_free``.
    * - DR-15
      - After a media reset alone, beats of a response from before the reset
        are taken as the response to the first command sent again, and a write
