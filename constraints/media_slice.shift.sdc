@@ -49,19 +49,15 @@ set_output_delay {*}$media_outside -max 2500 $media_outputs
 set_output_delay {*}$media_outside -min 0 $media_outputs
 
 # resets
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_input_delay {*}$media_outside 0 [get_ports media_rst_n]
-
-# Each reset port is asserted at any time, and in test mode it drives the
-# synchronous resets directly, so its paths are bounded to one functional
-# period in place of the clock's check.
-set_max_delay 941 -ignore_clock_latency -from [get_ports core_rst_n]
-# no hold check on the asynchronous core reset
-set_false_path -hold -from [get_ports core_rst_n]
-# bounded as the core reset, on the functional media period
-set_max_delay 1250 -ignore_clock_latency -from [get_ports media_rst_n]
-# no hold check on the asynchronous media reset
-set_false_path -hold -from [get_ports media_rst_n]
+# In shift and capture the tester drives the resets at the shift rate like its
+# other inputs, and the synchronizers pass them straight to the synchronous
+# resets, so they take the tester's input delay rather than a functional bound.
+set_input_delay {*}$core_outside -max 2500 [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+set_input_delay {*}$media_outside -max 2500 [get_ports media_rst_n]
+set_input_delay {*}$media_outside -min 0 [get_ports media_rst_n]
+# no hold check on the asynchronous resets
+set_false_path -hold -from [get_ports {core_rst_n media_rst_n}]
 
 # crossings between core_clk and media_clk
 # The chains stay within one domain, and the functional crossings keep the

@@ -61,11 +61,14 @@ foreach n $media_channels {
 }
 
 # resets
-# core_rst_n is asserted at any time and, with the synchronizers bypassed, drives the synchronous resets; it keeps the bound of one functional core period
-set_max_delay 941 -ignore_clock_latency -from [get_ports core_rst_n]
-# no hold check on the asynchronous core reset
-set_false_path -hold -from [get_ports core_rst_n]
-# each media reset goes straight to its slice and keeps the bound of one functional media period
-set_max_delay 1250 -ignore_clock_latency -from [get_ports media*_rst_n]
-# no hold check on the asynchronous media resets
-set_false_path -hold -from [get_ports media*_rst_n]
+# In shift and capture the tester drives the resets at the shift rate like its
+# other inputs, and the synchronizers pass them straight to the synchronous
+# resets, so they take the tester's input delay rather than a functional bound.
+set_input_delay {*}[at_mean_arrival core_clk] -max $tester_delay [get_ports core_rst_n]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports core_rst_n]
+foreach n $media_channels {
+    set_input_delay {*}[at_mean_arrival media${n}_clk] -max $tester_delay [get_ports media${n}_rst_n]
+    set_input_delay {*}[at_mean_arrival media${n}_clk] -min 0 [get_ports media${n}_rst_n]
+}
+# no hold check on the asynchronous resets
+set_false_path -hold -from [get_ports {core_rst_n media*_rst_n}]

@@ -200,8 +200,12 @@ synchronizer of its domain. The slice gives it an input delay of zero against
 the clock of its domain. Its paths are bounded by a maximum delay of one
 period of that domain (941 ps for ``core_rst_n``, 1,250 ps for ``media_rst_n``
 and each ``mediaN_rst_n``), counted without clock latency, and have no hold
-check. In ``shift`` the reset ports drive the synchronous resets directly, and
-the bound of the functional period is kept.
+check. In ``shift`` the tester drives the reset ports at the shift rate, and
+the synchronizers pass them straight to the synchronous resets. They then take
+the tester's input delay of 2.5 ns like every other input of that mode. The
+functional bound of 941 ps, kept there at first, ranked a static tester input
+against a clock that is not running, and the routed top missed it by 60.7 ps
+on the reset tree into ``host_tx`` (run record "Second routing of the top").
 
 Clock-domain crossings
 ----------------------
