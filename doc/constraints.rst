@@ -203,9 +203,9 @@ and each ``mediaN_rst_n``), counted without clock latency, and have no hold
 check. In ``shift`` the tester drives the reset ports at the shift rate, and
 the synchronizers pass them straight to the synchronous resets. They then take
 the tester's input delay of 2.5 ns like every other input of that mode. The
-functional bound of 941 ps, kept there at first, ranked a static tester input
-against a clock that is not running, and the routed top missed it by 60.7 ps
-on the reset tree into ``host_tx`` (run record "Second routing of the top").
+functional bound of 941 ps, kept there at first, belongs to a clock that
+does not run in that mode. The routed top missed it by 60.7 ps on the reset
+tree into ``host_tx`` (run record "Second routing of the top").
 
 Clock-domain crossings
 ----------------------
