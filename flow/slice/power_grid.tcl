@@ -20,12 +20,9 @@ add_pdn_connect -grid core -layers [list [lindex $rail_layers 0] [lindex $rail_l
 add_pdn_connect -grid core -layers [list [lindex $rail_layers end] M5]
 add_pdn_connect -grid core -layers {M5 M6}
 
-# macros: upright ones have horizontal M4 supply bars under the M5 straps,
-# turned ones have upright bars, reached from the M6 straps through M5
+# macros: horizontal M4 supply bars under the M5 straps
 define_pdn_grid -name macro_upright -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo $macro_halo -default
 add_pdn_connect -grid macro_upright -layers {M4 M5}
-define_pdn_grid -name macro_turned -voltage_domains CORE -macro -orient {R90 R270 MXR90 MYR90} -halo $macro_halo -default
-add_pdn_connect -grid macro_turned -layers {M4 M6}
 
 pdngen
 
