@@ -49,13 +49,14 @@ set_output_delay {*}$media_outside -max 2500 $media_outputs
 set_output_delay {*}$media_outside -min 0 $media_outputs
 
 # resets
-# In shift and capture the tester drives the resets at the shift rate like its
-# other inputs, and the synchronizers pass them straight to the synchronous
-# resets, so they take the tester's input delay rather than a functional bound.
-set_input_delay {*}$core_outside -max 2500 [get_ports core_rst_n]
-set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
-set_input_delay {*}$media_outside -max 2500 [get_ports media_rst_n]
-set_input_delay {*}$media_outside -min 0 [get_ports media_rst_n]
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$media_outside 0 [get_ports media_rst_n]
+
+# In shift and capture the tester drives the resets, and the synchronizers pass
+# them straight to the synchronous resets of both domains. Each reset path is
+# held to the half period that the tester leaves every input of this mode,
+# counted from the port, which also covers its paths into the other domain.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports {core_rst_n media_rst_n}]
 # no hold check on the asynchronous resets
 set_false_path -hold -from [get_ports {core_rst_n media_rst_n}]
 

@@ -61,14 +61,10 @@ foreach n $media_channels {
 }
 
 # resets
-# In shift and capture the tester drives the resets at the shift rate like its
-# other inputs, and the synchronizers pass them straight to the synchronous
-# resets, so they take the tester's input delay rather than a functional bound.
-set_input_delay {*}[at_mean_arrival core_clk] -max $tester_delay [get_ports core_rst_n]
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports core_rst_n]
-foreach n $media_channels {
-    set_input_delay {*}[at_mean_arrival media${n}_clk] -max $tester_delay [get_ports media${n}_rst_n]
-    set_input_delay {*}[at_mean_arrival media${n}_clk] -min 0 [get_ports media${n}_rst_n]
-}
+# In shift and capture the tester drives the resets, and the synchronizers pass
+# them straight to the synchronous resets of both domains. Each reset path is
+# held to the half period that the tester leaves every input of this mode,
+# counted from the port, which also covers its paths into the media domains.
+set_max_delay $tester_delay -ignore_clock_latency -from [get_ports {core_rst_n media*_rst_n}]
 # no hold check on the asynchronous resets
 set_false_path -hold -from [get_ports {core_rst_n media*_rst_n}]

@@ -200,12 +200,15 @@ synchronizer of its domain. The slice gives it an input delay of zero against
 the clock of its domain. Its paths are bounded by a maximum delay of one
 period of that domain (941 ps for ``core_rst_n``, 1,250 ps for ``media_rst_n``
 and each ``mediaN_rst_n``), counted without clock latency, and have no hold
-check. In ``shift`` the tester drives the reset ports at the shift rate, and
-the synchronizers pass them straight to the synchronous resets. They then take
-the tester's input delay of 2.5 ns like every other input of that mode. The
-functional bound of 941 ps, kept there at first, belongs to a clock that
-does not run in that mode. The routed top missed it by 60.7 ps on the reset
-tree into ``host_tx`` (run record "Second routing of the top").
+check. In ``shift`` the tester drives the reset ports, and the synchronizers
+pass them straight to the synchronous resets of both domains. Each reset path
+is then held to 2.5 ns from the port, the half period that the tester leaves
+every input of that mode. The functional bound of 941 ps, kept there at first,
+belongs to a clock that does not run in that mode, and the routed top missed it
+by 60.7 ps on the reset tree into ``host_tx`` (run record "Second routing of
+the top"). An input delay of 2.5 ns against the domain's clock, tried next,
+also put the bound of a crossing on the core reset's paths into the media
+domain.
 
 Clock-domain crossings
 ----------------------
