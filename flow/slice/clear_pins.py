@@ -1,8 +1,13 @@
 #!/usr/bin/env python3
 # The abstract turns the wire of a pin's own net into obstruction, the pin
-# shape included, so each pin is cut out of the obstruction on its layer.
+# shape included. Each pin is cut out of the obstruction on its layer, and the
+# piece of its own wire that continues the pin on the same track becomes part
+# of the pin, so that a wire of the top that ends on the pin keeps its
+# end-of-line clearance inside its own net.
 import re
 import sys
+
+TOLERANCE = 1e-6
 
 
 def subtract(rect, hole):
@@ -23,12 +28,25 @@ def subtract(rect, hole):
     return [p for p in pieces if p[2] - p[0] > 1e-9 and p[3] - p[1] > 1e-9]
 
 
+def continues(pin, piece):
+    """The piece lies on the pin's track and touches one of its ends."""
+    x0, y0, x1, y1 = pin
+    if x1 - x0 < y1 - y0:
+        same_track = abs(piece[0] - x0) < TOLERANCE and abs(piece[2] - x1) < TOLERANCE
+        touching = abs(piece[1] - y1) < TOLERANCE or abs(piece[3] - y0) < TOLERANCE
+    else:
+        same_track = abs(piece[1] - y0) < TOLERANCE and abs(piece[3] - y1) < TOLERANCE
+        touching = abs(piece[0] - x1) < TOLERANCE or abs(piece[2] - x0) < TOLERANCE
+    return same_track and touching
+
+
 def main(source, target):
     lines = open(source).read().split("\n")
-    holes = {}
+
+    # pin shapes by layer
+    pins = {}
     pin = None
     layer = None
-    in_obs = False
     for line in lines:
         words = line.split()
         if not words:
@@ -40,11 +58,14 @@ def main(source, target):
         elif words[0] == "LAYER":
             layer = words[1]
         elif words[0] == "RECT" and pin:
-            holes.setdefault(layer, []).append(tuple(map(float, words[1:5])))
+            pins.setdefault(layer, []).append((pin, tuple(map(float, words[1:5]))))
 
-    output = []
+    # obstruction less the pins, with the pieces that continue a pin set apart
+    kept = []
+    extensions = {}
     cut = 0
-    for line in lines:
+    in_obs = False
+    for number, line in enumerate(lines):
         words = line.split()
         if words and words[0] == "OBS":
             in_obs = True
@@ -52,22 +73,48 @@ def main(source, target):
             in_obs = False
         elif in_obs and words and words[0] == "LAYER":
             layer = words[1]
-        if in_obs and words and words[0] == "RECT" and layer in holes:
-            pieces = [tuple(map(float, words[1:5]))]
-            for hole in holes[layer]:
-                if hole[0] >= max(p[2] for p in pieces) or hole[2] <= min(p[0] for p in pieces):
-                    continue
-                pieces = [q for p in pieces for q in subtract(p, hole)]
-                if not pieces:
-                    break
-            if len(pieces) != 1 or pieces[0] != tuple(map(float, words[1:5])):
-                cut += 1
-            indent = re.match(r"\s*", line).group(0)
-            output.extend("%sRECT %.4f %.4f %.4f %.4f ;" % ((indent,) + p) for p in pieces)
+        if not (in_obs and words and words[0] == "RECT" and layer in pins):
+            kept.append(line)
             continue
+        original = tuple(map(float, words[1:5]))
+        pieces = [original]
+        for _, shape in pins[layer]:
+            if shape[0] >= max(p[2] for p in pieces) or shape[2] <= min(p[0] for p in pieces):
+                continue
+            pieces = [q for p in pieces for q in subtract(p, shape)]
+            if not pieces:
+                break
+        remaining = []
+        for piece in pieces:
+            owner = next((name for name, shape in pins[layer] if continues(shape, piece)), None)
+            if owner:
+                extensions.setdefault(owner, []).append((layer, piece))
+            else:
+                remaining.append(piece)
+        if remaining != [original]:
+            cut += 1
+        indent = re.match(r"\s*", line).group(0)
+        kept.extend("%sRECT %.4f %.4f %.4f %.4f ;" % ((indent,) + p) for p in remaining)
+
+    # the continuing pieces join their pin's port
+    extended = len(extensions)
+    output = []
+    pin = None
+    for line in kept:
+        words = line.split()
+        if words and words[0] == "PIN":
+            pin = words[1]
+        if words and words[0] == "END" and pin and len(words) == 1 and pin in extensions:
+            for layer, piece in extensions.pop(pin):
+                output.append("      LAYER %s ;" % layer)
+                output.append("        RECT %.4f %.4f %.4f %.4f ;" % piece)
+            pin = None
         output.append(line)
+    if extensions:
+        sys.exit("clear_pins: no port found for %s" % ", ".join(sorted(extensions)))
     open(target, "w").write("\n".join(output))
-    print("clear_pins: %d obstruction shapes cut around %d pin shapes" % (cut, sum(len(h) for h in holes.values())))
+    print("clear_pins: %d obstruction shapes cut around %d pin shapes, %d pins extended along their own wire"
+          % (cut, sum(len(shapes) for shapes in pins.values()), extended))
 
 
 if __name__ == "__main__":
