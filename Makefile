@@ -44,7 +44,11 @@ top-early-check: $(BUILD)/slice/3_2_scan_chains.checked
 .PHONY: slice-early top-early-check
 
 # every level from a clean checkout to GDS, its sign-off run, and the
-# project's own checks; each step runs even when an earlier one fails
+# project's own checks; each step runs even when an earlier one fails.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
+export SIGNOFF_JOBS SIGNOFF_FLAGS
 signoff:
 	@failed=""; \
 	for target in slice-signoff top-signoff checks; do \

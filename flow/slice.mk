@@ -105,7 +105,7 @@ slice-gds: $(SLICE)/6_final.gds
 
 # sign-off of the routed slice; the run empties its own folder first
 slice-signoff: $(SLICE)/6_final.gds
-	signoff run signoff/media_slice.toml -j 8 --out $(BUILD)/slice_signoff
+	signoff run signoff/media_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/slice_signoff
 
 # equivalence of the netlist through global placement with the RTL
 $(eval $(call slice_inputs,equivalence,$(SLICE_EQUIV_FILES) $(SLICE)/3_2_scan_chains.odb $(SLICE)/synth/media_slice.v $(SLICE_RTL),PENDING_DEPTH=$(PENDING_DEPTH)))

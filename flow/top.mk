@@ -166,6 +166,6 @@ runs/media_top_routed.png: $(TOP_DIR)/media_top_routed.png
 
 # sign-off of the routed top; the run empties its own folder first
 top-signoff: $(TOP_DIR)/media_top.gds
-	signoff run signoff/media_top.toml -j 8 --out $(BUILD)/top_signoff
+	signoff run signoff/media_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/top_signoff
 
 .PHONY: top-views top-synth top-early top-floorplan top-place top-cts top-route top-gds top-picture-routed top-signoff
