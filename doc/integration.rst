@@ -17,30 +17,48 @@ Hand-off views
      - Top
    * - GDS
      - ``make slice-gds``, ``build/slice/6_final.gds``
-     - not yet built by any make target
+     - ``make top-gds``, ``build/top/media_top.gds``
    * - LEF
      - ``make slice-views``, ``build/slice/views/media_slice.lef``
-     - not yet built by any make target
+     - ``make top-handoff``, ``build/top/handoff/media_top.lef``
    * - Liberty
      - ``make slice-views``, one file per corner (SS, TT, FF) in
        ``build/slice/views``
-     - not yet built by any make target
+     - ``make top-handoff``, ``media_top.SS.lib``, ``media_top.TT.lib`` and
+       ``media_top.FF.lib`` in ``build/top/handoff``
    * - Netlist
      - ``make slice-views``, routed netlist without taps and fillers
-     - not yet built by any make target
+     - ``make top-handoff``, ``build/top/handoff/media_top.v``, routed
+       netlist without taps and fillers
    * - SPEF
      - ``make slice-views``, one file per corner in ``build/slice/views``
-     - not yet built by any make target
+     - ``make top-handoff``, ``media_top.CORNER.spef`` for each corner in
+       ``build/top/handoff``
    * - SDC
      - ``constraints/media_slice.func.sdc`` and ``.shift.sdc``
-     - ``constraints/media_top.func.sdc`` and ``.shift.sdc``
+     - ``make top-handoff`` copies ``constraints/media_top.func.sdc`` and
+       ``.shift.sdc`` to ``build/top/handoff``
 
 The slice views are written from the routed slice, one corner per session, from
 constraints without their driving-cell lines, so that the timing views carry no
 assumption about the library of the chip. The top takes them through
-``make top-views``. The SRAM models have a typical view only, so every timing
-view is an estimate on the paths through an SRAM. The ``final`` revision is to
-be delivered with the same set of views, and its ECO flow does not exist yet.
+``make top-views``. The ``final`` revision is to be delivered with the same
+set of views, and its ECO flow does not exist yet.
+
+The top views are written in the same way from the routed top, with the
+functional constraints. Each corner is loaded alone, together with the slices'
+Liberty of that corner, so the top's timing views rest on the slices' timing
+views and not on their netlists. The SRAM models inside the slices have a
+typical view only, so every timing view of either level is an estimate on the
+paths through an SRAM. In the functional constraints ``scan_en`` and
+``test_mode`` are held at 0, so these two ports have no arcs in the top's
+Liberty. The timing views give the arcs at the clock ports, so the top's clock
+insertion delay is part of every setup, hold and clock-to-output value.
+
+The top's LEF is written as the slice's is. It keeps the drawn shapes near the
+edges, closes each layer further in, and cuts every pin out of the obstruction
+that its own wire makes. Without that cut every one of the 2,972 signal pins
+lies under obstruction on its own layer, and the chip's router cannot reach it.
 
 Clocks and resets
 -----------------

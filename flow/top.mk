@@ -169,3 +169,38 @@ top-signoff: $(TOP_DIR)/media_top.gds
 	signoff run signoff/media_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/top_signoff
 
 .PHONY: top-views top-synth top-early top-floorplan top-place top-cts top-route top-gds top-picture-routed top-signoff
+
+# hand-off views of the routed top, one corner a session, each with the
+# slices' view of its own corner, from the functional constraints without the
+# driving cells, which would be counted into every arc of the timing view
+TOP_HANDOFF := $(TOP_DIR)/handoff
+TOP_HANDOFF_CORNERS := slow typical fast
+
+$(TOP_HANDOFF)/media_top.views.sdc: $(call top_sums,$(TOP_SDC))
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(TOP_SDC) > $@
+
+define top_handoff_view
+$(TOP_HANDOFF)/media_top.$(top_corner_$(1)).lib: $(call top_sums,$(TOP_DIR)/6_1_final.odb $(TOP_HANDOFF)/media_top.views.sdc \
+	  $(TOP_VIEWS)/media_slice_$(1).lib $(TOP_SCRIPTS) $(TOP_FLOW)/views.tcl flow/slice/clear_pins.py $(SLICE_HOOKS:$(CURDIR)/%=%))
+	@mkdir -p $(TOP_LOGS)
+	TOP_HOOKS=$(SLICE_HOOKS) TOP_HANDOFF=$(TOP_HANDOFF) TOP_HANDOFF_DB=$(TOP_DIR)/6_1_final.odb TOP_HANDOFF_SDC=$(TOP_HANDOFF)/media_top.views.sdc \
+	  VIEW_CORNER=$(top_corner_$(1)) $(TOP_PNR_RUN) $(TOP_FLOW)/views.tcl > $(TOP_LOGS)/handoff_$(1).log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/handoff_$(1).log; exit 1; }
+$(TOP_HANDOFF)/media_top.$(top_corner_$(1)).spef: $(TOP_HANDOFF)/media_top.$(top_corner_$(1)).lib ;
+endef
+$(foreach corner,$(TOP_HANDOFF_CORNERS),$(eval $(call top_handoff_view,$(corner))))
+
+# the abstract and the netlist are written in the session of the slow corner,
+# the abstract with the edge detail of the slice's hooks
+$(TOP_HANDOFF)/media_top.lef $(TOP_HANDOFF)/media_top.v: $(TOP_HANDOFF)/media_top.SS.lib ;
+
+$(TOP_HANDOFF)/media_top.func.sdc $(TOP_HANDOFF)/media_top.shift.sdc: $(TOP_HANDOFF)/%: constraints/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+TOP_HANDOFF_FILES := $(foreach corner,$(TOP_HANDOFF_CORNERS),$(addprefix $(TOP_HANDOFF)/media_top.$(top_corner_$(corner)),.lib .spef)) \
+	$(addprefix $(TOP_HANDOFF)/media_top,.lef .v .func.sdc .shift.sdc)
+top-handoff: $(TOP_HANDOFF_FILES)
+
+.PHONY: top-handoff
