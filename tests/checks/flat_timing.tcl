@@ -128,7 +128,7 @@ foreach line [split $summary \n] {
       exit 1
     }
     set net [get_nets -quiet -of_objects $pins]
-    set leaves [expr {$net eq "" ? 0 : [llength [get_pins -quiet -leaf -of_objects $net]]}]
+    set leaves [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net]]}]
     if {$leaves > 1} {
       incr unannotated
       if {$unannotated <= 20} { puts "unannotated driver with loads: $name" }
