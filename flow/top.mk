@@ -165,7 +165,9 @@ runs/media_top_routed.png: $(TOP_DIR)/media_top_routed.png
 	convert $< -colors 64 PNG8:$@
 
 # sign-off of the routed top; the run empties its own folder first
-top-signoff: $(TOP_DIR)/media_top.gds
+# sign-off reads the slice's timing views of every corner, beyond the two
+# that the top's flow takes
+top-signoff: $(TOP_DIR)/media_top.gds $(foreach corner,SS TT FF,$(TOP_SLICE_VIEWS)/media_slice.$(corner).lib)
 	signoff run signoff/media_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/top_signoff
 
 .PHONY: top-views top-synth top-early top-floorplan top-place top-cts top-route top-gds top-picture-routed top-signoff
