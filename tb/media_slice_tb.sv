@@ -2426,6 +2426,12 @@ module media_slice_tb;
       void'(config_read(REGION_BASE + 12'd1));
       void'(config_read(REGION_SIZE + 12'(i % 8)));
     end
+
+    // two adjacent bits, at every place of the size field
+    for (int k = 1; k < 28; k++) begin
+      void'(config_write(REGION_SIZE + 12'd1, (64'd3 << (k - 1))));
+      void'(config_read(REGION_SIZE + 12'd1));
+    end
     drain();
 
     // a refused size keeps the write count, so the move comes at the 64th write
