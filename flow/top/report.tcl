@@ -9,10 +9,15 @@ read_sdc $::env(TOP_SDC)
 source $::env(TOP_FLOW)/settings.tcl
 # Extraction refuses a layout with shorts, and the report then falls back
 # on placement estimates, which it says.
+# The extracted values reach timing only once read back as SPEF.
 if {$routed && [catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
   puts "report: no extraction ($message), placement estimates instead"
   estimate_parasitics -placement
-} elseif {!$routed} {
+} elseif {$routed} {
+  set spef [file join [file dirname $::env(TOP_REPORT)] route.spef]
+  write_spef $spef
+  read_spef $spef
+} else {
   estimate_parasitics -placement
 }
 
