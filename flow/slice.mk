@@ -135,9 +135,14 @@ slice-picture: $(SLICE)/3_4_detail.odb
 	PICTURE_DEF=$(abspath $(SLICE)/3_4_detail.def) PICTURE_PNG=$(abspath $(SLICE)/slice_placed.png) PICTURE_NO_ROUTES=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit $(SLICE_FLOW)/picture.tcl > $(SLICE)/picture.log 2>&1
 
-slice-picture-routed: $(SLICE)/6_1_final.odb
-	PICTURE_DEF=$(abspath $(SLICE)/6_1_final.def) PICTURE_PNG=$(abspath $(SLICE)/slice_routed.png) PICTURE_RESOLUTION=0.3 \
+slice-picture-routed: runs/media_slice_routed.png
+$(SLICE)/slice_routed.png: $(SLICE)/6_1_final.odb
+	PICTURE_DEF=$(abspath $(SLICE)/6_1_final.def) PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.3 \
 	  QT_QPA_PLATFORM=offscreen openroad -threads 1 -exit $(SLICE_FLOW)/picture.tcl > $(SLICE)/picture_routed.log 2>&1
+
+# the committed picture, cut to 64 colours to stay small
+runs/media_slice_routed.png: $(SLICE)/slice_routed.png
+	convert $< -colors 64 PNG8:$@
 
 slice-clean:
 	rm -rf $(SLICE)
