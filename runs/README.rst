@@ -85,10 +85,38 @@ the diagnosis and what followed.
      - 422
      - 3,942 um2
      - ``top_first_route.rst``, ``top_signoff_first.rst``
+   * - top, 8d9920c to 7cd1b78, trial abstracts
+     - detailed route and a router check of one media band
+     - not read
+     - not read
+     - not read
+     - not read
+     - 394 markers, then 0
+     - 3,884 um2
+     - ``top_second_route.rst``
+   * - slice, 8e12cbb (RTL 72cc113), clean checkout
+     - sign-off, every check passed, recorded
+     - +29.0 ps
+     - 0
+     - +1.6 ps
+     - not read
+     - 0
+     - 6,466 um2
+     - ``slice_signoff_report.rst``, ``signoff_both_levels.rst``
+   * - top, c4fcd0b, clean checkout
+     - sign-off, every check passed, recorded
+     - +51.8 ps
+     - 0
+     - +8.4 ps
+     - not read
+     - 0
+     - 3,919 um2
+     - ``top_second_route.rst``, ``signoff_both_levels.rst``
 
 The slice's own table of every run is ``slice_runs.rst``. The pictures
 ``media_slice_routed.png`` and ``media_top_routed.png`` were drawn by
 ``make slice-picture-routed`` and ``make top-picture-routed`` from the routed
 layouts of the rows above. ``signoff.csv`` is written by
 ``signoff run --record``. The project's own checks are recorded in
-``checks_first.rst``.
+``checks_first.rst`` and, for the signed-off layouts, in
+``signoff_both_levels.rst``.

@@ -23,71 +23,83 @@ are in `runs/`.
 
 ## Status
 
-Revision `base`. The slice is routed, and its whole sign-off run ends in
-`SIGNOFF PASS` with 29 checks passed (`make slice-signoff` on the frozen RTL,
-figures recorded in `runs/signoff.csv` at commit b7e4b81; the layout is that
-of the RTL at dd31ff9, whose netlist later RTL commits left unchanged). The top is routed, and its sign-off runs leave the
-router's markers at the slice pins, the shorts they make, the check of the
-slice's level run and the record open (`signoff/pending`; run records
-`runs/top_first_route.rst` and `runs/top_signoff_first.rst`). The design is
-not yet signed off as a whole: see Open items. The RTL is frozen at 5e7f0f9
-(specification chapter, RTL freeze).
+Revision `base` is signed off at both levels. One run of `make signoff` from a
+clean checkout built both levels to GDS and ended in `SIGNOFF PASS` for the
+slice (28 checks, commit 8e12cbb) and for the top (29 checks, commit c4fcd0b,
+after a fix to the top's sign-off target that does not touch the design). The
+figures below are those runs' unless another source is named, and are recorded
+in `runs/signoff.csv` (run record `runs/signoff_both_levels.rst`). The
+project's own checks ran on the same build (`make checks`). The RTL was frozen
+at 5e7f0f9 and changed after it only for the findings of the second design
+review (specification chapter, RTL freeze). Revision `final` is not started.
 
 | Target (specification) | Slice | Top | Source |
 |---|---|---|---|
-| Core clock 0.941 ns, setup at SS with 5% OCV | +22.5 ps | +15.9 ps | slice: sign-off run; top: top sign-off run on the layout of 1ac003d |
-| Media clock 1.25 ns, setup at SS | +195.5 ps | +144.1 ps (media1_clk) | as above |
-| Hold at FF (and SS, TT) | +4.1 ps | +5.1 ps | as above |
-| Scan shift 5.0 ns, setup at SS | +59.8 ps | +86.6 ps | as above |
-| SLVT at most 25% of cells | 2.7% (routed) | 6.0% (routed) | `make check-targets` |
-| Slice starting utilization 51% | 51.0% | | `make check-targets` |
+| Core clock 0.941 ns, setup at SS with 5% OCV | +29.0 ps | +51.8 ps | sign-off runs |
+| Media clock 1.25 ns, setup at SS | +233.3 ps | +262.4 ps (worst of eight) | sign-off runs |
+| Hold at FF (and SS, TT) | +1.6 ps | +8.4 ps | sign-off runs |
+| Scan shift 5.0 ns, setup at SS | +570.5 ps | +1,567.4 ps | sign-off runs |
+| Flat timing of the top with its eight slices | | setup +31.0 ps at SS, hold +1.6 ps at FF (func); setup +792.6 ps, hold +3.4 ps (shift) | `make check-flat-timing` |
+| SLVT at most 25% of cells | 9.1% | 3.0% | `make check-targets` |
+| Slice starting utilization 51% | 50.95% in the frozen outline | | `make check-targets` |
 | Keep-out about 8%, north-east, nothing below M5 | 8.06%, clear | | `make check-targets` |
-| Channels at most 12 um | | 10.368 um | floorplan chapter |
-| Static IR drop (1.0% slice, 2.0% top, 3% together) | 0.49% (VDD), 0.43% (VSS), estimate | 1.29% (VDD), 1.17% (VSS); 1.78% with the slice's | sign-off runs |
+| Channels at most 12 um | | 10.368 um | `make check-targets` |
+| Static IR drop (1.0% slice, 2.0% top, 3% together) | 0.47%, estimate | 1.28% (VDD), 1.16% (VSS); 1.75% with the slice's | sign-off runs |
 | Table-hit read latency at most 9 core cycles | | 9 | top bench `+test=latency` |
-| Issue interval at most 4.0 cycles (burst) | 2.33 | | slice bench `+test=workload` |
-| Slice cells about 26,000 placed | 28,506 at placement, 36,036 routed (7,065 hold buffers) | | `make slice-place` at d4d7a36; sign-off run |
-| Top cells about 14,000 | | 9,927 synthesized, 18,151 placed, 33,070 routed (about 9,200 hold buffers) | top synthesis; top sign-off run on the layout of 1ac003d |
+| Issue interval at most 4.0 cycles (burst) | 2.33 | 4 | slice bench `+test=workload`, top bench `+test=latency` |
+| About 222,000 cells (26,000 a slice, 14,000 in the top) | 26,204 logic cells, 36,150 placed with the tree, repair and hold buffers | 9,962 logic cells, 33,112 placed; 219,594 logic cells in both levels | sign-off runs |
 | Line and branch coverage at least 90% | 99.8%, 99.4% | 99.6%, 98.4% | sign-off coverage check |
-| Mutants caught: 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 17 of 20 | sign-off mutant check |
+| Mutants caught: 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 29 of 30, 17 of 20 | sign-off mutant check |
+| Scan shift simulation through every chain at 5.0 ns | 2 chains | 17 chains, 86,720 flops | `make check-scan-shift` |
 
 Figures through the SRAMs rest on their typical-only timing views and on the
 specification's fixed SRAM power, and are estimates. Host throughput measured
-by the top bench is 0.231 lines per cycle (0.134 with table misses in one
+by the top bench is 0.219 lines per cycle (0.12 with table misses in one
 slice), and the slice's sustained workload gives 0.045 lines per cycle, bound
 by table misses of a cold cache (specification chapter, Throughput).
 
+![The routed top](runs/media_top_routed.png)
+
 ### Open items
 
-- Top routing: 400 router markers and 2 shorts at the slice pins, which also
-  give 54 shorts in LVS. The slice's M5 pin stubs lie 0.084 um deep under an
-  obstruction that covers its pin band, and the router reaches them through
-  it. The fix belongs to the slice's pins and abstract (`runs/top_first_route.rst`).
-- Top sign-off: the level check needs a passing whole run of the slice on the
-  same GDS, the top has no recorded figures yet, and its whole run was stopped
-  before drc and mutants ended (the mutant check passes in the landing checks).
-- Flat timing across both levels (`make check-flat-timing`) ran once on the
-  top's sign-off export and fails (func SS setup -854.6 ps, hold -387.5 ps),
-  but 3,431 of the top's drivers had no parasitics in that export, so the
-  figure is not yet trusted. The scan shift of the top's chain
-  (`make check-scan-shift-top`) has not run.
-- The path from each slice's `cpl_req` into the completion arbiter misses the
-  top's 55% share of the spine path in the placement budget by about 230 ps;
-  registering `cpl_req` at the spine is an RTL change, to be made with that
-  report as its reason. The media strip takes 58 ps in and 37 ps out against
-  the 30 ps that the slice's media port delay leaves it.
-- Sizes: the slice places 28,506 cells at `PENDING_DEPTH` 10, the smallest
-  accepted depth, against the planned 26,000, so the planned size of the base
-  slice is corrected to about 28,500 placed cells. Hold repair of the
-  flop-to-flop scan paths adds 7,065 buffers in the slice and about 9,200 at
-  the top.
+- Top routing: the sign-off routing check passed, but its own tile reports
+  listed places in the top's routing (12, 35 and 13 in three strips, metal
+  spacing and end-of-line rules between top nets in the spine) that the flow's
+  router does not report. They were not looked into or rerouted; an ECO with
+  the open router stopped at its first step, for lack of route guides in a
+  layout read from DEF (`runs/signoff_both_levels.rst`).
+- The start and gap pointers survive a core reset or a power loss only
+  through the firmware's save and restore (Integration chapter, Reset
+  sequence). A core reset without those steps places every moved block at its
+  old place. Saving the pointers to reserved media in hardware was not built.
+- The plan's share of the spine path (55% at the top) is not met by the path
+  from each slice's `cpl_req` into the completion arbiter at placement (about
+  230 ps short on the placement budget). The routed top meets timing on it in
+  sign-off and in the flat run, so no RTL register was added after the freeze.
+  The media strip takes 58 ps in and 37 ps out against the 30 ps that the
+  slice's media port delay leaves it, and hold at the top's media inputs costs
+  about 105 ps of delay cells.
+- Sizes: at `PENDING_DEPTH` 10, the smallest accepted depth, the slice has
+  26,204 logic cells against the planned 26,000, and places 36,150 with its
+  clock tree, repair and hold buffers. Hold repair of the flop-to-flop scan
+  paths adds several thousand buffers in each slice (7,065 in the layout of
+  dd31ff9) and about 9,200 at the top (layout of 1ac003d); stitching the chains
+  along the clock tree's leaves was not tried.
 - Mutants that no test catches, with their reasons in the run records: in the
-  slice the completion rotation (order is free) and an early write-back header
-  (no visible effect); at the top the buffer enable under `test_mode` and the
-  choice of the open block to write back, which the specification leaves free.
+  slice the completion rotation (order is free), an SRAM enable under
+  `test_mode`, and an early write-back start (no visible effect); at the top
+  the buffer enable under `test_mode` and the choice of the open block to write
+  back, which the specification leaves free. A fourth slice survivor, one stage
+  of the new size check, now fails the `region_size` run; the sign-off mutant
+  check has not run since that test was added.
 - The slice bench's sustained workload runs on a cold table cache, so its
   0.045 lines per cycle measure table misses rather than the media channel.
-- Revision `final` is not started.
+- The locked limits have no `die_area_um2` goal; the frozen outlines are held
+  as goals in `signoff/media_slice.toml` and `signoff/media_top.toml`.
+- DRC runs on sampled windows (36 of the slice's 169, 363 of the top's 1,815)
+  as sign-off draws them.
+- Revision `final` (the Feistel randomizer as an ECO) is not started. Its size
+  rule and test cases are in the specification chapter, section Revision final.
 
 ## Building and testing
 
@@ -107,9 +119,11 @@ Other targets:
 |---|---|
 | `make slice-place`, `make slice-gds`, `make slice-signoff` | the slice through placement, through routing and GDS, and its sign-off run |
 | `make top-place`, `make top-gds`, `make top-signoff` | the same for the top, on the slice's views |
+| `make slice-views`, `make top-handoff` | the hand-off views of each level (LEF, Liberty per corner, netlist, SPEF) |
+| `make signoff` | both levels from a clean checkout to GDS, their sign-off runs and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make bench-slice`, `make bench-top`, `make bench-slice-hazards` | the testbenches in the four-state simulator |
 | `make model`, `make model-faults` | the Murphi models, and their seeded faults (needs rumur: `apt-get install rumur`) |
-| `make check-four-state`, `make check-scan-shift`, `make check-flat-timing`, `make check-targets` | the project's own checks of what sign-off does not measure |
+| `make checks`: `check-four-state`, `check-scan-shift`, `check-flat-timing`, `check-targets` | the project's own checks of what sign-off does not measure (`make checks-bad` runs each on a bad input) |
 | `make docs` | the documents, built with docutils |
 
 `build/` holds every result and is not committed; `make` rebuilds each result
