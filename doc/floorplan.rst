@@ -39,8 +39,12 @@ of the outline.
 
 With a cell area ``C`` and macro area ``M``, a square outline of side ``s`` at
 utilization ``u`` satisfies ``C = u (0.92 s^2 - M)``, so
-``s = sqrt((C / u + M) / 0.92)``. The floorplan script computes the outline
-this way from the netlist it reads and snaps it to the site and row grid.
+``s = sqrt((C / u + M) / 0.92)``. The floorplan script computed the outline
+this way from the netlist it read, snapped to the site and row grid, until the
+RTL freeze. Since then the settings hold the frozen outline, so that later RTL
+changes and the ``final`` revision keep the outline and every pin. The RTL of
+the second design review gives 26,208 synthesized cells and a starting
+utilization of 50.95% in it.
 
 .. list-table:: Slice outline
    :header-rows: 1
@@ -80,7 +84,8 @@ slice-place`` on commit d4d7a36. ``PENDING_DEPTH`` has been 10 since commit
 315749e. Each pending entry costs about 680 placed cells. Depth 10 lies nearest
 26,000, at 10% above it, and 26,000 itself would need a depth of about 7,
 outside the accepted range. The outline is frozen from
-the floorplan at RTL freeze, and the ``final`` revision keeps it.
+the floorplan at RTL freeze (``outline`` in ``flow/slice/settings.tcl``), and
+the ``final`` revision keeps it.
 
 With ``base`` at 51%, 8% more logic in ``final`` gives 55.1%, inside the limit
 of 56% at any outline. The ``final`` cell area may grow by at most 9.8% over
