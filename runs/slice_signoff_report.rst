@@ -120,5 +120,5 @@ stage of the new size check at zero, so that a size whose two highest set bits
 are adjacent at that place is taken. No refused size of the bench relied on that
 stage alone. The ``region_size`` run now also writes two adjacent bits at every
 place of the size field, and fails with that stage held at zero (tried at bits
-5, 20 and 27 in the simulator). The sign-off mutant check was not run again
-after that change.
+5, 20 and 27 in the simulator). The sign-off mutant check of the landing
+checks, run on 17c8e6f, then caught that mutant with ``region_size``.

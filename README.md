@@ -89,9 +89,10 @@ by table misses of a cold cache (specification chapter, Throughput).
   slice the completion rotation (order is free), an SRAM enable under
   `test_mode`, and an early write-back start (no visible effect); at the top
   the buffer enable under `test_mode` and the choice of the open block to write
-  back, which the specification leaves free. A fourth slice survivor, one stage
-  of the new size check, now fails the `region_size` run; the sign-off mutant
-  check has not run since that test was added.
+  back, which the specification leaves free. A fourth slice survivor of the
+  recorded run, one stage of the new size check, is caught by the `region_size`
+  run since it was strengthened (the landing checks' mutant check on
+  17c8e6f).
 - The slice bench's sustained workload runs on a cold table cache, so its
   0.045 lines per cycle measure table misses rather than the media channel.
 - The locked limits have no `die_area_um2` goal; the frozen outlines are held
