@@ -48,3 +48,9 @@ uncertainty_ns = [0.010, 0.038]
 [[goal]]
 figure = "bench_issue_interval_cycles"
 max = 4.0
+
+# outline frozen at RTL freeze, 127.872 x 127.980 um, which gives the
+# starting utilization of 51%; the final revision keeps it
+[[goal]]
+figure = "die_area_um2"
+max = 16365.1

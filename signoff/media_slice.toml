@@ -124,8 +124,3 @@ reason = "FIFO words are read only behind the synchronized write pointer, which 
 top = "media_slice_hazard_tb"
 files = ["tb/media_device.sv", "tb/media_slice_hazard_tb.sv"]
 plusargs = ["+test=spare_select", "+test=fill_response", "+test=fill_response +seed=2", "+test=write_back_start", "+test=gap_move"]
-
-# the outline frozen at RTL freeze: 127.872 x 127.980 um
-[[goal]]
-figure = "die_area_um2"
-max = 16365.1

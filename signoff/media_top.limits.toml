@@ -65,3 +65,9 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# outline frozen at RTL freeze, 542.592 x 322.110 um: two rows of four
+# slices, channels of 10.368 um and the spine; the final revision keeps it
+[[goal]]
+figure = "die_area_um2"
+max = 174774.4

@@ -233,8 +233,3 @@ sources.VSS = [
   ["M9", 457.6, 296.4], ["M9", 457.6, 302.4], ["M9", 457.6, 308.4], ["M9", 468.4, 296.4], ["M9", 468.4, 302.4], ["M9", 468.4, 308.4],
   ["M9", 500.8, 296.4], ["M9", 500.8, 302.4], ["M9", 500.8, 308.4], ["M9", 511.6, 296.4], ["M9", 511.6, 302.4], ["M9", 511.6, 308.4],
 ]
-
-# the outline frozen at RTL freeze: 542.592 x 322.110 um
-[[goal]]
-figure = "die_area_um2"
-max = 174774.4
