@@ -179,8 +179,10 @@ is given in the Interface chapter.
 With ``test_mode`` high the reset synchronizers pass the reset ports through
 and the SRAM enables are held low, so the SRAMs are not tested by scan. The two
 flops of each reset synchronizer are not on a chain. The chains are stitched
-by location after placement, so their lengths are known only from the routed
-netlist.
+by location after placement and stitched again in the same order of ends once
+the clock tree is built, so that the flops of one leaf buffer follow each
+other and only the links between leaves see clock skew. Their order is
+therefore known only from the routed netlist.
 
 .. list-table:: Chain lengths
    :header-rows: 1
@@ -198,9 +200,9 @@ netlist.
      - 12.6 us
      - slice flow to scan stitching, depth 10, commit d4d7a36
    * - Top ``core_clk``
-     - not yet run
-     - not yet run
-     - top scan stitch
+     - 4,144
+     - 20.7 us
+     - top flow to the clock tree, commit 219ad8e with the chains along the leaves
 
 The chain lengths are final only from the routed slice at RTL freeze. The longest chain sets the time of one scan
 load.

@@ -100,7 +100,7 @@ $(TOP_DIR)/3_3_detail_place.odb: $(call top_sums,$(TOP_DIR)/3_2_repair.odb $(TOP
 $(TOP_DIR)/3_4_scan_chain.odb: $(call top_sums,$(TOP_DIR)/3_3_detail_place.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_FLOW)/scan_chain.tcl)
 	$(TOP_PNR_RUN) $(TOP_FLOW)/scan_chain.tcl > $(TOP_LOGS)/3_4_scan_chain.log 2>&1
 
-$(TOP_DIR)/4_1_clock_tree.odb: $(call top_sums,$(TOP_DIR)/3_4_scan_chain.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_SLICE_FAST_LIB) $(TOP_FLOW)/clock_tree.tcl)
+$(TOP_DIR)/4_1_clock_tree.odb: $(call top_sums,$(TOP_DIR)/3_4_scan_chain.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_SLICE_FAST_LIB) $(TOP_FLOW)/clock_tree.tcl flow/slice/scan_procs.tcl)
 	$(TOP_PNR_RUN) $(TOP_FLOW)/clock_tree.tcl > $(TOP_LOGS)/4_1_clock_tree.log 2>&1
 
 $(TOP_DIR)/5_1_global_route.odb: $(call top_sums,$(TOP_DIR)/4_1_clock_tree.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_FLOW)/global_route.tcl)

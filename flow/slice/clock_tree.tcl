@@ -79,6 +79,41 @@ foreach entry $sram_clocks {
   puts "clock: [[$pin getInst] getName] gets a leaf buffer on [$feed getName], beside [$leaf_buffer getName]"
 }
 
+# scan chains along the tree's leaves, between the ends that stitching gave them
+source [file join [file dirname [info script]] scan_procs.tcl]
+set flops [lmap inst [$block getInsts] {expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+set domain {}
+foreach inst $flops {
+  dict set domain $inst [clock_root [$inst findITerm CLK]]
+}
+set follower [synchronizer_followers $flops $domain]
+set followers [dict values $follower]
+set die [$block getDieArea]
+set stripe_width [expr {double([$die dx]) / $scan_stripes}]
+dict for {clock bit} $scan_chains {
+  set scan_in [$block findBTerm scan_in\[$bit\]]
+  lassign [trace_chain [$scan_in getNet] scan_out\[$bit\]] chain first_net end
+  set units {}
+  foreach inst $chain {
+    if {$inst in $followers} continue
+    set unit [list $inst]
+    while {[dict exists $follower $inst]} {
+      set inst [dict get $follower $inst]
+      lappend unit $inst
+    }
+    lappend units $unit
+  }
+  set from_north [expr {[[$scan_in getBBox] yMin] > [$die yMax] / 2}]
+  set order [order_by_leaf $units $from_north $scan_stripes $stripe_width]
+  if {[lsort $order] ne [lsort $chain]} { error "scan: chain $bit lost flops in its new order" }
+  set shared 0
+  foreach inst [lrange $order 1 end] previous [lrange $order 0 end-1] {
+    if {[[$inst findITerm CLK] getNet] eq [[$previous findITerm CLK] getNet]} { incr shared }
+  }
+  set removed [restitch $order $first_net $end]
+  puts "scan: chain $bit on $clock, [llength $order] flops, [expr {[llength $order] - 1 - $shared}] links between leaves, $removed buffers removed"
+}
+
 # timing with the tree: the port budgets now count from the registers' mean arrival
 set ::clock_tree_built 1
 estimate_parasitics -placement
@@ -98,8 +133,14 @@ foreach entry $sram_clocks {
   }
 }
 
+set delayed [delay_scan_links $flops $hold_margin $scan_delay_cells]
+puts "scan: $delayed delay cells on scan links"
+
+# delay cells for the repair's hold fixes
+unset_dont_use $hold_cells
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 

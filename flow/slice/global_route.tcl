@@ -10,8 +10,10 @@ global_route -congestion_report_file $::env(STAGE_OUTPUT).congestion.rpt -verbos
 estimate_parasitics -global_routing
 read_sdc $::env(SLICE_SDC)
 repair_design
+unset_dont_use $hold_cells
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $::env(STAGE_OUTPUT).congestion.rpt -verbose

@@ -1,106 +1,16 @@
 source [file join [file dirname [info script]] load.tcl]
 
-proc driver_of {net} {
-  if {$net eq "NULL"} { return {} }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [list pin $iterm] }
-  }
-  return {}
-}
-
-proc is_repeater {inst} { regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] }
-
-proc input_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} { return [$iterm getNet] }
-  }
-  return NULL
-}
-
-# the clock port behind a clock pin, through buffers and clock gates
-proc clock_root {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 32} {incr depth} {
-    lassign [driver_of $net] kind source
-    if {$kind eq "port"} { return $source }
-    if {$kind ne "pin"} { return {} }
-    set inst [$source getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[is_repeater $inst]} {
-      set net [input_of $inst]
-    } else {
-      return {}
-    }
-  }
-  return {}
-}
-
-# the scan flops in the fan-in of a data pin, a few gates deep
-proc source_flops {pin} {
-  set found {}
-  set nets [list [$pin getNet]]
-  for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
-    set next {}
-    foreach net $nets {
-      lassign [driver_of $net] kind source
-      if {$kind ne "pin"} continue
-      set inst [$source getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master]} {
-        if {$inst ni $found} { lappend found $inst }
-      } elseif {![string match {DFF*} $master] && ![string match ICG* $master]} {
-        foreach iterm [$inst getITerms] {
-          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend next [$iterm getNet] }
-        }
-      }
-    }
-    set nets $next
-  }
-  return $found
-}
+source [file join [file dirname [info script]] scan_procs.tcl]
 
 set flops {}
+set domain {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   dict set domain $inst [clock_root [$inst findITerm CLK]]
-  dict set sources $inst [source_flops [$inst findITerm D]]
   lappend flops $inst
 }
-
-# synchronizer first stages: one flop of another domain and nothing else in
-# their fan-in; each is followed in its chain by the one flop that reads it
-# alone, so that no chain ends on a first stage and it feeds only the next
-set first {}
-set follower {}
-dict for {inst found} $sources {
-  if {[llength $found] != 1 || [dict get $domain $found] eq [dict get $domain $inst]} continue
-  dict set first $inst 1
-}
-dict for {inst found} $sources {
-  if {[llength $found] == 1 && [dict exists $first $found] && [dict get $domain $found] eq [dict get $domain $inst]} {
-    dict set follower $found $inst
-  }
-}
+set follower [synchronizer_followers $flops $domain]
 set followers [dict values $follower]
-
-proc location {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc output_net {inst} {
-  set pin [$inst findITerm QN]
-  set net [$pin getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block [$inst getName]_scan]
-    $pin connect $net
-  }
-  return $net
-}
 
 # order by location: stripes from west to east, up and down in turn, so that
 # a chain starts and ends at the edge that holds its scan pins

@@ -45,6 +45,9 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
 set clock_max_slew 50
 set hold_margin 5
+# delay cells, barred but in hold repair; for scan links with their delay at FF in ps
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set scan_delay_cells {HB1xp67_ASAP7_75t_L 9 HB2xp67_ASAP7_75t_L 14 HB3xp67_ASAP7_75t_L 20 HB4xp67_ASAP7_75t_L 27}
 
 # routing
 set signal_layers M2-M6

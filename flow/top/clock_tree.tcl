@@ -25,6 +25,30 @@ foreach slice [lsort -dictionary [lmap cell [get_cells -filter "ref_name == medi
   puts "clock: $port buffered into $slice"
 }
 
+# the chain along the tree's leaves, east along the northern half of the
+# spine and back west along the southern half, between the same ends
+source [file join [file dirname [info script]] .. slice scan_procs.tcl]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set scan_in [$block findBTerm scan_in\[$scan_bit\]]
+lassign [trace_chain [$scan_in getNet] scan_out\[$scan_bit\]] chain first_net end
+set die [$block getDieArea]
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set north {}
+set south {}
+foreach inst $chain {
+  if {[lindex [location $inst] 1] >= $middle} { lappend north [list $inst] } else { lappend south [list $inst] }
+}
+set stripe [expr {round($scan_stripe_width * $dbu)}]
+set stripes [expr {([$die dx] + $stripe - 1) / $stripe}]
+set order [concat [order_by_leaf $north 0 $stripes $stripe] [order_by_leaf $south 0 $stripes $stripe 1]]
+if {[lsort $order] ne [lsort $chain]} { error "scan: the chain lost flops in its new order" }
+set shared 0
+foreach inst [lrange $order 1 end] previous [lrange $order 0 end-1] {
+  if {[[$inst findITerm CLK] getNet] eq [[$previous findITerm CLK] getNet]} { incr shared }
+}
+set removed [restitch $order $first_net $end]
+puts "scan: chain $scan_bit, [llength $order] flops, [expr {[llength $order] - 1 - $shared}] links between leaves, $removed buffers removed"
+
 # timing with the tree: the port budgets now count from the registers' mean arrival
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
@@ -43,6 +67,9 @@ foreach corner $corners {
     report_arrival -scene $corner -digits 1 [get_pins $slice/core_clk]
   }
 }
+
+set delayed [delay_scan_links $order $hold_margin $scan_delay_cells]
+puts "scan: $delayed delay cells on scan links"
 
 repair_timing -setup
 unset_dont_use $hold_cells

@@ -31,6 +31,8 @@ set hold_margin 10
 # slice's registers sit behind their own insertion delay, and plain buffers
 # for all 1,168 of them passed the repair's default share of new cells.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# for scan links, with their delay at FF in ps
+set scan_delay_cells {HB1xp67_ASAP7_75t_L 9 HB2xp67_ASAP7_75t_L 14 HB3xp67_ASAP7_75t_L 20 HB4xp67_ASAP7_75t_L 27}
 set hold_buffer_percent 60
 
 # routing
