@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Counts the hold buffers and scan delay cells of a DEF by the pin at the end
-of their string: scan input, data input, block pin, port or other."""
+of their string: scan input, data input, SRAM pin, slice pin by edge, port
+or other."""
 
 import argparse
 import re
@@ -86,8 +87,11 @@ def main():
                 kinds["scan input"] += 1
             elif master.startswith(("SDF", "DFF")) and pin == "D":
                 kinds["data input"] += 1
-            elif master.startswith(("fakeram", "media_slice")):
-                kinds["block pin"] += 1
+            elif master.startswith("fakeram"):
+                kinds["SRAM pin"] += 1
+            elif master.startswith("media_slice"):
+                group = "media" if pin.startswith("media") or pin == "scan_in[1]" else "spine"
+                kinds[f"slice {group} pin"] += 1
             else:
                 kinds["other"] += 1
         print(f"{path}: {len(held)} hold cells, {len(masters)} components")
