@@ -1140,6 +1140,14 @@ module media_slice_tb;
   endtask
 
   // workload: credit loop, burst rate and sustained rate
+  // The sustained part takes its blocks in turn, so that a block comes back
+  // only after 63 others and never waits on its own pending entry.
+  localparam int SUSTAINED_BLOCKS = 64;
+  localparam int SUSTAINED_PICKS = 512;
+  localparam int SUSTAINED_SETTLE = 32;
+
+  // two thirds of the buffer port bound of 1/8.25 lines per cycle
+  localparam real SUSTAINED_FLOOR = 0.081;
 
   task automatic test_workload();
     real interval;
@@ -1149,13 +1157,16 @@ module media_slice_tb;
     int loop_cycles;
     int worst_loop;
     logic [28:0] block;
+    real rate;
+    logic [63:0] misses_before;
+    logic [63:0] misses_after;
 
     setup_slice(32'h0000_0100, 16'd64);
     define_region(0, 32'h0000_1000, 28'd2048);
     define_region(1, 32'h0001_0000, 28'd2048);
     for (int i = 0; i < 256; i++)
       map_block(29'h400 + 29'(i), i % 2, 28'(i / 2));
-    warm(29'h400, 48);
+    warm(29'h400, SUSTAINED_BLOCKS);
     warm(29'h4C0, 17);
     find_depth(29'h4C0);
 
@@ -1196,29 +1207,35 @@ module media_slice_tb;
     interval = real'(accept_log[pending_depth - 1] - accept_log[0]) / real'(pending_depth - 1);
     $display("FIGURE issue_interval_cycles %0.2f", interval);
 
-    // sustained: bursts with write-backs and media traffic
+    // sustained: table hits only, reads and full-block writes
     flush("after the burst");
+    read_register(TABLE_MISSES, misses_before);
     u_media.set_latency(40);
+    start_lines = lines_accepted;
+    for (int pick = 0; pick < SUSTAINED_PICKS; pick++) begin
+      block = 29'h400 + 29'(pick % SUSTAINED_BLOCKS);
+      if (rand_below(5) == 0)
+        for (int line = 0; line < 4; line++)
+          void'(write(block, 2'(line)));
+      else
+        void'(read(block, 2'(rand_below(4))));
+    end
+    while (lines_accepted < start_lines + SUSTAINED_SETTLE)
+      @(posedge core_clk);
     start_cycle = cycle;
     start_lines = lines_accepted;
-    $display("FIGURE workload_start_ns %0.1f", $realtime);
-    for (int burst = 0; burst < 40; burst++) begin
-      for (int i = 0; i < pending_depth; i++) begin
-        block = 29'h400 + 29'(rand_below(256));
-        case (rand_below(4))
-          0: for (int line = 0; line < 4; line++)
-               void'(write(block, 2'(line)));
-          1: void'(write(block, 2'(rand_below(4))));
-          default: void'(read(block, 2'(rand_below(4))));
-        endcase
-      end
-      while (book.orders.size() > 8)
-        @(posedge core_clk);
-    end
+    $display("FIGURE sustained_start_ns %0.1f", $realtime);
+    while (book.orders.size() > 0 || second_beat)
+      @(posedge core_clk);
+    rate = real'(lines_accepted - start_lines) / real'(cycle - start_cycle);
+    $display("FIGURE sustained_end_ns %0.1f", $realtime);
+    $display("FIGURE sustained_lines_per_cycle %0.3f", rate);
+    if (rate < SUSTAINED_FLOOR)
+      fail($sformatf("sustained rate %0.3f lines per cycle, below the floor of %0.3f", rate, SUSTAINED_FLOOR));
     drain();
-    $display("FIGURE sustained_lines_per_cycle %0.3f",
-             real'(lines_accepted - start_lines) / real'(cycle - start_cycle));
-    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    read_register(TABLE_MISSES, misses_after);
+    if (misses_after != misses_before)
+      fail($sformatf("%0d table misses in the sustained workload", misses_after - misses_before));
     flush("after the sustained workload");
   endtask
 

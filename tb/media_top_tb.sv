@@ -581,6 +581,7 @@ module media_top_tb;
     item.mask = request.mask;
     item.accept_cycle = cycle;
     item.measured = measuring && request.modelled;
+    if (request.opcode == OP_READ || request.opcode == OP_WRITE) lines_taken++;
     if (request.modelled) begin
       item.status = memory_status(addr);
       if (request.opcode == OP_READ) begin
@@ -1362,6 +1363,83 @@ module media_top_tb;
     end
   endtask
 
+  // Slices take turns, one line each, and each slice takes its blocks in
+  // turn, so that a block comes back only after the rest of its slice's
+  // working set. The four lines of a block write go out on four turns of
+  // its slice, because four lines sent to one slice back to back outrun its
+  // three request credits and stall the spine for every slice.
+  localparam int SUSTAINED_BLOCKS = 24;
+  localparam int SUSTAINED_LINES = 1024;
+  localparam int SUSTAINED_SETTLE = 64;
+
+  // two thirds of the host port bound of 2/3 lines per cycle
+  localparam real SUSTAINED_FLOOR = 0.444;
+
+  int lines_taken = 0;
+
+  // slices take turns, so that their table misses overlap
+  task automatic warm_side_by_side();
+    for (int i = 0; i < SUSTAINED_BLOCKS; i++) begin
+      for (int s = 0; s < slice_count; s++) begin
+        wait_queue_below(4);
+        void'(issue_read(s, working_set[s][i], random_below(4)));
+      end
+    end
+    quiesce();
+  endtask
+
+  task automatic sustained_traffic();
+    int s;
+    int first_lines;
+    longint first_cycle;
+    real rate;
+    logic [28:0] block [SLICES];
+    int block_count [SLICES];
+    int lines_left [SLICES];
+    logic [63:0] misses_before [SLICES];
+    logic [63:0] misses_after [SLICES];
+    for (int n = 0; n < slice_count; n++) begin
+      config_read(n, TABLE_MISSES, misses_before[n]);
+      block_count[n] = 0;
+      lines_left[n] = 0;
+      device_latency(n, 40);
+    end
+    first_lines = lines_taken;
+
+    // equal numbers of lines read and written
+    for (int turn = 0; turn < SUSTAINED_LINES; turn++) begin
+      s = turn % SLICES;
+      if (lines_left[s] == 0) begin
+        block[s] = working_set[s][block_count[s] % SUSTAINED_BLOCKS];
+        block_count[s]++;
+        if (random_below(5) == 0) lines_left[s] = 4;
+      end
+      if (lines_left[s] > 0) begin
+        void'(issue_write(s, block[s], 4 - lines_left[s]));
+        lines_left[s]--;
+      end else begin
+        void'(issue_read(s, block[s], random_below(4)));
+      end
+    end
+
+    while (lines_taken < first_lines + SUSTAINED_SETTLE) @(posedge core_clk);
+    first_cycle = cycle;
+    first_lines = lines_taken;
+    $display("FIGURE sustained_start_ns %0.1f", $realtime);
+    while (send_queue.size() > 0 || current_loaded) @(posedge core_clk);
+    rate = real'(lines_taken - first_lines) / real'(cycle - first_cycle);
+    $display("FIGURE sustained_end_ns %0.1f", $realtime);
+    $display("FIGURE sustained_lines_per_cycle %0.3f", rate);
+    if (rate < SUSTAINED_FLOOR)
+      fail($sformatf("sustained rate %0.3f host lines per cycle, below the floor of %0.3f", rate, SUSTAINED_FLOOR));
+    quiesce();
+    for (int n = 0; n < slice_count; n++) begin
+      config_read(n, TABLE_MISSES, misses_after[n]);
+      if (misses_after[n] != misses_before[n])
+        fail($sformatf("slice %0d: %0d table misses in the sustained workload", n, misses_after[n] - misses_before[n]));
+    end
+  endtask
+
   // host lines per core cycle over the measured requests
   task automatic start_measure();
     measuring = 1'b1;
@@ -1479,13 +1557,16 @@ module media_top_tb;
   task automatic test_workload();
     real rate;
     table_hit_latency();
-    choose_working_set(12);
-    warm_working_set();
+    choose_working_set(SUSTAINED_BLOCKS);
+    warm_side_by_side();
     start_measure();
     run_traffic(400, default_traffic(), epoch);
     quiesce();
     rate = stop_measure();
     $display("FIGURE host_lines_per_cycle %0.3f", rate);
+    flush_all();
+    quiesce();
+    sustained_traffic();
     flush_all();
     quiesce();
   endtask
