@@ -94,11 +94,11 @@ every run. The Murphi models and their seeded faults (``make model`` and
        to distinct blocks. Intake has priority on the port. The sustained rate
        is derived in the Specification chapter.
      - Slice testbench ``+test=workload``: ``issue_interval_cycles`` at most
-       4.0 and ``sustained_lines_per_cycle``, which the Specification chapter
-       sets against the port bound of the workload's mix (section
-       Throughput). The workload's figure is set by table misses of a cold
-       cache, so the sustained rate with a warm cache is not yet measured by
-       the testbench.
+       4.0, and ``sustained_lines_per_cycle`` of table hits on a warm cache
+       at least 0.081, two thirds of the buffer port bound of its mix
+       (Specification chapter, section Throughput). Top testbench
+       ``+test=workload``: ``sustained_lines_per_cycle`` at least 0.444, two
+       thirds of the host port bound.
    * - DR-05
      - At depth 16 every buffer slot belongs to an entry. A gap move started
        with 16 entries open has nowhere to put the block it reads, and

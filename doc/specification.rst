@@ -570,6 +570,12 @@ out of a slot, and each line crosses it twice.
        core cycles
      - buffer port
      - 32
+   * - Gap move, per 64 line writes to a region
+     - 32 (16 words in from media, 16 write-back reads)
+     - 18 outbound beats (block read header and block write frame), 16
+       inbound
+     - buffer port
+     - adds 0.5 per written line
 
 A media beat is 128 data bits every 1.25 ns, which is 1.33 core cycles, so one
 line takes 5.3 core cycles on the channel. The channel would therefore allow a
@@ -578,26 +584,72 @@ writes, but the buffer port binds first in all three cases. Each written
 block costs 32 port cycles whether it is full or partial, because intake and
 fill together always write sixteen words. The sustained rate of a slice is
 therefore one line per 8 core cycles for reads and full-block writes, and one
-line per 32 core cycles for writes of one line per block.
+line per 32 core cycles for writes of one line per block, before the gap
+moves that the writes cause.
 
-At the top, the host request and completion ports each carry a line in two
-beats. Eight slices at one line per 8 cycles could take one line per cycle, so
-for reads and full-block writes spread over all slices the host ports bind at
-one line per two cycles. For partial writes the slices bind at a quarter of a
-line per cycle.
+At the top, write data crosses the host request port and read data the host
+completion port, two beats a line, and each request or completion without
+data takes one beat. For reads alone, or for full-block writes alone spread
+over all slices, the host ports therefore bind at one line per two cycles,
+while eight slices at one line per 8 cycles could take one line per cycle. A
+stream with as many lines read as written takes 1.5 beats a line on each port
+and is bound at two thirds of a line per cycle. For partial writes the slices
+bind at a quarter of a line per cycle. A slice holds three request slots and
+returns a credit up to 12 cycles after the request left the spine register,
+so four lines sent to one slice back to back stall the spine for every slice.
+Full-block writes that send the four lines of each block together are
+therefore held to about a third of a line per cycle, and the host ports bind
+only where the lines of a block are spread between requests to other slices.
 
 The burst rate is held to its limit by the slice testbench figure
 ``issue_interval_cycles``, the mean number of core cycles between consecutive
 accepted requests over a burst of ``PENDING_DEPTH`` table-hit requests (reads
 and writes) to distinct blocks, started with an empty pending table and no
-media traffic in flight. The limit is 4.0. The sustained workload repeats such
-bursts with a random mix of a quarter full-block writes, a quarter one-line
-writes and half reads, to blocks drawn at random from 256 mapped blocks, with a
-media latency of 40 media cycles and ``IDLE_LIMIT`` at 64. For that mix the
-buffer port allows at most 0.0875 lines per core cycle (20 port cycles for 1.75
-lines per request).
+media traffic in flight. The limit is 4.0.
 
-.. list-table:: Measured on the RTL of commit d4d7a36 at depth 10, seed 1 (make bench-slice and make bench-top)
+The sustained rate is measured by the workload runs of both testbenches, on a
+warm table cache and with a media latency of 40 media cycles. Reads are of one
+line, and one request pick in five is a write of all four lines of a block
+instead of a read, so that lines read and lines written are equal in number.
+Every block is mapped, and one of its lines is read before the measured part,
+so every request is a table hit. Each block comes back only after every other
+block of its working set, so no request waits on a pending entry of its own
+block. The figure ``sustained_lines_per_cycle`` counts the lines sent over the
+window from ``sustained_start_ns`` to ``sustained_end_ns``. The window leaves
+out the first lines, which are sent while the pending tables fill, and ends
+when the last request is sent.
+The run fails if ``TABLE_MISSES`` changes over the sustained part, or if the
+figure falls below its floor.
+
+.. list-table:: Sustained workloads
+   :header-rows: 1
+
+   * - Testbench
+     - Working set
+     - Requests
+     - Bound
+     - Floor
+   * - slice
+     - 64 blocks, taken in turn
+     - 512 picks, about 820 lines, window after the first 32 lines
+     - 0.121 lines per cycle, buffer port (8.25 port cycles a line)
+     - 0.081
+   * - top
+     - 24 blocks per slice, taken in turn, slices in turn one line each
+     - 1,024 lines, window after the first 64
+     - 0.667 lines per cycle, host ports (1.5 beats a line)
+     - 0.444
+
+In the slice, four reads and one block write of four lines take 64 port
+cycles, and the four written lines add 2 port cycles for gap moves, which
+gives 8.25 port cycles a line. The top's slices together would allow 0.97
+lines per cycle, so the host ports bind. Each floor is two thirds of its
+bound. The rest is left for the stalls that the bounds leave out: a pending
+entry is held for the whole media latency of its read or write, so the
+pending table of 10 entries runs nearly full, and at the top a slice without
+a free request slot stalls the spine for the other seven.
+
+.. list-table:: Measured on the RTL and testbenches of commit 627729b at depth 10, seed 1 (make bench-slice and make bench-top)
    :header-rows: 1
 
    * - Figure
@@ -614,8 +666,8 @@ lines per request).
      - 10
    * - ``sustained_lines_per_cycle``
      - slice testbench ``+test=workload``
-     - none
-     - 0.046
+     - at least 0.081
+     - 0.101
    * - ``write_burst_interval_cycles``, writes to one slice through the top
      - top testbench ``+test=latency``
      - at most 4.0
@@ -628,6 +680,10 @@ lines per request).
      - top testbench ``+test=workload``
      - none
      - 0.248
+   * - ``sustained_lines_per_cycle``
+     - top testbench ``+test=workload``
+     - at least 0.444
+     - 0.495
    * - ``host_lines_per_cycle_with_misses``
      - top testbench ``+test=misses``
      - none
@@ -639,60 +695,43 @@ runs at exactly four cycles, which is the rate that three request slots allow
 with the credit loop counted above. The latency figure is read at the media
 port, after the FIFO crossing, and can only overstate the edge at which the
 command enters the FIFO, so it bounds the eight edges of the table above
-without confirming them.
+without confirming them. Sign-off's bench check runs the same testbenches in
+Verilator (``signoff run signoff/media_slice.toml --only bench`` and the same
+for ``media_top``, at commit 627729b) and gives 0.098 and 0.497 for the two
+sustained figures.
 
-The sustained figure reaches 53% of the port bound because the workload runs
-on a cold table cache. Only 65 of its 256 blocks are read before it starts, so
-the first request to each of the others misses the cache. Each miss holds the
-lookup register, and every request behind it, until its table read returns
-(section Table cache), which at a media latency of 40 media cycles takes about
-83 core cycles. The lookup register was counted cycle by cycle over the same
-window by a monitor added to a copy of the slice testbench, once as the
-workload stands and once with all 256 blocks read before it.
+The stalls were counted over each window by a monitor added to a copy of the
+testbench at commit 627729b, run as ``+test=workload`` in the simulator.
 
-.. list-table:: State of the lookup register during the sustained workload, commit d4d7a36
+.. list-table:: Where the sustained windows lose cycles
    :header-rows: 1
 
-   * - Cycles in which the lookup register
-     - As run, 65 blocks cached
-     - All 256 blocks cached
-   * - waits for a table read
-     - 11,744 (75.5%)
-     - 0
-   * - waits for a free pending entry
-     - 948 (6.1%)
-     - 5,672 (61.3%)
-   * - waits on the entry of its block
-     - 506 (3.3%)
-     - 1,437 (15.5%)
-   * - waits for another reason
-     - 1
-     - 97 (1.0%)
-   * - is empty
-     - 1,634 (10.5%)
-     - 1,343 (14.5%)
-   * - is accepted
-     - 719 (4.6%)
-     - 701 (7.6%)
-   * - Total
-     - 15,552
-     - 9,250
-   * - Table misses
-     - 141
-     - 0
-   * - Valid pending entries, mean of 10
-     - 4.8
-     - 9.1
-   * - ``sustained_lines_per_cycle``
-     - 0.046
-     - 0.075
+   * - Count over the window
+     - Slice
+     - Top
+   * - Core cycles, lines sent
+     - 7,692, 780
+     - 1,939, 960
+   * - Buffer port busy
+     - 6,363 (82.7%), 8.16 cycles a line
+     -
+   * - Pending entries valid, mean of 10
+     - 9.7
+     -
+   * - Lookup waits for a free pending entry
+     - 4,828 (62.8%)
+     -
+   * - Host request port busy
+     -
+     - 1,440 beats (74.3%)
+   * - Host request port held for want of a slice credit
+     -
+     - 499 (25.7%)
 
-The rate of the workload is therefore set by table misses, not by the buffer
-port or the media channel, and the printed figure is not the sustained rate of
-a slice with a warm cache. With every block cached the same workload reaches
-0.075 lines per cycle, 86% of the port bound, and match-and-issue then waits
-mostly for a free pending entry. The remaining gap to the bound was not
-analysed further.
+The slice's pending table is nearly always full, so the port idles in the
+cycles in which every entry waits on media. At the top every cycle of the
+request port is either used or held because the slice at the head of the spine
+has no free request slot.
 
 Resets of one domain
 --------------------

@@ -53,10 +53,11 @@ review (specification chapter, RTL freeze). Revision `final` is not started.
 | Scan shift simulation through every chain at 5.0 ns | 2 chains | 17 chains, 86,720 flops | `make check-scan-shift` |
 
 Figures through the SRAMs rest on their typical-only timing views and on the
-specification's fixed SRAM power, and are estimates. Host throughput measured
-by the top bench is 0.219 lines per cycle (0.12 with table misses in one
-slice), and the slice's sustained workload gives 0.045 lines per cycle, bound
-by table misses of a cold cache (specification chapter, Throughput).
+specification's fixed SRAM power, and are estimates. On sustained table hits
+with as many lines read as written, the slice takes 0.098 lines per cycle
+against its buffer port bound of 0.121, and the top 0.497 host lines per cycle
+against its host port bound of 0.667 (sign-off's bench check at 627729b;
+specification chapter, Throughput).
 
 ![The routed top](runs/media_top_routed.png)
 
@@ -93,8 +94,6 @@ by table misses of a cold cache (specification chapter, Throughput).
   recorded run, one stage of the new size check, is caught by the `region_size`
   run since it was strengthened (the landing checks' mutant check on
   17c8e6f).
-- The slice bench's sustained workload runs on a cold table cache, so its
-  0.045 lines per cycle measure table misses rather than the media channel.
 - The locked limits have no `die_area_um2` goal; the frozen outlines are held
   as goals in `signoff/media_slice.toml` and `signoff/media_top.toml`.
 - DRC runs on sampled windows (36 of the slice's 169, 363 of the top's 1,815)
