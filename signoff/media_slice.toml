@@ -81,6 +81,9 @@ gds = "build/slice/6_final.gds"
 
 [power]
 workload = "test=workload"
+# activity of the sustained table-hit traffic alone, after the table cache is warm
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
 
 # resets of the other domain, each through a sync_bit
 [[crossing]]

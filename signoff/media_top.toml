@@ -99,6 +99,9 @@ reason = "in test mode u_reset_sync passes the reset port straight to the synchr
 # from the power grid's DEF.
 [power]
 workload = "test=workload"
+# activity of the sustained table-hit traffic alone, after the table cache is warm
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
 sources.VDD = [
   ["M9", 7.2, 15.6], ["M9", 7.2, 21.6], ["M9", 7.2, 27.6], ["M9", 50.4, 15.6], ["M9", 50.4, 21.6], ["M9", 50.4, 27.6],
   ["M9", 93.6, 15.6], ["M9", 93.6, 21.6], ["M9", 93.6, 27.6], ["M9", 136.8, 15.6], ["M9", 136.8, 21.6], ["M9", 136.8, 27.6],
