@@ -172,6 +172,25 @@ top-signoff: $(TOP_DIR)/media_top.gds $(foreach corner,SS TT FF,$(TOP_SLICE_VIEW
 
 .PHONY: top-views top-synth top-early top-floorplan top-place top-cts top-route top-gds top-picture-routed top-signoff
 
+# port budgets measured on the routed top and slice, one corner a session:
+# the slice's mean clock arrival and its worst path at each port group, then
+# the top's side of every spine and media pin of the eight copies
+TOP_BUDGET_DB ?= $(TOP_DIR)/6_1_final.odb
+TOP_BUDGET_SLICE_DB ?= $(BUILD)/slice/6_1_final.odb
+top-budgets:
+	@mkdir -p $(TOP_REPORTS) $(TOP_LOGS)
+	@for corner in SS FF; do \
+	  VIEW_CORNER=$$corner STAGE_INPUT=$(abspath $(TOP_BUDGET_SLICE_DB)) SLICE_SDC=$(abspath $(TOP_SLICE_SDC)) \
+	    SLICE_SPEF=$(TOP_SLICE_VIEWS)/media_slice.$$corner.spef SLICE_PORTS_OUT=$(TOP_REPORTS)/slice_ports.$$corner.txt \
+	    $(PNR_RUN) $(TOP_FLOW)/slice_ports.tcl > $(TOP_LOGS)/slice_ports_$$corner.log 2>&1 || { tail -5 $(TOP_LOGS)/slice_ports_$$corner.log; exit 1; }; \
+	  VIEW_CORNER=$$corner TOP_BUDGET_DB=$(TOP_BUDGET_DB) TOP_BUDGET_OUT=$(TOP_REPORTS)/budgets.$$corner \
+	    TOP_BUDGET_SLICE_PORTS=$(TOP_REPORTS)/slice_ports.$$corner.txt \
+	    $(TOP_PNR_RUN) $(TOP_FLOW)/budgets.tcl > $(TOP_LOGS)/budgets_$$corner.log 2>&1 || { tail -5 $(TOP_LOGS)/budgets_$$corner.log; exit 1; }; \
+	  echo "budgets at $$corner"; cat $(TOP_REPORTS)/budgets.$$corner.txt; \
+	done
+
+.PHONY: top-budgets
+
 # hand-off views of the routed top, one corner a session, each with the
 # slices' view of its own corner, from the functional constraints without the
 # driving cells, which would be counted into every arc of the timing view
