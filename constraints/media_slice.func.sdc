@@ -29,27 +29,68 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # spine edge, on core_clk
-# The top spends 55% of the period from its spine register to this pin and the
-# slice 35% from the pin to its register. The rest, less the uncertainty, is
-# the skew between the two levels, so each side is given 941 * 0.65 - 28 ps.
+# Each group's delay is the latest arrival that the routed top gives the pin,
+# counted from the slice's mean clock arrival, with half of the time that
+# neither level uses on it and never less than 20 ps. A minimum is the
+# earliest arrival less 10 ps and less the delay of the driving cell above,
+# which the timer adds to every input delay.
 set core_outside [at_mean_arrival core_clk]
-set spine_inputs [get_ports {req_valid req_opcode[*] req_tag[*] req_addr[*] req_data[*] req_last cpl_grant scan_in[0]}]
-set spine_outputs [get_ports {req_credit cpl_req cpl_valid cpl_tag[*] cpl_status[*] cpl_data[*] cpl_last scan_out[0]}]
-set_input_delay {*}$core_outside -max 584 $spine_inputs
-set_input_delay {*}$core_outside -min 0 $spine_inputs
-set_output_delay {*}$core_outside -max 584 $spine_outputs
-set_output_delay {*}$core_outside -min 0 $spine_outputs
+foreach {ports delay} {
+    req_valid 525
+    {req_opcode[*]} 555
+    req_last 600
+    {req_tag[*]} 640
+    {req_addr[*]} 615
+    {req_data[*]} 655
+    cpl_grant 470
+} {
+    set_input_delay {*}$core_outside -max $delay [get_ports $ports]
+    set_input_delay {*}$core_outside -min 0 [get_ports $ports]
+}
+
+# outputs, likewise from the top's path behind the pin to its capture register
+foreach {ports delay} {
+    req_credit 615
+    cpl_req 695
+    cpl_valid 715
+    {cpl_data[*]} 675
+    {cpl_tag[*]} 665
+    {cpl_status[*]} 640
+    cpl_last 655
+} {
+    set_output_delay {*}$core_outside -max $delay [get_ports $ports]
+    set_output_delay {*}$core_outside -min 0 [get_ports $ports]
+}
 
 # media edge, on media_clk
-# The top gives 500 ps to the outside of its media ports and about 30 ps to
-# its port buffer and the 5 um strip between its edge and this pin.
+# The top has no register on a media clock, so the device's 500 ps count from
+# the clock at the die pin. These delays count from the clock at this pin in
+# the same way, and this slice's own insertion delay is charged to its paths.
+# A maximum is the routed top's latest arrival plus 20 ps, or its strip behind
+# an output with the device's 500 ps plus 20 ps. A minimum is taken as on the
+# spine edge.
+foreach {ports max min} {
+    {media_in_data[*]} 755 35
+    media_in_valid 675 30
+    media_out_ready 730 45
+} {
+    set_input_delay -clock media_clk -max $max [get_ports $ports]
+    set_input_delay -clock media_clk -min $min [get_ports $ports]
+}
+set media_outputs [get_ports {media_out_valid media_out_data[*]}]
+set_output_delay -clock media_clk -max 595 $media_outputs
+set_output_delay -clock media_clk -min 0 $media_outputs
+
+# scan ports, on the budget of the edge that each chain belongs to
 set media_outside [at_mean_arrival media_clk]
-set media_inputs [get_ports {media_out_ready media_in_valid media_in_data[*] scan_in[1]}]
-set media_outputs [get_ports {media_out_valid media_out_data[*] scan_out[1]}]
-set_input_delay {*}$media_outside -max 530 $media_inputs
-set_input_delay {*}$media_outside -min 0 $media_inputs
-set_output_delay {*}$media_outside -max 530 $media_outputs
-set_output_delay {*}$media_outside -min 0 $media_outputs
+set_input_delay {*}$core_outside -max 584 [get_ports {scan_in[0]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$core_outside -max 584 [get_ports {scan_out[0]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0]}]
+set_input_delay {*}$media_outside -max 530 [get_ports {scan_in[1]}]
+set_input_delay {*}$media_outside -min 0 [get_ports {scan_in[1]}]
+set_output_delay {*}$media_outside -max 530 [get_ports {scan_out[1]}]
+set_output_delay {*}$media_outside -min 0 [get_ports {scan_out[1]}]
 
 # resets
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]

@@ -23,30 +23,139 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties the scan outputs low"
 
-# spine edge: 35% of the period in the slice, 55% in the top, the rest for
-# uncertainty and skew between the levels
+# spine edge: the routed top's share at each group of pins, from the slice's
+# mean clock arrival, as in the constraints
+
 [[timing.port]]
-name = "req_*"
+name = "req_valid"
 modes = ["func"]
-input_ns = [0.0, 0.584]
-output_ns = [0.0, 0.584]
+input_ns = [0.0, 0.525]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = "cpl_*"
+name = "req_opcode*"
 modes = ["func"]
-input_ns = [0.0, 0.584]
-output_ns = [0.0, 0.584]
+input_ns = [0.0, 0.555]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# media edge: the top's 500 ps and its port buffer in the media strip
 [[timing.port]]
-name = "media_*"
+name = "req_last"
 modes = ["func"]
-input_ns = [0.0, 0.53]
-output_ns = [0.0, 0.53]
+input_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "req_tag*"
+modes = ["func"]
+input_ns = [0.0, 0.64]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "req_addr*"
+modes = ["func"]
+input_ns = [0.0, 0.615]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "req_data*"
+modes = ["func"]
+input_ns = [0.0, 0.655]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cpl_grant"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "req_credit"
+modes = ["func"]
+output_ns = [0.0, 0.615]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cpl_req"
+modes = ["func"]
+output_ns = [0.0, 0.695]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cpl_valid"
+modes = ["func"]
+output_ns = [0.0, 0.715]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cpl_data*"
+modes = ["func"]
+output_ns = [0.0, 0.675]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cpl_tag*"
+modes = ["func"]
+output_ns = [0.0, 0.665]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cpl_status*"
+modes = ["func"]
+output_ns = [0.0, 0.64]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cpl_last"
+modes = ["func"]
+output_ns = [0.0, 0.655]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# media edge: the device's 500 ps and the top's strip, from the clock at the
+# slice's media_clk pin
+
+[[timing.port]]
+name = "media_in_data*"
+modes = ["func"]
+input_ns = [0.035, 0.755]
+against = "pin"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "media_in_valid"
+modes = ["func"]
+input_ns = [0.03, 0.675]
+against = "pin"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "media_out_ready"
+modes = ["func"]
+input_ns = [0.045, 0.73]
+against = "pin"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "media_out_*"
+modes = ["func"]
+output_ns = [0.0, 0.595]
+against = "pin"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
