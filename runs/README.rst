@@ -112,6 +112,15 @@ the diagnosis and what followed.
      - 0
      - 3,919 um2
      - ``top_second_route.rst``, ``signoff_both_levels.rst``
+   * - slice, f58a33f, port budgets from the routed top
+     - sign-off of slack and constraints only
+     - +21.4 ps
+     - 0
+     - +0.9 ps
+     - 40 tracks
+     - 0
+     - 6,458 um2
+     - ``port_budgets.rst``
 
 The slice's own table of every run is ``slice_runs.rst``. The pictures
 ``media_slice_routed.png`` and ``media_top_routed.png`` were drawn by

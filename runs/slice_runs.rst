@@ -102,3 +102,12 @@ and fillers. Overflow is that of global routing over the reduced capacity.
      - 1 track
      - 0
      - 6,465 um2
+   * - f58a33f, 10, port budgets from the routed top
+     - columns
+     - sign-off of slack and constraints only
+     - +21.4 ps
+     - 0
+     - +0.9 ps
+     - 40 tracks
+     - 0
+     - 6,458 um2

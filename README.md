@@ -72,13 +72,16 @@ by table misses of a cold cache (specification chapter, Throughput).
   through the firmware's save and restore (Integration chapter, Reset
   sequence). A core reset without those steps places every moved block at its
   old place. Saving the pointers to reserved media in hardware was not built.
-- The plan's share of the spine path (55% at the top) is not met by the path
-  from each slice's `cpl_req` into the completion arbiter at placement (about
-  230 ps short on the placement budget). The routed top meets timing on it in
-  sign-off and in the flat run, so no RTL register was added after the freeze.
-  The media strip takes 58 ps in and 37 ps out against the 30 ps that the
-  slice's media port delay leaves it, and hold at the top's media inputs costs
-  about 105 ps of delay cells.
+- The routed top takes more than the 584 ps that the plan's split of the
+  spine path left it at five slice port groups, up to 668 ps at SS from
+  `cpl_req` through the completion arbiter. The slice's port delays now hold
+  the top's measured share on every group, and its media delays count from
+  its `media_clk` pin (Constraints chapter, Slice budgets;
+  `runs/port_budgets.rst`). The top has not been built again on the slice
+  routed at these delays. The top meets timing on `cpl_req` in sign-off and
+  in the flat run, so no register was added to the RTL after the freeze. Hold
+  at the top's media inputs costs about 180 ps of delay cells at SS in the
+  strip.
 - Sizes: at `PENDING_DEPTH` 10, the smallest accepted depth, the slice has
   26,204 logic cells against the planned 26,000, and places 36,150 with its
   clock tree, repair and hold buffers. Hold repair of the flop-to-flop scan
