@@ -459,7 +459,9 @@ The old media delays of 530 ps from the mean arrival stood for the device's
 500 ps and about 30 ps of strip. From the pin, the same paths take 730 ps at
 SS, of which the strip's hold cells are most of the difference. Without them
 the media minimums would fall below zero and the slice's own hold repair
-would take over.
+would take over. Since the top's hold repair sizes those cells on the slice's
+timing view, ``make top-budgets`` is run again and the media minimums derived
+anew whenever either level is built again.
 
 ``cpl_req`` takes its own output delay because the top's path from it through
 the completion arbiter into ``u_cpl_collect`` takes 660 ps at SS, 70% of the
