@@ -44,7 +44,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
 set clock_max_slew 50
-set hold_margin 5
+set hold_margin 10
 # delay cells, barred but in hold repair; for scan links with their delay at FF in ps
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set scan_delay_cells {HB1xp67_ASAP7_75t_L 9 HB2xp67_ASAP7_75t_L 14 HB3xp67_ASAP7_75t_L 20 HB4xp67_ASAP7_75t_L 27}
