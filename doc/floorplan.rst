@@ -91,6 +91,17 @@ With ``base`` at 51%, 8% more logic in ``final`` gives 55.1%, inside the limit
 of 56% at any outline. The ``final`` cell area may grow by at most 9.8% over
 ``base`` before it reaches the limit.
 
+The ``final`` ECO has no floorplan step, so its utilization is taken from the
+synthesized netlist of the ``final`` RTL, counted as for ``base`` (every flop at
+the area of its scan flop, and no buffer, clock tree or hold cell that the
+layout adds). It is taken over the same 10,833 um2, the core less the macros and
+the keep-out. The limit of 56% allows 6,066 um2, which is 547 um2 above the
+5,519 um2 of ``base``. The randomizer is estimated at about 300 um2 with round
+keys of 14 bits, of which the key registers and the four stages take about
+190 um2. Round keys of 28 bits would take about 420 um2, and keys carried down
+the stages together with a split by shifting up to about 580 um2, which is why
+neither is used.
+
 Keep-out
 --------
 
@@ -187,9 +198,14 @@ data flow. In the first placement they stand as follows.
    * - Along the north edge
      - ``media_if`` and its FIFOs, ``rmw_engine`` encoder and decoder
 
-The ``final`` randomizer is to be placed next to ``start_gap``, into free
-sites that the ``base`` placement leaves there. The flow does not yet set a
-lower density for that area. The 128-bit merge path, the encoder and the media
+The ``final`` randomizer is placed by its ECO into the free sites of a box
+south of the buffer and west of the west table column (x from 0 to 46 um, y
+from 0 to 44 um), where ``start_gap`` and the region registers stand. Global
+placement runs at one target density, so the ``base`` placement leaves no area
+of lower density there, and the ECO has only the sites that ``base`` left free.
+The ECO run fails if the box holds fewer free sites than 1.5 times the area of
+the new cells. The free sites of the box have not yet been counted on the
+frozen ``base`` database. The 128-bit merge path, the encoder and the media
 pins meet near the keep-out, which makes that corner the most crowded part of
 the slice.
 
@@ -418,7 +434,8 @@ Results
      - 0 router violations, 0 in the router's check of the finished layout
    * - Slice utilization, ``final``
      - at most 56%
-     - ``final`` ECO placement
+     - ``final`` ECO placement, with a free-site report of the box beside
+       ``start_gap``
      - not yet run
    * - Slice IR drop
      - at most 1.0%

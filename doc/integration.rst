@@ -85,6 +85,11 @@ After power-up:
    request credits to the top. A request to a slice that has not yet returned
    its credits waits in the top.
 #. Return completion credits on ``host_cpl_credit``.
+#. In ``final`` only, write ``KEY[r]`` of every region in use with the keys
+   kept in non-volatile storage. This must come before ``REGION_SIZE[r]``, so
+   that no request of the region is ever mapped under the zero keys that the
+   reset leaves. On the first power-up of a module the firmware chooses the
+   keys, keeps them and writes them here.
 #. Configure each slice before sending memory requests to its regions:
    ``TABLE_BASE``, then for every region in use ``REGION_BASE[r]`` and
    ``REGION_SIZE[r]``, which sets start 0 and gap N, and then
@@ -110,6 +115,10 @@ the firmware must flush all slices and save the pointers:
 #. Read ``REGION_START[r]`` and ``REGION_GAP[r]`` of every region in use and
    keep them in non-volatile storage.
 #. Assert ``core_rst_n`` or remove power.
+
+In ``final`` the keys are module metadata as well, and a core reset clears
+them. They cannot be read back, so the firmware keeps each key in non-volatile
+storage from the time it writes it, and no step above is needed for them.
 
 The global persistent flush on power loss runs the same steps. A core reset or
 a power loss without them places every block that a gap move has moved at its
@@ -145,6 +154,18 @@ Host obligations
        region are outstanding or a gap move is active (``STATUS`` bit 8).
      - The slice maps each request with the pointers it finds at
        match-and-issue.
+   * - ``final`` only. Write ``KEY[r]`` only after ``FLUSH`` has completed,
+       with no request to region r outstanding and ``STATUS`` bit 8 low, and
+       treat the region's data as lost unless the keys are those it was
+       written under.
+     - A key write gives every block of the region a new place. The slice
+       refuses it with status 2 while the region has a valid pending entry or
+       a gap move is asked for or active.
+   * - ``final`` only. Keep every key written in non-volatile storage, and
+       after a core reset write ``KEY[r]`` before ``REGION_SIZE[r]`` and before
+       any memory request to the region.
+     - A core reset clears the keys, they cannot be read back, and under zero
+       keys every block is looked for at another place.
 
 The register fields are given in the Interface chapter.
 

@@ -369,9 +369,10 @@ Status
        the word as read
    * - 2
      - Unsupported request: reserved opcode, unmapped configuration address,
-       a region size that is neither zero nor a power of two, a table entry
-       that is not valid, a region of size zero, or a region offset not below
-       the region's size. A write with status 2 is dropped.
+       a region size that is neither zero nor a power of two, a key write
+       that is refused (``final`` only), a table entry that is not valid, a
+       region of size zero, or a region offset not below the region's size.
+       A write with status 2 is dropped.
 
 Media framing
 -------------
@@ -480,6 +481,71 @@ entry whose valid bit is zero is cached like any other, and every request to
 its block gets status 2. A table word with an uncorrectable error is not
 cached, is counted in ``ERR_UNCORRECTED``, and gives its request status 2.
 
+Randomizer
+----------
+
+In revision ``final`` the region offset passes a keyed three-round Feistel
+network before start-gap. Revision ``base`` has no randomizer.
+
+For region ``r`` with ``N = REGION_SIZE[r]`` of at least 2 the width is
+``w = log2(N)``. The bits of the region offset ``L`` at even positions form
+``E`` of ``e = ceil(w/2)`` bits (bit ``i`` of ``E`` is bit ``2i`` of ``L``),
+and the bits at odd positions form ``O`` of ``o = floor(w/2)`` bits (bit ``i``
+of ``O`` is bit ``2i+1`` of ``L``). With the round keys ``K1``, ``K2`` and
+``K3`` of ``KEY[r]`` the three rounds are
+
+.. math::
+
+   O_1 = O \oplus \left( (E + K_1) \operatorname{mod} 2^o \right)
+
+   E_1 = E \oplus \left( (O_1 + K_2) \operatorname{mod} 2^e \right)
+
+   O_2 = O_1 \oplus \left( (E_1 + K_3) \operatorname{mod} 2^o \right)
+
+The randomized offset ``R`` has ``E1`` in its even bits and ``O2`` in its odd
+bits, and is zero from bit ``w`` up. Each sum is taken over the whole of both
+operands before the modulo, so round 2 uses the bits of ``K2`` below ``e`` and
+rounds 1 and 3 the bits of ``K1`` and ``K3`` below ``o``. Bit 13 of ``K1`` and
+``K3`` is never used, because ``o`` is at most 13. With ``w = 1``, ``O`` is
+empty and only round 2 acts, which flips bit 0 when ``K2`` is odd. A region of
+one block has ``R = 0``.
+
+Each round changes one half by a function of the other half alone, so a round
+applied twice gives back its input. The three rounds therefore permute 0 to
+``N - 1`` at every width from 1 to 27, and rounds 3, 2 and 1 in that order
+undo them. Note that zero keys do not give the identity.
+
+.. list-table:: Randomized offset ``R`` of an 8-block region
+   :header-rows: 1
+
+   * - Keys (``K1``, ``K2``, ``K3``)
+     - ``L`` = 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - (5, 3, 6), ``KEY[r]`` = 0x0000000600030005
+     - 2
+     - 4
+     - 7
+     - 1
+     - 6
+     - 0
+     - 3
+     - 5
+   * - (0, 0, 0)
+     - 0
+     - 2
+     - 1
+     - 3
+     - 4
+     - 6
+     - 5
+     - 7
+
 Start-gap mapping
 -----------------
 
@@ -491,10 +557,12 @@ region's start and gap pointers, logical offset ``L`` maps to
 
    P = (L + S) \operatorname{mod} N, \qquad P' = P + 1 \text{ if } P \ge G \text{ else } P
 
-and to media block ``REGION_BASE[r] + P'`` (32-bit sum). After every 64 writes
-to a region, one gap move runs: with ``G > 0`` it copies physical block
-``G - 1`` to ``G`` and then sets ``G = G - 1``; with ``G = 0`` it copies
-physical block ``N`` to 0, sets ``G = N`` and sets ``S = (S + 1) mod N``.
+and to media block ``REGION_BASE[r] + P'`` (32-bit sum). In ``final`` the
+randomized offset ``R`` (section Randomizer) takes the place of ``L``. After
+every 64 writes to a region, one gap move runs: with ``G > 0`` it copies
+physical block ``G - 1`` to ``G`` and then sets ``G = G - 1``; with ``G = 0``
+it copies physical block ``N`` to 0, sets ``G = N`` and sets
+``S = (S + 1) mod N``.
 A region of size 1 never moves.
 
 Reads and writes to the moving block wait until the move's write has its
@@ -547,8 +615,9 @@ write. A configuration write completes after it has taken effect.
    * - 0x000
      - ``SLICE_ID``
      - RO
-     - 0x4D530001
-     - Identification; bits [3:0] give the revision (1 for ``base``)
+     - 0x4D530001 in ``base``, 0x4D530002 in ``final``
+     - Identification; bits [3:0] give the revision (1 for ``base``, 2 for
+       ``final``)
    * - 0x001
      - ``TABLE_BASE``
      - RW
@@ -617,12 +686,22 @@ write. A configuration write completes after it has taken effect.
      - RW
      - 0
      - [27:0] gap pointer. A write takes the value as written.
+   * - 0x100 + r
+     - ``KEY[r]``
+     - WO
+     - 0
+     - ``final`` only. [13:0] ``K1``, [29:16] ``K2`` and [45:32] ``K3``, the
+       round keys of region r, all three taken by one write. Reads return
+       zero with status 0. A write is refused with status 2 and changes
+       nothing while a pending entry of region r is valid or ``STATUS`` bit 8
+       is high.
    * - 0x100 to 0x1FF
      - reserved
      - 
      - 
-     - Held for the key registers of the ``final`` revision. In ``base``
-       reads return zero and writes are ignored, both with status 0.
+     - Reads return zero and writes are ignored, both with status 0. In
+       ``base`` this holds for the whole window, in ``final`` for 0x108 to
+       0x1FF.
 
 Every other index answers with status 2, and a read then returns zero.
 
@@ -637,6 +716,16 @@ a core reset or a power loss and writes them back after ``REGION_SIZE[r]``, as
 the Integration chapter gives (section Reset sequence). Without that, every
 block that a gap move has placed is looked for at its old place. A write of
 ``REGION_SIZE[r]`` resets the pointers, so the pointers are written after it.
+
+In ``final`` a write of ``KEY[r]`` gives every block of region r a new place,
+so the region's data can be read back only under the keys that it was written
+under. The slice refuses a key write while the region has work in flight, as
+the table gives, and an accepted key write changes neither the pointers nor the
+write count. A core reset clears every ``KEY[r]`` to zero, and a write of
+``REGION_SIZE[r]`` leaves it unchanged. Keys are write-only, so the firmware
+keeps them in non-volatile storage from the time it writes them and, after a
+core reset, writes them before ``REGION_SIZE[r]`` (Integration chapter,
+section Reset sequence).
 
 Outcomes where requests meet
 ----------------------------
@@ -678,8 +767,17 @@ outstanding work as one entry.
    * - Configuration against traffic
      - A configuration request takes effect when it reaches the match-and-issue
        stage, after every earlier request to the slice and before every later
-       one. The host must not change a region's size, start or gap while
-       requests to that region are outstanding or a move is active.
+       one. In ``final`` a configuration write first waits there until the
+       randomizer stages and the mapping register hold no request, which keeps
+       this order and costs at most five cycles. The host must not change a
+       region's size, start or gap while requests to that region are
+       outstanding or a move is active.
+   * - Key write against traffic (``final`` only)
+     - A write of ``KEY[r]`` while a pending entry of region r is valid (open,
+       filling, reading, writing back or moving) or while ``STATUS`` bit 8 is
+       high is answered with status 2, and every later request maps as before.
+       An accepted write maps every later request of region r under the new
+       keys, and data written under other keys is no longer found.
    * - Flush
      - Requests behind a flush wait until the flush completes.
    * - Full pending table
@@ -706,7 +804,8 @@ Core reset alone
    table cache (by a sweep of 256 cycles after the reset ends). Lines written
    to an open block and not flushed before the reset are lost. The start and
    gap pointers are cleared too, and must be restored by the firmware
-   (section Configuration registers). The media side
+   (section Configuration registers). In ``final`` so are the key registers,
+   which are restored before ``REGION_SIZE[r]``. The media side
    of each slice ends an outbound block write frame that the reset cut short
    with an abort beat, and discards the responses of every frame sent before
    the reset. ``host_req_ready`` is low during the reset, and no slice returns

@@ -194,7 +194,11 @@ configuration requests. ``IDLE_LIMIT`` and the 64-write counter are not
 counted: a write-back or fill may start on any open entry without a line read
 in flight, and a move may start, in any cycle. The ``final`` randomizer is
 left out, because the pending table and the migrating block are keyed ahead
-of it.
+of it. The model gives an entry its media address at the decision, which holds
+for ``base``, where the mapping follows one edge later and the one-cycle
+hold-back covers it. For ``final`` a mapping delay of one to five cycles and
+the mapped flag of the Specification chapter are planned, with the missing wait
+kept as a seeded fault.
 
 Counterexamples
 ---------------

@@ -186,7 +186,11 @@ Slice units
      - Completion request, grant and 128-bit completion beats
      - flops
    * - ``cfg_slice``
-     - Slice configuration registers
+     - Slice configuration registers, with the key registers in ``final``
+     - flops
+   * - ``randomizer``
+     - ``final`` only. Four stages between match-and-issue and the mapping
+       register (section Revision final).
      - flops
 
 The buffer holds 256 words of 128 bits, which is 16 block slots of 16 words.
@@ -236,7 +240,7 @@ numbered by the clock edge that closes it.
 A table-hit read with no conflict reaches the media FIFO at edge 8, one cycle
 inside the limit of 9. In ``final`` the randomizer adds four stages between
 edges 6 and 7, so the command reaches the FIFO at edge 12 against a limit of
-13.
+13 (section Revision final).
 
 Match-and-issue
 ---------------
@@ -272,7 +276,8 @@ Four more rules keep a decision and an event of the same entry apart:
   fill that ends in the same cycle is seen by the next decision.
 * A decision that touches an entry (a merge, a read from the slot or a line
   read) holds back that entry's write-back trigger and its retirement by one
-  cycle.
+  cycle. In ``final`` an entry's media commands also wait for its mapped flag
+  (section Revision final).
 * A write-back frame is taken by the command scheduler only after every line
   merged into the entry is in the slot. A merged line is written into the slot
   in the four cycles after its decision, so a write that merges into a filling
@@ -752,8 +757,9 @@ returned, and the outbound media valid is low.
        lost. The media side of each slice ends a block write frame cut short by
        the reset with an abort beat, and discards the responses of all frames
        sent before the reset, which it has counted. The start and gap pointers
-       are cleared. After the reset the table sweep runs, and only then are
-       the first request credits returned.
+       are cleared, and in ``final`` the key registers too. After the reset
+       the table sweep runs, and only then are the first request credits
+       returned.
    * - ``mediaN_rst_n`` alone
      - Pauses slice N's media traffic and resets the media device's side of
        the channel. The core side keeps its pending table. After the reset it
@@ -776,36 +782,167 @@ Revision final
 --------------
 
 Revision ``final`` adds a keyed three-round Feistel randomizer on each region's
-block offset, ahead of start-gap. Its keys are loaded by configuration writes
-into the window of slice registers held for them (0x100 to 0x1FF). The
-randomizer takes four pipeline stages between match-and-issue and the start-gap
-mapping register, so the table-hit read takes 12 cycles.
+block offset, ahead of start-gap. It is a patch on ``base``. Every rule of this
+chapter and of the Interface chapter holds in both revisions unless it is
+marked as ``final`` only, and nothing in ``base`` changes. The round function,
+the split of the offset and the key registers are given in the Interface
+chapter (sections Randomizer and Configuration registers). Key handling waits
+on the qualification of the module's customer, so the first samples ship as
+``base``.
 
 The pending table and the migrating block stay keyed by the table entry, ahead
 of the randomizer, so match-and-issue and its one-cycle decision are the same in
-both revisions. To find the logical offset of the block it moves, the gap-move
-engine runs the Feistel rounds in inverse, over several cycles, before the move
-enters match-and-issue.
+both revisions.
 
-A Feistel network permutes a range whose size is a power of two, and start-gap
-works modulo the region size. From ``base`` on, ``REGION_SIZE[r]`` therefore
-takes only zero or a power of two and refuses any other size with status 2. The
-Feistel width of each region is log2(N) bits, so the permutation stays within
-the region. A region of one block is not randomized.
+Randomizer pipeline
+~~~~~~~~~~~~~~~~~~~
 
-The testbench of ``final`` must include a case in which a size that is not a
-power of two is refused and changes nothing, and a case in which every offset
-of a region, for several sizes and keys, maps to a distinct media block.
+.. list-table::
+   :header-rows: 1
 
-The randomizer adds about 8% of slice logic. It is placed in the same outline,
-with the same pins and in the same top floorplan, into the area next to
-``start_gap`` that the ``base`` floorplan leaves at lower density. It is made as
-an ECO of the frozen ``base`` database. The RTL change is a patch that the build
+   * - Edge
+     - Stage
+     - Contents
+   * - 6
+     - Match-and-issue
+     - Decision as in ``base``. The request registers beside ``start_gap``
+       take the decision's outputs, the region and the region offset.
+   * - 7
+     - Randomizer stage 1
+     - Round 1, with ``K1`` of the request's region
+   * - 8
+     - Randomizer stage 2
+     - Round 2, with ``K2``
+   * - 9
+     - Randomizer stage 3
+     - Round 3, with ``K3``, which gives ``R``
+   * - 10
+     - Randomizer stage 4
+     - The two start sums of ``R`` that ``base`` forms from ``L``, with the
+       region's start pointer and size. Gap and region base are registered.
+   * - 11
+     - Mapping register
+     - Gap compare and region base sum, as in ``base``
+   * - 12
+     - ``media_if``
+     - Media command written into the outbound FIFO
+
+In ``base`` the start sums are formed from the lookup register in the decision
+cycle. They take most of a cycle (811 ps into ``wrapped_q`` at the first
+placement, run record "First placement of the slice"), and in ``final`` they
+need ``R``, so they move into stage 4. The decision cycle then only loads the
+request registers that ``base`` already has beside ``start_gap``, which carry
+the decision out of ``order_unit``, and nothing is added to the decision path.
+The stages have no stall and advance in every cycle, as the mapping register
+does in ``base``. Each round takes its halves by fixed wiring with masks
+decoded from ``w``, so no shifter is needed. A round is an 8:1 key select, a
+sum of at most 14 bits and an XOR, estimated at about 600 ps with
+clock-to-output, setup, uncertainty and OCV.
+
+``table_hit_read_latency_cycles`` counts, in ``final``, the ``core_clk`` edges
+from the edge that loads the input register of ``host_rx`` to the edge that
+writes the command into the outbound FIFO of ``media_if`` (its write enable
+``out_write``). It is expected to be 12 and must be at most 13. The top
+testbench takes it from the RTL at that write enable, so the phase of the media
+clock does not enter it. The four stages add four cycles to the life of every
+pending entry, which by estimate lowers the sustained rate of the slice workload
+by about 3%, from 0.101 to about 0.098 lines per cycle against its floor of
+0.081.
+
+Configuration writes and keys
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``final`` the keys are read at edges 7 to 9 and the pointers and region base
+at edge 10, up to four cycles after the decision. A configuration write
+therefore waits at match-and-issue until the four stages and the mapping
+register hold no request, and then takes effect as in ``base``. The requests
+behind it wait with it. This costs at most five cycles, and a configuration
+write still takes effect after every earlier request and before every later
+one.
+
+The refusal of a key write (Interface chapter, section Configuration
+registers) is decided in the cycle in which the write would take effect, after
+the stages have drained, so the pending table that it reads has no allocation
+in flight. Because no request is in the stages when a key changes, the three
+rounds of a request always use one key set.
+
+Mapped flag
+~~~~~~~~~~~
+
+The mapping register writes an entry's media address five edges after the
+decision, where ``base`` writes it one edge after. The one-cycle hold-back of
+section Match-and-issue does not cover that gap, so in ``final`` each pending
+entry has a mapped flag. It is cleared at allocation and set when the mapping
+register writes the entry's media address. The command scheduler takes no media
+command of an entry (fill, line read, block write, move read or move write)
+before the flag is set. The request's own command may be taken from the
+mapping register in the cycle in which it writes the address, as in ``base``.
+A write-back or fill trigger can be raised before the flag is set, and its
+command then waits.
+
+Gap moves
+~~~~~~~~~
+
+The engine loads the three keys of its region once, together with the region's
+pointers, and forms the region offset held at physical ``G - 1`` (``N`` at
+``G = 0``) as in ``base``. In ``final`` that offset is ``R``. The engine
+applies rounds 3, 2 and 1 to it with a round circuit of its own, one round a
+cycle, and the move enters match-and-issue with the resulting ``L``. ``STATUS``
+bit 8 is high from the decision of the write that asks for the move, so no key
+write is accepted from then until the pointers have changed. The move's source
+and destination are the physical blocks that the engine forms from the
+pointers, as in ``base``, and they are never formed again through the forward
+rounds.
+
+Assertions
+~~~~~~~~~~
+
+The RTL of ``final`` adds the assertions below to those of section
+Match-and-issue. They are planned and do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Module
+     - Rule
+   * - ``round_keys_stable``
+     - ``randomizer``
+     - The three rounds of a request use one key set.
+   * - ``move_source_maps``
+     - ``start_gap``
+     - The move's source equals the start-gap mapping of the forward rounds of
+       its region offset, under the keys and pointers loaded at the move's
+       start.
+   * - ``mapped_before_command``
+     - ``order_unit``
+     - No media command of an entry is taken before its mapped flag is set,
+       except from the mapping register in the cycle in which it writes the
+       address.
+
+Placement and verification
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The randomizer adds about 8% of slice logic. It is made as an ECO of the
+frozen ``base`` database, in the same outline, with the same pins and in the
+same top floorplan. Its cells are placed into free sites of a box beside
+``start_gap``, and the utilization of ``final`` is counted from its synthesized
+netlist, as the Floorplan and clocking chapter gives (sections Slice outline
+and Standard-cell regions). The key registers (eight of 42 bits) and the four
+stages are about 520 flops, and the round keys are held to 14 bits so that the
+whole fits within the limit of 56%. The RTL change is a patch that the build
 applies to a copy, so that the ``base`` RTL and scripts stay as they are, and
 the ECO has a sign-off configuration of its own with the same limits. Placing the
 new cells only into free sites leaves the ``base`` placement in place, as the
 open-site mode does in "What's the difference between occupied_site, open_site
 and freeze_silicon physical ECO modes?" (section Technical Explanation).
+
+The reference model of ``final`` computes every media block from the formulas
+of the Interface chapter, and the testbenches of ``final`` compare each media
+address with it, so a randomizer that ignores its keys or runs its rounds out
+of order fails. The ``base`` run ``+test=region_size`` runs unchanged in
+``final``. The runs and checks planned for ``final`` are listed in the Design
+review chapter (DR-18 to DR-29). None of them has been built yet.
 
 RTL freeze
 ----------
