@@ -6,7 +6,10 @@ below is a case worked through the plan that failed, with its severity, the
 change made to the plan and the test or run that covers it. No target was
 relaxed. A change to the architecture gets the same review. Findings DR-13 to
 DR-17 came from a second review of the plan, after the RTL freeze of revision
-``base``.
+``base``. Findings DR-18 onwards come from a review of the final revision's
+plan. Their fixes are in the plan of revision ``final`` and change nothing in
+``base``, and the runs and checks that cover them are planned for revision
+``final`` and do not exist yet.
 
 Testbench runs are named by their ``+test=`` argument. ``make bench-slice`` and
 ``make bench-top`` run every run of the slice and the top testbench. The hazard
@@ -254,3 +257,216 @@ every run. The Murphi models and their seeded faults (``make model`` and
      - SRAMs are placed only at R0, R180, MX or MY. The slice already uses
        upright columns at R0 and MY.
      - Floorplan check ``make slice-check-floorplan`` and its bad case.
+   * - DR-18
+     - A write to logical block 1 of an 8-block region is decided one cycle
+       before a key write to that region. Its round 1 uses the old key and its
+       rounds 2 and 3 the new ones, so it goes to a block that belongs to
+       neither map and overwrites another block's data. Pointers and region
+       base, read four cycles after the decision, have the same fault, and
+       keys written as separate round registers map the requests between the
+       writes under a mix of keys.
+     - high
+     - Accepted with a change. In ``final`` every configuration write, not
+       only the region registers, waits at match-and-issue until the four
+       randomizer stages and the mapping register hold no request (at most
+       five cycles), so it takes effect after every earlier request as in
+       ``base``. The three round keys of a region are one register,
+       ``KEY[r]``, taken by one write.
+     - Slice testbench ``+test=key_write_order`` (requests to one region
+       followed 0 to 6 cycles later by writes of ``REGION_BASE``,
+       ``REGION_START``, ``KEY`` of that region, which is refused, and ``KEY``
+       of an idle region, which is taken, with the reference model mapping
+       every earlier request under the old values) and assertion
+       ``round_keys_stable``, planned for revision ``final``.
+   * - DR-19
+     - All eight blocks of a region are written and flushed, and the keys are
+       changed. A read of logical 5 returns logical 2's data. An entry still
+       open under the old keys is written back over a block that the new keys
+       give to another logical block, and a second entry for that media block
+       can open beside it, which ``one_entry_per_block`` does not see.
+     - high
+     - Accepted with a change. A key write gives every block of its region a
+       new place, so data written under other keys is lost to the host. The
+       slice refuses a key write with status 2 and no change while a pending
+       entry of its region is valid or ``STATUS`` bit 8 is high. Bit 8 covers a
+       move of any region, not only the key's own, so the refusal matches the
+       flag that the firmware reads. The Interface chapter has the outcome
+       "Key write against traffic", and the Integration chapter the host
+       obligation.
+     - Slice testbench ``+test=key_write_refused`` (a key write against an
+       open, filling and reading entry of the region and against a move asked
+       for and active, each answered with status 2 and no change in later
+       reads) and ``+test=key_write_idle`` (a key write after a flush,
+       answered with status 0, with every offset then at the reference
+       model's new place), planned for revision ``final``.
+   * - DR-20
+     - The sixth move of a region at ``S = 0``, ``G = 3`` copies physical
+       block 2 to 3, found as logical 0 under the old keys. A key write
+       between the move's decision and its response lets a write to logical
+       7, which the new keys place at physical 2, land in the block that then
+       becomes the gap, and it is lost. A key write during the inverse rounds
+       would mix two key sets.
+     - high
+     - Accepted. The refusal of DR-19 covers it, because bit 8 is high from
+       the decision of the write that asks for the move. The engine loads its
+       region's three keys once, with its pointers, and runs the inverse
+       rounds with them. The move's source and destination stay the physical
+       blocks that the engine forms from the pointers, as in ``base``, and
+       are never formed again through the forward rounds.
+     - Slice testbench ``+test=key_write_gap_move`` (a key write in every
+       cycle from the 64th write of a region to the move's response, each
+       refused, and the moved data checked at its destination) and assertion
+       ``move_source_maps``, planned for revision ``final``.
+   * - DR-21
+     - The plan gives only the window 0x100 to 0x1FF. Firmware cannot tell
+       which index holds which key or how wide a key is, the reference model
+       cannot predict any media address, and ``SLICE_ID`` has no value for
+       ``final``.
+     - high
+     - Accepted. ``KEY[r]`` at 0x100 + r, write-only, with ``K1``, ``K2`` and
+       ``K3`` in bits [13:0], [29:16] and [45:32]. The round function is
+       ``F(v, k) = (v + k) mod 2^m``, with ``m`` the width of the half that it
+       is XORed into, and the rounds are given as formulas in the Interface
+       chapter (section Randomizer). ``SLICE_ID`` reads 0x4D530002 in
+       ``final``.
+     - Reference model of ``final`` computing the media block from the
+       formulas. Slice testbench ``+test=randomizer_map`` (the exact media
+       block of every request against the model, for sizes 2 to 32 and three
+       key sets, all-zero and all-one keys among them) and ``+test=config``
+       reading ``SLICE_ID``, planned for revision ``final``.
+   * - DR-22
+     - An 8-block region has 3 bits, which a balanced Feistel cannot split
+       evenly. Padding to 4 bits maps offsets 4 to 7 outside the region, and
+       keeping the low 3 bits with a round that is not invertible maps two
+       offsets to one block. A region of two blocks leaves one half empty.
+     - medium
+     - Accepted. The even bits of the offset form ``E`` (``ceil(w/2)`` bits)
+       and the odd bits ``O`` (``floor(w/2)`` bits), by fixed wiring with masks
+       decoded from the width. Each round is its own inverse, so the map is a
+       permutation at every width from 1 to 27. With ``w = 1`` only round 2
+       acts, a region of one block has ``R = 0``, and a region of size zero
+       still answers status 2.
+     - ``make check-randomizer`` (an equivalence proof that the inverse after
+       the forward rounds is the identity at every width from 1 to 27 for any
+       keys, exhaustive simulation up to ``w = 20``, and a check that changing
+       any key bit that its round uses changes the map of some offset at every
+       width from 2 to 27). Slice testbench ``+test=randomizer_map`` at
+       ``N = 2``, 8 and 32. Both planned for revision ``final``.
+   * - DR-23
+     - In ``final`` a read of index 0x100 and a write of index 0x1F0 have no
+       stated result, so neither firmware for both revisions nor a testbench
+       can predict them.
+     - medium
+     - Accepted with a change. A read of ``KEY[r]`` returns zero with status
+       0, so keys are not read back over the host path, and 0x108 to 0x1FF
+       behave as in ``base``. The proposed key flags in ``STATUS`` [23:16] are
+       not added, because the status of each key write's completion already
+       shows whether it was taken, and a core reset clears every key at once.
+     - Slice testbench ``+test=key_registers`` (a read of every index from
+       0x100 to 0x1FF, before and after key writes, and writes to 0x108 to
+       0x1FF followed by a check that the map is unchanged), planned for
+       revision ``final``.
+   * - DR-24
+     - A region with keys loaded and ``G = 3`` is flushed, its pointers are
+       saved, and the core is reset. The firmware restores base, size, start
+       and gap as the reset sequence gives, but the reset cleared the keys. A
+       read of logical 0 returns logical 5's data, and a write to logical 3
+       overwrites logical 6's block.
+     - high
+     - Accepted. A core reset clears every ``KEY[r]``. A write of
+       ``REGION_SIZE[r]`` leaves the keys, and a key write leaves the pointers
+       and the write count. The firmware keeps the keys in non-volatile
+       storage from the time it writes them and, after a core reset, writes
+       ``KEY[r]`` before ``REGION_SIZE[r]`` (Integration chapter, reset
+       sequence and host obligations, ``final`` only). A media reset alone
+       leaves the keys, and its replay sends recorded media addresses.
+     - Slice testbench ``+test=key_restore`` (keys loaded, writes, flush,
+       pointers saved, core reset, restore in the stated order, every block
+       read, with a request in the first cycle that the credits allow) and
+       ``+test=media_reset`` with keys loaded, planned for revision ``final``.
+   * - DR-25
+     - Entry 3 has just retired from block Z. A write to block X allocates it
+       at edge 6, and a read of block Y at edge 7 starts the write-back of
+       entry 3 as the lowest open entry. X lacks lines, so its block read is
+       framed at edge 9 or 10 with Z's media address, because X's address
+       arrives only at edge 11. Z's lines fill X's slot and are later
+       written back as X.
+     - high
+     - Accepted. Each pending entry has a mapped flag, cleared at allocation
+       and set when the mapping register writes the entry's media address.
+       No media command of the entry is taken before the flag is set, except
+       the request's own command from the mapping register in that cycle.
+       Triggers may be raised earlier and wait.
+     - Hazard testbench ``+test=unmapped_trigger`` (an allocation followed 0
+       to 6 cycles later by a request that needs an entry, by a flush and by a
+       gap move of the same block, with the previous owner's block holding
+       other data), assertion ``mapped_before_command``, and the pipeline
+       model with a mapping delay of one to five cycles and the missing wait
+       as a seeded fault, planned for revision ``final``.
+   * - DR-26
+     - ``table_hit_read_latency_cycles`` is read at the media port after the
+       FIFO crossing and gives 9 in ``base``, where the command enters the FIFO
+       at edge 8. In ``final`` the same count reads 13 with the FIFO write at
+       edge 12, and a phase of the media clock that adds one core cycle to the
+       crossing reads 14 and fails.
+     - medium
+     - Accepted. In ``final`` the figure counts ``core_clk`` edges from the
+       edge that loads the input register of ``host_rx`` to the edge that
+       writes the command into the outbound FIFO of ``media_if``. It is
+       expected to be 12 and must be at most 13. The ``base`` figure stays as
+       measured at the media port.
+     - Top testbench ``+test=latency`` with the count at the FIFO's write
+       enable, at eight phase offsets of the media clock across its period,
+       each giving 12, planned for revision ``final``.
+   * - DR-27
+     - The plan places the randomizer in an area of lower density beside
+       ``start_gap``, which the frozen database does not have, since it was
+       placed at one target density and then took the clock tree, repair and
+       hold cells. The limit of 56% is defined at the floorplan, which the ECO
+       does not have. The room of 547 um2 holds about 300 um2 of new logic
+       with 14-bit keys, but up to about 580 um2 with keys carried down the
+       stages and a split by shifting.
+     - medium
+     - Accepted with a change of box. The utilization of ``final`` is the
+       synthesized netlist of the ``final`` RTL, counted as for ``base``, over
+       10,833 um2, at most 56%. Round keys are at most 14 bits and are not
+       carried down the stages. The ECO places the new cells into free sites
+       of a box south of the buffer and west of the west table column (x 0 to
+       46 um, y 0 to 44 um), where ``start_gap`` stands, instead of the box
+       beside the buffer that was proposed, and fails if the box holds fewer
+       free sites than 1.5 times the new cell area.
+     - The ``final`` ECO placement with the floorplan check extended to the
+       ``final`` utilization and a free-site report of the box, and the check
+       of placement, keep-out and pins run unchanged on the ECO database,
+       planned for revision ``final``. The free sites of the box are to be
+       counted on the frozen ``base`` database before the ECO script is
+       written.
+   * - DR-28
+     - The plan gives four stages for three rounds and no more. A round whose
+       halves are formed by shifting to a split that depends on the width
+       needs about 1,030 ps against 941 ps. The start sums, which ``base``
+       forms from the lookup register in the decision cycle in about 811 ps,
+       cannot stay there, because they need the randomized offset.
+     - medium
+     - Accepted with a change of stage contents. The decision cycle loads the
+       request registers beside ``start_gap`` as in ``base``, which carry the
+       decision out of ``order_unit``, so no stage is spent on carrying it
+       alone. Stages 1, 2 and 3 each select their key by region and compute
+       one round on the fixed split, stage 4 forms the start sums of ``R``, and
+       the mapping register is that of ``base``. Nothing is added to the
+       decision path.
+     - Slice sign-off setup at SS on the ECO database, with the worst path
+       through each new stage reported (at least 100 ps of slack expected in
+       stages 1 to 3) and the worst path of ``base`` unchanged, planned for
+       revision ``final``.
+   * - DR-29
+     - The planned case that every offset of a region maps to a distinct media
+       block passes with a randomizer that is the identity, ignores its keys
+       or runs its rounds in the wrong order. The largest region cannot be
+       enumerated through the slice's ports.
+     - medium
+     - Accepted. The case is replaced by the exact comparison with the
+       reference model at small sizes (DR-21) and by the proof over every
+       width with the check of every key bit (DR-22).
+     - Slice testbench ``+test=randomizer_map`` and ``make
+       check-randomizer``, planned for revision ``final``.
