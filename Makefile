@@ -17,6 +17,7 @@ export FLOW_HOME
 -include tests/unit.mk
 -include doc/doc.mk
 -include tests/checks.mk
+-include eco/eco_tb.mk
 
 help:
 	@echo "targets: test model bench slice-place top-place signoff"
