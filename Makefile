@@ -18,6 +18,7 @@ export FLOW_HOME
 -include doc/doc.mk
 -include tests/checks.mk
 -include eco/eco.mk
+-include eco/eco_tb.mk
 
 help:
 	@echo "targets: test model bench slice-place top-place signoff"
