@@ -7,9 +7,14 @@ change made to the plan and the test or run that covers it. No target was
 relaxed. A change to the architecture gets the same review. Findings DR-13 to
 DR-17 came from a second review of the plan, after the RTL freeze of revision
 ``base``. Findings DR-18 onwards come from a review of the final revision's
-plan. Their fixes are in the plan of revision ``final`` and change nothing in
-``base``, and the runs and checks that cover them are planned for revision
-``final`` and do not exist yet.
+plan. Their fixes are in the RTL patch of revision ``final`` and change nothing
+in ``base``. Their runs were made on commit 2c6c02c with ``make
+bench-slice-final``, ``make bench-slice-hazards-final``, ``make
+bench-top-final``, ``make check-randomizer``, ``make check-randomizer-bad``,
+``make model-final`` and ``make model-final-faults``, and a row marks each
+check that passed. Mutants, coverage, gate-level simulation, equivalence, the
+ECO and sign-off have not been run on ``final``, and the checks that rest on
+them are marked as planned.
 
 Testbench runs are named by their ``+test=`` argument. ``make bench-slice`` and
 ``make bench-top`` run every run of the slice and the top testbench. The hazard
@@ -18,9 +23,10 @@ that drives each counterexample of the pipeline model at the slice's ports,
 sweeping the request across the cycles around the event, and fails a sweep that
 did not cross it. ``make bench-slice-hazards`` runs it, and on commit 1e2ba43
 its six runs passed in 9 s together. The RTL assertions named below are
-given in the Specification chapter, section Match-and-issue, and are checked in
-every run. The Murphi models and their seeded faults (``make model`` and
-``make model-faults``) are described in the Models chapter.
+given in the Specification chapter, sections Match-and-issue and, for
+``final``, Revision final, and are checked in every run. The Murphi models and
+their seeded faults (``make model`` and ``make model-faults``) are described in
+the Models chapter.
 
 .. list-table::
    :header-rows: 1
@@ -85,8 +91,9 @@ every run. The Murphi models and their seeded faults (``make model`` and
      - Top testbench ``+test=latency``: ``table_hit_read_latency_cycles`` at
        most 9 and ``write_burst_interval_cycles`` at most 4.0, which runs the
        whole credit loop through the top. Slice testbench ``+test=workload``:
-       ``credit_loop_cycles`` (the slice's part of the loop) at most 12. The
-       limit of 13 for ``final`` is not yet covered.
+       ``credit_loop_cycles`` (the slice's part of the loop) at most 12. In
+       ``final`` the latency run gives 12 against its limit of 13 (DR-26) and
+       4.00 for the burst.
    * - DR-04
      - A line every four cycles uses every buffer port cycle, while a written
        block needs 16 more port cycles to be written back and the media
@@ -247,8 +254,8 @@ every run. The Murphi models and their seeded faults (``make model`` and
      - From ``base`` on, ``REGION_SIZE`` takes only zero or a power of two and
        answers any other size with status 2 and no change. The Feistel width
        of a region is log2(N) bits.
-     - Slice testbench ``+test=region_size``. The mapping of every offset in
-       ``final`` is in that revision's test plan and not yet built.
+     - Slice testbench ``+test=region_size``, in both revisions. In
+       ``final`` slice testbench ``+test=randomizer_map`` (DR-21).
    * - DR-17
      - The first arrangement of the table SRAMs, two facing rows turned R270
        and R90, cannot be built, because the FinFET process does not allow
@@ -267,17 +274,18 @@ every run. The Murphi models and their seeded faults (``make model`` and
        writes under a mix of keys.
      - high
      - Accepted with a change. In ``final`` every configuration write, not
-       only the region registers, waits at match-and-issue until the four
-       randomizer stages and the mapping register hold no request (at most
-       five cycles), so it takes effect after every earlier request as in
-       ``base``. The three round keys of a region are one register,
-       ``KEY[r]``, taken by one write.
-     - Slice testbench ``+test=key_write_order`` (requests to one region
-       followed 0 to 6 cycles later by writes of ``REGION_BASE``,
-       ``REGION_START``, ``KEY`` of that region, which is refused, and ``KEY``
+       only the region registers, waits at match-and-issue until the request
+       registers and the four randomizer stages hold no request (at most five
+       cycles), so it takes effect after every earlier request as in ``base``.
+       The three round keys of a region are one register, ``KEY[r]``, taken by
+       one write, for which the configuration data reaching match-and-issue
+       is widened from 32 to 46 bits.
+     - Slice testbench ``+test=key_write_order`` (a read and a write of one
+       region followed 0 to 6 cycles later by a write of ``REGION_BASE``,
+       ``REGION_START``, ``KEY`` of that region, which is refused, or ``KEY``
        of an idle region, which is taken, with the reference model mapping
        every earlier request under the old values) and assertion
-       ``round_keys_stable``, planned for revision ``final``.
+       ``round_keys_stable``. Passed.
    * - DR-19
      - All eight blocks of a region are written and flushed, and the keys are
        changed. A read of logical 5 returns logical 2's data. An entry still
@@ -294,11 +302,14 @@ every run. The Murphi models and their seeded faults (``make model`` and
        "Key write against traffic", and the Integration chapter the host
        obligation.
      - Slice testbench ``+test=key_write_refused`` (a key write against an
-       open, filling and reading entry of the region and against a move asked
-       for and active, each answered with status 2 and no change in later
-       reads) and ``+test=key_write_idle`` (a key write after a flush,
-       answered with status 0, with every offset then at the reference
-       model's new place), planned for revision ``final``.
+       open, filling, reading and writing-back entry of the region, a read
+       whose completion is held back, and a move of another region asked for
+       and active, each answered with status 2, and the map checked
+       unchanged) and ``+test=key_write_idle`` (key writes after a flush,
+       answered with status 0, every offset then at the reference model's new
+       place, and the first keys written again finding the first data). Top
+       testbench ``+test=keys`` (a key write refused behind an open block in
+       every slice). Passed.
    * - DR-20
      - The sixth move of a region at ``S = 0``, ``G = 3`` copies physical
        block 2 to 3, found as logical 0 under the old keys. A key write
@@ -310,13 +321,19 @@ every run. The Murphi models and their seeded faults (``make model`` and
      - Accepted. The refusal of DR-19 covers it, because bit 8 is high from
        the decision of the write that asks for the move. The engine loads its
        region's three keys once, with its pointers, and runs the inverse
-       rounds with them. The move's source and destination stay the physical
-       blocks that the engine forms from the pointers, as in ``base``, and
-       are never formed again through the forward rounds.
-     - Slice testbench ``+test=key_write_gap_move`` (a key write in every
-       cycle from the 64th write of a region to the move's response, each
-       refused, and the moved data checked at its destination) and assertion
-       ``move_source_maps``, planned for revision ``final``.
+       rounds with them, one a cycle. The move's source and destination stay
+       the physical blocks that the engine forms from the pointers, as in
+       ``base``, and are never formed again through the forward rounds.
+     - Slice testbench ``+test=key_write_gap_move`` (eleven moves of an
+       8-block region through the wrap at gap 0, with key writes from the
+       64th write until the move's block write has been sent, one in three to
+       another region, each refused, and the moved data checked after each
+       move) and assertion ``move_source_maps``. Passed, with 70 to 156
+       refused key writes a move. A key write in every cycle cannot be sent,
+       because the engine loads its region only in a cycle in which the
+       lookup register is empty, and back-to-back key writes would hold the
+       move off. The run therefore leaves a gap of up to three cycles before
+       every fourth key write.
    * - DR-21
      - The plan gives only the window 0x100 to 0x1FF. Firmware cannot tell
        which index holds which key or how wide a key is, the reference model
@@ -331,9 +348,12 @@ every run. The Murphi models and their seeded faults (``make model`` and
        ``final``.
      - Reference model of ``final`` computing the media block from the
        formulas. Slice testbench ``+test=randomizer_map`` (the exact media
-       block of every request against the model, for sizes 2 to 32 and three
-       key sets, all-zero and all-one keys among them) and ``+test=config``
-       reading ``SLICE_ID``, planned for revision ``final``.
+       block of every offset against the model, at sizes 1, 2, 8 and 32
+       under five key sets, zero, all ones and the listed (5, 3, 6) among
+       them, with the pointers at reset and then moved, the listed map of the
+       Interface chapter, and sizes 24, 12, 3 and 33 refused with no change).
+       Slice testbench ``+test=config`` and top testbench ``+test=config``
+       reading ``SLICE_ID``. Passed.
    * - DR-22
      - An 8-block region has 3 bits, which a balanced Feistel cannot split
        evenly. Padding to 4 bits maps offsets 4 to 7 outside the region, and
@@ -346,12 +366,16 @@ every run. The Murphi models and their seeded faults (``make model`` and
        permutation at every width from 1 to 27. With ``w = 1`` only round 2
        acts, a region of one block has ``R = 0``, and a region of size zero
        still answers status 2.
-     - ``make check-randomizer`` (an equivalence proof that the inverse after
-       the forward rounds is the identity at every width from 1 to 27 for any
-       keys, exhaustive simulation up to ``w = 20``, and a check that changing
-       any key bit that its round uses changes the map of some offset at every
-       width from 2 to 27). Slice testbench ``+test=randomizer_map`` at
-       ``N = 2``, 8 and 32. Both planned for revision ``final``.
+     - ``make check-randomizer``, a property proof on the reference model's
+       rounds for any keys and offset at every width from 1 to 27 (the
+       inverse after the forward rounds is the identity, the result stays in
+       the region, and exactly the key bits that a round uses change the
+       map), then a simulation of the listed map, 1,403 vectors of the Python
+       model and every offset up to ``w = 20`` under six key sets. ``make
+       check-randomizer-bad`` (three wrong rounds, each caught). Slice
+       testbench ``+test=randomizer_map`` at ``N`` = 1, 2, 8 and 32 (DR-21).
+       Passed. The proof covers the model, and the RTL's rounds are compared
+       with it only by simulation at the sizes that the testbenches use.
    * - DR-23
      - In ``final`` a read of index 0x100 and a write of index 0x1F0 have no
        stated result, so neither firmware for both revisions nor a testbench
@@ -363,9 +387,11 @@ every run. The Murphi models and their seeded faults (``make model`` and
        not added, because the status of each key write's completion already
        shows whether it was taken, and a core reset clears every key at once.
      - Slice testbench ``+test=key_registers`` (a read of every index from
-       0x100 to 0x1FF, before and after key writes, and writes to 0x108 to
-       0x1FF followed by a check that the map is unchanged), planned for
-       revision ``final``.
+       0x100 to 0x1FF, before and after key writes, writes to 0x108 to 0x1FF
+       and key writes of other regions, each followed by a check that the map
+       is unchanged). Top testbench ``+test=keys`` (keys read as zero in
+       every slice, and the media addresses of six regions under changed and
+       restored keys). Passed.
    * - DR-24
      - A region with keys loaded and ``G = 3`` is flushed, its pointers are
        saved, and the core is reset. The firmware restores base, size, start
@@ -380,10 +406,13 @@ every run. The Murphi models and their seeded faults (``make model`` and
        ``KEY[r]`` before ``REGION_SIZE[r]`` (Integration chapter, reset
        sequence and host obligations, ``final`` only). A media reset alone
        leaves the keys, and its replay sends recorded media addresses.
-     - Slice testbench ``+test=key_restore`` (keys loaded, writes, flush,
-       pointers saved, core reset, restore in the stated order, every block
-       read, with a request in the first cycle that the credits allow) and
-       ``+test=media_reset`` with keys loaded, planned for revision ``final``.
+     - Slice testbench ``+test=key_restore`` (keys loaded, ten moves through
+       the wrap, flush, pointers saved, core reset, restore in the stated
+       order with a request at the first credit, every line read back, then
+       media resets in mid-traffic and while idle with a read in the first
+       cycle after the reset, and a restore without the keys, which reads 32
+       of 32 lines wrong). Slice testbench ``+test=media_reset`` and
+       ``+test=core_reset`` with keys loaded. Passed.
    * - DR-25
      - Entry 3 has just retired from block Z. A write to block X allocates it
        at edge 6, and a read of block Y at edge 7 starts the write-back of
@@ -392,17 +421,24 @@ every run. The Murphi models and their seeded faults (``make model`` and
        arrives only at edge 11. Z's lines fill X's slot and are later
        written back as X.
      - high
-     - Accepted. Each pending entry has a mapped flag, cleared at allocation
-       and set when the mapping register writes the entry's media address.
-       No media command of the entry is taken before the flag is set, except
+     - Accepted. The mapped flag that ``base`` already holds (``phys_valid``),
+       cleared at allocation and set when the mapping register writes the
+       entry's media address, now holds back the command scheduler instead
+       of the write-back trigger and the choice of the entry to evict. No
+       media command of the entry is taken before the flag is set, except
        the request's own command from the mapping register in that cycle.
-       Triggers may be raised earlier and wait.
-     - Hazard testbench ``+test=unmapped_trigger`` (an allocation followed 0
-       to 6 cycles later by a request that needs an entry, by a flush and by a
-       gap move of the same block, with the previous owner's block holding
-       other data), assertion ``mapped_before_command``, and the pipeline
-       model with a mapping delay of one to five cycles and the missing wait
-       as a seeded fault, planned for revision ``final``.
+       Triggers may be raised earlier and their commands wait.
+     - Hazard testbench ``+test=unmapped_trigger`` (an allocation followed
+       by a read that needs an entry, 0 to 6 cycles later and once decided
+       in the next cycle, by a flush 0 to 6 cycles later, and by a gap move
+       of the same block, with the previous owner's block holding other
+       data), assertion ``mapped_before_command``, and the pipeline model of
+       ``final`` with the mapping in any cycle after the allocation and
+       seeded fault 10. Passed. A monitor added to a copy of the RTL saw the
+       trigger raised before the mapping in five of the eight read spacings
+       and five of the seven flush spacings, since a flush triggers while it
+       waits for the stages to drain, and in none of the gap move spacings,
+       where the move is decided only after the mapping.
    * - DR-26
      - ``table_hit_read_latency_cycles`` is read at the media port after the
        FIFO crossing and gives 9 in ``base``, where the command enters the FIFO
@@ -412,12 +448,11 @@ every run. The Murphi models and their seeded faults (``make model`` and
      - medium
      - Accepted. In ``final`` the figure counts ``core_clk`` edges from the
        edge that loads the input register of ``host_rx`` to the edge that
-       writes the command into the outbound FIFO of ``media_if``. It is
-       expected to be 12 and must be at most 13. The ``base`` figure stays as
-       measured at the media port.
+       writes the command into the outbound FIFO of ``media_if``. It must be
+       at most 13. The ``base`` figure stays as measured at the media port.
      - Top testbench ``+test=latency`` with the count at the FIFO's write
-       enable, at eight phase offsets of the media clock across its period,
-       each giving 12, planned for revision ``final``.
+       enable, at eight phase offsets of the media clock across its period.
+       Passed, 12 at every phase.
    * - DR-27
      - The plan places the randomizer in an area of lower density beside
        ``start_gap``, which the frozen database does not have, since it was
@@ -435,12 +470,12 @@ every run. The Murphi models and their seeded faults (``make model`` and
        46 um, y 0 to 44 um), where ``start_gap`` stands, instead of the box
        beside the buffer that was proposed, and fails if the box holds fewer
        free sites than 1.5 times the new cell area.
-     - The ``final`` ECO placement with the floorplan check extended to the
+     - Synthesis of ``final`` gives 54.74% with 411 um2 of new logic
+       (Specification chapter, section Revision final). Planned and not run:
+       the free sites of the box counted on the frozen ``base`` database, the
+       ``final`` ECO placement with the floorplan check extended to the
        ``final`` utilization and a free-site report of the box, and the check
-       of placement, keep-out and pins run unchanged on the ECO database,
-       planned for revision ``final``. The free sites of the box are to be
-       counted on the frozen ``base`` database before the ECO script is
-       written.
+       of placement, keep-out and pins run unchanged on the ECO database.
    * - DR-28
      - The plan gives four stages for three rounds and no more. A round whose
        halves are formed by shifting to a split that depends on the width
@@ -457,8 +492,8 @@ every run. The Murphi models and their seeded faults (``make model`` and
        decision path.
      - Slice sign-off setup at SS on the ECO database, with the worst path
        through each new stage reported (at least 100 ps of slack expected in
-       stages 1 to 3) and the worst path of ``base`` unchanged, planned for
-       revision ``final``.
+       stages 1 to 3) and the worst path of ``base`` unchanged. Planned and not
+       run.
    * - DR-29
      - The planned case that every offset of a region maps to a distinct media
        block passes with a randomizer that is the identity, ignores its keys
@@ -469,4 +504,4 @@ every run. The Murphi models and their seeded faults (``make model`` and
        reference model at small sizes (DR-21) and by the proof over every
        width with the check of every key bit (DR-22).
      - Slice testbench ``+test=randomizer_map`` and ``make
-       check-randomizer``, planned for revision ``final``.
+       check-randomizer``. Passed.

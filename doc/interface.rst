@@ -763,13 +763,15 @@ outstanding work as one entry.
      - Requests to the moving block wait from the move's decision until its
        pointers have changed. Other blocks see only latency: the move takes a
        pending entry ahead of other allocations and, with none free, starts
-       the write-back of the lowest-numbered open block.
+       the write-back of the lowest-numbered open block. A move that is asked
+       for starts only in a cycle in which no request waits at
+       match-and-issue, so requests sent back to back hold it off.
    * - Configuration against traffic
      - A configuration request takes effect when it reaches the match-and-issue
        stage, after every earlier request to the slice and before every later
-       one. In ``final`` a configuration write first waits there until the
-       randomizer stages and the mapping register hold no request, which keeps
-       this order and costs at most five cycles. The host must not change a
+       one. In ``final`` a configuration write first waits there until no
+       earlier request is left in the randomizer stages, which keeps this
+       order and costs at most five cycles. The host must not change a
        region's size, start or gap while requests to that region are
        outstanding or a move is active.
    * - Key write against traffic (``final`` only)
@@ -777,7 +779,10 @@ outstanding work as one entry.
        filling, reading, writing back or moving) or while ``STATUS`` bit 8 is
        high is answered with status 2, and every later request maps as before.
        An accepted write maps every later request of region r under the new
-       keys, and data written under other keys is no longer found.
+       keys, and data written under other keys is no longer found. Refused
+       key writes sent back to back hold off a move that is asked for, as
+       other requests do (case "Gap move against traffic"), so bit 8 stays
+       high while they last.
    * - Flush
      - Requests behind a flush wait until the flush completes.
    * - Full pending table

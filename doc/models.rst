@@ -149,6 +149,9 @@ alike, so a fault that corrupts any line shows on the chosen one in some run.
    * - Requests
      - read and write of every line, gap move
      - read and write of every line, gap move
+   * - Media address of an entry
+     - at the decision, or in any later cycle in ``final``
+     - at the decision, ``base`` only
 
 The three-block size is cut to one line a block, so it has no fills and no
 line reads of open entries. An earlier form of the model with three blocks,
@@ -194,11 +197,24 @@ configuration requests. ``IDLE_LIMIT`` and the 64-write counter are not
 counted: a write-back or fill may start on any open entry without a line read
 in flight, and a move may start, in any cycle. The ``final`` randomizer is
 left out, because the pending table and the migrating block are keyed ahead
-of it. The model gives an entry its media address at the decision, which holds
-for ``base``, where the mapping follows one edge later and the one-cycle
-hold-back covers it. For ``final`` a mapping delay of one to five cycles and
-the mapped flag of the Specification chapter are planned, with the missing wait
-kept as a seeded fault.
+of it.
+
+The model gives an entry its media address at the decision, which holds for
+``base``, where the mapping follows one edge later and the one-cycle hold-back
+covers it. The model of ``final`` is a patch on it (``eco/tb/final.patch``,
+applied by ``make final-tb``) and is run by ``make model-final``. In that
+model the mapping register may write, in any cycle, the media address of one
+allocated entry that has none yet, so the address arrives in some cycle after
+the allocation. This covers the delay of five cycles in the RTL and every
+other delay. A command of an entry without its address waits and is queued in the
+cycle in which the address is written. An entry holds at most one waiting
+command, and a second one is reported as ``two commands of one entry wait for
+its mapping``. Two cover properties are added, a write-back or fill asked for
+before the mapping and a line read of an open entry before its mapping.
+
+``make model-final`` runs the two-block size only. A run of the three-block
+size of ``final`` had not finished after 15 minutes and was stopped, so the
+mapping delay is not checked with three entries and three blocks.
 
 Counterexamples
 ---------------
@@ -348,8 +364,9 @@ chapters leave open. Each holds in the models and must hold in the RTL.
    after its decision, so the block write is taken only after every merged
    line is in the slot.
 #. The media address of an entry is mapped once, when the entry is
-   allocated. The pointers change only on the status of a move write, and
-   requests to the moving block wait until then.
+   allocated in ``base`` and in a later cycle in ``final``, and no command of
+   the entry is taken before it. The pointers change only on the status of a
+   move write, and requests to the moving block wait until then.
 
 Seeded faults
 -------------
@@ -357,7 +374,11 @@ Seeded faults
 ``make model-faults`` builds each fault below from the model by setting its
 constant ``FAULT``, runs it on one thread so that the first error found is
 always the same, and fails unless the run reports the error listed. The
-pipeline faults run at the two-block size.
+pipeline faults run at the two-block size. ``make model-final-faults`` builds
+pipeline faults 1 to 10 from the model of ``final`` in the same way. Fault 10
+exists only there. Fault 3 reports another error there, because the second
+command of the entry is found while both commands wait for the entry's
+mapping.
 
 .. list-table::
    :header-rows: 1
@@ -391,7 +412,8 @@ pipeline faults run at the two-block size.
      - ``reads wait only for a line read or a fill of their own entry``
    * - pipeline 3
      - A write-back or fill may start on the entry that the decision touches
-     - ``media queue overflows``
+     - ``media queue overflows``, and in ``final`` ``two commands of one entry
+       wait for its mapping``
    * - pipeline 4
      - A write merges into an entry that is writing back (design review
        DR-02)
@@ -412,6 +434,10 @@ pipeline faults run at the two-block size.
    * - pipeline 9
      - The gap move leaves match-and-issue while its block has an entry
      - ``deadlock``
+   * - pipeline 10, ``final`` only
+     - The commands of an entry are queued at once, before the mapping, with
+       the media address that the entry held before (design review DR-25)
+     - ``media holds the latest data of every block without an entry``
 
 Runs
 ----
@@ -450,3 +476,21 @@ it in the C compiler. The run made with the model change (commit cb2238c) gave
 the same state counts in 49 s, 27 s and 136 s, 3 min 54 s in all, and its
 fault run took 2 min 12 s. Times are on the shared 15-core machine and vary
 with its load.
+
+.. list-table:: make model-final at commit 2c6c02c, three threads
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - Pipeline of ``final``, two-block size
+     - 1,815,072
+     - 38,168,436
+     - 143 s
+     - no error
+
+Every cover property of the two-block size was reached, the two of ``final``
+included. ``make model-final-faults`` on the same commit caught all 10 seeded
+faults with the errors listed above in 4 min 16 s.

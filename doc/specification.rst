@@ -172,7 +172,8 @@ Slice units
      - flops
    * - ``start_gap``
      - Start and gap pointers and a 6-bit write counter for each of eight
-       regions, and the gap-move engine
+       regions, the mapping register and the gap-move engine, and in
+       ``final`` stage 4 of the randomizer
      - flops
    * - ``rmw_engine``
      - Line merge into 256-byte block slots, fill, write-back, encoder and
@@ -189,8 +190,9 @@ Slice units
      - Slice configuration registers, with the key registers in ``final``
      - flops
    * - ``randomizer``
-     - ``final`` only. Four stages between match-and-issue and the mapping
-       register (section Revision final).
+     - ``final`` only. Key select and one round in each of stages 1 to 3
+       between match-and-issue and the mapping register (section Revision
+       final).
      - flops
 
 The buffer holds 256 words of 128 bits, which is 16 block slots of 16 words.
@@ -782,13 +784,14 @@ Revision final
 --------------
 
 Revision ``final`` adds a keyed three-round Feistel randomizer on each region's
-block offset, ahead of start-gap. It is a patch on ``base``. Every rule of this
-chapter and of the Interface chapter holds in both revisions unless it is
-marked as ``final`` only, and nothing in ``base`` changes. The round function,
-the split of the offset and the key registers are given in the Interface
-chapter (sections Randomizer and Configuration registers). Key handling waits
-on the qualification of the module's customer, so the first samples ship as
-``base``.
+block offset, ahead of start-gap. It is a patch on the frozen RTL
+(``eco/rtl/final.patch``), which ``make final-rtl`` applies to a copy in
+``build/final/rtl``. Every rule of this chapter and of the Interface chapter
+holds in both revisions unless it is marked as ``final`` only, and nothing in
+``base`` changes. The round function, the split of the offset and the key
+registers are given in the Interface chapter (sections Randomizer and
+Configuration registers). Key handling waits on the qualification of the
+module's customer, so the first samples ship as ``base``.
 
 The pending table and the migrating block stay keyed by the table entry, ahead
 of the randomizer, so match-and-issue and its one-cycle decision are the same in
@@ -806,7 +809,8 @@ Randomizer pipeline
    * - 6
      - Match-and-issue
      - Decision as in ``base``. The request registers beside ``start_gap``
-       take the decision's outputs, the region and the region offset.
+       take the decision's outputs, the region offset, the region as a one-hot
+       value and the region's width ``w`` (5 bits, from its size).
    * - 7
      - Randomizer stage 1
      - Round 1, with ``K1`` of the request's region
@@ -819,7 +823,8 @@ Randomizer pipeline
    * - 10
      - Randomizer stage 4
      - The two start sums of ``R`` that ``base`` forms from ``L``, with the
-       region's start pointer and size. Gap and region base are registered.
+       start pointer and size of the request's region. Gap and region base are
+       registered.
    * - 11
      - Mapping register
      - Gap compare and region base sum, as in ``base``
@@ -827,38 +832,96 @@ Randomizer pipeline
      - ``media_if``
      - Media command written into the outbound FIFO
 
+Stages 1 to 3 are the module ``randomizer``. Each stage selects its round key
+from the eight key registers by the one-hot region, which leaves no decode
+ahead of the sum. It takes its halves by fixed wiring with a mask decoded from
+``w`` and needs no shifter. A round is an 8:1 key select, a sum of at most
+14 bits and an XOR, estimated at about 600 ps with clock-to-output, setup,
+uncertainty and OCV. Stage 4 stays in ``start_gap``. It selects the start
+pointer, size, gap and base of the request's region with its own one-hot
+select, because the shared region select follows the lookup register, which
+holds a later request by then. The stages have no stall and advance in every
+cycle, as the mapping register does in ``base``.
+
 In ``base`` the start sums are formed from the lookup register in the decision
 cycle. They take most of a cycle (811 ps into ``wrapped_q`` at the first
 placement, run record "First placement of the slice"), and in ``final`` they
 need ``R``, so they move into stage 4. The decision cycle then only loads the
 request registers that ``base`` already has beside ``start_gap``, which carry
 the decision out of ``order_unit``, and nothing is added to the decision path.
-The stages have no stall and advance in every cycle, as the mapping register
-does in ``base``. Each round takes its halves by fixed wiring with masks
-decoded from ``w``, so no shifter is needed. A round is an 8:1 key select, a
-sum of at most 14 bits and an XOR, estimated at about 600 ps with
-clock-to-output, setup, uncertainty and OCV.
 
 ``table_hit_read_latency_cycles`` counts, in ``final``, the ``core_clk`` edges
 from the edge that loads the input register of ``host_rx`` to the edge that
 writes the command into the outbound FIFO of ``media_if`` (its write enable
-``out_write``). It is expected to be 12 and must be at most 13. The top
-testbench takes it from the RTL at that write enable, so the phase of the media
-clock does not enter it. The four stages add four cycles to the life of every
-pending entry, which by estimate lowers the sustained rate of the slice workload
-by about 3%, from 0.101 to about 0.098 lines per cycle against its floor of
-0.081.
+``out_write``). It must be at most 13. The top testbench takes it from the RTL
+at that write enable, so the phase of the media clock does not enter it. The
+figures of ``final`` are given below beside those of section Throughput.
+
+.. list-table:: Measured on the RTL and testbenches of revision final at commit 2c6c02c, depth 10, seed 1 (make bench-slice-final and make bench-top-final)
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Limit
+     - ``final``
+     - ``base``, commit 627729b
+   * - ``table_hit_read_latency_cycles``
+     - top testbench ``+test=latency``
+     - at most 13 (9 in ``base``)
+     - 12 at each of eight phases of the media clock
+     - 9, read at the media port
+   * - ``write_burst_interval_cycles``
+     - top testbench ``+test=latency``
+     - at most 4.0
+     - 4.00
+     - 4.00
+   * - ``issue_interval_cycles``
+     - slice testbench ``+test=workload``
+     - at most 4.0
+     - 2.33
+     - 2.33
+   * - ``credit_loop_cycles``
+     - slice testbench ``+test=workload``
+     - at most 12
+     - 10
+     - 10
+   * - ``sustained_lines_per_cycle``
+     - slice testbench ``+test=workload``
+     - at least 0.081
+     - 0.103
+     - 0.101
+   * - ``sustained_lines_per_cycle``
+     - top testbench ``+test=workload``
+     - at least 0.444
+     - 0.504
+     - 0.495
+   * - ``host_lines_per_cycle``
+     - top testbench ``+test=workload``
+     - none
+     - 0.279
+     - 0.248
+   * - ``host_lines_per_cycle_with_misses``
+     - top testbench ``+test=misses``
+     - none
+     - 0.118
+     - 0.125
+
+The four stages add four cycles to the life of every pending entry, which was
+estimated to lower the sustained rate of the slice by about 3%. The slice
+workload gives 0.103 lines per cycle instead, against 0.101 in ``base``. The
+difference has not been analysed.
 
 Configuration writes and keys
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In ``final`` the keys are read at edges 7 to 9 and the pointers and region base
 at edge 10, up to four cycles after the decision. A configuration write
-therefore waits at match-and-issue until the four stages and the mapping
-register hold no request, and then takes effect as in ``base``. The requests
-behind it wait with it. This costs at most five cycles, and a configuration
-write still takes effect after every earlier request and before every later
-one.
+therefore waits at match-and-issue until the request registers and the
+registers of stages 1 to 4 hold no request, and then takes effect as in
+``base``. The mapping register is not waited for, because it reads only what
+stage 4 has registered. The requests behind the write wait with it. This costs
+at most five cycles, and a configuration write still takes effect after every
+earlier request and before every later one.
 
 The refusal of a key write (Interface chapter, section Configuration
 registers) is decided in the cycle in which the write would take effect, after
@@ -866,19 +929,32 @@ the stages have drained, so the pending table that it reads has no allocation
 in flight. Because no request is in the stages when a key changes, the three
 rounds of a request always use one key set.
 
+``KEY[r]`` holds ``K3`` in bits [45:32] of the write data, while ``base`` carries
+only bits [31:0] of configuration data from ``req_in`` through the table lookup
+to match-and-issue. In ``final`` that path (``next_data``, ``rd_data`` and
+``lookup_data``) is 46 bits wide, which adds 28 flops.
+
 Mapped flag
 ~~~~~~~~~~~
 
 The mapping register writes an entry's media address five edges after the
-decision, where ``base`` writes it one edge after. The one-cycle hold-back of
-section Match-and-issue does not cover that gap, so in ``final`` each pending
-entry has a mapped flag. It is cleared at allocation and set when the mapping
-register writes the entry's media address. The command scheduler takes no media
-command of an entry (fill, line read, block write, move read or move write)
-before the flag is set. The request's own command may be taken from the
-mapping register in the cycle in which it writes the address, as in ``base``.
-A write-back or fill trigger can be raised before the flag is set, and its
-command then waits.
+decision, where ``base`` writes it one edge after, so the one-cycle hold-back of
+section Match-and-issue does not cover the gap. Each pending entry has a mapped
+flag (``phys_valid`` in ``order_unit``), which is cleared at allocation and set
+when the mapping register writes the entry's media address. ``base`` already
+has the flag, and there the write-back trigger and the choice of the entry to
+evict wait for it. In ``final`` neither waits. The command scheduler instead
+takes no media command of an entry (fill, line read, block write, move read or
+move write) before the flag is set. A trigger raised earlier changes the
+entry's state at once, and its command waits in the scheduler. The request's
+own command is taken from the mapping register in the cycle in which it writes
+the address, as in ``base``, and does not pass the scheduler.
+
+A trigger can come before the mapping, for example from an allocation that
+needs the entry of the lowest open block or from a flush. A flush triggers the write-back of
+every open entry in each cycle in which it stands in the lookup register,
+including the cycles in which it waits for the stages to drain, so it can
+trigger an entry allocated just before it.
 
 Gap moves
 ~~~~~~~~~
@@ -887,18 +963,24 @@ The engine loads the three keys of its region once, together with the region's
 pointers, and forms the region offset held at physical ``G - 1`` (``N`` at
 ``G = 0``) as in ``base``. In ``final`` that offset is ``R``. The engine
 applies rounds 3, 2 and 1 to it with a round circuit of its own, one round a
-cycle, and the move enters match-and-issue with the resulting ``L``. ``STATUS``
-bit 8 is high from the decision of the write that asks for the move, so no key
-write is accepted from then until the pointers have changed. The move's source
-and destination are the physical blocks that the engine forms from the
-pointers, as in ``base``, and they are never formed again through the forward
-rounds.
+cycle in the state ``MOVE_UNMIX``, and the move enters match-and-issue with the
+resulting ``L``. Each move therefore takes three cycles more than in ``base``
+before it enters match-and-issue. ``STATUS`` bit 8 is high from the decision of
+the write that asks for the move, so no key write is accepted from then until
+the pointers have changed. The move's source and destination are the physical
+blocks that the engine forms from the pointers, as in ``base``, and they are
+never formed again through the forward rounds.
+
+As in ``base``, the engine loads its region only in a cycle in which the lookup
+register is empty. Requests that reach match-and-issue back to back hold the
+move off for as long as they last, and bit 8 stays high meanwhile. Key writes
+sent back to back do the same, and every one of them is refused.
 
 Assertions
 ~~~~~~~~~~
 
 The RTL of ``final`` adds the assertions below to those of section
-Match-and-issue. They are planned and do not exist yet.
+Match-and-issue, and every run of the ``final`` testbenches checks them.
 
 .. list-table::
    :header-rows: 1
@@ -908,17 +990,17 @@ Match-and-issue. They are planned and do not exist yet.
      - Rule
    * - ``round_keys_stable``
      - ``randomizer``
-     - The three rounds of a request use one key set.
+     - The keys of a request's region do not change over the cycles in which
+       its three rounds read them.
    * - ``move_source_maps``
      - ``start_gap``
-     - The move's source equals the start-gap mapping of the forward rounds of
-       its region offset, under the keys and pointers loaded at the move's
-       start.
+     - When the move enters match-and-issue, its source equals the start-gap
+       mapping of the forward rounds of its region offset, under the keys and
+       pointers loaded at the move's start.
    * - ``mapped_before_command``
      - ``order_unit``
-     - No media command of an entry is taken before its mapped flag is set,
-       except from the mapping register in the cycle in which it writes the
-       address.
+     - Every media command that the command scheduler takes finds the mapped
+       flag of its entry set.
 
 Placement and verification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -928,8 +1010,7 @@ frozen ``base`` database, in the same outline, with the same pins and in the
 same top floorplan. Its cells are placed into free sites of a box beside
 ``start_gap``, and the utilization of ``final`` is counted from its synthesized
 netlist, as the Floorplan and clocking chapter gives (sections Slice outline
-and Standard-cell regions). The key registers (eight of 42 bits) and the four
-stages are about 520 flops, and the round keys are held to 14 bits so that the
+and Standard-cell regions). The round keys are held to 14 bits so that the
 whole fits within the limit of 56%. The RTL change is a patch that the build
 applies to a copy, so that the ``base`` RTL and scripts stay as they are, and
 the ECO has a sign-off configuration of its own with the same limits. Placing the
@@ -937,12 +1018,41 @@ new cells only into free sites leaves the ``base`` placement in place, as the
 open-site mode does in "What's the difference between occupied_site, open_site
 and freeze_silicon physical ECO modes?" (section Technical Explanation).
 
+.. list-table:: Synthesis of the slice with make slice-synth at commit 2c6c02c, for final with SLICE_RTL set to the files of build/final/rtl
+   :header-rows: 1
+
+   * - Figure
+     - ``base``
+     - ``final``
+   * - Cells
+     - 26,156
+     - 28,353
+   * - Flops
+     - 10,330
+     - 10,933
+   * - Standard-cell area, each flop at its scan flop
+     - 5,519 um2
+     - 5,930 um2
+   * - Utilization over 10,833 um2 (limit 56%)
+     - 50.95%
+     - 54.74%
+
+Of the 603 added flops, the key registers take 336 (eight of 42 bits) and the
+three round stages about 145. The request registers, stage 4, the move
+engine's keys and round and the wider configuration data take the rest. The
+plan estimated about 520 flops and 300 um2, and the synthesized netlist adds
+411 um2.
+
 The reference model of ``final`` computes every media block from the formulas
 of the Interface chapter, and the testbenches of ``final`` compare each media
 address with it, so a randomizer that ignores its keys or runs its rounds out
-of order fails. The ``base`` run ``+test=region_size`` runs unchanged in
-``final``. The runs and checks planned for ``final`` are listed in the Design
-review chapter (DR-18 to DR-29). None of them has been built yet.
+of order fails. The benches and the models of ``final`` are a patch on ``tb/``
+and ``model/`` (``eco/tb/final.patch``), which ``make final-tb`` applies to a
+copy. Every ``base`` run, ``+test=region_size`` included, runs in ``final`` as
+well. The runs and checks of ``final`` are listed in the Design review chapter
+(DR-18 to DR-29) with their results. Mutants, coverage, gate-level simulation,
+equivalence, the ECO and every layout and sign-off step have not been run on
+``final``.
 
 RTL freeze
 ----------
