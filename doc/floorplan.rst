@@ -96,11 +96,11 @@ synthesized netlist of the ``final`` RTL, counted as for ``base`` (every flop at
 the area of its scan flop, and no buffer, clock tree or hold cell that the
 layout adds). It is taken over the same 10,833 um2, the core less the macros and
 the keep-out. The limit of 56% allows 6,066 um2, which is 547 um2 above the
-5,519 um2 of ``base``. The randomizer is estimated at about 300 um2 with round
-keys of 14 bits, of which the key registers and the four stages take about
-190 um2. Round keys of 28 bits would take about 420 um2, and keys carried down
-the stages together with a split by shifting up to about 580 um2, which is why
-neither is used.
+5,519 um2 of ``base``. The randomizer was estimated at about 300 um2 with round
+keys of 14 bits. Round keys of 28 bits would take about 420 um2, and keys
+carried down the stages together with a split by shifting up to about 580 um2,
+which is why neither is used. Synthesis of the patched RTL of 2c6c02c gives
+5,930 um2, 411 um2 above ``base``, which is 54.74%.
 
 Keep-out
 --------
@@ -434,17 +434,17 @@ Results
      - 0 router violations, 0 in the router's check of the finished layout
    * - Slice utilization, ``final``
      - at most 56%
-     - ``final`` ECO placement, with a free-site report of the box beside
-       ``start_gap``
-     - not yet run
+     - synthesis of the patched RTL, commit 2c6c02c; the free-site report of
+       the box beside ``start_gap`` waits for the ECO placement, not yet run
+     - 54.74%
    * - Slice IR drop
      - at most 1.0%
-     - slice sign-off
-     - not yet run
+     - slice sign-off, ``make signoff`` from a clean checkout of 2241117
+     - 0.33% (VDD), 0.37% (VSS)
    * - Top IR drop
      - at most 2.0%
-     - top sign-off
-     - not yet run
+     - top sign-off, ``make signoff`` from a clean checkout of 2241117
+     - 1.31% (VDD), 1.18% (VSS)
    * - Spine wiring at 56 um
      - no part of the die above capacity
      - top placement on the routed slice views, commit 4fd3197, global route
