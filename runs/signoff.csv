@@ -1,37 +1,40 @@
 name,figure,value
 media_slice,bench_credit_loop_cycles,10
 media_slice,bench_issue_interval_cycles,2.33
-media_slice,bench_sustained_lines_per_cycle,0.045
-media_slice,bench_workload_end_ns,20132.2
-media_slice,bench_workload_start_ns,5605.1
-media_slice,cell_area_um2,6465.56
+media_slice,bench_sustained_end_ns,13951.7
+media_slice,bench_sustained_lines_per_cycle,0.098
+media_slice,bench_sustained_start_ns,6622.3
+media_slice,cell_area_um2,6017.59
 media_slice,core_area_um2,16296
 media_slice,die_area_um2,16365.1
 media_slice,excepted_endpoints,5134
 media_slice,exceptions,18
-media_slice,hold_slack_ns,0.001555
+media_slice,hold_slack_ns,0.00672
 media_slice,max_delays_ns,4.691
 media_slice,period_ns,0.941
-media_slice,power_mw,45.4318
-media_slice,setup_slack_ns,0.029024
-media_slice,synth_cells,26208
+media_slice,power_mw,46.2678
+media_slice,setup_slack_ns,0.010781
+media_slice,synth_cells,26151
 media_slice,timed_endpoints,42993
-media_slice,wire_length_um,293867
-media_top,bench_cycles,7396
-media_top,bench_host_lines_per_cycle,0.219
+media_slice,wire_length_um,279475
+media_top,bench_cycles,7726
+media_top,bench_host_lines_per_cycle,0.25
 media_top,bench_host_lines_per_cycle_with_misses,0.12
+media_top,bench_sustained_end_ns,6826.3
+media_top,bench_sustained_lines_per_cycle,0.497
+media_top,bench_sustained_start_ns,5007.4
 media_top,bench_table_hit_read_latency_cycles,9
 media_top,bench_write_burst_interval_cycles,4
-media_top,cell_area_um2,3918.87
+media_top,cell_area_um2,3513.49
 media_top,core_area_um2,174774
 media_top,die_area_um2,174774
 media_top,excepted_endpoints,458
 media_top,exceptions,10
-media_top,hold_slack_ns,0.00838
+media_top,hold_slack_ns,0.008695
 media_top,max_delays_ns,4.691
 media_top,period_ns,0.941
-media_top,power_mw,367.729
-media_top,setup_slack_ns,0.051798
-media_top,synth_cells,9965
+media_top,power_mw,384.682
+media_top,setup_slack_ns,0.023397
+media_top,synth_cells,9926
 media_top,timed_endpoints,26913
-media_top,wire_length_um,614709
+media_top,wire_length_um,591833

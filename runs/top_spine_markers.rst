@@ -143,3 +143,40 @@ places, because its reports are gone. The layout is that of 219ad8e, and
 later commits that restitch the scan chains change it, so their layouts were
 not checked here. The DRC deck was not run. Only OpenROAD's checker was used,
 and its tiles were moved through the cell grid alone.
+
+Sampled DRC with a second draw
+------------------------------
+
+Sign-off's ``drc`` check runs the deck on a sample of windows. On the layouts
+of 2241117 it ran once more at each level with ``--seed 2``
+(``signoff run CONFIG --only drc --seed 2``), on the same layouts as the
+recorded run, whose DEFs have the same checksums.
+
+.. list-table:: DRC on two draws of windows, layouts of 2241117
+   :header-rows: 1
+
+   * - Level, draw
+     - Windows
+     - Violations beyond the stock rules
+     - Markers in rules that stock blocks break too
+   * - Slice, recorded run
+     - 36 of 169
+     - 0
+     - 20,140
+   * - Slice, ``--seed 2``
+     - 36 of 169
+     - 0
+     - 19,017
+   * - Top, recorded run
+     - 363 of 1,815
+     - 0
+     - 248,175
+   * - Top, ``--seed 2``
+     - 363 of 1,815
+     - 0
+     - 249,754
+
+Sign-off does not list the windows it draws. Judged by the extent of the small
+shapes in each window's GDS, the two draws share about 11 of the slice's
+windows and 160 of the top's, so together they cover about 61 and 560
+windows. The rest of each die was not run through the deck.
