@@ -121,6 +121,33 @@ the diagnosis and what followed.
      - 0
      - 6,458 um2
      - ``port_budgets.rst``
+   * - slice, b769146, scan chains along the clock tree's leaves
+     - sign-off of slack, clocks and slew only
+     - +21.8 ps
+     - 0
+     - +6.0 ps
+     - not read
+     - not run
+     - not read
+     - ``hold_repair_causes.rst``
+   * - slice, 2241117, clean checkout
+     - sign-off, every check passed, recorded
+     - +10.8 ps
+     - 0
+     - +6.7 ps
+     - not read
+     - 0
+     - 6,018 um2
+     - ``signoff_closure.rst``, ``hold_repair_causes.rst``, ``port_budgets.rst``, ``sustained_power.rst``
+   * - top, 2241117, clean checkout
+     - sign-off, every check passed, recorded
+     - +23.4 ps
+     - 0
+     - +8.7 ps
+     - not read
+     - 0
+     - 3,513 um2
+     - ``signoff_closure.rst``, ``hold_repair_causes.rst``, ``sustained_power.rst``, ``top_spine_markers.rst``
 
 The slice's own table of every run is ``slice_runs.rst``. The pictures
 ``media_slice_routed.png`` and ``media_top_routed.png`` were drawn by
@@ -128,4 +155,4 @@ The slice's own table of every run is ``slice_runs.rst``. The pictures
 layouts of the rows above. ``signoff.csv`` is written by
 ``signoff run --record``. The project's own checks are recorded in
 ``checks_first.rst`` and, for the signed-off layouts, in
-``signoff_both_levels.rst``.
+``signoff_both_levels.rst`` and ``signoff_closure.rst``.

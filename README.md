@@ -23,86 +23,95 @@ are in `runs/`.
 
 ## Status
 
-Revision `base` is signed off at both levels. One run of `make signoff` from a
-clean checkout built both levels to GDS and ended in `SIGNOFF PASS` for the
-slice (28 checks, commit 8e12cbb) and for the top (29 checks, commit c4fcd0b,
-after a fix to the top's sign-off target that does not touch the design). The
-figures below are those runs' unless another source is named, and are recorded
-in `runs/signoff.csv` (run record `runs/signoff_both_levels.rst`). The
-project's own checks ran on the same build (`make checks`). The RTL was frozen
-at 5e7f0f9 and changed after it only for the findings of the second design
-review (specification chapter, RTL freeze). Revision `final` is not started.
+Revision `base` is signed off at both levels. One run of
+`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 THREADS=8` from a clean
+checkout of 2241117 built both levels to GDS and ended in `SIGNOFF PASS` for
+the slice (28 checks) and for the top (29 checks), and the project's
+own checks passed on the same build (`make checks`, run by the same command).
+The figures below are that run's unless another source is named, and are
+recorded in `runs/signoff.csv`. Since the first sign-off of both levels
+(8e12cbb and c4fcd0b), the scan chains follow the clock tree, the hold repair
+uses delay cells at both levels, the slice's port budgets come from the routed
+top, and power is taken over a sustained workload on a warm table cache (run
+records `hold_repair_causes.rst`, `port_budgets.rst`, `sustained_power.rst`,
+`top_spine_markers.rst`). The RTL of revision `base` was frozen at 5e7f0f9 and
+changed after it only for the findings of the second design review
+(specification chapter, RTL freeze).
+
+Revision `final` is planned in full after a review of its plan (DR-18 to
+DR-29), and its RTL, bench and model changes stand as patches in `eco/`. Its
+patched slice passes all 40 of its slice, hazard and top bench runs, with a
+table-hit read latency of 12 cycles against 13 (`runs/final_rtl_bench.rst`,
+2c6c02c). Its ECO on the routed `base` slice, its sign-off configurations,
+mutants, coverage and hand-off views are not made yet.
 
 | Target (specification) | Slice | Top | Source |
 |---|---|---|---|
-| Core clock 0.941 ns, setup at SS with 5% OCV | +29.0 ps | +51.8 ps | sign-off runs |
-| Media clock 1.25 ns, setup at SS | +233.3 ps | +262.4 ps (worst of eight) | sign-off runs |
-| Hold at FF (and SS, TT) | +1.6 ps | +8.4 ps | sign-off runs |
-| Scan shift 5.0 ns, setup at SS | +570.5 ps | +1,567.4 ps | sign-off runs |
-| Flat timing of the top with its eight slices | | setup +31.0 ps at SS, hold +1.6 ps at FF (func); setup +792.6 ps, hold +3.4 ps (shift) | `make check-flat-timing` |
-| SLVT at most 25% of cells | 9.1% | 3.0% | `make check-targets` |
+| Core clock 0.941 ns, setup at SS with 5% OCV | +10.8 ps | +23.4 ps | sign-off runs |
+| Media clock 1.25 ns, setup at SS | +38.9 ps | +172.1 ps (worst of eight) | sign-off runs |
+| Hold at FF (and SS, TT) | +6.7 ps | +8.7 ps | sign-off runs |
+| Scan shift 5.0 ns, setup at SS | +599.6 ps | +1,659.8 ps | sign-off runs |
+| Flat timing of the top with its eight slices | | setup +26.9 ps at SS, hold +5.2 ps at FF (func); setup +808.3 ps, hold +9.1 ps (shift) | `make check-flat-timing` |
+| SLVT at most 25% of cells | 4.5% | 2.1% | `make check-targets` |
 | Slice starting utilization 51% | 50.95% in the frozen outline | | `make check-targets` |
 | Keep-out about 8%, north-east, nothing below M5 | 8.06%, clear | | `make check-targets` |
 | Channels at most 12 um | | 10.368 um | `make check-targets` |
-| Static IR drop (1.0% slice, 2.0% top, 3% together) | 0.47%, estimate | 1.28% (VDD), 1.16% (VSS); 1.75% with the slice's | sign-off runs |
+| Static IR drop (1.0% slice, 2.0% top, 3% together) | 0.33% (VDD), 0.37% (VSS), estimate | 1.31% (VDD), 1.18% (VSS); 1.68% with the slice's | sign-off runs |
 | Table-hit read latency at most 9 core cycles | | 9 | top bench `+test=latency` |
 | Issue interval at most 4.0 cycles (burst) | 2.33 | 4 | slice bench `+test=workload`, top bench `+test=latency` |
-| About 222,000 cells (26,000 a slice, 14,000 in the top) | 26,204 logic cells, 36,150 placed with the tree, repair and hold buffers | 9,962 logic cells, 33,112 placed; 219,594 logic cells in both levels | sign-off runs |
+| Sustained table hits, equal lines read and written | 0.098 lines per cycle (bound 0.121) | 0.497 host lines per cycle (bound 0.667) | sign-off bench check |
+| About 222,000 cells as placed (26,000 a slice, 14,000 in the top) | 26,147 logic cells, 30,723 placed | 9,923 logic cells, 26,766 placed | sign-off runs |
+| The whole chip, eight slices and the top | | 219,099 logic cells, 272,550 placed | sign-off runs |
 | Line and branch coverage at least 90% | 99.8%, 99.4% | 99.6%, 98.4% | sign-off coverage check |
-| Mutants caught: 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 29 of 30, 17 of 20 | sign-off mutant check |
+| Mutants caught: 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 29 of 30, 17 of 20 | sign-off mutant check |
 | Scan shift simulation through every chain at 5.0 ns | 2 chains | 17 chains, 86,720 flops | `make check-scan-shift` |
 
 Figures through the SRAMs rest on their typical-only timing views and on the
-specification's fixed SRAM power, and are estimates. On sustained table hits
-with as many lines read as written, the slice takes 0.098 lines per cycle
-against its buffer port bound of 0.121, and the top 0.497 host lines per cycle
-against its host port bound of 0.667 (sign-off's bench check at 627729b;
-specification chapter, Throughput).
+specification's fixed SRAM power, and are estimates. The placed cells count
+the clock tree, timing repair and hold cells with the logic; the logic cells
+are those of synthesis. The sustained rates are of sign-off's bench check
+(specification chapter, Throughput).
 
 ![The routed top](runs/media_top_routed.png)
 
 ### Open items
 
-- Top routing: the sign-off routing check passed, but its own tile reports
-  listed places in the top's routing (12, 35 and 13 in three strips, metal
-  spacing and end-of-line rules between top nets in the spine) that the flow's
-  router does not report. They were not looked into or rerouted; an ECO with
-  the open router stopped at its first step, for lack of route guides in a
-  layout read from DEF (`runs/signoff_both_levels.rst`).
 - The start and gap pointers survive a core reset or a power loss only
   through the firmware's save and restore (Integration chapter, Reset
   sequence). A core reset without those steps places every moved block at its
   old place. Saving the pointers to reserved media in hardware was not built.
-- The routed top takes more than the 584 ps that the plan's split of the
-  spine path left it at five slice port groups, up to 668 ps at SS from
-  `cpl_req` through the completion arbiter. The slice's port delays now hold
-  the top's measured share on every group, and its media delays count from
-  its `media_clk` pin (Constraints chapter, Slice budgets;
-  `runs/port_budgets.rst`). The top has not been built again on the slice
-  routed at these delays. The top meets timing on `cpl_req` in sign-off and
-  in the flat run, so no register was added to the RTL after the freeze. Hold
-  at the top's media inputs costs about 180 ps of delay cells at SS in the
-  strip.
-- Sizes: at `PENDING_DEPTH` 10, the smallest accepted depth, the slice has
-  26,204 logic cells against the planned 26,000, and places 36,150 with its
-  clock tree, repair and hold buffers. Hold repair of the flop-to-flop scan
-  paths adds several thousand buffers in each slice (7,065 in the layout of
-  dd31ff9) and about 9,200 at the top (layout of 1ac003d); stitching the chains
-  along the clock tree's leaves was not tried.
-- Mutants that no test catches, with their reasons in the run records: in the
-  slice the completion rotation (order is free), an SRAM enable under
-  `test_mode`, and an early write-back start (no visible effect); at the top
-  the buffer enable under `test_mode` and the choice of the open block to write
-  back, which the specification leaves free. A fourth slice survivor of the
-  recorded run, one stage of the new size check, is caught by the `region_size`
-  run since it was strengthened (the landing checks' mutant check on
-  17c8e6f).
-- The locked limits have no `die_area_um2` goal; the frozen outlines are held
-  as goals in `signoff/media_slice.toml` and `signoff/media_top.toml`.
-- DRC runs on sampled windows (36 of the slice's 169, 363 of the top's 1,815)
-  as sign-off draws them.
-- Revision `final` (the Feistel randomizer as an ECO) is not started. Its size
-  rule and test cases are in the specification chapter, section Revision final.
+- A gap move waits until the lookup register is empty, so back-to-back
+  traffic can hold it off, and a move that is still held off when the region
+  has taken another 64 writes is merged with the next one (one request bit per
+  region). Such traffic was not measured against the rate of one move per 64
+  writes.
+- The slice's media clock tree is 148 ps deep at SS and its inbound FIFO words
+  capture `media_in_data` directly, so every media input needs that much hold
+  delay. Three changes to the tree gave no shorter tree, and the delay is now
+  paid inside the slice by its port budget (`runs/hold_repair_causes.rst`).
+- The slice's setup slack at SS is +10.8 ps, with the spine budgets that give
+  the top its measured share of each path (up to 695 ps on `cpl_req`;
+  Constraints chapter, `runs/port_budgets.rst`).
+- The budgets of the two levels do not yet agree on hold at the media inputs.
+  Flat hold at FF is +5.2 ps on `media_in_data`, against +23.8 ps in the
+  slice's own timing of that group, because the slice's 35 ps minimum was
+  measured on the top's strip before the top was repaired on the new view
+  (`runs/signoff_closure.rst`). It was not measured again; flat timing
+  passes.
+- Sizes: the slice has 26,147 logic cells and places 30,723 with its clock
+  tree, repair and hold cells; both levels together have 219,099 logic cells
+  and place 272,550, against the requirements' 222,000 as placed.
+- Mutants that no test catches in the recorded runs, with their reasons in the
+  run records: in the slice the completion rotation (order is free), an SRAM
+  enable under `test_mode`, and the write-ready term of an entry whose intake
+  is busy; at the top the buffer enable under `test_mode` and the choice of
+  the open block to write back, which the specification leaves free.
+- DRC runs on sampled windows. Two draws at each level (the recorded run and
+  `--seed 2`) found nothing beyond the stock rules, and cover about 61 of the
+  slice's 169 windows and 560 of the top's 1,815 (`runs/top_spine_markers.rst`).
+- Revision `final`: the ECO on the routed `base` slice, its sign-off
+  configurations at both levels, its mutants and coverage, the check of its
+  pins against `base`, and the hand-off views of both revisions are not made.
 
 ## Building and testing
 
