@@ -113,7 +113,7 @@ hold cells sized on the old view. The top of 2241117 was repaired on the new
 view, which asks for less, so its strip now gives about 16 ps (35 ps less the 18.6 ps between the two results). The budget was
 not measured again and no level was rebuilt for it, and flat timing passes.
 
-The run took about 3 h 15 min from 11:59: the slice's build and sign-off
-about 25 minutes, the top's build 5 minutes, its sign-off 2 h 15 min (most of
-it in the routing check, 8,048 s, and the DRC deck, 4,762 s) and the own
-checks about 30 minutes.
+The run took 3 h 39 min from 11:59: the slice's build and sign-off about 25
+minutes, the top's build 5 minutes, its sign-off 2 h 15 min (most of it in
+the routing check, 8,048 s, and the DRC deck, 4,762 s) and the own checks,
+one after another, 57 minutes. Every one of them passed.
