@@ -14,3 +14,11 @@ SLICE_EQUIV_FILES = tools/slice_equivalence.sh tools/slice_drop_port.py
 SLICE_HOOKS = $(abspath tools/slice_hooks.tcl)
 TOOL_VERSIONS = $(shell $(SYNTH) --version 2>&1; $(PNR) -version 2>&1; $(EQUIV) --version 2>&1)
 SIM_FLAGS ?= --threads $(THREADS) --build-threads $(THREADS)
+
+# the ECO of revision final on the routed base slice
+SLICE_ECO = $(PNR) -exit tools/slice_eco.tcl
+SLICE_ECO_FILES = tools/slice_eco.tcl
+SLICE_ECO_REPAIR = $(PNR) -exit tools/slice_eco_repair.tcl
+SLICE_ECO_REPAIR_FILES = tools/slice_eco_repair.tcl
+TOP_ECO = $(PNR) -threads $(THREADS) -exit tools/top_eco.tcl
+TOP_ECO_FILES = tools/top_eco.tcl
