@@ -19,6 +19,7 @@ export FLOW_HOME
 -include tests/checks.mk
 -include eco/eco.mk
 -include eco/eco_tb.mk
+-include flow/handoff.mk
 
 help:
 	@echo "targets: test model bench slice-place top-place signoff"

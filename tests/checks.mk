@@ -123,6 +123,8 @@ CHECK_LEF_DIR = $(CHECK_PLATFORM)/lef
 CHECK_LEFS = $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(CHECK_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(CHECK_LEF_DIR)/fakeram_256x64.lef $(CHECK_LEF_DIR)/fakeram_256x128.lef
 CHECK_SLICE_FLOORPLAN ?= $(BUILD)/slice/2_3_pdn.def
+# revision final counts the cells of its scan netlist over the base floorplan
+CHECK_SLICE_CELLS ?=
 CHECK_SLICE_LAYOUT ?= $(lastword $(wildcard $(addprefix $(BUILD)/slice/,3_4_detail.def 6_1_final.def)))
 CHECK_TOP_LAYOUT ?= $(lastword $(wildcard $(addprefix $(BUILD)/top/,3_3_detail_place.def 6_1_final.def)))
 CHECK_SLICE_LEF ?= $(BUILD)/top/views/media_slice.lef
@@ -134,7 +136,7 @@ targets_run = openroad -python -exit $(CHECK_DIR)/targets.py $(addprefix --lef ,
 
 check-targets:
 	@mkdir -p $(CHECKS)
-	@$(targets_run) --revision $(CHECK_REVISION) --slice-floorplan $(CHECK_SLICE_FLOORPLAN) \
+	@$(targets_run) --revision $(CHECK_REVISION) --slice-floorplan $(CHECK_SLICE_FLOORPLAN) $(addprefix --slice-cells ,$(CHECK_SLICE_CELLS)) \
 	  --slice-layout $(or $(CHECK_SLICE_LAYOUT),$(BUILD)/slice/3_4_detail.def) --pins $(CHECK_DIR)/slice_pins.txt \
 	  --slice-lef $(CHECK_SLICE_LEF) --top-layout $(or $(CHECK_TOP_LAYOUT),$(BUILD)/top/3_3_detail_place.def) \
 	  $(addprefix --latency-log ,$(CHECK_LATENCY_LOGS)) --slice-report $(CHECK_SLICE_SIGNOFF_REPORT) \

@@ -26,12 +26,40 @@ check() {
   fi
 }
 
-# mutants and gatesim repeat the bench many times: give them most cores
+# mutants and gatesim repeat the bench many times: give them most cores, and
+# a share to the checks of revision final, which run beside the others
 cores=${CHECK_CORES:-$(( $(nproc) > 4 ? $(nproc) - 2 : 2 ))}
+final_cores=$(( cores > 8 ? 4 : 1 ))
+cores=$(( cores - final_cores > 1 ? cores - final_cores : 1 ))
 
 signoff_only() {
   signoff run "$1" --only "$2" --out "$3" -j "$cores"
 }
+
+# Revision final, in the background: its patches apply, its benches pass in
+# sign-off's function checks of both levels, and its slice's constraints pass
+# sign-off's early check on its synthesized netlist. Each result is counted
+# with the others at the end.
+final_checks() {
+  local name status start
+  for name in final_patches final_slice_signoff_function final_top_signoff_function final_slice_early; do
+    start=$SECONDS
+    case $name in
+      final_patches) make final-rtl final-tb ;;
+      final_slice_signoff_function)
+        signoff run signoff/media_slice_final.toml --only lock,design,bench --out build/ci/signoff_slice_final -j "$final_cores" ;;
+      final_top_signoff_function)
+        signoff run signoff/media_top_final.toml --only lock,design,bench --out build/ci/signoff_top_final -j "$final_cores" ;;
+      final_slice_early) make final-slice-early ;;
+    esac > "$out/$name.log" 2>&1
+    status=$?
+    echo "$status $((SECONDS - start))" > "$out/$name.status"
+  done
+}
+final_names="final_patches final_slice_signoff_function final_top_signoff_function final_slice_early"
+rm -f $(for name in $final_names; do echo "$out/$name.status"; done)
+final_checks &
+final_pid=$!
 
 # function checks of both levels
 check slice_signoff_function signoff_only signoff/media_slice.toml lock,design,bench,mutants,coverage build/ci/signoff_slice
@@ -64,6 +92,20 @@ check top_early make top-early-check
 
 # documents
 check docs make docs
+
+# the checks of revision final, once they end
+wait "$final_pid"
+for name in $final_names; do
+  if [ -f "$out/$name.status" ] && read -r status seconds < "$out/$name.status" && [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "pass  $name ($seconds s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL  $name, last lines of $out/$name.log:"
+    tail -n 15 "$out/$name.log" 2>/dev/null | sed 's/^/      /'
+  fi
+done
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

@@ -69,9 +69,11 @@ def logic_cells(block):
             if inst.getMaster().getType() != "BLOCK" and not PHYSICAL_ONLY.match(inst.getMaster().getName())]
 
 
-def check_utilization(results, lefs, path, revision):
+def check_utilization(results, lefs, path, revision, cells_path=None):
     if not os.path.isfile(path):
         return results.missing("starting utilization", path)
+    if cells_path is not None and not os.path.isfile(cells_path):
+        return results.missing("starting utilization", cells_path)
     block = load(lefs, path)
     die = box_um(block, block.getDieArea())
     keepout = keepout_of(block)
@@ -79,14 +81,17 @@ def check_utilization(results, lefs, path, revision):
         return results.report(False, "starting utilization: no keep-out in the north-east corner of %s" % path)
     macros = sum(microns(block, inst.getMaster().getWidth()) * microns(block, inst.getMaster().getHeight())
                  for inst in block.getInsts() if inst.getMaster().getType() == "BLOCK")
-    cells = sum(microns(block, inst.getMaster().getWidth()) * microns(block, inst.getMaster().getHeight())
-                for inst in logic_cells(block))
+    # revision final has no floorplan of its own: its cells are those of its
+    # scan netlist, over the free area of the base floorplan
+    cell_block = load(lefs, cells_path) if cells_path else block
+    cells = sum(microns(cell_block, inst.getMaster().getWidth()) * microns(cell_block, inst.getMaster().getHeight())
+                for inst in logic_cells(cell_block))
     free = (die[2] - die[0]) * (die[3] - die[1]) - macros - (keepout[2] - keepout[0]) * (keepout[3] - keepout[1])
     utilization = cells / free
     low, high = STARTING_UTILIZATION[revision]
     results.report(low <= utilization <= high, "starting utilization of the slice (%s) %.1f%%: %.0f um2 of cells over %.0f um2, "
                    "target %.1f%% to %.1f%% (%s)" % (revision, 100 * utilization, cells, free, 100 * low, 100 * high,
-                                                    os.path.basename(path)))
+                                                    os.path.basename(cells_path or path)))
 
 
 def check_slvt(results, level, lefs, path):
@@ -267,6 +272,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first, then cells and macros")
     parser.add_argument("--slice-lef", help="abstract of the slice, for the top")
     parser.add_argument("--slice-floorplan", help="DEF of the scan netlist at the floorplan")
+    parser.add_argument("--slice-cells", help="DEF of a scan netlist whose cells count over --slice-floorplan's free area")
     parser.add_argument("--slice-layout", help="DEF of the latest placed or routed slice")
     parser.add_argument("--top-layout", help="DEF of the latest placed or routed top")
     parser.add_argument("--latency-log", action="append", default=[])
@@ -281,7 +287,7 @@ def main():
         return 0
 
     results = Results()
-    check_utilization(results, arguments.lef, arguments.slice_floorplan or "", arguments.revision)
+    check_utilization(results, arguments.lef, arguments.slice_floorplan or "", arguments.revision, arguments.slice_cells)
     check_slvt(results, "slice", arguments.lef, arguments.slice_layout or "")
     check_pins(results, arguments.lef, arguments.slice_layout or "", arguments.pins or "")
     check_keepout(results, arguments.lef, arguments.slice_layout or "")

@@ -1,0 +1,1239 @@
+# Revision final: the base slice with the randomizer, made as an ECO of the
+# routed base layout (make final-slice-route), under the same locked limits
+include = "signoff/media_slice.limits.toml"
+name = "media_slice-final"
+design = "designs/media_slice_final.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/media_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/media_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties the scan outputs low"
+
+# spine edge: the routed top's share at each group of pins, from the slice's
+# mean clock arrival, as in the constraints
+
+[[timing.port]]
+name = "req_valid"
+modes = ["func"]
+input_ns = [0.0, 0.525]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "req_opcode*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "req_last"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "req_tag*"
+modes = ["func"]
+input_ns = [0.0, 0.64]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "req_addr*"
+modes = ["func"]
+input_ns = [0.0, 0.615]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "req_data*"
+modes = ["func"]
+input_ns = [0.0, 0.655]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cpl_grant"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "req_credit"
+modes = ["func"]
+output_ns = [0.0, 0.615]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cpl_req"
+modes = ["func"]
+output_ns = [0.0, 0.695]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cpl_valid"
+modes = ["func"]
+output_ns = [0.0, 0.715]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cpl_data*"
+modes = ["func"]
+output_ns = [0.0, 0.675]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cpl_tag*"
+modes = ["func"]
+output_ns = [0.0, 0.665]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cpl_status*"
+modes = ["func"]
+output_ns = [0.0, 0.64]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cpl_last"
+modes = ["func"]
+output_ns = [0.0, 0.655]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# media edge: the device's 500 ps and the top's strip, from the clock at the
+# slice's media_clk pin
+
+[[timing.port]]
+name = "media_in_data*"
+modes = ["func"]
+input_ns = [0.035, 0.755]
+against = "pin"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "media_in_valid"
+modes = ["func"]
+input_ns = [0.03, 0.675]
+against = "pin"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "media_out_ready"
+modes = ["func"]
+input_ns = [0.045, 0.73]
+against = "pin"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "media_out_*"
+modes = ["func"]
+output_ns = [0.0, 0.595]
+against = "pin"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# scan ports carry the budget of the edge they sit on
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.53]
+output_ns = [0.0, 0.53]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# clocks and resets
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[files]
+synth = "build/final/slice/synth/media_slice.v"
+def = "build/final/slice/7_3_final.def"
+gds = "build/final/slice/media_slice.gds"
+
+[power]
+workload = "test=workload"
+# activity of the sustained table-hit traffic alone, after the table cache is warm
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
+
+# resets of the other domain, each through a sync_bit
+[[crossing]]
+scheme = "synchroniser"
+from = ["media_rst_n"]
+to = ["u_media_if.u_media_up.meta*"]
+reason = "the media reset is seen by the core side through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_media_if.u_core_up.meta*"]
+reason = "the core reset is seen by the media side through a two-stage synchronizer"
+
+# reset ports into the reset synchronizers of both domains
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "media_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted at any time and released through a two-stage reset synchronizer in each domain it reaches"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "media_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers pass the reset ports straight to the synchronous resets, which the tester holds during shift"
+
+# FIFO pointers and words
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_media_if.u_out_fifo.wr_gray*", "u_media_if.u_out_fifo.rd_gray*", "u_media_if.u_in_fifo.wr_gray*", "u_media_if.u_in_fifo.rd_gray*"]
+reason = "Gray-coded FIFO pointers, one bit changes a step, each bit through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_media_if.u_out_fifo.g_word*", "u_media_if.u_in_fifo.g_word*"]
+reason = "FIFO words are read only behind the synchronized write pointer, which shows them written one read clock earlier at least"
+
+# directed cases of the pipeline model's counterexamples, timed at the ports
+[[extra_bench]]
+top = "media_slice_hazard_tb"
+files = ["build/final/tb/feistel_model.sv", "build/final/tb/media_device.sv", "build/final/tb/media_slice_hazard_tb.sv"]
+plusargs = ["+test=spare_select", "+test=fill_response", "+test=fill_response +seed=2", "+test=write_back_start", "+test=gap_move", "+test=unmapped_trigger"]
+
+# the runs of the randomizer and its keys, beside the base runs of the design's bench
+[[extra_bench]]
+top = "media_slice_tb"
+files = ["build/final/tb/feistel_model.sv", "build/final/tb/media_device.sv", "build/final/tb/media_slice_tb.sv"]
+plusargs = ["+test=randomizer_map", "+test=key_registers", "+test=key_write_order", "+test=key_write_refused", "+test=key_write_idle", "+test=key_write_gap_move", "+test=key_restore"]
+
+# The ECO keeps the base layout's pins, their order along the edges, the
+# outline, every base cell in its place and the clock tree. The exceptions
+# are what the new netlist changes: the base cells that its cones no longer
+# use, and the flops and clock gates that it adds to the tree's sinks.
+[frozen]
+start = "build/slice/6_1_final.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "revision final is a functional ECO of the routed base slice in open-site mode: new cells go into free sites only"
+# begin of the list written by eco/slice/frozen_except.py
+except = [
+  "_29377_",
+  "_29888_",
+  "_29889_",
+  "_30618_",
+  "_31011_",
+  "_31081_",
+  "_31085_",
+  "_31087_",
+  "_32421_",
+  "_32422_",
+  "_32425_",
+  "_32447_",
+  "_32450_",
+  "_32451_",
+  "_32452_",
+  "_32453_",
+  "_32454_",
+  "_32455_",
+  "_32456_",
+  "_32457_",
+  "_32458_",
+  "_32459_",
+  "_32460_",
+  "_32461_",
+  "_32462_",
+  "_32463_",
+  "_32465_",
+  "_32467_",
+  "_32468_",
+  "_32469_",
+  "_32471_",
+  "_32472_",
+  "_32473_",
+  "_32474_",
+  "_32475_",
+  "_33711_",
+  "_33712_",
+  "_33714_",
+  "_33715_",
+  "_33716_",
+  "_33718_",
+  "_33719_",
+  "_33720_",
+  "_33721_",
+  "_33722_",
+  "_33724_",
+  "_33727_",
+  "_33728_",
+  "_33729_",
+  "_33730_",
+  "_33731_",
+  "_33732_",
+  "_33733_",
+  "_33734_",
+  "_33735_",
+  "_34302_",
+  "_34314_",
+  "_34347_",
+  "_34348_",
+  "_34349_",
+  "_34358_",
+  "_34359_",
+  "_34360_",
+  "_34361_",
+  "_34362_",
+  "_34363_",
+  "_34364_",
+  "_34371_",
+  "_34373_",
+  "_34374_",
+  "_34375_",
+  "_34387_",
+  "_34393_",
+  "_34394_",
+  "_34395_",
+  "_34396_",
+  "_34397_",
+  "_34398_",
+  "_34399_",
+  "_34400_",
+  "_34403_",
+  "_34408_",
+  "_34409_",
+  "_34410_",
+  "_34411_",
+  "_34412_",
+  "_34413_",
+  "_34419_",
+  "_34449_",
+  "_34450_",
+  "_34451_",
+  "_34452_",
+  "_34453_",
+  "_34454_",
+  "_34455_",
+  "_34460_",
+  "_34461_",
+  "_34462_",
+  "_34463_",
+  "_34464_",
+  "_34465_",
+  "_34466_",
+  "_34469_",
+  "_34477_",
+  "_34489_",
+  "_34491_",
+  "_34499_",
+  "_34500_",
+  "_34501_",
+  "_34517_",
+  "_34524_",
+  "_34525_",
+  "_34537_",
+  "_34538_",
+  "_34551_",
+  "_34552_",
+  "_34567_",
+  "_34568_",
+  "_34569_",
+  "_34570_",
+  "_34571_",
+  "_34572_",
+  "_34573_",
+  "_34574_",
+  "_34575_",
+  "_34597_",
+  "_34598_",
+  "_34600_",
+  "_34604_",
+  "_34605_",
+  "_34617_",
+  "_34634_",
+  "_34635_",
+  "_34639_",
+  "_34642_",
+  "_34646_",
+  "_34650_",
+  "_34651_",
+  "_34652_",
+  "_37741_",
+  "_37742_",
+  "_37744_",
+  "_37747_",
+  "_37748_",
+  "_37752_",
+  "_37753_",
+  "_37766_",
+  "_37767_",
+  "_37773_",
+  "_37775_",
+  "_37778_",
+  "_37779_",
+  "_37782_",
+  "_37784_",
+  "_37805_",
+  "_37809_",
+  "_37832_",
+  "_37834_",
+  "_37837_",
+  "_37839_",
+  "_37842_",
+  "_37843_",
+  "_37845_",
+  "_37846_",
+  "_37849_",
+  "_37852_",
+  "_37854_",
+  "_37857_",
+  "_38924_",
+  "_38926_",
+  "_38927_",
+  "_38929_",
+  "_40680_",
+  "_40684_",
+  "_40688_",
+  "_40692_",
+  "_41834_",
+  "_41835_",
+  "_41841_",
+  "clkbuf_leaf_2__10737_",
+  "clkbuf_leaf_4__10737_",
+  "rebuffer1226",
+  "rebuffer1233",
+  "rebuffer1234",
+  "rebuffer1235",
+  "rebuffer1237",
+  "rebuffer1241",
+  "rebuffer1245",
+  "rebuffer1249",
+  "rebuffer1784",
+  "rebuffer2035",
+  "rebuffer2061",
+  "rebuffer2071",
+  "rebuffer2118",
+  "rebuffer2119",
+  "rebuffer2128",
+  "rebuffer2129",
+  "rebuffer2130",
+  "rebuffer2131",
+  "rebuffer2892",
+  "rebuffer2904",
+  "rebuffer2930",
+  "rebuffer2932",
+  "rebuffer2933",
+  "rebuffer2935",
+  "rebuffer2936",
+  "rebuffer2937",
+  "rebuffer3861",
+  "rebuffer555",
+  "rebuffer568",
+  "rebuffer579",
+  "rebuffer583",
+  "rebuffer611",
+  "rebuffer613",
+  "rebuffer621",
+  "rebuffer657",
+  "rebuffer822",
+  "rebuffer823",
+  "remap3208",
+  "remap3226",
+  "remap3227",
+  "remap3244",
+  "remap3245",
+  "remap3259",
+  "remap3929",
+  "remap3933",
+  "remap3934",
+  "scan_delay3725",
+  "scan_delay3727",
+  "u_start_gap.move_key[0]$_DFF_P_",
+  "u_start_gap.move_key[10]$_DFF_P_",
+  "u_start_gap.move_key[11]$_DFF_P_",
+  "u_start_gap.move_key[12]$_DFF_P_",
+  "u_start_gap.move_key[13]$_DFF_P_",
+  "u_start_gap.move_key[14]$_DFF_P_",
+  "u_start_gap.move_key[15]$_DFF_P_",
+  "u_start_gap.move_key[16]$_DFF_P_",
+  "u_start_gap.move_key[17]$_DFF_P_",
+  "u_start_gap.move_key[18]$_DFF_P_",
+  "u_start_gap.move_key[19]$_DFF_P_",
+  "u_start_gap.move_key[1]$_DFF_P_",
+  "u_start_gap.move_key[20]$_DFF_P_",
+  "u_start_gap.move_key[21]$_DFF_P_",
+  "u_start_gap.move_key[22]$_DFF_P_",
+  "u_start_gap.move_key[23]$_DFF_P_",
+  "u_start_gap.move_key[24]$_DFF_P_",
+  "u_start_gap.move_key[25]$_DFF_P_",
+  "u_start_gap.move_key[26]$_DFF_P_",
+  "u_start_gap.move_key[27]$_DFF_P_",
+  "u_start_gap.move_key[2]$_DFF_P_",
+  "u_start_gap.move_key[3]$_DFF_P_",
+  "u_start_gap.move_key[4]$_DFF_P_",
+  "u_start_gap.move_key[5]$_DFF_P_",
+  "u_start_gap.move_key[6]$_DFF_P_",
+  "u_start_gap.move_key[7]$_DFF_P_",
+  "u_start_gap.move_key[8]$_DFF_P_",
+  "u_start_gap.move_key[9]$_DFF_P_",
+  "clkbuf_0_eco_net6125",
+  "clkbuf_0_eco_net6168",
+  "clkbuf_0_eco_net6211",
+  "clkbuf_0_eco_net6254",
+  "clkbuf_0_eco_net6297",
+  "clkbuf_0_eco_net6340",
+  "clkbuf_0_eco_net6383",
+  "clkbuf_0_eco_net6426",
+  "clkbuf_eco_delay_0",
+  "clkbuf_eco_free",
+  "clkbuf_eco_gates",
+  "clkbuf_eco_skew_011967",
+  "clkbuf_eco_skew_111968",
+  "clkbuf_eco_skew_211969",
+  "clkbuf_eco_skew_311970",
+  "clkbuf_eco_skew_411971",
+  "clkbuf_eco_skew_511972",
+  "clkbuf_leaf_0_clknet_eco_free",
+  "clkbuf_leaf_0_eco_net6125",
+  "clkbuf_leaf_0_eco_net6168",
+  "clkbuf_leaf_0_eco_net6211",
+  "clkbuf_leaf_0_eco_net6254",
+  "clkbuf_leaf_0_eco_net6297",
+  "clkbuf_leaf_0_eco_net6340",
+  "clkbuf_leaf_0_eco_net6383",
+  "clkbuf_leaf_0_eco_net6426",
+  "clkbuf_leaf_0_eco_net6666",
+  "clkbuf_leaf_1_clknet_eco_free",
+  "clkbuf_leaf_1_eco_net6125",
+  "clkbuf_leaf_1_eco_net6168",
+  "clkbuf_leaf_1_eco_net6211",
+  "clkbuf_leaf_1_eco_net6254",
+  "clkbuf_leaf_1_eco_net6297",
+  "clkbuf_leaf_1_eco_net6340",
+  "clkbuf_leaf_1_eco_net6383",
+  "clkbuf_leaf_1_eco_net6426",
+  "clkbuf_leaf_1_eco_net6666",
+  "clkbuf_leaf_2_clknet_eco_free",
+  "clkbuf_leaf_2_eco_net6125",
+  "clkbuf_leaf_2_eco_net6168",
+  "clkbuf_leaf_2_eco_net6211",
+  "clkbuf_leaf_2_eco_net6254",
+  "clkbuf_leaf_2_eco_net6297",
+  "clkbuf_leaf_2_eco_net6340",
+  "clkbuf_leaf_2_eco_net6383",
+  "clkbuf_leaf_2_eco_net6426",
+  "clkbuf_leaf_2_eco_net6666",
+  "clkbuf_leaf_3_clknet_eco_free",
+  "clkbuf_leaf_3_eco_net6125",
+  "clkbuf_leaf_3_eco_net6168",
+  "clkbuf_leaf_3_eco_net6211",
+  "clkbuf_leaf_3_eco_net6254",
+  "clkbuf_leaf_3_eco_net6297",
+  "clkbuf_leaf_3_eco_net6340",
+  "clkbuf_leaf_3_eco_net6383",
+  "clkbuf_leaf_3_eco_net6426",
+  "clkbuf_leaf_3_eco_net6666",
+  "clkbuf_leaf_4_clknet_eco_free",
+  "clkbuf_leaf_4_eco_net6125",
+  "clkbuf_leaf_4_eco_net6168",
+  "clkbuf_leaf_4_eco_net6211",
+  "clkbuf_leaf_4_eco_net6254",
+  "clkbuf_leaf_4_eco_net6297",
+  "clkbuf_leaf_4_eco_net6340",
+  "clkbuf_leaf_4_eco_net6383",
+  "clkbuf_leaf_4_eco_net6426",
+  "clkbuf_leaf_5_clknet_eco_free",
+  "clkbuf_leaf_5_eco_net6125",
+  "clkbuf_leaf_5_eco_net6168",
+  "clkbuf_leaf_5_eco_net6254",
+  "clkbuf_leaf_5_eco_net6426",
+  "clkbuf_leaf_6_clknet_eco_free",
+  "clkbuf_leaf_7_clknet_eco_free",
+  "clkbuf_leaf_8_clknet_eco_free",
+  "u_cfg_slice.g_key[0].key_word[0]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[10]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[11]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[12]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[13]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[14]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[15]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[16]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[17]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[18]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[19]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[1]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[20]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[21]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[22]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[23]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[24]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[25]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[26]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[27]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[28]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[29]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[2]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[30]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[31]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[32]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[33]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[34]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[35]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[36]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[37]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[38]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[39]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[3]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[40]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[41]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[4]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[5]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[6]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[7]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[8]$_DFF_P_",
+  "u_cfg_slice.g_key[0].key_word[9]$_DFF_P_",
+  "u_cfg_slice.g_key[0].u_key_gate.u_icg",
+  "u_cfg_slice.g_key[1].key_word[0]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[10]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[11]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[12]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[13]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[14]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[15]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[16]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[17]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[18]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[19]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[1]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[20]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[21]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[22]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[23]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[24]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[25]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[26]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[27]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[28]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[29]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[2]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[30]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[31]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[32]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[33]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[34]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[35]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[36]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[37]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[38]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[39]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[3]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[40]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[41]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[4]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[5]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[6]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[7]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[8]$_DFF_P_",
+  "u_cfg_slice.g_key[1].key_word[9]$_DFF_P_",
+  "u_cfg_slice.g_key[1].u_key_gate.u_icg",
+  "u_cfg_slice.g_key[2].key_word[0]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[10]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[11]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[12]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[13]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[14]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[15]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[16]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[17]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[18]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[19]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[1]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[20]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[21]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[22]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[23]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[24]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[25]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[26]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[27]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[28]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[29]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[2]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[30]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[31]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[32]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[33]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[34]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[35]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[36]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[37]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[38]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[39]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[3]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[40]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[41]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[4]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[5]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[6]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[7]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[8]$_DFF_P_",
+  "u_cfg_slice.g_key[2].key_word[9]$_DFF_P_",
+  "u_cfg_slice.g_key[2].u_key_gate.u_icg",
+  "u_cfg_slice.g_key[3].key_word[0]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[10]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[11]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[12]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[13]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[14]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[15]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[16]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[17]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[18]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[19]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[1]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[20]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[21]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[22]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[23]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[24]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[25]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[26]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[27]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[28]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[29]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[2]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[30]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[31]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[32]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[33]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[34]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[35]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[36]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[37]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[38]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[39]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[3]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[40]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[41]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[4]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[5]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[6]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[7]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[8]$_DFF_P_",
+  "u_cfg_slice.g_key[3].key_word[9]$_DFF_P_",
+  "u_cfg_slice.g_key[3].u_key_gate.u_icg",
+  "u_cfg_slice.g_key[4].key_word[0]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[10]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[11]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[12]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[13]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[14]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[15]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[16]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[17]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[18]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[19]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[1]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[20]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[21]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[22]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[23]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[24]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[25]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[26]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[27]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[28]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[29]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[2]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[30]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[31]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[32]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[33]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[34]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[35]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[36]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[37]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[38]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[39]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[3]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[40]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[41]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[4]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[5]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[6]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[7]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[8]$_DFF_P_",
+  "u_cfg_slice.g_key[4].key_word[9]$_DFF_P_",
+  "u_cfg_slice.g_key[4].u_key_gate.u_icg",
+  "u_cfg_slice.g_key[5].key_word[0]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[10]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[11]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[12]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[13]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[14]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[15]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[16]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[17]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[18]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[19]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[1]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[20]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[21]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[22]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[23]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[24]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[25]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[26]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[27]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[28]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[29]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[2]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[30]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[31]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[32]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[33]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[34]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[35]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[36]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[37]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[38]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[39]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[3]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[40]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[41]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[4]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[5]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[6]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[7]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[8]$_DFF_P_",
+  "u_cfg_slice.g_key[5].key_word[9]$_DFF_P_",
+  "u_cfg_slice.g_key[5].u_key_gate.u_icg",
+  "u_cfg_slice.g_key[6].key_word[0]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[10]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[11]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[12]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[13]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[14]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[15]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[16]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[17]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[18]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[19]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[1]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[20]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[21]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[22]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[23]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[24]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[25]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[26]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[27]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[28]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[29]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[2]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[30]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[31]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[32]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[33]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[34]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[35]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[36]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[37]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[38]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[39]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[3]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[40]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[41]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[4]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[5]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[6]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[7]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[8]$_DFF_P_",
+  "u_cfg_slice.g_key[6].key_word[9]$_DFF_P_",
+  "u_cfg_slice.g_key[6].u_key_gate.u_icg",
+  "u_cfg_slice.g_key[7].key_word[0]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[10]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[11]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[12]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[13]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[14]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[15]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[16]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[17]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[18]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[19]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[1]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[20]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[21]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[22]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[23]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[24]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[25]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[26]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[27]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[28]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[29]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[2]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[30]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[31]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[32]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[33]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[34]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[35]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[36]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[37]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[38]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[39]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[3]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[40]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[41]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[4]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[5]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[6]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[7]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[8]$_DFF_P_",
+  "u_cfg_slice.g_key[7].key_word[9]$_DFF_P_",
+  "u_cfg_slice.g_key[7].u_key_gate.u_icg",
+  "u_start_gap.move_key[0]$_DFFE_PP_",
+  "u_start_gap.move_key[10]$_DFFE_PP_",
+  "u_start_gap.move_key[11]$_DFFE_PP_",
+  "u_start_gap.move_key[12]$_DFFE_PP_",
+  "u_start_gap.move_key[13]$_DFFE_PP_",
+  "u_start_gap.move_key[14]$_DFFE_PP_",
+  "u_start_gap.move_key[15]$_DFFE_PP_",
+  "u_start_gap.move_key[16]$_DFFE_PP_",
+  "u_start_gap.move_key[17]$_DFFE_PP_",
+  "u_start_gap.move_key[18]$_DFFE_PP_",
+  "u_start_gap.move_key[19]$_DFFE_PP_",
+  "u_start_gap.move_key[1]$_DFFE_PP_",
+  "u_start_gap.move_key[20]$_DFFE_PP_",
+  "u_start_gap.move_key[21]$_DFFE_PP_",
+  "u_start_gap.move_key[22]$_DFFE_PP_",
+  "u_start_gap.move_key[23]$_DFFE_PP_",
+  "u_start_gap.move_key[24]$_DFFE_PP_",
+  "u_start_gap.move_key[25]$_DFFE_PP_",
+  "u_start_gap.move_key[26]$_DFFE_PP_",
+  "u_start_gap.move_key[27]$_DFFE_PP_",
+  "u_start_gap.move_key[2]$_DFFE_PP_",
+  "u_start_gap.move_key[3]$_DFFE_PP_",
+  "u_start_gap.move_key[4]$_DFFE_PP_",
+  "u_start_gap.move_key[5]$_DFFE_PP_",
+  "u_start_gap.move_key[6]$_DFFE_PP_",
+  "u_start_gap.move_key[7]$_DFFE_PP_",
+  "u_start_gap.move_key[8]$_DFFE_PP_",
+  "u_start_gap.move_key[9]$_DFFE_PP_",
+  "u_start_gap.move_keys[0]$_DFF_P_",
+  "u_start_gap.move_keys[10]$_DFF_P_",
+  "u_start_gap.move_keys[11]$_DFF_P_",
+  "u_start_gap.move_keys[12]$_DFF_P_",
+  "u_start_gap.move_keys[13]$_DFF_P_",
+  "u_start_gap.move_keys[14]$_DFF_P_",
+  "u_start_gap.move_keys[15]$_DFF_P_",
+  "u_start_gap.move_keys[16]$_DFF_P_",
+  "u_start_gap.move_keys[17]$_DFF_P_",
+  "u_start_gap.move_keys[18]$_DFF_P_",
+  "u_start_gap.move_keys[19]$_DFF_P_",
+  "u_start_gap.move_keys[1]$_DFF_P_",
+  "u_start_gap.move_keys[20]$_DFF_P_",
+  "u_start_gap.move_keys[21]$_DFF_P_",
+  "u_start_gap.move_keys[22]$_DFF_P_",
+  "u_start_gap.move_keys[23]$_DFF_P_",
+  "u_start_gap.move_keys[24]$_DFF_P_",
+  "u_start_gap.move_keys[25]$_DFF_P_",
+  "u_start_gap.move_keys[26]$_DFF_P_",
+  "u_start_gap.move_keys[27]$_DFF_P_",
+  "u_start_gap.move_keys[28]$_DFF_P_",
+  "u_start_gap.move_keys[29]$_DFF_P_",
+  "u_start_gap.move_keys[2]$_DFF_P_",
+  "u_start_gap.move_keys[30]$_DFF_P_",
+  "u_start_gap.move_keys[31]$_DFF_P_",
+  "u_start_gap.move_keys[32]$_DFF_P_",
+  "u_start_gap.move_keys[33]$_DFF_P_",
+  "u_start_gap.move_keys[34]$_DFF_P_",
+  "u_start_gap.move_keys[35]$_DFF_P_",
+  "u_start_gap.move_keys[36]$_DFF_P_",
+  "u_start_gap.move_keys[37]$_DFF_P_",
+  "u_start_gap.move_keys[38]$_DFF_P_",
+  "u_start_gap.move_keys[39]$_DFF_P_",
+  "u_start_gap.move_keys[3]$_DFF_P_",
+  "u_start_gap.move_keys[40]$_DFF_P_",
+  "u_start_gap.move_keys[41]$_DFF_P_",
+  "u_start_gap.move_keys[4]$_DFF_P_",
+  "u_start_gap.move_keys[5]$_DFF_P_",
+  "u_start_gap.move_keys[6]$_DFF_P_",
+  "u_start_gap.move_keys[7]$_DFF_P_",
+  "u_start_gap.move_keys[8]$_DFF_P_",
+  "u_start_gap.move_keys[9]$_DFF_P_",
+  "u_start_gap.move_round[0]$_DFF_P_",
+  "u_start_gap.move_round[1]$_DFF_P_",
+  "u_start_gap.move_round[2]$_DFF_P_",
+  "u_start_gap.request_offset[0]$_DFF_P_",
+  "u_start_gap.request_offset[10]$_DFF_P_",
+  "u_start_gap.request_offset[11]$_DFF_P_",
+  "u_start_gap.request_offset[12]$_DFF_P_",
+  "u_start_gap.request_offset[13]$_DFF_P_",
+  "u_start_gap.request_offset[14]$_DFF_P_",
+  "u_start_gap.request_offset[15]$_DFF_P_",
+  "u_start_gap.request_offset[16]$_DFF_P_",
+  "u_start_gap.request_offset[17]$_DFF_P_",
+  "u_start_gap.request_offset[18]$_DFF_P_",
+  "u_start_gap.request_offset[19]$_DFF_P_",
+  "u_start_gap.request_offset[1]$_DFF_P_",
+  "u_start_gap.request_offset[20]$_DFF_P_",
+  "u_start_gap.request_offset[21]$_DFF_P_",
+  "u_start_gap.request_offset[22]$_DFF_P_",
+  "u_start_gap.request_offset[23]$_DFF_P_",
+  "u_start_gap.request_offset[24]$_DFF_P_",
+  "u_start_gap.request_offset[25]$_DFF_P_",
+  "u_start_gap.request_offset[26]$_DFF_P_",
+  "u_start_gap.request_offset[27]$_DFF_P_",
+  "u_start_gap.request_offset[2]$_DFF_P_",
+  "u_start_gap.request_offset[3]$_DFF_P_",
+  "u_start_gap.request_offset[4]$_DFF_P_",
+  "u_start_gap.request_offset[5]$_DFF_P_",
+  "u_start_gap.request_offset[6]$_DFF_P_",
+  "u_start_gap.request_offset[7]$_DFF_P_",
+  "u_start_gap.request_offset[8]$_DFF_P_",
+  "u_start_gap.request_offset[9]$_DFF_P_",
+  "u_start_gap.request_region[0]$_DFF_P_",
+  "u_start_gap.request_region[1]$_DFF_P_",
+  "u_start_gap.request_region[2]$_DFF_P_",
+  "u_start_gap.request_region[3]$_DFF_P_",
+  "u_start_gap.request_region[4]$_DFF_P_",
+  "u_start_gap.request_region[5]$_DFF_P_",
+  "u_start_gap.request_region[6]$_DFF_P_",
+  "u_start_gap.request_region[7]$_DFF_P_",
+  "u_start_gap.request_width[0]$_DFF_P_",
+  "u_start_gap.request_width[1]$_DFF_P_",
+  "u_start_gap.request_width[2]$_DFF_P_",
+  "u_start_gap.request_width[3]$_DFF_P_",
+  "u_start_gap.request_width[4]$_DFF_P_",
+  "u_start_gap.sums_entry[0]$_DFF_P_",
+  "u_start_gap.sums_entry[1]$_DFF_P_",
+  "u_start_gap.sums_entry[2]$_DFF_P_",
+  "u_start_gap.sums_entry[3]$_DFF_P_",
+  "u_start_gap.sums_issue$_DFF_P_",
+  "u_start_gap.sums_line[0]$_DFF_P_",
+  "u_start_gap.sums_line[1]$_DFF_P_",
+  "u_start_gap.sums_move$_DFF_P_",
+  "u_start_gap.sums_valid$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_fields[0]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_fields[1]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_fields[2]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_fields[3]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_fields[4]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_fields[5]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_fields[6]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_fields[7]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_offset[0]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_offset[10]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_offset[11]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_offset[12]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_offset[13]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_offset[14]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_offset[15]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_offset[16]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_offset[17]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_offset[18]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_offset[19]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_offset[1]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_offset[20]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_offset[21]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_offset[22]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_offset[23]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_offset[24]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_offset[25]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_offset[26]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_offset[27]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_offset[2]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_offset[3]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_offset[4]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_offset[5]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_offset[6]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_offset[7]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_offset[8]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_offset[9]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_region[0]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_region[1]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_region[2]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_region[3]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_region[4]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_region[5]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_region[6]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_region[7]$_DFF_P_",
+  "u_start_gap.u_randomizer.randomized_valid$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_even[0]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_even[10]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_even[11]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_even[12]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_even[13]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_even[1]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_even[2]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_even[3]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_even[4]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_even[5]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_even[6]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_even[7]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_even[8]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_even[9]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_fields[0]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_fields[1]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_fields[2]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_fields[3]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_fields[4]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_fields[5]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_fields[6]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_fields[7]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_odd[0]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_odd[10]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_odd[11]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_odd[12]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_odd[13]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_odd[1]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_odd[2]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_odd[3]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_odd[4]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_odd[5]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_odd[6]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_odd[7]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_odd[8]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_odd[9]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_region[0]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_region[1]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_region[2]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_region[3]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_region[4]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_region[5]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_region[6]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_region[7]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_valid$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_width[0]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_width[1]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_width[2]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_width[3]$_DFF_P_",
+  "u_start_gap.u_randomizer.round1_width[4]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_even[0]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_even[10]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_even[11]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_even[12]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_even[13]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_even[1]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_even[2]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_even[3]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_even[4]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_even[5]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_even[6]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_even[7]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_even[8]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_even[9]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_fields[0]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_fields[1]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_fields[2]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_fields[3]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_fields[4]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_fields[5]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_fields[6]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_fields[7]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_odd[0]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_odd[10]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_odd[11]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_odd[12]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_odd[13]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_odd[1]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_odd[2]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_odd[3]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_odd[4]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_odd[5]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_odd[6]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_odd[7]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_odd[8]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_odd[9]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_region[0]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_region[1]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_region[2]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_region[3]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_region[4]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_region[5]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_region[6]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_region[7]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_valid$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_width[1]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_width[2]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_width[3]$_DFF_P_",
+  "u_start_gap.u_randomizer.round2_width[4]$_DFF_P_",
+  "u_start_gap.u_rounds_gate.u_icg",
+  "u_table_cache.lookup_data[32]$_DFFE_PP_",
+  "u_table_cache.lookup_data[33]$_DFFE_PP_",
+  "u_table_cache.lookup_data[34]$_DFFE_PP_",
+  "u_table_cache.lookup_data[35]$_DFFE_PP_",
+  "u_table_cache.lookup_data[36]$_DFFE_PP_",
+  "u_table_cache.lookup_data[37]$_DFFE_PP_",
+  "u_table_cache.lookup_data[38]$_DFFE_PP_",
+  "u_table_cache.lookup_data[39]$_DFFE_PP_",
+  "u_table_cache.lookup_data[40]$_DFFE_PP_",
+  "u_table_cache.lookup_data[41]$_DFFE_PP_",
+  "u_table_cache.lookup_data[42]$_DFFE_PP_",
+  "u_table_cache.lookup_data[43]$_DFFE_PP_",
+  "u_table_cache.lookup_data[44]$_DFFE_PP_",
+  "u_table_cache.lookup_data[45]$_DFFE_PP_",
+  "u_table_cache.rd_data[32]$_DFFE_PP_",
+  "u_table_cache.rd_data[33]$_DFFE_PP_",
+  "u_table_cache.rd_data[34]$_DFFE_PP_",
+  "u_table_cache.rd_data[35]$_DFFE_PP_",
+  "u_table_cache.rd_data[36]$_DFFE_PP_",
+  "u_table_cache.rd_data[37]$_DFFE_PP_",
+  "u_table_cache.rd_data[38]$_DFFE_PP_",
+  "u_table_cache.rd_data[39]$_DFFE_PP_",
+  "u_table_cache.rd_data[40]$_DFFE_PP_",
+  "u_table_cache.rd_data[41]$_DFFE_PP_",
+  "u_table_cache.rd_data[42]$_DFFE_PP_",
+  "u_table_cache.rd_data[43]$_DFFE_PP_",
+  "u_table_cache.rd_data[44]$_DFFE_PP_",
+  "u_table_cache.rd_data[45]$_DFFE_PP_",
+  "u_req_in.g_slot[0].second_half[132]$_DFF_P_",
+  "u_req_in.g_slot[0].second_half[138]$_DFF_P_",
+  "u_start_gap.move_key[28]$_DFF_P_",
+  "u_start_gap.move_key[29]$_DFF_P_",
+  "u_start_gap.move_key[30]$_DFF_P_",
+  "u_table_cache.lookup_key[15]$_DFFE_PP_",
+  "u_table_cache.lookup_key[17]$_DFFE_PP_",
+  "u_table_cache.lookup_key[8]$_DFFE_PP_",
+]
+# end of the list written by eco/slice/frozen_except.py
