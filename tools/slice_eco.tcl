@@ -26,6 +26,8 @@ set eco_gate_stage 25
 set eco_gate_stages {clkbuf_eco_free 0 u_start_gap.u_rounds_gate.u_icg 1}
 # the cell of the new clock gates and of their branch buffer, as in the base tree
 set eco_gate_cell ICGx8DC_ASAP7_75t_L
+# most new registers on one new leaf buffer behind a base gate
+set eco_leaf_sinks 16
 set eco_branch_cell BUFx12f_ASAP7_75t_L
 # how much later than placement estimates the routed new gate trees came out, in ps
 set eco_clock_bias 40
@@ -166,6 +168,51 @@ foreach inst $new_cells {
   if {[root_above [$source getInst]] eq "core_clk"} { lappend free $inst }
 }
 puts "eco: [llength $free] new registers on the core clock without a gate"
+
+# New registers behind a base gate stay on its subtree, but on leaf buffers of
+# their own, fed from the net that feeds their base leaf: 42 of them on one
+# base leaf of 28 gave its registers a clock slew of 105 ps at SS (82 ps at
+# TT, against sign-off's limit of 60).
+set gated_groups {}
+foreach inst $new_cells {
+  if {![string match SDFH* [[$inst getMaster] getName]] || $inst in $free} continue
+  lassign [driver_of [[$inst findITerm CLK] getNet]] kind source
+  if {$kind ne "pin"} continue
+  set driver [$source getInst]
+  if {![dict exists $base_status [$driver getName]] || [lsearch -exact $clock_buffers [[$driver getMaster] getName]] < 0} continue
+  # a base leaf below a new gate is built again with that gate's tree
+  lassign [driver_of [input_of $driver]] above_kind above
+  if {$above_kind eq "pin" && ![dict exists $base_status [[$above getInst] getName]]} continue
+  dict lappend gated_groups [$driver getName] $inst
+}
+set gated_leaves 0
+dict for {driver_name sinks} $gated_groups {
+  set driver [$block findInst $driver_name]
+  set feed [input_of $driver]
+  set sorted [lsort -integer -index 1 [lmap inst $sinks {list $inst [lindex [location $inst] 0]}]]
+  set chunks [expr {([llength $sorted] + $eco_leaf_sinks - 1) / $eco_leaf_sinks}]
+  set size [expr {([llength $sorted] + $chunks - 1) / $chunks}]
+  for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+    set group [lmap entry [lrange $sorted $first [expr {$first + $size - 1}]] {lindex $entry 0}]
+    set sum_x 0; set sum_y 0
+    foreach inst $group { lassign [location $inst] x y; incr sum_x $x; incr sum_y $y }
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_eco_leaf_$gated_leaves]
+    set net [odb::dbNet_create $block clknet_eco_leaf_$gated_leaves]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    foreach inst $group {
+      set pin [$inst findITerm CLK]
+      $pin disconnect
+      $pin connect $net
+    }
+    lappend new_cells $buffer
+    incr gated_leaves
+  }
+}
+puts "eco: new registers behind base gates on [dict size $gated_groups] base leaves now hang on $gated_leaves leaf buffers of their own"
 
 # Every new gate gets a tree of its own. update_netlist put one new gate
 # ahead of base tree buffers whose registers it now gates; its registers came
