@@ -147,11 +147,17 @@ endef
 $(foreach corner,slow typical fast,$(eval $(call final_top_view,$(corner))))
 FINAL_TOP_VIEW_FILES := $(addprefix $(FINAL_TOP_VIEWS)/,media_slice.lef media_slice_slow.lib media_slice_typical.lib media_slice_fast.lib)
 
+# the slice pins whose abstract differs between the revisions
+$(FINAL_TOP)/changed_pins.txt: $(FINAL_SLICE_VIEWS)/media_slice.SS.lib $(SLICE_VIEWS)/media_slice.SS.lib $(CHECK_DIR)/lef_pins.py
+	@mkdir -p $(@D)
+	python3 $(CHECK_DIR)/lef_pins.py --list $@ $(SLICE_VIEWS)/media_slice.lef $(FINAL_SLICE_VIEWS)/media_slice.lef | tail -1 || true
+	test -f $@
+
 $(FINAL_TOP)/5_2_detail_route.odb: $(call top_sums,$(TOP_DIR)/6_1_final.odb $(FINAL_TOP_VIEW_FILES) $(TOP_SDC) $(TOP_SCRIPTS) \
-	  $(TOP_ECO_FILES))
+	  $(TOP_ECO_FILES) $(FINAL_TOP)/changed_pins.txt)
 	@mkdir -p $(FINAL_TOP)/logs
-	$(final_top_env) TOP_BASE_DB=$(abspath $(TOP_DIR)/6_1_final.odb) $(TOP_ECO) > $(FINAL_TOP)/logs/5_2_eco.log 2>&1 \
-	  || { tail -20 $(FINAL_TOP)/logs/5_2_eco.log; exit 1; }
+	$(final_top_env) TOP_BASE_DEF=$(abspath $(TOP_DIR)/6_1_final.def) TOP_CHANGED_PINS=$(abspath $(FINAL_TOP)/changed_pins.txt) \
+	  $(TOP_ECO) > $(FINAL_TOP)/logs/5_2_eco.log 2>&1 || { tail -20 $(FINAL_TOP)/logs/5_2_eco.log; exit 1; }
 	grep "^eco:" $(FINAL_TOP)/logs/5_2_eco.log
 final-top-eco: $(FINAL_TOP)/5_2_detail_route.odb
 

@@ -524,12 +524,14 @@ except = [
   "clkbuf_eco_delay_0",
   "clkbuf_eco_free",
   "clkbuf_eco_gates",
-  "clkbuf_eco_skew_011967",
-  "clkbuf_eco_skew_111968",
-  "clkbuf_eco_skew_211969",
-  "clkbuf_eco_skew_311970",
-  "clkbuf_eco_skew_411971",
-  "clkbuf_eco_skew_511972",
+  "clkbuf_eco_leaf_0",
+  "clkbuf_eco_leaf_1",
+  "clkbuf_eco_leaf_2",
+  "clkbuf_eco_skew_011326",
+  "clkbuf_eco_skew_111327",
+  "clkbuf_eco_skew_211328",
+  "clkbuf_eco_skew_311329",
+  "clkbuf_eco_skew_411330",
   "clkbuf_leaf_0_clknet_eco_free",
   "clkbuf_leaf_0_eco_net6125",
   "clkbuf_leaf_0_eco_net6168",
@@ -1232,7 +1234,6 @@ except = [
   "u_start_gap.move_key[28]$_DFF_P_",
   "u_start_gap.move_key[29]$_DFF_P_",
   "u_start_gap.move_key[30]$_DFF_P_",
-  "u_table_cache.lookup_key[15]$_DFFE_PP_",
   "u_table_cache.lookup_key[17]$_DFFE_PP_",
   "u_table_cache.lookup_key[8]$_DFFE_PP_",
 ]

@@ -3,7 +3,8 @@
 with the same layers and shapes at the same places. Used between the slice's
 LEF of revision base and of revision final. Prints each difference and
 'lef pins: N differences'; exits 1 on any difference or on a file without
-pins."""
+pins. With --list, also writes the names of the pins whose shapes differ,
+for the top's ECO."""
 import re
 import sys
 
@@ -54,8 +55,12 @@ def main():
     if len(sys.argv) == 5 and sys.argv[1] == "--write-moved":
         write_moved(sys.argv[2], sys.argv[3], sys.argv[4])
         return 0
+    listing = None
+    if len(sys.argv) == 5 and sys.argv[1] == "--list":
+        listing = sys.argv[2]
+        del sys.argv[1:3]
     if len(sys.argv) != 3:
-        sys.exit("usage: lef_pins.py BASE.lef FINAL.lef, or lef_pins.py --write-moved LEF PIN OUT.lef")
+        sys.exit("usage: lef_pins.py [--list OUT] BASE.lef FINAL.lef, or lef_pins.py --write-moved LEF PIN OUT.lef")
     base, final = pins(sys.argv[1]), pins(sys.argv[2])
     differences = 0
     for pin in sorted(set(base) | set(final)):
@@ -69,6 +74,11 @@ def main():
             continue
         differences += 1
     print("lef pins: %d pins compared, %d differences" % (len(set(base) | set(final)), differences))
+    if listing is not None:
+        with open(listing, "w") as handle:
+            for pin in sorted(set(base) & set(final)):
+                if base[pin] != final[pin]:
+                    handle.write(pin + "\n")
     return 1 if differences else 0
 
 
