@@ -13,6 +13,8 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set rules $platform_dir/rcx_patterns.rules
 # the cell that delays the clock of a new register that still misses setup
 set eco_skew_cell BUFx4_ASAP7_75t_L
+# slew at a register clock pin at SS, in ps, above which it takes a new leaf
+set eco_clock_slew 62
 
 set channel [open $::env(NEW_CELLS)]
 set new {}
@@ -49,6 +51,49 @@ unset_dont_use $hold_cells
 repair_routed_timing -setup_margin 15 -hold_margin $hold_margin -all_gains -extract_args [list -ext_model_file $rules]
 set_dont_use $hold_cells
 
+# Register clock pins whose slew is over $eco_clock_slew ps at SS move to a
+# new leaf buffer among them, fed from the net that feeds their leaf: at the
+# far end of one leaf of a new tree, a register had 83 ps at SS and 71 ps at
+# TT, against sign-off's 60 at TT.
+extract_parasitics -for_timing -ext_model_file $rules
+set slow {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm CLK]
+  if {[get_property [get_pins "[$inst getName]/CLK"] slew_max_rise] <= $eco_clock_slew} continue
+  set driver {}
+  foreach iterm [[$pin getNet] getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+  if {$driver eq {} || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+  dict lappend slow [$driver getName] $inst
+}
+set split 0
+dict for {driver_name sinks} $slow {
+  set driver [$block findInst $driver_name]
+  set feed [[$driver findITerm A] getNet]
+  set sum_x 0; set sum_y 0
+  foreach inst $sinks {
+    set box [$inst getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_eco_split_$split]
+  set net [odb::dbNet_create $block clknet_eco_split_$split]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+  $buffer setPlacementStatus PLACED
+  foreach inst $sinks {
+    set pin [$inst findITerm CLK]
+    $inst setDoNotTouch 0
+    $pin disconnect
+    $pin connect $net
+  }
+  incr split
+}
+if {$split} { detailed_placement }
+puts "repair: [llength [concat {*}[dict values $slow]]] register clock pins over $eco_clock_slew ps move to $split new leaf buffers"
+
 # The last setup misses are mended by skew: a register that still misses
 # takes its clock behind a buffer of its own, which puts its capture later;
 # a second round of repair then routes the new nets and mends hold. A base
@@ -75,7 +120,7 @@ foreach line [split [read $channel] \n] {
 close $channel
 file delete $misses_log
 puts "repair: $skewed registers take their clock behind a buffer of their own"
-if {$skewed} {
+if {$skewed || $split} {
   unset_dont_use $hold_cells
   repair_routed_timing -setup_margin 15 -hold_margin $hold_margin -all_gains -extract_args [list -ext_model_file $rules]
   set_dont_use $hold_cells
