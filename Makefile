@@ -46,15 +46,17 @@ top-early-check: $(BUILD)/slice/3_2_scan_chains.checked
 
 .PHONY: slice-early top-early-check
 
-# every level from a clean checkout to GDS, its sign-off run, and the
-# project's own checks; each step runs even when an earlier one fails.
-# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+# every level of both revisions from a clean checkout to GDS, the ECOs of
+# revision final included, the sign-off run of each, and the project's own
+# checks of both revisions; each step runs even when an earlier one fails.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv. One run
+# at a time: the top's takes over two hours.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 export SIGNOFF_JOBS SIGNOFF_FLAGS
 signoff:
 	@failed=""; \
-	for target in slice-signoff top-signoff checks; do \
+	for target in slice-signoff top-signoff checks final-slice-signoff final-top-signoff checks-final; do \
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
