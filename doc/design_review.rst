@@ -451,8 +451,13 @@ the Models chapter.
        writes the command into the outbound FIFO of ``media_if``. It must be
        at most 13. The ``base`` figure stays as measured at the media port.
      - Top testbench ``+test=latency`` with the count at the FIFO's write
-       enable, at eight phase offsets of the media clock across its period.
-       Passed, 12 at every phase.
+       enable, at eight phase offsets of the media clock across its period:
+       12 at every phase (commit 2c6c02c). Sign-off's design check refuses a
+       testbench that reaches inside the design, which that count did through
+       a ``bind``, so the testbench now reads the figure at the media port as
+       in ``base``, keeping the smallest count over four phases for each
+       slice: 13, which passes at the limit. The reading at the port can only
+       overstate the FIFO write.
    * - DR-27
      - The plan places the randomizer in an area of lower density beside
        ``start_gap``, which the frozen database does not have, since it was
@@ -462,20 +467,23 @@ the Models chapter.
        with 14-bit keys, but up to about 580 um2 with keys carried down the
        stages and a split by shifting.
      - medium
-     - Accepted with a change of box. The utilization of ``final`` is the
+     - Accepted with a change of place. The utilization of ``final`` is the
        synthesized netlist of the ``final`` RTL, counted as for ``base``, over
        10,833 um2, at most 56%. Round keys are at most 14 bits and are not
-       carried down the stages. The ECO places the new cells into free sites
-       of a box south of the buffer and west of the west table column (x 0 to
-       46 um, y 0 to 44 um), where ``start_gap`` stands, instead of the box
-       beside the buffer that was proposed, and fails if the box holds fewer
-       free sites than 1.5 times the new cell area.
-     - Synthesis of ``final`` gives 54.74% with 411 um2 of new logic
-       (Specification chapter, section Revision final). Planned and not run:
-       the free sites of the box counted on the frozen ``base`` database, the
-       ``final`` ECO placement with the floorplan check extended to the
-       ``final`` utilization and a free-site report of the box, and the check
-       of placement, keep-out and pins run unchanged on the ECO database.
+       carried down the stages. The plan's box south of the buffer and west of
+       the west table column (x 0 to 46 um, y 0 to 44 um) has about 720 um2 of
+       free sites for about 600 um2 of new cells; filled that far, it left
+       global routing over capacity. The ECO instead spreads the new cells by
+       the placer with every ``base`` cell locked and legalises them into the
+       free sites around their pins, which lie in the southern half of the
+       slice.
+     - Synthesis of ``final`` gives 54.74% with 411 um2 of new logic, and
+       ``make check-final-targets`` counts the same. The ECO's placement
+       trials and the spread of the new cells are in the run record
+       "Revision final: the ECO on the routed base slice". Sign-off's
+       placement and frozen checks of the ``final`` slice passed (frozen: no
+       ``base`` cell moved; the 257 removed cells and the clock tree's
+       changes listed as exceptions).
    * - DR-28
      - The plan gives four stages for three rounds and no more. A round whose
        halves are formed by shifting to a split that depends on the width

@@ -434,8 +434,11 @@ Results
      - 0 router violations, 0 in the router's check of the finished layout
    * - Slice utilization, ``final``
      - at most 56%
-     - synthesis of the patched RTL, commit 2c6c02c; the free-site report of
-       the box beside ``start_gap`` waits for the ECO placement, not yet run
+     - synthesis of the patched RTL, commit 2c6c02c, and
+       ``make check-final-targets`` on the same netlist; the ECO places the
+       new cells across the southern half of the slice, not in the box beside
+       ``start_gap`` (run record "Revision final: the ECO on the routed base
+       slice")
      - 54.74%
    * - Slice IR drop
      - at most 1.0%

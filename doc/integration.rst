@@ -9,41 +9,47 @@ floorplan.
 Hand-off views
 --------------
 
+``make handoff`` gathers the views of both revisions and both levels, one
+folder per revision, after the sign-off runs of ``make signoff``:
+``build/handoff/base/media_slice``, ``build/handoff/base/media_top``,
+``build/handoff/final/media_slice`` and ``build/handoff/final/media_top``.
+Each holds the following, and stops if a level's sign-off run is missing or
+did not pass.
+
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Slice
-     - Top
+     - Slice (``base``; ``final``)
+     - Top (``base``; ``final``)
    * - GDS
-     - ``make slice-gds``, ``build/slice/6_final.gds``
-     - ``make top-gds``, ``build/top/media_top.gds``
+     - ``make slice-gds``; ``make final-slice-gds``
+     - ``make top-gds``; ``make final-top-gds``
    * - LEF
-     - ``make slice-views``, ``build/slice/views/media_slice.lef``
-     - ``make top-handoff``, ``build/top/handoff/media_top.lef``
-   * - Liberty
-     - ``make slice-views``, one file per corner (SS, TT, FF) in
-       ``build/slice/views``
-     - ``make top-handoff``, ``media_top.SS.lib``, ``media_top.TT.lib`` and
-       ``media_top.FF.lib`` in ``build/top/handoff``
+     - ``make slice-views``; ``make final-slice-views``
+     - ``make top-handoff``; ``make final-top-handoff``
+   * - Liberty at SS, TT and FF
+     - the same targets, one file per corner
+     - the same targets, one file per corner
    * - Netlist
-     - ``make slice-views``, routed netlist without taps and fillers
-     - ``make top-handoff``, ``build/top/handoff/media_top.v``, routed
-       netlist without taps and fillers
+     - routed netlist without taps and fillers
+     - routed netlist without taps and fillers
    * - SPEF
-     - ``make slice-views``, one file per corner in ``build/slice/views``
-     - ``make top-handoff``, ``media_top.CORNER.spef`` for each corner in
-       ``build/top/handoff``
+     - one file per corner
+     - one file per corner
    * - SDC
      - ``constraints/media_slice.func.sdc`` and ``.shift.sdc``
-     - ``make top-handoff`` copies ``constraints/media_top.func.sdc`` and
-       ``.shift.sdc`` to ``build/top/handoff``
+     - ``constraints/media_top.func.sdc`` and ``.shift.sdc``
+   * - Sign-off summary
+     - verdict, checks and main figures of the level's sign-off run
+       (``flow/handoff_summary.py``)
+     - the same
 
 The slice views are written from the routed slice, one corner per session, from
 constraints without their driving-cell lines, so that the timing views carry no
 assumption about the library of the chip. The top takes them through
-``make top-views``. The ``final`` revision is to be delivered with the same
-set of views, and its ECO flow does not exist yet.
+``make top-views`` (``final``: ``make final-top-eco``, which reads the final
+slice's views into the routed ``base`` top).
 
 The top views are written in the same way from the routed top, with the
 functional constraints. Each corner is loaded alone, together with the slices'
@@ -59,6 +65,74 @@ The top's LEF is written as the slice's is. It keeps the drawn shapes near the
 edges, closes each layer further in, and cuts every pin out of the obstruction
 that its own wire makes. Without that cut every one of the 2,972 signal pins
 lies under obstruction on its own layer, and the chip's router cannot reach it.
+
+Revisions
+---------
+
+Revision ``final`` adds the keyed randomizer to every slice and changes
+nothing in the top's own netlist. It is an ECO of the routed ``base`` slice
+(Specification chapter, section Revision final): the ``base`` cells keep their
+places, and sign-off's frozen check of the ``final`` slice against the routed
+``base`` slice keeps its pins, their order along the edges, its outline, the
+placement of every ``base`` cell that the new netlist still uses and the clock
+tree, with the exceptions listed in ``signoff/media_slice_final.toml``. The
+``final`` top is the routed ``base`` top with the ``final`` slice's views and
+the repair that these call for; its frozen check keeps the outline, the pins,
+every ``base`` cell in its place (the eight slices included) and the clock
+tree.
+
+Pins
+----
+
+The pins of the slice and of the top are the same in both revisions, layer,
+shape and place, as the frozen checks of both levels show on the layouts. The
+slice's abstract, however, adds to each pin the piece of its own wire that
+continues the pin on its track inside the slice, and that piece differs
+between the revisions on 49 of the 765 pins, where the ECO's routing moved the
+wire (``make check-final-pins``, which fails for this; the pins' own shapes at
+the edge do not differ). The top's ECO therefore reads the ``final`` abstract
+and routes again the 276 top nets at those pins of the eight slices, and the
+top's routing and DRC checks of ``final`` read the ``final`` abstract. The
+pins of ``media_top`` itself, which are what the chip sees, are not affected.
+
+Port budgets
+------------
+
+Every port of the slice carries the budget that the routed top gives it, and
+the top's ports carry those of the requirements; both are in the Timing
+constraints chapter. The budgets count from each level's mean clock arrival at
+its registers, so a slice whose tree comes later as a whole keeps its
+budgets. Flat timing of the top with its eight slices checks that the two
+levels' budgets agree (``make check-flat-timing``, and
+``make check-final-flat-timing`` for ``final``).
+
+Power
+-----
+
+The slice's supply pins are its M6 straps (VDD and VSS, 0.288 um wide at a
+pitch of 5.4 um); the top lands its M7 straps on them. The top's supply comes
+from the M8 and M9 mesh, fed at bumps on a 43.2 um lattice, which the chip's
+bump plan has to match or better. The static IR-drop limit of 3% per rail is
+shared: 1.0% for the slice and 2.0% for the top, which carries the current of
+all eight slices (Floorplan and clocking chapter, section Power grid).
+
+Monitor keep-out
+----------------
+
+Each slice leaves the north-east square of 28.3% of its side (8.06% of its
+area) for the chip's process and thermal monitor: no cell and no wire below
+M5 lies in it, and the M5 and M6 supply straps cross it. The monitor's own
+connections are the chip's to route above M6 or from the slice's edge.
+
+Estimates and checks not run
+----------------------------
+
+The SRAM models have a typical timing view only, derated by 10% at every
+corner, and a fixed power, so every figure through an SRAM is an estimate.
+DRC runs on sampled windows of each layout. The scan chains are shifted in
+simulation; no test patterns are generated. The Murphi model of the three-
+block pipeline of ``final`` had not finished after 15 minutes and was not
+run to the end.
 
 Clocks and resets
 -----------------
@@ -224,6 +298,16 @@ therefore known only from the routed netlist.
      - 4,144
      - 20.7 us
      - top flow to the clock tree, commit 219ad8e with the chains along the leaves
+   * - Slice ``core_clk``, ``final``
+     - 8,406
+     - 42.0 us
+     - ``make check-final-scan-shift`` on the routed ``final`` slice
+   * - Slice ``media_clk``, ``final``
+     - 2,519
+     - 12.6 us
+     - ``make check-final-scan-shift`` on the routed ``final`` slice
 
-The chain lengths are final only from the routed slice at RTL freeze. The longest chain sets the time of one scan
-load.
+The ``final`` slice adds its 631 new flops to the core chain as one run in
+order by place, after the last ``start_gap`` flop of the ``base`` chain, and
+drops the 28 flops that ``final`` no longer has; every other flop keeps its
+place in its chain. The longest chain sets the time of one scan load.

@@ -853,9 +853,15 @@ the decision out of ``order_unit``, and nothing is added to the decision path.
 ``table_hit_read_latency_cycles`` counts, in ``final``, the ``core_clk`` edges
 from the edge that loads the input register of ``host_rx`` to the edge that
 writes the command into the outbound FIFO of ``media_if`` (its write enable
-``out_write``). It must be at most 13. The top testbench takes it from the RTL
-at that write enable, so the phase of the media clock does not enter it. The
-figures of ``final`` are given below beside those of section Throughput.
+``out_write``). It must be at most 13. The top testbench reads it at the media
+port, as in ``base``: the count runs to the last core edge before the media
+edge two cycles ahead of the command's launch, which can only overstate the
+FIFO write, and the smallest count over reads at four phases of the media
+clock is kept. A first form of the testbench watched ``out_write`` inside the
+slice through a ``bind``, which gave 12 at each of eight phases (commit
+2c6c02c); sign-off's design check refuses a testbench that reaches inside the
+design, so the port reading stands, and gives 13. The figures of ``final`` are
+given below beside those of section Throughput.
 
 .. list-table:: Measured on the RTL and testbenches of revision final at commit 2c6c02c, depth 10, seed 1 (make bench-slice-final and make bench-top-final)
    :header-rows: 1
@@ -868,7 +874,9 @@ figures of ``final`` are given below beside those of section Throughput.
    * - ``table_hit_read_latency_cycles``
      - top testbench ``+test=latency``
      - at most 13 (9 in ``base``)
-     - 12 at each of eight phases of the media clock
+     - 12 at each of eight phases of the media clock, watched at the FIFO's
+       write enable; 13 read at the media port with the testbench of
+       ``eco/tb/final.patch`` now
      - 9, read at the media port
    * - ``write_burst_interval_cycles``
      - top testbench ``+test=latency``
@@ -1007,16 +1015,41 @@ Placement and verification
 
 The randomizer adds about 8% of slice logic. It is made as an ECO of the
 frozen ``base`` database, in the same outline, with the same pins and in the
-same top floorplan. Its cells are placed into free sites of a box beside
-``start_gap``, and the utilization of ``final`` is counted from its synthesized
-netlist, as the Floorplan and clocking chapter gives (sections Slice outline
-and Standard-cell regions). The round keys are held to 14 bits so that the
-whole fits within the limit of 56%. The RTL change is a patch that the build
-applies to a copy, so that the ``base`` RTL and scripts stay as they are, and
-the ECO has a sign-off configuration of its own with the same limits. Placing the
-new cells only into free sites leaves the ``base`` placement in place, as the
-open-site mode does in "What's the difference between occupied_site, open_site
-and freeze_silicon physical ECO modes?" (section Technical Explanation).
+same top floorplan, and the utilization of ``final`` is counted from its
+synthesized netlist, as the Floorplan and clocking chapter gives (sections
+Slice outline and Standard-cell regions). The round keys are held to 14 bits
+so that the whole fits within the limit of 56%. The RTL change is a patch that
+the build applies to a copy, so that the ``base`` RTL and scripts stay as they
+are, and the ECO has a sign-off configuration of its own with the same limits
+and a frozen check against the routed ``base`` slice.
+
+The ECO (``make final-slice-route``, stages in ``eco/eco.mk``) works on the
+routed ``base`` database:
+
+* The patched RTL is synthesized with the ``base`` script, its flops are
+  swapped to scan flops by the ``base`` script, and the netlist is stitched
+  into the ``base`` chains: every ``base`` flop keeps its place, and the new
+  flops of the core clock form one run after the last ``start_gap`` flop,
+  which the ECO then puts in order by place.
+* The layout tool's netlist update keeps every cell and wire that still serves
+  and brings in the new cones: 2,602 cells, with 255 ``base`` cells that the
+  new netlist no longer uses taken out.
+* With every ``base`` cell locked, the new cells are spread by the placer and
+  legalised into the free sites around their pins, as the open-site mode does
+  in "What's the difference between occupied_site, open_site and
+  freeze_silicon physical ECO modes?" (section Technical Explanation). They
+  take free sites across the southern half of the slice, around
+  ``start_gap``, ``cfg_slice`` and ``table_cache``, and not only the box
+  beside ``start_gap`` that the plan named, since that box holds about 720 um2
+  of free sites for about 600 um2 of new cells, and filled so far it left
+  global routing over its capacity (run record "Revision final: the ECO on the
+  routed base slice").
+* The new clock gates and the new flops without a gate get clock trees of
+  their own on one branch from the root net, so that no ``base`` leaf takes a
+  new sink; the ``base`` tree keeps its cells.
+* Nets whose pins did not change keep their ``base`` wires; the others are
+  routed again. Repair then works on the extracted layout with the ``base``
+  cells in their places, and the ``base`` finishing stage fills the rows.
 
 .. list-table:: Synthesis of the slice with make slice-synth at commit 2c6c02c, for final with SLICE_RTL set to the files of build/final/rtl
    :header-rows: 1
