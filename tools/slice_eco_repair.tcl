@@ -14,7 +14,8 @@ set rules $platform_dir/rcx_patterns.rules
 # the cell that delays the clock of a new register that still misses setup
 set eco_skew_cell BUFx4_ASAP7_75t_L
 # slew at a register clock pin at SS, in ps, above which it takes a new leaf
-set eco_clock_slew 62
+set eco_clock_slew 58
+set eco_split_reach 10
 
 set channel [open $::env(NEW_CELLS)]
 set new {}
@@ -66,8 +67,32 @@ foreach inst [$block getInsts] {
   if {$driver eq {} || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
   dict lappend slow [$driver getName] $inst
 }
+# the slow pins of one leaf form groups of pins within $eco_split_reach um of
+# the group's first pin, each group on a buffer of its own: one buffer for all
+# ten pins of the first such leaf left its farthest pin at 66 ps at TT
 set split 0
+set groups {}
 dict for {driver_name sinks} $slow {
+  set driver_groups {}
+  foreach inst $sinks {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set placed 0
+    for {set g 0} {$g < [llength $driver_groups]} {incr g} {
+      lassign [lindex $driver_groups $g] gx gy members
+      if {abs($gx - $x) + abs($gy - $y) <= $eco_split_reach * $dbu} {
+        lset driver_groups $g [list $gx $gy [concat $members [list $inst]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} { lappend driver_groups [list $x $y [list $inst]] }
+  }
+  foreach group $driver_groups { lappend groups [list $driver_name [lindex $group 2]] }
+}
+foreach group $groups {
+  lassign $group driver_name sinks
   set driver [$block findInst $driver_name]
   set feed [[$driver findITerm A] getNet]
   set sum_x 0; set sum_y 0
