@@ -498,10 +498,14 @@ the Models chapter.
        one round on the fixed split, stage 4 forms the start sums of ``R``, and
        the mapping register is that of ``base``. Nothing is added to the
        decision path.
-     - Slice sign-off setup at SS on the ECO database, with the worst path
-       through each new stage reported (at least 100 ps of slack expected in
-       stages 1 to 3) and the worst path of ``base`` unchanged. Planned and not
-       run.
+     - Slice sign-off of the ECO database (``make final-slice-signoff``):
+       passed, setup +7.5 ps at SS against +10.8 ps in ``base``. The stages
+       did not keep 100 ps in hand: on the ECO's first routed layouts the
+       rounds' paths missed by up to 57 ps, mostly through the skew of the new
+       registers' clock and hold cells on their paths (run record "Revision
+       final: the ECO on the routed base slice"), and they meet now only after
+       the ECO's clock trees and the repair. The worst path of each new stage
+       was not reported on its own.
    * - DR-29
      - The planned case that every offset of a region maps to a distinct media
        block passes with a randomizer that is the identity, ignores its keys

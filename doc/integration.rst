@@ -88,10 +88,12 @@ The pins of the slice and of the top are the same in both revisions, layer,
 shape and place, as the frozen checks of both levels show on the layouts. The
 slice's abstract, however, adds to each pin the piece of its own wire that
 continues the pin on its track inside the slice, and that piece differs
-between the revisions on 49 of the 765 pins, where the ECO's routing moved the
-wire (``make check-final-pins``, which fails for this; the pins' own shapes at
-the edge do not differ). The top's ECO therefore reads the ``final`` abstract
-and routes again the 276 top nets at those pins of the eight slices, and the
+between the revisions on 54 of the 765 pins of the signed-off ``final`` slice,
+where the ECO's routing moved the wire (``make check-final-pins``, which fails
+for this; the pins' own shapes at the edge do not differ). The top's ECO
+therefore reads the ``final`` abstract and routes again the top nets at those
+pins of the eight slices (276 nets at the 49 pins of the slice state that it
+read), and the
 top's routing and DRC checks of ``final`` read the ``final`` abstract. The
 pins of ``media_top`` itself, which are what the chip sees, are not affected.
 

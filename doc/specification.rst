@@ -1083,9 +1083,10 @@ of order fails. The benches and the models of ``final`` are a patch on ``tb/``
 and ``model/`` (``eco/tb/final.patch``), which ``make final-tb`` applies to a
 copy. Every ``base`` run, ``+test=region_size`` included, runs in ``final`` as
 well. The runs and checks of ``final`` are listed in the Design review chapter
-(DR-18 to DR-29) with their results. Mutants, coverage, gate-level simulation,
-equivalence, the ECO and every layout and sign-off step have not been run on
-``final``.
+(DR-18 to DR-29) with their results. Mutants, coverage, gate-level
+simulation, equivalence and every layout check run in the sign-off
+configurations of ``final`` (``signoff/media_slice_final.toml`` and
+``signoff/media_top_final.toml``); the README gives their state.
 
 RTL freeze
 ----------

@@ -260,3 +260,12 @@ checks-final-bad: check-final-pins-bad
 final-slice-early: $(FINAL_SLICE)/synth/media_slice.v
 	signoff run signoff/media_slice_final.toml --early $(FINAL_SLICE)/synth/media_slice.v --out $(BUILD)/final_slice_early
 .PHONY: final-slice-early
+
+# the committed picture of the routed final slice, cut to 64 colours
+final-slice-picture: runs/media_slice_final_routed.png
+$(FINAL_SLICE)/slice_routed.png: $(FINAL_SLICE)/7_3_final.odb
+	PICTURE_DEF=$(abspath $(FINAL_SLICE)/7_3_final.def) PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.3 \
+	  QT_QPA_PLATFORM=offscreen openroad -threads 1 -exit $(SLICE_FLOW)/picture.tcl > $(FINAL_SLICE)/picture_routed.log 2>&1
+runs/media_slice_final_routed.png: $(FINAL_SLICE)/slice_routed.png
+	convert $< -colors 64 PNG8:$@
+.PHONY: final-slice-picture

@@ -148,11 +148,21 @@ the diagnosis and what followed.
      - 0
      - 3,513 um2
      - ``signoff_closure.rst``, ``hold_repair_causes.rst``, ``sustained_power.rst``, ``top_spine_markers.rst``
+   * - final slice, ECO of b7ee6ad
+     - sign-off, every check passed, recorded
+     - +7.5 ps
+     - 0
+     - +9.8 ps
+     - not read
+     - 0
+     - 6,699 um2
+     - ``final_eco.rst``
 
 The slice's own table of every run is ``slice_runs.rst``. The pictures
 ``media_slice_routed.png`` and ``media_top_routed.png`` were drawn by
 ``make slice-picture-routed`` and ``make top-picture-routed`` from the routed
-layouts of the rows above. ``signoff.csv`` is written by
+layouts of the rows above, and ``media_slice_final_routed.png`` by
+``make final-slice-picture`` from the signed-off final slice. ``signoff.csv`` is written by
 ``signoff run --record``. The project's own checks are recorded in
 ``checks_first.rst`` and, for the signed-off layouts, in
 ``signoff_both_levels.rst`` and ``signoff_closure.rst``.

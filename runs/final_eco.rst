@@ -67,9 +67,9 @@ with other wire stubs, the pieces of each pin's own wire that the abstract
 adds to the pin. The ECO therefore keeps the wires of every net whose pins did
 not change and routes the rest (about 5,700 nets) in an incremental session,
 which also came out clean in about a minute. The router still moves wires of
-nets that it does not route where it mends markers, and 49 pins of the final
-abstract keep other stubs than in ``base`` (``make check-final-pins`` fails on
-them). Holding those nets as special wires while the ECO routes, as the kit's
+nets that it does not route where it mends markers, and 54 pins of the
+signed-off final abstract keep other stubs than in ``base`` (``make
+check-final-pins`` fails on them). Holding those nets as special wires while the ECO routes, as the kit's
 notes on ECOs suggest, was not tried.
 
 The top's ECO first read the routed ``base`` top from its database, which
@@ -134,3 +134,47 @@ skew: each such register takes its clock through a buffer of its own, and a
 second round of repair routes the new nets and mends hold. In the run that
 was signed off this moved five registers, and the flow read setup +4.7 ps and
 hold +10.5 ps after it (SS and FF, extracted).
+
+Sign-off of the final slice
+---------------------------
+
+``make final-slice-signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7 THREADS=6``
+on the ECO of b7ee6ad (in a checkout of that commit whose ``build/`` held the
+routed ``base`` slice of the recorded 2241117 build and the ECO's stages)
+ended in ``SIGNOFF PASS`` for ``media_slice-final``, 29 checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``final``
+     - ``base`` (2241117)
+   * - Setup at SS, functional
+     - +7.5 ps
+     - +10.8 ps
+   * - Hold (worst corner, FF)
+     - +9.8 ps
+     - +6.7 ps
+   * - Mean clock arrival of the core registers at SS
+     - 219.1 ps
+     - 214.4 ps
+   * - Logic cells, placed cells
+     - 28,344, 36,213
+     - 26,147, 30,723
+   * - Frozen check
+     - 5,747 cells added, 257 removed, 0 moved, 0 resized, 10,799 nets
+       rerouted; pins, pin order, outline, placement and clock tree pass with
+       the listed exceptions
+     - (none)
+   * - Power on the sustained workload, IR drop
+     - 47.4 mW, 0.39%
+     - 46.3 mW, 0.37%
+   * - Coverage, mutants
+     - 100.0% and 99.6%; 28 of 30 (27 by the design's own bench), 19 of 20
+     - 99.8% and 99.4%; 28 of 30, 19 of 20
+
+Two runs before it failed sign-off's clock check on slew at TT: 36 register
+clock pins up to 82 ps (42 new registers on one base leaf behind a base gate),
+then one pin at 71 ps and, after a first split, at 66 ps (the far end of a new
+tree's leaf). Both are mended in the ECO's scripts as the clock section above
+describes.

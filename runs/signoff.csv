@@ -17,6 +17,24 @@ media_slice,setup_slack_ns,0.010781
 media_slice,synth_cells,26151
 media_slice,timed_endpoints,42993
 media_slice,wire_length_um,279475
+media_slice-final,bench_credit_loop_cycles,10
+media_slice-final,bench_issue_interval_cycles,2.33
+media_slice-final,bench_sustained_end_ns,13818.1
+media_slice-final,bench_sustained_lines_per_cycle,0.101
+media_slice-final,bench_sustained_start_ns,6351.3
+media_slice-final,cell_area_um2,6698.9
+media_slice-final,core_area_um2,16296
+media_slice-final,die_area_um2,16365.1
+media_slice-final,excepted_endpoints,5830
+media_slice-final,exceptions,18
+media_slice-final,hold_slack_ns,0.009815
+media_slice-final,max_delays_ns,4.691
+media_slice-final,period_ns,0.941
+media_slice-final,power_mw,47.3993
+media_slice-final,setup_slack_ns,0.007452
+media_slice-final,synth_cells,28348
+media_slice-final,timed_endpoints,45423
+media_slice-final,wire_length_um,322509
 media_top,bench_cycles,7726
 media_top,bench_host_lines_per_cycle,0.25
 media_top,bench_host_lines_per_cycle_with_misses,0.12

@@ -533,6 +533,10 @@ except = [
   "clkbuf_eco_skew_311329",
   "clkbuf_eco_skew_411330",
   "clkbuf_eco_split_0",
+  "clkbuf_eco_split_1",
+  "clkbuf_eco_split_2",
+  "clkbuf_eco_split_3",
+  "clkbuf_eco_split_4",
   "clkbuf_leaf_0_clknet_eco_free",
   "clkbuf_leaf_0_eco_net6125",
   "clkbuf_leaf_0_eco_net6168",

@@ -38,12 +38,29 @@ records `hold_repair_causes.rst`, `port_budgets.rst`, `sustained_power.rst`,
 changed after it only for the findings of the second design review
 (specification chapter, RTL freeze).
 
-Revision `final` is planned in full after a review of its plan (DR-18 to
-DR-29), and its RTL, bench and model changes stand as patches in `eco/`. Its
-patched slice passes all 40 of its slice, hazard and top bench runs, with a
-table-hit read latency of 12 cycles against 13 (`runs/final_rtl_bench.rst`,
-2c6c02c). Its ECO on the routed `base` slice, its sign-off configurations,
-mutants, coverage and hand-off views are not made yet.
+Revision `final` is made as an ECO of the routed `base` layouts
+(`make final-slice-route`, `make final-top-gds`; specification chapter,
+section Revision final; run record `runs/final_eco.rst`). Its RTL, bench and
+model changes stand as patches in `eco/`. The final slice's sign-off run
+(`make final-slice-signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7 THREADS=6` on
+the ECO of b7ee6ad, in a checkout of that commit whose `build/` held the
+routed `base` slice of the recorded 2241117 build) ended in `SIGNOFF PASS`
+for `media_slice-final` (29 checks), among them the frozen check against the
+routed `base` slice (no `base` cell moved; 257 removed and the clock tree's
+changes listed as exceptions), equivalence with the final netlist, and its
+bench, mutants and coverage on the final RTL. Its figures are recorded in
+`runs/signoff.csv` and in the table below.
+The final top, the routed `base` top read with the final slice's abstract and
+views (`make final-top-gds`), was signed off on the slice state before the last
+two clock fixes of the slice ECO, which moved clock pins only inside the slice;
+its run had not ended when this was written (see the open items for the
+checks that had).
+Release 1.0 is not named: the final top has no sign-off run on the final
+slice as it now stands, no clean-checkout run of `make signoff` over all four
+configurations with `--record` has been made (at one sign-off at a time it
+takes about six hours), `signoff run --release` has not been run, and the
+check that the slice's pins are identical in both revisions' LEF fails (see
+the open items).
 
 | Target (specification) | Slice | Top | Source |
 |---|---|---|---|
@@ -66,6 +83,25 @@ mutants, coverage and hand-off views are not made yet.
 | Mutants caught: 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 29 of 30, 17 of 20 | sign-off mutant check |
 | Scan shift simulation through every chain at 5.0 ns | 2 chains | 17 chains, 86,720 flops | `make check-scan-shift` |
 
+Revision `final` (slice: the sign-off run named above; top: see the open items):
+
+| Target (specification) | Final slice | Source |
+|---|---|---|
+| Core clock 0.941 ns, setup at SS with 5% OCV | +7.5 ps | sign-off run |
+| Hold at FF (and SS, TT) | +9.8 ps | sign-off run |
+| Scan shift 5.0 ns, setup at SS | +600.3 ps | sign-off run |
+| Table-hit read latency at most 13 core cycles | 13, read at the media port (12 at the FIFO write, 2c6c02c) | top bench `+test=latency`, `make bench-top-final` |
+| Issue interval at most 4.0 cycles | 2.33 | sign-off bench check |
+| Sustained table hits | 0.101 lines per cycle | sign-off bench check |
+| Utilization at most 56%, counted from the synthesized netlist | 54.74% | `make check-final-targets` |
+| Same outline, pins and floorplan as `base` | outline, pins, pin order, `base` placement and tree kept; 5,747 cells added, 257 removed, none moved or resized | sign-off frozen check |
+| Static IR drop at most 1.0% | 0.39% | sign-off run |
+| Cells | 28,344 logic, 36,213 placed | sign-off run |
+| Line and branch coverage at least 90% | 100.0%, 99.6% | sign-off coverage check |
+| Mutants caught: 26 of 30, 14 of 20 in control | 28 of 30 (27 by the design's own bench), 19 of 20 | sign-off mutant check |
+| Scan shift through every chain | 8,406 and 2,519 flops (17 chains at the top on the slice state before the last clock fixes) | `make check-scan-shift-slice` on the signed-off netlist; `make check-final-scan-shift` |
+| Four-state after reset | pass | `make check-final-four-state` |
+
 Figures through the SRAMs rest on their typical-only timing views and on the
 specification's fixed SRAM power, and are estimates. The placed cells count
 the clock tree, timing repair and hold cells with the logic; the logic cells
@@ -73,6 +109,8 @@ are those of synthesis. The sustained rates are of sign-off's bench check
 (specification chapter, Throughput).
 
 ![The routed top](runs/media_top_routed.png)
+
+![The routed final slice: the base layout with the randomizer's cells in its free sites](runs/media_slice_final_routed.png)
 
 ### Open items
 
@@ -109,9 +147,29 @@ are those of synthesis. The sustained rates are of sign-off's bench check
 - DRC runs on sampled windows. Two draws at each level (the recorded run and
   `--seed 2`) found nothing beyond the stock rules, and cover about 61 of the
   slice's 169 windows and 560 of the top's 1,815 (`runs/top_spine_markers.rst`).
-- Revision `final`: the ECO on the routed `base` slice, its sign-off
-  configurations at both levels, its mutants and coverage, the check of its
-  pins against `base`, and the hand-off views of both revisions are not made.
+- Revision `final`, top: the final top was routed and signed off on the
+  slice state before the ECO's last two clock fixes (new leaf buffers for 42
+  registers behind a base gate, and splits of slow clock pins), which moved
+  clock pins inside the slice only. That run (`make final-top-signoff
+  SIGNOFF_FLAGS=--record`) had passed 23 checks when this was written, among
+  them slack, LVS, parasitics, frozen, equivalence and bench; its `levels`
+  check cannot pass, because no slice run passed on the GDS that it merged.
+  The top's ECO and sign-off on the signed-off final slice were not run.
+- Revision `final`, pins: the pins of the slice are the same in both
+  revisions at the edge, layer, shape and place (sign-off's frozen check), but
+  the slice's abstract adds to each pin the piece of its own wire that
+  continues it, and that piece differs on 54 of 765 pins of the signed-off
+  slice, where the ECO's router moved wires of nets it did not route
+  (`make check-final-pins` fails; Integration chapter, section Pins). The
+  top's ECO routes its nets at such pins again (276 nets at the 49 pins of
+  the slice state that it read). Holding the nets as special wires during the ECO's
+  routing was not tried.
+- Release 1.0 is not named: no clean-checkout run of `make signoff` over all
+  four configurations with `--record`, no `signoff run --release`, and the
+  final top's sign-off on the final slice are missing.
+- The final slice's mutants that its own bench does not catch: the SRAM
+  enable under `test_mode`, the completion rotation, and (control) the
+  write-ready term of an entry whose intake is busy, as in `base`.
 
 ## Building and testing
 
@@ -132,7 +190,12 @@ Other targets:
 | `make slice-place`, `make slice-gds`, `make slice-signoff` | the slice through placement, through routing and GDS, and its sign-off run |
 | `make top-place`, `make top-gds`, `make top-signoff` | the same for the top, on the slice's views |
 | `make slice-views`, `make top-handoff` | the hand-off views of each level (LEF, Liberty per corner, netlist, SPEF) |
-| `make signoff` | both levels from a clean checkout to GDS, their sign-off runs and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff` | both levels of both revisions from a clean checkout to GDS, the final ECOs included, their sign-off runs one after the other and the project's own checks of both revisions (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make final-rtl`, `make final-tb` | the RTL, benches and models of revision `final`: patched copies of the frozen trees in `build/final` |
+| `make final-slice-route`, `make final-slice-signoff` | the final revision's ECO on the routed base slice, and its sign-off run |
+| `make final-top-gds`, `make final-top-signoff` | the final top: the routed base top on the final slice's views, and its sign-off run |
+| `make checks-final`, `make checks-final-bad` | the project's own checks of revision `final`, and the pin check on a moved pin |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode and sign-off summary of both levels, one folder per revision in `build/handoff` (after `make signoff`) |
 | `make bench-slice`, `make bench-top`, `make bench-slice-hazards` | the testbenches in the four-state simulator |
 | `make model`, `make model-faults` | the Murphi models, and their seeded faults (needs rumur: `apt-get install rumur`) |
 | `make checks`: `check-four-state`, `check-scan-shift`, `check-flat-timing`, `check-targets` | the project's own checks of what sign-off does not measure (`make checks-bad` runs each on a bad input) |
