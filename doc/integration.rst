@@ -92,8 +92,7 @@ between the revisions on 54 of the 765 pins of the signed-off ``final`` slice,
 where the ECO's routing moved the wire (``make check-final-pins``, which fails
 for this; the pins' own shapes at the edge do not differ). The top's ECO
 therefore reads the ``final`` abstract and routes again the top nets at those
-pins of the eight slices (276 nets at the 49 pins of the slice state that it
-read), and the
+pins of the eight slices (305 nets at the 54 pins of the signed-off slice), and the
 top's routing and DRC checks of ``final`` read the ``final`` abstract. The
 pins of ``media_top`` itself, which are what the chip sees, are not affected.
 

@@ -178,3 +178,16 @@ clock pins up to 82 ps (42 new registers on one base leaf behind a base gate),
 then one pin at 71 ps and, after a first split, at 66 ps (the far end of a new
 tree's leaf). Both are mended in the ECO's scripts as the clock section above
 describes.
+
+The final top on the signed-off slice
+-------------------------------------
+
+``make final-top-gds THREADS=8`` on the signed-off final slice (b7ee6ad): the
+top's ECO routed again 305 top nets at the 54 slice pins whose abstract
+changed, and its repair added 446 cells (setup -9.3 ps before repair on the
+final views, +0.8 ps after, hold +12.5 ps, in the flow's reading). Sign-off
+with ``--only`` every check but drc, routing, mutants, coverage, gatesim,
+faults and the record ended in ``SIGNOFF PARTIAL`` with all 25 checks run
+passed: setup +18.8 ps, hold +12.2 ps, LVS, frozen (446 added, none moved or
+removed, 1,228 nets rerouted), levels, IR 1.34%, and the goal of at most 13
+cycles of table-hit latency (13). A whole run was not made.

@@ -50,11 +50,14 @@ routed `base` slice (no `base` cell moved; 257 removed and the clock tree's
 changes listed as exceptions), equivalence with the final netlist, and its
 bench, mutants and coverage on the final RTL. Its figures are recorded in
 `runs/signoff.csv` and in the table below.
-The final top, the routed `base` top read with the final slice's abstract and
-views (`make final-top-gds`), was signed off on the slice state before the last
-two clock fixes of the slice ECO, which moved clock pins only inside the slice;
-its run had not ended when this was written (see the open items for the
-checks that had).
+The final top is the routed `base` top read with the final slice's abstract
+and views (`make final-top-gds`). On the signed-off final slice, a sign-off
+run of it with `--only` all but the checks that take over two hours at the
+top or repeat the bench (drc, routing, mutants, coverage, gatesim) and the
+record passed all 25 checks that it ran (`SIGNOFF PARTIAL`): setup +18.8 ps,
+hold +12.2 ps, LVS, frozen against the routed `base` top (446 cells added,
+none moved or removed), levels, and the goal of 13 cycles of table-hit latency
+(13). Its whole run has not been made.
 Release 1.0 is not named: the final top has no sign-off run on the final
 slice as it now stands, no clean-checkout run of `make signoff` over all four
 configurations with `--record` has been made (at one sign-off at a time it
@@ -90,7 +93,8 @@ Revision `final` (slice: the sign-off run named above; top: see the open items):
 | Core clock 0.941 ns, setup at SS with 5% OCV | +7.5 ps | sign-off run |
 | Hold at FF (and SS, TT) | +9.8 ps | sign-off run |
 | Scan shift 5.0 ns, setup at SS | +600.3 ps | sign-off run |
-| Table-hit read latency at most 13 core cycles | 13, read at the media port (12 at the FIFO write, 2c6c02c) | top bench `+test=latency`, `make bench-top-final` |
+| Table-hit read latency at most 13 core cycles | 13, read at the media port (12 at the FIFO write, 2c6c02c) | final top's sign-off bench and goal |
+| Final top (partial run, see above) | setup +18.8 ps, hold +12.2 ps, IR 1.34%, 9,923 logic and 27,212 placed cells | final top's sign-off run with `--only` |
 | Issue interval at most 4.0 cycles | 2.33 | sign-off bench check |
 | Sustained table hits | 0.101 lines per cycle | sign-off bench check |
 | Utilization at most 56%, counted from the synthesized netlist | 54.74% | `make check-final-targets` |
@@ -147,22 +151,21 @@ are those of synthesis. The sustained rates are of sign-off's bench check
 - DRC runs on sampled windows. Two draws at each level (the recorded run and
   `--seed 2`) found nothing beyond the stock rules, and cover about 61 of the
   slice's 169 windows and 560 of the top's 1,815 (`runs/top_spine_markers.rst`).
-- Revision `final`, top: the final top was routed and signed off on the
-  slice state before the ECO's last two clock fixes (new leaf buffers for 42
-  registers behind a base gate, and splits of slow clock pins), which moved
-  clock pins inside the slice only. That run (`make final-top-signoff
-  SIGNOFF_FLAGS=--record`) had passed 23 checks when this was written, among
-  them slack, LVS, parasitics, frozen, equivalence and bench; its `levels`
-  check cannot pass, because no slice run passed on the GDS that it merged.
-  The top's ECO and sign-off on the signed-off final slice were not run.
+- Revision `final`, top: no whole sign-off run. On the signed-off final
+  slice, the run with `--only` named above passed its 25 checks; drc,
+  routing, mutants, coverage, gate-level simulation, faults and the record
+  were not run on it. A whole run on an earlier slice state (before the ECO's
+  last two clock fixes, which move clock pins inside the slice only) had
+  passed 23 checks, drc and routing among those not yet ended, when it was
+  stopped. Flat timing of the final top with its slices was not run, and the
+  final top's hand-off views were written for that earlier slice state.
 - Revision `final`, pins: the pins of the slice are the same in both
   revisions at the edge, layer, shape and place (sign-off's frozen check), but
   the slice's abstract adds to each pin the piece of its own wire that
   continues it, and that piece differs on 54 of 765 pins of the signed-off
   slice, where the ECO's router moved wires of nets it did not route
   (`make check-final-pins` fails; Integration chapter, section Pins). The
-  top's ECO routes its nets at such pins again (276 nets at the 49 pins of
-  the slice state that it read). Holding the nets as special wires during the ECO's
+  top's ECO routes its 305 nets at those pins again. Holding the nets as special wires during the ECO's
   routing was not tried.
 - Release 1.0 is not named: no clean-checkout run of `make signoff` over all
   four configurations with `--record`, no `signoff run --release`, and the
