@@ -49,16 +49,33 @@ top-early-check: $(BUILD)/slice/3_2_scan_chains.checked
 # every level of both revisions from a clean checkout to GDS, the ECOs of
 # revision final included, the sign-off run of each, and the project's own
 # checks of both revisions; each step runs even when an earlier one fails.
-# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv. One run
-# at a time: the top's takes over two hours.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+# The base slice, its views and the base top are built first; then two lanes
+# run side by side, base (slice, top, checks) and final (slice, top, checks),
+# each level after the one below it, since a top's levels check reads its
+# slice's report. The two lanes share no stage once the base is built.
+# Layouts repeat exactly only at the thread count they were made with, so the
+# layout stages run at SIGNOFF_THREADS (the ECO's placement pins its own).
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
+SIGNOFF_THREADS := 8
 export SIGNOFF_JOBS SIGNOFF_FLAGS
+signoff_base_build = $(SLICE)/6_final.gds $(foreach corner,SS TT FF,$(SLICE_VIEWS)/media_slice.$(corner).lib \
+	$(TOP_SLICE_VIEWS)/media_slice.$(corner).lib) $(TOP_DIR)/media_top.gds
 signoff:
-	@failed=""; \
-	for target in slice-signoff top-signoff checks final-slice-signoff final-top-signoff checks-final; do \
-	  $(MAKE) $$target || failed="$$failed $$target"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+	@rm -f $(BUILD)/signoff.failed; mkdir -p $(BUILD); \
+	$(MAKE) THREADS=$(SIGNOFF_THREADS) $(signoff_base_build) || echo base-build >> $(BUILD)/signoff.failed; \
+	( for target in slice-signoff top-signoff checks; do \
+	    $(MAKE) THREADS=$(SIGNOFF_THREADS) $$target > $(BUILD)/signoff.$$target.log 2>&1 \
+	      || echo $$target >> $(BUILD)/signoff.failed; \
+	    tail -n 3 $(BUILD)/signoff.$$target.log; \
+	  done ) & \
+	( for target in final-slice-signoff final-top-signoff checks-final; do \
+	    $(MAKE) THREADS=$(SIGNOFF_THREADS) $$target > $(BUILD)/signoff.$$target.log 2>&1 \
+	      || echo $$target >> $(BUILD)/signoff.failed; \
+	    tail -n 3 $(BUILD)/signoff.$$target.log; \
+	  done ) & \
+	wait; \
+	if [ -s $(BUILD)/signoff.failed ]; then echo "failed:" $$(cat $(BUILD)/signoff.failed); exit 1; fi
 
 .PHONY: signoff

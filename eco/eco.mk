@@ -78,11 +78,14 @@ $(FINAL_SLICE)/eco_netlist.v: $(FINAL_SLICE)/eco_netlist.inputs
 	  || { tail -20 $(FINAL_SLICE)/eco_netlist.log; exit 1; }
 	grep "^scan:" $(FINAL_SLICE)/eco_netlist.log
 
-# the ECO on the routed base: new cells into free sites, changed nets routed
+# the ECO on the routed base: new cells into free sites, changed nets routed.
+# Its placement and routing repeat exactly only at one thread count: that of
+# the signed-off layout, 6, whatever THREADS the rest of the build uses.
+SLICE_ECO_THREADS := 6
 $(eval $(call final_inputs,7_1_eco,$(SLICE_ECO_FILES) $(SLICE_FLOW)/scan_procs.tcl $(slice_common) \
-	$(SLICE)/6_1_final.odb $(FINAL_SLICE)/eco_netlist.v))
+	$(SLICE)/6_1_final.odb $(FINAL_SLICE)/eco_netlist.v,THREADS=$(SLICE_ECO_THREADS)))
 $(FINAL_SLICE)/7_1_eco.odb: $(FINAL_SLICE)/7_1_eco.inputs
-	$(final_env) STAGE_INPUT=$(abspath $(SLICE)/6_1_final.odb) ECO_NETLIST=$(abspath $(FINAL_SLICE)/eco_netlist.v) \
+	$(final_env) THREADS=$(SLICE_ECO_THREADS) STAGE_INPUT=$(abspath $(SLICE)/6_1_final.odb) ECO_NETLIST=$(abspath $(FINAL_SLICE)/eco_netlist.v) \
 	  STAGE_OUTPUT=$(abspath $(FINAL_SLICE)/7_1_eco) $(SLICE_ECO) > $(FINAL_SLICE)/7_1_eco.log 2>&1 \
 	  || { tail -20 $(FINAL_SLICE)/7_1_eco.log; exit 1; }
 	grep "^eco:" $(FINAL_SLICE)/7_1_eco.log
