@@ -79,3 +79,23 @@ signoff:
 	if [ -s $(BUILD)/signoff.failed ]; then echo "failed:" $$(cat $(BUILD)/signoff.failed); exit 1; fi
 
 .PHONY: signoff
+
+# the release bars on each configuration, on the build that make signoff left:
+# a run of its own, since a release compares its figures with the record that
+# make signoff SIGNOFF_FLAGS=--record wrote; nothing may be open
+release:
+	@rm -f $(BUILD)/release.failed; mkdir -p $(BUILD)/release; \
+	( for name in media_slice media_top; do \
+	    signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/release/$$name \
+	      > $(BUILD)/release/$$name.log 2>&1 || echo $$name >> $(BUILD)/release.failed; \
+	    tail -n 1 $(BUILD)/release/$$name.log; \
+	  done ) & \
+	( for name in media_slice_final media_top_final; do \
+	    signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/release/$$name \
+	      > $(BUILD)/release/$$name.log 2>&1 || echo $$name >> $(BUILD)/release.failed; \
+	    tail -n 1 $(BUILD)/release/$$name.log; \
+	  done ) & \
+	wait; \
+	if [ -s $(BUILD)/release.failed ]; then echo "failed:" $$(cat $(BUILD)/release.failed); exit 1; fi
+
+.PHONY: release
