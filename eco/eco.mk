@@ -43,8 +43,8 @@ $(FINAL_SLICE):
 
 define final_inputs
 $(FINAL_SLICE)/$(1).inputs: FORCE $(2) | $(FINAL_SLICE)
-	@{ sha256sum $(2); echo '$(3)'; echo '$(TOOL_VERSIONS)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@{ sha256sum $(2); echo '$(3)'; echo '$(TOOL_VERSIONS)'; } > $$@.new.$$$$$$$$; \
+	  if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; fi
 endef
 
 # synthesis of the final RTL with the base script and settings

@@ -30,8 +30,8 @@ $(SLICE) $(SLICE)/reports:
 # file is rewritten on every call but keeps its date unless a sum moved.
 define slice_inputs
 $(SLICE)/$(1).inputs: FORCE $(2) | $(SLICE)
-	@{ sha256sum $(2); echo '$(3)'; echo '$(TOOL_VERSIONS)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@{ sha256sum $(2); echo '$(3)'; echo '$(TOOL_VERSIONS)'; } > $$@.new.$$$$$$$$; \
+	  if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; fi
 endef
 
 # synthesis

@@ -32,8 +32,8 @@ top_sums = $(patsubst %,$(TOP_SUMS)/%.sum,$(1))
 
 $(TOP_SUMS)/%.sum: %
 	@mkdir -p $(@D)
-	@md5sum $< | cut -d ' ' -f 1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@md5sum $< | cut -d ' ' -f 1 > $@.new.$$$$; \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 TOP_SCRIPTS := $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/settings.tcl
 TOP_PLACE_SCRIPTS := $(TOP_SCRIPTS) $(TOP_FLOW)/spine_budget.sdc
