@@ -128,8 +128,9 @@ CHECK_SLICE_CELLS ?=
 CHECK_SLICE_LAYOUT ?= $(lastword $(wildcard $(addprefix $(BUILD)/slice/,3_4_detail.def 6_1_final.def)))
 CHECK_TOP_LAYOUT ?= $(lastword $(wildcard $(addprefix $(BUILD)/top/,3_3_detail_place.def 6_1_final.def)))
 CHECK_SLICE_LEF ?= $(BUILD)/top/views/media_slice.lef
-CHECK_LATENCY_LOGS ?= $(wildcard $(BUILD)/top_bench/sim/test=latency.log $(BUILD)/*/bench/run.test=latency.log \
-	$(BUILD)/*/*/bench/run.test=latency.log)
+# the base top's own bench and sign-off runs only: a wider pattern took the
+# final top's runs (13 cycles, against its own bound) into the base check
+CHECK_LATENCY_LOGS ?= $(wildcard $(BUILD)/top_bench/sim/test=latency.log $(BUILD)/top_signoff/bench/run.test=latency.log)
 CHECK_SLICE_SIGNOFF_REPORT ?= $(BUILD)/slice_signoff/report.json
 CHECK_TOP_SIGNOFF_REPORT ?= $(BUILD)/top_signoff/report.json
 targets_run = openroad -python -exit $(CHECK_DIR)/targets.py $(addprefix --lef ,$(CHECK_LEFS))
