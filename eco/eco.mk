@@ -272,3 +272,13 @@ $(FINAL_SLICE)/slice_routed.png: $(FINAL_SLICE)/7_3_final.odb
 runs/media_slice_final_routed.png: $(FINAL_SLICE)/slice_routed.png
 	convert $< -colors 64 PNG8:$@
 .PHONY: final-slice-picture
+
+# the committed picture of the routed final top, as the base top's is drawn
+final-top-picture: runs/media_top_final_routed.png
+$(FINAL_TOP)/media_top_routed.png: $(FINAL_TOP)/6_1_final.odb
+	QT_QPA_PLATFORM=offscreen TOP_VIEWS=$(abspath $(FINAL_TOP_VIEWS)) PICTURE_DEF=$(abspath $(FINAL_TOP)/6_1_final.def) \
+	  PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.7 PICTURE_ROUTES=1 \
+	  openroad -threads 1 -exit $(TOP_FLOW)/picture.tcl > $(FINAL_TOP)/picture_routed.log 2>&1
+runs/media_top_final_routed.png: $(FINAL_TOP)/media_top_routed.png
+	convert $< -colors 64 PNG8:$@
+.PHONY: final-top-picture
