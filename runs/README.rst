@@ -157,12 +157,24 @@ the diagnosis and what followed.
      - 0
      - 6,699 um2
      - ``final_eco.rst``
+   * - all four configurations, b489b46, clean checkout (``make signoff``)
+     - sign-off of both levels of both revisions, recorded; the final top's
+       routing check timed out in that run and passed in its second
+     - as the rows above; final top +18.8 ps
+     - 0
+     - as above; final top +12.2 ps
+     - not read
+     - 0
+     - final top 3,540 um2
+     - ``release_1_0.rst``
 
 The slice's own table of every run is ``slice_runs.rst``. The pictures
 ``media_slice_routed.png`` and ``media_top_routed.png`` were drawn by
 ``make slice-picture-routed`` and ``make top-picture-routed`` from the routed
 layouts of the rows above, and ``media_slice_final_routed.png`` by
-``make final-slice-picture`` from the signed-off final slice. ``signoff.csv`` is written by
+``make final-slice-picture`` from the signed-off final slice, and
+``media_top_final_routed.png`` by the commands of ``make final-top-picture``,
+run by hand on the build of the b489b46 run before the target was added. ``signoff.csv`` is written by
 ``signoff run --record``. The project's own checks are recorded in
 ``checks_first.rst`` and, for the signed-off layouts, in
-``signoff_both_levels.rst`` and ``signoff_closure.rst``.
+``signoff_both_levels.rst``, ``signoff_closure.rst`` and ``release_1_0.rst``.

@@ -56,3 +56,24 @@ media_top,setup_slack_ns,0.023397
 media_top,synth_cells,9926
 media_top,timed_endpoints,26913
 media_top,wire_length_um,591833
+media_top-final,bench_cycles,7868
+media_top-final,bench_host_lines_per_cycle,0.238
+media_top-final,bench_host_lines_per_cycle_with_misses,0.134
+media_top-final,bench_sustained_end_ns,6959
+media_top-final,bench_sustained_lines_per_cycle,0.503
+media_top-final,bench_sustained_start_ns,5161.7
+media_top-final,bench_table_hit_read_latency_cycles,13
+media_top-final,bench_write_burst_interval_cycles,4
+media_top-final,cell_area_um2,3539.73
+media_top-final,core_area_um2,174774
+media_top-final,die_area_um2,174774
+media_top-final,excepted_endpoints,458
+media_top-final,exceptions,10
+media_top-final,hold_slack_ns,0.012184
+media_top-final,max_delays_ns,4.691
+media_top-final,period_ns,0.941
+media_top-final,power_mw,394.017
+media_top-final,setup_slack_ns,0.018793
+media_top-final,synth_cells,9926
+media_top-final,timed_endpoints,26913
+media_top-final,wire_length_um,592253

@@ -23,13 +23,50 @@ are in `runs/`.
 
 ## Status
 
-Revision `base` is signed off at both levels. One run of
-`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 THREADS=8` from a clean
-checkout of 2241117 built both levels to GDS and ended in `SIGNOFF PASS` for
-the slice (28 checks) and for the top (29 checks), and the project's
-own checks passed on the same build (`make checks`, run by the same command).
-The figures below are that run's unless another source is named, and are
-recorded in `runs/signoff.csv`. Since the first sign-off of both levels
+Release 1.0 is not named yet: every level of both revisions has a recorded
+`SIGNOFF PASS` from one clean-checkout run, and `signoff run --release`
+passed on both slices, but was not run to the end on the two tops.
+
+Both revisions are signed off at both levels. One run of
+`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` from a clean checkout of
+b489b46 (`build/` a link to an empty folder) built every level of both
+revisions to GDS, the ECOs of revision `final` included, and ended in
+`SIGNOFF PASS` for `media_slice` (28 checks), `media_top` (29),
+`media_slice-final` (29); its run of `media_top-final` passed 29 checks and
+failed one, the routing check, whose third strip timed out after 30 minutes
+while the other lane's top was checked beside it. That configuration was run
+again on the same build (`signoff run signoff/media_top_final.toml -j 8
+--record`, with the lanes' own checks beside it and, for its first half hour,
+the base top's release run), and ended in
+`SIGNOFF PASS` (30 checks, frozen, levels and the latency goal among them). The layouts are those of the earlier records: the routed
+`base` slice and the slice ECO's first stage equal, byte for byte, those of the
+recorded 2241117 build and of the signed-off ECO of b7ee6ad, and the three
+earlier configurations wrote the same figures to `runs/signoff.csv`. The
+figures below are that run's (run record `runs/release_1_0.rst`). The project's
+own checks ran in the same command (`make checks`, `make checks-final`);
+all passed but one: the check that the slice's pins are identical in both
+revisions' LEF fails on 54 of 765 pins (open items). The base targets check
+took its latency from the newest top bench log in `build/`, which could have
+been the final top's; it now reads the base top's runs only, and was run again
+on the same build (0 failed).
+
+`signoff run --release` (`make release`; a release compares its figures with
+the record, so it runs after the recorded run) passed on `media_slice` (29 checks, the record among them) and on
+`media_slice-final` (30), on the same build. It was not run to the end on the
+tops: each takes over two hours, and the base top's, started beside the final
+top's second run, was stopped so that nothing beside that run's routing
+check would make it time out again.
+
+Revision `final` is made as an ECO of the routed `base` layouts
+(`make final-slice-route`, `make final-top-gds`; specification chapter,
+section Revision final; run record `runs/final_eco.rst`). Its RTL, bench and
+model changes stand as patches in `eco/`. The final slice keeps the `base`
+outline, pins, pin order, placement and clock tree (sign-off's frozen check,
+with 257 removed cells and the tree's changes listed as exceptions), and the
+final top keeps the `base` top's outline, pins, placement and tree, with 446
+repair cells added and none moved or removed.
+
+Revision `base`: since the first sign-off of both levels
 (8e12cbb and c4fcd0b), the scan chains follow the clock tree, the hold repair
 uses delay cells at both levels, the slice's port budgets come from the routed
 top, and power is taken over a sustained workload on a warm table cache (run
@@ -37,33 +74,6 @@ records `hold_repair_causes.rst`, `port_budgets.rst`, `sustained_power.rst`,
 `top_spine_markers.rst`). The RTL of revision `base` was frozen at 5e7f0f9 and
 changed after it only for the findings of the second design review
 (specification chapter, RTL freeze).
-
-Revision `final` is made as an ECO of the routed `base` layouts
-(`make final-slice-route`, `make final-top-gds`; specification chapter,
-section Revision final; run record `runs/final_eco.rst`). Its RTL, bench and
-model changes stand as patches in `eco/`. The final slice's sign-off run
-(`make final-slice-signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7 THREADS=6` on
-the ECO of b7ee6ad, in a checkout of that commit whose `build/` held the
-routed `base` slice of the recorded 2241117 build) ended in `SIGNOFF PASS`
-for `media_slice-final` (29 checks), among them the frozen check against the
-routed `base` slice (no `base` cell moved; 257 removed and the clock tree's
-changes listed as exceptions), equivalence with the final netlist, and its
-bench, mutants and coverage on the final RTL. Its figures are recorded in
-`runs/signoff.csv` and in the table below.
-The final top is the routed `base` top read with the final slice's abstract
-and views (`make final-top-gds`). On the signed-off final slice, a sign-off
-run of it with `--only` all but the checks that take over two hours at the
-top or repeat the bench (drc, routing, mutants, coverage, gatesim) and the
-record passed all 25 checks that it ran (`SIGNOFF PARTIAL`): setup +18.8 ps,
-hold +12.2 ps, LVS, frozen against the routed `base` top (446 cells added,
-none moved or removed), levels, and the goal of 13 cycles of table-hit latency
-(13). Its whole run has not been made.
-Release 1.0 is not named: the final top has no sign-off run on the final
-slice as it now stands, no clean-checkout run of `make signoff` over all four
-configurations with `--record` has been made (at one sign-off at a time it
-takes about six hours), `signoff run --release` has not been run, and the
-check that the slice's pins are identical in both revisions' LEF fails (see
-the open items).
 
 | Target (specification) | Slice | Top | Source |
 |---|---|---|---|
@@ -86,25 +96,27 @@ the open items).
 | Mutants caught: 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 29 of 30, 17 of 20 | sign-off mutant check |
 | Scan shift simulation through every chain at 5.0 ns | 2 chains | 17 chains, 86,720 flops | `make check-scan-shift` |
 
-Revision `final` (slice: the sign-off run named above; top: see the open items):
+Revision `final` (the same run; the top's figures from its second run):
 
-| Target (specification) | Final slice | Source |
-|---|---|---|
-| Core clock 0.941 ns, setup at SS with 5% OCV | +7.5 ps | sign-off run |
-| Hold at FF (and SS, TT) | +9.8 ps | sign-off run |
-| Scan shift 5.0 ns, setup at SS | +600.3 ps | sign-off run |
-| Table-hit read latency at most 13 core cycles | 13, read at the media port (12 at the FIFO write, 2c6c02c) | final top's sign-off bench and goal |
-| Final top (partial run, see above) | setup +18.8 ps, hold +12.2 ps, IR 1.34%, 9,923 logic and 27,212 placed cells | final top's sign-off run with `--only` |
-| Issue interval at most 4.0 cycles | 2.33 | sign-off bench check |
-| Sustained table hits | 0.101 lines per cycle | sign-off bench check |
-| Utilization at most 56%, counted from the synthesized netlist | 54.74% | `make check-final-targets` |
-| Same outline, pins and floorplan as `base` | outline, pins, pin order, `base` placement and tree kept; 5,747 cells added, 257 removed, none moved or resized | sign-off frozen check |
-| Static IR drop at most 1.0% | 0.39% | sign-off run |
-| Cells | 28,344 logic, 36,213 placed | sign-off run |
-| Line and branch coverage at least 90% | 100.0%, 99.6% | sign-off coverage check |
-| Mutants caught: 26 of 30, 14 of 20 in control | 28 of 30 (27 by the design's own bench), 19 of 20 | sign-off mutant check |
-| Scan shift through every chain | 8,406 and 2,519 flops (17 chains at the top on the slice state before the last clock fixes) | `make check-scan-shift-slice` on the signed-off netlist; `make check-final-scan-shift` |
-| Four-state after reset | pass | `make check-final-four-state` |
+| Target (specification) | Final slice | Final top | Source |
+|---|---|---|---|
+| Core clock 0.941 ns, setup at SS with 5% OCV | +7.5 ps | +18.8 ps | sign-off runs |
+| Hold at FF (and SS, TT) | +9.8 ps | +12.2 ps | sign-off runs |
+| Scan shift 5.0 ns, setup at SS | +600.3 ps | +1,659.8 ps | sign-off runs |
+| Flat timing of the top with its eight final slices | | setup +17.8 ps at SS, hold +9.8 ps at FF (func); setup +808.4 ps, hold +12.2 ps (shift) | `make check-final-flat-timing` |
+| Table-hit read latency at most 13 core cycles | | 13, read at the media port | top bench `+test=latency`, sign-off goal |
+| Issue interval at most 4.0 cycles | 2.33 | 4 | sign-off bench checks |
+| Sustained table hits | 0.101 lines per cycle | 0.503 host lines per cycle | sign-off bench checks |
+| Utilization at most 56%, counted from the synthesized netlist | 54.74% | | `make check-final-targets` |
+| Same outline, pins and floorplan as `base` | outline, pins, pin order, `base` placement and tree kept; 5,747 cells added, 257 removed, none moved or resized | outline, pins, placement and tree kept; 446 cells added, none removed or moved | sign-off frozen checks |
+| Slice pins identical in both revisions' LEF | 711 of 765 identical; 54 differ in the pin's stub (open items) | | `make check-final-pins` |
+| Static IR drop (1.0% slice, 2.0% top) | 0.39% | 1.34% (VDD), 1.21% (VSS) | sign-off runs |
+| Power on the sustained workload | 47.4 mW | 394.0 mW | sign-off runs |
+| Cells | 28,344 logic, 36,213 placed | 9,923 logic, 27,212 placed | sign-off runs |
+| Line and branch coverage at least 90% | 100.0%, 99.6% | 99.5%, 98.2% | sign-off coverage checks |
+| Mutants caught: 26 of 30, 14 of 20 in control | 28 of 30 (27 by the design's own bench), 19 of 20 | 27 of 30, 18 of 20 | sign-off mutant checks |
+| Scan shift through every chain at 5.0 ns | pass: the slice's 8,406 and 2,519 flops; at the top 17 chains, 91,544 flops | | `make check-final-scan-shift` |
+| Four-state after reset | pass | pass | `make check-final-four-state` |
 
 Figures through the SRAMs rest on their typical-only timing views and on the
 specification's fixed SRAM power, and are estimates. The placed cells count
@@ -115,6 +127,8 @@ are those of synthesis. The sustained rates are of sign-off's bench check
 ![The routed top](runs/media_top_routed.png)
 
 ![The routed final slice: the base layout with the randomizer's cells in its free sites](runs/media_slice_final_routed.png)
+
+![The routed final top: the base top with the final slices and 446 repair cells](runs/media_top_final_routed.png)
 
 ### Open items
 
@@ -151,28 +165,34 @@ are those of synthesis. The sustained rates are of sign-off's bench check
 - DRC runs on sampled windows. Two draws at each level (the recorded run and
   `--seed 2`) found nothing beyond the stock rules, and cover about 61 of the
   slice's 169 windows and 560 of the top's 1,815 (`runs/top_spine_markers.rst`).
-- Revision `final`, top: no whole sign-off run. On the signed-off final
-  slice, the run with `--only` named above passed its 25 checks; drc,
-  routing, mutants, coverage, gate-level simulation, faults and the record
-  were not run on it. A whole run on an earlier slice state (before the ECO's
-  last two clock fixes, which move clock pins inside the slice only) had
-  passed 23 checks, drc and routing among those not yet ended, when it was
-  stopped. Flat timing of the final top with its slices was not run, and the
-  final top's hand-off views were written for that earlier slice state.
 - Revision `final`, pins: the pins of the slice are the same in both
   revisions at the edge, layer, shape and place (sign-off's frozen check), but
   the slice's abstract adds to each pin the piece of its own wire that
-  continues it, and that piece differs on 54 of 765 pins of the signed-off
-  slice, where the ECO's router moved wires of nets it did not route
+  continues it on its track, and that piece differs on 54 of 765 pins, where
+  the ECO's router moved wires of nets whose pins did not change
   (`make check-final-pins` fails; Integration chapter, section Pins). The
-  top's ECO routes its 305 nets at those pins again. Holding the nets as special wires during the ECO's
-  routing was not tried.
-- Release 1.0 is not named: no clean-checkout run of `make signoff` over all
-  four configurations with `--record`, no `signoff run --release`, and the
-  final top's sign-off on the final slice are missing.
-- The final slice's mutants that its own bench does not catch: the SRAM
-  enable under `test_mode`, the completion rotation, and (control) the
-  write-ready term of an entry whose intake is busy, as in `base`.
+  top's ECO routes its 305 nets at those pins again. No attempt to hold those
+  wires was made: holding the port nets as special wires through the ECO's
+  routing and repair changes the final slice's layout, and both final levels
+  would need their sign-off runs again.
+- The routing check of the top splits the die into strips, each one run of
+  the router's checker under a 30-minute time-out (the configuration's
+  patience of 3). With both tops checked side by side and the other runs of
+  the command beside them, one strip of the final top took longer and the
+  check failed; alone, it passed (see the status above). `make signoff` runs
+  the two lanes side by side, so the same can happen again on a loaded
+  machine.
+- Mutants that no test catches: the final slice's SRAM enable under
+  `test_mode`, completion rotation and (control) the write-ready term of an
+  entry whose intake is busy, as in `base`; the final top's bit 3 of one
+  entry of the region-size width function, bit 7 of one region's second
+  round key, the buffer enable under `test_mode`, and (control) the choice of
+  the open block to write back, in two slices. The first two need top bench
+  cases over regions of other sizes and keys than the top bench now loads;
+  none was added after the recorded run, whose bench the release reads.
+- Release 1.0 is not named: `signoff run --release` of `media_top` and
+  `media_top-final` (in `make release`, over two hours each, best one at a
+  time) has not been run; both slices passed theirs.
 
 ## Building and testing
 
@@ -193,7 +213,8 @@ Other targets:
 | `make slice-place`, `make slice-gds`, `make slice-signoff` | the slice through placement, through routing and GDS, and its sign-off run |
 | `make top-place`, `make top-gds`, `make top-signoff` | the same for the top, on the slice's views |
 | `make slice-views`, `make top-handoff` | the hand-off views of each level (LEF, Liberty per corner, netlist, SPEF) |
-| `make signoff` | both levels of both revisions from a clean checkout to GDS, the final ECOs included, their sign-off runs one after the other and the project's own checks of both revisions (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff` | both levels of both revisions from a clean checkout to GDS, the final ECOs included, their sign-off runs and the project's own checks of both revisions, in a `base` and a `final` lane side by side once the base slice and top are built (`SIGNOFF_FLAGS=--record` records the figures; about three and a half hours) |
+| `make release` | `signoff run --release` on each of the four configurations, on the build and record that `make signoff SIGNOFF_FLAGS=--record` left (a release run cannot record) |
 | `make final-rtl`, `make final-tb` | the RTL, benches and models of revision `final`: patched copies of the frozen trees in `build/final` |
 | `make final-slice-route`, `make final-slice-signoff` | the final revision's ECO on the routed base slice, and its sign-off run |
 | `make final-top-gds`, `make final-top-signoff` | the final top: the routed base top on the final slice's views, and its sign-off run |
