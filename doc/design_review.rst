@@ -374,8 +374,13 @@ the Models chapter.
        model and every offset up to ``w = 20`` under six key sets. ``make
        check-randomizer-bad`` (three wrong rounds, each caught). Slice
        testbench ``+test=randomizer_map`` at ``N`` = 1, 2, 8 and 32 (DR-21).
-       Passed. The proof covers the model, and the RTL's rounds are compared
-       with it only by simulation at the sizes that the testbenches use.
+       Passed. Top testbench ``+test=sizes``: in every slice, one region at a
+       time takes each size from 1 to 2^27 blocks (every width from 0 to 27)
+       under random keys, and the media block of a read is compared with the
+       reference model's, then the region takes its start-up size and keys
+       back and its data reads as before. Passed. The proof covers the model;
+       the RTL's rounds are compared with it by simulation, at every width
+       but for one offset draw a slice at each.
    * - DR-23
      - In ``final`` a read of index 0x100 and a write of index 0x1F0 have no
        stated result, so neither firmware for both revisions nor a testbench
@@ -515,5 +520,6 @@ the Models chapter.
      - Accepted. The case is replaced by the exact comparison with the
        reference model at small sizes (DR-21) and by the proof over every
        width with the check of every key bit (DR-22).
-     - Slice testbench ``+test=randomizer_map`` and ``make
+     - Slice testbench ``+test=randomizer_map``, top testbench
+       ``+test=sizes`` (every width from 0 to 27, DR-22) and ``make
        check-randomizer``. Passed.

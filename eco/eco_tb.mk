@@ -55,7 +55,7 @@ endef
 
 FINAL_SLICE_RUNS = $(SLICE_BENCH_RUNS) test=randomizer_map test=key_registers test=key_write_order \
 	test=key_write_refused test=key_write_idle test=key_write_gap_move test=key_restore
-FINAL_TOP_RUNS = $(TOP_BENCH_RUNS) test=keys
+FINAL_TOP_RUNS = $(TOP_BENCH_RUNS) test=keys test=sizes
 FINAL_HAZARD_RUNS = $(HAZARD_BENCH_RUNS) test=unmapped_trigger
 
 bench-slice-final: final-tb final-rtl-present

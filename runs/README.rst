@@ -178,3 +178,5 @@ run by hand on the build of the b489b46 run before the target was added. ``signo
 ``signoff run --record``. The project's own checks are recorded in
 ``checks_first.rst`` and, for the signed-off layouts, in
 ``signoff_both_levels.rst``, ``signoff_closure.rst`` and ``release_1_0.rst``.
+The final top bench's run over every region size, added after the recorded
+run of release 1.0, and its mutant run are in ``final_top_sizes.rst``.

@@ -247,6 +247,12 @@ top = "media_top_tb"
 files = ["build/final/tb/feistel_model.sv", "build/final/tb/media_device.sv", "build/final/tb/media_top_tb.sv"]
 plusargs = ["+test=keys"]
 
+# regions of every size from 1 to 2^27 blocks under random keys, and back
+[[extra_bench]]
+top = "media_top_tb"
+files = ["build/final/tb/feistel_model.sv", "build/final/tb/media_device.sv", "build/final/tb/media_top_tb.sv"]
+plusargs = ["+test=sizes"]
+
 # table-hit read latency from the top's input register to the media FIFO,
 # which the final revision's plan allows up to 13 core cycles
 [[goal]]

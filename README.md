@@ -184,12 +184,13 @@ are those of synthesis. The sustained rates are of sign-off's bench check
   machine.
 - Mutants that no test catches: the final slice's SRAM enable under
   `test_mode`, completion rotation and (control) the write-ready term of an
-  entry whose intake is busy, as in `base`; the final top's bit 3 of one
-  entry of the region-size width function, bit 7 of one region's second
-  round key, the buffer enable under `test_mode`, and (control) the choice of
-  the open block to write back, in two slices. The first two need top bench
-  cases over regions of other sizes and keys than the top bench now loads;
-  none was added after the recorded run, whose bench the release reads.
+  entry whose intake is busy, as in `base`; the final top's buffer enable
+  under `test_mode` and (control) the choice of the open block to write back,
+  in two slices. In the recorded run two more survived at the final top (bit
+  3 of one term of the region-size width function, bit 7 of one region's
+  second round key); the top bench's `+test=sizes`, added after that run,
+  catches both (mutants 29 of 30 by `signoff run --only mutants`, run record
+  `runs/final_top_sizes.rst`), and no recorded run has counted it yet.
 - Release 1.0 is not named: `signoff run --release` of `media_top` and
   `media_top-final` (in `make release`, over two hours each, best one at a
   time) has not been run; both slices passed theirs.
