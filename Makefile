@@ -56,7 +56,11 @@ top-early-check: $(BUILD)/slice/3_2_scan_chains.checked
 # slice's report. The two lanes share no stage once the base is built.
 # Layouts repeat exactly only at the thread count they were made with, so the
 # layout stages run at SIGNOFF_THREADS (the ECO's placement pins its own).
+# The two tops' sign-off runs take turns under one lock: each strip of a top's
+# routing check takes 20 to 25 of its 30 minutes alone, and one timed out with
+# both tops and other runs beside it.
 SIGNOFF_JOBS ?= 8
+TOP_SIGNOFF_LOCK = $(BUILD)/signoff.tops.lock
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS := 8
 export SIGNOFF_JOBS SIGNOFF_FLAGS
@@ -66,12 +70,14 @@ signoff:
 	@rm -f $(BUILD)/signoff.failed; mkdir -p $(BUILD); \
 	$(MAKE) THREADS=$(SIGNOFF_THREADS) $(signoff_base_build) || echo base-build >> $(BUILD)/signoff.failed; \
 	( for target in slice-signoff top-signoff checks; do \
-	    $(MAKE) THREADS=$(SIGNOFF_THREADS) $$target > $(BUILD)/signoff.$$target.log 2>&1 \
+	    lock=; case $$target in *top-signoff) lock="flock $(TOP_SIGNOFF_LOCK)";; esac; \
+	    $$lock $(MAKE) THREADS=$(SIGNOFF_THREADS) $$target > $(BUILD)/signoff.$$target.log 2>&1 \
 	      || echo $$target >> $(BUILD)/signoff.failed; \
 	    tail -n 3 $(BUILD)/signoff.$$target.log; \
 	  done ) & \
 	( for target in final-slice-signoff final-top-signoff checks-final; do \
-	    $(MAKE) THREADS=$(SIGNOFF_THREADS) $$target > $(BUILD)/signoff.$$target.log 2>&1 \
+	    lock=; case $$target in *top-signoff) lock="flock $(TOP_SIGNOFF_LOCK)";; esac; \
+	    $$lock $(MAKE) THREADS=$(SIGNOFF_THREADS) $$target > $(BUILD)/signoff.$$target.log 2>&1 \
 	      || echo $$target >> $(BUILD)/signoff.failed; \
 	    tail -n 3 $(BUILD)/signoff.$$target.log; \
 	  done ) & \
@@ -82,16 +88,19 @@ signoff:
 
 # the release bars on each configuration, on the build that make signoff left:
 # a run of its own, since a release compares its figures with the record that
-# make signoff SIGNOFF_FLAGS=--record wrote; nothing may be open
+# make signoff SIGNOFF_FLAGS=--record wrote; nothing may be open. The tops
+# take turns, as in make signoff.
 release:
 	@rm -f $(BUILD)/release.failed; mkdir -p $(BUILD)/release; \
 	( for name in media_slice media_top; do \
-	    signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/release/$$name \
+	    lock=; case $$name in media_top*) lock="flock $(TOP_SIGNOFF_LOCK)";; esac; \
+	    $$lock signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/release/$$name \
 	      > $(BUILD)/release/$$name.log 2>&1 || echo $$name >> $(BUILD)/release.failed; \
 	    tail -n 1 $(BUILD)/release/$$name.log; \
 	  done ) & \
 	( for name in media_slice_final media_top_final; do \
-	    signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/release/$$name \
+	    lock=; case $$name in media_top*) lock="flock $(TOP_SIGNOFF_LOCK)";; esac; \
+	    $$lock signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/release/$$name \
 	      > $(BUILD)/release/$$name.log 2>&1 || echo $$name >> $(BUILD)/release.failed; \
 	    tail -n 1 $(BUILD)/release/$$name.log; \
 	  done ) & \
