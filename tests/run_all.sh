@@ -37,12 +37,15 @@ signoff_only() {
 }
 
 # Revision final, in the background: its patches apply, its benches pass in
-# sign-off's function checks of both levels, and its slice's constraints pass
-# sign-off's early check on its synthesized netlist. Each result is counted
+# sign-off's function checks of both levels, the top bench's runs of keys and
+# region sizes (extra benches, which those checks leave out) pass in the
+# four-state simulator, and its slice's constraints pass sign-off's early
+# check on its synthesized netlist. Each result is counted
 # with the others at the end.
+final_names="final_patches final_slice_signoff_function final_top_signoff_function final_top_key_runs final_slice_early"
 final_checks() {
   local name status start
-  for name in final_patches final_slice_signoff_function final_top_signoff_function final_slice_early; do
+  for name in $final_names; do
     start=$SECONDS
     case $name in
       final_patches) make final-rtl final-tb ;;
@@ -50,13 +53,13 @@ final_checks() {
         signoff run signoff/media_slice_final.toml --only lock,design,bench --out build/ci/signoff_slice_final -j "$final_cores" ;;
       final_top_signoff_function)
         signoff run signoff/media_top_final.toml --only lock,design,bench --out build/ci/signoff_top_final -j "$final_cores" ;;
+      final_top_key_runs) make bench-top-final FINAL_TOP_RUNS="test=keys test=sizes" THREADS="$final_cores" ;;
       final_slice_early) make final-slice-early ;;
     esac > "$out/$name.log" 2>&1
     status=$?
     echo "$status $((SECONDS - start))" > "$out/$name.status"
   done
 }
-final_names="final_patches final_slice_signoff_function final_top_signoff_function final_slice_early"
 rm -f $(for name in $final_names; do echo "$out/$name.status"; done)
 final_checks &
 final_pid=$!
