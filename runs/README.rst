@@ -159,7 +159,8 @@ the diagnosis and what followed.
      - ``final_eco.rst``
    * - all four configurations, b489b46, clean checkout (``make signoff``)
      - sign-off of both levels of both revisions, recorded; the final top's
-       routing check timed out in that run and passed in its second
+       routing check timed out in that run and passed in its second; then
+       ``--release`` on all four configurations (release 1.0)
      - as the rows above; final top +18.8 ps
      - 0
      - as above; final top +12.2 ps

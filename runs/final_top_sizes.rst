@@ -47,7 +47,14 @@ second round key inverted, the width of a 4,096-block region read as 4, and
 bit 3 set in the width of every size without bit 20. It failed on each, on a
 media block, and ``+test=keys`` passed on each.
 
+Coverage with it (``signoff run signoff/media_top_final.toml --only coverage
+-j 2``, 525 s): lines 99.5% (1,277 of 1,284) and branches 98.2% (590 of 601),
+as in the recorded run, since the new run reaches no line that the others
+had left.
+
 This run came after the recorded run of release 1.0, so ``runs/signoff.csv``
 still holds that run's figures for ``media_top-final`` (27 of 30); no
-recorded run has counted the new case yet. Not run with it: coverage, and
-the rest of the sign-off run.
+recorded run has counted the new case yet. Not run with it: the rest of the
+sign-off run. The landing checks run ``+test=keys`` and ``+test=sizes`` in
+the four-state simulator (``make bench-top-final``), since sign-off's function
+check in them runs the design's own bench only.

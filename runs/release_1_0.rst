@@ -76,21 +76,38 @@ The release bars
 ----------------
 
 ``signoff run --release`` cannot record (a release compares its figures with
-the record), so it ran after the recorded run on the same build, one
-configuration at a time in each lane, with ``--out build/release/NAME``
-(``make release`` does the same):
+the record), so it ran after the recorded run on the same build, with
+``--out build/release/NAME`` (``make release`` does the same). The slices ran
+one at a time in each lane; the two tops ran one after the other, since the
+routing check's strips each take 20 to 25 minutes of a 30-minute time-out:
+
+.. code-block:: sh
+
+   signoff run signoff/media_top.toml -j 8 --release --out build/release/media_top
+   signoff run signoff/media_top_final.toml -j 8 --release --out build/release/media_top_final
 
 .. code-block:: text
 
    SIGNOFF PASS media_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS media_slice-final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS media_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS media_top-final: 31 passed; not applicable: antenna, rebuilt, faults
 
-The record check passed in both (the figures within 2% of the record). The
-release runs of the two tops were not made to the end: the base top's was
-started beside the final top's second sign-off run and stopped after 33
-minutes, so that the routing check of that run would
-not time out again; the final top's can only start once its record stands.
-Each takes over two hours; they are what remains before release 1.0.
+The record check passed in all four (the figures within 2% of the record;
+23 of 23 items at each top). The base top's run took 2 hours 3 minutes
+(routing 6,368 s, drc 6,315 s) and gave setup +23.4 ps, hold +8.7 ps and
+384.7 mW, the recorded figures. The final top's, started when the base
+top's had ended, took 2 hours 5 minutes (routing 7,468 s, drc 6,245 s) and
+gave setup +18.8 ps, hold +12.2 ps and 394.0 mW, its recorded figures, with
+its goals met (table-hit latency 13 of 13, die area at most the recorded).
+The routing strips of the two tops took 9 to 22 minutes each, by their logs'
+times. Both ran in the checkout of b489b46 that holds the build.
+
+Beside the base top's run, a dry run of the landing checks of 481cfb1 ran on
+four cores at the lowest priority (21 of 21 passed), and the final top's
+mutant run of ``final_top_sizes.rst`` on two; beside the final top's, that
+record's coverage run on two, and a dry run of the landing checks of 3fb4108
+on four (22 of 22 passed, 79 minutes).
 
 At a release, mutants and coverage count the design's own bench only, without
 the extra benches. The figures of the recorded runs by the design's own bench

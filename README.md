@@ -23,9 +23,17 @@ are in `runs/`.
 
 ## Status
 
-Release 1.0 is not named yet: every level of both revisions has a recorded
-`SIGNOFF PASS` from one clean-checkout run, and `signoff run --release`
-passed on both slices, but was not run to the end on the two tops.
+Release 1.0 is commit b489b46 (git tag `release-1.0`). Every level of both
+revisions was built from a clean checkout of it in one run and signed off
+with a recorded `SIGNOFF PASS` (the final top on its second sign-off run on
+that build, below), and all four configurations then passed
+`signoff run --release` on that build, with signoff/pending empty. The
+figures of this README come from that run unless a row names another. The
+commits after it change documents, the base targets check's latency pattern,
+a picture target and, after the release, the final top bench (`+test=sizes`,
+which no recorded run has counted yet) and a lock that lets the two tops'
+sign-off runs take turns. The project's own check that fails on the release
+build is listed under open items.
 
 Both revisions are signed off at both levels. One run of
 `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` from a clean checkout of
@@ -51,11 +59,10 @@ been the final top's; it now reads the base top's runs only, and was run again
 on the same build (0 failed).
 
 `signoff run --release` (`make release`; a release compares its figures with
-the record, so it runs after the recorded run) passed on `media_slice` (29 checks, the record among them) and on
-`media_slice-final` (30), on the same build. It was not run to the end on the
-tops: each takes over two hours, and the base top's, started beside the final
-top's second run, was stopped so that nothing beside that run's routing
-check would make it time out again.
+the record, so it runs after the recorded run) passed on the same build on
+`media_slice` (29 checks, the record among them), `media_top` (30),
+`media_slice-final` (30) and `media_top-final` (31), one at a time for
+the two tops (run record `runs/release_1_0.rst`).
 
 Revision `final` is made as an ECO of the routed `base` layouts
 (`make final-slice-route`, `make final-top-gds`; specification chapter,
@@ -114,7 +121,7 @@ Revision `final` (the same run; the top's figures from its second run):
 | Power on the sustained workload | 47.4 mW | 394.0 mW | sign-off runs |
 | Cells | 28,344 logic, 36,213 placed | 9,923 logic, 27,212 placed | sign-off runs |
 | Line and branch coverage at least 90% | 100.0%, 99.6% | 99.5%, 98.2% | sign-off coverage checks |
-| Mutants caught: 26 of 30, 14 of 20 in control | 28 of 30 (27 by the design's own bench), 19 of 20 | 27 of 30, 18 of 20 | sign-off mutant checks |
+| Mutants caught: 26 of 30, 14 of 20 in control | 28 of 30 (27 by the design's own bench), 19 of 20 | 27 of 30, 18 of 20; 29 of 30 with `+test=sizes`, added after the release (`runs/final_top_sizes.rst`) | sign-off mutant checks |
 | Scan shift through every chain at 5.0 ns | pass: the slice's 8,406 and 2,519 flops; at the top 17 chains, 91,544 flops | | `make check-final-scan-shift` |
 | Four-state after reset | pass | pass | `make check-final-four-state` |
 
@@ -176,12 +183,14 @@ are those of synthesis. The sustained rates are of sign-off's bench check
   routing and repair changes the final slice's layout, and both final levels
   would need their sign-off runs again.
 - The routing check of the top splits the die into strips, each one run of
-  the router's checker under a 30-minute time-out (the configuration's
-  patience of 3). With both tops checked side by side and the other runs of
+  the router's checker under a 30-minute time-out (patience 3, as the
+  check reports it; the configurations do not set it). With both tops checked side by side and the other runs of
   the command beside them, one strip of the final top took longer and the
-  check failed; alone, it passed (see the status above). `make signoff` runs
-  the two lanes side by side, so the same can happen again on a loaded
-  machine.
+  check failed; alone, it passed (see the status above). After the release,
+  `make signoff` and `make release` let the two tops' sign-off runs take
+  turns under a lock; no whole `make signoff` has run with it yet. The
+  patience was not raised: it multiplies every tool's time-out in the run,
+  the mutant proofs' too, which can change recorded figures.
 - Mutants that no test catches: the final slice's SRAM enable under
   `test_mode`, completion rotation and (control) the write-ready term of an
   entry whose intake is busy, as in `base`; the final top's buffer enable
@@ -191,9 +200,6 @@ are those of synthesis. The sustained rates are of sign-off's bench check
   second round key); the top bench's `+test=sizes`, added after that run,
   catches both (mutants 29 of 30 by `signoff run --only mutants`, run record
   `runs/final_top_sizes.rst`), and no recorded run has counted it yet.
-- Release 1.0 is not named: `signoff run --release` of `media_top` and
-  `media_top-final` (in `make release`, over two hours each, best one at a
-  time) has not been run; both slices passed theirs.
 
 ## Building and testing
 
@@ -204,8 +210,11 @@ simulator and the directed hazard cases, unit tests of the code and the FIFO,
 the slice flow through global placement with its checks and the equivalence of
 its netlist with the RTL, a check of the placed slice against the floorplan
 and scan targets (and that check failing on a bad input), sign-off's early
-constraint check of each level, and the documents. The last line counts the
-checks that passed and failed.
+constraint check of each level, and the documents. For revision `final`
+they apply its patches, run sign-off's function checks of both levels (lock,
+design, bench), the top bench's runs of keys and region sizes in the
+four-state simulator, and the slice's early constraint check. The last line
+counts the checks that passed and failed.
 
 Other targets:
 
@@ -214,8 +223,8 @@ Other targets:
 | `make slice-place`, `make slice-gds`, `make slice-signoff` | the slice through placement, through routing and GDS, and its sign-off run |
 | `make top-place`, `make top-gds`, `make top-signoff` | the same for the top, on the slice's views |
 | `make slice-views`, `make top-handoff` | the hand-off views of each level (LEF, Liberty per corner, netlist, SPEF) |
-| `make signoff` | both levels of both revisions from a clean checkout to GDS, the final ECOs included, their sign-off runs and the project's own checks of both revisions, in a `base` and a `final` lane side by side once the base slice and top are built (`SIGNOFF_FLAGS=--record` records the figures; about three and a half hours) |
-| `make release` | `signoff run --release` on each of the four configurations, on the build and record that `make signoff SIGNOFF_FLAGS=--record` left (a release run cannot record) |
+| `make signoff` | both levels of both revisions from a clean checkout to GDS, the final ECOs included, their sign-off runs and the project's own checks of both revisions, in a `base` and a `final` lane side by side once the base slice and top are built, the two tops' sign-off runs taking turns (`SIGNOFF_FLAGS=--record` records the figures; the recorded run of release 1.0, with the tops side by side, took about three and a half hours; with the turns, about two hours more is expected, not yet timed) |
+| `make release` | `signoff run --release` on each of the four configurations, on the build and record that `make signoff SIGNOFF_FLAGS=--record` left (a release run cannot record); the tops take turns |
 | `make final-rtl`, `make final-tb` | the RTL, benches and models of revision `final`: patched copies of the frozen trees in `build/final` |
 | `make final-slice-route`, `make final-slice-signoff` | the final revision's ECO on the routed base slice, and its sign-off run |
 | `make final-top-gds`, `make final-top-signoff` | the final top: the routed base top on the final slice's views, and its sign-off run |
