@@ -82,6 +82,31 @@ puts "eco: [llength $new_cells] cells added, $removed removed, $resized changed 
 # 538,060 global-route tracks, with an overflow of 106; legalised straight from
 # the places that update_netlist gives, they asked 637,542 (base 484,732), with
 # an overflow of 5,527 and a tenth of the die above what detailed routing fills.
+# New cells stay off the port nets' wires on M1 and M2 while they are placed.
+# The ECO gives the port nets their base wires back once it has routed and
+# repaired, so that the abstract's pins stay as in base, and a new flop under
+# such a wire shorted its M2 obstruction into it (86 shorts). The blockages
+# lie over base cells, so they go before each check of the placement.
+proc block_port_wires {} {
+  set shape [odb::dbShape]
+  set blockages {}
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ni {M1 M2}} continue
+      lappend blockages [odb::dbBlockage_create $::block [expr {[$shape xMin] - 72}] [expr {[$shape yMin] - 36}] \
+        [expr {[$shape xMax] + 72}] [expr {[$shape yMax] + 36}]]
+    }
+  }
+  return $blockages
+}
+proc unblock {blockages} {
+  foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
+}
+
 set base_place {}
 foreach inst [$block getInsts] {
   if {[dict exists $base_status [$inst getName]]} {
@@ -89,8 +114,11 @@ foreach inst [$block getInsts] {
     dict set base_place [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
   }
 }
+set blockages [block_port_wires]
+puts "eco: [llength $blockages] placement blockages on the port nets' wires"
 global_placement -incremental -routability_driven -density $eco_density
 detailed_placement
+unblock $blockages
 check_placement -verbose
 
 # where the new cells went
@@ -378,7 +406,9 @@ if {[llength $new_gates]} {
 }
 
 # the new tree buffers into free sites, the base cells still locked
+set blockages [block_port_wires]
 detailed_placement
+unblock $blockages
 
 # every base cell where it was, then free again
 set moved 0
@@ -461,7 +491,9 @@ foreach inst [$block getInsts] {
 }
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
+set blockages [block_port_wires]
 detailed_placement
+unblock $blockages
 check_placement -verbose
 set moved 0
 dict for {name place} $base_place {

@@ -37,6 +37,20 @@ foreach inst [$block getInsts] {
 }
 puts "repair: [dict size $held] base cells held, [dict size $new] ECO cells free"
 
+# The port nets and the cells on them stay as they are, so that a repair on a
+# port's path lies behind its first cell: the port nets get their base wires
+# back after repair. Repair had put hold buffers and drivers on 38 port nets.
+set port_nets 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] { [$iterm getInst] setDoNotTouch 1 }
+  incr port_nets
+}
+puts "repair: $port_nets port nets and their cells kept"
+
+
 extract_parasitics -for_timing -ext_model_file $rules
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
