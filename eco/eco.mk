@@ -99,10 +99,40 @@ $(FINAL_SLICE)/7_2_repair.odb: $(FINAL_SLICE)/7_2_repair.inputs
 	  || { tail -20 $(FINAL_SLICE)/7_2_repair.log; exit 1; }
 	grep "^repair:" $(FINAL_SLICE)/7_2_repair.log
 
+# The port nets get their base wires back and are held as special wire while
+# the nets that cross them are routed again, so that the abstract's pins stay
+# as in base (eco/slice/held_nets.tcl). A held wire that shuts in a pin is
+# found by the router's pin access, one pin a try, and its net is routed
+# with the rest in the next try.
+HELD_FILES = eco/slice/held_route.tcl eco/slice/held_nets.tcl eco/slice/def_to_db.tcl eco/slice/restore_ports.py \
+	eco/slice/splice_def.py
+HELD_TRIES := 12
+$(eval $(call final_inputs,7_2_held,$(HELD_FILES) $(slice_common) $(SLICE)/6_1_final.odb $(FINAL_SLICE)/7_2_repair.odb))
+$(FINAL_SLICE)/7_2_held.odb: $(FINAL_SLICE)/7_2_held.inputs
+	cd eco/slice && python3 restore_ports.py --base $(abspath $(SLICE)/6_1_final.def) \
+	  --layout $(abspath $(FINAL_SLICE)/7_2_repair.def) --out $(abspath $(FINAL_SLICE)/7_2_held.restored.def) \
+	  --held $(abspath $(FINAL_SLICE)/7_2_held.ports) > $(abspath $(FINAL_SLICE)/7_2_held.log)
+	: > $(FINAL_SLICE)/7_2_held.shut_in
+	@for try in $$(seq $(HELD_TRIES)); do \
+	  if $(final_env) STAGE_INPUT=$(abspath $(FINAL_SLICE)/7_2_held.restored.def) HELD_NETS=$(abspath $(FINAL_SLICE)/7_2_held.ports) \
+	      SHUT_IN_PINS=$(abspath $(FINAL_SLICE)/7_2_held.shut_in) \
+	      STAGE_OUTPUT=$(abspath $(FINAL_SLICE)/7_2_held) $(PNR_RUN) eco/slice/held_route.tcl > $(FINAL_SLICE)/7_2_held.route.log 2>&1; then \
+	    echo "held route: try $$try routed"; break; fi; \
+	  pin=$$(grep -o 'No access point for [^ ]*' $(FINAL_SLICE)/7_2_held.route.log | head -n 1 | cut -d' ' -f5); \
+	  if [ -z "$$pin" ] || [ $$try -eq $(HELD_TRIES) ]; then tail -20 $(FINAL_SLICE)/7_2_held.route.log; exit 1; fi; \
+	  echo "held route: try $$try, $$pin shut in"; echo "$$pin" >> $(FINAL_SLICE)/7_2_held.shut_in; \
+	done
+	cd eco/slice && python3 splice_def.py --held $(abspath $(FINAL_SLICE)/7_2_held.held) \
+	  --routed $(abspath $(FINAL_SLICE)/7_2_held.special.def) --wires $(abspath $(FINAL_SLICE)/7_2_held.restored.def) \
+	  --out $(abspath $(FINAL_SLICE)/7_2_held.spliced.def) >> $(abspath $(FINAL_SLICE)/7_2_held.log)
+	$(final_env) STAGE_INPUT=$(abspath $(FINAL_SLICE)/7_2_held.spliced.def) STAGE_OUTPUT=$(abspath $(FINAL_SLICE)/7_2_held) \
+	  $(PNR_RUN) eco/slice/def_to_db.tcl > $(FINAL_SLICE)/7_2_held.db.log 2>&1 || { tail -20 $(FINAL_SLICE)/7_2_held.db.log; exit 1; }
+	grep -h "^restore:\|^splice:" $(FINAL_SLICE)/7_2_held.log; grep -h "^held:" $(FINAL_SLICE)/7_2_held.route.log
+
 # fillers and the router's own check, as the base flow finishes
-$(eval $(call final_inputs,7_3_final,$(SLICE_FLOW)/finish.tcl $(slice_common) $(FINAL_SLICE)/7_2_repair.odb))
+$(eval $(call final_inputs,7_3_final,$(SLICE_FLOW)/finish.tcl $(slice_common) $(FINAL_SLICE)/7_2_held.odb))
 $(FINAL_SLICE)/7_3_final.odb: $(FINAL_SLICE)/7_3_final.inputs
-	$(final_env) STAGE_INPUT=$(abspath $(FINAL_SLICE)/7_2_repair.odb) STAGE_OUTPUT=$(abspath $(FINAL_SLICE)/7_3_final) \
+	$(final_env) STAGE_INPUT=$(abspath $(FINAL_SLICE)/7_2_held.odb) STAGE_OUTPUT=$(abspath $(FINAL_SLICE)/7_3_final) \
 	  $(PNR_RUN) $(SLICE_FLOW)/finish.tcl > $(FINAL_SLICE)/7_3_final.log 2>&1 || { tail -20 $(FINAL_SLICE)/7_3_final.log; exit 1; }
 	grep "^finish:" $(FINAL_SLICE)/7_3_final.log
 final-slice-route: $(FINAL_SLICE)/7_3_final.odb
@@ -113,6 +143,12 @@ $(FINAL_SLICE)/media_slice.gds: $(FINAL_SLICE)/7_3_final.odb $(SLICE_FLOW)/gds_m
 	  --out $@ > $(FINAL_SLICE)/media_slice.gds.log 2>&1 || { rm -f $@; tail -5 $(FINAL_SLICE)/media_slice.gds.log; exit 1; }
 	tail -1 $(FINAL_SLICE)/media_slice.gds.log
 final-slice-gds: $(FINAL_SLICE)/media_slice.gds
+
+# the nets whose wires the ECO moved, against the routed base: those with the
+# same pins, the port nets among them, and the changed set
+final-slice-wire-changes: $(FINAL_SLICE)/7_3_final.odb
+	python3 eco/slice/wire_changes.py $(SLICE)/6_1_final.def $(FINAL_SLICE)/7_3_final.def --fail-ports
+.PHONY: final-slice-wire-changes
 
 # views for the top, one corner a session, as for base
 FINAL_SLICE_VIEWS := $(FINAL_SLICE)/views

@@ -518,25 +518,19 @@ except = [
   "clkbuf_0_eco_net6211",
   "clkbuf_0_eco_net6254",
   "clkbuf_0_eco_net6297",
-  "clkbuf_0_eco_net6340",
   "clkbuf_0_eco_net6383",
   "clkbuf_0_eco_net6426",
+  "clkbuf_0_eco_net6666",
+  "clkbuf_1_0__f_eco_net6340",
+  "clkbuf_1_1__f_eco_net6340",
   "clkbuf_eco_delay_0",
   "clkbuf_eco_free",
   "clkbuf_eco_gates",
   "clkbuf_eco_leaf_0",
   "clkbuf_eco_leaf_1",
   "clkbuf_eco_leaf_2",
-  "clkbuf_eco_skew_011326",
-  "clkbuf_eco_skew_111327",
-  "clkbuf_eco_skew_211328",
-  "clkbuf_eco_skew_311329",
-  "clkbuf_eco_skew_411330",
-  "clkbuf_eco_split_0",
-  "clkbuf_eco_split_1",
-  "clkbuf_eco_split_2",
-  "clkbuf_eco_split_3",
-  "clkbuf_eco_split_4",
+  "clkbuf_eco_skew_010752",
+  "clkbuf_eco_skew_110753",
   "clkbuf_leaf_0_clknet_eco_free",
   "clkbuf_leaf_0_eco_net6125",
   "clkbuf_leaf_0_eco_net6168",
@@ -576,7 +570,6 @@ except = [
   "clkbuf_leaf_3_eco_net6340",
   "clkbuf_leaf_3_eco_net6383",
   "clkbuf_leaf_3_eco_net6426",
-  "clkbuf_leaf_3_eco_net6666",
   "clkbuf_leaf_4_clknet_eco_free",
   "clkbuf_leaf_4_eco_net6125",
   "clkbuf_leaf_4_eco_net6168",
@@ -587,13 +580,11 @@ except = [
   "clkbuf_leaf_4_eco_net6383",
   "clkbuf_leaf_4_eco_net6426",
   "clkbuf_leaf_5_clknet_eco_free",
-  "clkbuf_leaf_5_eco_net6125",
-  "clkbuf_leaf_5_eco_net6168",
   "clkbuf_leaf_5_eco_net6254",
-  "clkbuf_leaf_5_eco_net6426",
+  "clkbuf_leaf_5_eco_net6297",
+  "clkbuf_leaf_5_eco_net6340",
+  "clkbuf_leaf_5_eco_net6383",
   "clkbuf_leaf_6_clknet_eco_free",
-  "clkbuf_leaf_7_clknet_eco_free",
-  "clkbuf_leaf_8_clknet_eco_free",
   "u_cfg_slice.g_key[0].key_word[0]$_DFF_P_",
   "u_cfg_slice.g_key[0].key_word[10]$_DFF_P_",
   "u_cfg_slice.g_key[0].key_word[11]$_DFF_P_",
@@ -1235,11 +1226,9 @@ except = [
   "u_table_cache.rd_data[44]$_DFFE_PP_",
   "u_table_cache.rd_data[45]$_DFFE_PP_",
   "u_req_in.g_slot[0].second_half[132]$_DFF_P_",
-  "u_req_in.g_slot[0].second_half[138]$_DFF_P_",
   "u_start_gap.move_key[28]$_DFF_P_",
   "u_start_gap.move_key[29]$_DFF_P_",
   "u_start_gap.move_key[30]$_DFF_P_",
-  "u_table_cache.lookup_key[17]$_DFFE_PP_",
-  "u_table_cache.lookup_key[8]$_DFFE_PP_",
+  "u_table_cache.lookup_key[15]$_DFFE_PP_",
 ]
 # end of the list written by eco/slice/frozen_except.py
