@@ -1,14 +1,13 @@
 # Revision final at the top: the routed base top with the final slice's views.
 # The top's own netlist does not change. The layout is read from the base
-# top's DEF with the final slice's abstract, whose pins sit where the base
-# pins sit but whose wire stubs at some pins differ (TOP_CHANGED_PINS lists
-# them): read from the base database instead, the top kept the base abstract,
-# and sign-off with the final abstract found 13 shorts and an open at the
-# slices' edges. The top nets at those pins are routed again, every cell of
-# the base top is locked and kept as it is, repair_routed_timing sizes and
-# buffers only what it adds itself, in the free sites, and the router mends
-# what the new abstract leaves. The fillers go first and come back in the
-# finishing stage.
+# top's DEF with the final slice's abstract: read from the base database
+# instead, the top kept the base abstract. TOP_CHANGED_PINS lists the slice
+# pins whose abstract differs between the revisions, and the top nets at
+# those pins are routed again; the slice ECO holds its port nets on their
+# base wires, so the list is empty. Every cell of the base top is locked and
+# kept as it is, repair_routed_timing sizes and buffers only what it adds
+# itself, in the free sites, and the router mends what the new abstract
+# leaves. The fillers go first and come back in the finishing stage.
 set corners {slow fast}
 set ::clock_tree_built 1
 source $::env(TOP_FLOW)/libraries.tcl
