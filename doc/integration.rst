@@ -86,15 +86,17 @@ Pins
 
 The pins of the slice and of the top are the same in both revisions, layer,
 shape and place, as the frozen checks of both levels show on the layouts. The
-slice's abstract, however, adds to each pin the piece of its own wire that
-continues the pin on its track inside the slice, and that piece differs
-between the revisions on 54 of the 765 pins of the signed-off ``final`` slice,
-where the ECO's routing moved the wire (``make check-final-pins``, which fails
-for this; the pins' own shapes at the edge do not differ). The top's ECO
-therefore reads the ``final`` abstract and routes again the top nets at those
-pins of the eight slices (305 nets at the 54 pins of the signed-off slice), and the
-top's routing and DRC checks of ``final`` read the ``final`` abstract. The
-pins of ``media_top`` itself, which are what the chip sees, are not affected.
+slice's abstract adds to each pin the piece of its own wire that continues the
+pin on its track inside the slice, and the two revisions' abstracts are
+identical at every one of the 765 pins, stub included (``make
+check-final-pins``). The ECO gives every port net of the slice its base
+wiring back after routing and repair, and holds it while the nets that cross
+it are routed again (specification chapter, section Revision final). A
+``final`` slice therefore drops into the ``base`` top floorplan, and the
+top's ECO routes no top net again at the slices' pins. The top reads the
+``final`` abstract for its timing views and checks. The pins of
+``media_top`` itself, which are what the chip sees, are the same in both
+revisions.
 
 Port budgets
 ------------

@@ -1047,9 +1047,20 @@ routed ``base`` database:
 * The new clock gates and the new flops without a gate get clock trees of
   their own on one branch from the root net, so that no ``base`` leaf takes a
   new sink; the ``base`` tree keeps its cells.
+* New cells are kept off the M1 and M2 wires of the port nets while they are
+  placed, since a new flop under such a wire shorts its M2 obstruction into
+  it.
 * Nets whose pins did not change keep their ``base`` wires; the others are
   routed again. Repair then works on the extracted layout with the ``base``
-  cells in their places, and the ``base`` finishing stage fills the rows.
+  cells in their places. It leaves the port nets and the cells on them as
+  they are, so that a repair on a port's path lies behind its first cell.
+* The router moves wires of nets that it does not route where it clears
+  markers, the port nets' too. The port nets therefore get their ``base``
+  wiring back after repair, held as special wire while the nets that cross
+  them are routed again, and the ``base`` finishing stage then fills the
+  rows. The slice's abstract is thus the same in both revisions at every pin,
+  the wire that continues each pin included (Integration chapter, section
+  Pins).
 
 .. list-table:: Synthesis of the slice with make slice-synth at commit 2c6c02c, for final with SLICE_RTL set to the files of build/final/rtl
    :header-rows: 1
