@@ -108,7 +108,10 @@ All other registers are scan flops, and each chain stays within one clock
 domain. Clock gates (``ICGx1``) take ``scan_en`` as their test enable. SRAMs,
 clock gates, synchronizers and reset synchronizers are used only through the
 wrappers ``sram_256x64``, ``sram_256x128``, ``clock_gate``, ``sync_bit`` and
-``reset_sync``. With ``test_mode`` high the SRAM chip enables are held low.
+``reset_sync``. With ``test_mode`` high the SRAM chip enables are held low,
+so the memories keep their words. A write whose line enters its block slot
+in that time still completes with status 0, but the slot keeps the line that
+it held before, and that line is what a later read or write-back finds.
 
 Top units
 ---------

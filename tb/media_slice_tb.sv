@@ -542,6 +542,11 @@ module media_slice_tb;
   logic [511:0] beat_line = '0;
   int unsigned completions = 0;
 
+  // test_mode rises three cycles after this order is sent, once its table
+  // read is in the lookup register and before its line intake starts
+  bit test_mode_armed = 1'b0;
+  int unsigned test_mode_order = 0;
+
   task automatic drive_idle();
     logic [511:0] noise;
     noise = random_line();
@@ -795,6 +800,10 @@ module media_slice_tb;
       credit_step();
       completion_step();
       request_step();
+      if (test_mode_armed && sent_cycle.exists(test_mode_order) && cycle == sent_cycle[test_mode_order] + 3) begin
+        test_mode <= 1'b1;
+        test_mode_armed = 1'b0;
+      end
     end
   end
 
@@ -1974,6 +1983,7 @@ module media_slice_tb;
     int started;
     int unsigned written;
     int unsigned waited;
+    logic [511:0] kept;
 
     // values after reset
     read_every_register();
@@ -2056,6 +2066,25 @@ module media_slice_tb;
     if (cycle - written > 2000)
       fail($sformatf("flush of three open blocks took %0d cycles", cycle - written));
     expect_register(STATUS, 64'h01F, 64'd0, "no entries after the flush");
+
+    // A write whose intake runs with test_mode high completes, but the
+    // buffer's enable is held low, so the open block keeps the line written
+    // before it. test_mode rises only after the table read, because a lookup
+    // with the table SRAMs held idle gives unknown data.
+    physical = physical_block(0, 28'd5);
+    wait_done(write(29'h1805, 2'd1));
+    kept = model_line(physical, 2'd1);
+    test_mode_order = write(29'h1805, 2'd1);
+    test_mode_armed = 1'b1;
+    wait_done(test_mode_order);
+    if (test_mode !== 1'b1)
+      fail("test_mode did not rise during the write");
+    @(posedge core_clk);
+    test_mode <= 1'b0;
+    model_set_line(physical, 2'd1, kept);
+    cycles(4);
+    wait_done(read(29'h1805, 2'd1));
+    flush("after a write taken in test mode");
   endtask
 
   // random traffic from the reference model
