@@ -787,9 +787,11 @@ outstanding work as one entry.
      - Requests behind a flush wait until the flush completes.
    * - Full pending table
      - A request that needs a new entry while none is free starts the
-       write-back of the lowest-numbered open block and waits. Free entries
-       are seen one cycle after they retire, so one such request can start
-       the write-back of a second open block. Only latency is affected.
+       write-back of the lowest-numbered open block that has no media command
+       in flight and waits. A lower open block that waits for a line read is
+       passed over. Free entries are seen one cycle after they retire, so one
+       such request can start the write-back of a second open block. Only
+       latency is affected.
    * - Completion order
      - Free. Only the data returned is ordered.
    * - Two slices

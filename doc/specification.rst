@@ -400,9 +400,16 @@ following holds:
 
 * all four of its lines are present,
 * it has been idle for ``IDLE_LIMIT`` core cycles,
-* its entry is needed for another block and it is the lowest open entry,
+* its entry is needed for another block and it is the lowest open entry
+  that qualifies,
 * a flush reaches match-and-issue,
 * a gap move wants the block.
+
+The entry taken for another block is the lowest-numbered open entry with no
+media command in flight, and in ``base`` also with its media address. An open
+entry that waits for a line read is passed over, because its write-back could
+start only after that read's response, and the request that needs the entry
+would wait a whole media latency more.
 
 A block with lines missing is filled from media first. Once every merged line
 is in the slot, the write-back reads its sixteen words through the encoder into

@@ -1254,6 +1254,14 @@ module media_slice_tb;
     return u_media.frame_count(MEDIA_BLOCK_READ) + u_media.frame_count(MEDIA_BLOCK_WRITE);
   endfunction
 
+  // media block of the first header of a command since the log was cleared, else 0
+  function automatic logic [31:0] first_header(input int command);
+    foreach (u_media.header_log[i])
+      if (u_media.header_log[i][3:0] == 4'(command))
+        return u_media.header_log[i][39:8];
+    return '0;
+  endfunction
+
   task automatic wait_open_blocks(input int count);
     logic [63:0] status;
     status = '0;
@@ -1467,6 +1475,29 @@ module media_slice_tb;
       wait_done(write(base + 29'(i), 2'd1));
     end
     flush("after back-to-back reads of absent lines");
+
+    // The block in entry 0 waits for a line read when a read of a new block
+    // finds no free entry, so the next open block is filled and written back
+    // first, without waiting for that line read's response.
+    wait_done(config_write(REGION_SIZE, 64'd512));
+    for (int i = 0; i < pending_depth; i++)
+      void'(write(base + 29'(i), 2'd0));
+    drain();
+    wait_open_blocks(pending_depth);
+    u_media.set_latency(400);
+    u_media.header_log.delete();
+    void'(read(base, 2'd2));
+    cycles(40);
+    void'(read(base + 29'd33, 2'd1));
+    for (int waited = 0; waited < 2000 && first_header(MEDIA_BLOCK_READ) == 0; waited++)
+      @(posedge core_clk);
+    block = first_header(MEDIA_BLOCK_READ);
+    if (block != physical_block(0, 28'd1))
+      fail($sformatf("read into a full table filled media block %h first, expected %h (entry 1)", block,
+                     physical_block(0, 28'd1)));
+    drain();
+    u_media.set_latency(24);
+    flush("after closing an open block while entry 0 waits for a line read");
     wait_done(config_write(IDLE_LIMIT, 64'd4000));
   endtask
 
