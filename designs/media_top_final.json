@@ -146,7 +146,7 @@
       "+test=latency",
       "+test=misses",
       "+test=interleave",
-      "+test=config",
+      "+test=config+keys+sizes",
       "+test=errors",
       "+test=credits",
       "+test=ordering",

@@ -55,7 +55,9 @@ endef
 
 FINAL_SLICE_RUNS = $(SLICE_BENCH_RUNS) test=randomizer_map test=key_registers test=key_write_order \
 	test=key_write_refused test=key_write_idle test=key_write_gap_move test=key_restore
-FINAL_TOP_RUNS = $(TOP_BENCH_RUNS) test=keys test=sizes
+# the design's bench of the final top runs keys and region sizes after the
+# configuration test, in one run, since a bench has twelve runs at most
+FINAL_TOP_RUNS = $(subst test=config,test=config+keys+sizes,$(TOP_BENCH_RUNS))
 FINAL_HAZARD_RUNS = $(HAZARD_BENCH_RUNS) test=unmapped_trigger
 
 bench-slice-final: final-tb final-rtl-present

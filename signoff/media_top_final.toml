@@ -241,18 +241,6 @@ sources.VSS = [
   ["M9", 500.8, 296.4], ["M9", 500.8, 302.4], ["M9", 500.8, 308.4], ["M9", 511.6, 296.4], ["M9", 511.6, 302.4], ["M9", 511.6, 308.4],
 ]
 
-# the run of keys loaded by configuration packets, beside the base runs of the design's bench
-[[extra_bench]]
-top = "media_top_tb"
-files = ["build/final/tb/feistel_model.sv", "build/final/tb/media_device.sv", "build/final/tb/media_top_tb.sv"]
-plusargs = ["+test=keys"]
-
-# regions of every size from 1 to 2^27 blocks under random keys, and back
-[[extra_bench]]
-top = "media_top_tb"
-files = ["build/final/tb/feistel_model.sv", "build/final/tb/media_device.sv", "build/final/tb/media_top_tb.sv"]
-plusargs = ["+test=sizes"]
-
 # table-hit read latency from the top's input register to the media FIFO,
 # which the final revision's plan allows up to 13 core cycles
 [[goal]]

@@ -2277,26 +2277,40 @@ module media_top_tb;
   // main
 
   initial begin : main
+    string names [$];
+    int first;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 17);
     clear_configuration();
     start_up();
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "misses": test_misses();
-      "interleave": test_interleave();
-      "config": test_config();
-      "errors": test_errors();
-      "credits": test_credits();
-      "ordering": test_ordering();
-      "core_reset_flush": test_core_reset_flush();
-      "core_reset": test_core_reset();
-      "media_reset": test_media_reset();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // tests joined by '+' run in turn after one start-up
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == "+") begin
+        names.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+
+    foreach (names[n]) begin
+      case (names[n])
+        "workload": test_workload();
+        "latency": test_latency();
+        "misses": test_misses();
+        "interleave": test_interleave();
+        "config": test_config();
+        "errors": test_errors();
+        "credits": test_credits();
+        "ordering": test_ordering();
+        "core_reset_flush": test_core_reset_flush();
+        "core_reset": test_core_reset();
+        "media_reset": test_media_reset();
+        "random": test_random();
+        default: fail($sformatf("unknown test %s", names[n]));
+      endcase
+    end
     quiesce();
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");

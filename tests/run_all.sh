@@ -37,11 +37,10 @@ signoff_only() {
 }
 
 # Revision final, in the background: its patches apply, its benches pass in
-# sign-off's function checks of both levels, the top bench's runs of keys and
-# region sizes (extra benches, which those checks leave out) pass in the
-# four-state simulator, and its slice's constraints pass sign-off's early
-# check on its synthesized netlist. Each result is counted
-# with the others at the end.
+# sign-off's function checks of both levels, the top bench's run of
+# configuration, keys and region sizes passes in the four-state simulator too,
+# and its slice's constraints pass sign-off's early check on its synthesized
+# netlist. Each result is counted with the others at the end.
 final_names="final_patches final_slice_signoff_function final_top_signoff_function final_top_key_runs final_slice_early"
 final_checks() {
   local name status start
@@ -53,7 +52,7 @@ final_checks() {
         signoff run signoff/media_slice_final.toml --only lock,design,bench --out build/ci/signoff_slice_final -j "$final_cores" ;;
       final_top_signoff_function)
         signoff run signoff/media_top_final.toml --only lock,design,bench --out build/ci/signoff_top_final -j "$final_cores" ;;
-      final_top_key_runs) make bench-top-final FINAL_TOP_RUNS="test=keys test=sizes" THREADS="$final_cores" ;;
+      final_top_key_runs) make bench-top-final FINAL_TOP_RUNS="test=config+keys+sizes" THREADS="$final_cores" ;;
       final_slice_early) make final-slice-early ;;
     esac > "$out/$name.log" 2>&1
     status=$?
