@@ -790,6 +790,40 @@ Ordering and replay are model-checked in Murphi before the RTL of
 ``order_unit`` and ``media_if`` is written. What the models cover and leave out
 is given in the Models chapter.
 
+Choices seen only as order or timing
+------------------------------------
+
+Some choices of the RTL show at the ports only as the order or the timing of
+transfers, which the Interface chapter leaves free. The testbenches accept
+every outcome of these choices, so an RTL that chose otherwise would pass them
+as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Choice
+     - Seen at the ports as
+     - Why it is free
+   * - ``cpl_out`` takes the ready completions of a slice in turn from a
+       rotating start.
+     - The order of completions
+     - Each completion carries its tag, and completion order is free
+       (Interface chapter, case "Completion order"). The rotation only spreads
+       the wait among the completions that are ready together.
+   * - The command scheduler takes a block write only once no line intake of
+       its entry is pending.
+     - The cycle in which the block write's header reaches the media port
+     - The buffer port grants line intake ahead of the write-back reads, so
+       every data word of the frame is read after the intake has ended even
+       if the header left earlier. The rule is held by the assertion
+       ``write_after_intake``.
+   * - An SRAM wrapper's chip enable is high only in a cycle with an access.
+     - Nothing
+     - Read data is used only in the cycle after a granted read of the buffer
+       (``fetch_data_valid``, ``wb_data_valid``) or after a table read, so a
+       read in an idle cycle would reach no output. The enable saves power
+       only.
+
 Revision final
 --------------
 
