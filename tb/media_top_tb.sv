@@ -2045,6 +2045,61 @@ module media_top_tb;
     quiesce();
   endtask
 
+  // Every pending entry of one slice holds an open block, and the block in
+  // entry 0 waits for a line read that the device answers late. A read of a
+  // new block must fill the block in entry 1 first. The blocks' regions stay
+  // clear of a gap move, which would take an entry of its own.
+  localparam int PENDING_DEPTH = 10;
+
+  task automatic busy_lowest_entry(int s);
+    logic [28:0] blocks [$];
+    int added [REGIONS];
+    logic [28:0] b;
+    bit taken;
+    logic [31:0] filled;
+    flush_all();
+    quiesce();
+    wait_moves_done();
+    added = '{default: 0};
+    while (blocks.size() < PENDING_DEPTH + 1) begin
+      b = random_main_block();
+      taken = 1'b0;
+      foreach (blocks[k]) taken |= blocks[k] == b;
+      if (!taken && model_region_writes[s][region_of(b)] % 64 + added[region_of(b)] < 60) begin
+        added[region_of(b)]++;
+        blocks.push_back(b);
+      end
+    end
+
+    // the new block is read once first, so that its lookup hits
+    void'(issue_config_write(s, IDLE_LIMIT, 64'hFFFF));
+    wait_done(issue_read(s, blocks[PENDING_DEPTH], 0));
+    for (int k = 0; k < PENDING_DEPTH; k++) void'(issue_write(s, blocks[k], 0));
+    quiesce();
+
+    device_latency(s, 400);
+    header_log[s].delete();
+    header_logging[s] = 1'b1;
+    void'(issue_read(s, blocks[0], 2));
+    idle(40);
+    void'(issue_read(s, blocks[PENDING_DEPTH], 1));
+    filled = '0;
+    for (int waited = 0; waited < 2000 && filled == 0; waited++) begin
+      foreach (header_log[s][i])
+        if (filled == 0 && header_log[s][i].command == 4'd1) filled = header_log[s][i].block;
+      idle(1);
+    end
+    if (filled !== physical_block(s, blocks[1]))
+      fail($sformatf("slice %0d: a read into a full table filled media block %h first, expected %h (entry 1)", s,
+                     filled, physical_block(s, blocks[1])));
+    quiesce();
+    header_logging[s] = 1'b0;
+    device_latency(s, 24);
+    void'(issue_config_write(s, IDLE_LIMIT, 64'd256));
+    flush_all();
+    quiesce();
+  endtask
+
   task automatic test_ordering();
     logic [28:0] b;
     int s;
@@ -2110,6 +2165,7 @@ module media_top_tb;
     flush_all();
     quiesce();
     check_pointers();
+    busy_lowest_entry(3);
     read_back(80);
   endtask
 
