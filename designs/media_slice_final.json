@@ -70,7 +70,7 @@
       "+test=core_reset",
       "+test=media_reset",
       "+test=table_ecc",
-      "+test=config",
+      "+test=config+randomizer_map",
       "+test=random +seed=1",
       "+test=pointer_restore",
       "+test=media_reset_cut",

@@ -53,8 +53,11 @@ define final_runs
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 endef
 
-FINAL_SLICE_RUNS = $(SLICE_BENCH_RUNS) test=randomizer_map test=key_registers test=key_write_order \
+# the slice's configuration run checks the randomizer's map too, as in the
+# design's bench
+FINAL_SLICE_RUNS = $(subst test=config,test=config+randomizer_map,$(SLICE_BENCH_RUNS)) test=key_registers test=key_write_order \
 	test=key_write_refused test=key_write_idle test=key_write_gap_move test=key_restore
+
 # the design's bench of the final top runs keys and region sizes after the
 # configuration test, in one run, since a bench has twelve runs at most
 FINAL_TOP_RUNS = $(subst test=config,test=config+keys+sizes,$(TOP_BENCH_RUNS))

@@ -240,11 +240,12 @@ top = "media_slice_hazard_tb"
 files = ["build/final/tb/feistel_model.sv", "build/final/tb/media_device.sv", "build/final/tb/media_slice_hazard_tb.sv"]
 plusargs = ["+test=spare_select", "+test=fill_response", "+test=fill_response +seed=2", "+test=write_back_start", "+test=gap_move", "+test=unmapped_trigger"]
 
-# the runs of the randomizer and its keys, beside the base runs of the design's bench
+# the runs of the keys, beside the runs of the design's bench, whose configuration
+# run also checks the randomizer's map
 [[extra_bench]]
 top = "media_slice_tb"
 files = ["build/final/tb/feistel_model.sv", "build/final/tb/media_device.sv", "build/final/tb/media_slice_tb.sv"]
-plusargs = ["+test=randomizer_map", "+test=key_registers", "+test=key_write_order", "+test=key_write_refused", "+test=key_write_idle", "+test=key_write_gap_move", "+test=key_restore"]
+plusargs = ["+test=key_registers", "+test=key_write_order", "+test=key_write_refused", "+test=key_write_idle", "+test=key_write_gap_move", "+test=key_restore"]
 
 # The ECO keeps the base layout's pins, their order along the edges, the
 # outline, every base cell in its place and the clock tree. The exceptions

@@ -2564,6 +2564,14 @@ module media_slice_tb;
   // processes apart
   int running = 0;
 
+  int test_queue [$];
+
+  task automatic next_test();
+    if (test_queue.size() == 0)
+      finish_run();
+    running = test_queue.pop_front();
+  endtask
+
   task automatic finish_run();
     drain();
     wait_media_idle();
@@ -2575,6 +2583,8 @@ module media_slice_tb;
   endtask
 
   initial begin
+    string names [$];
+    int first;
     if ($value$plusargs("test=%s", test_name) == 0)
       test_name = "workload";
     if ($value$plusargs("seed=%d", seed) == 0)
@@ -2585,96 +2595,111 @@ module media_slice_tb;
     u_media.random_state ^= seed * 32'h85EBCA77;
     $display("media_slice_tb: test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
     start_run();
-    case (test_name)
-      "workload": running = 1;
-      "ordering": running = 2;
-      "gap": running = 3;
-      "core_reset": running = 4;
-      "media_reset": running = 5;
-      "table_ecc": running = 6;
-      "config": running = 7;
-      "random": running = 8;
-      "pointer_restore": running = 9;
-      "media_reset_cut": running = 10;
-      "abort_frame": running = 11;
-      "region_size": running = 12;
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
-        finish_run();
+
+    // tests joined by '+' run in turn after one start
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == "+") begin
+        names.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
       end
-    endcase
+    end
+
+    foreach (names[n]) begin
+      case (names[n])
+        "workload": running = 1;
+        "ordering": running = 2;
+        "gap": running = 3;
+        "core_reset": running = 4;
+        "media_reset": running = 5;
+        "table_ecc": running = 6;
+        "config": running = 7;
+        "random": running = 8;
+        "pointer_restore": running = 9;
+        "media_reset_cut": running = 10;
+        "abort_frame": running = 11;
+        "region_size": running = 12;
+        default: begin
+          fail($sformatf("unknown test %s", names[n]));
+          finish_run();
+        end
+      endcase
+      test_queue.push_back(running);
+    end
+    running = 0;
+    next_test();
   end
 
   initial begin
     wait (running == 1);
     test_workload();
-    finish_run();
+    next_test();
   end
 
   initial begin
     wait (running == 2);
     test_ordering();
-    finish_run();
+    next_test();
   end
 
   initial begin
     wait (running == 3);
     test_gap();
-    finish_run();
+    next_test();
   end
 
   initial begin
     wait (running == 4);
     test_core_reset();
-    finish_run();
+    next_test();
   end
 
   initial begin
     wait (running == 5);
     test_media_reset();
-    finish_run();
+    next_test();
   end
 
   initial begin
     wait (running == 6);
     test_table_ecc();
-    finish_run();
+    next_test();
   end
 
   initial begin
     wait (running == 7);
     test_config();
-    finish_run();
+    next_test();
   end
 
   initial begin
     wait (running == 8);
     test_random();
-    finish_run();
+    next_test();
   end
 
   initial begin
     wait (running == 9);
     test_pointer_restore();
-    finish_run();
+    next_test();
   end
 
   initial begin
     wait (running == 10);
     test_media_reset_cut();
-    finish_run();
+    next_test();
   end
 
   initial begin
     wait (running == 11);
     test_abort_frame();
-    finish_run();
+    next_test();
   end
 
   initial begin
     wait (running == 12);
     test_region_size();
-    finish_run();
+    next_test();
   end
 
   // watchdog
