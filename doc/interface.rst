@@ -789,7 +789,8 @@ outstanding work as one entry.
      - A request that needs a new entry while none is free starts the
        write-back of the lowest-numbered open block that has no media command
        in flight and waits. A lower open block that waits for a line read is
-       passed over. Free entries are seen one cycle after they retire, so one
+       passed over, and with every open block waiting, the block whose line
+       read ends first is taken. Free entries are seen one cycle after they retire, so one
        such request can start the write-back of a second open block. Only
        latency is affected.
    * - Completion order

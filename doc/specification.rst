@@ -406,10 +406,10 @@ following holds:
 * a gap move wants the block.
 
 The entry taken for another block is the lowest-numbered open entry with no
-media command in flight, and in ``base`` also with its media address. An open
-entry that waits for a line read is passed over, because its write-back could
-start only after that read's response, and the request that needs the entry
-would wait a whole media latency more.
+media command in flight. An open entry that waits for a line read is passed
+over, because its write-back could start only after that read's response, and
+the request that needs the entry would wait a whole media latency more. With
+every open entry waiting, the first whose line read ends is taken.
 
 A block with lines missing is filled from media first. Once every merged line
 is in the slot, the write-back reads its sixteen words through the encoder into
@@ -817,6 +817,14 @@ as well.
        every data word of the frame is read after the intake has ended even
        if the header left earlier. The rule is held by the assertion
        ``write_after_intake``.
+   * - In ``base`` the entry taken for another block must also hold its media
+       address, which is written one cycle after a write allocates the entry.
+     - Which open block is written back, when the lowest one was allocated in
+       the cycle before
+     - The write-back trigger waits for the media address in either case, so
+       an entry taken one cycle early is written back with its own address
+       and only the choice of block changes, which is seen only as latency
+       (Interface chapter, case "Full pending table").
    * - An SRAM wrapper's chip enable is high only in a cycle with an access.
      - Nothing
      - Read data is used only in the cycle after a granted read of the buffer

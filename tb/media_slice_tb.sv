@@ -1303,6 +1303,38 @@ module media_slice_tb;
     flush($sformatf("after reads into %0d free entries from entry %0d", count, first));
   endtask
 
+  // Every entry holds an open block, and the blocks in entries 0 to busy - 1
+  // wait for line reads that the device answers late, in entry order. A
+  // read of a new block that finds no free entry must close the lowest open
+  // block with no media command in flight, and with none such the block
+  // whose line read ends first, without waiting for another.
+  task automatic busy_open_entries(input logic [28:0] base, input int busy);
+    logic [31:0] expected;
+    logic [31:0] block;
+
+    wait_done(config_write(REGION_SIZE, 64'd512));
+    for (int i = 0; i < pending_depth; i++)
+      void'(write(base + 29'(i), 2'd0));
+    drain();
+    wait_open_blocks(pending_depth);
+    u_media.set_latency(400);
+    u_media.header_log.delete();
+    for (int i = 0; i < busy; i++)
+      void'(read(base + 29'(i), 2'd2));
+    cycles(40);
+    void'(read(base + 29'd33, 2'd1));
+    for (int waited = 0; waited < 2000 && first_header(MEDIA_BLOCK_READ) == 0; waited++)
+      @(posedge core_clk);
+    block = first_header(MEDIA_BLOCK_READ);
+    expected = physical_block(0, 28'(busy < pending_depth ? busy : 0));
+    if (block != expected)
+      fail($sformatf("read into a full table with %0d entries waiting for line reads filled media block %h first, expected %h",
+                     busy, block, expected));
+    drain();
+    u_media.set_latency(24);
+    flush($sformatf("after closing an open block with %0d entries waiting for line reads", busy));
+  endtask
+
   task automatic test_ordering();
     logic [28:0] base;
     logic [31:0] block;
@@ -1476,28 +1508,8 @@ module media_slice_tb;
     end
     flush("after back-to-back reads of absent lines");
 
-    // The block in entry 0 waits for a line read when a read of a new block
-    // finds no free entry, so the next open block is filled and written back
-    // first, without waiting for that line read's response.
-    wait_done(config_write(REGION_SIZE, 64'd512));
-    for (int i = 0; i < pending_depth; i++)
-      void'(write(base + 29'(i), 2'd0));
-    drain();
-    wait_open_blocks(pending_depth);
-    u_media.set_latency(400);
-    u_media.header_log.delete();
-    void'(read(base, 2'd2));
-    cycles(40);
-    void'(read(base + 29'd33, 2'd1));
-    for (int waited = 0; waited < 2000 && first_header(MEDIA_BLOCK_READ) == 0; waited++)
-      @(posedge core_clk);
-    block = first_header(MEDIA_BLOCK_READ);
-    if (block != physical_block(0, 28'd1))
-      fail($sformatf("read into a full table filled media block %h first, expected %h (entry 1)", block,
-                     physical_block(0, 28'd1)));
-    drain();
-    u_media.set_latency(24);
-    flush("after closing an open block while entry 0 waits for a line read");
+    busy_open_entries(base, 1);
+    busy_open_entries(base, pending_depth);
     wait_done(config_write(IDLE_LIMIT, 64'd4000));
   endtask
 

@@ -2045,57 +2045,84 @@ module media_top_tb;
     quiesce();
   endtask
 
-  // Every pending entry of one slice holds an open block, and the block in
-  // entry 0 waits for a line read that the device answers late. A read of a
-  // new block must fill the block in entry 1 first. The blocks' regions stay
-  // clear of a gap move, which would take an entry of its own.
+  // Every pending entry of each slice holds an open block, and the blocks in
+  // entries 0 to busy - 1 wait for line reads that the device answers late,
+  // in entry order. A read of a new block must close the lowest open block
+  // with no media command in flight, and with none such the block whose line
+  // read ends first. The blocks' regions stay clear of a gap move, which
+  // would take an entry of its own.
   localparam int PENDING_DEPTH = 10;
 
-  task automatic busy_lowest_entry(int s);
-    logic [28:0] blocks [$];
+  task automatic busy_open_entries(int busy);
+    logic [28:0] blocks [SLICES][$];
     int added [REGIONS];
     logic [28:0] b;
     bit taken;
-    logic [31:0] filled;
+    logic [31:0] filled [SLICES];
+    logic [31:0] expected;
+    bit waiting;
     flush_all();
     quiesce();
     wait_moves_done();
-    added = '{default: 0};
-    while (blocks.size() < PENDING_DEPTH + 1) begin
-      b = random_main_block();
-      taken = 1'b0;
-      foreach (blocks[k]) taken |= blocks[k] == b;
-      if (!taken && model_region_writes[s][region_of(b)] % 64 + added[region_of(b)] < 60) begin
-        added[region_of(b)]++;
-        blocks.push_back(b);
+    for (int s = 0; s < slice_count; s++) begin
+      added = '{default: 0};
+      while (blocks[s].size() < PENDING_DEPTH + 1) begin
+        b = random_main_block();
+        taken = 1'b0;
+        foreach (blocks[s][k]) taken |= blocks[s][k] == b;
+        if (!taken && model_region_writes[s][region_of(b)] % 64 + added[region_of(b)] < 60) begin
+          added[region_of(b)]++;
+          blocks[s].push_back(b);
+        end
       end
     end
 
     // the new block is read once first, so that its lookup hits
-    void'(issue_config_write(s, IDLE_LIMIT, 64'hFFFF));
-    wait_done(issue_read(s, blocks[PENDING_DEPTH], 0));
-    for (int k = 0; k < PENDING_DEPTH; k++) void'(issue_write(s, blocks[k], 0));
+    for (int s = 0; s < slice_count; s++) begin
+      void'(issue_config_write(s, IDLE_LIMIT, 64'hFFFF));
+      void'(issue_read(s, blocks[s][PENDING_DEPTH], 0));
+    end
+    quiesce();
+    for (int k = 0; k < PENDING_DEPTH; k++) begin
+      for (int s = 0; s < slice_count; s++) void'(issue_write(s, blocks[s][k], 0));
+      wait_queue_below(8);
+    end
     quiesce();
 
-    device_latency(s, 400);
-    header_log[s].delete();
-    header_logging[s] = 1'b1;
-    void'(issue_read(s, blocks[0], 2));
+    for (int s = 0; s < slice_count; s++) begin
+      device_latency(s, 400);
+      header_log[s].delete();
+      header_logging[s] = 1'b1;
+    end
+    for (int k = 0; k < busy; k++)
+      for (int s = 0; s < slice_count; s++) void'(issue_read(s, blocks[s][k], 2));
     idle(40);
-    void'(issue_read(s, blocks[PENDING_DEPTH], 1));
-    filled = '0;
-    for (int waited = 0; waited < 2000 && filled == 0; waited++) begin
-      foreach (header_log[s][i])
-        if (filled == 0 && header_log[s][i].command == 4'd1) filled = header_log[s][i].block;
+    for (int s = 0; s < slice_count; s++) begin
+      void'(issue_read(s, blocks[s][PENDING_DEPTH], 1));
+      filled[s] = '0;
+    end
+    for (int waited = 0; waited < 2000; waited++) begin
+      waiting = 1'b0;
+      for (int s = 0; s < slice_count; s++) begin
+        foreach (header_log[s][i])
+          if (filled[s] == 0 && header_log[s][i].command == 4'd1) filled[s] = header_log[s][i].block;
+        waiting |= filled[s] == 0;
+      end
+      if (!waiting) break;
       idle(1);
     end
-    if (filled !== physical_block(s, blocks[1]))
-      fail($sformatf("slice %0d: a read into a full table filled media block %h first, expected %h (entry 1)", s,
-                     filled, physical_block(s, blocks[1])));
+    for (int s = 0; s < slice_count; s++) begin
+      expected = physical_block(s, blocks[s][busy < PENDING_DEPTH ? busy : 0]);
+      if (filled[s] !== expected)
+        fail($sformatf("slice %0d: a read into a full table with %0d entries waiting for line reads filled media block %h first, expected %h",
+                       s, busy, filled[s], expected));
+    end
     quiesce();
-    header_logging[s] = 1'b0;
-    device_latency(s, 24);
-    void'(issue_config_write(s, IDLE_LIMIT, 64'd256));
+    for (int s = 0; s < slice_count; s++) begin
+      header_logging[s] = 1'b0;
+      device_latency(s, 24);
+      void'(issue_config_write(s, IDLE_LIMIT, 64'd256));
+    end
     flush_all();
     quiesce();
   endtask
@@ -2165,7 +2192,8 @@ module media_top_tb;
     flush_all();
     quiesce();
     check_pointers();
-    busy_lowest_entry(3);
+    busy_open_entries(1);
+    busy_open_entries(PENDING_DEPTH);
     read_back(80);
   endtask
 
