@@ -108,7 +108,10 @@ All other registers are scan flops, and each chain stays within one clock
 domain. Clock gates (``ICGx1``) take ``scan_en`` as their test enable. SRAMs,
 clock gates, synchronizers and reset synchronizers are used only through the
 wrappers ``sram_256x64``, ``sram_256x128``, ``clock_gate``, ``sync_bit`` and
-``reset_sync``. With ``test_mode`` high the SRAM chip enables are held low.
+``reset_sync``. With ``test_mode`` high the SRAM chip enables are held low,
+so the memories keep their words. A write whose line enters its block slot
+in that time still completes with status 0, but the slot keeps the line that
+it held before, and that line is what a later read or write-back finds.
 
 Top units
 ---------
@@ -397,9 +400,16 @@ following holds:
 
 * all four of its lines are present,
 * it has been idle for ``IDLE_LIMIT`` core cycles,
-* its entry is needed for another block and it is the lowest open entry,
+* its entry is needed for another block and it is the lowest open entry
+  that qualifies,
 * a flush reaches match-and-issue,
 * a gap move wants the block.
+
+The entry taken for another block is the lowest-numbered open entry with no
+media command in flight. An open entry that waits for a line read is passed
+over, because its write-back could start only after that read's response, and
+the request that needs the entry would wait a whole media latency more. With
+every open entry waiting, the first whose line read ends is taken.
 
 A block with lines missing is filled from media first. Once every merged line
 is in the slot, the write-back reads its sixteen words through the encoder into
@@ -779,6 +789,48 @@ Integration chapter.
 Ordering and replay are model-checked in Murphi before the RTL of
 ``order_unit`` and ``media_if`` is written. What the models cover and leave out
 is given in the Models chapter.
+
+Choices seen only as order or timing
+------------------------------------
+
+Some choices of the RTL show at the ports only as the order or the timing of
+transfers, which the Interface chapter leaves free. The testbenches accept
+every outcome of these choices, so an RTL that chose otherwise would pass them
+as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Choice
+     - Seen at the ports as
+     - Why it is free
+   * - ``cpl_out`` takes the ready completions of a slice in turn from a
+       rotating start.
+     - The order of completions
+     - Each completion carries its tag, and completion order is free
+       (Interface chapter, case "Completion order"). The rotation only spreads
+       the wait among the completions that are ready together.
+   * - The command scheduler takes a block write only once no line intake of
+       its entry is pending.
+     - The cycle in which the block write's header reaches the media port
+     - The buffer port grants line intake ahead of the write-back reads, so
+       every data word of the frame is read after the intake has ended even
+       if the header left earlier. The rule is held by the assertion
+       ``write_after_intake``.
+   * - In ``base`` the entry taken for another block must also hold its media
+       address, which is written one cycle after a write allocates the entry.
+     - Which open block is written back, when the lowest one was allocated in
+       the cycle before
+     - The write-back trigger waits for the media address in either case, so
+       an entry taken one cycle early is written back with its own address
+       and only the choice of block changes, which is seen only as latency
+       (Interface chapter, case "Full pending table").
+   * - An SRAM wrapper's chip enable is high only in a cycle with an access.
+     - Nothing
+     - Read data is used only in the cycle after a granted read of the buffer
+       (``fetch_data_valid``, ``wb_data_valid``) or after a table read, so a
+       read in an idle cycle would reach no output. The enable saves power
+       only.
 
 Revision final
 --------------

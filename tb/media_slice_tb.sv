@@ -542,6 +542,11 @@ module media_slice_tb;
   logic [511:0] beat_line = '0;
   int unsigned completions = 0;
 
+  // test_mode rises three cycles after this order is sent, once its table
+  // read is in the lookup register and before its line intake starts
+  bit test_mode_armed = 1'b0;
+  int unsigned test_mode_order = 0;
+
   task automatic drive_idle();
     logic [511:0] noise;
     noise = random_line();
@@ -795,6 +800,10 @@ module media_slice_tb;
       credit_step();
       completion_step();
       request_step();
+      if (test_mode_armed && sent_cycle.exists(test_mode_order) && cycle == sent_cycle[test_mode_order] + 3) begin
+        test_mode <= 1'b1;
+        test_mode_armed = 1'b0;
+      end
     end
   end
 
@@ -1245,6 +1254,14 @@ module media_slice_tb;
     return u_media.frame_count(MEDIA_BLOCK_READ) + u_media.frame_count(MEDIA_BLOCK_WRITE);
   endfunction
 
+  // media block of the first header of a command since the log was cleared, else 0
+  function automatic logic [31:0] first_header(input int command);
+    foreach (u_media.header_log[i])
+      if (u_media.header_log[i][3:0] == 4'(command))
+        return u_media.header_log[i][39:8];
+    return '0;
+  endfunction
+
   task automatic wait_open_blocks(input int count);
     logic [63:0] status;
     status = '0;
@@ -1284,6 +1301,38 @@ module media_slice_tb;
     if (fill_and_write_frames() != frames)
       fail($sformatf("%0d reads into %0d free entries from entry %0d closed an open block", count, count, first));
     flush($sformatf("after reads into %0d free entries from entry %0d", count, first));
+  endtask
+
+  // Every entry holds an open block, and the blocks in entries 0 to busy - 1
+  // wait for line reads that the device answers late, in entry order. A
+  // read of a new block that finds no free entry must close the lowest open
+  // block with no media command in flight, and with none such the block
+  // whose line read ends first, without waiting for another.
+  task automatic busy_open_entries(input logic [28:0] base, input int busy);
+    logic [31:0] expected;
+    logic [31:0] block;
+
+    wait_done(config_write(REGION_SIZE, 64'd512));
+    for (int i = 0; i < pending_depth; i++)
+      void'(write(base + 29'(i), 2'd0));
+    drain();
+    wait_open_blocks(pending_depth);
+    u_media.set_latency(400);
+    u_media.header_log.delete();
+    for (int i = 0; i < busy; i++)
+      void'(read(base + 29'(i), 2'd2));
+    cycles(40);
+    void'(read(base + 29'd33, 2'd1));
+    for (int waited = 0; waited < 2000 && first_header(MEDIA_BLOCK_READ) == 0; waited++)
+      @(posedge core_clk);
+    block = first_header(MEDIA_BLOCK_READ);
+    expected = physical_block(0, 28'(busy < pending_depth ? busy : 0));
+    if (block != expected)
+      fail($sformatf("read into a full table with %0d entries waiting for line reads filled media block %h first, expected %h",
+                     busy, block, expected));
+    drain();
+    u_media.set_latency(24);
+    flush($sformatf("after closing an open block with %0d entries waiting for line reads", busy));
   endtask
 
   task automatic test_ordering();
@@ -1458,6 +1507,9 @@ module media_slice_tb;
       wait_done(write(base + 29'(i), 2'd1));
     end
     flush("after back-to-back reads of absent lines");
+
+    busy_open_entries(base, 1);
+    busy_open_entries(base, pending_depth);
     wait_done(config_write(IDLE_LIMIT, 64'd4000));
   endtask
 
@@ -1974,6 +2026,7 @@ module media_slice_tb;
     int started;
     int unsigned written;
     int unsigned waited;
+    logic [511:0] kept;
 
     // values after reset
     read_every_register();
@@ -2056,6 +2109,25 @@ module media_slice_tb;
     if (cycle - written > 2000)
       fail($sformatf("flush of three open blocks took %0d cycles", cycle - written));
     expect_register(STATUS, 64'h01F, 64'd0, "no entries after the flush");
+
+    // A write whose intake runs with test_mode high completes, but the
+    // buffer's enable is held low, so the open block keeps the line written
+    // before it. test_mode rises only after the table read, because a lookup
+    // with the table SRAMs held idle gives unknown data.
+    physical = physical_block(0, 28'd5);
+    wait_done(write(29'h1805, 2'd1));
+    kept = model_line(physical, 2'd1);
+    test_mode_order = write(29'h1805, 2'd1);
+    test_mode_armed = 1'b1;
+    wait_done(test_mode_order);
+    if (test_mode !== 1'b1)
+      fail("test_mode did not rise during the write");
+    @(posedge core_clk);
+    test_mode <= 1'b0;
+    model_set_line(physical, 2'd1, kept);
+    cycles(4);
+    wait_done(read(29'h1805, 2'd1));
+    flush("after a write taken in test mode");
   endtask
 
   // random traffic from the reference model
@@ -2504,6 +2576,14 @@ module media_slice_tb;
   // processes apart
   int running = 0;
 
+  int test_queue [$];
+
+  task automatic next_test();
+    if (test_queue.size() == 0)
+      finish_run();
+    running = test_queue.pop_front();
+  endtask
+
   task automatic finish_run();
     drain();
     wait_media_idle();
@@ -2515,6 +2595,8 @@ module media_slice_tb;
   endtask
 
   initial begin
+    string names [$];
+    int first;
     if ($value$plusargs("test=%s", test_name) == 0)
       test_name = "workload";
     if ($value$plusargs("seed=%d", seed) == 0)
@@ -2525,96 +2607,111 @@ module media_slice_tb;
     u_media.random_state ^= seed * 32'h85EBCA77;
     $display("media_slice_tb: test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
     start_run();
-    case (test_name)
-      "workload": running = 1;
-      "ordering": running = 2;
-      "gap": running = 3;
-      "core_reset": running = 4;
-      "media_reset": running = 5;
-      "table_ecc": running = 6;
-      "config": running = 7;
-      "random": running = 8;
-      "pointer_restore": running = 9;
-      "media_reset_cut": running = 10;
-      "abort_frame": running = 11;
-      "region_size": running = 12;
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
-        finish_run();
+
+    // tests joined by '+' run in turn after one start
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == "+") begin
+        names.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
       end
-    endcase
+    end
+
+    foreach (names[n]) begin
+      case (names[n])
+        "workload": running = 1;
+        "ordering": running = 2;
+        "gap": running = 3;
+        "core_reset": running = 4;
+        "media_reset": running = 5;
+        "table_ecc": running = 6;
+        "config": running = 7;
+        "random": running = 8;
+        "pointer_restore": running = 9;
+        "media_reset_cut": running = 10;
+        "abort_frame": running = 11;
+        "region_size": running = 12;
+        default: begin
+          fail($sformatf("unknown test %s", names[n]));
+          finish_run();
+        end
+      endcase
+      test_queue.push_back(running);
+    end
+    running = 0;
+    next_test();
   end
 
   initial begin
     wait (running == 1);
     test_workload();
-    finish_run();
+    next_test();
   end
 
   initial begin
     wait (running == 2);
     test_ordering();
-    finish_run();
+    next_test();
   end
 
   initial begin
     wait (running == 3);
     test_gap();
-    finish_run();
+    next_test();
   end
 
   initial begin
     wait (running == 4);
     test_core_reset();
-    finish_run();
+    next_test();
   end
 
   initial begin
     wait (running == 5);
     test_media_reset();
-    finish_run();
+    next_test();
   end
 
   initial begin
     wait (running == 6);
     test_table_ecc();
-    finish_run();
+    next_test();
   end
 
   initial begin
     wait (running == 7);
     test_config();
-    finish_run();
+    next_test();
   end
 
   initial begin
     wait (running == 8);
     test_random();
-    finish_run();
+    next_test();
   end
 
   initial begin
     wait (running == 9);
     test_pointer_restore();
-    finish_run();
+    next_test();
   end
 
   initial begin
     wait (running == 10);
     test_media_reset_cut();
-    finish_run();
+    next_test();
   end
 
   initial begin
     wait (running == 11);
     test_abort_frame();
-    finish_run();
+    next_test();
   end
 
   initial begin
     wait (running == 12);
     test_region_size();
-    finish_run();
+    next_test();
   end
 
   // watchdog
