@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Counts the 10 um windows of a die that the DRC deck ran on, over one or
 more sign-off draws: each drc folder holds one clipped GDS a window, and the
-window is found from the centre of the shapes that the clip kept. Prints each
+window is the one at the centre of the clipped GDS's vias. Prints each
 draw's windows and those of all draws together. Run with the Python that has
 the klayout module."""
 import argparse
@@ -9,7 +9,6 @@ import glob
 import math
 import os
 import re
-import statistics
 import sys
 
 import klayout.db as db
@@ -28,21 +27,26 @@ def die_size(def_path):
     sys.exit("drc_windows: no DIEAREA in %s" % def_path)
 
 
-def window(path, width, height, columns, rows):
+def window(path, width, height, columns, rows, via_layers):
+    """The window whose centre is that of the clipped GDS's vias: the clip
+    keeps whole shapes that touch the window and a margin round it, so rails
+    and macros reach far beyond it, while vias are small. A vote of the vias
+    put one window a row too low, where a row of rail vias lay in its margin."""
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
     xs, ys = [], []
     for index in layout.layer_indexes():
-        box = db.Region(top.begin_shapes_rec(index)).bbox().to_dtype(layout.dbu)
-        if box.empty() or box.width() > width / 2 or box.height() > height / 2:
+        if layout.get_info(index).layer not in via_layers:
             continue
-        xs.append(box.center().x)
-        ys.append(box.center().y)
+        for polygon in db.Region(top.begin_shapes_rec(index)).each():
+            centre = polygon.bbox().to_dtype(layout.dbu).center()
+            xs.append(centre.x)
+            ys.append(centre.y)
     if not xs:
-        sys.exit("drc_windows: no clipped layer in %s" % path)
-    column = min(columns - 1, int(statistics.median(xs) / (width / columns)))
-    row = min(rows - 1, int(statistics.median(ys) / (height / rows)))
+        sys.exit("drc_windows: no via in %s" % path)
+    column = min(columns - 1, max(0, int((min(xs) + max(xs)) / 2 / (width / columns))))
+    row = min(rows - 1, max(0, int((min(ys) + max(ys)) / 2 / (height / rows))))
     return column, row
 
 
@@ -50,6 +54,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True, help="the layout, for the die")
     parser.add_argument("--window", type=float, default=10.0, help="window size in um")
+    parser.add_argument("--via-layers", default="21,25,35,45,55,65,75,85", help="GDS layers of the vias, V1 to V8 of asap7")
     parser.add_argument("draws", nargs="+", help="drc folders of sign-off runs")
     args = parser.parse_args()
 
@@ -61,7 +66,8 @@ def main():
         paths = glob.glob(os.path.join(folder, "window*.gds"))
         if not paths:
             sys.exit("drc_windows: no window GDS in %s" % folder)
-        windows = {window(path, width, height, columns, rows) for path in paths}
+        via_layers = {int(layer) for layer in args.via_layers.split(",")}
+        windows = {window(path, width, height, columns, rows, via_layers) for path in paths}
         if len(windows) != len(paths):
             sys.exit("drc_windows: %d GDS files in %s give %d windows" % (len(paths), folder, len(windows)))
         union |= windows
