@@ -22,3 +22,5 @@ SLICE_ECO_REPAIR = $(PNR) -exit tools/slice_eco_repair.tcl
 SLICE_ECO_REPAIR_FILES = tools/slice_eco_repair.tcl
 TOP_ECO = $(PNR) -threads $(THREADS) -exit tools/top_eco.tcl
 TOP_ECO_FILES = tools/top_eco.tcl
+SLICE_HELD_ROUTE = $(PNR) -exit tools/slice_held_route.tcl
+SLICE_HELD_ROUTE_FILES = tools/slice_held_route.tcl
