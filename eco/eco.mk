@@ -104,7 +104,7 @@ $(FINAL_SLICE)/7_2_repair.odb: $(FINAL_SLICE)/7_2_repair.inputs
 # as in base (eco/slice/held_nets.tcl). A held wire that shuts in a pin is
 # found by the router's pin access, one pin a try, and its net is routed
 # with the rest in the next try.
-HELD_FILES = eco/slice/held_route.tcl eco/slice/held_nets.tcl eco/slice/def_to_db.tcl eco/slice/restore_ports.py \
+HELD_FILES = $(SLICE_HELD_ROUTE_FILES) eco/slice/held_nets.tcl eco/slice/def_to_db.tcl eco/slice/restore_ports.py \
 	eco/slice/splice_def.py
 HELD_TRIES := 12
 $(eval $(call final_inputs,7_2_held,$(HELD_FILES) $(slice_common) $(SLICE)/6_1_final.odb $(FINAL_SLICE)/7_2_repair.odb))
@@ -116,7 +116,7 @@ $(FINAL_SLICE)/7_2_held.odb: $(FINAL_SLICE)/7_2_held.inputs
 	@for try in $$(seq $(HELD_TRIES)); do \
 	  if $(final_env) STAGE_INPUT=$(abspath $(FINAL_SLICE)/7_2_held.restored.def) HELD_NETS=$(abspath $(FINAL_SLICE)/7_2_held.ports) \
 	      SHUT_IN_PINS=$(abspath $(FINAL_SLICE)/7_2_held.shut_in) \
-	      STAGE_OUTPUT=$(abspath $(FINAL_SLICE)/7_2_held) $(PNR_RUN) eco/slice/held_route.tcl > $(FINAL_SLICE)/7_2_held.route.log 2>&1; then \
+	      STAGE_OUTPUT=$(abspath $(FINAL_SLICE)/7_2_held) $(SLICE_HELD_ROUTE) > $(FINAL_SLICE)/7_2_held.route.log 2>&1; then \
 	    echo "held route: try $$try routed"; break; fi; \
 	  pin=$$(grep -o 'No access point for [^ ]*' $(FINAL_SLICE)/7_2_held.route.log | head -n 1 | cut -d' ' -f5); \
 	  if [ -z "$$pin" ] || [ $$try -eq $(HELD_TRIES) ]; then tail -20 $(FINAL_SLICE)/7_2_held.route.log; exit 1; fi; \
