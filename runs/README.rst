@@ -168,16 +168,29 @@ the diagnosis and what followed.
      - 0
      - final top 3,540 um2
      - ``release_1_0.rst``
+   * - final slice and top, cc9949b, clean checkout
+     - sign-off of both final levels, recorded, with the port nets held on
+       their base wires; both slices of ``make signoff`` signed off
+     - slice +6.8 ps, top +21.1 ps
+     - 0
+     - slice +11.9 ps, top +12.2 ps
+     - not read
+     - 0
+     - slice 6,712 um2, top 3,540 um2
+     - ``final_pins.rst``, ``mutant_survivors.rst``
 
 The slice's own table of every run is ``slice_runs.rst``. The pictures
 ``media_slice_routed.png`` and ``media_top_routed.png`` were drawn by
 ``make slice-picture-routed`` and ``make top-picture-routed`` from the routed
 layouts of the rows above, and ``media_slice_final_routed.png`` by
-``make final-slice-picture`` from the signed-off final slice, and
-``media_top_final_routed.png`` by the commands of ``make final-top-picture``,
-run by hand on the build of the b489b46 run before the target was added. ``signoff.csv`` is written by
+``make final-slice-picture`` and ``media_top_final_routed.png`` by
+``make final-top-picture``, from the final layouts of cc9949b (the same, byte
+for byte, as those of its clean-checkout run). ``signoff.csv`` is written by
 ``signoff run --record``. The project's own checks are recorded in
 ``checks_first.rst`` and, for the signed-off layouts, in
 ``signoff_both_levels.rst``, ``signoff_closure.rst`` and ``release_1_0.rst``.
 The final top bench's run over every region size, added after the recorded
-run of release 1.0, and its mutant run are in ``final_top_sizes.rst``.
+run of release 1.0, and its mutant run are in ``final_top_sizes.rst``. The
+tests of the mutants that survived release 1.0 are in
+``mutant_survivors.rst``, and the final slice whose abstract equals
+``base`` at every pin in ``final_pins.rst``.

@@ -22,19 +22,19 @@ media_slice-final,bench_issue_interval_cycles,2.33
 media_slice-final,bench_sustained_end_ns,13818.1
 media_slice-final,bench_sustained_lines_per_cycle,0.101
 media_slice-final,bench_sustained_start_ns,6351.3
-media_slice-final,cell_area_um2,6698.9
+media_slice-final,cell_area_um2,6712.12
 media_slice-final,core_area_um2,16296
 media_slice-final,die_area_um2,16365.1
 media_slice-final,excepted_endpoints,5830
 media_slice-final,exceptions,18
-media_slice-final,hold_slack_ns,0.009815
+media_slice-final,hold_slack_ns,0.011877
 media_slice-final,max_delays_ns,4.691
 media_slice-final,period_ns,0.941
-media_slice-final,power_mw,47.3993
-media_slice-final,setup_slack_ns,0.007452
+media_slice-final,power_mw,47.3744
+media_slice-final,setup_slack_ns,0.006797
 media_slice-final,synth_cells,28348
 media_slice-final,timed_endpoints,45423
-media_slice-final,wire_length_um,322509
+media_slice-final,wire_length_um,322278
 media_top,bench_cycles,7726
 media_top,bench_host_lines_per_cycle,0.25
 media_top,bench_host_lines_per_cycle_with_misses,0.12
@@ -64,7 +64,7 @@ media_top-final,bench_sustained_lines_per_cycle,0.503
 media_top-final,bench_sustained_start_ns,5161.7
 media_top-final,bench_table_hit_read_latency_cycles,13
 media_top-final,bench_write_burst_interval_cycles,4
-media_top-final,cell_area_um2,3539.73
+media_top-final,cell_area_um2,3539.76
 media_top-final,core_area_um2,174774
 media_top-final,die_area_um2,174774
 media_top-final,excepted_endpoints,458
@@ -72,8 +72,8 @@ media_top-final,exceptions,10
 media_top-final,hold_slack_ns,0.012184
 media_top-final,max_delays_ns,4.691
 media_top-final,period_ns,0.941
-media_top-final,power_mw,394.017
-media_top-final,setup_slack_ns,0.018793
+media_top-final,power_mw,393.8
+media_top-final,setup_slack_ns,0.021133
 media_top-final,synth_cells,9926
 media_top-final,timed_endpoints,26913
-media_top-final,wire_length_um,592253
+media_top-final,wire_length_um,592210

@@ -25,44 +25,44 @@ are in `runs/`.
 
 Release 1.0 is commit b489b46 (git tag `release-1.0`). Every level of both
 revisions was built from a clean checkout of it in one run and signed off
-with a recorded `SIGNOFF PASS` (the final top on its second sign-off run on
-that build, below), and all four configurations then passed
-`signoff run --release` on that build, with signoff/pending empty. The
-figures of this README come from that run unless a row names another. The
-commits after it change documents, the base targets check's latency pattern,
-a picture target and, after the release, the final top bench (`+test=sizes`,
-which no recorded run has counted yet) and a lock that lets the two tops'
-sign-off runs take turns. The project's own check that fails on the release
-build is listed under open items.
+with a recorded `SIGNOFF PASS`, and all four configurations then passed
+`signoff run --release` on that build (run record `runs/release_1_0.rst`).
 
-Both revisions are signed off at both levels. One run of
-`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` from a clean checkout of
-b489b46 (`build/` a link to an empty folder) built every level of both
-revisions to GDS, the ECOs of revision `final` included, and ended in
-`SIGNOFF PASS` for `media_slice` (28 checks), `media_top` (29),
-`media_slice-final` (29); its run of `media_top-final` passed 29 checks and
-failed one, the routing check, whose third strip timed out after 30 minutes
-while the other lane's top was checked beside it. That configuration was run
-again on the same build (`signoff run signoff/media_top_final.toml -j 8
---record`, with the lanes' own checks beside it and, for its first half hour,
-the base top's release run), and ended in
-`SIGNOFF PASS` (30 checks, frozen, levels and the latency goal among them). The layouts are those of the earlier records: the routed
-`base` slice and the slice ECO's first stage equal, byte for byte, those of the
-recorded 2241117 build and of the signed-off ECO of b7ee6ad, and the three
-earlier configurations wrote the same figures to `runs/signoff.csv`. The
-figures below are that run's (run record `runs/release_1_0.rst`). The project's
-own checks ran in the same command (`make checks`, `make checks-final`);
-all passed but one: the check that the slice's pins are identical in both
-revisions' LEF fails on 54 of 765 pins (open items). The base targets check
-took its latency from the newest top bench log in `build/`, which could have
-been the final top's; it now reads the base top's runs only, and was run again
-on the same build (0 failed).
+Release 1.1 is not named yet. Since release 1.0, revision `final` keeps the
+slice's abstract identical to `base` at every pin: the slice ECO gives the
+port nets their base wiring back after routing and repair, and holds it
+while the nets that cross it are routed again, so `make check-final-pins`
+finds 0 of 765 pins differing (54 in release 1.0), and the final top's ECO
+routes no top net again at the slices' pins (305 before) (run record
+`runs/final_pins.rst`). Every mutant that survived the design's own benches
+in release 1.0 now has a test that catches it, or the specification states
+the behaviour as free and why (run record `runs/mutant_survivors.rst`). The
+final top's runs of keys and region sizes are in its own bench and count at
+a release. Revision `base` keeps its RTL, scripts and layouts. Its routed
+slice and top are built by the same stages, and the base slice's sign-off
+figures at cc9949b equal those recorded for release 1.0.
 
-`signoff run --release` (`make release`; a release compares its figures with
-the record, so it runs after the recorded run) passed on the same build on
-`media_slice` (29 checks, the record among them), `media_top` (30),
-`media_slice-final` (30) and `media_top-final` (31), one at a time for
-the two tops (run record `runs/release_1_0.rst`).
+The figures of revision `final` below come from commit cc9949b, in a clean
+checkout (`build/` a link to an empty folder). `make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` built every level of both revisions
+and ended in `SIGNOFF PASS` for `media_slice` and `media_slice-final`. It was
+stopped in the base top's sign-off run to give the machine to the final top,
+since with the tops taking turns the whole command takes about four hours.
+On the same build, `make final-top-signoff
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` then gave `SIGNOFF PASS` for `media_top-final` (30 checks, the lock,
+frozen, levels and latency goal among them, in 1 h 52 min). The lock
+check, which compares the locked limits with the specification's own copy,
+found no copy from that checkout's folder and was N/A in the two slices'
+runs; run from the repository's usual folder on the same tree, it passes on
+every configuration. The project's own checks of revision `final` ran on that
+build (`make checks-final`, which passed in 51 min: four-state after reset,
+scan shift through every chain, flat timing, targets, the pins of both
+abstracts and the frozen check's list). Still to do for release 1.1
+are one whole `make signoff SIGNOFF_FLAGS=--record` of all four
+configurations from a clean checkout, `make release` and `make handoff` on
+its build. The base top was not signed off at cc9949b. The commits after
+cc9949b change documents, the DRC window count and where the held route's
+script lies; the final slice built from them is the same byte for byte.
 
 Revision `final` is made as an ECO of the routed `base` layouts
 (`make final-slice-route`, `make final-top-gds`; specification chapter,
@@ -70,7 +70,7 @@ section Revision final; run record `runs/final_eco.rst`). Its RTL, bench and
 model changes stand as patches in `eco/`. The final slice keeps the `base`
 outline, pins, pin order, placement and clock tree (sign-off's frozen check,
 with 257 removed cells and the tree's changes listed as exceptions), and the
-final top keeps the `base` top's outline, pins, placement and tree, with 446
+final top keeps the `base` top's outline, pins, placement and tree, with 449
 repair cells added and none moved or removed.
 
 Revision `base`: since the first sign-off of both levels
@@ -81,6 +81,16 @@ records `hold_repair_causes.rst`, `port_budgets.rst`, `sustained_power.rst`,
 `top_spine_markers.rst`). The RTL of revision `base` was frozen at 5e7f0f9 and
 changed after it only for the findings of the second design review
 (specification chapter, RTL freeze).
+
+Revision `base`: the layout figures are those of the recorded runs of
+release 1.0 (b489b46), which the base slice's run at cc9949b repeated. The
+function figures of the slice are of that run at cc9949b, and those of the
+top of `signoff run signoff/media_top.toml --only
+design,bench,mutants,coverage` at 1c97425, whose top bench is that of
+cc9949b (`runs/mutant_survivors.rst`). Logic cells are sign-off's count of
+synthesized cells without buffers and ties (`logic_cells`; `synth_cells`,
+with them, is 26,151 for the slice and 9,926 for the top), and placed cells
+are its count in the layout (`placed_cells`).
 
 | Target (specification) | Slice | Top | Source |
 |---|---|---|---|
@@ -99,29 +109,29 @@ changed after it only for the findings of the second design review
 | Sustained table hits, equal lines read and written | 0.098 lines per cycle (bound 0.121) | 0.497 host lines per cycle (bound 0.667) | sign-off bench check |
 | About 222,000 cells as placed (26,000 a slice, 14,000 in the top) | 26,147 logic cells, 30,723 placed | 9,923 logic cells, 26,766 placed | sign-off runs |
 | The whole chip, eight slices and the top | | 219,099 logic cells, 272,550 placed | sign-off runs |
-| Line and branch coverage at least 90% | 99.8%, 99.4% | 99.6%, 98.4% | sign-off coverage check |
-| Mutants caught: 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 29 of 30, 17 of 20 | sign-off mutant check |
+| Line and branch coverage at least 90% | 99.8%, 99.6% | 99.6%, 98.4% | sign-off coverage check |
+| Mutants caught: 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off mutant check |
 | Scan shift simulation through every chain at 5.0 ns | 2 chains | 17 chains, 86,720 flops | `make check-scan-shift` |
 
-Revision `final` (the same run; the top's figures from its second run):
+Revision `final`, from the runs of cc9949b named in the status above:
 
 | Target (specification) | Final slice | Final top | Source |
 |---|---|---|---|
-| Core clock 0.941 ns, setup at SS with 5% OCV | +7.5 ps | +18.8 ps | sign-off runs |
-| Hold at FF (and SS, TT) | +9.8 ps | +12.2 ps | sign-off runs |
-| Scan shift 5.0 ns, setup at SS | +600.3 ps | +1,659.8 ps | sign-off runs |
-| Flat timing of the top with its eight final slices | | setup +17.8 ps at SS, hold +9.8 ps at FF (func); setup +808.4 ps, hold +12.2 ps (shift) | `make check-final-flat-timing` |
+| Core clock 0.941 ns, setup at SS with 5% OCV | +6.8 ps | +21.1 ps | sign-off runs |
+| Hold at FF (and SS, TT) | +11.9 ps | +12.2 ps | sign-off runs |
+| Scan shift 5.0 ns, setup at SS | +600.0 ps | +1,659.7 ps | sign-off runs |
+| Flat timing of the top with its eight final slices | | setup +16.3 ps at SS, hold +11.9 ps at FF (func); setup +808.4 ps, hold +12.2 ps (shift) | `make check-final-flat-timing` |
 | Table-hit read latency at most 13 core cycles | | 13, read at the media port | top bench `+test=latency`, sign-off goal |
 | Issue interval at most 4.0 cycles | 2.33 | 4 | sign-off bench checks |
 | Sustained table hits | 0.101 lines per cycle | 0.503 host lines per cycle | sign-off bench checks |
 | Utilization at most 56%, counted from the synthesized netlist | 54.74% | | `make check-final-targets` |
-| Same outline, pins and floorplan as `base` | outline, pins, pin order, `base` placement and tree kept; 5,747 cells added, 257 removed, none moved or resized | outline, pins, placement and tree kept; 446 cells added, none removed or moved | sign-off frozen checks |
-| Slice pins identical in both revisions' LEF | 711 of 765 identical; 54 differ in the pin's stub (open items) | | `make check-final-pins` |
-| Static IR drop (1.0% slice, 2.0% top) | 0.39% | 1.34% (VDD), 1.21% (VSS) | sign-off runs |
-| Power on the sustained workload | 47.4 mW | 394.0 mW | sign-off runs |
-| Cells | 28,344 logic, 36,213 placed | 9,923 logic, 27,212 placed | sign-off runs |
-| Line and branch coverage at least 90% | 100.0%, 99.6% | 99.5%, 98.2% | sign-off coverage checks |
-| Mutants caught: 26 of 30, 14 of 20 in control | 28 of 30 (27 by the design's own bench), 19 of 20 | 27 of 30, 18 of 20; 29 of 30 with `+test=sizes`, added after the release (`runs/final_top_sizes.rst`) | sign-off mutant checks |
+| Same outline, pins and floorplan as `base` | outline, pins, pin order, `base` placement and tree kept; 5,988 cells added, 257 removed, none moved or resized | outline, pins, placement and tree kept; 449 cells added, none removed, moved or resized; no top net routed again at the slices' pins, 1,001 nets rerouted by repair | sign-off frozen checks |
+| Slice pins identical in both revisions' LEF, the pins' stubs included | 765 of 765 identical | | `make check-final-pins` |
+| Static IR drop (1.0% slice, 2.0% top) | 0.33% (VDD), 0.37% (VSS) | 1.34% (VDD), 1.21% (VSS) | sign-off runs |
+| Power on the sustained workload | 47.4 mW | 393.8 mW | sign-off runs |
+| Cells | 28,344 logic, 36,454 placed | 9,923 logic, 27,215 placed; 236,675 logic cells at every level together | sign-off runs |
+| Line and branch coverage at least 90% | 100.0%, 99.8% | 99.5%, 98.2% | sign-off coverage checks |
+| Mutants caught: 26 of 30, 14 of 20 in control, by the design's own bench | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 | sign-off mutant checks |
 | Scan shift through every chain at 5.0 ns | pass: the slice's 8,406 and 2,519 flops; at the top 17 chains, 91,544 flops | | `make check-final-scan-shift` |
 | Four-state after reset | pass | pass | `make check-final-four-state` |
 
@@ -164,42 +174,34 @@ are those of synthesis. The sustained rates are of sign-off's bench check
 - Sizes: the slice has 26,147 logic cells and places 30,723 with its clock
   tree, repair and hold cells; both levels together have 219,099 logic cells
   and place 272,550, against the requirements' 222,000 as placed.
-- Mutants that no test catches in the recorded runs, with their reasons in the
-  run records: in the slice the completion rotation (order is free), an SRAM
-  enable under `test_mode`, and the write-ready term of an entry whose intake
-  is busy; at the top the buffer enable under `test_mode` and the choice of
-  the open block to write back, which the specification leaves free.
-- DRC runs on sampled windows. Two draws at each level (the recorded run and
-  `--seed 2`) found nothing beyond the stock rules, and cover about 61 of the
-  slice's 169 windows and 560 of the top's 1,815 (`runs/top_spine_markers.rst`).
-- Revision `final`, pins: the pins of the slice are the same in both
-  revisions at the edge, layer, shape and place (sign-off's frozen check), but
-  the slice's abstract adds to each pin the piece of its own wire that
-  continues it on its track, and that piece differs on 54 of 765 pins, where
-  the ECO's router moved wires of nets whose pins did not change
-  (`make check-final-pins` fails; Integration chapter, section Pins). The
-  top's ECO routes its 305 nets at those pins again. No attempt to hold those
-  wires was made: holding the port nets as special wires through the ECO's
-  routing and repair changes the final slice's layout, and both final levels
-  would need their sign-off runs again.
+- Mutants that survive the design's own benches, each stated as free in the
+  specification with its reason (section Choices seen only as order or
+  timing; `runs/mutant_survivors.rst`): in both slices the completion
+  rotation and the block write taken while a line intake of its entry is
+  pending (control), at the base top the choice of an entry whose address is
+  written one cycle after its allocation (control), and at both tops the
+  buffer's enable held high outside test mode, which the mutant check's
+  analysis sets aside in the slice but did not finish at the top.
+- DRC runs on sampled windows. Two draws at each level of `base` (the
+  recorded run and `--seed 2`) found nothing beyond the stock rules, and
+  cover about 61 of the slice's 169 windows and 560 of the top's 1,815
+  (`runs/top_spine_markers.rst`). On the final slice and final top of
+  cc9949b, the recorded runs and `--seed 3` and `--seed 4` found nothing
+  beyond the stock rules, and cover 75 of the slice's 169 windows and 713 of
+  the top's 1,815 together (`flow/drc_windows.py`, run with the Python that
+  has the klayout module; run record `runs/final_pins.rst`).
 - The routing check of the top splits the die into strips, each one run of
-  the router's checker under a 30-minute time-out (patience 3, as the
-  check reports it; the configurations do not set it). With both tops checked side by side and the other runs of
-  the command beside them, one strip of the final top took longer and the
-  check failed; alone, it passed (see the status above). After the release,
-  `make signoff` and `make release` let the two tops' sign-off runs take
-  turns under a lock; no whole `make signoff` has run with it yet. The
-  patience was not raised: it multiplies every tool's time-out in the run,
-  the mutant proofs' too, which can change recorded figures.
-- Mutants that no test catches: the final slice's SRAM enable under
-  `test_mode`, completion rotation and (control) the write-ready term of an
-  entry whose intake is busy, as in `base`; the final top's buffer enable
-  under `test_mode` and (control) the choice of the open block to write back,
-  in two slices. In the recorded run two more survived at the final top (bit
-  3 of one term of the region-size width function, bit 7 of one region's
-  second round key); the top bench's `+test=sizes`, added after that run,
-  catches both (mutants 29 of 30 by `signoff run --only mutants`, run record
-  `runs/final_top_sizes.rst`), and no recorded run has counted it yet.
+  the router's checker under a 30-minute time-out (patience 3, as the check
+  reports it; the configurations do not set it). With both tops checked side
+  by side and other runs beside them, one strip of the final top took longer
+  in release 1.0's recorded run and the check failed; alone, it passed.
+  `make signoff` and `make release` therefore let the two tops' sign-off runs
+  take turns under a lock. With each top's run at about two hours
+  (`runs/release_1_0.rst`), `make signoff` then takes about four hours and
+  `make release` about as long, and no whole `make signoff` has yet run with
+  the lock. The patience was not raised, since it multiplies every tool's
+  time-out in the run, the mutant proofs' too, which can change recorded
+  figures.
 
 ## Building and testing
 
@@ -223,11 +225,12 @@ Other targets:
 | `make slice-place`, `make slice-gds`, `make slice-signoff` | the slice through placement, through routing and GDS, and its sign-off run |
 | `make top-place`, `make top-gds`, `make top-signoff` | the same for the top, on the slice's views |
 | `make slice-views`, `make top-handoff` | the hand-off views of each level (LEF, Liberty per corner, netlist, SPEF) |
-| `make signoff` | both levels of both revisions from a clean checkout to GDS, the final ECOs included, their sign-off runs and the project's own checks of both revisions, in a `base` and a `final` lane side by side once the base slice and top are built, the two tops' sign-off runs taking turns (`SIGNOFF_FLAGS=--record` records the figures; the recorded run of release 1.0, with the tops side by side, took about three and a half hours; with the turns, about two hours more is expected, not yet timed) |
+| `make signoff` | both levels of both revisions from a clean checkout to GDS, the final ECOs included, their sign-off runs and the project's own checks of both revisions, in a `base` and a `final` lane side by side once the base slice and top are built, the two tops' sign-off runs taking turns (`SIGNOFF_FLAGS=--record` records the figures; about four hours, from the two tops' runs of about two hours each) |
 | `make release` | `signoff run --release` on each of the four configurations, on the build and record that `make signoff SIGNOFF_FLAGS=--record` left (a release run cannot record); the tops take turns |
 | `make final-rtl`, `make final-tb` | the RTL, benches and models of revision `final`: patched copies of the frozen trees in `build/final` |
 | `make final-slice-route`, `make final-slice-signoff` | the final revision's ECO on the routed base slice, and its sign-off run |
 | `make final-top-gds`, `make final-top-signoff` | the final top: the routed base top on the final slice's views, and its sign-off run |
+| `make check-final-pins`, `make final-slice-wire-changes` | the slice's pins in both revisions' abstracts, stubs included; the nets whose wires the slice ECO moved, against the routed base slice (fails on a moved port net) |
 | `make checks-final`, `make checks-final-bad` | the project's own checks of revision `final`, and the pin check on a moved pin |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode and sign-off summary of both levels, one folder per revision in `build/handoff` (after `make signoff`) |
 | `make bench-slice`, `make bench-top`, `make bench-slice-hazards` | the testbenches in the four-state simulator |
