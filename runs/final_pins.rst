@@ -17,8 +17,9 @@ with ``eco/slice/wire_changes.py``, the release 1.0 slice had moved the wires
 of 1,413 of the 28,578 nets whose pins were unchanged, 95 port nets among
 them. Repair then put hold buffers or new drivers on 38 port nets, between the
 pin and its first cell (``req_data[1]``: ``input2455`` in base, ``hold9726``
-after repair). Most moves were the router's at the bottom edge, where the
-new key registers were placed in free sites under the port nets' M2 wires.
+after repair). The first held tries showed the conflict at the bottom edge:
+new key registers had been placed in free sites under the port nets' M2
+wires.
 
 Fix
 ---
@@ -30,9 +31,10 @@ Three changes to the ECO's stages (``tools/slice_eco.tcl``,
   port nets' M1 and M2 wires, removed before each placement check, since a
   new flop under such a wire shorts its M2 obstruction into it. A first try
   without them, on a repair that still touched port nets, ended with 130
-  markers after 17 rounds of the router: 86 shorts and 42 spacing and
-  end-of-line markers on M2 between held wires and new flops, and two
-  others.
+  markers after 17 rounds of the router: 86 shorts on M2, most of them
+  between held wires and new flops, 42 spacing and end-of-line markers on M2
+  and two others. Held on the first ECO stage, the wires also left three pins
+  of new cells with no access point.
 * Repair keeps the 763 port nets and the cells on them as they are, so that a
   repair on a port's path lies behind its first cell.
 * A stage after repair (``7_2_held``) gives every port net its base wiring
