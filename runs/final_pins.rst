@@ -92,6 +92,10 @@ top nets rerouted).
      - 10,799
      - 10,987
 
+``make final-slice-wire-changes`` fails where a port net with its base pins
+has other wires: it failed on the release 1.0 slice built from 3831088 (95
+such nets) and passes on the new one.
+
 The ECO's held stage reported:
 
 .. code-block:: text
