@@ -184,7 +184,8 @@ are those of synthesis. The sustained rates are of sign-off's bench check
   analysis sets aside in the slice but did not finish at the top.
 - DRC runs on sampled windows. Two draws at each level of `base` (the
   recorded run and `--seed 2`) found nothing beyond the stock rules, and
-  cover about 61 of the slice's 169 windows and 560 of the top's 1,815
+  cover 61 of the slice's 169 windows (counted again on the draws of
+  cc9949b, which found nothing either) and about 560 of the top's 1,815
   (`runs/top_spine_markers.rst`). On the final slice and final top of
   cc9949b, the recorded runs and `--seed 3` and `--seed 4` found nothing
   beyond the stock rules, and cover 75 of the slice's 169 windows and 713 of
