@@ -161,7 +161,8 @@ After power-up:
 #. Each slice clears its table cache for 256 cycles and then returns three
    request credits to the top. A request to a slice that has not yet returned
    its credits waits in the top.
-#. Return completion credits on ``host_cpl_credit``.
+#. Return completion credits on ``host_cpl_credit``. They are counted from
+   the first rising edge of ``core_clk`` after ``core_rst_n`` rises.
 #. In ``final`` only, write ``KEY[r]`` of every region in use with the keys
    kept in non-volatile storage. This must come before ``REGION_SIZE[r]``, so
    that no request of the region is ever mapped under the zero keys that the

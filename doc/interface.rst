@@ -347,7 +347,9 @@ Host completions
 
 The top holds a count of completion credits that is zero after a core reset
 and grows by one for each cycle with ``host_cpl_credit`` high (at most 255
-outstanding). Each completion spends one credit when it is granted, so a
+outstanding). Credits are counted from the first rising edge of ``core_clk``
+after ``core_rst_n`` rises, and a credit given while ``core_rst_n`` is low is
+not counted. Each completion spends one credit when it is granted, so a
 completion is never started without one. A read completion is two beats
 (bytes 0 to 31, then 32 to 63); every other completion is one beat, with zero
 data for writes. The host applies back-pressure with ``host_cpl_ready``.
@@ -379,7 +381,7 @@ Media framing
 
 Every outbound frame starts with a header beat. Only a block write has data
 beats after its header (sixteen words, word 0 first). Each data beat is one
-codeword of the (144,128) code. Every frame gets exactly one response, and
+codeword of the (144,128) code, or a poisoned word (section (144,128) code). Every frame gets exactly one response, and
 responses come back in the order of the frames.
 
 .. list-table:: Header beat
@@ -447,6 +449,16 @@ Both zero means no error. ``S0`` nonzero and ``S1`` zero is an error in ``p0``;
 ``d_i``, which is corrected. Any other syndrome is uncorrectable. A corrected
 word is counted in ``ERR_CORRECTED``; an uncorrectable word is counted in
 ``ERR_UNCORRECTED`` and gives status 1 to the read that returns it.
+
+A line that enters its block slot from media with an uncorrectable word (by
+a fill, a line read or a gap move's read) is poisoned until a host write
+replaces it. When the block is written to media, each word of a poisoned line
+is sent as a poisoned word: its data as read, with ``p0`` and ``p1`` those of
+the codeword of that data XOR 0x01 and 0xFF. Its syndrome is ``S0 = 0x01``,
+``S1 = 0xFF``, which is uncorrectable and is not that of the abort beat, so
+the media device keeps it apart from the abort beat. Every later read of the
+line therefore returns status 1 with the data as read, and counts its four
+words in ``ERR_UNCORRECTED``.
 
 Table entries
 -------------
@@ -564,6 +576,12 @@ physical block ``G - 1`` to ``G`` and then sets ``G = G - 1``; with ``G = 0``
 it copies physical block ``N`` to 0, sets ``G = N`` and sets
 ``S = (S + 1) mod N``.
 A region of size 1 never moves.
+
+One move engine serves every region, one move at a time, and each region can
+have one move asked for and not yet started. When a region has such a move
+and 61 more of its writes have been counted since it was asked for, the slice
+takes no new write from its request queue until that move starts, and the
+requests behind such a write wait with it. No move that is asked for is lost.
 
 Reads and writes to the moving block wait until the move's write has its
 response, so the host never sees a move except as added latency.
@@ -765,7 +783,9 @@ outstanding work as one entry.
        pending entry ahead of other allocations and, with none free, starts
        the write-back of the lowest-numbered open block. A move that is asked
        for starts only in a cycle in which no request waits at
-       match-and-issue, so requests sent back to back hold it off.
+       match-and-issue, so requests sent back to back hold it off. Writes that
+       would ask for a region's next move wait until it starts (section
+       Start-gap mapping).
    * - Configuration against traffic
      - A configuration request takes effect when it reaches the match-and-issue
        stage, after every earlier request to the slice and before every later

@@ -128,7 +128,7 @@ diff -ruN a/slice/media_slice.sv b/slice/media_slice.sv
    logic [28:0] lookup_block;
    logic [3:0]  lookup_usable;
    logic        accept;
-@@ -240,7 +240,9 @@
+@@ -242,7 +242,9 @@
    logic [7:0]       size_write;
    logic [7:0]       start_write;
    logic [7:0]       gap_write;
@@ -138,7 +138,7 @@ diff -ruN a/slice/media_slice.sv b/slice/media_slice.sv
    logic             move_active;
    logic             media_up;
    logic             word_corrected;
-@@ -265,11 +267,13 @@
+@@ -267,11 +269,13 @@
      .size_write         (size_write),
      .start_write        (start_write),
      .gap_write          (gap_write),
@@ -152,7 +152,7 @@ diff -ruN a/slice/media_slice.sv b/slice/media_slice.sv
      .move_active        (move_active),
      .media_up           (media_up),
      .word_corrected     (word_corrected),
-@@ -300,6 +304,7 @@
+@@ -302,6 +306,7 @@
    logic [ENTRY_BITS-1:0] map_entry;
    logic                  map_issue;
    logic                  map_move;
@@ -160,7 +160,7 @@ diff -ruN a/slice/media_slice.sv b/slice/media_slice.sv
    logic                  map_out_valid;
    logic [ENTRY_BITS-1:0] map_out_entry;
    logic                  map_out_issue;
-@@ -355,6 +360,7 @@
+@@ -359,6 +364,7 @@
      .cfg_known        (cfg_known),
      .cfg_write_en     (cfg_write_en),
      .cfg_read_en      (cfg_read_en),
@@ -168,7 +168,7 @@ diff -ruN a/slice/media_slice.sv b/slice/media_slice.sv
      .cpl_pick_valid   (cpl_pick_valid),
      .cpl_pick         (cpl_pick),
      .cfg_read_busy    (cfg_read_busy),
-@@ -377,6 +383,7 @@
+@@ -381,6 +387,7 @@
      .map_entry        (map_entry),
      .map_issue        (map_issue),
      .map_move         (map_move),
@@ -176,7 +176,7 @@ diff -ruN a/slice/media_slice.sv b/slice/media_slice.sv
      .map_out_valid    (map_out_valid),
      .map_out_entry    (map_out_entry),
      .map_out_issue    (map_out_issue),
-@@ -417,6 +424,7 @@
+@@ -424,6 +431,7 @@
      .start_write   (start_write),
      .gap_write     (gap_write),
      .cfg_data      (lookup_data[27:0]),
@@ -184,7 +184,7 @@ diff -ruN a/slice/media_slice.sv b/slice/media_slice.sv
      .lookup_valid  (lookup_valid),
      .lookup_key    (lookup_key),
      .park_request  (park_request),
-@@ -431,6 +439,7 @@
+@@ -438,6 +446,7 @@
      .map_issue     (map_issue),
      .map_move      (map_move),
      .write_counted (write_counted),
@@ -211,7 +211,7 @@ diff -ruN a/slice/order_unit.sv b/slice/order_unit.sv
    input  logic                  map_out_valid,
    input  logic [ENTRY_BITS-1:0] map_out_entry,
    input  logic                  map_out_issue,
-@@ -244,7 +246,7 @@
+@@ -247,7 +249,7 @@
        end else if (lookup_cfg_read) begin
          accept = cpl_ok & ~cfg_read_busy;
        end else if (lookup_cfg_write) begin
@@ -220,7 +220,7 @@ diff -ruN a/slice/order_unit.sv b/slice/order_unit.sv
        end
      end
    end
-@@ -328,7 +330,7 @@
+@@ -331,7 +333,7 @@
    logic                  evict_start;
  
    for (genvar e = 0; e < DEPTH; e++) begin : g_victim
@@ -229,7 +229,7 @@ diff -ruN a/slice/order_unit.sv b/slice/order_unit.sv
    end
  
    always_comb begin
-@@ -419,7 +421,7 @@
+@@ -422,7 +424,7 @@
  
      // A request that acts on the entry in this cycle holds back its
      // write-back and retirement by one cycle, so the two never meet.
@@ -238,7 +238,7 @@ diff -ruN a/slice/order_unit.sv b/slice/order_unit.sv
                     & (evict[e] | expired[e] | (lookup_valid & is_flush) | present_all);
      assign retire_here = ((state[e][READING] | state[e][WRITEBACK]) & ~busy[e] & (read_count[e] == 5'd0) & ~touch)
                         | (state[e][MOVE_WRITE] & status_here);
-@@ -611,8 +613,12 @@
+@@ -616,8 +618,12 @@
      end
  
      assign intake_busy[e] = |job_match;
@@ -253,9 +253,9 @@ diff -ruN a/slice/order_unit.sv b/slice/order_unit.sv
    end
  
    logic                  pick_read_valid;
-@@ -675,6 +681,16 @@
- 
+@@ -681,6 +687,16 @@
    assign present_lines = present[present_entry];
+   assign wb_poison = poison[wb_entry][wb_line];
  
 +  // regions with a valid entry, against which a key write is refused
 +  always_comb begin
@@ -270,7 +270,7 @@ diff -ruN a/slice/order_unit.sv b/slice/order_unit.sv
    // status
    logic [4:0] used_entries;
  
-@@ -723,6 +739,9 @@
+@@ -729,6 +745,9 @@
      end
    end
  
@@ -513,7 +513,7 @@ diff -ruN a/slice/start_gap.sv b/slice/start_gap.sv
  
    // mapping register
    output logic                  map_out_valid,
-@@ -55,6 +59,7 @@
+@@ -56,6 +60,7 @@
      MOVE_LOAD,
      MOVE_OFFSETS,
      MOVE_SUMS,
@@ -521,7 +521,7 @@ diff -ruN a/slice/start_gap.sv b/slice/start_gap.sv
      MOVE_INJECT,
      MOVE_PASS,
      MOVE_RUN
-@@ -85,34 +90,24 @@
+@@ -86,34 +91,24 @@
    assign start_now = region_start[region];
    assign gap_now = region_gap[region];
  
@@ -563,7 +563,7 @@ diff -ruN a/slice/start_gap.sv b/slice/start_gap.sv
    end
  
    always_ff @(posedge clk) begin
-@@ -123,6 +118,90 @@
+@@ -124,6 +119,90 @@
      end
    end
  
@@ -654,7 +654,7 @@ diff -ruN a/slice/start_gap.sv b/slice/start_gap.sv
    // physical block, past the gap and over the region base, both sums at once
    logic        past_gap;
    logic [31:0] below_sum;
-@@ -137,16 +216,16 @@
+@@ -138,16 +217,16 @@
      if (!rst_n) begin
        map_out_valid <= 1'b0;
      end else begin
@@ -677,7 +677,7 @@ diff -ruN a/slice/start_gap.sv b/slice/start_gap.sv
        map_out_phys <= move_src_phys;
      end else begin
        map_out_phys <= past_gap ? above_sum : below_sum;
-@@ -222,6 +301,7 @@
+@@ -235,6 +314,7 @@
    logic load_clk;
    logic offsets_clk;
    logic sums_clk;
@@ -685,7 +685,7 @@ diff -ruN a/slice/start_gap.sv b/slice/start_gap.sv
  
    clock_gate u_load_gate (
      .clk       (clk),
-@@ -244,11 +324,23 @@
+@@ -257,11 +337,23 @@
      .gated_clk (sums_clk)
    );
  
@@ -709,7 +709,7 @@ diff -ruN a/slice/start_gap.sv b/slice/start_gap.sv
    end
  
    always_ff @(posedge offsets_clk) begin
-@@ -264,11 +356,44 @@
+@@ -277,11 +369,44 @@
    assign gap_next = gap_zero ? move_size : source_unshifted;
  
    always_ff @(posedge sums_clk) begin
@@ -755,7 +755,7 @@ diff -ruN a/slice/start_gap.sv b/slice/start_gap.sv
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        move_state <= MOVE_IDLE;
-@@ -290,7 +415,12 @@
+@@ -303,7 +428,12 @@
            move_state <= MOVE_SUMS;
          end
          MOVE_SUMS: begin
@@ -769,7 +769,7 @@ diff -ruN a/slice/start_gap.sv b/slice/start_gap.sv
          end
          MOVE_INJECT: begin
            if (move_taken) begin
-@@ -307,9 +437,6 @@
+@@ -320,9 +450,6 @@
              move_state <= MOVE_IDLE;
            end
          end
@@ -779,7 +779,7 @@ diff -ruN a/slice/start_gap.sv b/slice/start_gap.sv
        endcase
      end
    end
-@@ -375,4 +502,31 @@
+@@ -388,4 +515,31 @@
      assign region_gap[r] = gap_word;
    end
  
@@ -823,7 +823,7 @@ diff -ruN a/slice/table_cache.sv b/slice/table_cache.sv
    output logic        next_take,
  
    // gap move, entering as a request of its own
-@@ -45,7 +45,7 @@
+@@ -46,7 +46,7 @@
    output logic [15:0] lookup_tag,
    output logic [1:0]  lookup_slot,
    output logic [11:0] lookup_index,
@@ -832,7 +832,7 @@ diff -ruN a/slice/table_cache.sv b/slice/table_cache.sv
    output logic [28:0] lookup_block,
    output logic [3:0]  lookup_usable,
    input  logic        accept,
-@@ -75,7 +75,7 @@
+@@ -76,7 +76,7 @@
    logic [15:0] rd_tag;
    logic [33:0] rd_addr;
    logic [1:0]  rd_slot;

@@ -56,6 +56,7 @@ module media_if
   output frame_t                in_kind,
   output logic [ENTRY_BITS-1:0] in_entry,
   output logic [3:0]            in_word,
+  output logic                  in_first,
   output logic                  in_last,
   output logic                  in_half,
   input  logic                  in_pop
@@ -206,6 +207,7 @@ module media_if
     .in_kind       (in_kind),
     .in_entry      (in_entry),
     .in_word       (in_word),
+    .in_first      (in_first),
     .in_last       (in_last),
     .in_half       (in_half)
   );

@@ -52,6 +52,7 @@ module media_issue
   output frame_t                in_kind,
   output logic [ENTRY_BITS-1:0] in_entry,
   output logic [3:0]            in_word,
+  output logic                  in_first,
   output logic                  in_last,
   output logic                  in_half
 );
@@ -208,6 +209,7 @@ module media_issue
   assign in_kind = (head == tail) ? FRAME_NONE : record_kind[head];
   assign in_entry = record_entry[head];
   assign beats = response_beats(in_kind);
+  assign in_first = beat == 4'd0;
   assign in_last = ({1'b0, beat} == beats - 5'd1) | (in_kind == FRAME_NONE);
   assign in_half = in_level >= 5'd8;
   assign frame_end = in_pop & in_last & (in_kind != FRAME_NONE);

@@ -139,6 +139,7 @@ module media_slice
   logic        move_taken;
   logic        park_request;
   logic [2:0]  park_region;
+  logic        hold_writes;
   logic        fill_write;
   logic [1:0]  fill_way;
   logic [63:0] fill_word;
@@ -163,6 +164,7 @@ module media_slice
     .move_taken       (move_taken),
     .park_request     (park_request),
     .park_region      (park_region),
+    .hold_writes      (hold_writes),
     .fill_write       (fill_write),
     .fill_way         (fill_way),
     .fill_word        (fill_word),
@@ -328,6 +330,8 @@ module media_slice
   logic [ENTRY_BITS-1:0] present_entry;
   logic [3:0]            present_lines;
   logic [ENTRY_BITS-1:0] wb_entry;
+  logic [3:0]            wb_word;
+  logic                  wb_poison;
 
   order_unit #(
     .DEPTH      (PENDING_DEPTH),
@@ -402,6 +406,9 @@ module media_slice
     .status_entry     (status_entry),
     .present_entry    (present_entry),
     .present_lines    (present_lines),
+    .wb_entry         (wb_entry),
+    .wb_line          (wb_word[3:2]),
+    .wb_poison        (wb_poison),
     .valid_count      (valid_count)
   );
 
@@ -444,7 +451,8 @@ module media_slice
     .move_done     (move_done),
     .move_dst_phys (move_dst_phys),
     .move_active   (move_active),
-    .move_counted  (move_counted)
+    .move_counted  (move_counted),
+    .hold_writes   (hold_writes)
   );
 
   // buffer, code and media
@@ -453,11 +461,11 @@ module media_slice
   frame_t                in_kind;
   logic [ENTRY_BITS-1:0] in_entry;
   logic [3:0]            in_word;
+  logic                  in_first;
   logic                  in_last;
   logic                  in_half;
   logic                  in_pop;
   logic                  wb_request;
-  logic [3:0]            wb_word;
   logic                  wb_grant;
   logic                  wb_data_valid;
   logic [143:0]          wb_codeword;
@@ -494,6 +502,7 @@ module media_slice
     .in_kind            (in_kind),
     .in_entry           (in_entry),
     .in_word            (in_word),
+    .in_first           (in_first),
     .in_last            (in_last),
     .in_half            (in_half),
     .in_pop             (in_pop),
@@ -513,6 +522,7 @@ module media_slice
     .wb_request         (wb_request),
     .wb_entry           (wb_entry),
     .wb_word            (wb_word),
+    .wb_poison          (wb_poison),
     .wb_grant           (wb_grant),
     .wb_data_valid      (wb_data_valid),
     .wb_codeword        (wb_codeword),
@@ -572,6 +582,7 @@ module media_slice
     .in_kind         (in_kind),
     .in_entry        (in_entry),
     .in_word         (in_word),
+    .in_first        (in_first),
     .in_last         (in_last),
     .in_half         (in_half),
     .in_pop          (in_pop)

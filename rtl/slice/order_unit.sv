@@ -87,6 +87,9 @@ module order_unit
   input  logic [ENTRY_BITS-1:0] status_entry,
   input  logic [ENTRY_BITS-1:0] present_entry,
   output logic [3:0]            present_lines,
+  input  logic [ENTRY_BITS-1:0] wb_entry,
+  input  logic [1:0]            wb_line,
+  output logic                  wb_poison,
 
   output logic [4:0]            valid_count
 );
@@ -539,6 +542,8 @@ module order_unit
           poison[e] <= (poison[e] & ~cmd_line_bit) | (data_error & cmd_line_bit);
         end else if (fill_done) begin
           poison[e] <= poison[e] | (data_error & ~present[e]);
+        end else if (move_read_done) begin
+          poison[e] <= data_error;
         end
       end
     end
@@ -674,6 +679,7 @@ module order_unit
   end
 
   assign present_lines = present[present_entry];
+  assign wb_poison = poison[wb_entry][wb_line];
 
   // status
   logic [4:0] used_entries;

@@ -30,6 +30,7 @@ module rmw_engine
   input  frame_t                in_kind,
   input  logic [ENTRY_BITS-1:0] in_entry,
   input  logic [3:0]            in_word,
+  input  logic                  in_first,
   input  logic                  in_last,
   input  logic                  in_half,
   output logic                  in_pop,
@@ -53,6 +54,7 @@ module rmw_engine
   input  logic                  wb_request,
   input  logic [ENTRY_BITS-1:0] wb_entry,
   input  logic [3:0]            wb_word,
+  input  logic                  wb_poison,
   output logic                  wb_grant,
   output logic                  wb_data_valid,
   output logic [143:0]          wb_codeword,
@@ -127,6 +129,7 @@ module rmw_engine
   frame_t                s1_kind;
   logic [ENTRY_BITS-1:0] s1_entry;
   logic [3:0]            s1_word;
+  logic                  s1_first;
   logic                  s1_last;
   logic [15:0]           syndrome;
 
@@ -141,6 +144,7 @@ module rmw_engine
   frame_t                s2_kind;
   logic [ENTRY_BITS-1:0] s2_entry;
   logic [3:0]            s2_word;
+  logic                  s2_first;
   logic                  s2_last;
   logic [127:0]          s2_data;
   logic                  s2_corrected;
@@ -220,6 +224,7 @@ module rmw_engine
     s1_kind <= in_kind;
     s1_entry <= in_entry;
     s1_word <= in_word;
+    s1_first <= in_first;
     s1_last <= in_last;
   end
 
@@ -229,20 +234,25 @@ module rmw_engine
     s2_kind <= s1_kind;
     s2_entry <= s1_entry;
     s2_word <= s1_word;
+    s2_first <= s1_first;
     s2_last <= s1_last;
   end
 
-  // errors of the frame, by line
+  // Errors of the frame, by line. They start again at each frame's first
+  // beat, because a frame cut by a media reset is received again from its
+  // first beat and the beats it already had say nothing of the new copy.
   logic [3:0] frame_error;
+  logic [3:0] earlier_error;
   logic [3:0] beat_error;
 
   assign beat_error = s2_uncorrectable ? (4'b0001 << s2_word[3:2]) : 4'b0000;
+  assign earlier_error = s2_first ? 4'b0000 : frame_error;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_error <= '0;
     end else if (s2_done) begin
-      frame_error <= s2_last ? 4'b0000 : frame_error | beat_error;
+      frame_error <= earlier_error | beat_error;
     end
   end
 
@@ -250,7 +260,7 @@ module rmw_engine
                    & ((s2_kind == FRAME_LINE_READ) | (s2_kind == FRAME_FILL) | (s2_kind == FRAME_MOVE_READ));
   assign data_entry = s2_entry;
   assign data_kind = s2_kind;
-  assign data_error = frame_error | beat_error;
+  assign data_error = earlier_error | beat_error;
   assign write_status = s2_done & ((s2_kind == FRAME_WRITE_BACK) | (s2_kind == FRAME_MOVE_WRITE));
   assign status_entry = s2_entry;
   assign table_data_valid = s2_done & (s2_kind == FRAME_TABLE);
@@ -321,9 +331,23 @@ module rmw_engine
 
   assign fetch_data = buffer_rdata;
 
+  // A word of a line that came in uncorrectable leaves with its check
+  // symbols changed by 0x01 (p0) and 0xFF (p1), so that media keeps it
+  // uncorrectable and apart from the abort beat.
+  logic         wb_poisoned;
+  logic [143:0] clean_codeword;
+
+  always_ff @(posedge clk) begin
+    if (wb_grant) begin
+      wb_poisoned <= wb_poison;
+    end
+  end
+
   ecc_encode u_encode (
     .data     (buffer_rdata),
-    .codeword (wb_codeword)
+    .codeword (clean_codeword)
   );
+
+  assign wb_codeword = clean_codeword ^ {wb_poisoned ? 16'hFF01 : 16'h0000, 128'd0};
 
 endmodule

@@ -47,7 +47,8 @@ module start_gap #(
   input  logic                  move_done,
   output logic [31:0]           move_dst_phys,
   output logic                  move_active,
-  output logic                  move_counted
+  output logic                  move_counted,
+  output logic                  hold_writes
 );
 
   typedef enum logic [2:0] {
@@ -186,6 +187,18 @@ module start_gap #(
       end
     end
   end
+
+  // A region that still waits for its move may not ask for the next one. Up
+  // to two writes are on their way from the request queue to the count (the
+  // read stage and the lookup register), so new writes wait from the 61st
+  // write after the ask until the engine starts the move.
+  logic [7:0] region_behind;
+
+  for (genvar r = 0; r < 8; r++) begin : g_behind
+    assign region_behind[r] = move_wanted[r] & (write_count[r] >= 6'd61);
+  end
+
+  assign hold_writes = |region_behind;
 
   // move engine
 

@@ -20,6 +20,7 @@ module table_cache
   output logic        move_taken,
   input  logic        park_request,
   input  logic [2:0]  park_region,
+  input  logic        hold_writes,
 
   // fill from table_fill
   input  logic        fill_write,
@@ -82,13 +83,17 @@ module table_cache
   logic        rd_load;
   logic        reread;
   logic        lookup_free;
+  logic        next_ready;
 
+  // A request in the read stage stays there in the cycle in which a new
+  // TABLE_BASE takes effect, so that it reads its set again after the sweep.
   assign rd_lookup = (rd_op == OP_READ) | (rd_op == OP_WRITE);
   assign lookup_free = ~lookup_valid | accept;
-  assign rd_advance = rd_valid & (rd_fresh | ~rd_lookup) & lookup_free & ~sweeping;
+  assign rd_advance = rd_valid & (rd_fresh | ~rd_lookup) & lookup_free & ~sweeping & ~clear;
   assign rd_load = (~rd_valid | rd_advance) & ~sweeping;
+  assign next_ready = next_valid & ~(hold_writes & (next_op == OP_WRITE));
   assign move_taken = rd_load & move_request;
-  assign next_take = rd_load & ~move_request & next_valid;
+  assign next_take = rd_load & ~move_request & next_ready;
 
   // A held request whose data was spent on a speculative read of the next
   // one reads its own set again. A fill write also spoils the held data.
@@ -100,7 +105,7 @@ module table_cache
       rd_fresh <= 1'b0;
     end else begin
       if (rd_load) begin
-        rd_valid <= move_request | next_valid;
+        rd_valid <= move_request | next_ready;
         rd_fresh <= ~fill_write & ~reread & ~clear;
       end else begin
         rd_fresh <= reread & ~clear;
@@ -192,7 +197,7 @@ module table_cache
     end else begin
       if (rd_advance) begin
         lookup_valid <= 1'b1;
-        lookup_miss <= rd_lookup & (~hit | clear);
+        lookup_miss <= rd_lookup & ~hit;
       end else begin
         if (accept) begin
           lookup_valid <= 1'b0;

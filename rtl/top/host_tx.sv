@@ -33,10 +33,23 @@ module host_tx (
   localparam logic [1:0] FROM_LANE1 = 2'd1;
   localparam logic [1:0] FROM_CFG = 2'd2;
 
-  // completion credits
+  // Completion credits. The host may return a credit from the first edge
+  // after core_rst_n rises, while rst_n is still held low by the two stages
+  // of its synchronizer, so the credits of those two edges are kept and
+  // added in the first cycle out of reset.
+  logic [1:0] early_credit;
+  logic       counting;
+
+  always_ff @(posedge clk) begin
+    early_credit <= {early_credit[0], host_cpl_credit};
+    counting <= rst_n;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_count <= 8'd0;
+    end else if (!counting) begin
+      credit_count <= 8'(early_credit[0]) + 8'(early_credit[1]) + 8'(host_cpl_credit);
     end else begin
       credit_count <= credit_count + 8'(host_cpl_credit) - 8'(credit_spend);
     end

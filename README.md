@@ -154,10 +154,10 @@ are those of synthesis. The sustained rates are of sign-off's bench check
   sequence). A core reset without those steps places every moved block at its
   old place. Saving the pointers to reserved media in hardware was not built.
 - A gap move waits until the lookup register is empty, so back-to-back
-  traffic can hold it off, and a move that is still held off when the region
-  has taken another 64 writes is merged with the next one (one request bit per
-  region). Such traffic was not measured against the rate of one move per 64
-  writes.
+  traffic can hold it off. Writes that would ask for a region's next move
+  then wait until the held move starts, so every move that is asked for runs,
+  at the cost of write latency under such traffic (Interface chapter,
+  Start-gap mapping).
 - The slice's media clock tree is 148 ps deep at SS and its inbound FIFO words
   capture `media_in_data` directly, so every media input needs that much hold
   delay. Three changes to the tree gave no shorter tree, and the delay is now
