@@ -341,6 +341,8 @@ completion is one beat. ``cpl_last`` is high on the last beat. ``cpl_req`` is
 low from cycle ``t+1`` until the last beat has been sent, and the top never
 grants a slice whose completion is still being sent or whose ``cpl_req`` it has
 not seen low since its last grant.
+A read answered with status 2 is one beat. The tag, status and data of every
+beat follow the rules of section Host completions.
 
 Host completions
 ----------------
@@ -351,6 +353,13 @@ outstanding). Each completion spends one credit when it is granted, so a
 completion is never started without one. A read completion is two beats
 (bytes 0 to 31, then 32 to 63); every other completion is one beat, with zero
 data for writes. The host applies back-pressure with ``host_cpl_ready``.
+A beat with ``host_cpl_valid`` high stays unchanged until it is taken or a
+core reset clears it.
+
+A read answered with status 2 is one beat with zero data. Every beat carries
+the tag and status of its completion, and data bits that carry nothing are
+zero (configuration read data above bit 63, and the data of every completion
+that is not a read).
 
 Completions can return in any order. Each request gets exactly one completion.
 
@@ -381,6 +390,8 @@ Every outbound frame starts with a header beat. Only a block write has data
 beats after its header (sixteen words, word 0 first). Each data beat is one
 codeword of the (144,128) code. Every frame gets exactly one response, and
 responses come back in the order of the frames.
+An outbound beat with ``mediaN_out_valid`` high stays unchanged until it is
+taken or a media reset clears it.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -409,7 +420,9 @@ responses come back in the order of the frames.
      - One data beat, the addressed word
    * - Block write
      - One status beat: bit 0 high reports a media write failure, every other
-       bit is zero
+       bit is zero.
+       The slice ignores bit 0, so the entry retires as on success and the
+       failure is neither retried nor reported.
 
 The abort beat has bits [135:0] high and bits [143:136] low, which is data
 symbols of 0xFF, ``p0 = 0xFF`` and ``p1 = 0x00``. Its syndrome (``S0 = 0xFF``,
@@ -447,6 +460,8 @@ Both zero means no error. ``S0`` nonzero and ``S1`` zero is an error in ``p0``;
 ``d_i``, which is corrected. Any other syndrome is uncorrectable. A corrected
 word is counted in ``ERR_CORRECTED``; an uncorrectable word is counted in
 ``ERR_UNCORRECTED`` and gives status 1 to the read that returns it.
+An error in ``p0`` or ``p1`` alone counts as corrected. The words of the
+lines that a fill skips are decoded and counted too.
 
 Table entries
 -------------
@@ -563,6 +578,7 @@ every 64 writes to a region, one gap move runs: with ``G > 0`` it copies
 physical block ``G - 1`` to ``G`` and then sets ``G = G - 1``; with ``G = 0``
 it copies physical block ``N`` to 0, sets ``G = N`` and sets
 ``S = (S + 1) mod N``.
+Every write that completes with status 0 counts, merged or not.
 A region of size 1 never moves.
 
 Reads and writes to the moving block wait until the move's write has its
@@ -591,7 +607,9 @@ write. A configuration write completes after it has taken effect.
      - ``CPL_CREDITS``
      - RO
      - 0
-     - [7:0] host completion credits held
+     - [7:0] host completion credits held.
+       A read returns the count at the time the top takes it, before its own
+       completion spends a credit.
    * - 0x002
      - ``REQ_CREDITS``
      - RO
@@ -602,7 +620,9 @@ write. A configuration write completes after it has taken effect.
      - RW
      - 0
      - [15:0] requests answered with status 2 by the top, saturating;
-       any write clears it
+       any write clears it.
+       The top answers reserved opcodes, configuration targets 8 to 14 and
+       unlisted top indexes, and status 2 from a slice is not counted.
 
 .. list-table:: Slice registers (``addr[15:12]`` = slice number)
    :header-rows: 1
@@ -630,7 +650,11 @@ write. A configuration write completes after it has taken effect.
      - RW
      - 256
      - [15:0] core cycles an open block may stay idle before it is written
-       back
+       back.
+       The time is counted from the last request that acted on the block (its
+       allocation, a merged write, a read served from the slot or a line
+       read). With 0 the block is written back as soon as its write-back can
+       start.
    * - 0x003
      - ``FLUSH``
      - WO
@@ -704,6 +728,7 @@ write. A configuration write completes after it has taken effect.
        0x1FF.
 
 Every other index answers with status 2, and a read then returns zero.
+A write to a read-only register changes nothing and completes with status 0.
 
 Only 0 is a region size of no blocks. A power of two is required because the
 randomizer of the ``final`` revision permutes a range whose size is a power of
@@ -818,6 +843,10 @@ Core reset alone
    with an abort beat, and discards the responses of every frame sent before
    the reset. ``host_req_ready`` is low during the reset, and no slice returns
    a request credit until its sweep has ended.
+   A frame whose header has reached the media port before the media side sees
+   the reset counts as sent before it, whether or not the device has taken
+   the header, and its response is discarded. A block write frame whose last
+   data beat has already reached the port completes and gets no abort beat.
 Media reset of slice N alone
    Stops that slice's media traffic and resets the media device's side of
    the channel, which drops every frame it holds (section Media framing). The

@@ -112,6 +112,8 @@ wrappers ``sram_256x64``, ``sram_256x128``, ``clock_gate``, ``sync_bit`` and
 so the memories keep their words. A write whose line enters its block slot
 in that time still completes with status 0, but the slot keeps the line that
 it held before, and that line is what a later read or write-back finds.
+Memory traffic with ``test_mode`` high is not supported. Apart from what is
+given above, its outcome is undefined.
 
 Top units
 ---------
