@@ -390,8 +390,9 @@ Media framing
 
 Every outbound frame starts with a header beat. Only a block write has data
 beats after its header (sixteen words, word 0 first). Each data beat is one
-codeword of the (144,128) code, or a poisoned word (section (144,128) code). Every frame gets exactly one response, and
-responses come back in the order of the frames.
+codeword of the (144,128) code, or a poisoned word (section (144,128) code).
+Every frame gets exactly one response, and responses come back in the order
+of the frames.
 An outbound beat with ``mediaN_out_valid`` high stays unchanged until it is
 taken or a media reset clears it.
 
@@ -462,8 +463,9 @@ Both zero means no error. ``S0`` nonzero and ``S1`` zero is an error in ``p0``;
 ``d_i``, which is corrected. Any other syndrome is uncorrectable. A corrected
 word is counted in ``ERR_CORRECTED``; an uncorrectable word is counted in
 ``ERR_UNCORRECTED`` and gives status 1 to the read that returns it.
-An error in ``p0`` or ``p1`` alone counts as corrected. The words of the
-lines that a fill skips are decoded and counted too.
+An error in ``p0`` or ``p1`` alone counts as corrected. Apart from the beats
+that a reset discards (section Resets), every data word that arrives from
+media is decoded and counted, the lines that a fill skips included.
 
 A line that enters its block slot from media with an uncorrectable word (by
 a fill, a line read or a gap move's read) is poisoned until a host write
