@@ -82,7 +82,7 @@ $(FINAL_SLICE)/eco_netlist.v: $(FINAL_SLICE)/eco_netlist.inputs
 # Its placement and routing repeat exactly only at one thread count: that of
 # the signed-off layout, 6, whatever THREADS the rest of the build uses.
 SLICE_ECO_THREADS := 6
-$(eval $(call final_inputs,7_1_eco,$(SLICE_ECO_FILES) $(SLICE_FLOW)/scan_procs.tcl $(slice_common) \
+$(eval $(call final_inputs,7_1_eco,$(SLICE_ECO_FILES) eco/slice/port_blockages.tcl $(SLICE_FLOW)/scan_procs.tcl $(slice_common) \
 	$(SLICE)/6_1_final.odb $(FINAL_SLICE)/eco_netlist.v,THREADS=$(SLICE_ECO_THREADS)))
 $(FINAL_SLICE)/7_1_eco.odb: $(FINAL_SLICE)/7_1_eco.inputs
 	$(final_env) THREADS=$(SLICE_ECO_THREADS) STAGE_INPUT=$(abspath $(SLICE)/6_1_final.odb) ECO_NETLIST=$(abspath $(FINAL_SLICE)/eco_netlist.v) \
@@ -92,7 +92,7 @@ $(FINAL_SLICE)/7_1_eco.odb: $(FINAL_SLICE)/7_1_eco.inputs
 final-slice-eco: $(FINAL_SLICE)/7_1_eco.odb
 
 # incremental repair on the extracted layout, the base cells held in place
-$(eval $(call final_inputs,7_2_repair,$(SLICE_ECO_REPAIR_FILES) $(slice_common) $(FINAL_SLICE)/7_1_eco.odb))
+$(eval $(call final_inputs,7_2_repair,$(SLICE_ECO_REPAIR_FILES) eco/slice/port_blockages.tcl $(slice_common) $(FINAL_SLICE)/7_1_eco.odb))
 $(FINAL_SLICE)/7_2_repair.odb: $(FINAL_SLICE)/7_2_repair.inputs
 	$(final_env) STAGE_INPUT=$(abspath $(FINAL_SLICE)/7_1_eco.odb) NEW_CELLS=$(abspath $(FINAL_SLICE)/7_1_eco.new_cells) \
 	  STAGE_OUTPUT=$(abspath $(FINAL_SLICE)/7_2_repair) $(SLICE_ECO_REPAIR) > $(FINAL_SLICE)/7_2_repair.log 2>&1 \

@@ -75,4 +75,17 @@ dict for {name clock} $domain {
 }
 if {$unchained} { error "scan: $unchained scan flops are on no chain's clock" }
 puts "scan: $dropped flops of the base chains are not in revision final"
+
+# Synthesis names gates by number in both revisions, so a new gate could take
+# the name of a base gate that the ECO removes and pass for that base cell,
+# locked at a place off the site grid. The numbered gates get a prefix.
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^_[0-9]+_$} $name]} {
+    $inst rename "eco$name"
+    incr renamed
+  }
+}
+puts "scan: $renamed numbered gates renamed"
 write_verilog $::env(STAGE_OUTPUT)
