@@ -87,25 +87,7 @@ puts "eco: [llength $new_cells] cells added, $removed removed, $resized changed 
 # repaired, so that the abstract's pins stay as in base, and a new flop under
 # such a wire shorted its M2 obstruction into it (86 shorts). The blockages
 # lie over base cells, so they go before each check of the placement.
-proc block_port_wires {} {
-  set shape [odb::dbShape]
-  set blockages {}
-  foreach bterm [$::block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set iterator [odb::dbWireShapeItr]
-    $iterator begin [$net getWire]
-    while {[$iterator next $shape]} {
-      if {[$shape isVia] || [[$shape getTechLayer] getName] ni {M1 M2}} continue
-      lappend blockages [odb::dbBlockage_create $::block [expr {[$shape xMin] - 72}] [expr {[$shape yMin] - 36}] \
-        [expr {[$shape xMax] + 72}] [expr {[$shape yMax] + 36}]]
-    }
-  }
-  return $blockages
-}
-proc unblock {blockages} {
-  foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
-}
+source [file join [file dirname [info script]] ../eco/slice/port_blockages.tcl]
 
 set base_place {}
 foreach inst [$block getInsts] {
@@ -365,6 +347,7 @@ if {[llength $new_gates]} {
   set latest [tcl::mathfunc::max {*}[dict values $means]]
   set want [expr {$target - ($latest - $branch_in)}]
   set best {}
+  set earliest {}
   foreach net [$block getNets] {
     lassign [driver_of $net] kind source
     if {$kind ne "pin"} continue
@@ -373,10 +356,16 @@ if {[llength $new_gates]} {
     if {[lsearch -exact [concat $clock_buffers $clock_root_buffer] [[$driver getMaster] getName]] < 0} continue
     if {[root_above $driver] ne "core_clk"} continue
     set arrival [get_property [get_pins "[$driver getName]/[[$source getMTerm] getName]"] arrival_max_rise]
+    if {$earliest eq {} || $arrival < [lindex $earliest 2]} { set earliest [list $net 0 $arrival] }
     if {$arrival > $want + 10} continue
     lassign [location $driver] dx dy
     set cost [expr {abs($arrival - $want) + 0.5 * (abs($dx - $branch_x) + abs($dy - $branch_y)) / double($dbu)}]
     if {$best eq {} || $cost < [lindex $best 1]} { set best [list $net $cost $arrival] }
+  }
+  # with no base net early enough, the earliest one, and the new trees late
+  if {$best eq {}} {
+    set best $earliest
+    puts [format "eco: no base clock net is early enough; the new gates come %.0f ps late" [expr {[lindex $best 2] - $want}]]
   }
   [[$block findInst clkbuf_eco_gates] findITerm A] disconnect
   [[$block findInst clkbuf_eco_gates] findITerm A] connect [lindex $best 0]

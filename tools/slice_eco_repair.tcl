@@ -50,6 +50,12 @@ foreach bterm [$block getBTerms] {
 }
 puts "repair: $port_nets port nets and their cells kept"
 
+# New cells that repair moves stay off the port nets' wires, as in the ECO's
+# placement: two new flops legalised under such a wire shorted into it once
+# the base wires were back.
+source [file join [file dirname [info script]] ../eco/slice/port_blockages.tcl]
+set blockages [block_port_wires]
+
 
 extract_parasitics -for_timing -ext_model_file $rules
 report_worst_slack -max -digits 1
@@ -165,6 +171,7 @@ if {$skewed || $split} {
   set_dont_use $hold_cells
 }
 
+unblock $blockages
 set moved 0
 dict for {name status} $held {
   set inst [$block findInst $name]
