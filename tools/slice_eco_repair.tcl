@@ -136,6 +136,20 @@ foreach group $groups {
   }
   incr split
 }
+# a new leaf buffer whose registers all moved to split buffers goes, and the
+# net that fed it is routed again by the next repair round
+set emptied {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_eco_leaf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {[llength [$net getITerms]] > 1} continue
+  set feed [[$inst findITerm A] getNet]
+  lappend emptied [$inst getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  if {[$feed getWire] ne "NULL"} { odb::dbWire_destroy [$feed getWire] }
+}
+puts "repair: [llength $emptied] new leaf buffers left without registers removed: $emptied"
 if {$split} { detailed_placement }
 puts "repair: [llength [concat {*}[dict values $slow]]] register clock pins over $eco_clock_slew ps move to $split new leaf buffers"
 
