@@ -257,235 +257,297 @@ keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "revision final is a functional ECO of the routed base slice in open-site mode: new cells go into free sites only"
 # begin of the list written by eco/slice/frozen_except.py
 except = [
-  "_29377_",
-  "_29888_",
-  "_29889_",
-  "_30618_",
-  "_31011_",
-  "_31081_",
-  "_31085_",
-  "_31087_",
-  "_32421_",
-  "_32422_",
+  "_27491_",
+  "_27492_",
+  "_27508_",
+  "_27509_",
+  "_27510_",
+  "_27511_",
+  "_27514_",
+  "_27516_",
+  "_27517_",
+  "_27647_",
+  "_27718_",
+  "_28368_",
+  "_28531_",
+  "_28534_",
+  "_28535_",
+  "_28536_",
+  "_28537_",
+  "_28538_",
+  "_28539_",
+  "_28540_",
+  "_28541_",
+  "_28542_",
+  "_28543_",
+  "_28544_",
+  "_28545_",
+  "_28546_",
+  "_28547_",
+  "_28548_",
+  "_28549_",
+  "_28550_",
+  "_28556_",
+  "_28557_",
+  "_28558_",
+  "_28562_",
+  "_31230_",
+  "_32311_",
+  "_32312_",
+  "_32313_",
+  "_32315_",
+  "_32320_",
+  "_32376_",
+  "_32381_",
+  "_32382_",
+  "_32387_",
+  "_32403_",
+  "_32414_",
+  "_32419_",
   "_32425_",
-  "_32447_",
-  "_32450_",
-  "_32451_",
-  "_32452_",
-  "_32453_",
-  "_32454_",
-  "_32455_",
-  "_32456_",
-  "_32457_",
-  "_32458_",
-  "_32459_",
-  "_32460_",
-  "_32461_",
-  "_32462_",
+  "_32426_",
+  "_32429_",
+  "_32436_",
+  "_32437_",
+  "_32438_",
   "_32463_",
-  "_32465_",
-  "_32467_",
-  "_32468_",
-  "_32469_",
-  "_32471_",
   "_32472_",
   "_32473_",
-  "_32474_",
-  "_32475_",
-  "_33711_",
-  "_33712_",
-  "_33714_",
-  "_33715_",
-  "_33716_",
-  "_33718_",
-  "_33719_",
-  "_33720_",
-  "_33721_",
-  "_33722_",
-  "_33724_",
-  "_33727_",
-  "_33728_",
-  "_33729_",
-  "_33730_",
-  "_33731_",
-  "_33732_",
-  "_33733_",
-  "_33734_",
-  "_33735_",
-  "_34302_",
-  "_34314_",
-  "_34347_",
-  "_34348_",
-  "_34349_",
-  "_34358_",
-  "_34359_",
-  "_34360_",
-  "_34361_",
-  "_34362_",
-  "_34363_",
-  "_34364_",
-  "_34371_",
-  "_34373_",
-  "_34374_",
-  "_34375_",
-  "_34387_",
-  "_34393_",
-  "_34394_",
-  "_34395_",
-  "_34396_",
-  "_34397_",
-  "_34398_",
-  "_34399_",
-  "_34400_",
-  "_34403_",
-  "_34408_",
-  "_34409_",
-  "_34410_",
-  "_34411_",
-  "_34412_",
-  "_34413_",
-  "_34419_",
-  "_34449_",
-  "_34450_",
-  "_34451_",
-  "_34452_",
-  "_34453_",
-  "_34454_",
-  "_34455_",
-  "_34460_",
-  "_34461_",
-  "_34462_",
-  "_34463_",
-  "_34464_",
-  "_34465_",
-  "_34466_",
-  "_34469_",
-  "_34477_",
-  "_34489_",
-  "_34491_",
-  "_34499_",
-  "_34500_",
-  "_34501_",
-  "_34517_",
-  "_34524_",
-  "_34525_",
+  "_32487_",
+  "_32488_",
+  "_32489_",
+  "_32495_",
+  "_32500_",
+  "_32501_",
+  "_32502_",
+  "_32514_",
+  "_32515_",
+  "_32516_",
+  "_32517_",
+  "_32518_",
+  "_32519_",
+  "_32520_",
+  "_32521_",
+  "_32527_",
+  "_32530_",
+  "_32531_",
+  "_32533_",
+  "_32534_",
+  "_32538_",
+  "_32539_",
+  "_32540_",
+  "_32549_",
+  "_32552_",
+  "_32553_",
+  "_32555_",
+  "_32556_",
+  "_32557_",
+  "_32558_",
+  "_32565_",
+  "_32567_",
+  "_32568_",
+  "_32569_",
+  "_32570_",
+  "_32571_",
+  "_32575_",
+  "_32576_",
+  "_32577_",
+  "_32581_",
+  "_32582_",
+  "_32583_",
+  "_32587_",
+  "_32588_",
+  "_32589_",
+  "_33801_",
+  "_33802_",
+  "_33803_",
+  "_33812_",
+  "_33815_",
+  "_33819_",
+  "_33820_",
+  "_33835_",
+  "_33891_",
+  "_33892_",
+  "_33893_",
+  "_33894_",
+  "_33895_",
+  "_33896_",
+  "_33897_",
+  "_33898_",
+  "_33899_",
+  "_34495_",
+  "_34496_",
+  "_34497_",
+  "_34504_",
+  "_34535_",
+  "_34536_",
   "_34537_",
   "_34538_",
+  "_34547_",
+  "_34548_",
+  "_34549_",
+  "_34550_",
   "_34551_",
   "_34552_",
+  "_34553_",
+  "_34554_",
+  "_34560_",
   "_34567_",
-  "_34568_",
-  "_34569_",
-  "_34570_",
-  "_34571_",
-  "_34572_",
-  "_34573_",
   "_34574_",
-  "_34575_",
+  "_34576_",
+  "_34577_",
+  "_34578_",
+  "_34588_",
+  "_34596_",
   "_34597_",
   "_34598_",
-  "_34600_",
+  "_34599_",
+  "_34601_",
+  "_34603_",
   "_34604_",
   "_34605_",
-  "_34617_",
-  "_34634_",
-  "_34635_",
-  "_34639_",
+  "_34606_",
+  "_34607_",
+  "_34608_",
+  "_34609_",
+  "_34610_",
+  "_34611_",
+  "_34612_",
+  "_34619_",
+  "_34620_",
+  "_34621_",
+  "_34622_",
+  "_34623_",
+  "_34624_",
+  "_34625_",
+  "_34626_",
+  "_34627_",
+  "_34632_",
   "_34642_",
-  "_34646_",
-  "_34650_",
-  "_34651_",
-  "_34652_",
-  "_37741_",
-  "_37742_",
-  "_37744_",
-  "_37747_",
-  "_37748_",
-  "_37752_",
-  "_37753_",
-  "_37766_",
-  "_37767_",
-  "_37773_",
-  "_37775_",
-  "_37778_",
-  "_37779_",
-  "_37782_",
-  "_37784_",
-  "_37805_",
-  "_37809_",
-  "_37832_",
-  "_37834_",
-  "_37837_",
-  "_37839_",
-  "_37842_",
-  "_37843_",
-  "_37845_",
-  "_37846_",
-  "_37849_",
-  "_37852_",
-  "_37854_",
-  "_37857_",
-  "_38924_",
-  "_38926_",
-  "_38927_",
-  "_38929_",
-  "_40680_",
-  "_40684_",
-  "_40688_",
-  "_40692_",
-  "_41834_",
-  "_41835_",
-  "_41841_",
-  "clkbuf_leaf_2__10737_",
-  "clkbuf_leaf_4__10737_",
-  "rebuffer1226",
-  "rebuffer1233",
-  "rebuffer1234",
-  "rebuffer1235",
-  "rebuffer1237",
-  "rebuffer1241",
-  "rebuffer1245",
-  "rebuffer1249",
-  "rebuffer1784",
-  "rebuffer2035",
-  "rebuffer2061",
-  "rebuffer2071",
-  "rebuffer2118",
-  "rebuffer2119",
-  "rebuffer2128",
-  "rebuffer2129",
-  "rebuffer2130",
-  "rebuffer2131",
-  "rebuffer2892",
-  "rebuffer2904",
-  "rebuffer2930",
-  "rebuffer2932",
-  "rebuffer2933",
-  "rebuffer2935",
-  "rebuffer2936",
-  "rebuffer2937",
-  "rebuffer3861",
-  "rebuffer555",
-  "rebuffer568",
-  "rebuffer579",
-  "rebuffer583",
-  "rebuffer611",
-  "rebuffer613",
-  "rebuffer621",
-  "rebuffer657",
-  "rebuffer822",
-  "rebuffer823",
-  "remap3208",
-  "remap3226",
-  "remap3227",
-  "remap3244",
-  "remap3245",
-  "remap3259",
-  "remap3929",
-  "remap3933",
-  "remap3934",
-  "scan_delay3725",
-  "scan_delay3727",
+  "_34648_",
+  "_34657_",
+  "_34667_",
+  "_34673_",
+  "_34674_",
+  "_34675_",
+  "_34683_",
+  "_34684_",
+  "_34685_",
+  "_34686_",
+  "_34694_",
+  "_34700_",
+  "_34701_",
+  "_34702_",
+  "_34703_",
+  "_34704_",
+  "_34705_",
+  "_34706_",
+  "_34707_",
+  "_34708_",
+  "_34709_",
+  "_34710_",
+  "_34711_",
+  "_34712_",
+  "_34713_",
+  "_34714_",
+  "_34719_",
+  "_34720_",
+  "_34721_",
+  "_34727_",
+  "_34731_",
+  "_34740_",
+  "_34742_",
+  "_34743_",
+  "_34752_",
+  "_34753_",
+  "_34755_",
+  "_34762_",
+  "_34767_",
+  "_34768_",
+  "_34769_",
+  "_34770_",
+  "_34781_",
+  "_34782_",
+  "_34783_",
+  "_34784_",
+  "_34785_",
+  "_34786_",
+  "_34787_",
+  "_34788_",
+  "_34792_",
+  "_34794_",
+  "_34795_",
+  "_34796_",
+  "_34797_",
+  "_34798_",
+  "_34800_",
+  "_34801_",
+  "_34809_",
+  "_34810_",
+  "_34816_",
+  "_34817_",
+  "_34820_",
+  "_34821_",
+  "_34831_",
+  "_34837_",
+  "_34838_",
+  "_34839_",
+  "_36701_",
+  "_37841_",
+  "_37861_",
+  "_37870_",
+  "_37886_",
+  "_37893_",
+  "_37896_",
+  "_37898_",
+  "_37911_",
+  "_37914_",
+  "_37927_",
+  "_37939_",
+  "_37943_",
+  "_37944_",
+  "_37948_",
+  "_37949_",
+  "_37951_",
+  "_37952_",
+  "_38948_",
+  "_38952_",
+  "_41687_",
+  "_41688_",
+  "_41689_",
+  "_41870_",
+  "clkbuf_leaf_5__10740_",
+  "hold5343",
+  "hold5348",
+  "hold6062",
+  "rebuffer1107",
+  "rebuffer1108",
+  "rebuffer1109",
+  "rebuffer1110",
+  "rebuffer1115",
+  "rebuffer1117",
+  "rebuffer1118",
+  "rebuffer1121",
+  "rebuffer1149",
+  "rebuffer1299",
+  "rebuffer1735",
+  "rebuffer2010",
+  "rebuffer2190",
+  "rebuffer2191",
+  "rebuffer3073",
+  "rebuffer3150",
+  "rebuffer3155",
+  "rebuffer3159",
+  "rebuffer3167",
+  "rebuffer3205",
+  "rebuffer5403",
+  "rebuffer587",
+  "rebuffer601",
+  "rebuffer615",
+  "remap3383",
+  "remap3388",
+  "scan_delay4088",
+  "scan_delay4090",
   "u_start_gap.move_key[0]$_DFF_P_",
   "u_start_gap.move_key[10]$_DFF_P_",
   "u_start_gap.move_key[11]$_DFF_P_",
@@ -514,78 +576,94 @@ except = [
   "u_start_gap.move_key[7]$_DFF_P_",
   "u_start_gap.move_key[8]$_DFF_P_",
   "u_start_gap.move_key[9]$_DFF_P_",
-  "clkbuf_0_eco_net6125",
-  "clkbuf_0_eco_net6168",
-  "clkbuf_0_eco_net6211",
-  "clkbuf_0_eco_net6254",
-  "clkbuf_0_eco_net6297",
-  "clkbuf_0_eco_net6383",
-  "clkbuf_0_eco_net6426",
-  "clkbuf_0_eco_net6666",
-  "clkbuf_1_0__f_eco_net6340",
-  "clkbuf_1_1__f_eco_net6340",
+  "clkbuf_0_eco_net6374",
+  "clkbuf_0_eco_net6417",
+  "clkbuf_0_eco_net6460",
+  "clkbuf_0_eco_net6503",
+  "clkbuf_0_eco_net6546",
+  "clkbuf_0_eco_net6589",
+  "clkbuf_0_eco_net6632",
+  "clkbuf_0_eco_net6675",
   "clkbuf_eco_delay_0",
   "clkbuf_eco_free",
   "clkbuf_eco_gates",
   "clkbuf_eco_leaf_0",
   "clkbuf_eco_leaf_1",
-  "clkbuf_eco_leaf_2",
-  "clkbuf_eco_skew_010752",
-  "clkbuf_eco_skew_110753",
+  "clkbuf_eco_skew_09345",
+  "clkbuf_eco_skew_19346",
+  "clkbuf_eco_skew_29347",
+  "clkbuf_eco_skew_39348",
+  "clkbuf_eco_skew_49349",
+  "clkbuf_eco_skew_59350",
+  "clkbuf_eco_split_0",
+  "clkbuf_eco_split_1",
+  "clkbuf_eco_split_2",
+  "clkbuf_eco_split_3",
+  "clkbuf_eco_split_4",
+  "clkbuf_eco_split_5",
+  "clkbuf_eco_split_6",
+  "clkbuf_eco_split_7",
+  "clkbuf_eco_split_8",
   "clkbuf_leaf_0_clknet_eco_free",
-  "clkbuf_leaf_0_eco_net6125",
-  "clkbuf_leaf_0_eco_net6168",
-  "clkbuf_leaf_0_eco_net6211",
-  "clkbuf_leaf_0_eco_net6254",
-  "clkbuf_leaf_0_eco_net6297",
-  "clkbuf_leaf_0_eco_net6340",
-  "clkbuf_leaf_0_eco_net6383",
-  "clkbuf_leaf_0_eco_net6426",
-  "clkbuf_leaf_0_eco_net6666",
+  "clkbuf_leaf_0_eco_net6374",
+  "clkbuf_leaf_0_eco_net6417",
+  "clkbuf_leaf_0_eco_net6460",
+  "clkbuf_leaf_0_eco_net6503",
+  "clkbuf_leaf_0_eco_net6546",
+  "clkbuf_leaf_0_eco_net6589",
+  "clkbuf_leaf_0_eco_net6632",
+  "clkbuf_leaf_0_eco_net6675",
+  "clkbuf_leaf_0_eco_net6915",
   "clkbuf_leaf_1_clknet_eco_free",
-  "clkbuf_leaf_1_eco_net6125",
-  "clkbuf_leaf_1_eco_net6168",
-  "clkbuf_leaf_1_eco_net6211",
-  "clkbuf_leaf_1_eco_net6254",
-  "clkbuf_leaf_1_eco_net6297",
-  "clkbuf_leaf_1_eco_net6340",
-  "clkbuf_leaf_1_eco_net6383",
-  "clkbuf_leaf_1_eco_net6426",
-  "clkbuf_leaf_1_eco_net6666",
+  "clkbuf_leaf_1_eco_net6374",
+  "clkbuf_leaf_1_eco_net6417",
+  "clkbuf_leaf_1_eco_net6460",
+  "clkbuf_leaf_1_eco_net6503",
+  "clkbuf_leaf_1_eco_net6546",
+  "clkbuf_leaf_1_eco_net6589",
+  "clkbuf_leaf_1_eco_net6632",
+  "clkbuf_leaf_1_eco_net6675",
+  "clkbuf_leaf_1_eco_net6915",
   "clkbuf_leaf_2_clknet_eco_free",
-  "clkbuf_leaf_2_eco_net6125",
-  "clkbuf_leaf_2_eco_net6168",
-  "clkbuf_leaf_2_eco_net6211",
-  "clkbuf_leaf_2_eco_net6254",
-  "clkbuf_leaf_2_eco_net6297",
-  "clkbuf_leaf_2_eco_net6340",
-  "clkbuf_leaf_2_eco_net6383",
-  "clkbuf_leaf_2_eco_net6426",
-  "clkbuf_leaf_2_eco_net6666",
+  "clkbuf_leaf_2_eco_net6374",
+  "clkbuf_leaf_2_eco_net6417",
+  "clkbuf_leaf_2_eco_net6460",
+  "clkbuf_leaf_2_eco_net6503",
+  "clkbuf_leaf_2_eco_net6546",
+  "clkbuf_leaf_2_eco_net6589",
+  "clkbuf_leaf_2_eco_net6632",
+  "clkbuf_leaf_2_eco_net6675",
+  "clkbuf_leaf_2_eco_net6915",
   "clkbuf_leaf_3_clknet_eco_free",
-  "clkbuf_leaf_3_eco_net6125",
-  "clkbuf_leaf_3_eco_net6168",
-  "clkbuf_leaf_3_eco_net6211",
-  "clkbuf_leaf_3_eco_net6254",
-  "clkbuf_leaf_3_eco_net6297",
-  "clkbuf_leaf_3_eco_net6340",
-  "clkbuf_leaf_3_eco_net6383",
-  "clkbuf_leaf_3_eco_net6426",
+  "clkbuf_leaf_3_eco_net6374",
+  "clkbuf_leaf_3_eco_net6417",
+  "clkbuf_leaf_3_eco_net6460",
+  "clkbuf_leaf_3_eco_net6503",
+  "clkbuf_leaf_3_eco_net6546",
+  "clkbuf_leaf_3_eco_net6589",
+  "clkbuf_leaf_3_eco_net6632",
+  "clkbuf_leaf_3_eco_net6675",
+  "clkbuf_leaf_3_eco_net6915",
   "clkbuf_leaf_4_clknet_eco_free",
-  "clkbuf_leaf_4_eco_net6125",
-  "clkbuf_leaf_4_eco_net6168",
-  "clkbuf_leaf_4_eco_net6211",
-  "clkbuf_leaf_4_eco_net6254",
-  "clkbuf_leaf_4_eco_net6297",
-  "clkbuf_leaf_4_eco_net6340",
-  "clkbuf_leaf_4_eco_net6383",
-  "clkbuf_leaf_4_eco_net6426",
+  "clkbuf_leaf_4_eco_net6374",
+  "clkbuf_leaf_4_eco_net6417",
+  "clkbuf_leaf_4_eco_net6460",
+  "clkbuf_leaf_4_eco_net6503",
+  "clkbuf_leaf_4_eco_net6546",
+  "clkbuf_leaf_4_eco_net6589",
+  "clkbuf_leaf_4_eco_net6632",
+  "clkbuf_leaf_4_eco_net6675",
   "clkbuf_leaf_5_clknet_eco_free",
-  "clkbuf_leaf_5_eco_net6254",
-  "clkbuf_leaf_5_eco_net6297",
-  "clkbuf_leaf_5_eco_net6340",
-  "clkbuf_leaf_5_eco_net6383",
+  "clkbuf_leaf_5_eco_net6460",
+  "clkbuf_leaf_5_eco_net6503",
+  "clkbuf_leaf_5_eco_net6546",
+  "clkbuf_leaf_5_eco_net6589",
+  "clkbuf_leaf_5_eco_net6675",
   "clkbuf_leaf_6_clknet_eco_free",
+  "clkbuf_leaf_6_eco_net6460",
+  "clkbuf_leaf_6_eco_net6546",
+  "clkbuf_leaf_6_eco_net6675",
+  "clkbuf_leaf_7_clknet_eco_free",
   "u_cfg_slice.g_key[0].key_word[0]$_DFF_P_",
   "u_cfg_slice.g_key[0].key_word[10]$_DFF_P_",
   "u_cfg_slice.g_key[0].key_word[11]$_DFF_P_",
@@ -1226,10 +1304,10 @@ except = [
   "u_table_cache.rd_data[43]$_DFFE_PP_",
   "u_table_cache.rd_data[44]$_DFFE_PP_",
   "u_table_cache.rd_data[45]$_DFFE_PP_",
-  "u_req_in.g_slot[0].second_half[132]$_DFF_P_",
+  "u_req_in.g_slot[0].second_half[160]$_DFF_P_",
   "u_start_gap.move_key[28]$_DFF_P_",
   "u_start_gap.move_key[29]$_DFF_P_",
   "u_start_gap.move_key[30]$_DFF_P_",
-  "u_table_cache.lookup_key[15]$_DFFE_PP_",
+  "u_start_gap.wrapped_q[26]$_DFF_P_",
 ]
 # end of the list written by eco/slice/frozen_except.py
