@@ -67,7 +67,7 @@
       "+test=gap",
       "+test=core_reset",
       "+test=media_reset",
-      "+test=table_ecc",
+      "+test=table_ecc+poisoned_line",
       "+test=config",
       "+test=random +seed=1",
       "+test=pointer_restore",

@@ -106,6 +106,8 @@ module media_device #(parameter int SEED = 1) (
 
   // p1 is low, so that the abort beat is two symbols from every codeword
   localparam logic [143:0] ABORT_BEAT = {8'h00, {136{1'b1}}};
+  // syndrome {S1, S0} of every word of a line written back with an uncorrectable word
+  localparam logic [15:0] POISON_SYNDROME = 16'hFF01;
   localparam int BLOCK_READ = 1;
   localparam int LINE_READ = 2;
   localparam int BLOCK_WRITE = 3;
@@ -137,8 +139,10 @@ module media_device #(parameter int SEED = 1) (
     return mask;
   endfunction
 
-  // storage, keyed by {block, word}
+  // storage, keyed by {block, word}, with the syndrome of each word whose
+  // check symbols are not those of its data
   media_store store = new();
+  logic [15:0] stored_syndrome [bit [35:0]];
 
   function automatic logic [127:0] peek(input logic [31:0] block, input logic [3:0] word);
     return store.peek(block, word);
@@ -146,6 +150,24 @@ module media_device #(parameter int SEED = 1) (
 
   function automatic void poke(input logic [31:0] block, input logic [3:0] word, input logic [127:0] value);
     store.poke(block, word, value);
+    stored_syndrome.delete({block, word});
+  endfunction
+
+  function automatic logic [15:0] syndrome_of(input logic [31:0] block, input logic [3:0] word);
+    if (stored_syndrome.exists({block, word}))
+      return stored_syndrome[{block, word}];
+    return '0;
+  endfunction
+
+  // a stored word that has taken the error pattern since it was written
+  function automatic void damage_word(input logic [31:0] block, input logic [3:0] word, input logic [143:0] mask);
+    logic [15:0] syndrome;
+    syndrome = syndrome_of(block, word) ^ media_code::check_symbols(mask[127:0]) ^ mask[143:128];
+    store.poke(block, word, peek(block, word) ^ mask[127:0]);
+    if (syndrome == '0)
+      stored_syndrome.delete({block, word});
+    else
+      stored_syndrome[{block, word}] = syndrome;
   endfunction
 
   function automatic logic [511:0] read_line(input logic [31:0] block, input logic [1:0] line);
@@ -246,6 +268,7 @@ module media_device #(parameter int SEED = 1) (
     logic [2:0] command;
     int unsigned due;
     logic [2047:0] data;
+    logic [255:0] syndromes;
   } response_t;
 
   response_t responses [$];
@@ -257,6 +280,7 @@ module media_device #(parameter int SEED = 1) (
   int frame_beats = 0;
   logic [31:0] frame_block = '0;
   logic [2047:0] frame_data = '0;
+  logic [255:0] frame_syndromes = '0;
 
   // headers as taken, and the frames that a reset dropped, oldest first
   logic [39:0] header_log [$];
@@ -300,6 +324,8 @@ module media_device #(parameter int SEED = 1) (
         if (field != 4'd0)
           $error("media: block read header %h has a nonzero line field", header);
         response.data = read_block(block);
+        for (int k = 0; k < 16; k++)
+          response.syndromes[16*k +: 16] = syndrome_of(block, 4'(k));
         responses.push_back(response);
         frames[BLOCK_READ]++;
       end
@@ -307,11 +333,14 @@ module media_device #(parameter int SEED = 1) (
         if (field[3:2] != 2'd0)
           $error("media: line read header %h has bits [7:6] set", header);
         response.data[511:0] = read_line(block, field[1:0]);
+        for (int k = 0; k < 4; k++)
+          response.syndromes[16*k +: 16] = syndrome_of(block, {field[1:0], 2'(k)});
         responses.push_back(response);
         frames[LINE_READ]++;
       end
       TABLE_READ: begin
         response.data[127:0] = peek(block, field);
+        response.syndromes[15:0] = syndrome_of(block, field);
         responses.push_back(response);
         frames[TABLE_READ]++;
       end
@@ -328,20 +357,27 @@ module media_device #(parameter int SEED = 1) (
     endcase
   endfunction
 
+  // a data beat is a codeword, or a word written back uncorrectable
   function automatic void take_data(input logic [143:0] word);
-    logic [127:0] data;
+    logic [15:0] syndrome;
     response_t response;
     if (word == ABORT_BEAT) begin
       aborts++;
       in_frame = 0;
       return;
     end
-    if (decode(word, data) != 0)
-      $error("media: data beat %0d of the write to block %h is not a codeword: %h", frame_beats, frame_block, word);
+    syndrome = media_code::check_symbols(word[127:0]) ^ word[143:128];
+    if (syndrome != '0 && syndrome != POISON_SYNDROME)
+      $error("media: data beat %0d of the write to block %h is neither a codeword nor poisoned: %h", frame_beats,
+             frame_block, word);
     frame_data[128*frame_beats +: 128] = word[127:0];
+    frame_syndromes[16*frame_beats +: 16] = syndrome;
     frame_beats++;
     if (frame_beats == 16) begin
       preload_block(frame_block, frame_data);
+      for (int k = 0; k < 16; k++)
+        if (frame_syndromes[16*k +: 16] != '0)
+          stored_syndrome[{frame_block, 4'(k)}] = frame_syndromes[16*k +: 16];
       response = '0;
       response.header = {frame_block, 8'(BLOCK_WRITE)};
       response.command = 3'(BLOCK_WRITE);
@@ -356,7 +392,7 @@ module media_device #(parameter int SEED = 1) (
     logic [143:0] word;
     if (response.command == 3'(BLOCK_WRITE))
       return '0;
-    word = encode(response.data[128*index +: 128]);
+    word = encode(response.data[128*index +: 128]) ^ {response.syndromes[16*index +: 16], 128'd0};
     if (inject_count > 0 && (response.command == 3'(BLOCK_READ) || response.command == 3'(LINE_READ))) begin
       word ^= (inject_kind == UNCORRECTABLE) ? uncorrectable_mask() : correctable_mask(injected);
       inject_count--;
@@ -437,6 +473,8 @@ module media_device #(parameter int SEED = 1) (
       $error("media: the uncorrectable error pattern is correctable");
     if (decode(ABORT_BEAT, data) != UNCORRECTABLE)
       $error("media: the abort beat decodes as a codeword or a correctable word");
+    if (decode(encode('0) ^ {POISON_SYNDROME, 128'd0}, data) != UNCORRECTABLE)
+      $error("media: the poison syndrome is that of a codeword or of a correctable word");
   end
 
 endmodule

@@ -180,6 +180,9 @@ module media_slice_tb;
   logic [15:0]  shadow_err_uncorrected = '0;
   bit           shadow_touched [bit [30:0]];
 
+  // lines that media holds with an uncorrectable word, by {block, line}
+  bit           shadow_poisoned [bit [33:0]];
+
   // table cache: way valid and tag by set, the replacement counter and the misses
   logic [21:0]  shadow_ways [256][4];
   logic [1:0]   shadow_replace = '0;
@@ -242,6 +245,7 @@ module media_slice_tb;
   function automatic void model_set_line(input logic [31:0] block, input logic [1:0] line, input logic [511:0] value);
     logged_t entry;
     shadow.set_line(block, line, value);
+    shadow_poisoned.delete({block, line});
     entry.key = {block, line};
     entry.value = value;
     write_log.push_back(entry);
@@ -262,16 +266,28 @@ module media_slice_tb;
     return shadow_region_base[region] + 32'(position);
   endfunction
 
+  // a move carries the block's uncorrectable words along
+  function automatic void move_poison(input logic [31:0] source, input logic [31:0] target);
+    for (int line = 0; line < 4; line++) begin
+      if (shadow_poisoned.exists({source, 2'(line)}))
+        shadow_poisoned[{target, 2'(line)}] = 1'b1;
+      else
+        shadow_poisoned.delete({target, 2'(line)});
+    end
+  endfunction
+
   function automatic void model_move(input int region);
     logic [31:0] base;
     base = shadow_region_base[region];
     if (shadow_region_gap[region] != 0) begin
       for (int k = 0; k < 16; k++)
         shadow.poke(base + 32'(shadow_region_gap[region]), 4'(k), shadow.peek(base + 32'(shadow_region_gap[region]) - 1, 4'(k)));
+      move_poison(base + 32'(shadow_region_gap[region]) - 1, base + 32'(shadow_region_gap[region]));
       shadow_region_gap[region]--;
     end else begin
       for (int k = 0; k < 16; k++)
         shadow.poke(base, 4'(k), shadow.peek(base + 32'(shadow_region_size[region]), 4'(k)));
+      move_poison(base + 32'(shadow_region_size[region]), base);
       shadow_region_gap[region] = shadow_region_size[region];
       shadow_region_start[region] = 28'((64'(shadow_region_start[region]) + 1) % 64'(shadow_region_size[region]));
     end
@@ -381,6 +397,8 @@ module media_slice_tb;
     if (opcode == READ) begin
       expected = model_line(block, addr[1:0]);
       check_data = 1'b1;
+      if (shadow_poisoned.exists({block, addr[1:0]}))
+        status = DATA_ERROR;
       return;
     end
     model_set_line(block, addr[1:0], data);
@@ -2572,6 +2590,121 @@ module media_slice_tb;
     drain();
   endtask
 
+  // uncorrectable words stored in media
+
+  localparam logic [15:0] POISON_SYNDROME = 16'hFF01;
+
+  function automatic void damage_word(input logic [31:0] block, input logic [3:0] word);
+    logic [143:0] mask;
+    mask = u_media.uncorrectable_mask();
+    u_media.damage_word(block, word, mask);
+    shadow.poke(block, word, shadow.peek(block, word) ^ mask[127:0]);
+    shadow_poisoned[{block, word[3:2]}] = 1'b1;
+  endfunction
+
+  // after the slice has written the block, the words of each line that the
+  // model holds as uncorrectable carry the poison syndrome, and all others
+  // are codewords
+  function automatic void check_syndromes(input logic [31:0] block, input string when);
+    logic [15:0] expected;
+    logic [15:0] held;
+    string first;
+    int wrong;
+    wrong = 0;
+    for (int k = 0; k < 16; k++) begin
+      expected = shadow_poisoned.exists({block, 2'(k / 4)}) ? POISON_SYNDROME : 16'h0000;
+      held = u_media.syndrome_of(block, 4'(k));
+      if (held != expected) begin
+        if (wrong == 0)
+          first = $sformatf("first word %0d with %h, expected %h", k, held, expected);
+        wrong++;
+      end
+    end
+    if (wrong != 0)
+      fail($sformatf("%s: %0d words of media block %h stored with the wrong syndrome, %s", when, wrong, block, first));
+  endfunction
+
+  task automatic expect_uncorrected_growth(input logic [63:0] previous, input int growth, input string what);
+    logic [63:0] after;
+    read_register(ERR_UNCORRECTED, after);
+    if (after[15:0] != previous[15:0] + 16'(growth))
+      fail($sformatf("%s: ERR_UNCORRECTED grew by %0d, expected %0d", what, after[15:0] - previous[15:0], growth));
+  endtask
+
+  // A line that entered its block slot with an uncorrectable word, through a
+  // fill, a line read into an open block or a gap move, is written back with
+  // the poison syndrome in each of its words, and reads with status 1 later.
+  // A line that the host wrote over is written back clean.
+  task automatic test_poisoned_line();
+    localparam int REGION = 7;
+    logic [28:0] first;
+    logic [27:0] moving;
+    logic [27:0] filled;
+    logic [27:0] opened;
+    logic [27:0] others [$];
+    logic [31:0] block;
+    logic [63:0] previous;
+    int writes;
+
+    first = 29'h2400;
+    u_media.set_latency(24);
+    setup_slice(32'h0000_0B00, 16'hFFFF);
+    void'(config_write(GAP_MOVES, 64'h0));
+    define_region(REGION, 32'h0000_B000, 28'd16);
+    for (int i = 0; i < 16; i++)
+      map_block(first + 29'(i), REGION, 28'(i));
+    warm(first, 16);
+    wait_media_idle();
+    moving = moving_offset(REGION);
+    filled = 28'((moving + 28'd1) % 28'd16);
+    opened = 28'((moving + 28'd2) % 28'd16);
+    for (int i = 3; i < 16; i++)
+      others.push_back(28'((moving + 28'(i)) % 28'd16));
+
+    // fill: line 1 absent and damaged, line 2 damaged and written by the host
+    block = physical_block(REGION, filled);
+    damage_word(block, 4'd5);
+    damage_word(block, 4'd9);
+    void'(write(first + 29'(filled), 2'd0));
+    void'(write(first + 29'(filled), 2'd2));
+    flush("after a fill that read an uncorrectable word");
+    check_syndromes(block, "block written back after its fill");
+    read_register(ERR_UNCORRECTED, previous);
+    void'(read(first + 29'(filled), 2'd1));
+    void'(read(first + 29'(filled), 2'd2));
+    drain();
+    expect_uncorrected_growth(previous, 4, "read of a line written back poisoned after a fill");
+
+    // line read into an open block
+    block = physical_block(REGION, opened);
+    damage_word(block, 4'd6);
+    wait_done(write(first + 29'(opened), 2'd0));
+    wait_done(read(first + 29'(opened), 2'd1));
+    flush("after a line read of an uncorrectable word into an open block");
+    check_syndromes(block, "block written back after a line read into it");
+    read_register(ERR_UNCORRECTED, previous);
+    wait_done(read(first + 29'(opened), 2'd1));
+    expect_uncorrected_growth(previous, 4, "read of a line written back poisoned after a line read");
+
+    // gap move of a block that was never written, asked for by writes to other blocks
+    block = physical_block(REGION, moving);
+    damage_word(block, 4'd5);
+    writes = (MOVE_WRITES - int'(shadow_region_writes[REGION] % MOVE_WRITES)) % MOVE_WRITES;
+    for (int i = 0; i < writes; i++)
+      void'(write(first + 29'(others[(i / 4) % others.size()]), 2'(i % 4)));
+    drain();
+    wait_moves(shadow_gap_moves);
+    flush("after the move of a block with an uncorrectable word");
+    block = physical_block(REGION, moving);
+    check_syndromes(block, "block written by a gap move");
+    read_register(ERR_UNCORRECTED, previous);
+    void'(read(first + 29'(moving), 2'd1));
+    void'(read(first + 29'(moving), 2'd0));
+    drain();
+    expect_uncorrected_growth(previous, 4, "read of a line moved poisoned");
+    wait_done(config_write(ERR_UNCORRECTED, 64'h0));
+  endtask
+
   // each test runs from its own initial block, which keeps the compiled
   // processes apart
   int running = 0;
@@ -2631,6 +2764,7 @@ module media_slice_tb;
         "media_reset_cut": running = 10;
         "abort_frame": running = 11;
         "region_size": running = 12;
+        "poisoned_line": running = 13;
         default: begin
           fail($sformatf("unknown test %s", names[n]));
           finish_run();
@@ -2711,6 +2845,12 @@ module media_slice_tb;
   initial begin
     wait (running == 12);
     test_region_size();
+    next_test();
+  end
+
+  initial begin
+    wait (running == 13);
+    test_poisoned_line();
     next_test();
   end
 

@@ -14,6 +14,8 @@ module media_top_tb;
   localparam logic [2:0] OP_CFG_WRITE = 3'd3;
   localparam int TOP_TARGET = 15;
   localparam logic [143:0] ABORT_BEAT = {8'h00, {136{1'b1}}};
+  // p1 and p0 of a word written back poisoned, against those of its data
+  localparam logic [15:0] POISON_FLIP = 16'hFF01;
 
   // register indices
   localparam int TOP_ID = 'h000;
@@ -898,7 +900,8 @@ module media_top_tb;
               aborts_seen[n]++;
               media_data_left[n] = 0;
             end else begin
-              if (encode(beat[127:0]) !== beat) fail($sformatf("media%0d write data beat %h is not a codeword", n, beat));
+              if (beat !== encode(beat[127:0]) && beat !== (encode(beat[127:0]) ^ {POISON_FLIP, 128'd0}))
+                fail($sformatf("media%0d write data beat %h is neither a codeword nor poisoned", n, beat));
               media_data_left[n]--;
             end
           end else begin
