@@ -71,7 +71,7 @@
       "+test=config",
       "+test=random +seed=1",
       "+test=pointer_restore",
-      "+test=media_reset_cut",
+      "+test=media_reset_cut+cut_read_error",
       "+test=abort_frame",
       "+test=region_size"
     ],

@@ -214,6 +214,9 @@ module media_device #(parameter int SEED = 1) (
   int inject_kind = 0;
   int inject_count = 0;
   int injected = 0;
+  int pause_after = 0;
+  int pause_cycles = 0;
+  int pause_left = 0;
 
   function automatic void set_latency(input int cycles);
     latency = cycles;
@@ -235,6 +238,12 @@ module media_device #(parameter int SEED = 1) (
   function automatic void inject_errors(input int kind, input int count);
     inject_kind = kind;
     inject_count = count;
+  endfunction
+
+  // the next read response stops for some cycles after its first beats
+  function automatic void pause_response(input int beats, input int cycles);
+    pause_after = beats;
+    pause_cycles = cycles;
   endfunction
 
   // counts
@@ -419,6 +428,7 @@ module media_device #(parameter int SEED = 1) (
       in_frame = 0;
       sending = 0;
       responses.delete();
+      pause_left = 0;
       pattern_phase = 0;
       in_valid <= 1'b0;
       in_data <= '0;
@@ -443,12 +453,20 @@ module media_device #(parameter int SEED = 1) (
         sending = 1;
         beat = 0;
       end
-      if (sending && (gap_percent == 0 || (next_random() % 100) >= gap_percent)) begin
+      if (pause_left > 0) begin
+        pause_left--;
+        in_valid <= 1'b0;
+        in_data <= '0;
+      end else if (sending && (gap_percent == 0 || (next_random() % 100) >= gap_percent)) begin
         in_valid <= 1'b1;
         in_data <= response_beat(current, beat);
         beat++;
         if (beat == beats_of(current.command))
           sending = 0;
+        else if (pause_after > 0 && beat == pause_after && current.command != 3'(BLOCK_WRITE)) begin
+          pause_left = pause_cycles;
+          pause_after = 0;
+        end
       end else begin
         in_valid <= 1'b0;
         in_data <= {next_random(), next_random(), next_random(), next_random(), next_random()};

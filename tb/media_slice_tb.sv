@@ -35,6 +35,7 @@ module media_slice_tb;
   localparam logic [63:0] SLICE_ID_VALUE = 64'h4D530001;
 
   localparam int MEDIA_BLOCK_READ = 1;
+  localparam int MEDIA_LINE_READ = 2;
   localparam int MEDIA_TABLE_READ = 4;
   localparam int MEDIA_BLOCK_WRITE = 3;
 
@@ -2705,6 +2706,80 @@ module media_slice_tb;
     wait_done(config_write(ERR_UNCORRECTED, 64'h0));
   endtask
 
+  // media reset in a read response
+  task automatic wait_first_beat(input int command);
+    for (int waited = 0; waited < 4000; waited++) begin
+      @(negedge media_clk);
+      if (media_in_valid === 1'b1 && u_media.beat == 1 && u_media.current.command == 3'(command))
+        return;
+    end
+    fail($sformatf("no response to command %0d began", command));
+  endtask
+
+  task automatic cut_response();
+    cycles(8);
+    media_rst_n = 1'b0;
+    #6ns;
+    media_rst_n = 1'b1;
+  endtask
+
+  // A media reset cuts a read response whose first beat took two symbol
+  // errors on the channel, and the response received again is clean. The
+  // errors of the cut beat must reach neither the read nor the block.
+  task automatic test_cut_read_error();
+    localparam int REGION = 5;
+    logic [28:0] first;
+    logic [31:0] block;
+    int unsigned number;
+
+    first = 29'h2600;
+    u_media.set_latency(24);
+    setup_slice(32'h0000_0C00, 16'hFFFF);
+    define_region(REGION, 32'h0000_C000, 28'd64);
+    for (int i = 0; i < 8; i++)
+      map_block(first + 29'(i), REGION, 28'(i));
+    warm(first, 8);
+    wait_media_idle();
+
+    // line read of a closed block
+    u_media.inject_errors(2, 1);
+    u_media.pause_response(1, 24);
+    number = read(first + 29'd1, 2'd2);
+    wait_first_beat(MEDIA_LINE_READ);
+    cut_response();
+    wait_done(number);
+    wait_done(read(first + 29'd1, 2'd2));
+
+    // line read into an open block, then a read of that line from its slot
+    block = physical_block(REGION, 28'd5);
+    wait_done(write(first + 29'd5, 2'd0));
+    wait_media_idle();
+    u_media.inject_errors(2, 1);
+    u_media.pause_response(1, 24);
+    number = read(first + 29'd5, 2'd2);
+    wait_first_beat(MEDIA_LINE_READ);
+    cut_response();
+    wait_done(number);
+    wait_done(read(first + 29'd5, 2'd2));
+    flush("after a line read into an open block cut by a media reset");
+    check_syndromes(block, "block written back after a line read cut by a media reset");
+
+    // fill started by the idle limit, with a read of an absent line waiting for it
+    wait_done(config_write(IDLE_LIMIT, 64'd40));
+    wait_media_idle();
+    block = physical_block(REGION, 28'd3);
+    u_media.inject_errors(2, 1);
+    u_media.pause_response(1, 24);
+    wait_done(write(first + 29'd3, 2'd1));
+    wait_first_beat(MEDIA_BLOCK_READ);
+    number = read(first + 29'd3, 2'd0);
+    cut_response();
+    wait_done(number);
+    flush("after a fill cut by a media reset");
+    check_syndromes(block, "block filled again after a media reset");
+    wait_done(read(first + 29'd3, 2'd0));
+  endtask
+
   // each test runs from its own initial block, which keeps the compiled
   // processes apart
   int running = 0;
@@ -2765,6 +2840,7 @@ module media_slice_tb;
         "abort_frame": running = 11;
         "region_size": running = 12;
         "poisoned_line": running = 13;
+        "cut_read_error": running = 14;
         default: begin
           fail($sformatf("unknown test %s", names[n]));
           finish_run();
@@ -2851,6 +2927,12 @@ module media_slice_tb;
   initial begin
     wait (running == 13);
     test_poisoned_line();
+    next_test();
+  end
+
+  initial begin
+    wait (running == 14);
+    test_cut_read_error();
     next_test();
   end
 
