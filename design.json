@@ -142,7 +142,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=misses",
+      "+test=misses+table_base_sweep",
       "+test=interleave",
       "+test=config",
       "+test=errors",

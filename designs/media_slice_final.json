@@ -70,7 +70,7 @@
       "+test=core_reset",
       "+test=media_reset",
       "+test=table_ecc+poisoned_line",
-      "+test=config+randomizer_map",
+      "+test=config+randomizer_map+table_base_sweep",
       "+test=random +seed=1",
       "+test=pointer_restore",
       "+test=media_reset_cut+cut_read_error",

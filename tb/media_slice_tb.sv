@@ -506,12 +506,17 @@ module media_slice_tb;
     void'(book.add(ORDER_TABLE, 3'd0, 4'b0, block, 2'd0, 12'h0, 64'({valid, 3'(region), offset}), 0));
   endfunction
 
-  function automatic void map_entry(input logic [28:0] local_block, input logic [31:0] entry);
+  function automatic void map_entry_in(input logic [31:0] table_base, input logic [28:0] local_block,
+                                      input logic [31:0] entry);
     logic [31:0] block;
-    u_media.preload_entry(shadow_table_base, local_block, entry);
-    block = shadow_table_base + 32'(local_block[28:6]);
+    u_media.preload_entry(table_base, local_block, entry);
+    block = table_base + 32'(local_block[28:6]);
     for (int k = 0; k < 16; k++)
       shadow.poke(block, 4'(k), u_media.peek(block, 4'(k)));
+  endfunction
+
+  function automatic void map_entry(input logic [28:0] local_block, input logic [31:0] entry);
+    map_entry_in(shadow_table_base, local_block, entry);
   endfunction
 
   function automatic logic [33:0] line_address(input logic [28:0] local_block, input logic [1:0] line);
@@ -2780,6 +2785,57 @@ module media_slice_tb;
     wait_done(read(first + 29'd3, 2'd0));
   endtask
 
+  // A request right behind a TABLE_BASE write is looked up after the sweep,
+  // so its entry is read from media once and stays in the cache.
+  task automatic test_table_base_sweep();
+    localparam int REGION = 3;
+    localparam logic [31:0] TABLE_AT = 32'h0000_0D00;
+    localparam logic [31:0] OTHER_TABLE = 32'h0000_0D80;
+    logic [28:0] first;
+    logic [28:0] block;
+    int unsigned base_write;
+    int unsigned number;
+    int frames;
+
+    first = 29'h2800;
+    u_media.set_latency(24);
+    setup_slice(TABLE_AT, 16'd64);
+    define_region(REGION, 32'h0000_D000, 28'd64);
+    for (int i = 0; i < 3; i++) begin
+      map_block(first + 29'(i), REGION, 28'(i));
+      map_entry_in(OTHER_TABLE, first + 29'(i), {1'b1, 3'(REGION), 28'(8 + i)});
+    end
+    drain();
+    wait_done(config_write(TABLE_MISSES, 64'h0));
+
+    // the request follows on the next spine cycle, then one and two cycles later
+    for (int spacing = 0; spacing < 3; spacing++) begin
+      block = first + 29'(spacing);
+      wait_done(read(block, 2'd3));
+      frames = u_media.frame_count(MEDIA_TABLE_READ);
+      hold_sends = 1'b1;
+      base_write = config_write(TABLE_BASE, 64'(spacing == 1 ? OTHER_TABLE : TABLE_AT));
+      number = read(block, 2'(spacing), spacing);
+      cycles(1);
+      hold_sends = 1'b0;
+      wait_done(base_write);
+      while (cycle < sent_cycle[base_write] + SWEEP_CYCLES - 40 && u_media.frame_count(MEDIA_TABLE_READ) == frames)
+        @(posedge core_clk);
+      if (u_media.frame_count(MEDIA_TABLE_READ) != frames)
+        fail($sformatf("table read taken by media %0d cycles after a TABLE_BASE write, during its sweep (%0d idle cycles between them)",
+                       cycle - sent_cycle[base_write], spacing));
+      wait_done(number);
+      while (cycle < sent_cycle[base_write] + SWEEP_CYCLES + 40)
+        @(posedge core_clk);
+      wait_done(read(block, 2'(spacing + 1)));
+      if (u_media.frame_count(MEDIA_TABLE_READ) - frames != 1)
+        fail($sformatf("%0d table reads of one block's entry with %0d idle cycles after a TABLE_BASE write, expected 1",
+                       u_media.frame_count(MEDIA_TABLE_READ) - frames, spacing));
+      expect_register(TABLE_MISSES, 64'hFFFF_FFFF, 64'(shadow_table_misses),
+                      $sformatf("table misses with %0d idle cycles between a TABLE_BASE write and a read", spacing));
+    end
+  endtask
+
   // each test runs from its own initial block, which keeps the compiled
   // processes apart
   int running = 0;
@@ -2841,6 +2897,7 @@ module media_slice_tb;
         "region_size": running = 12;
         "poisoned_line": running = 13;
         "cut_read_error": running = 14;
+        "table_base_sweep": running = 15;
         default: begin
           fail($sformatf("unknown test %s", names[n]));
           finish_run();
@@ -2933,6 +2990,12 @@ module media_slice_tb;
   initial begin
     wait (running == 14);
     test_cut_read_error();
+    next_test();
+  end
+
+  initial begin
+    wait (running == 15);
+    test_table_base_sweep();
     next_test();
   end
 

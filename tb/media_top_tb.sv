@@ -1649,6 +1649,27 @@ module media_top_tb;
     if (misses < 24) fail($sformatf("slice 0 counted %0d table misses for 24 new blocks", misses));
   endtask
 
+  // A read right behind a TABLE_BASE write, sent 0, 1 and 2 cycles after it
+  // on the host port, is looked up after the sweep, so that a later read of
+  // the block hits and the slice counts one miss.
+  task automatic test_table_base_sweep();
+    logic [28:0] b;
+    int s;
+    s = 2;
+    for (int spacing = 0; spacing < 3; spacing++) begin
+      b = random_main_block();
+      wait_done(issue_read(s, b, 0));
+      config_write(s, TABLE_MISSES, 64'd0);
+      void'(issue_config_write(s, TABLE_BASE, 64'(table_base_value(s))));
+      void'(issue_read(s, b, 1, spacing));
+      quiesce();
+      idle(300);
+      wait_done(issue_read(s, b, 2));
+      config_check(s, TABLE_MISSES, 64'd1);
+    end
+    quiesce();
+  endtask
+
   // One request to each slice at a time, so that every frame on a channel
   // belongs to the block that was sent to that slice.
   task automatic check_frames(logic [28:0] blocks [SLICES], int lines [SLICES], bit write);
@@ -2395,6 +2416,7 @@ module media_top_tb;
         "core_reset": test_core_reset();
         "media_reset": test_media_reset();
         "random": test_random();
+        "table_base_sweep": test_table_base_sweep();
         default: fail($sformatf("unknown test %s", names[n]));
       endcase
     end
