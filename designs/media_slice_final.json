@@ -66,7 +66,7 @@
     "plusargs": [
       "+test=workload",
       "+test=ordering",
-      "+test=gap",
+      "+test=gap+move_backlog",
       "+test=core_reset",
       "+test=media_reset",
       "+test=table_ecc+poisoned_line",

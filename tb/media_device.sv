@@ -211,6 +211,7 @@ module media_device #(parameter int SEED = 1) (
   logic [15:0] ready_pattern = 16'hFFFF;
   int ready_percent = 100;
   int gap_percent = 0;
+  int latency_spread = 0;
   int inject_kind = 0;
   int inject_count = 0;
   int injected = 0;
@@ -220,6 +221,13 @@ module media_device #(parameter int SEED = 1) (
 
   function automatic void set_latency(input int cycles);
     latency = cycles;
+    latency_spread = 0;
+  endfunction
+
+  // each response due from low to high cycles after its frame ends
+  function automatic void set_latency_range(input int low, input int high);
+    latency = low;
+    latency_spread = high - low;
   endfunction
 
   function automatic void set_ready_pattern(input logic [15:0] pattern);
@@ -308,6 +316,12 @@ module media_device #(parameter int SEED = 1) (
     return !in_frame && !sending && responses.size() == 0;
   endfunction
 
+  function automatic int unsigned due_cycle();
+    if (latency_spread > 0)
+      return cycle + latency + next_random() % (latency_spread + 1);
+    return cycle + latency;
+  endfunction
+
   function automatic void take_header(input logic [143:0] header);
     response_t response;
     logic [3:0] command;
@@ -326,7 +340,7 @@ module media_device #(parameter int SEED = 1) (
     response = '0;
     response.header = header[39:0];
     response.command = command[2:0];
-    response.due = cycle + latency;
+    response.due = due_cycle();
     headers[command[2:0]]++;
     case (command)
       BLOCK_READ: begin
@@ -390,7 +404,7 @@ module media_device #(parameter int SEED = 1) (
       response = '0;
       response.header = {frame_block, 8'(BLOCK_WRITE)};
       response.command = 3'(BLOCK_WRITE);
-      response.due = cycle + latency;
+      response.due = due_cycle();
       responses.push_back(response);
       frames[BLOCK_WRITE]++;
       in_frame = 0;

@@ -2836,6 +2836,61 @@ module media_slice_tb;
     end
   endtask
 
+  // Sustained block writes to one region with slow media responses ask for
+  // a gap move every 64 writes, faster than moves can run. Every move asked
+  // for must run.
+  task automatic wait_no_move(input string when);
+    logic [63:0] value;
+    value = '1;
+    for (int waited = 0; waited < 20000 && value[8]; waited += 20) begin
+      read_register(STATUS, value);
+      if (value[8])
+        cycles(20);
+    end
+    if (value[8])
+      fail($sformatf("%s: STATUS bit 8 still high", when));
+  endtask
+
+  task automatic move_backlog(input logic [28:0] first, input int region, input int writes, input int low,
+                              input int high);
+    string when;
+    when = $sformatf("%0d writes with responses %0d to %0d media cycles late", writes, low, high);
+    wait_done(config_write(GAP_MOVES, 64'h0));
+    u_media.set_latency_range(low, high);
+    for (int i = 0; i < writes; i++) begin
+      void'(write(first + 29'((i / 4) % 16), 2'(i % 4)));
+      while (book.orders.size() > 8)
+        @(posedge core_clk);
+    end
+    wait_done(config_write(FLUSH, 64'h0), 40000);
+    wait_no_move(when);
+    u_media.set_latency(24);
+    service(CHECK_MEDIA, when);
+    service(SNAPSHOT);
+    expect_register(GAP_MOVES, 64'hFFFF_FFFF, 64'(shadow_gap_moves), when);
+    expect_register(REGION_START + 12'(region), 64'h0FFF_FFFF, 64'(shadow_region_start[region]), when);
+    expect_register(REGION_GAP + 12'(region), 64'h0FFF_FFFF, 64'(shadow_region_gap[region]), when);
+  endtask
+
+  task automatic test_move_backlog();
+    localparam int REGION = 6;
+    localparam logic [31:0] BASE = 32'h1000_0000;
+    localparam logic [27:0] SIZE = 28'h800_0000;
+    logic [28:0] first;
+
+    first = 29'h2A00;
+    setup_slice(32'h0000_0E00, 16'd256);
+    define_region(REGION, BASE, SIZE);
+    for (int i = 0; i < 16; i++)
+      map_block(first + 29'(i), REGION, 28'(i));
+    warm(first, 16);
+    move_backlog(first, REGION, 2048, 250, 350);
+
+    // a new size sets the pointers and the write count back
+    define_region(REGION, BASE, SIZE);
+    move_backlog(first, REGION, 1024, 80, 120);
+  endtask
+
   // each test runs from its own initial block, which keeps the compiled
   // processes apart
   int running = 0;
@@ -2898,6 +2953,7 @@ module media_slice_tb;
         "poisoned_line": running = 13;
         "cut_read_error": running = 14;
         "table_base_sweep": running = 15;
+        "move_backlog": running = 16;
         default: begin
           fail($sformatf("unknown test %s", names[n]));
           finish_run();
@@ -2996,6 +3052,12 @@ module media_slice_tb;
   initial begin
     wait (running == 15);
     test_table_base_sweep();
+    next_test();
+  end
+
+  initial begin
+    wait (running == 16);
+    test_move_backlog();
     next_test();
   end
 
