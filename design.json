@@ -146,7 +146,7 @@
       "+test=interleave",
       "+test=config",
       "+test=errors",
-      "+test=credits",
+      "+test=credits+credit_after_reset",
       "+test=ordering",
       "+test=core_reset_flush",
       "+test=core_reset",

@@ -148,7 +148,7 @@
       "+test=interleave",
       "+test=config+keys+sizes",
       "+test=errors",
-      "+test=credits",
+      "+test=credits+credit_after_reset",
       "+test=ordering",
       "+test=core_reset_flush",
       "+test=core_reset",

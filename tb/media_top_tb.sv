@@ -618,6 +618,7 @@ module media_top_tb;
   bit credit_enable = 1'b1;
   bit credit_open = 1'b0;
   int credit_extra = 0;
+  int credits_in_reset = 0;
   int credits_sent = 0;
   int credits_seen = 0;
   int completions_started = 0;
@@ -653,6 +654,10 @@ module media_top_tb;
       host_cpl_ready = chance(cpl_ready_percent);
       if (!core_rst_n) begin
         host_req_valid = 1'b0;
+        if (credits_in_reset > 0) begin
+          host_cpl_credit = 1'b1;
+          credits_in_reset--;
+        end
         continue;
       end
       if (credit_extra > 0) begin
@@ -2310,6 +2315,41 @@ module media_top_tb;
     $display("core reset cut %0d block write frames", aborts);
   endtask
 
+  // A completion credit sampled at the first rising edge of core_clk after
+  // the core reset ends is the only credit given out of reset, so the read
+  // of TOP_ID after the sweep completes only if that credit was counted. A
+  // top register read passes host_rx, cfg_top and host_tx alone and
+  // completes about 7 cycles after it is queued, well inside the limit.
+  // Credits given in the first cycles of the reset must not be counted.
+  localparam int TOP_READ_LIMIT = 100;
+
+  task automatic test_credit_after_reset();
+    int tag;
+    longint issued;
+    flush_all();
+    quiesce();
+    wait_moves_done();
+    credit_enable = 1'b0;
+    credits_in_reset = 4;
+    assert_core_reset();
+    release_core_reset();
+    credit_extra = 1;
+    idle(300);
+    tag = issue_config_read(TOP_TARGET, TOP_ID, 64'h4D45_0008, '1);
+    issued = cycle;
+    while (!done.exists(tag) && cycle - issued < TOP_READ_LIMIT) @(posedge core_clk);
+    if (!done.exists(tag))
+      fail($sformatf("no completion of a TOP_ID read within %0d cycles, with %0d credit given at the first edge after the core reset and %0d seen",
+                     TOP_READ_LIMIT, credits_sent, credits_seen));
+    $display("TOP_ID read completed %0d cycles after it was queued", cycle - issued);
+    done.delete(tag);
+    give_credits(2);
+    idle(4);
+    config_check(TOP_TARGET, CPL_CREDITS, 64'(credits_seen - completions_started));
+    credit_enable = 1'b1;
+    configure_slices(1'b1);
+  endtask
+
   task automatic test_media_reset();
     traffic_t mix;
     logic [63:0] value;
@@ -2416,6 +2456,7 @@ module media_top_tb;
         "core_reset": test_core_reset();
         "media_reset": test_media_reset();
         "random": test_random();
+        "credit_after_reset": test_credit_after_reset();
         "table_base_sweep": test_table_base_sweep();
         default: fail($sformatf("unknown test %s", names[n]));
       endcase
