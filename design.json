@@ -142,11 +142,11 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=misses",
+      "+test=misses+table_base_sweep",
       "+test=interleave",
       "+test=config",
       "+test=errors",
-      "+test=credits",
+      "+test=credits+credit_after_reset",
       "+test=ordering",
       "+test=core_reset_flush",
       "+test=core_reset",

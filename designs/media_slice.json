@@ -64,14 +64,14 @@
     "plusargs": [
       "+test=workload",
       "+test=ordering",
-      "+test=gap",
+      "+test=gap+move_backlog",
       "+test=core_reset",
       "+test=media_reset",
-      "+test=table_ecc",
-      "+test=config",
+      "+test=table_ecc+poisoned_line",
+      "+test=config+table_base_sweep",
       "+test=random +seed=1",
       "+test=pointer_restore",
-      "+test=media_reset_cut",
+      "+test=media_reset_cut+cut_read_error",
       "+test=abort_frame",
       "+test=region_size"
     ],

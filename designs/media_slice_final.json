@@ -66,14 +66,14 @@
     "plusargs": [
       "+test=workload",
       "+test=ordering",
-      "+test=gap",
+      "+test=gap+move_backlog",
       "+test=core_reset",
       "+test=media_reset",
-      "+test=table_ecc",
-      "+test=config+randomizer_map",
+      "+test=table_ecc+poisoned_line",
+      "+test=config+randomizer_map+table_base_sweep",
       "+test=random +seed=1",
       "+test=pointer_restore",
-      "+test=media_reset_cut",
+      "+test=media_reset_cut+cut_read_error",
       "+test=abort_frame",
       "+test=region_size"
     ],

@@ -144,11 +144,11 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=misses",
+      "+test=misses+table_base_sweep",
       "+test=interleave",
       "+test=config+keys+sizes",
       "+test=errors",
-      "+test=credits",
+      "+test=credits+credit_after_reset",
       "+test=ordering",
       "+test=core_reset_flush",
       "+test=core_reset",

@@ -35,6 +35,7 @@ module media_slice_tb;
   localparam logic [63:0] SLICE_ID_VALUE = 64'h4D530001;
 
   localparam int MEDIA_BLOCK_READ = 1;
+  localparam int MEDIA_LINE_READ = 2;
   localparam int MEDIA_TABLE_READ = 4;
   localparam int MEDIA_BLOCK_WRITE = 3;
 
@@ -180,6 +181,9 @@ module media_slice_tb;
   logic [15:0]  shadow_err_uncorrected = '0;
   bit           shadow_touched [bit [30:0]];
 
+  // lines that media holds with an uncorrectable word, by {block, line}
+  bit           shadow_poisoned [bit [33:0]];
+
   // table cache: way valid and tag by set, the replacement counter and the misses
   logic [21:0]  shadow_ways [256][4];
   logic [1:0]   shadow_replace = '0;
@@ -242,6 +246,7 @@ module media_slice_tb;
   function automatic void model_set_line(input logic [31:0] block, input logic [1:0] line, input logic [511:0] value);
     logged_t entry;
     shadow.set_line(block, line, value);
+    shadow_poisoned.delete({block, line});
     entry.key = {block, line};
     entry.value = value;
     write_log.push_back(entry);
@@ -262,16 +267,28 @@ module media_slice_tb;
     return shadow_region_base[region] + 32'(position);
   endfunction
 
+  // a move carries the block's uncorrectable words along
+  function automatic void move_poison(input logic [31:0] source, input logic [31:0] target);
+    for (int line = 0; line < 4; line++) begin
+      if (shadow_poisoned.exists({source, 2'(line)}))
+        shadow_poisoned[{target, 2'(line)}] = 1'b1;
+      else
+        shadow_poisoned.delete({target, 2'(line)});
+    end
+  endfunction
+
   function automatic void model_move(input int region);
     logic [31:0] base;
     base = shadow_region_base[region];
     if (shadow_region_gap[region] != 0) begin
       for (int k = 0; k < 16; k++)
         shadow.poke(base + 32'(shadow_region_gap[region]), 4'(k), shadow.peek(base + 32'(shadow_region_gap[region]) - 1, 4'(k)));
+      move_poison(base + 32'(shadow_region_gap[region]) - 1, base + 32'(shadow_region_gap[region]));
       shadow_region_gap[region]--;
     end else begin
       for (int k = 0; k < 16; k++)
         shadow.poke(base, 4'(k), shadow.peek(base + 32'(shadow_region_size[region]), 4'(k)));
+      move_poison(base + 32'(shadow_region_size[region]), base);
       shadow_region_gap[region] = shadow_region_size[region];
       shadow_region_start[region] = 28'((64'(shadow_region_start[region]) + 1) % 64'(shadow_region_size[region]));
     end
@@ -381,6 +398,8 @@ module media_slice_tb;
     if (opcode == READ) begin
       expected = model_line(block, addr[1:0]);
       check_data = 1'b1;
+      if (shadow_poisoned.exists({block, addr[1:0]}))
+        status = DATA_ERROR;
       return;
     end
     model_set_line(block, addr[1:0], data);
@@ -487,12 +506,17 @@ module media_slice_tb;
     void'(book.add(ORDER_TABLE, 3'd0, 4'b0, block, 2'd0, 12'h0, 64'({valid, 3'(region), offset}), 0));
   endfunction
 
-  function automatic void map_entry(input logic [28:0] local_block, input logic [31:0] entry);
+  function automatic void map_entry_in(input logic [31:0] table_base, input logic [28:0] local_block,
+                                      input logic [31:0] entry);
     logic [31:0] block;
-    u_media.preload_entry(shadow_table_base, local_block, entry);
-    block = shadow_table_base + 32'(local_block[28:6]);
+    u_media.preload_entry(table_base, local_block, entry);
+    block = table_base + 32'(local_block[28:6]);
     for (int k = 0; k < 16; k++)
       shadow.poke(block, 4'(k), u_media.peek(block, 4'(k)));
+  endfunction
+
+  function automatic void map_entry(input logic [28:0] local_block, input logic [31:0] entry);
+    map_entry_in(shadow_table_base, local_block, entry);
   endfunction
 
   function automatic logic [33:0] line_address(input logic [28:0] local_block, input logic [1:0] line);
@@ -2572,6 +2596,301 @@ module media_slice_tb;
     drain();
   endtask
 
+  // uncorrectable words stored in media
+
+  localparam logic [15:0] POISON_SYNDROME = 16'hFF01;
+
+  function automatic void damage_word(input logic [31:0] block, input logic [3:0] word);
+    logic [143:0] mask;
+    mask = u_media.uncorrectable_mask();
+    u_media.damage_word(block, word, mask);
+    shadow.poke(block, word, shadow.peek(block, word) ^ mask[127:0]);
+    shadow_poisoned[{block, word[3:2]}] = 1'b1;
+  endfunction
+
+  // after the slice has written the block, the words of each line that the
+  // model holds as uncorrectable carry the poison syndrome, and all others
+  // are codewords
+  function automatic void check_syndromes(input logic [31:0] block, input string when);
+    logic [15:0] expected;
+    logic [15:0] held;
+    string first;
+    int wrong;
+    wrong = 0;
+    for (int k = 0; k < 16; k++) begin
+      expected = shadow_poisoned.exists({block, 2'(k / 4)}) ? POISON_SYNDROME : 16'h0000;
+      held = u_media.syndrome_of(block, 4'(k));
+      if (held != expected) begin
+        if (wrong == 0)
+          first = $sformatf("first word %0d with %h, expected %h", k, held, expected);
+        wrong++;
+      end
+    end
+    if (wrong != 0)
+      fail($sformatf("%s: %0d words of media block %h stored with the wrong syndrome, %s", when, wrong, block, first));
+  endfunction
+
+  task automatic expect_uncorrected_growth(input logic [63:0] previous, input int growth, input string what);
+    logic [63:0] after;
+    read_register(ERR_UNCORRECTED, after);
+    if (after[15:0] != previous[15:0] + 16'(growth))
+      fail($sformatf("%s: ERR_UNCORRECTED grew by %0d, expected %0d", what, after[15:0] - previous[15:0], growth));
+  endtask
+
+  // A line that entered its block slot with an uncorrectable word, through a
+  // fill, a line read into an open block or a gap move, is written back with
+  // the poison syndrome in each of its words, and reads with status 1 later.
+  // A line that the host wrote over is written back clean.
+  task automatic test_poisoned_line();
+    localparam int REGION = 7;
+    logic [28:0] first;
+    logic [27:0] moving;
+    logic [27:0] filled;
+    logic [27:0] opened;
+    logic [27:0] others [$];
+    logic [31:0] block;
+    logic [63:0] previous;
+    int writes;
+
+    first = 29'h2400;
+    u_media.set_latency(24);
+    setup_slice(32'h0000_0B00, 16'hFFFF);
+    void'(config_write(GAP_MOVES, 64'h0));
+    define_region(REGION, 32'h0000_B000, 28'd16);
+    for (int i = 0; i < 16; i++)
+      map_block(first + 29'(i), REGION, 28'(i));
+    warm(first, 16);
+    wait_media_idle();
+    moving = moving_offset(REGION);
+    filled = 28'((moving + 28'd1) % 28'd16);
+    opened = 28'((moving + 28'd2) % 28'd16);
+    for (int i = 3; i < 16; i++)
+      others.push_back(28'((moving + 28'(i)) % 28'd16));
+
+    // fill: line 1 absent and damaged, line 2 damaged and written by the host
+    block = physical_block(REGION, filled);
+    damage_word(block, 4'd5);
+    damage_word(block, 4'd9);
+    void'(write(first + 29'(filled), 2'd0));
+    void'(write(first + 29'(filled), 2'd2));
+    flush("after a fill that read an uncorrectable word");
+    check_syndromes(block, "block written back after its fill");
+    read_register(ERR_UNCORRECTED, previous);
+    void'(read(first + 29'(filled), 2'd1));
+    void'(read(first + 29'(filled), 2'd2));
+    drain();
+    expect_uncorrected_growth(previous, 4, "read of a line written back poisoned after a fill");
+
+    // line read into an open block
+    block = physical_block(REGION, opened);
+    damage_word(block, 4'd6);
+    wait_done(write(first + 29'(opened), 2'd0));
+    wait_done(read(first + 29'(opened), 2'd1));
+    flush("after a line read of an uncorrectable word into an open block");
+    check_syndromes(block, "block written back after a line read into it");
+    read_register(ERR_UNCORRECTED, previous);
+    wait_done(read(first + 29'(opened), 2'd1));
+    expect_uncorrected_growth(previous, 4, "read of a line written back poisoned after a line read");
+
+    // gap move of a block that was never written, asked for by writes to other blocks
+    block = physical_block(REGION, moving);
+    damage_word(block, 4'd5);
+    writes = (MOVE_WRITES - int'(shadow_region_writes[REGION] % MOVE_WRITES)) % MOVE_WRITES;
+    for (int i = 0; i < writes; i++)
+      void'(write(first + 29'(others[(i / 4) % others.size()]), 2'(i % 4)));
+    drain();
+    wait_moves(shadow_gap_moves);
+    flush("after the move of a block with an uncorrectable word");
+    block = physical_block(REGION, moving);
+    check_syndromes(block, "block written by a gap move");
+    read_register(ERR_UNCORRECTED, previous);
+    void'(read(first + 29'(moving), 2'd1));
+    void'(read(first + 29'(moving), 2'd0));
+    drain();
+    expect_uncorrected_growth(previous, 4, "read of a line moved poisoned");
+    wait_done(config_write(ERR_UNCORRECTED, 64'h0));
+  endtask
+
+  // media reset in a read response
+  task automatic wait_first_beat(input int command);
+    for (int waited = 0; waited < 4000; waited++) begin
+      @(negedge media_clk);
+      if (media_in_valid === 1'b1 && u_media.beat == 1 && u_media.current.command == 3'(command))
+        return;
+    end
+    fail($sformatf("no response to command %0d began", command));
+  endtask
+
+  task automatic cut_response();
+    cycles(8);
+    media_rst_n = 1'b0;
+    #6ns;
+    media_rst_n = 1'b1;
+  endtask
+
+  // A media reset cuts a read response whose first beat took two symbol
+  // errors on the channel, and the response received again is clean. The
+  // errors of the cut beat must reach neither the read nor the block.
+  task automatic test_cut_read_error();
+    localparam int REGION = 5;
+    logic [28:0] first;
+    logic [31:0] block;
+    int unsigned number;
+
+    first = 29'h2600;
+    u_media.set_latency(24);
+    setup_slice(32'h0000_0C00, 16'hFFFF);
+    define_region(REGION, 32'h0000_C000, 28'd64);
+    for (int i = 0; i < 8; i++)
+      map_block(first + 29'(i), REGION, 28'(i));
+    warm(first, 8);
+    wait_media_idle();
+
+    // line read of a closed block
+    u_media.inject_errors(2, 1);
+    u_media.pause_response(1, 24);
+    number = read(first + 29'd1, 2'd2);
+    wait_first_beat(MEDIA_LINE_READ);
+    cut_response();
+    wait_done(number);
+    wait_done(read(first + 29'd1, 2'd2));
+
+    // line read into an open block, then a read of that line from its slot
+    block = physical_block(REGION, 28'd5);
+    wait_done(write(first + 29'd5, 2'd0));
+    wait_media_idle();
+    u_media.inject_errors(2, 1);
+    u_media.pause_response(1, 24);
+    number = read(first + 29'd5, 2'd2);
+    wait_first_beat(MEDIA_LINE_READ);
+    cut_response();
+    wait_done(number);
+    wait_done(read(first + 29'd5, 2'd2));
+    flush("after a line read into an open block cut by a media reset");
+    check_syndromes(block, "block written back after a line read cut by a media reset");
+
+    // fill started by the idle limit, with a read of an absent line waiting for it
+    wait_done(config_write(IDLE_LIMIT, 64'd40));
+    wait_media_idle();
+    block = physical_block(REGION, 28'd3);
+    u_media.inject_errors(2, 1);
+    u_media.pause_response(1, 24);
+    wait_done(write(first + 29'd3, 2'd1));
+    wait_first_beat(MEDIA_BLOCK_READ);
+    number = read(first + 29'd3, 2'd0);
+    cut_response();
+    wait_done(number);
+    flush("after a fill cut by a media reset");
+    check_syndromes(block, "block filled again after a media reset");
+    wait_done(read(first + 29'd3, 2'd0));
+  endtask
+
+  // A request right behind a TABLE_BASE write is looked up after the sweep,
+  // so its entry is read from media once and stays in the cache.
+  task automatic test_table_base_sweep();
+    localparam int REGION = 3;
+    localparam logic [31:0] TABLE_AT = 32'h0000_0D00;
+    localparam logic [31:0] OTHER_TABLE = 32'h0000_0D80;
+    logic [28:0] first;
+    logic [28:0] block;
+    int unsigned base_write;
+    int unsigned number;
+    int frames;
+
+    first = 29'h2800;
+    u_media.set_latency(24);
+    setup_slice(TABLE_AT, 16'd64);
+    define_region(REGION, 32'h0000_D000, 28'd64);
+    for (int i = 0; i < 3; i++) begin
+      map_block(first + 29'(i), REGION, 28'(i));
+      map_entry_in(OTHER_TABLE, first + 29'(i), {1'b1, 3'(REGION), 28'(8 + i)});
+    end
+    drain();
+    wait_done(config_write(TABLE_MISSES, 64'h0));
+
+    // the request follows on the next spine cycle, then one and two cycles later
+    for (int spacing = 0; spacing < 3; spacing++) begin
+      block = first + 29'(spacing);
+      wait_done(read(block, 2'd3));
+      frames = u_media.frame_count(MEDIA_TABLE_READ);
+      hold_sends = 1'b1;
+      base_write = config_write(TABLE_BASE, 64'(spacing == 1 ? OTHER_TABLE : TABLE_AT));
+      number = read(block, 2'(spacing), spacing);
+      cycles(1);
+      hold_sends = 1'b0;
+      wait_done(base_write);
+      while (cycle < sent_cycle[base_write] + SWEEP_CYCLES - 40 && u_media.frame_count(MEDIA_TABLE_READ) == frames)
+        @(posedge core_clk);
+      if (u_media.frame_count(MEDIA_TABLE_READ) != frames)
+        fail($sformatf("table read taken by media %0d cycles after a TABLE_BASE write, during its sweep (%0d idle cycles between them)",
+                       cycle - sent_cycle[base_write], spacing));
+      wait_done(number);
+      while (cycle < sent_cycle[base_write] + SWEEP_CYCLES + 40)
+        @(posedge core_clk);
+      wait_done(read(block, 2'(spacing + 1)));
+      if (u_media.frame_count(MEDIA_TABLE_READ) - frames != 1)
+        fail($sformatf("%0d table reads of one block's entry with %0d idle cycles after a TABLE_BASE write, expected 1",
+                       u_media.frame_count(MEDIA_TABLE_READ) - frames, spacing));
+      expect_register(TABLE_MISSES, 64'hFFFF_FFFF, 64'(shadow_table_misses),
+                      $sformatf("table misses with %0d idle cycles between a TABLE_BASE write and a read", spacing));
+    end
+  endtask
+
+  // Sustained block writes to one region with slow media responses ask for
+  // a gap move every 64 writes, faster than moves can run. Every move asked
+  // for must run.
+  task automatic wait_no_move(input string when);
+    logic [63:0] value;
+    value = '1;
+    for (int waited = 0; waited < 20000 && value[8]; waited += 20) begin
+      read_register(STATUS, value);
+      if (value[8])
+        cycles(20);
+    end
+    if (value[8])
+      fail($sformatf("%s: STATUS bit 8 still high", when));
+  endtask
+
+  task automatic move_backlog(input logic [28:0] first, input int region, input int writes, input int low,
+                              input int high);
+    string when;
+    when = $sformatf("%0d writes with responses %0d to %0d media cycles late", writes, low, high);
+    wait_done(config_write(GAP_MOVES, 64'h0));
+    u_media.set_latency_range(low, high);
+    for (int i = 0; i < writes; i++) begin
+      void'(write(first + 29'((i / 4) % 16), 2'(i % 4)));
+      while (book.orders.size() > 8)
+        @(posedge core_clk);
+    end
+    wait_done(config_write(FLUSH, 64'h0), 40000);
+    wait_no_move(when);
+    u_media.set_latency(24);
+    service(CHECK_MEDIA, when);
+    service(SNAPSHOT);
+    expect_register(GAP_MOVES, 64'hFFFF_FFFF, 64'(shadow_gap_moves), when);
+    expect_register(REGION_START + 12'(region), 64'h0FFF_FFFF, 64'(shadow_region_start[region]), when);
+    expect_register(REGION_GAP + 12'(region), 64'h0FFF_FFFF, 64'(shadow_region_gap[region]), when);
+  endtask
+
+  task automatic test_move_backlog();
+    localparam int REGION = 6;
+    localparam logic [31:0] BASE = 32'h1000_0000;
+    localparam logic [27:0] SIZE = 28'h800_0000;
+    logic [28:0] first;
+
+    first = 29'h2A00;
+    setup_slice(32'h0000_0E00, 16'd256);
+    define_region(REGION, BASE, SIZE);
+    for (int i = 0; i < 16; i++)
+      map_block(first + 29'(i), REGION, 28'(i));
+    warm(first, 16);
+    move_backlog(first, REGION, 2048, 250, 350);
+
+    // a new size sets the pointers and the write count back
+    define_region(REGION, BASE, SIZE);
+    move_backlog(first, REGION, 1024, 80, 120);
+  endtask
+
   // each test runs from its own initial block, which keeps the compiled
   // processes apart
   int running = 0;
@@ -2631,6 +2950,10 @@ module media_slice_tb;
         "media_reset_cut": running = 10;
         "abort_frame": running = 11;
         "region_size": running = 12;
+        "poisoned_line": running = 13;
+        "cut_read_error": running = 14;
+        "table_base_sweep": running = 15;
+        "move_backlog": running = 16;
         default: begin
           fail($sformatf("unknown test %s", names[n]));
           finish_run();
@@ -2711,6 +3034,30 @@ module media_slice_tb;
   initial begin
     wait (running == 12);
     test_region_size();
+    next_test();
+  end
+
+  initial begin
+    wait (running == 13);
+    test_poisoned_line();
+    next_test();
+  end
+
+  initial begin
+    wait (running == 14);
+    test_cut_read_error();
+    next_test();
+  end
+
+  initial begin
+    wait (running == 15);
+    test_table_base_sweep();
+    next_test();
+  end
+
+  initial begin
+    wait (running == 16);
+    test_move_backlog();
     next_test();
   end
 

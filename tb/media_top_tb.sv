@@ -14,6 +14,8 @@ module media_top_tb;
   localparam logic [2:0] OP_CFG_WRITE = 3'd3;
   localparam int TOP_TARGET = 15;
   localparam logic [143:0] ABORT_BEAT = {8'h00, {136{1'b1}}};
+  // p1 and p0 of a word written back poisoned, against those of its data
+  localparam logic [15:0] POISON_FLIP = 16'hFF01;
 
   // register indices
   localparam int TOP_ID = 'h000;
@@ -616,6 +618,7 @@ module media_top_tb;
   bit credit_enable = 1'b1;
   bit credit_open = 1'b0;
   int credit_extra = 0;
+  int credits_in_reset = 0;
   int credits_sent = 0;
   int credits_seen = 0;
   int completions_started = 0;
@@ -651,6 +654,10 @@ module media_top_tb;
       host_cpl_ready = chance(cpl_ready_percent);
       if (!core_rst_n) begin
         host_req_valid = 1'b0;
+        if (credits_in_reset > 0) begin
+          host_cpl_credit = 1'b1;
+          credits_in_reset--;
+        end
         continue;
       end
       if (credit_extra > 0) begin
@@ -898,7 +905,8 @@ module media_top_tb;
               aborts_seen[n]++;
               media_data_left[n] = 0;
             end else begin
-              if (encode(beat[127:0]) !== beat) fail($sformatf("media%0d write data beat %h is not a codeword", n, beat));
+              if (beat !== encode(beat[127:0]) && beat !== (encode(beat[127:0]) ^ {POISON_FLIP, 128'd0}))
+                fail($sformatf("media%0d write data beat %h is neither a codeword nor poisoned", n, beat));
               media_data_left[n]--;
             end
           end else begin
@@ -1646,6 +1654,27 @@ module media_top_tb;
     if (misses < 24) fail($sformatf("slice 0 counted %0d table misses for 24 new blocks", misses));
   endtask
 
+  // A read right behind a TABLE_BASE write, sent 0, 1 and 2 cycles after it
+  // on the host port, is looked up after the sweep, so that a later read of
+  // the block hits and the slice counts one miss.
+  task automatic test_table_base_sweep();
+    logic [28:0] b;
+    int s;
+    s = 2;
+    for (int spacing = 0; spacing < 3; spacing++) begin
+      b = random_main_block();
+      wait_done(issue_read(s, b, 0));
+      config_write(s, TABLE_MISSES, 64'd0);
+      void'(issue_config_write(s, TABLE_BASE, 64'(table_base_value(s))));
+      void'(issue_read(s, b, 1, spacing));
+      quiesce();
+      idle(300);
+      wait_done(issue_read(s, b, 2));
+      config_check(s, TABLE_MISSES, 64'd1);
+    end
+    quiesce();
+  endtask
+
   // One request to each slice at a time, so that every frame on a channel
   // belongs to the block that was sent to that slice.
   task automatic check_frames(logic [28:0] blocks [SLICES], int lines [SLICES], bit write);
@@ -2286,6 +2315,41 @@ module media_top_tb;
     $display("core reset cut %0d block write frames", aborts);
   endtask
 
+  // A completion credit sampled at the first rising edge of core_clk after
+  // the core reset ends is the only credit given out of reset, so the read
+  // of TOP_ID after the sweep completes only if that credit was counted. A
+  // top register read passes host_rx, cfg_top and host_tx alone and
+  // completes about 7 cycles after it is queued, well inside the limit.
+  // Credits given in the first cycles of the reset must not be counted.
+  localparam int TOP_READ_LIMIT = 100;
+
+  task automatic test_credit_after_reset();
+    int tag;
+    longint issued;
+    flush_all();
+    quiesce();
+    wait_moves_done();
+    credit_enable = 1'b0;
+    credits_in_reset = 4;
+    assert_core_reset();
+    release_core_reset();
+    credit_extra = 1;
+    idle(300);
+    tag = issue_config_read(TOP_TARGET, TOP_ID, 64'h4D45_0008, '1);
+    issued = cycle;
+    while (!done.exists(tag) && cycle - issued < TOP_READ_LIMIT) @(posedge core_clk);
+    if (!done.exists(tag))
+      fail($sformatf("no completion of a TOP_ID read within %0d cycles, with %0d credit given at the first edge after the core reset and %0d seen",
+                     TOP_READ_LIMIT, credits_sent, credits_seen));
+    $display("TOP_ID read completed %0d cycles after it was queued", cycle - issued);
+    done.delete(tag);
+    give_credits(2);
+    idle(4);
+    config_check(TOP_TARGET, CPL_CREDITS, 64'(credits_seen - completions_started));
+    credit_enable = 1'b1;
+    configure_slices(1'b1);
+  endtask
+
   task automatic test_media_reset();
     traffic_t mix;
     logic [63:0] value;
@@ -2392,6 +2456,8 @@ module media_top_tb;
         "core_reset": test_core_reset();
         "media_reset": test_media_reset();
         "random": test_random();
+        "credit_after_reset": test_credit_after_reset();
+        "table_base_sweep": test_table_base_sweep();
         default: fail($sformatf("unknown test %s", names[n]));
       endcase
     end
