@@ -1189,6 +1189,35 @@ The RTL changed after the freeze as follows.
        one cycle between two moves, so a read in that cycle reported no move
        while one was still to start, and the pointers saved after it could be
        old.
+   * - 4199631
+     - A line that entered its slot with an uncorrectable word is written to
+       media as poisoned words (a gap move's read now counts too).
+     - Failing test (slice bench ``poisoned_line``): such a line was written
+       back as clean codewords, and later reads returned the damaged data
+       with status 0.
+   * - 4199631
+     - Completion credits given at the two edges in which the reset
+       synchronizer still holds the top in reset are counted.
+     - Failing test (top bench ``credit_after_reset``): a credit at the first
+       edge after ``core_rst_n`` rose was lost, and a later read never
+       completed.
+   * - 4199631
+     - The error bits of an inbound frame start again at its first beat.
+     - Failing test (slice bench ``cut_read_error``): a response cut by a
+       media reset kept its first copy's errors, so clean data returned with
+       status 1.
+   * - 4199631
+     - The read stage does not advance in the cycle in which a new
+       ``TABLE_BASE`` takes effect.
+     - Failing test (slice and top benches ``table_base_sweep``): the request
+       behind the write was looked up during the sweep, its fill was lost and
+       ``TABLE_MISSES`` counted one too many.
+   * - 4199631
+     - New writes wait while a region that has a move asked for and not
+       started has counted 61 more writes.
+     - Failing test (slice bench ``move_backlog``): one request bit per region
+       dropped an ask that came while the engine was busy, so 30 moves ran
+       for 32 asked.
 
 The frozen outlines follow from the 51% starting utilization of the slice and
 from the top's arrangement of slices, channels, spine and media strips, as the
