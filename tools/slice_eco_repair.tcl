@@ -11,8 +11,11 @@ source [file join [file dirname [info script]] ../flow/slice/load.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set rules $platform_dir/rcx_patterns.rules
-# the cell that delays the clock of a new register that still misses setup
+# the cell that delays the clock of a register that still misses setup, its
+# delay in ps as routed at SS, and the most such cells on one clock pin
 set eco_skew_cell BUFx4_ASAP7_75t_L
+set eco_skew_delay 20
+set eco_skew_stages 3
 # slew at a register clock pin at SS, in ps, above which it takes a new leaf
 set eco_clock_slew 58
 set eco_split_reach 10
@@ -159,6 +162,9 @@ puts "repair: [llength [concat {*}[dict values $slow]]] register clock pins over
 # register so treated leaves its base leaf, which the frozen check's
 # exceptions list. Before it, three base registers missed by up to 5.2 ps
 # on a path that the new logic lengthened and that sizing could not mend.
+# A new clock gate whose enable still misses is treated so too, with its
+# registers: hung early for its late registers, a key gate's enable from
+# the base decode missed by 15.8 ps.
 extract_parasitics -for_timing -ext_model_file $rules
 close [file tempfile misses_log]
 log_begin $misses_log
@@ -167,18 +173,22 @@ log_end
 set channel [open $misses_log]
 set skewed 0
 foreach line [split [read $channel] \n] {
-  if {![regexp {^(\S+)/D \(SDFH} $line -> name]} continue
+  if {![regexp {^(\S+)/(?:D \(SDFH|ENA \(ICG)\S*\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> name slack]} continue
   set name [string map {[ \\[ ] \\]} $name]
   set inst [$block findInst $name]
   if {$inst eq "NULL"} continue
+  if {[string match ICG* [[$inst getMaster] getName]] && [dict exists $held $name]} continue
   $inst setDoNotTouch 0
-  insert_buffer -buffer_cell $eco_skew_cell -load_pins [get_pins "$name/CLK"] -buffer_name clkbuf_eco_skew_$skewed \
-    -net_name clknet_eco_skew_$skewed
+  set stages [expr {min($eco_skew_stages, int(ceil((5.0 - $slack) / $eco_skew_delay)))}]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    insert_buffer -buffer_cell $eco_skew_cell -load_pins [get_pins "$name/CLK"] -buffer_name clkbuf_eco_skew_${skewed}_$stage \
+      -net_name clknet_eco_skew_${skewed}_$stage
+  }
   incr skewed
 }
 close $channel
 file delete $misses_log
-puts "repair: $skewed registers take their clock behind a buffer of their own"
+puts "repair: $skewed registers and new clock gates take their clock behind a buffer of their own"
 if {$skewed || $split} {
   unset_dont_use $hold_cells
   repair_routed_timing -setup_margin 15 -hold_margin $hold_margin -all_gains -extract_args [list -ext_model_file $rules]
