@@ -589,12 +589,17 @@ except = [
   "clkbuf_eco_gates",
   "clkbuf_eco_leaf_0",
   "clkbuf_eco_leaf_1",
-  "clkbuf_eco_skew_09345",
-  "clkbuf_eco_skew_19346",
-  "clkbuf_eco_skew_29347",
-  "clkbuf_eco_skew_39348",
-  "clkbuf_eco_skew_49349",
-  "clkbuf_eco_skew_59350",
+  "clkbuf_eco_skew_0_09345",
+  "clkbuf_eco_skew_0_19346",
+  "clkbuf_eco_skew_1_09347",
+  "clkbuf_eco_skew_1_19348",
+  "clkbuf_eco_skew_2_09349",
+  "clkbuf_eco_skew_3_09350",
+  "clkbuf_eco_skew_4_09351",
+  "clkbuf_eco_skew_5_09352",
+  "clkbuf_eco_skew_6_09353",
+  "clkbuf_eco_skew_7_09354",
+  "clkbuf_eco_skew_8_09355",
   "clkbuf_eco_split_0",
   "clkbuf_eco_split_1",
   "clkbuf_eco_split_2",
