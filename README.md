@@ -28,41 +28,25 @@ revisions was built from a clean checkout of it in one run and signed off
 with a recorded `SIGNOFF PASS`, and all four configurations then passed
 `signoff run --release` on that build (run record `runs/release_1_0.rst`).
 
-Release 1.1 is not named yet. Since release 1.0, revision `final` keeps the
-slice's abstract identical to `base` at every pin: the slice ECO gives the
-port nets their base wiring back after routing and repair, and holds it
-while the nets that cross it are routed again, so `make check-final-pins`
-finds 0 of 765 pins differing (54 in release 1.0), and the final top's ECO
-routes no top net again at the slices' pins (305 before) (run record
-`runs/final_pins.rst`). Every mutant that survived the design's own benches
-in release 1.0 now has a test that catches it, or the specification states
-the behaviour as free and why (run record `runs/mutant_survivors.rst`). The
-final top's runs of keys and region sizes are in its own bench and count at
-a release. Revision `base` keeps its RTL, scripts and layouts. Its routed
-slice and top are built by the same stages, and the base slice's sign-off
-figures at cc9949b equal those recorded for release 1.0.
+Since release 1.0 the RTL of both revisions was mended at 4199631 for five
+defects, each with a bench run that fails on the RTL before it
+(specification chapter, RTL freeze; run record `runs/rtl_mends.rst`): a line
+that entered its slot uncorrectable is written back as poisoned words, not
+as a clean codeword; completion credits from the first edge after the core
+reset are counted; a response cut by a media reset no longer keeps its first
+copy's errors; the request behind a `TABLE_BASE` write is looked up after the
+sweep; and writes wait rather than a gap move being dropped. Every level of
+both revisions was therefore laid out again from the new RTL, with the same
+flows: the base slice and top by the base flow, the final slice and top by
+the ECO stages on the new base layouts. The ECO stages needed four changes
+on the new base slice (run record `runs/rtl_mends.rst`). Release 1.1, which
+was to keep the final slice's abstract identical to base (`runs/final_pins.rst`),
+was not named; the new layouts keep that property (`make check-final-pins`,
+0 of 765 pins differing).
 
-The figures of revision `final` below come from commit cc9949b, in a clean
-checkout (`build/` a link to an empty folder). `make signoff
-SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` built every level of both revisions
-and ended in `SIGNOFF PASS` for `media_slice` and `media_slice-final`. It was
-stopped in the base top's sign-off run to give the machine to the final top,
-since with the tops taking turns the whole command takes about four hours.
-On the same build, `make final-top-signoff
-SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` then gave `SIGNOFF PASS` for `media_top-final` (30 checks, the lock,
-frozen, levels and latency goal among them, in 1 h 52 min). The lock
-check, which compares the locked limits with the specification's own copy,
-found no copy from that checkout's folder and was N/A in the two slices'
-runs; run from the repository's usual folder on the same tree, it passes on
-every configuration. The project's own checks of revision `final` ran on that
-build (`make checks-final`, which passed in 51 min: four-state after reset,
-scan shift through every chain, flat timing, targets, the pins of both
-abstracts and the frozen check's list). Still to do for release 1.1
-are one whole `make signoff SIGNOFF_FLAGS=--record` of all four
-configurations from a clean checkout, `make release` and `make handoff` on
-its build. The base top was not signed off at cc9949b. The commits after
-cc9949b change documents, the DRC window count and where the held route's
-script lies; the final slice built from them is the same byte for byte.
+The sign-off figures in the tables below are still those of the RTL before
+the mends (release 1.0 and cc9949b), until the sign-off runs of the new
+layouts are recorded here.
 
 Revision `final` is made as an ECO of the routed `base` layouts
 (`make final-slice-route`, `make final-top-gds`; specification chapter,
@@ -79,8 +63,8 @@ uses delay cells at both levels, the slice's port budgets come from the routed
 top, and power is taken over a sustained workload on a warm table cache (run
 records `hold_repair_causes.rst`, `port_budgets.rst`, `sustained_power.rst`,
 `top_spine_markers.rst`). The RTL of revision `base` was frozen at 5e7f0f9 and
-changed after it only for the findings of the second design review
-(specification chapter, RTL freeze).
+changed after it only for the findings of the second design review and the
+five mends of 4199631 (specification chapter, RTL freeze).
 
 Revision `base`: the layout figures are those of the recorded runs of
 release 1.0 (b489b46), which the base slice's run at cc9949b repeated. The
