@@ -193,4 +193,6 @@ The final top bench's run over every region size, added after the recorded
 run of release 1.0, and its mutant run are in ``final_top_sizes.rst``. The
 tests of the mutants that survived release 1.0 are in
 ``mutant_survivors.rst``, and the final slice whose abstract equals
-``base`` at every pin in ``final_pins.rst``.
+``base`` at every pin in ``final_pins.rst``. The five RTL mends of 4199631,
+their bench runs and the layouts of both revisions made again from them are
+in ``rtl_mends.rst``.
