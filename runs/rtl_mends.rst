@@ -123,3 +123,60 @@ times, each mended in its stages:
      - +1.4 ps
      - +10.7 ps (hold +11.2 ps)
      - met
+
+Sign-off of the new layouts
+---------------------------
+
+Every level of both revisions was built at f3e7262 in a worktree whose
+``build/`` started empty, and signed off with ``--record``; the project's own
+checks of both revisions ran on the same build (``make checks``,
+``make checks-final``, both passing, the pin check included: 0 of 765 pins
+differing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup (SS)
+     - Hold (FF)
+     - Run time
+   * - ``media_slice``
+     - ``SIGNOFF PASS``, 28 checks
+     - +9.9 ps
+     - +1.2 ps
+     - 23 min
+   * - ``media_slice-final``
+     - ``SIGNOFF PASS``, 29 checks
+     - +10.7 ps
+     - +11.2 ps
+     - 25 min
+   * - ``media_top``
+     - ``SIGNOFF PASS``, 29 checks
+     - +44.4 ps
+     - +9.3 ps
+     - 74 min
+   * - ``media_top-final``
+     - ``SIGNOFF PASS``, 30 checks
+     - +44.4 ps
+     - +10.7 ps
+     - 80 min
+
+The two slices' runs went side by side, then the two tops' runs, with nothing
+else beside them; both routing checks of the tops passed. From the final
+top's run::
+
+    frozen pins 0 changes
+    frozen placement 0 changes
+    frozen clock_tree 0 changes
+    SIGNOFF PASS media_top-final: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The final top's repair added no cell on the new final slices (446 in release
+1.0, 449 at cc9949b), and 26 nets were routed again. The base slice's hold
+slack fell from +6.7 ps to +1.2 ps; its worst path is now a request slot
+register into the slot buffer's write data, whose SRAM timing is an estimate
+from a typical-only view, and flat timing reads the same +1.2 ps. At both
+tops the write hold of slice 2's gap-move engine stuck low survived the top
+bench in the mutant check; the slice bench catches it. No DRC seed beyond
+the default draw, no whole ``make signoff``, ``make release`` or
+``make handoff`` ran on these layouts.

@@ -44,18 +44,26 @@ was to keep the final slice's abstract identical to base (`runs/final_pins.rst`)
 was not named; the new layouts keep that property (`make check-final-pins`,
 0 of 765 pins differing).
 
-The sign-off figures in the tables below are still those of the RTL before
-the mends (release 1.0 and cc9949b), until the sign-off runs of the new
-layouts are recorded here.
+All four configurations were signed off on the new layouts, each with
+`SIGNOFF PASS`, and the project's own checks of both revisions passed on the
+same build (`make checks`, `make checks-final`). The build and the runs are
+of commit f3e7262 in a worktree of its own under the repository's usual
+parent folder, `build/` a link to an empty folder at the start, each level
+built by its make target and signed off with `SIGNOFF_FLAGS=--record`
+(`runs/signoff.csv`); the commits after f3e7262 change only documents. The
+slices' runs took 23 and 25 minutes side by side, and the two tops' runs 74
+and 80 minutes, also side by side, with the routing check passing in both.
+No whole `make signoff` (the tops taking turns), `make release` or `make
+handoff` has run on the new RTL.
 
 Revision `final` is made as an ECO of the routed `base` layouts
 (`make final-slice-route`, `make final-top-gds`; specification chapter,
 section Revision final; run record `runs/final_eco.rst`). Its RTL, bench and
 model changes stand as patches in `eco/`. The final slice keeps the `base`
 outline, pins, pin order, placement and clock tree (sign-off's frozen check,
-with 257 removed cells and the tree's changes listed as exceptions), and the
-final top keeps the `base` top's outline, pins, placement and tree, with 449
-repair cells added and none moved or removed.
+with 319 removed cells and the tree's changes listed as exceptions), and the
+final top keeps the `base` top's outline, pins, placement and tree; on the
+new final slices its repair added no cell, and 26 nets were routed again.
 
 Revision `base`: since the first sign-off of both levels
 (8e12cbb and c4fcd0b), the scan chains follow the clock tree, the hold repair
@@ -66,57 +74,53 @@ records `hold_repair_causes.rst`, `port_budgets.rst`, `sustained_power.rst`,
 changed after it only for the findings of the second design review and the
 five mends of 4199631 (specification chapter, RTL freeze).
 
-Revision `base`: the layout figures are those of the recorded runs of
-release 1.0 (b489b46), which the base slice's run at cc9949b repeated. The
-function figures of the slice are of that run at cc9949b, and those of the
-top of `signoff run signoff/media_top.toml --only
-design,bench,mutants,coverage` at 1c97425, whose top bench is that of
-cc9949b (`runs/mutant_survivors.rst`). Logic cells are sign-off's count of
-synthesized cells without buffers and ties (`logic_cells`; `synth_cells`,
-with them, is 26,151 for the slice and 9,926 for the top), and placed cells
-are its count in the layout (`placed_cells`).
+Every figure below is of the runs of f3e7262 named above. Logic cells are
+sign-off's count of synthesized cells without buffers and ties
+(`logic_cells`; `synth_cells`, with them, is 26,091 for the slice, 28,648
+for the final slice and 9,914 for the top), and placed cells are its count in
+the layout (`placed_cells`). Setup is the worst path over every clock (core
+0.941 ns, media 1.25 ns).
 
 | Target (specification) | Slice | Top | Source |
 |---|---|---|---|
-| Core clock 0.941 ns, setup at SS with 5% OCV | +10.8 ps | +23.4 ps | sign-off runs |
-| Media clock 1.25 ns, setup at SS | +38.9 ps | +172.1 ps (worst of eight) | sign-off runs |
-| Hold at FF (and SS, TT) | +6.7 ps | +8.7 ps | sign-off runs |
-| Scan shift 5.0 ns, setup at SS | +599.6 ps | +1,659.8 ps | sign-off runs |
-| Flat timing of the top with its eight slices | | setup +26.9 ps at SS, hold +5.2 ps at FF (func); setup +808.3 ps, hold +9.1 ps (shift) | `make check-flat-timing` |
-| SLVT at most 25% of cells | 4.5% | 2.1% | `make check-targets` |
-| Slice starting utilization 51% | 50.95% in the frozen outline | | `make check-targets` |
+| Setup at SS with 5% OCV, every clock | +9.9 ps | +44.4 ps | sign-off runs |
+| Hold at FF (and SS, TT) | +1.2 ps | +9.3 ps | sign-off runs |
+| Scan shift 5.0 ns, setup at SS | +608.5 ps | +1,638.0 ps | sign-off runs |
+| Flat timing of the top with its eight slices | | setup +31.9 ps at SS, hold +1.2 ps at FF (func); setup +794.2 ps, hold +11.1 ps (shift) | `make check-flat-timing` |
+| SLVT at most 25% of cells | 2.6% | 1.8% | `make check-targets` |
+| Slice starting utilization 51% | 51.0% in the frozen outline | | `make check-targets` |
 | Keep-out about 8%, north-east, nothing below M5 | 8.06%, clear | | `make check-targets` |
 | Channels at most 12 um | | 10.368 um | `make check-targets` |
-| Static IR drop (1.0% slice, 2.0% top, 3% together) | 0.33% (VDD), 0.37% (VSS), estimate | 1.31% (VDD), 1.18% (VSS); 1.68% with the slice's | sign-off runs |
+| Static IR drop (1.0% slice, 2.0% top, 3% together) | 0.44% (VDD), 0.43% (VSS), estimate | 1.31% (VDD), 1.18% (VSS); 1.75% with the slice's | sign-off runs |
 | Table-hit read latency at most 9 core cycles | | 9 | top bench `+test=latency` |
 | Issue interval at most 4.0 cycles (burst) | 2.33 | 4 | slice bench `+test=workload`, top bench `+test=latency` |
 | Sustained table hits, equal lines read and written | 0.098 lines per cycle (bound 0.121) | 0.497 host lines per cycle (bound 0.667) | sign-off bench check |
-| About 222,000 cells as placed (26,000 a slice, 14,000 in the top) | 26,147 logic cells, 30,723 placed | 9,923 logic cells, 26,766 placed | sign-off runs |
-| The whole chip, eight slices and the top | | 219,099 logic cells, 272,550 placed | sign-off runs |
-| Line and branch coverage at least 90% | 99.8%, 99.6% | 99.6%, 98.4% | sign-off coverage check |
-| Mutants caught: 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off mutant check |
-| Scan shift simulation through every chain at 5.0 ns | 2 chains | 17 chains, 86,720 flops | `make check-scan-shift` |
-
-Revision `final`, from the runs of cc9949b named in the status above:
+| About 222,000 cells as placed (26,000 a slice, 14,000 in the top) | 26,087 logic cells, 31,129 placed | 9,911 logic cells, 26,328 placed | sign-off runs |
+| The whole chip, eight slices and the top | | 218,607 logic cells, 275,360 placed | sign-off runs |
+| Line and branch coverage at least 90% | 99.8%, 99.6% | 99.6%, 98.5% | sign-off coverage check |
+| Mutants caught: 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 30 of 30, 18 of 20 | sign-off mutant check |
+| Power on the sustained workload | 46.2 mW | 383.7 mW | sign-off runs |
+| Scan shift simulation through every chain at 5.0 ns | 2 chains | 17 chains, 86,747 flops | `make check-scan-shift` |
 
 | Target (specification) | Final slice | Final top | Source |
 |---|---|---|---|
-| Core clock 0.941 ns, setup at SS with 5% OCV | +6.8 ps | +21.1 ps | sign-off runs |
-| Hold at FF (and SS, TT) | +11.9 ps | +12.2 ps | sign-off runs |
-| Scan shift 5.0 ns, setup at SS | +600.0 ps | +1,659.7 ps | sign-off runs |
-| Flat timing of the top with its eight final slices | | setup +16.3 ps at SS, hold +11.9 ps at FF (func); setup +808.4 ps, hold +12.2 ps (shift) | `make check-final-flat-timing` |
+| Setup at SS with 5% OCV, every clock | +10.7 ps | +44.4 ps | sign-off runs |
+| Hold at FF (and SS, TT) | +11.2 ps | +10.7 ps | sign-off runs |
+| Scan shift 5.0 ns, setup at SS | +608.8 ps | +1,637.9 ps | sign-off runs |
+| Flat timing of the top with its eight final slices | | setup +12.7 ps at SS, hold +10.7 ps at FF (func); setup +795.7 ps, hold +11.2 ps (shift) | `make check-final-flat-timing` |
 | Table-hit read latency at most 13 core cycles | | 13, read at the media port | top bench `+test=latency`, sign-off goal |
 | Issue interval at most 4.0 cycles | 2.33 | 4 | sign-off bench checks |
 | Sustained table hits | 0.101 lines per cycle | 0.503 host lines per cycle | sign-off bench checks |
-| Utilization at most 56%, counted from the synthesized netlist | 54.74% | | `make check-final-targets` |
-| Same outline, pins and floorplan as `base` | outline, pins, pin order, `base` placement and tree kept; 5,988 cells added, 257 removed, none moved or resized | outline, pins, placement and tree kept; 449 cells added, none removed, moved or resized; no top net routed again at the slices' pins, 1,001 nets rerouted by repair | sign-off frozen checks |
+| Utilization at most 56%, counted from the synthesized netlist | 55.0% | | `make check-final-targets` |
+| SLVT at most 25% of cells | 5.3% | 1.8% | `make check-final-targets` |
+| Same outline, pins and floorplan as `base` | outline, pins, pin order, `base` placement and tree kept; 6,034 cells added, 319 removed, none moved or resized | outline, pins, placement and tree kept; no cell added, removed, moved or resized; 26 nets routed again | sign-off frozen checks |
 | Slice pins identical in both revisions' LEF, the pins' stubs included | 765 of 765 identical | | `make check-final-pins` |
-| Static IR drop (1.0% slice, 2.0% top) | 0.33% (VDD), 0.37% (VSS) | 1.34% (VDD), 1.21% (VSS) | sign-off runs |
-| Power on the sustained workload | 47.4 mW | 393.8 mW | sign-off runs |
-| Cells | 28,344 logic, 36,454 placed | 9,923 logic, 27,215 placed; 236,675 logic cells at every level together | sign-off runs |
+| Static IR drop (1.0% slice, 2.0% top) | 0.45% (VDD), 0.43% (VSS) | 1.34% (VDD), 1.21% (VSS) | sign-off runs |
+| Power on the sustained workload | 47.3 mW | 392.4 mW | sign-off runs |
+| Cells | 28,644 logic, 36,844 placed | 9,911 logic, 26,328 placed; 239,063 logic cells at every level together | sign-off runs |
 | Line and branch coverage at least 90% | 100.0%, 99.8% | 99.5%, 98.2% | sign-off coverage checks |
-| Mutants caught: 26 of 30, 14 of 20 in control, by the design's own bench | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 | sign-off mutant checks |
-| Scan shift through every chain at 5.0 ns | pass: the slice's 8,406 and 2,519 flops; at the top 17 chains, 91,544 flops | | `make check-final-scan-shift` |
+| Mutants caught: 26 of 30, 14 of 20 in control, by the design's own bench | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off mutant checks |
+| Scan shift through every chain at 5.0 ns | pass: the slice's 8,409 and 2,519 flops; at the top 17 chains, 91,571 flops | | `make check-final-scan-shift` |
 | Four-state after reset | pass | pass | `make check-final-four-state` |
 
 Figures through the SRAMs rest on their typical-only timing views and on the
@@ -129,7 +133,7 @@ are those of synthesis. The sustained rates are of sign-off's bench check
 
 ![The routed final slice: the base layout with the randomizer's cells in its free sites](runs/media_slice_final_routed.png)
 
-![The routed final top: the base top with the final slices and 446 repair cells](runs/media_top_final_routed.png)
+![The routed final top: the base top with the final slices](runs/media_top_final_routed.png)
 
 ### Open items
 
@@ -146,26 +150,30 @@ are those of synthesis. The sustained rates are of sign-off's bench check
   capture `media_in_data` directly, so every media input needs that much hold
   delay. Three changes to the tree gave no shorter tree, and the delay is now
   paid inside the slice by its port budget (`runs/hold_repair_causes.rst`).
-- The slice's setup slack at SS is +10.8 ps, with the spine budgets that give
+- The slice's setup slack at SS is +9.9 ps, with the spine budgets that give
   the top its measured share of each path (up to 695 ps on `cpl_req`;
   Constraints chapter, `runs/port_budgets.rst`).
-- The budgets of the two levels do not yet agree on hold at the media inputs.
-  Flat hold at FF is +5.2 ps on `media_in_data`, against +23.8 ps in the
-  slice's own timing of that group, because the slice's 35 ps minimum was
-  measured on the top's strip before the top was repaired on the new view
-  (`runs/signoff_closure.rst`). It was not measured again; flat timing
-  passes.
-- Sizes: the slice has 26,147 logic cells and places 30,723 with its clock
-  tree, repair and hold cells; both levels together have 219,099 logic cells
-  and place 272,550, against the requirements' 222,000 as placed.
-- Mutants that survive the design's own benches, each stated as free in the
-  specification with its reason (section Choices seen only as order or
-  timing; `runs/mutant_survivors.rst`): in both slices the completion
-  rotation and the block write taken while a line intake of its entry is
-  pending (control), at the base top the choice of an entry whose address is
-  written one cycle after its allocation (control), and at both tops the
-  buffer's enable held high outside test mode, which the mutant check's
-  analysis sets aside in the slice but did not finish at the top.
+- The base slice's hold slack at FF is +1.2 ps, on a path from a request
+  slot register into the slot buffer's write data, and flat hold at FF is
+  the same path at +1.2 ps. The SRAM's timing views are typical only, so the
+  figure is an estimate (release 1.0: +6.7 ps on a port path). The flow's
+  hold margin of 10 ps was not raised for it.
+- The new key registers of the final slice lie spread over 55 by 48 um on
+  the new base slice, so their clock comes about 23 ps later than the base
+  registers' mean, and the key gates hang on the clock root; repair mends the
+  paths that this costs with skew buffers (`runs/rtl_mends.rst`).
+- Sizes: the slice has 26,087 logic cells and places 31,129 with its clock
+  tree, repair and hold cells; both levels together have 218,607 logic cells
+  and place 275,360, against the requirements' 222,000 as placed.
+- Mutants that survive the design's own benches in the runs of f3e7262:
+  in both slices the completion rotation and the block write taken while a
+  line intake of its entry is pending (control), and at the base top the
+  choice of an entry whose address is written one cycle after its
+  allocation (control), each stated as free in the specification with its
+  reason (section Choices seen only as order or timing;
+  `runs/mutant_survivors.rst`). At both tops, the new write hold of slice
+  2's gap-move engine stuck low (control) survived the top bench; the slice
+  bench's `move_backlog` catches it in the slice.
 - DRC runs on sampled windows. Two draws at each level of `base` (the
   recorded run and `--seed 2`) found nothing beyond the stock rules, and
   cover 61 of the slice's 169 windows (counted again on the draws of
@@ -174,7 +182,9 @@ are those of synthesis. The sustained rates are of sign-off's bench check
   cc9949b, the recorded runs and `--seed 3` and `--seed 4` found nothing
   beyond the stock rules, and cover 75 of the slice's 169 windows and 713 of
   the top's 1,815 together (`flow/drc_windows.py`, run with the Python that
-  has the klayout module; run record `runs/final_pins.rst`).
+  has the klayout module; run record `runs/final_pins.rst`). The layouts of
+  f3e7262 were checked with the default draw only, which passed at all four
+  levels; no other seed was run on them.
 - The routing check of the top splits the die into strips, each one run of
   the router's checker under a 30-minute time-out (patience 3, as the check
   reports it; the configurations do not set it). With both tops checked side
@@ -184,7 +194,9 @@ are those of synthesis. The sustained rates are of sign-off's bench check
   take turns under a lock. With each top's run at about two hours
   (`runs/release_1_0.rst`), `make signoff` then takes about four hours and
   `make release` about as long, and no whole `make signoff` has yet run with
-  the lock. The patience was not raised, since it multiplies every tool's
+  the lock. The runs of f3e7262 ran the two tops side by side with nothing
+  else beside them, and both routing checks passed (74 and 80 minutes in
+  all). The patience was not raised, since it multiplies every tool's
   time-out in the run, the mutant proofs' too, which can change recorded
   figures.
 
