@@ -178,14 +178,23 @@ the diagnosis and what followed.
      - 0
      - slice 6,712 um2, top 3,540 um2
      - ``final_pins.rst``, ``mutant_survivors.rst``
+   * - all four configurations, f3e7262, worktree with an empty build
+     - the RTL mends of 4199631 laid out again at every level, and sign-off
+       of all four, recorded
+     - slice +9.9 ps, top +44.4 ps; final slice +10.7 ps, final top +44.4 ps
+     - 0
+     - slice +1.2 ps, top +9.3 ps; final slice +11.2 ps, final top +10.7 ps
+     - not read
+     - 0
+     - slice 6,068 um2, final slice 6,757 um2
+     - ``rtl_mends.rst``
 
 The slice's own table of every run is ``slice_runs.rst``. The pictures
 ``media_slice_routed.png`` and ``media_top_routed.png`` were drawn by
-``make slice-picture-routed`` and ``make top-picture-routed`` from the routed
-layouts of the rows above, and ``media_slice_final_routed.png`` by
-``make final-slice-picture`` and ``media_top_final_routed.png`` by
-``make final-top-picture``, from the final layouts of cc9949b (the same, byte
-for byte, as those of its clean-checkout run). ``signoff.csv`` is written by
+``make slice-picture-routed`` and ``make top-picture-routed``, and
+``media_slice_final_routed.png`` and ``media_top_final_routed.png`` by
+``make final-slice-picture`` and ``make final-top-picture``, all from the
+layouts of f3e7262 (last row above). ``signoff.csv`` is written by
 ``signoff run --record``. The project's own checks are recorded in
 ``checks_first.rst`` and, for the signed-off layouts, in
 ``signoff_both_levels.rst``, ``signoff_closure.rst`` and ``release_1_0.rst``.
