@@ -143,7 +143,7 @@
       "+test=workload",
       "+test=latency",
       "+test=misses+table_base_sweep",
-      "+test=interleave",
+      "+test=interleave+move_backlog",
       "+test=config",
       "+test=errors",
       "+test=credits+credit_after_reset",

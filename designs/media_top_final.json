@@ -145,7 +145,7 @@
       "+test=workload",
       "+test=latency",
       "+test=misses+table_base_sweep",
-      "+test=interleave",
+      "+test=interleave+move_backlog",
       "+test=config+keys+sizes",
       "+test=errors",
       "+test=credits+credit_after_reset",

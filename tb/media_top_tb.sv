@@ -2350,6 +2350,54 @@ module media_top_tb;
     configure_slices(1'b1);
   endtask
 
+  // Each slice in turn takes whole-block writes to 16 blocks of region 1,
+  // whose table entries share one cached table line, while its media answers
+  // 300 cycles late: a gap move is asked for every 64 writes, faster than the
+  // moves can run, and every move asked for must run (Interface chapter,
+  // section Gap move). The pointers and move counts are then compared with
+  // the model, and lines read back through the moved mapping.
+  localparam int BACKLOG_BLOCKS = 16;
+  localparam int BACKLOG_WRITES = 1024;
+  localparam int BACKLOG_LATENCY = 300;
+  localparam int BACKLOG_REGION = 1;
+
+  task automatic test_move_backlog();
+    logic [28:0] blocks [BACKLOG_BLOCKS];
+    longint started;
+    // the moves run at media speed: the run's cycle bound grows by what they take
+    watchdog_cycles += 250000;
+    for (int k = 0; k < BACKLOG_BLOCKS; k++)
+      blocks[k] = main_block(0, 32 * BACKLOG_REGION + k);
+    foreach (blocks[k])
+      if (region_of(blocks[k]) != BACKLOG_REGION) fail($sformatf("block %h is not in region %0d", blocks[k], BACKLOG_REGION));
+    flush_all();
+    quiesce();
+    wait_moves_done();
+    // table entries cached first, so that the only media reads are the moves'
+    for (int k = 0; k < BACKLOG_BLOCKS; k++) begin
+      for (int s = 0; s < slice_count; s++) begin
+        wait_queue_below(4);
+        void'(issue_read(s, blocks[k], 0));
+      end
+    end
+    quiesce();
+    for (int s = 0; s < slice_count; s++) begin
+      started = cycle;
+      device_latency(s, BACKLOG_LATENCY);
+      for (int i = 0; i < BACKLOG_WRITES; i++) begin
+        wait_queue_below(4);
+        void'(issue_write(s, blocks[(i / 4) % BACKLOG_BLOCKS], i % 4));
+      end
+      quiesce(100000);
+      $display("move_backlog: %0d writes to slice %0d taken in %0d cycles", BACKLOG_WRITES, s, cycle - started);
+      device_latency(s, 24);
+    end
+    flush_all();
+    quiesce();
+    check_pointers();
+    read_back(200);
+  endtask
+
   task automatic test_media_reset();
     traffic_t mix;
     logic [63:0] value;
@@ -2458,6 +2506,7 @@ module media_top_tb;
         "random": test_random();
         "credit_after_reset": test_credit_after_reset();
         "table_base_sweep": test_table_base_sweep();
+        "move_backlog": test_move_backlog();
         default: fail($sformatf("unknown test %s", names[n]));
       endcase
     end
