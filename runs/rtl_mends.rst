@@ -177,6 +177,38 @@ slack fell from +6.7 ps to +1.2 ps; its worst path is now a request slot
 register into the slot buffer's write data, whose SRAM timing is an estimate
 from a typical-only view, and flat timing reads the same +1.2 ps. At both
 tops the write hold of slice 2's gap-move engine stuck low survived the top
-bench in the mutant check; the slice bench catches it. No DRC seed beyond
+bench in the mutant check of these runs; the slice bench catches it. The top
+bench has since gained the run ``move_backlog`` (4573477, see below). No DRC seed beyond
 the default draw, no whole ``make signoff``, ``make release`` or
 ``make handoff`` ran on these layouts.
+
+Top bench run move_backlog
+--------------------------
+
+The top bench's earlier runs never wrote one region faster than its gap
+moves could run, so a lost move went unseen at the top. In ``move_backlog``
+each slice in turn takes 1,024 whole-block writes to 16 blocks of region 1,
+whose table entries share one cached table line, while its media device
+answers 300 cycles late; afterwards every region's start and gap pointers and
+every slice's ``GAP_MOVES`` are compared with the bench's model, and 200
+lines are read back. A first form, with the blocks' table entries spread over
+eight table lines, missed the table cache on every block write, took one
+block per media latency and passed with the hold stuck low too. Runs in the
+simulator at 4573477 (``make bench-top`` and ``make bench-top-final`` with
+only this run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Result
+   * - RTL of 4573477, base and final
+     - pass (about 14,200 cycles for each slice's writes)
+   * - a copy with ``assign hold_writes = 1'b0;`` in every slice's
+       ``start_gap``
+     - fail: slice 0 region 1 after 1,024 writes, gap 241 where 240 was
+       expected
+
+``signoff run signoff/media_top.toml --only bench,mutants`` at 4573477: the
+bench check passed 23 of 23 entries in Verilator (the run is joined to the
+``interleave`` entry of both tops' benches).

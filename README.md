@@ -172,8 +172,11 @@ are those of synthesis. The sustained rates are of sign-off's bench check
   allocation (control), each stated as free in the specification with its
   reason (section Choices seen only as order or timing;
   `runs/mutant_survivors.rst`). At both tops, the new write hold of slice
-  2's gap-move engine stuck low (control) survived the top bench; the slice
-  bench's `move_backlog` catches it in the slice.
+  2's gap-move engine stuck low (control) survived the top bench in the runs
+  of f3e7262; the slice bench's `move_backlog` catches it in the slice. The
+  top bench's new run `move_backlog` (4573477) fails on a copy of the RTL
+  with that hold stuck low and passes on the RTL in both revisions
+  (`runs/rtl_mends.rst`); no recorded sign-off run has counted it yet.
 - DRC runs on sampled windows. Two draws at each level of `base` (the
   recorded run and `--seed 2`) found nothing beyond the stock rules, and
   cover 61 of the slice's 169 windows (counted again on the draws of
