@@ -211,4 +211,11 @@ only this run):
 
 ``signoff run signoff/media_top.toml --only bench,mutants`` at 4573477: the
 bench check passed 23 of 23 entries in Verilator (the run is joined to the
-``interleave`` entry of both tops' benches).
+``interleave`` entry of both tops' benches), and the mutant check passed:
+30 of 30 caught in the whole draw and 19 of 20 in the control draw. The
+hold stuck low (mutant 91, ``u_slice2.u_start_gap.hold_writes``) was caught
+by the entry ``test=interleave+move_backlog``. The one survivor, mutant 92,
+holds ``phys_valid[3]`` of slice 0's order unit at 1 in the victim choice: the
+choice of an entry whose address is written one cycle after its allocation,
+stated as free in the specification (section Choices seen only as order or
+timing). This run is not recorded in ``runs/signoff.csv``.

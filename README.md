@@ -175,8 +175,11 @@ are those of synthesis. The sustained rates are of sign-off's bench check
   2's gap-move engine stuck low (control) survived the top bench in the runs
   of f3e7262; the slice bench's `move_backlog` catches it in the slice. The
   top bench's new run `move_backlog` (4573477) fails on a copy of the RTL
-  with that hold stuck low and passes on the RTL in both revisions
-  (`runs/rtl_mends.rst`); no recorded sign-off run has counted it yet.
+  with that hold stuck low and passes on the RTL in both revisions.
+  `signoff run signoff/media_top.toml --only bench,mutants` at 4573477
+  caught the hold stuck low with it (30 of 30, control 19 of 20; the
+  survivor is the free victim choice above, in slice 0), but no recorded
+  run has counted it yet (`runs/rtl_mends.rst`).
 - DRC runs on sampled windows. Two draws at each level of `base` (the
   recorded run and `--seed 2`) found nothing beyond the stock rules, and
   cover 61 of the slice's 169 windows (counted again on the draws of
