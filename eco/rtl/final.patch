@@ -238,7 +238,7 @@ diff -ruN a/slice/order_unit.sv b/slice/order_unit.sv
                     & (evict[e] | expired[e] | (lookup_valid & is_flush) | present_all);
      assign retire_here = ((state[e][READING] | state[e][WRITEBACK]) & ~busy[e] & (read_count[e] == 5'd0) & ~touch)
                         | (state[e][MOVE_WRITE] & status_here);
-@@ -616,8 +618,12 @@
+@@ -619,8 +621,12 @@
      end
  
      assign intake_busy[e] = |job_match;
@@ -253,7 +253,7 @@ diff -ruN a/slice/order_unit.sv b/slice/order_unit.sv
    end
  
    logic                  pick_read_valid;
-@@ -681,6 +687,16 @@
+@@ -684,6 +690,16 @@
    assign present_lines = present[present_entry];
    assign wb_poison = poison[wb_entry][wb_line];
  
@@ -270,7 +270,7 @@ diff -ruN a/slice/order_unit.sv b/slice/order_unit.sv
    // status
    logic [4:0] used_entries;
  
-@@ -729,6 +745,9 @@
+@@ -732,6 +748,9 @@
      end
    end
  

@@ -537,7 +537,10 @@ module order_unit
         if (alloc_here) begin
           poison[e] <= 4'b0000;
         end else if (touch & act_write_merge) begin
-          poison[e] <= poison[e] & ~lookup_line_bit;
+          // A write may merge in the cycle in which the entry's fill ends:
+          // the fill's uncorrectable lines are taken with it, and the
+          // merged line is cleared.
+          poison[e] <= (poison[e] | (fill_done ? (data_error & ~present[e]) : 4'b0000)) & ~lookup_line_bit;
         end else if (line_read_done) begin
           poison[e] <= (poison[e] & ~cmd_line_bit) | (data_error & cmd_line_bit);
         end else if (fill_done) begin
