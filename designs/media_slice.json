@@ -73,7 +73,8 @@
       "+test=pointer_restore",
       "+test=media_reset_cut+cut_read_error",
       "+test=abort_frame",
-      "+test=region_size"
+      "+test=region_size",
+      "+test=fill_merge_poison"
     ],
     "timescale": "1ns/1ps"
   },

@@ -4,7 +4,8 @@ SLICE_BENCH_PERIOD_NS := 0.941
 # one run per entry, named by its plusargs
 SLICE_BENCH_RUNS := test=workload test=ordering test=gap test=core_reset test=media_reset test=table_ecc \
 	test=config test=random,seed=1 test=random,seed=2 test=pointer_restore test=media_reset_cut test=abort_frame \
-	test=region_size test=poisoned_line test=cut_read_error test=table_base_sweep test=move_backlog
+	test=region_size test=poisoned_line test=cut_read_error test=table_base_sweep test=move_backlog \
+	test=fill_merge_poison
 
 SLICE_BENCH_RTL = $(sort $(wildcard rtl/common/*_pkg.sv rtl/slice/*_pkg.sv)) \
 	$(sort $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv rtl/slice/*.sv)))

@@ -2711,6 +2711,51 @@ module media_slice_tb;
     wait_done(config_write(ERR_UNCORRECTED, 64'h0));
   endtask
 
+  // With IDLE_LIMIT 0 a write to one line of a block opens its entry and
+  // starts the fill of the other lines at once. A second write to the block
+  // follows after a number of idle cycles swept one at a time across the end
+  // of the fill, at each of six media latencies, since the fill's end moves
+  // with the phase of the media clock. Line 3 holds an uncorrectable word in
+  // media, so in every round the block is written back with line 3 poisoned
+  // and a read of line 3 gets status 1; a write of line 3 then clears it for
+  // the next round.
+  task automatic test_fill_merge_poison();
+    localparam int REGION = 3;
+    logic [28:0] first;
+    logic [31:0] block;
+    logic [63:0] previous;
+
+    first = 29'h2C00;
+    u_media.set_latency(1);
+    setup_slice(32'h0000_0F00, 16'hFFFF);
+    define_region(REGION, 32'h0000_F000, 28'd1);
+    map_block(first, REGION, 28'd0);
+    warm(first, 1);
+    wait_media_idle();
+    wait_done(config_write(IDLE_LIMIT, 64'h0));
+    block = physical_block(REGION, 28'd0);
+    for (int round = 0; round < 6 * 49; round++) begin
+      int delay;
+      delay = 16 + round % 49;
+      if (delay == 16)
+        u_media.set_latency(1 + round / 49);
+      damage_word(block, 4'd12);
+      void'(write(first, 2'd2));
+      void'(write(first, 2'd1, delay));
+      drain();
+      flush($sformatf("after the second write, %0d idle cycles after the first, media latency %0d", delay, 1 + round / 49));
+      check_syndromes(block, $sformatf("block written back, second write %0d idle cycles after the first, media latency %0d",
+                                       delay, 1 + round / 49));
+      read_register(ERR_UNCORRECTED, previous);
+      wait_done(read(first, 2'd3));
+      expect_uncorrected_growth(previous, 4, $sformatf("read of line 3, second write %0d idle cycles after the first, media latency %0d",
+                                                        delay, 1 + round / 49));
+      wait_done(write(first, 2'd3));
+      flush($sformatf("after line 3 was written, round %0d", round));
+    end
+    u_media.set_latency(24);
+  endtask
+
   // media reset in a read response
   task automatic wait_first_beat(input int command);
     for (int waited = 0; waited < 4000; waited++) begin
@@ -2954,6 +2999,7 @@ module media_slice_tb;
         "cut_read_error": running = 14;
         "table_base_sweep": running = 15;
         "move_backlog": running = 16;
+        "fill_merge_poison": running = 17;
         default: begin
           fail($sformatf("unknown test %s", names[n]));
           finish_run();
@@ -3058,6 +3104,12 @@ module media_slice_tb;
   initial begin
     wait (running == 16);
     test_move_backlog();
+    next_test();
+  end
+
+  initial begin
+    wait (running == 17);
+    test_fill_merge_poison();
     next_test();
   end
 
