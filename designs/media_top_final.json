@@ -153,7 +153,8 @@
       "+test=core_reset_flush",
       "+test=core_reset",
       "+test=media_reset",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=fill_merge_poison"
     ]
   },
   "spec": "doc/specification.rst",

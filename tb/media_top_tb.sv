@@ -2350,6 +2350,72 @@ module media_top_tb;
     configure_slices(1'b1);
   endtask
 
+  // With IDLE_LIMIT 0 in slice 0, a write to line 2 of a block opens its
+  // entry and starts the fill at once, and the device puts two symbol errors
+  // into the fill's first word, word 0 of line 0. A write to line 1 follows
+  // after 16 to 64 idle cycles, at media latencies 1 to 6, so that one of
+  // them meets the end of the fill. In every round line 0 must then read
+  // with status 1 and the word as read, and a write of line 0 clears it;
+  // each round ends with a flush, so that the clearing write's fill has
+  // taken its response before the next error is set.
+  // Writes to another block of the region first carry its write count past
+  // a gap move, so that no move's read takes the error.
+  localparam int MERGE_REGION = 2;
+
+  task automatic test_fill_merge_poison();
+    logic [28:0] b;
+    logic [28:0] other;
+    request_t request;
+    int tag;
+    int delay;
+    int lat;
+    watchdog_cycles += 200000;
+    b = main_block(0, 32 * MERGE_REGION + 5);
+    other = main_block(0, 32 * MERGE_REGION + 6);
+    if (region_of(b) != MERGE_REGION || region_of(other) != MERGE_REGION)
+      fail($sformatf("blocks %h and %h are not in region %0d", b, other, MERGE_REGION));
+    flush_all();
+    quiesce();
+    wait_moves_done();
+    wait_done(issue_read(0, b, 3));
+    wait_done(issue_read(0, other, 3));
+    config_write(0, IDLE_LIMIT, 64'd0);
+    for (int round = 0; round < 6 * 49; round++) begin
+      delay = 16 + round % 49;
+      lat = 1 + round / 49;
+      if (model_region_writes[0][MERGE_REGION] % 64 > 60) begin
+        while (model_region_writes[0][MERGE_REGION] % 64 != 0) wait_done(issue_write(0, other, 3));
+        quiesce();
+        wait_moves_done();
+      end
+      if (delay == 16) device_latency(0, lat);
+      device_inject(0, 2, 1);
+      void'(issue_write(0, b, 2));
+      void'(issue_write(0, b, 1, delay));
+      quiesce();
+      flush_all();
+      request.opcode = OP_READ;
+      request.addr = line_address(0, b, 0);
+      request.modelled = 1'b1;
+      request.uncorrectable = 1'b1;
+      request.delay = 0;
+      request.gap = 0;
+      tag = push_request(request);
+      wait_done(tag);
+      if (done_status[tag] !== 2'd1)
+        fail($sformatf("fill_merge_poison: line 0 read with status %0d, second write %0d idle cycles after the first, media latency %0d",
+                       done_status[tag], delay, lat));
+      wait_done(issue_write(0, b, 0));
+      flush_all();
+      quiesce();
+    end
+    device_latency(0, 24);
+    config_write(0, IDLE_LIMIT, 64'd256);
+    flush_all();
+    quiesce();
+    check_pointers();
+  endtask
+
   // Each slice in turn takes whole-block writes to 16 blocks of region 1,
   // whose table entries share one cached table line, while its media answers
   // 300 cycles late: a gap move is asked for every 64 writes, faster than the
@@ -2507,6 +2573,7 @@ module media_top_tb;
         "credit_after_reset": test_credit_after_reset();
         "table_base_sweep": test_table_base_sweep();
         "move_backlog": test_move_backlog();
+        "fill_merge_poison": test_fill_merge_poison();
         default: fail($sformatf("unknown test %s", names[n]));
       endcase
     end

@@ -4,7 +4,7 @@ TOP_BENCH_PERIOD_NS := 0.941
 # one run per entry, named by its plusargs
 TOP_BENCH_RUNS := test=workload test=latency test=misses test=interleave test=config test=errors \
 	test=credits test=ordering test=core_reset_flush test=core_reset test=media_reset test=random,seed=2 \
-	test=table_base_sweep test=credit_after_reset test=move_backlog
+	test=table_base_sweep test=credit_after_reset test=move_backlog test=fill_merge_poison
 
 TOP_BENCH_RTL = $(wildcard rtl/common/*_pkg.sv rtl/slice/*_pkg.sv rtl/top/*_pkg.sv) \
 	$(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv))
