@@ -1218,6 +1218,12 @@ The RTL changed after the freeze as follows.
      - Failing test (slice bench ``move_backlog``): one request bit per region
        dropped an ask that came while the engine was busy, so 30 moves ran
        for 32 asked.
+   * - ca81bad
+     - A write that merges into a block in the cycle in which its fill ends
+       keeps the fill's uncorrectable lines poisoned.
+     - Failing test (slice and top benches ``fill_merge_poison``): the merge
+       took the place of the fill's poison bits, so such a line was written
+       back as clean codewords and a later read returned status 0.
 
 The frozen outlines follow from the 51% starting utilization of the slice and
 from the top's arrangement of slices, channels, spine and media strips, as the
