@@ -145,14 +145,13 @@
       "+test=misses+table_base_sweep",
       "+test=interleave+move_backlog",
       "+test=config",
-      "+test=errors",
+      "+test=errors+fill_merge_poison",
       "+test=credits+credit_after_reset",
       "+test=ordering",
       "+test=core_reset_flush",
       "+test=core_reset",
       "+test=media_reset",
-      "+test=random +seed=2",
-      "+test=fill_merge_poison"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

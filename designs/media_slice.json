@@ -73,8 +73,7 @@
       "+test=pointer_restore",
       "+test=media_reset_cut+cut_read_error",
       "+test=abort_frame",
-      "+test=region_size",
-      "+test=fill_merge_poison"
+      "+test=region_size+fill_merge_poison"
     ],
     "timescale": "1ns/1ps"
   },
