@@ -59,7 +59,15 @@ $(eval $(call slice_stage,3_4_detail,detail_place,$(SLICE)/3_3_repair.odb))
 $(eval $(call slice_stage,4_1_cts,clock_tree,$(SLICE)/3_4_detail.odb,$(SLICE_FLOW)/scan_procs.tcl))
 $(eval $(call slice_stage,5_1_grt,global_route,$(SLICE)/4_1_cts.odb))
 $(eval $(call slice_stage,5_2_route,detail_route,$(SLICE)/5_1_grt.odb))
-$(eval $(call slice_stage,6_1_final,finish,$(SLICE)/5_2_route.odb))
+
+# setup and hold repair on the routed wires, before the fillers
+SLICE_ROUTE_REPAIR := tools/slice_route_repair.tcl
+$(eval $(call slice_inputs,5_3_repair,$(SLICE_ROUTE_REPAIR) $(slice_common) $(SLICE)/5_2_route.odb))
+$(SLICE)/5_3_repair.odb: $(SLICE)/5_3_repair.inputs
+	$(slice_env) STAGE_INPUT=$(abspath $(SLICE)/5_2_route.odb) STAGE_OUTPUT=$(abspath $(SLICE)/5_3_repair) \
+	  $(PNR_RUN) $(SLICE_ROUTE_REPAIR) > $(SLICE)/5_3_repair.log 2>&1 || { tail -20 $(SLICE)/5_3_repair.log; exit 1; }
+
+$(eval $(call slice_stage,6_1_final,finish,$(SLICE)/5_3_repair.odb))
 
 # the flow through global placement fails on names that match nothing,
 # unconstrained endpoints, illegal macros and open supply pins
