@@ -257,297 +257,259 @@ keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "revision final is a functional ECO of the routed base slice in open-site mode: new cells go into free sites only"
 # begin of the list written by eco/slice/frozen_except.py
 except = [
-  "_27491_",
-  "_27492_",
-  "_27508_",
-  "_27509_",
-  "_27510_",
-  "_27511_",
-  "_27514_",
-  "_27516_",
-  "_27517_",
-  "_27647_",
-  "_27718_",
-  "_28368_",
-  "_28531_",
-  "_28534_",
-  "_28535_",
-  "_28536_",
-  "_28537_",
-  "_28538_",
-  "_28539_",
-  "_28540_",
-  "_28541_",
-  "_28542_",
-  "_28543_",
-  "_28544_",
-  "_28545_",
-  "_28546_",
-  "_28547_",
-  "_28548_",
-  "_28549_",
-  "_28550_",
-  "_28556_",
-  "_28557_",
-  "_28558_",
-  "_28562_",
-  "_31230_",
-  "_32311_",
-  "_32312_",
-  "_32313_",
-  "_32315_",
-  "_32320_",
-  "_32376_",
-  "_32381_",
-  "_32382_",
-  "_32387_",
-  "_32403_",
-  "_32414_",
-  "_32419_",
-  "_32425_",
-  "_32426_",
-  "_32429_",
-  "_32436_",
-  "_32437_",
-  "_32438_",
-  "_32463_",
-  "_32472_",
-  "_32473_",
-  "_32487_",
-  "_32488_",
-  "_32489_",
-  "_32495_",
-  "_32500_",
-  "_32501_",
-  "_32502_",
+  "_27406_",
+  "_27407_",
+  "_27424_",
+  "_27425_",
+  "_27427_",
+  "_27431_",
+  "_27435_",
+  "_27436_",
+  "_27437_",
+  "_28927_",
+  "_28928_",
+  "_29920_",
+  "_30435_",
+  "_30441_",
+  "_30445_",
+  "_30446_",
+  "_30447_",
+  "_30452_",
+  "_30470_",
+  "_30473_",
+  "_30482_",
+  "_30483_",
   "_32514_",
   "_32515_",
-  "_32516_",
-  "_32517_",
   "_32518_",
   "_32519_",
   "_32520_",
-  "_32521_",
-  "_32527_",
-  "_32530_",
-  "_32531_",
-  "_32533_",
+  "_32522_",
   "_32534_",
-  "_32538_",
+  "_32536_",
+  "_32537_",
   "_32539_",
   "_32540_",
+  "_32541_",
+  "_32542_",
   "_32549_",
+  "_32550_",
   "_32552_",
   "_32553_",
+  "_32554_",
   "_32555_",
-  "_32556_",
-  "_32557_",
-  "_32558_",
-  "_32565_",
-  "_32567_",
-  "_32568_",
-  "_32569_",
-  "_32570_",
-  "_32571_",
-  "_32575_",
-  "_32576_",
-  "_32577_",
-  "_32581_",
-  "_32582_",
-  "_32583_",
-  "_32587_",
-  "_32588_",
-  "_32589_",
-  "_33801_",
-  "_33802_",
-  "_33803_",
-  "_33812_",
-  "_33815_",
-  "_33819_",
-  "_33820_",
-  "_33835_",
-  "_33891_",
+  "_33868_",
+  "_33870_",
+  "_33871_",
+  "_33872_",
+  "_33878_",
+  "_33879_",
+  "_33880_",
+  "_33881_",
+  "_33882_",
+  "_33889_",
   "_33892_",
-  "_33893_",
-  "_33894_",
-  "_33895_",
   "_33896_",
   "_33897_",
-  "_33898_",
-  "_33899_",
-  "_34495_",
-  "_34496_",
-  "_34497_",
-  "_34504_",
-  "_34535_",
-  "_34536_",
-  "_34537_",
-  "_34538_",
-  "_34547_",
-  "_34548_",
-  "_34549_",
-  "_34550_",
+  "_33900_",
+  "_33926_",
+  "_33933_",
+  "_33935_",
+  "_33936_",
+  "_33941_",
+  "_33942_",
+  "_33943_",
+  "_33945_",
+  "_33949_",
+  "_33950_",
+  "_33952_",
+  "_33953_",
+  "_33954_",
+  "_33955_",
+  "_33956_",
+  "_33957_",
+  "_33960_",
+  "_33961_",
+  "_34515_",
+  "_34526_",
   "_34551_",
   "_34552_",
   "_34553_",
   "_34554_",
-  "_34560_",
+  "_34555_",
+  "_34566_",
   "_34567_",
+  "_34569_",
+  "_34570_",
+  "_34572_",
+  "_34573_",
   "_34574_",
-  "_34576_",
-  "_34577_",
-  "_34578_",
+  "_34580_",
   "_34588_",
-  "_34596_",
-  "_34597_",
+  "_34590_",
+  "_34595_",
   "_34598_",
   "_34599_",
+  "_34600_",
   "_34601_",
   "_34603_",
   "_34604_",
-  "_34605_",
-  "_34606_",
-  "_34607_",
-  "_34608_",
-  "_34609_",
-  "_34610_",
   "_34611_",
-  "_34612_",
-  "_34619_",
-  "_34620_",
-  "_34621_",
   "_34622_",
-  "_34623_",
-  "_34624_",
-  "_34625_",
-  "_34626_",
-  "_34627_",
-  "_34632_",
+  "_34631_",
+  "_34633_",
+  "_34634_",
+  "_34636_",
+  "_34637_",
+  "_34638_",
+  "_34639_",
+  "_34640_",
+  "_34641_",
   "_34642_",
-  "_34648_",
-  "_34657_",
-  "_34667_",
-  "_34673_",
-  "_34674_",
-  "_34675_",
-  "_34683_",
-  "_34684_",
-  "_34685_",
+  "_34643_",
+  "_34646_",
+  "_34647_",
+  "_34654_",
+  "_34665_",
+  "_34677_",
   "_34686_",
-  "_34694_",
-  "_34700_",
   "_34701_",
-  "_34702_",
-  "_34703_",
-  "_34704_",
-  "_34705_",
-  "_34706_",
-  "_34707_",
-  "_34708_",
   "_34709_",
   "_34710_",
   "_34711_",
   "_34712_",
   "_34713_",
   "_34714_",
+  "_34715_",
+  "_34716_",
+  "_34717_",
+  "_34718_",
   "_34719_",
   "_34720_",
-  "_34721_",
+  "_34726_",
   "_34727_",
-  "_34731_",
-  "_34740_",
-  "_34742_",
-  "_34743_",
-  "_34752_",
-  "_34753_",
-  "_34755_",
-  "_34762_",
-  "_34767_",
+  "_34732_",
+  "_34734_",
+  "_34739_",
+  "_34744_",
+  "_34747_",
+  "_34757_",
+  "_34761_",
   "_34768_",
-  "_34769_",
   "_34770_",
-  "_34781_",
+  "_34773_",
+  "_34774_",
+  "_34775_",
   "_34782_",
   "_34783_",
   "_34784_",
   "_34785_",
-  "_34786_",
-  "_34787_",
-  "_34788_",
+  "_34790_",
   "_34792_",
+  "_34793_",
   "_34794_",
   "_34795_",
   "_34796_",
-  "_34797_",
-  "_34798_",
-  "_34800_",
-  "_34801_",
+  "_34805_",
+  "_34806_",
+  "_34807_",
   "_34809_",
-  "_34810_",
-  "_34816_",
-  "_34817_",
-  "_34820_",
-  "_34821_",
+  "_34824_",
+  "_34825_",
+  "_34827_",
+  "_34829_",
   "_34831_",
-  "_34837_",
-  "_34838_",
-  "_34839_",
-  "_36701_",
-  "_37841_",
-  "_37861_",
-  "_37870_",
-  "_37886_",
-  "_37893_",
-  "_37896_",
-  "_37898_",
-  "_37911_",
+  "_34832_",
+  "_34833_",
+  "_34841_",
+  "_34846_",
+  "_34847_",
+  "_34848_",
+  "_34849_",
+  "_37863_",
+  "_37864_",
+  "_37865_",
+  "_37867_",
+  "_37869_",
+  "_37873_",
+  "_37875_",
+  "_37877_",
+  "_37878_",
+  "_37882_",
+  "_37887_",
+  "_37892_",
+  "_37897_",
+  "_37901_",
+  "_37903_",
+  "_37905_",
+  "_37906_",
+  "_37907_",
+  "_37909_",
+  "_37910_",
+  "_37912_",
+  "_37913_",
   "_37914_",
-  "_37927_",
-  "_37939_",
+  "_37920_",
+  "_37923_",
+  "_37925_",
+  "_37928_",
+  "_37934_",
+  "_37937_",
+  "_37938_",
   "_37943_",
   "_37944_",
-  "_37948_",
-  "_37949_",
-  "_37951_",
-  "_37952_",
-  "_38948_",
-  "_38952_",
-  "_41687_",
-  "_41688_",
-  "_41689_",
-  "_41870_",
-  "clkbuf_leaf_5__10740_",
-  "hold5343",
-  "hold5348",
-  "hold6062",
-  "rebuffer1107",
-  "rebuffer1108",
-  "rebuffer1109",
-  "rebuffer1110",
-  "rebuffer1115",
-  "rebuffer1117",
-  "rebuffer1118",
-  "rebuffer1121",
-  "rebuffer1149",
-  "rebuffer1299",
-  "rebuffer1735",
-  "rebuffer2010",
-  "rebuffer2190",
-  "rebuffer2191",
-  "rebuffer3073",
-  "rebuffer3150",
-  "rebuffer3155",
-  "rebuffer3159",
-  "rebuffer3167",
-  "rebuffer3205",
-  "rebuffer5403",
-  "rebuffer587",
-  "rebuffer601",
+  "_37945_",
+  "_37946_",
+  "_39149_",
+  "_39150_",
+  "_39156_",
+  "_39157_",
+  "_39186_",
+  "_39188_",
+  "_39201_",
+  "_39203_",
+  "_41856_",
+  "_41857_",
+  "_41858_",
+  "_41859_",
+  "_42048_",
+  "clkbuf_leaf_2__10740_",
+  "hold6188",
+  "hold6242",
+  "hold6254",
+  "hold6657",
+  "rebuffer1158",
+  "rebuffer1168",
+  "rebuffer1171",
+  "rebuffer1173",
+  "rebuffer1204",
+  "rebuffer1669",
+  "rebuffer2176",
+  "rebuffer2177",
+  "rebuffer3079",
+  "rebuffer3080",
+  "rebuffer3088",
+  "rebuffer3944",
+  "rebuffer3949",
+  "rebuffer3957",
+  "rebuffer3962",
+  "rebuffer4015",
+  "rebuffer4027",
+  "rebuffer494",
+  "rebuffer536",
+  "rebuffer545",
+  "rebuffer554",
   "rebuffer615",
-  "remap3383",
-  "remap3388",
-  "scan_delay4088",
-  "scan_delay4090",
+  "rebuffer800",
+  "rebuffer801",
+  "remap3253",
+  "remap3271",
+  "remap3272",
+  "remap3333",
+  "remap4187",
+  "remap4234",
+  "remap4260",
+  "scan_delay3879",
   "u_start_gap.move_key[0]$_DFF_P_",
   "u_start_gap.move_key[10]$_DFF_P_",
   "u_start_gap.move_key[11]$_DFF_P_",
@@ -576,98 +538,142 @@ except = [
   "u_start_gap.move_key[7]$_DFF_P_",
   "u_start_gap.move_key[8]$_DFF_P_",
   "u_start_gap.move_key[9]$_DFF_P_",
-  "clkbuf_0_eco_net6374",
-  "clkbuf_0_eco_net6417",
-  "clkbuf_0_eco_net6460",
-  "clkbuf_0_eco_net6503",
-  "clkbuf_0_eco_net6546",
-  "clkbuf_0_eco_net6589",
-  "clkbuf_0_eco_net6632",
-  "clkbuf_0_eco_net6675",
+  "clkbuf_0_eco_net6676",
+  "clkbuf_0_eco_net6762",
+  "clkbuf_0_eco_net7131",
+  "clkbuf_1_0__f_eco_net6590",
+  "clkbuf_1_0__f_eco_net6633",
+  "clkbuf_1_0__f_eco_net6719",
+  "clkbuf_1_0__f_eco_net6805",
+  "clkbuf_1_0__f_eco_net6848",
+  "clkbuf_1_0__f_eco_net6891",
+  "clkbuf_1_1__f_eco_net6590",
+  "clkbuf_1_1__f_eco_net6633",
+  "clkbuf_1_1__f_eco_net6719",
+  "clkbuf_1_1__f_eco_net6805",
+  "clkbuf_1_1__f_eco_net6848",
+  "clkbuf_1_1__f_eco_net6891",
+  "clkbuf_1_2__f_eco_net6590",
+  "clkbuf_1_2__f_eco_net6633",
+  "clkbuf_1_2__f_eco_net6805",
+  "clkbuf_1_2__f_eco_net6891",
+  "clkbuf_1_3__f_eco_net6633",
+  "clkbuf_1_4__f_eco_net6633",
   "clkbuf_eco_delay_0",
   "clkbuf_eco_free",
   "clkbuf_eco_gates",
   "clkbuf_eco_leaf_0",
   "clkbuf_eco_leaf_1",
-  "clkbuf_eco_skew_0_09345",
-  "clkbuf_eco_skew_0_19346",
-  "clkbuf_eco_skew_1_09347",
-  "clkbuf_eco_skew_1_19348",
-  "clkbuf_eco_skew_2_09349",
-  "clkbuf_eco_skew_3_09350",
-  "clkbuf_eco_skew_4_09351",
-  "clkbuf_eco_skew_5_09352",
-  "clkbuf_eco_skew_6_09353",
-  "clkbuf_eco_skew_7_09354",
-  "clkbuf_eco_skew_8_09355",
+  "clkbuf_eco_leaf_2",
+  "clkbuf_eco_skew_0_09194",
+  "clkbuf_eco_skew_0_19195",
+  "clkbuf_eco_skew_0_29196",
+  "clkbuf_eco_skew_10_09218",
+  "clkbuf_eco_skew_10_19219",
+  "clkbuf_eco_skew_11_09220",
+  "clkbuf_eco_skew_11_19221",
+  "clkbuf_eco_skew_12_09222",
+  "clkbuf_eco_skew_12_19223",
+  "clkbuf_eco_skew_13_09224",
+  "clkbuf_eco_skew_13_19225",
+  "clkbuf_eco_skew_14_09226",
+  "clkbuf_eco_skew_14_19227",
+  "clkbuf_eco_skew_15_09228",
+  "clkbuf_eco_skew_15_19229",
+  "clkbuf_eco_skew_16_09230",
+  "clkbuf_eco_skew_16_19231",
+  "clkbuf_eco_skew_17_09232",
+  "clkbuf_eco_skew_18_09233",
+  "clkbuf_eco_skew_19_09234",
+  "clkbuf_eco_skew_1_09197",
+  "clkbuf_eco_skew_1_19198",
+  "clkbuf_eco_skew_1_29199",
+  "clkbuf_eco_skew_20_09235",
+  "clkbuf_eco_skew_21_09236",
+  "clkbuf_eco_skew_22_09237",
+  "clkbuf_eco_skew_23_09238",
+  "clkbuf_eco_skew_24_09239",
+  "clkbuf_eco_skew_25_09240",
+  "clkbuf_eco_skew_2_09200",
+  "clkbuf_eco_skew_2_19201",
+  "clkbuf_eco_skew_2_29202",
+  "clkbuf_eco_skew_3_09203",
+  "clkbuf_eco_skew_3_19204",
+  "clkbuf_eco_skew_3_29205",
+  "clkbuf_eco_skew_4_09206",
+  "clkbuf_eco_skew_4_19207",
+  "clkbuf_eco_skew_5_09208",
+  "clkbuf_eco_skew_5_19209",
+  "clkbuf_eco_skew_6_09210",
+  "clkbuf_eco_skew_6_19211",
+  "clkbuf_eco_skew_7_09212",
+  "clkbuf_eco_skew_7_19213",
+  "clkbuf_eco_skew_8_09214",
+  "clkbuf_eco_skew_8_19215",
+  "clkbuf_eco_skew_9_09216",
+  "clkbuf_eco_skew_9_19217",
   "clkbuf_eco_split_0",
   "clkbuf_eco_split_1",
-  "clkbuf_eco_split_2",
-  "clkbuf_eco_split_3",
-  "clkbuf_eco_split_4",
-  "clkbuf_eco_split_5",
-  "clkbuf_eco_split_6",
-  "clkbuf_eco_split_7",
-  "clkbuf_eco_split_8",
   "clkbuf_leaf_0_clknet_eco_free",
-  "clkbuf_leaf_0_eco_net6374",
-  "clkbuf_leaf_0_eco_net6417",
-  "clkbuf_leaf_0_eco_net6460",
-  "clkbuf_leaf_0_eco_net6503",
-  "clkbuf_leaf_0_eco_net6546",
-  "clkbuf_leaf_0_eco_net6589",
-  "clkbuf_leaf_0_eco_net6632",
-  "clkbuf_leaf_0_eco_net6675",
-  "clkbuf_leaf_0_eco_net6915",
+  "clkbuf_leaf_0_eco_net6590",
+  "clkbuf_leaf_0_eco_net6633",
+  "clkbuf_leaf_0_eco_net6676",
+  "clkbuf_leaf_0_eco_net6719",
+  "clkbuf_leaf_0_eco_net6762",
+  "clkbuf_leaf_0_eco_net6805",
+  "clkbuf_leaf_0_eco_net6848",
+  "clkbuf_leaf_0_eco_net6891",
+  "clkbuf_leaf_0_eco_net7131",
   "clkbuf_leaf_1_clknet_eco_free",
-  "clkbuf_leaf_1_eco_net6374",
-  "clkbuf_leaf_1_eco_net6417",
-  "clkbuf_leaf_1_eco_net6460",
-  "clkbuf_leaf_1_eco_net6503",
-  "clkbuf_leaf_1_eco_net6546",
-  "clkbuf_leaf_1_eco_net6589",
-  "clkbuf_leaf_1_eco_net6632",
-  "clkbuf_leaf_1_eco_net6675",
-  "clkbuf_leaf_1_eco_net6915",
+  "clkbuf_leaf_1_eco_net6590",
+  "clkbuf_leaf_1_eco_net6633",
+  "clkbuf_leaf_1_eco_net6676",
+  "clkbuf_leaf_1_eco_net6719",
+  "clkbuf_leaf_1_eco_net6762",
+  "clkbuf_leaf_1_eco_net6805",
+  "clkbuf_leaf_1_eco_net6848",
+  "clkbuf_leaf_1_eco_net6891",
+  "clkbuf_leaf_1_eco_net7131",
   "clkbuf_leaf_2_clknet_eco_free",
-  "clkbuf_leaf_2_eco_net6374",
-  "clkbuf_leaf_2_eco_net6417",
-  "clkbuf_leaf_2_eco_net6460",
-  "clkbuf_leaf_2_eco_net6503",
-  "clkbuf_leaf_2_eco_net6546",
-  "clkbuf_leaf_2_eco_net6589",
-  "clkbuf_leaf_2_eco_net6632",
-  "clkbuf_leaf_2_eco_net6675",
-  "clkbuf_leaf_2_eco_net6915",
+  "clkbuf_leaf_2_eco_net6590",
+  "clkbuf_leaf_2_eco_net6633",
+  "clkbuf_leaf_2_eco_net6676",
+  "clkbuf_leaf_2_eco_net6719",
+  "clkbuf_leaf_2_eco_net6762",
+  "clkbuf_leaf_2_eco_net6805",
+  "clkbuf_leaf_2_eco_net6848",
+  "clkbuf_leaf_2_eco_net6891",
+  "clkbuf_leaf_2_eco_net7131",
   "clkbuf_leaf_3_clknet_eco_free",
-  "clkbuf_leaf_3_eco_net6374",
-  "clkbuf_leaf_3_eco_net6417",
-  "clkbuf_leaf_3_eco_net6460",
-  "clkbuf_leaf_3_eco_net6503",
-  "clkbuf_leaf_3_eco_net6546",
-  "clkbuf_leaf_3_eco_net6589",
-  "clkbuf_leaf_3_eco_net6632",
-  "clkbuf_leaf_3_eco_net6675",
-  "clkbuf_leaf_3_eco_net6915",
+  "clkbuf_leaf_3_eco_net6590",
+  "clkbuf_leaf_3_eco_net6633",
+  "clkbuf_leaf_3_eco_net6676",
+  "clkbuf_leaf_3_eco_net6719",
+  "clkbuf_leaf_3_eco_net6762",
+  "clkbuf_leaf_3_eco_net6805",
+  "clkbuf_leaf_3_eco_net6848",
+  "clkbuf_leaf_3_eco_net6891",
+  "clkbuf_leaf_3_eco_net7131",
   "clkbuf_leaf_4_clknet_eco_free",
-  "clkbuf_leaf_4_eco_net6374",
-  "clkbuf_leaf_4_eco_net6417",
-  "clkbuf_leaf_4_eco_net6460",
-  "clkbuf_leaf_4_eco_net6503",
-  "clkbuf_leaf_4_eco_net6546",
-  "clkbuf_leaf_4_eco_net6589",
-  "clkbuf_leaf_4_eco_net6632",
-  "clkbuf_leaf_4_eco_net6675",
+  "clkbuf_leaf_4_eco_net6590",
+  "clkbuf_leaf_4_eco_net6633",
+  "clkbuf_leaf_4_eco_net6676",
+  "clkbuf_leaf_4_eco_net6719",
+  "clkbuf_leaf_4_eco_net6805",
+  "clkbuf_leaf_4_eco_net6848",
+  "clkbuf_leaf_4_eco_net6891",
   "clkbuf_leaf_5_clknet_eco_free",
-  "clkbuf_leaf_5_eco_net6460",
-  "clkbuf_leaf_5_eco_net6503",
-  "clkbuf_leaf_5_eco_net6546",
-  "clkbuf_leaf_5_eco_net6589",
-  "clkbuf_leaf_5_eco_net6675",
+  "clkbuf_leaf_5_eco_net6590",
+  "clkbuf_leaf_5_eco_net6633",
+  "clkbuf_leaf_5_eco_net6719",
+  "clkbuf_leaf_5_eco_net6805",
+  "clkbuf_leaf_5_eco_net6848",
+  "clkbuf_leaf_5_eco_net6891",
   "clkbuf_leaf_6_clknet_eco_free",
-  "clkbuf_leaf_6_eco_net6460",
-  "clkbuf_leaf_6_eco_net6546",
-  "clkbuf_leaf_6_eco_net6675",
+  "clkbuf_leaf_6_eco_net6633",
+  "clkbuf_leaf_6_eco_net6719",
+  "clkbuf_leaf_6_eco_net6848",
+  "clkbuf_leaf_6_eco_net6891",
   "clkbuf_leaf_7_clknet_eco_free",
   "u_cfg_slice.g_key[0].key_word[0]$_DFF_P_",
   "u_cfg_slice.g_key[0].key_word[10]$_DFF_P_",
@@ -1309,10 +1315,10 @@ except = [
   "u_table_cache.rd_data[43]$_DFFE_PP_",
   "u_table_cache.rd_data[44]$_DFFE_PP_",
   "u_table_cache.rd_data[45]$_DFFE_PP_",
-  "u_req_in.g_slot[0].second_half[160]$_DFF_P_",
+  "u_req_in.g_slot[2].second_half[37]$_DFF_P_",
   "u_start_gap.move_key[28]$_DFF_P_",
   "u_start_gap.move_key[29]$_DFF_P_",
   "u_start_gap.move_key[30]$_DFF_P_",
-  "u_start_gap.wrapped_q[26]$_DFF_P_",
+  "u_start_gap.wrapped_q[28]$_DFF_P_",
 ]
 # end of the list written by eco/slice/frozen_except.py
