@@ -188,13 +188,35 @@ the diagnosis and what followed.
      - 0
      - slice 6,068 um2, final slice 6,757 um2
      - ``rtl_mends.rst``
+   * - slice, 65a55da, clean checkout (``make signoff``, stopped)
+     - sign-off of the layout of the mend of ca81bad: slack and design
+       failed
+     - -1.7 ps
+     - -3.4 ps
+     - -1.3 ps
+     - not read
+     - 0
+     - 6,078 um2
+     - ``fill_merge_mend.rst``
+   * - all four configurations, cac907c, clean checkout (``make signoff``)
+     - the mend of ca81bad laid out again at every level, with the base
+       slice's routed repair stage, and sign-off of all four, recorded
+     - slice +10.7 ps, top +27.0 ps; final slice +3.6 ps, final top +21.3 ps
+     - 0
+     - slice +10.1 ps, top +9.8 ps; final slice +11.9 ps, final top +11.8 ps
+     - not read
+     - 0
+     - slice 6,078 um2, final slice 6,729 um2, top 3,425 um2, final top
+       3,472 um2
+     - ``fill_merge_mend.rst``
 
 The slice's own table of every run is ``slice_runs.rst``. The pictures
 ``media_slice_routed.png`` and ``media_top_routed.png`` were drawn by
 ``make slice-picture-routed`` and ``make top-picture-routed``, and
 ``media_slice_final_routed.png`` and ``media_top_final_routed.png`` by
 ``make final-slice-picture`` and ``make final-top-picture``, all from the
-layouts of f3e7262 (last row above). ``signoff.csv`` is written by
+layouts of cac907c (last row above; drawn from a build whose routed DEF
+files are byte for byte those of the recorded run). ``signoff.csv`` is written by
 ``signoff run --record``. The project's own checks are recorded in
 ``checks_first.rst`` and, for the signed-off layouts, in
 ``signoff_both_levels.rst``, ``signoff_closure.rst`` and ``release_1_0.rst``.
@@ -204,4 +226,6 @@ tests of the mutants that survived release 1.0 are in
 ``mutant_survivors.rst``, and the final slice whose abstract equals
 ``base`` at every pin in ``final_pins.rst``. The five RTL mends of 4199631,
 their bench runs and the layouts of both revisions made again from them are
-in ``rtl_mends.rst``.
+in ``rtl_mends.rst``. The mend of ca81bad, its bench runs, the base slice's routed
+repair stage and the ``make signoff`` of cac907c are in
+``fill_merge_mend.rst``.
