@@ -57,8 +57,8 @@ configurations, and the project's own checks of both revisions passed in it
 `runs/signoff.csv`. It took 2 hours 56 minutes in all: the slices' runs 13
 and 16 minutes side by side, the base top's 60 minutes and then the final
 top's 68, taking turns, and `make checks-final` 33 minutes after the final
-top. The commits after cac907c change only documents
-and the pictures drawn from that build. No `make release` or `make handoff`
+top. The commits after cac907c change only documents, the run's record and
+the pictures drawn from that build. No `make release` or `make handoff`
 has run on these layouts.
 
 Revision `final` is made as an ECO of the routed `base` layouts
@@ -78,7 +78,8 @@ top, and power is taken over a sustained workload on a warm table cache (run
 records `hold_repair_causes.rst`, `port_budgets.rst`, `sustained_power.rst`,
 `top_spine_markers.rst`). The RTL of revision `base` was frozen at 5e7f0f9 and
 changed after it only for the findings of the second design review and the
-five mends of 4199631 (specification chapter, RTL freeze).
+five mends of 4199631 and the mend of ca81bad (specification chapter, RTL
+freeze).
 
 Every figure below is of the run of cac907c named above. Logic cells are
 sign-off's count of synthesized cells without buffers and ties
